@@ -1,0 +1,197 @@
+Clocks and resets
+=================
+
+One PLL in the upper-left corner makes every internal clock from the board
+reference ``ref_clk`` (122.88 MHz, assumed to be shared with the converter).
+Its CLKOP output drives the transmit edge clock of both sides, and a CLKDIVF on
+each side divides that edge clock by two for the word clocks. The receive
+ports run on their own forwarded clocks, and the host port on the clock of the
+USB bridge. ``shell_clocks`` holds the PLL, the transmit edge clocks, both
+transmit dividers and the reset synchronizer of every domain.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Used by
+   * - ``ref_clk``
+     - 122.88 MHz
+     - ball A2 (ULC_GPLL1T_IN)
+     - PLL reference, divider release sequence
+   * - ``eclk_tx_l``, ``eclk_tx_r``
+     - 245.76 MHz
+     - PLL CLKOP, ECLKSYNCB in bank 7, and through ECLKBRIDGECS in bank 2
+     - ODDRX2F of both transmit ports
+   * - ``sys_clk``
+     - 122.88 MHz
+     - left CLKDIVF of ``eclk_tx_l``
+     - transmit port A, SDRAM bridges, sequencer, shell registers
+   * - ``tx_b_clk``
+     - 122.88 MHz
+     - right CLKDIVF of ``eclk_tx_r``
+     - transmit port B
+   * - ``core_clk``
+     - 49.152 MHz
+     - PLL CLKOS3
+     - core, APB master, trace
+   * - ``pll_clkos``
+     - 245.76 MHz
+     - PLL CLKOS, 180 degrees behind CLKOP
+     - divider match only
+   * - ``rx_a_clk``, ``rx_b_clk``
+     - 122.88 MHz
+     - CLKDIVF of the receive edge clock, from the forwarded clock on PCLKT7_0
+       and PCLKT2_0
+     - receive ports
+   * - ``usb_clk``
+     - 100 MHz
+     - bridge clock on PCLKT6_0
+     - host port
+
+The design uses all four CLKDIVF blocks: the two transmit dividers here and
+one receive divider in each converter port. The LPF carries a FREQUENCY line
+for each clock input (``ref_clk``, both forwarded receive clocks at
+245.76 MHz and ``usb_clk``). nextpnr derives the PLL and CLKDIVF outputs from
+them, so the internal clocks have no FREQUENCY lines. The clock table in
+``constraints/clock_plan.csv`` lists every clock with its frequency, and
+``make pnr`` compares each one with the routed result.
+
+PLL settings
+------------
+
+The phase detector runs at the reference frequency and the feedback is taken
+from CLKOP, so CLKOP = 122.88 MHz x CLKFB_DIV / CLKI_DIV. The VCO runs at
+CLKOP x CLKOP_DIV, and every other output divides the VCO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Result
+   * - CLKI_DIV, CLKFB_DIV
+     - 1, 2
+     - phase detector 122.88 MHz, CLKOP 245.76 MHz
+   * - CLKOP_DIV, CLKOP_CPHASE
+     - 2, 1
+     - VCO 491.52 MHz, inside the 400 to 800 MHz range, CLKOP at 0 degrees
+   * - CLKOS_DIV, CLKOS_CPHASE
+     - 2, 2
+     - 245.76 MHz, one VCO period (2.03 ns) behind CLKOP
+   * - CLKOS3_DIV, CLKOS3_CPHASE
+     - 10, 9
+     - 49.152 MHz, a fifth of the silicon core clock
+
+Transmit divider match
+----------------------
+
+A CLKDIVF can start on either of two edge-clock edges, 4.07 ns apart. Both
+transmit ports must put sample *n* on their pins in the same sample period
+with a fixed offset, so the right divider must start on the same edge as the
+left one. After every release the edge of each divider is measured and the
+right divider is released again until the two match.
+
+The measurement uses ``pll_clkos``. A flip-flop on ``pll_clkos`` toggles on
+every edge, that is half an edge-clock period after every rising edge of
+CLKOP. ``sys_clk`` and ``tx_b_clk`` each sample it, a quarter word period from
+its edges, and each sample is constant while its divider runs. Equal samples
+mean equal start edges. Both samples are read on ``ref_clk`` through two-flop
+synchronizers.
+
+The sequence runs on ``ref_clk``:
+
+1. Hold both dividers in reset until the PLL has been locked for 256
+   ``ref_clk`` cycles (2.1 µs).
+2. Release the left divider, which starts ``sys_clk``.
+3. After 16 cycles, release the right divider on a chosen parity of
+   ``pll_clkos`` and wait 64 cycles.
+4. If the samples differ, hold the right divider in reset for 16 cycles,
+   flip the chosen parity, so that the next release comes one edge-clock
+   period later, and return to step 3.
+5. Otherwise release the ``tx_b_clk`` domain from reset.
+
+One or two releases are normal. The match takes about 3 to 5 µs after lock.
+
+.. list-table:: Divider status
+   :header-rows: 1
+
+   * - Signal
+     - Clock
+     - Meaning
+   * - ``tx_b_phase_ok``
+     - ``sys_clk``
+     - high once the right divider matches the left one, low in reset. The
+       transmit port B retiming FIFO may start only while it is high.
+   * - ``tx_b_releases``
+     - ``ref_clk``
+     - number of releases of the right divider since lock, saturating at 15.
+       Stable while ``tx_b_phase_ok`` is high.
+   * - ``pll_locked``
+     - none
+     - PLL lock output, to be synchronized by its user
+
+Note that the paths from the ``pll_clkos`` toggle into the two sampling
+flip-flops cross clock domains on purpose and are not timed by nextpnr. They
+have a quarter word period (2.03 ns) of margin less the difference between the
+insertion delay of the CLKDIVF outputs and of the ``pll_clkos`` global. A
+wrong sample only costs another release, because the check repeats until the
+samples agree.
+
+Resets
+------
+
+Every domain has its own active-low reset from ``lib_reset_sync``, asserted
+asynchronously and released on the second clock edge after its sources are
+released. The board reset ``rst_n`` feeds every domain. The USB bridge and the
+converter get their reset pins (``usb_reset_n``, ``conv_rst_n``) from the
+``ref_clk`` reset, because both stop their own clocks while they are held in
+reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted by
+     - Released on
+   * - ``ref_rst_n``
+     - ``rst_n``
+     - ``ref_clk``
+   * - ``sys_rst_n``
+     - ``rst_n``, PLL lock loss, left divider in reset
+     - ``sys_clk``
+   * - ``tx_b_rst_n``
+     - ``rst_n``, PLL lock loss, divider match not reached
+     - ``tx_b_clk``
+   * - ``core_rst_n``
+     - ``rst_n``, no PLL lock yet since ``rst_n``
+     - ``core_clk``
+   * - ``rx_a_rst_n``, ``rx_b_rst_n``
+     - ``rst_n``
+     - ``rx_a_clk``, ``rx_b_clk``
+   * - ``usb_rst_n``
+     - ``rst_n``
+     - ``usb_clk``
+
+A board reset resets every domain, stops ``sys_clk`` and ``tx_b_clk`` while
+the dividers are held, and repeats the divider match. A PLL lock loss resets
+the ``sys_clk`` and ``tx_b_clk`` domains and repeats the match when the lock
+returns. It leaves the core reset alone, because the fused state must survive,
+so the shell stops the core through its root enable instead. The ``core_clk``
+domain is reset only by the board reset. Every crossing resets both of its
+halves when either side is reset, as the clock-domain-crossing library
+specifies, so a reset of one domain alone also clears the crossings into it.
+The resets of the receive domains are controlled further by the converter
+ports, which hold a port in reset after a clock loss.
+
+Verification
+------------
+
+``make clocks-test`` runs the clock testbench in Verilator and in Icarus with
+behavioural models of the PLL, ECLKSYNCB, ECLKBRIDGECS and CLKDIVF. The CLKDIVF
+model picks its start edge at random or as forced by the testbench. The
+testbench checks the period of every generated clock, the divider match for
+every forced pair of start edges and for random ones (the rising edges of
+``sys_clk`` and ``tx_b_clk`` must coincide), that some runs needed a second
+release, and the reset behaviour of a board reset and of a lock loss.

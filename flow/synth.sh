@@ -1,0 +1,20 @@
+#!/bin/sh
+# Synthesis of the FPGA image
+set -eu
+
+out=$1
+top=$2
+defines=$3
+shift 3
+mkdir -p "$out"
+
+# read the sources against the ECP5 primitive declarations
+cells=$(yosys-config --datdir)/ecp5/cells_bb.v
+TMPDIR=/tmp yosys -l "$out/yosys.log" -p "
+  read_slang $defines --top $top -v $cells $* rtl/top/$top.sv
+  hierarchy -check -top $top
+  write_json -selected $out/$top.ports.json
+  synth_ecp5 -nowidelut -top $top -json $out/$top.json
+  tee -o $out/$top.stat stat
+  check -assert
+"

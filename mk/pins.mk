@@ -1,0 +1,91 @@
+# Clocks, pins, constraints and the FPGA flow
+
+PINS_BUILD := $(BUILD)/pins
+SYNTH_DIR := $(BUILD)/synth
+PACK_DIR := $(BUILD)/pack
+PNR_DIR := $(BUILD)/pnr
+OOC_DIR := $(BUILD)/ooc
+LPF := constraints/sbfd_top.lpf
+PIN_PLAN := constraints/pin_plan.csv
+BANK_PLAN := constraints/bank_plan.csv
+CLOCK_PLAN := constraints/clock_plan.csv
+
+# FPGA view of the RTL: the packages, then module search paths, so that only the modules below the top
+# are read
+FPGA_PACKAGES := $(sort $(shell find rtl -name '*_pkg.sv' -not -path 'rtl/core/wrappers/silicon/*'))
+FPGA_LIBDIRS := rtl/lib rtl/shell rtl/core/wrappers/fpga rtl/core rtl/top
+FPGA_SOURCES := $(FPGA_PACKAGES) $(foreach dir,$(FPGA_LIBDIRS),-y $(dir)) --libext .sv
+
+# Units left out of the top level until they are complete
+SBFD_OMIT ?= SDRAM HOST CORE
+SBFD_DEFINES := $(foreach unit,$(SBFD_OMIT),-D SBFD_OMIT_$(unit))
+PINS_JOBS ?= 4
+SEEDS := 1 2 3 4
+
+.PHONY: synth pack lpfcheck pnr ooc pinplan pinplan-doc clocks-test pins-test pins-lint
+.PHONY: $(addprefix pnr-seed,$(SEEDS))
+
+synth:
+	@echo "units left out of sbfd_top: $(or $(SBFD_OMIT),none)"
+	flow/synth.sh $(SYNTH_DIR) sbfd_top "$(SBFD_DEFINES)" $(FPGA_SOURCES)
+
+pack: synth
+	flow/pack.sh $(SYNTH_DIR)/sbfd_top.json $(LPF) $(PACK_DIR)
+
+pinplan:
+	$(PYTHON) flow/pinplan.py --plan $(PIN_PLAN) --banks $(BANK_PLAN) --compare doc/pin_plan.rst
+
+pinplan-doc:
+	$(PYTHON) flow/pinplan.py --plan $(PIN_PLAN) --banks $(BANK_PLAN) --write doc/pin_plan.rst
+
+lpfcheck: synth pinplan
+	$(PYTHON) flow/check_lpf.py --lpf $(LPF) --plan $(PIN_PLAN) --banks $(BANK_PLAN) --clocks $(CLOCK_PLAN) \
+	  --netlist $(SYNTH_DIR)/sbfd_top.ports.json --top sbfd_top
+
+# Place and route every seed side by side, then judge them together
+pnr: synth
+	$(MAKE) -j$(PINS_JOBS) -k $(addprefix pnr-seed,$(SEEDS)) || true
+	$(PYTHON) flow/timing_report.py --clocks $(CLOCK_PLAN) --omit "$(SBFD_OMIT)" \
+	  $(foreach seed,$(SEEDS),$(PNR_DIR)/seed$(seed))
+
+$(addprefix pnr-seed,$(SEEDS)): pnr-seed%:
+	rm -rf $(PNR_DIR)/seed$*
+	flow/pnr.sh $(SYNTH_DIR)/sbfd_top.json $(LPF) $(PNR_DIR)/seed$* $*
+
+# Time one unit alone, for example make ooc TOP=shell_clocks FREQ=164
+ooc:
+	test -n "$(TOP)" && test -n "$(FREQ)"
+	rm -rf $(OOC_DIR)/$(TOP)
+	flow/ooc.sh $(OOC_DIR)/$(TOP) $(TOP) $(FREQ) "$(SBFD_DEFINES)" $(FPGA_SOURCES) \
+	  $$(grep -lE '^module $(TOP)\b' -r rtl --include='*.sv' | grep -v wrappers/silicon)
+	$(PYTHON) flow/timing_report.py --ooc $(FREQ) $(OOC_DIR)/$(TOP)
+
+# Clock unit testbench in Verilator and Icarus
+CLOCKS_TB_SOURCES := rtl/lib/lib_reset_sync.sv rtl/lib/lib_sync_bit.sv rtl/shell/shell_clocks.sv \
+  tb/models/ecp5/ehxplll.v tb/models/ecp5/CLKDIVF.v tb/models/ecp5/ECLKSYNCB.v tb/models/ecp5/ECLKBRIDGECS.v \
+  tb/clocks/tb_shell_clocks.sv
+
+clocks-test:
+	rm -rf $(PINS_BUILD)/clocks
+	mkdir -p $(PINS_BUILD)/clocks
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module tb_shell_clocks \
+	  -Mdir $(PINS_BUILD)/clocks/verilator $(CLOCKS_TB_SOURCES) > $(PINS_BUILD)/clocks.build.log 2>&1 \
+	  || (tail -40 $(PINS_BUILD)/clocks.build.log; false)
+	$(PINS_BUILD)/clocks/verilator/Vtb_shell_clocks
+	iverilog -g2012 -s tb_shell_clocks -o $(PINS_BUILD)/clocks/tb.vvp $(CLOCKS_TB_SOURCES)
+	vvp -n $(PINS_BUILD)/clocks/tb.vvp
+
+LINT_PACKAGES := $(filter-out $(if $(filter CORE,$(SBFD_OMIT)),rtl/core/%) \
+  $(if $(filter HOST,$(SBFD_OMIT)),rtl/shell/shell_host_pkg.sv),$(FPGA_PACKAGES))
+
+pins-lint:
+	verilator --lint-only -Wall --top-module sbfd_top $(foreach unit,$(SBFD_OMIT),-DSBFD_OMIT_$(unit)) \
+	  flow/pins_lint.vlt $$(yosys-config --datdir)/ecp5/cells_bb.v $(LINT_PACKAGES) \
+	  $(foreach dir,$(FPGA_LIBDIRS),-y $(dir)) +libext+.sv rtl/top/sbfd_top.sv
+	@echo "sbfd_top lint clean"
+
+# Checks of the pin and LPF checkers themselves, with planted faults
+pins-test:
+	$(PYTHON) tests/flow/test_pin_checks.py
+
+test: pins-test

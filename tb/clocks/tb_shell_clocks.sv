@@ -1,0 +1,176 @@
+// Clock and reset unit testbench
+`timescale 1ns / 1ps
+
+module tb_shell_clocks;
+
+  localparam realtime REF_HALF = 4.069;
+  localparam realtime USB_HALF = 5.0;
+  localparam realtime RX_HALF  = 4.070;
+
+  logic ref_clk = 1'b0;
+  logic usb_clk = 1'b0;
+  logic rx_a_clk = 1'b0;
+  logic rx_b_clk = 1'b0;
+  logic board_rst_n = 1'b1;
+  logic ref_run = 1'b1;
+
+  logic       eclk_tx_l, eclk_tx_r, sys_clk, tx_b_clk, core_clk;
+  logic       pll_locked, tx_b_phase_ok;
+  logic [3:0] tx_b_releases;
+  logic       ref_rst_n, sys_rst_n, tx_b_rst_n, core_rst_n, rx_a_rst_n, rx_b_rst_n, usb_rst_n;
+
+  int passed = 0;
+  int failed = 0;
+
+  shell_clocks dut (.*);
+
+  // Free-running clocks
+  always begin
+    #(REF_HALF);
+    if (ref_run) ref_clk = ~ref_clk;
+  end
+  always #(USB_HALF) usb_clk = ~usb_clk;
+  always #(RX_HALF) rx_a_clk = ~rx_a_clk;
+  always #(RX_HALF) rx_b_clk = ~rx_b_clk;
+
+  task automatic check(input bit condition, input string message);
+    if (condition) begin
+      passed++;
+      $display("  pass  %s", message);
+    end else begin
+      failed++;
+      $display("  FAIL  %s at %0t", message, $realtime);
+    end
+  endtask
+
+  // Measure the period of a clock over a number of rising edges
+  task automatic wait_edge(input int which);
+    case (which)
+      0:       @(posedge eclk_tx_l);
+      1:       @(posedge eclk_tx_r);
+      2:       @(posedge sys_clk);
+      3:       @(posedge tx_b_clk);
+      default: @(posedge core_clk);
+    endcase
+  endtask
+
+  task automatic measure(input string name, input int which, input int edges, input realtime expected);
+    realtime start;
+    realtime period;
+    wait_edge(which);
+    start = $realtime;
+    repeat (edges) wait_edge(which);
+    period = ($realtime - start) / edges;
+    check(period > expected * 0.999 && period < expected * 1.001,
+          $sformatf("%s period %.4f ns, expected %.4f ns", name, period, expected));
+  endtask
+
+  // Check that the two word clocks rise together
+  task automatic check_aligned(input string label);
+    realtime sys_edge;
+    realtime worst = 0.0;
+    realtime skew;
+    repeat (64) begin
+      @(posedge sys_clk);
+      sys_edge = $realtime;
+      @(posedge tx_b_clk);
+      skew = $realtime - sys_edge;
+      if (skew > 4.0) skew = skew - 8.138;
+      if (skew < 0.0) skew = -skew;
+      if (skew > worst) worst = skew;
+    end
+    check(worst < 0.1, $sformatf("%s: tx_b_clk rises with sys_clk, worst skew %.3f ns", label, worst));
+  endtask
+
+  task automatic wait_phase_ok(input string label);
+    realtime start;
+    start = $realtime;
+    fork
+      wait (tx_b_phase_ok === 1'b1 && tx_b_rst_n === 1'b1);
+      #(60000.0);
+    join_any
+    disable fork;
+    check(tx_b_phase_ok === 1'b1, $sformatf("%s: divider match after %.1f us, %0d releases", label,
+                                             ($realtime - start) / 1000.0, tx_b_releases));
+  endtask
+
+  int retried = 0;
+
+  initial begin
+    $display("shell_clocks testbench");
+
+    // Start up from the board reset
+    $display("power-up");
+    #(1.0);
+    board_rst_n = 1'b0;
+    #(200.0);
+    // A domain whose clock has not started yet may still hold an unknown reset, but none is released
+    check(sys_rst_n !== 1'b1 && tx_b_rst_n !== 1'b1 && core_rst_n !== 1'b1 && usb_rst_n === 1'b0
+          && rx_a_rst_n === 1'b0 && rx_b_rst_n === 1'b0, "no domain leaves reset while rst_n is low");
+    board_rst_n = 1'b1;
+    wait_phase_ok("power-up");
+    check(sys_rst_n && tx_b_rst_n && core_rst_n && usb_rst_n && rx_a_rst_n && rx_b_rst_n,
+          "every domain out of reset");
+    measure("eclk_tx_l", 0, 200, 4.069);
+    measure("eclk_tx_r", 1, 200, 4.069);
+    measure("sys_clk", 2, 200, 8.138);
+    measure("tx_b_clk", 3, 200, 8.138);
+    measure("core_clk", 4, 100, 20.345);
+    check_aligned("power-up");
+
+    // Force every start-edge combination of the two dividers
+    for (int left = 0; left < 2; left++)
+      for (int right = 0; right < 2; right++) begin
+        $display("lock loss with left start edge %0d, right start edge %0d", left, right);
+        dut.u_div_left.start_mode = left;
+        dut.u_div_right.start_mode = right;
+        ref_run = 1'b0;
+        #(1000.0);
+        check(pll_locked === 1'b0, "lock lost while the reference stops");
+        check(sys_rst_n === 1'b0 && tx_b_rst_n === 1'b0, "sys_clk and tx_b_clk domains reset on lock loss");
+        check(core_rst_n === 1'b1, "core domain keeps running state through a lock loss");
+        check(usb_rst_n === 1'b1 && rx_a_rst_n === 1'b1, "usb and receive domains untouched by a lock loss");
+        ref_run = 1'b1;
+        wait_phase_ok($sformatf("edges %0d/%0d", left, right));
+        if (tx_b_releases > 1) retried++;
+        check_aligned($sformatf("edges %0d/%0d", left, right));
+      end
+    check(retried > 0, $sformatf("the right divider was released again in %0d of 4 runs", retried));
+
+    // Random start edges
+    dut.u_div_left.start_mode = -1;
+    dut.u_div_right.start_mode = -1;
+    for (int run = 0; run < 6; run++) begin
+      $display("lock loss %0d with random start edges", run);
+      ref_run = 1'b0;
+      #(1000.0);
+      ref_run = 1'b1;
+      wait_phase_ok($sformatf("random run %0d", run));
+      check_aligned($sformatf("random run %0d", run));
+    end
+
+    // Board reset alone
+    $display("board reset");
+    board_rst_n = 1'b0;
+    #(100.0);
+    check(sys_rst_n === 1'b0 && tx_b_rst_n === 1'b0 && core_rst_n === 1'b0 && usb_rst_n === 1'b0
+          && rx_a_rst_n === 1'b0 && rx_b_rst_n === 1'b0, "board reset asserts every domain reset");
+    check(tx_b_phase_ok === 1'b0, "phase match cleared by the board reset");
+    board_rst_n = 1'b1;
+    wait_phase_ok("after board reset");
+    check_aligned("after board reset");
+
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0) $fatal(1, "shell_clocks testbench failed");
+    $finish;
+  end
+
+  // Give up on a hang
+  initial begin
+    #(2000000.0);
+    $display("FAIL  time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "shell_clocks testbench timed out");
+  end
+
+endmodule
