@@ -61,8 +61,8 @@ Frame
    * - Burst
      - 1 to 80 slots (register ``BURST_SLOTS`` of the shell), samples numbered n = 0 to 15,360 x slots - 1
 
-Tones 303, 304 and 305 above the last pilot take the coefficients of the last
-pilot tone (t = 608).
+Tones t = 609, 610 and 611 (subcarriers +303 to +305) lie above the last pilot
+and take the coefficients of the last pilot tone, t = 608.
 
 Pilot generator
 ---------------
@@ -137,7 +137,9 @@ position i is output bin rev10(i). Each output word is saturated to 16 bits,
 SAT(x, 16), on re and im.
 
 Note that q never exceeds 765, and that the twiddle of q = 0 passes the word
-through unchanged.
+through unchanged. Round half up adds half an LSB of bias in every stage. The
+bias collects in output bin 0, where it reaches about 15 LSB on re and im, which
+lands on subcarrier 0 (tone 306) and on the first sample of every symbol.
 
 Modulator
 ---------
@@ -182,7 +184,8 @@ which needs no multiplier because u_a is +-1 +-j. Estimator 0 also accumulates
 
     G01(j) += u_0 conj(u_1).
 
-The diagonal of the Gram matrix is G00 = G11 = 2W for every tone. The
+The diagonal of the Gram matrix is G00 = G11 = 2W for every tone, and the
+parts of G01 never exceed 2W in magnitude. The
 accumulators are 24-bit signed (c) and 7-bit signed (G01) on re and im, and
 start from zero at every window. The snapshot of a window is its c rows, G01
 and 2W. Because the two transmitters' pilots are not orthogonal over a window,
@@ -261,7 +264,8 @@ pmax = ``P_MAX`` and gd = 2W:
    (L >= 16). The normalised mantissa is x = floor(D / 2^(L-17)) for L >= 17
    and x = 2D for L = 16, so 2^17 <= x < 2^18. The reciprocal unit returns
    y = min(floor(2^35 / x), 2^18 - 1) and the exponent L, and 1/det M is
-   y 2^-(L+2).
+   y 2^-(L+2). Note that the cap makes a determinant of exactly 1.0 come out
+   as 1 - 2^-18, so a window without information shrinks P by that factor.
 6. Adjugate product, N = adj(M) Q with adj(M) = [[M11, -A01], [-A10, M00]],
    each sum formed in full from Q.16 x Q.24 products and rounded by RHU(., 16)
    to Q.24:
@@ -337,7 +341,8 @@ A clear sets, for every pilot tone, P00 = P11 = clamp(p0), P01 = 0 and every
 h to zero, zeroes all three coefficient banks and discards any pending set. So
 the subtraction passes y through until the first set takes effect. A clear is
 requested through ``CORE_CTRL`` and runs only while the core is idle and
-fusion is idle. A request made during a step waits until the step ends. A core
+fusion is idle. It uses the register values of ``P_INIT``, ``P_MIN`` and
+``P_MAX`` at the time it runs, not the shadow copy. A request made during a step waits until the step ends. A core
 reset runs the same clear before the core reports idle.
 
 Interpolation
@@ -362,8 +367,11 @@ q becomes the set in use. If two windows close in one slot, the later set
 wins.
 
 Three banks of 612 x 2 x 2 coefficients hold the set in use, a pending set
-and the set being written. A new set replaces a pending set with the same
-effective count. An update and interpolation pass must finish before the next
+and the set being written. A set whose effective count equals that of a
+pending set is written into that set's bank and replaces it. Because all sets
+made in one slot share one effective count, a slot can hold at most the set
+in use, one set pending from the slot before and one set of its own, so three
+banks always suffice. An update and interpolation pass must finish before the next
 window closes. The shortest time between two window closings is one symbol,
 8,768 core clocks, and the RTL flags an overrun (sticky status bit and a
 simulation error) if a pass is still running then.
@@ -381,9 +389,9 @@ symbol) and H the set in use,
 The result of a symbol is e_0(t), e_1(t) for t = SB0 .. SB0 + SBL - 1, where
 SB0 and SBL are the subband start and length. Every symbol of every slot of
 the burst is written, receive antenna 0 first. The two complex products per
-tone and antenna are eight real products. Each subtraction unit runs at half
-the root clock with four multipliers, which gives 4,384 products per symbol
-slot of 1,096 samples against the 4,896 needed.
+tone and antenna are eight real products, 4,896 per symbol and antenna. Each
+subtraction unit runs at half the root clock with four multipliers, so a
+symbol of 1,096 samples (4,384 of its clocks) offers 17,536 products.
 
 Steps, streams and drain
 ------------------------
@@ -395,8 +403,8 @@ drains its pipelines on internal zero samples, which never reach a window or
 an output, and it reports done after the last symbol's result and, in the
 cancel step, after the last window's fusion pass.
 
-An abort stops the core at the next point where fusion is idle. It discards
-the open window, keeps the state and the coefficient banks as they are and
+An abort stops the core at the next point where fusion is idle. Every window
+that closed before the abort is fused. The abort discards the open window, keeps the state and the coefficient banks as they are and
 does not count the unfinished slot. Inputs read after an abort may be zero
 and outputs after an abort are discarded by the shell, and neither changes
 the state.
@@ -408,7 +416,8 @@ The registers that shape a burst (guard mask, window length, 1/lambda, 1/r,
 p_min, p_max, window offset, subband start and length, and the burst length
 that comes with the start command) are copied when a modulate step starts and
 held until the next modulate step starts. The cancel step uses the copy made
-at its modulate step. P_INIT is read when a clear runs. Written values are
+at its modulate step. Until the first modulate step after a core reset the
+copy holds the reset values. P_INIT is read when a clear runs. Written values are
 limited when they are copied:
 
 .. list-table::
