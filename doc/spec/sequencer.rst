@@ -1,0 +1,394 @@
+Burst sequencer
+===============
+
+The burst sequencer runs on ``sys_clk`` and steps a burst through modulate,
+replay and capture, and cancel. You load the tones with memory packets, then
+write the commands of ``SEQ_CTRL`` one after the other and poll ``SEQ_STATUS``
+or ``SEQ_EVENTS`` between them. The sequencer starts the core through a
+command crossing to ``core_clk``, sets up the SDRAM streams of each step,
+replays the transmit samples, captures both receive streams and writes the
+burst header.
+
+States and commands
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - State
+     - Meaning
+   * - 0
+     - IDLE
+     - no modulated burst is held
+   * - 1
+     - MODULATE
+     - the core is modulating the tones into transmit samples
+   * - 2
+     - READY
+     - the transmit samples are in SDRAM A
+   * - 3
+     - ARMED
+     - the replay stream is being prefetched
+   * - 4
+     - REPLAY
+     - replay and capture are running
+   * - 5
+     - HEADER
+     - the burst header is being written
+   * - 6
+     - CAPTURED
+     - a valid capture is in SDRAM B
+   * - 7
+     - INVALID
+     - the last capture is invalid
+   * - 8
+     - CANCEL
+     - the core is cancelling the capture
+   * - 9
+     - DONE
+     - the result and the final header are in SDRAM B
+   * - 10
+     - ABORT
+     - the core is stopping after an abort
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Taken in
+     - Action
+   * - modulate
+     - IDLE, READY, CAPTURED, INVALID, DONE
+     - copies ``BURST_SLOTS`` and ``CAPTURE_OFFSET``, sets up the core streams
+       and starts the core's modulate step
+   * - arm
+     - READY, CAPTURED, INVALID
+     - starts replay and capture once the PLL is locked and both receive ports
+       are aligned
+   * - cancel
+     - CAPTURED
+     - sets up the core streams and starts the core's cancel step
+   * - abort
+     - any state
+     - stops replay and capture and the core
+
+A command given in any other state, or while the core is still busy, is
+ignored and sets the command-refused event. An arm given while the PLL is not
+locked or a receive port is not aligned is ignored and sets the arm-refused
+event, so you can arm again later. Arming again after a capture, valid or not,
+replays the same transmit samples without another modulate step. The copies
+of ``BURST_SLOTS`` and ``CAPTURE_OFFSET`` made at the modulate step hold for
+every arm and the cancel of that burst.
+
+A burst of S slots moves these streams. The word counts follow from 15,360
+samples and 14 symbols of 612 tones per slot, two antennas each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Memory
+     - Stream
+     - Word address
+     - Words
+   * - modulate
+     - A
+     - core reads tones
+     - 0x000000
+     - 17,136 S
+   * - modulate
+     - A
+     - core writes transmit samples
+     - 0x200000
+     - 30,720 S
+   * - replay
+     - A
+     - port stream reads transmit samples
+     - 0x200000
+     - 30,720 S
+   * - capture
+     - B
+     - port stream writes capture
+     - 0x000000
+     - 30,720 S
+   * - header
+     - B
+     - port stream writes the header
+     - 0x7FFC00
+     - 16
+   * - cancel
+     - A
+     - core reads tones
+     - 0x000000
+     - 17,136 S
+   * - cancel
+     - B
+     - core reads capture
+     - 0x000000
+     - 30,720 S
+   * - cancel
+     - B
+     - core writes the result
+     - 0x300000
+     - as many as the core writes
+
+The sequencer waits for each bridge to report its core read streams
+prefetched before it hands the command to the core, and it waits for the
+replay stream to be prefetched before the first sample is replayed.
+
+Replay and capture
+------------------
+
+A free-running counter divides ``sys_clk`` by four and gives the sample
+strobe. It starts with the ``sys_clk`` reset, so the transmit framing keeps
+one phase from reset to reset. In every strobe cycle the replay engine hands
+sample n of both antennas to both transmit ports together (``tx_strobe``,
+``tx_data_a``, ``tx_data_b``). Outside replay the ports get zero samples. The
+two words of a sample are taken from the replay stream in the two clocks
+before the strobe.
+
+Capture starts with the strobe of replayed sample D, where D is the copy of
+``CAPTURE_OFFSET``. Each receive port delivers one sample every fourth
+``sys_clk`` cycle on its own phase, chosen when the port aligned. The
+sequencer registers the receive strobes once, so the first captured sample of
+a port is the first that it delivers from the cycle before the strobe of
+sample D on. Its capture phase (0 to 3) counts the cycles from that cycle. The capture is written as sample 2c + r, port A as antenna
+0, until 15,360 S samples of each port are written. Replay ends after 15,360 S
+samples, so capture ends D samples later.
+
+Because the transmit framing, the receive read phases and D stay fixed from
+burst to burst, the capture starts at the same offset from the replay in
+every burst. The sequencer compares the capture phases and the ports'
+alignment figures with those of the last valid burst and sets the
+offset-changed event when they differ.
+
+The capture offset D is limited to 0 to 1,023 samples. The demodulator window
+sees the transmitted symbol shifted by D - L - WO samples, where L is the loop
+delay from the replay to the capture in samples and WO is the core's window
+offset. You must choose D so that this shift lies between -72 and 0, inside
+the cyclic prefix, and so that the residual delay after interpolation stays
+within the core's limit.
+
+Validity
+--------
+
+A burst is invalid if any of the following occurs from the arm until the
+capture has ended. The sequencer then stops replay and capture at once,
+writes the header and enters INVALID. The core is never started on an
+invalid capture, and the core state is untouched, so you can arm again.
+
+.. list-table:: Invalid causes (``INVALID_CAUSE`` and header word 3)
+   :header-rows: 1
+
+   * - Bit
+     - Cause
+   * - 0
+     - receive FIFO overflow or underflow in port A
+   * - 1
+     - the same in port B
+   * - 2
+     - frame-pattern error in port A
+   * - 3
+     - frame-pattern error in port B
+   * - 4
+     - port A not aligned, or in reset
+   * - 5
+     - port B not aligned, or in reset
+   * - 6
+     - replay underflow, the replay stream was empty when a word was due
+   * - 7
+     - capture overflow, the capture stream was full when a word was due
+   * - 8
+     - converter clock loss on port A
+   * - 9
+     - converter clock loss on port B
+   * - 10
+     - PLL lock loss
+   * - 11
+     - abort command
+   * - 12
+     - both receive streams stopped for 64 clocks during capture
+
+Burst header
+------------
+
+The sequencer writes 16 words at SDRAM B word address 0x7FFC00 when capture
+ends, valid or not, and again when a cancel step ends. The rest of the 1,024
+words of the region are not written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Contents
+   * - 0
+     - 0x5342_4844, format identifier
+   * - 1
+     - 15:0 burst count at the arm
+   * - 2
+     - 0: capture valid, 1: cancel done, 2: capture offset changed,
+       14:8 slots of the burst
+   * - 3
+     - invalid causes
+   * - 4
+     - 9:0 capture offset D
+   * - 5
+     - 1:0 capture phase of port A, 9:8 capture phase of port B
+   * - 6
+     - alignment figure of port A
+   * - 7
+     - alignment figure of port B
+   * - 8
+     - 15:0 receive FIFO errors, 31:16 frame errors of port A
+   * - 9
+     - the same for port B
+   * - 10
+     - 15:0 replay underflows, 31:16 capture overflows
+   * - 11
+     - samples replayed per antenna
+   * - 12
+     - samples captured per antenna
+   * - 13
+     - stalled core clocks of the modulate step
+   * - 14
+     - stalled core clocks of the cancel step, zero before the cancel
+   * - 15
+     - zero
+
+The error counters count events from the arm to the end of the capture and
+saturate at 65,535.
+
+Root enable and abort
+---------------------
+
+In the FPGA build the shell stalls the whole core, for one clock at a time,
+through its root enable. In every ``core_clk`` cycle
+
+    root_ce = abort OR NOT ((in_a_rd AND a_empty) OR (in_b_rd AND b_empty) OR (out_wr AND out_full)),
+
+where a_empty is the head flag of the SDRAM A core read FIFO (tones), b_empty
+that of the SDRAM B core read FIFO (capture), and out_full the full flag of
+the core write FIFO of the step (SDRAM A in modulate, SDRAM B in cancel).
+The core's request signals depend on core registers only, so root_ce has no
+loop through the core. The stall counter counts the clocks with root_ce low
+while the core is busy and is cleared when the core takes a command.
+
+The core abort is raised by an abort command, by a ``sys_clk`` reset or by a
+loss of PLL lock. Once raised while the core is busy, it is held until the
+core is no longer busy. While it is raised, root_ce is high, so the core is
+never stalled on a FIFO that may never fill again. Its read streams get zero
+words and nothing is taken from the FIFOs, and its writes are dropped and
+counted. The core then stops at the next point where fusion is idle, as the
+core section describes, and the state it keeps is that of the last window
+fused before the abort.
+
+A loss of PLL lock during a modulate or cancel step, or an abort that the
+core sees from any other cause, ends the step in the same way as an abort
+command. After an abort of a cancel step the sequencer returns to IDLE,
+because the windows fused before the abort must not be fused again. You must load and
+modulate a new burst. The sticky ``ROOT_EVENTS`` bits on ``core_clk`` tell you
+that a step was aborted and why, even after a ``sys_clk`` reset.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``sys_clk``
+     - The sequencer returns to IDLE and sets the SDRAM-contents-lost event.
+       Replay and capture stop. The core abort is raised until the core is
+       idle, and the command crossing refuses commands until it reopens.
+   * - ``core_clk``
+     - The core and the root enable logic are reset. A modulate or cancel
+       step in progress ends with the core-reset event and the sequencer
+       returns to IDLE.
+   * - receive port
+     - The port is not aligned, so a replay in progress becomes invalid and
+       arm is refused until it has realigned.
+
+Interfaces
+----------
+
+The sequencer's ports towards the converter ports and the SDRAM bridges are
+all on ``sys_clk``.
+
+.. list-table:: Converter ports (x is a or b)
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``tx_strobe``
+     - out
+     - sample strobe, every fourth clock
+   * - ``tx_data_x``
+     - out
+     - transmit sample, valid with the strobe
+   * - ``rx_valid_x``
+     - in
+     - receive sample strobe on the port's own phase
+   * - ``rx_data_x``
+     - in
+     - receive sample
+   * - ``rx_aligned_x``
+     - in
+     - the port is aligned and out of reset
+   * - ``rx_fifo_error_x``
+     - in
+     - one-clock pulse on a receive FIFO overflow or underflow
+   * - ``rx_frame_error_x``
+     - in
+     - one-clock pulse on a frame-pattern error
+   * - ``rx_clock_lost_x``
+     - in
+     - the clock monitor has found the receive clock missing
+   * - ``rx_figure_x``
+     - in
+     - 32-bit alignment figure of the port, stable while aligned
+
+.. list-table:: SDRAM bridges (x is a or b)
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``mem_x_port_start``
+     - out
+     - one-clock pulse that starts a port stream
+   * - ``mem_x_port_write``
+     - out
+     - 1 for a write stream, 0 for a read stream
+   * - ``mem_x_port_address``, ``mem_x_port_length``
+     - out
+     - first word address (23 bits) and length in words (24 bits)
+   * - ``mem_x_port_stop``
+     - out
+     - one-clock pulse that ends the stream and drops what is left
+   * - ``mem_x_port_ready``
+     - in
+     - read stream prefetched, or write stream idle and all words written
+   * - ``mem_x_port_rd_valid``, ``mem_x_port_rd_data``, ``mem_x_port_rd_pop``
+     - in, in, out
+     - show-ahead read data of the port stream
+   * - ``mem_x_port_wr_push``, ``mem_x_port_wr_data``, ``mem_x_port_wr_full``
+     - out, out, in
+     - write data of the port stream
+   * - ``mem_x_core_start``
+     - out
+     - one-clock pulse that sets up the core streams of a step
+   * - ``mem_x_core_read_address``, ``mem_x_core_read_length``
+     - out
+     - core read stream, length zero when the step does not read this memory
+   * - ``mem_x_core_write_address``, ``mem_x_core_write_enable``
+     - out
+     - core write stream, open-ended
+   * - ``mem_x_core_stop``
+     - out
+     - one-clock pulse at the end of a step that flushes the core streams
+   * - ``mem_x_core_ready``
+     - in
+     - the core read stream is prefetched, or the step reads nothing here

@@ -1,0 +1,795 @@
+// Burst sequencer
+
+module shell_sequencer
+  import shell_host_pkg::*;
+(
+  input  logic        sys_clk,
+  input  logic        sys_rst_n,
+  input  logic        pll_locked,
+
+  // commands and settings
+  input  logic        cmd_modulate,
+  input  logic        cmd_arm,
+  input  logic        cmd_cancel,
+  input  logic        cmd_abort,
+  input  logic [6:0]  burst_slots,
+  input  logic [9:0]  capture_offset,
+  output logic [EVENT_BITS-1:0] events,
+  output seq_figures_t figures,
+
+  // core through the command crossing
+  output logic        core_cmd_valid,
+  input  logic        core_cmd_ready,
+  output logic [1:0]  core_cmd_step,
+  output logic [6:0]  core_cmd_slots,
+  output logic        core_abort_request,
+  input  logic        core_done,
+  input  logic [31:0] core_done_stalls,
+  input  logic        core_busy,
+  input  logic        core_abort_seen,
+  input  logic        core_up,
+
+  // transmit ports
+  output logic        tx_strobe,
+  output logic [31:0] tx_data_a,
+  output logic [31:0] tx_data_b,
+
+  // receive ports
+  input  logic        rx_valid_a,
+  input  logic [31:0] rx_data_a,
+  input  logic        rx_aligned_a,
+  input  logic        rx_fifo_error_a,
+  input  logic        rx_frame_error_a,
+  input  logic        rx_clock_lost_a,
+  input  logic [31:0] rx_figure_a,
+  input  logic        rx_valid_b,
+  input  logic [31:0] rx_data_b,
+  input  logic        rx_aligned_b,
+  input  logic        rx_fifo_error_b,
+  input  logic        rx_frame_error_b,
+  input  logic        rx_clock_lost_b,
+  input  logic [31:0] rx_figure_b,
+
+  // SDRAM A streams
+  output logic        mem_a_port_start,
+  output logic        mem_a_port_write,
+  output logic [22:0] mem_a_port_address,
+  output logic [23:0] mem_a_port_length,
+  output logic        mem_a_port_stop,
+  input  logic        mem_a_port_ready,
+  input  logic        mem_a_port_rd_valid,
+  input  logic [31:0] mem_a_port_rd_data,
+  output logic        mem_a_port_rd_pop,
+  output logic        mem_a_core_start,
+  output logic [22:0] mem_a_core_read_address,
+  output logic [23:0] mem_a_core_read_length,
+  output logic [22:0] mem_a_core_write_address,
+  output logic        mem_a_core_write_enable,
+  output logic        mem_a_core_stop,
+  input  logic        mem_a_core_ready,
+
+  // SDRAM B streams
+  output logic        mem_b_port_start,
+  output logic        mem_b_port_write,
+  output logic [22:0] mem_b_port_address,
+  output logic [23:0] mem_b_port_length,
+  output logic        mem_b_port_stop,
+  input  logic        mem_b_port_ready,
+  output logic        mem_b_port_wr_push,
+  output logic [31:0] mem_b_port_wr_data,
+  input  logic        mem_b_port_wr_full,
+  output logic        mem_b_core_start,
+  output logic [22:0] mem_b_core_read_address,
+  output logic [23:0] mem_b_core_read_length,
+  output logic [22:0] mem_b_core_write_address,
+  output logic        mem_b_core_write_enable,
+  output logic        mem_b_core_stop,
+  input  logic        mem_b_core_ready
+);
+
+  localparam logic [22:0] TONES_BASE    = 23'h000000;
+  localparam logic [22:0] SAMPLES_BASE  = 23'h200000;
+  localparam logic [22:0] CAPTURE_BASE  = 23'h000000;
+  localparam logic [22:0] RESULT_BASE   = 23'h300000;
+  localparam logic [22:0] HEADER_BASE   = 23'h7FFC00;
+  localparam int          HEADER_WORDS  = 16;
+  localparam logic [31:0] HEADER_ID     = 32'h5342_4844;
+  localparam logic [1:0]  STEP_MODULATE = 2'd1;
+  localparam logic [1:0]  STEP_CANCEL   = 2'd2;
+  localparam int          SETTLE        = 4;
+  localparam int          WATCHDOG      = 64;
+
+  // invalid cause bits
+  localparam int C_FIFO_A    = 0;
+  localparam int C_FIFO_B    = 1;
+  localparam int C_FRAME_A   = 2;
+  localparam int C_FRAME_B   = 3;
+  localparam int C_ALIGN_A   = 4;
+  localparam int C_ALIGN_B   = 5;
+  localparam int C_UNDERFLOW = 6;
+  localparam int C_OVERFLOW  = 7;
+  localparam int C_CLOCK_A   = 8;
+  localparam int C_CLOCK_B   = 9;
+  localparam int C_PLL       = 10;
+  localparam int C_ABORT     = 11;
+  localparam int C_STOPPED   = 12;
+
+  logic pll_locked_sys;
+
+  lib_sync_bit #(.RESET_VALUE(1'b0)) u_lock_sync (
+    .clk (sys_clk), .rst_n (sys_rst_n), .d (pll_locked), .q (pll_locked_sys)
+  );
+
+  // burst shadows and stream sizes
+  seq_state_t  state;
+  logic [1:0]  phase;
+  logic [2:0]  settle;
+  logic [6:0]  slots_shadow;
+  logic [9:0]  offset_shadow;
+  logic [20:0] samples_total;
+  logic [20:0] samples_last;
+  logic [23:0] sample_words;
+  logic [23:0] tone_words;
+
+  // Form the products from shifts so that no multiplier block is spent on them:
+  // 15,360 = 16,384 - 1,024 and 17,136 = 16,384 + 512 + 256 - 16.
+  logic [23:0] slots_wide;
+
+  assign slots_wide = 24'(slots_shadow);
+
+  always_ff @(posedge sys_clk) begin
+    samples_total <= 21'((slots_wide << 14) - (slots_wide << 10));
+    samples_last  <= samples_total - 1'b1;
+    sample_words  <= (slots_wide << 15) - (slots_wide << 11);
+    tone_words    <= (slots_wide << 14) + (slots_wide << 9) + (slots_wide << 8) - (slots_wide << 4);
+  end
+
+  // sample strobe, free running from reset
+  logic [1:0] strobe_phase;
+
+  always_ff @(posedge sys_clk)
+    if (!sys_rst_n)
+      strobe_phase <= '0;
+    else
+      strobe_phase <= strobe_phase + 1'b1;
+
+  // replay engine
+  logic        replay_on;
+  logic [20:0] replay_count;
+  logic        tx_start;
+  logic [31:0] stage_a;
+  logic [31:0] stage_b;
+  logic        staged;
+  logic [20:0] staged_index;
+  logic        pop_due;
+  logic        underflow;
+
+  assign pop_due           = replay_on && (strobe_phase == 2'd0 || strobe_phase == 2'd1);
+  assign mem_a_port_rd_pop = pop_due && mem_a_port_rd_valid;
+  assign underflow         = pop_due && !mem_a_port_rd_valid;
+
+  always_ff @(posedge sys_clk)
+    if (!sys_rst_n) begin
+      stage_a      <= '0;
+      stage_b      <= '0;
+      staged       <= 1'b0;
+      staged_index <= '0;
+      tx_strobe    <= 1'b0;
+      tx_data_a    <= '0;
+      tx_data_b    <= '0;
+      tx_start     <= 1'b0;
+    end else begin
+      if (pop_due && strobe_phase == 2'd0)
+        stage_a <= mem_a_port_rd_valid ? mem_a_port_rd_data : '0;
+      if (pop_due && strobe_phase == 2'd1)
+        stage_b <= mem_a_port_rd_valid ? mem_a_port_rd_data : '0;
+      if (strobe_phase == 2'd1) begin
+        staged       <= replay_on;
+        staged_index <= replay_count;
+      end
+
+      // hand both antennas over together in the strobe cycle
+      tx_strobe <= strobe_phase == 2'd2;
+      if (strobe_phase == 2'd2) begin
+        tx_data_a <= staged ? stage_a : '0;
+        tx_data_b <= staged ? stage_b : '0;
+        tx_start  <= staged && staged_index == 21'(offset_shadow);
+      end
+    end
+
+  // capture engine
+  logic        capture_on;
+  logic        capture_start;
+  logic        capture_enabled;
+  logic [1:0]  since_start;
+  logic [20:0] captured_a;
+  logic [20:0] captured_b;
+  logic [20:0] pairs_written;
+  logic        arrive_a;
+  logic        arrive_b;
+  logic        first_a;
+  logic        first_b;
+  logic [1:0]  phase_a;
+  logic [1:0]  phase_b;
+  logic [31:0] queue_a [4];
+  logic [31:0] queue_b [4];
+  logic [2:0]  level_a;
+  logic [2:0]  level_b;
+  logic        turn_b;
+  logic        take_a;
+  logic        take_b;
+  logic [2:0]  put_a;
+  logic [2:0]  get_a;
+  logic [2:0]  put_b;
+  logic [2:0]  get_b;
+  logic        pushed;
+  logic        overflow;
+  logic        capture_complete;
+  logic [6:0]  quiet_a;
+  logic [6:0]  quiet_b;
+  logic        stream_stopped;
+  logic        open_a;
+  logic        open_b;
+  logic        rx_valid_a_q;
+  logic        rx_valid_b_q;
+  logic [31:0] rx_data_a_q;
+  logic [31:0] rx_data_b_q;
+
+  // Compare the counts a clock late, because a port delivers at most every fourth clock.
+  always_ff @(posedge sys_clk) begin
+    open_a <= captured_a != samples_total;
+    open_b <= captured_b != samples_total;
+  end
+
+  // register the receive strobes before they reach the queues
+  always_ff @(posedge sys_clk) begin
+    rx_data_a_q <= rx_data_a;
+    rx_data_b_q <= rx_data_b;
+  end
+
+  always_ff @(posedge sys_clk)
+    if (!sys_rst_n) begin
+      rx_valid_a_q <= 1'b0;
+      rx_valid_b_q <= 1'b0;
+    end else begin
+      rx_valid_a_q <= rx_valid_a;
+      rx_valid_b_q <= rx_valid_b;
+    end
+
+  assign capture_start   = tx_strobe && tx_start;
+  assign capture_enabled = capture_on || capture_start;
+  assign arrive_a        = capture_enabled && rx_valid_a_q && open_a;
+  assign arrive_b        = capture_enabled && rx_valid_b_q && open_b;
+
+  // write port A then port B of each sample
+  assign take_a   = !turn_b && level_a != '0;
+  assign take_b   = turn_b && level_b != '0;
+  assign overflow = ((take_a || take_b) && mem_b_port_wr_full) ||
+                    (arrive_a && level_a == 3'd4) || (arrive_b && level_b == 3'd4);
+
+  // The end of capture is seen a clock late, which is harmless because both counts are full by then.
+  always_ff @(posedge sys_clk)
+    if (!sys_rst_n)
+      capture_complete <= 1'b0;
+    else
+      capture_complete <= capture_on && !open_a && !open_b && level_a == '0 && level_b == '0 &&
+                          !capture_complete;
+  assign stream_stopped   = capture_on && ((quiet_a == 7'(WATCHDOG) && open_a) ||
+                                           (quiet_b == 7'(WATCHDOG) && open_b));
+
+  // header words
+  logic [3:0]  header_index;
+  logic [31:0] header_word;
+  logic        header_push;
+  logic        header_stream;
+
+  always_comb begin
+    mem_b_port_wr_push = 1'b0;
+    mem_b_port_wr_data = '0;
+    if (header_push) begin
+      mem_b_port_wr_push = !mem_b_port_wr_full;
+      mem_b_port_wr_data = header_word;
+    end else if (take_a || take_b) begin
+      mem_b_port_wr_push = !mem_b_port_wr_full;
+      mem_b_port_wr_data = take_a ? queue_a[get_a[1:0]] : queue_b[get_b[1:0]];
+    end
+  end
+
+  // four-entry ring of each port
+  assign level_a = put_a - get_a;
+  assign level_b = put_b - get_b;
+  assign pushed  = (take_a || take_b) && !mem_b_port_wr_full;
+
+  always_ff @(posedge sys_clk) begin
+    if (arrive_a)
+      queue_a[put_a[1:0]] <= rx_data_a_q;
+    if (arrive_b)
+      queue_b[put_b[1:0]] <= rx_data_b_q;
+  end
+
+  always_ff @(posedge sys_clk)
+    if (!sys_rst_n || !capture_enabled) begin
+      put_a  <= '0;
+      get_a  <= '0;
+      put_b  <= '0;
+      get_b  <= '0;
+      turn_b <= 1'b0;
+    end else begin
+      put_a <= put_a + 3'(arrive_a);
+      put_b <= put_b + 3'(arrive_b);
+      get_a <= get_a + 3'(take_a && pushed);
+      get_b <= get_b + 3'(take_b && pushed);
+      if (pushed)
+        turn_b <= !turn_b;
+    end
+
+  // validity monitor
+  logic                  monitor_on;
+  logic [CAUSE_BITS-1:0] causes_now;
+  logic [CAUSE_BITS-1:0] causes_seen;
+  logic [CAUSE_BITS-1:0] invalid_cause;
+  logic                  burst_bad;
+
+  assign monitor_on = state == SEQ_ARMED || state == SEQ_REPLAY;
+
+  always_comb begin
+    causes_now              = '0;
+    causes_now[C_FIFO_A]    = rx_fifo_error_a;
+    causes_now[C_FIFO_B]    = rx_fifo_error_b;
+    causes_now[C_FRAME_A]   = rx_frame_error_a;
+    causes_now[C_FRAME_B]   = rx_frame_error_b;
+    causes_now[C_ALIGN_A]   = !rx_aligned_a;
+    causes_now[C_ALIGN_B]   = !rx_aligned_b;
+    causes_now[C_UNDERFLOW] = underflow;
+    causes_now[C_OVERFLOW]  = capture_enabled && overflow;
+    causes_now[C_CLOCK_A]   = rx_clock_lost_a;
+    causes_now[C_CLOCK_B]   = rx_clock_lost_b;
+    causes_now[C_PLL]       = !pll_locked_sys;
+    causes_now[C_ABORT]     = cmd_abort;
+    causes_now[C_STOPPED]   = stream_stopped;
+  end
+
+  // act on the causes a clock late to keep the state logic short
+  logic any_cause;
+
+  always_ff @(posedge sys_clk)
+    if (!sys_rst_n) begin
+      causes_seen <= '0;
+      any_cause   <= 1'b0;
+    end else begin
+      causes_seen <= causes_now;
+      any_cause   <= causes_now != '0;
+    end
+
+  assign burst_bad = monitor_on && any_cause;
+
+  // error counters
+  logic [15:0] fifo_errors_a;
+  logic [15:0] fifo_errors_b;
+  logic [15:0] frame_errors_a;
+  logic [15:0] frame_errors_b;
+  logic [15:0] underflows;
+  logic [15:0] overflows;
+
+  function automatic logic [15:0] bump(input logic [15:0] value, input logic hit);
+    return (hit && value != '1) ? value + 1'b1 : value;
+  endfunction
+
+  // figures of the last valid burst
+  logic        seen_valid;
+  logic [67:0] last_alignment;
+  logic [67:0] alignment_now;
+  logic        offset_changed;
+
+  logic        alignment_differs;
+
+  assign alignment_now  = {phase_a, phase_b, rx_figure_a, rx_figure_b};
+  assign offset_changed = seen_valid && alignment_differs;
+
+  // compare a clock late, the figures are stable long before capture ends
+  always_ff @(posedge sys_clk)
+    alignment_differs <= alignment_now != last_alignment;
+
+  // burst bookkeeping
+  logic [15:0] burst_count;
+  logic [31:0] stall_modulate;
+  logic [31:0] stall_cancel;
+  logic        capture_valid;
+  logic        cancel_finished;
+  logic        header_changed;
+  logic        accept_modulate;
+  logic        accept_arm;
+  logic        accept_cancel;
+  logic        idle_like;
+
+  assign idle_like = state == SEQ_IDLE || state == SEQ_READY || state == SEQ_CAPTURED || state == SEQ_INVALID ||
+                     state == SEQ_DONE;
+
+  assign accept_modulate = cmd_modulate && idle_like && core_up && !core_busy && !core_abort_seen;
+  assign accept_arm      = cmd_arm && (state == SEQ_READY || state == SEQ_CAPTURED || state == SEQ_INVALID);
+  assign accept_cancel   = cmd_cancel && state == SEQ_CAPTURED && core_up && !core_busy && !core_abort_seen;
+
+  always_comb begin
+    case (header_index)
+      4'd0:    header_word = HEADER_ID;
+      4'd1:    header_word = {16'd0, burst_count};
+      4'd2:    header_word = {17'd0, slots_shadow, 5'd0, header_changed, cancel_finished, capture_valid};
+      4'd3:    header_word = 32'(invalid_cause);
+      4'd4:    header_word = {22'd0, offset_shadow};
+      4'd5:    header_word = {22'd0, phase_b, 6'd0, phase_a};
+      4'd6:    header_word = rx_figure_a;
+      4'd7:    header_word = rx_figure_b;
+      4'd8:    header_word = {frame_errors_a, fifo_errors_a};
+      4'd9:    header_word = {frame_errors_b, fifo_errors_b};
+      4'd10:   header_word = {overflows, underflows};
+      4'd11:   header_word = {11'd0, replay_count};
+      4'd12:   header_word = {11'd0, pairs_written};
+      4'd13:   header_word = stall_modulate;
+      4'd14:   header_word = stall_cancel;
+      default: header_word = '0;
+    endcase
+  end
+
+  assign header_push    = state == SEQ_HEADER && phase == 2'd2;
+
+  // stream set-up
+  assign mem_a_port_write        = 1'b0;
+  assign mem_a_port_address      = SAMPLES_BASE;
+  assign mem_a_port_length       = sample_words;
+  assign mem_b_port_write        = 1'b1;
+  assign mem_b_port_address      = header_stream ? HEADER_BASE : CAPTURE_BASE;
+  assign mem_b_port_length       = header_stream ? 24'(HEADER_WORDS) : sample_words;
+  assign mem_a_core_read_address = TONES_BASE;
+  assign mem_a_core_read_length  = tone_words;
+  assign mem_a_core_write_address = SAMPLES_BASE;
+  assign mem_b_core_read_address = CAPTURE_BASE;
+  assign mem_b_core_read_length  = state == SEQ_CANCEL ? sample_words : '0;
+  assign mem_b_core_write_address = RESULT_BASE;
+  assign mem_a_core_write_enable = state == SEQ_MODULATE;
+  assign mem_b_core_write_enable = state == SEQ_CANCEL;
+
+  assign core_cmd_step  = state == SEQ_CANCEL ? STEP_CANCEL : STEP_MODULATE;
+  assign core_cmd_slots = slots_shadow;
+  assign core_cmd_valid = (state == SEQ_MODULATE || state == SEQ_CANCEL) && phase == 2'd2;
+
+  // state after the header
+  seq_state_t after_header;
+  logic       clear_burst;
+
+  always_ff @(posedge sys_clk)
+    if (!sys_rst_n) begin
+      state              <= SEQ_IDLE;
+      phase              <= '0;
+      settle             <= '0;
+      after_header       <= SEQ_IDLE;
+      slots_shadow       <= 7'd1;
+      offset_shadow      <= '0;
+      events             <= '0;
+      mem_a_port_start   <= 1'b0;
+      mem_a_port_stop    <= 1'b0;
+      mem_b_port_start   <= 1'b0;
+      mem_b_port_stop    <= 1'b0;
+      header_stream      <= 1'b0;
+      mem_a_core_start   <= 1'b0;
+      mem_a_core_stop    <= 1'b0;
+      mem_b_core_start   <= 1'b0;
+      mem_b_core_stop    <= 1'b0;
+      core_abort_request <= 1'b0;
+      replay_on          <= 1'b0;
+      replay_count       <= '0;
+      capture_on         <= 1'b0;
+      since_start        <= '0;
+      captured_a         <= '0;
+      captured_b         <= '0;
+      pairs_written      <= '0;
+      first_a            <= 1'b0;
+      first_b            <= 1'b0;
+      phase_a            <= '0;
+      phase_b            <= '0;
+      quiet_a            <= '0;
+      quiet_b            <= '0;
+      invalid_cause      <= '0;
+      fifo_errors_a      <= '0;
+      fifo_errors_b      <= '0;
+      frame_errors_a     <= '0;
+      frame_errors_b     <= '0;
+      underflows         <= '0;
+      overflows          <= '0;
+      seen_valid         <= 1'b0;
+      last_alignment     <= '0;
+      burst_count        <= '0;
+      stall_modulate     <= '0;
+      stall_cancel       <= '0;
+      capture_valid      <= 1'b0;
+      cancel_finished    <= 1'b0;
+      header_changed     <= 1'b0;
+      header_index       <= '0;
+      clear_burst        <= 1'b0;
+    end else begin
+      events           <= '0;
+      mem_a_port_start <= 1'b0;
+      mem_a_port_stop  <= 1'b0;
+      mem_b_port_start <= 1'b0;
+      mem_b_port_stop  <= 1'b0;
+      mem_a_core_start <= 1'b0;
+      mem_a_core_stop  <= 1'b0;
+      mem_b_core_start <= 1'b0;
+      mem_b_core_stop  <= 1'b0;
+      if (settle != '0)
+        settle <= settle - 1'b1;
+
+      // replay and capture counters
+      if (replay_on && strobe_phase == 2'd1) begin
+        replay_count <= replay_count + 1'b1;
+        if (replay_count == samples_last)
+          replay_on <= 1'b0;
+      end
+
+      if (capture_start)
+        capture_on <= 1'b1;
+      if (capture_enabled && since_start != 2'd3)
+        since_start <= since_start + (capture_on ? 2'd1 : 2'd0);
+      if (arrive_a) begin
+        captured_a <= captured_a + 1'b1;
+        quiet_a    <= '0;
+        if (!first_a) begin
+          first_a <= 1'b1;
+          phase_a <= capture_on ? since_start + 2'd1 : 2'd0;
+        end
+      end else if (capture_on && quiet_a != 7'(WATCHDOG)) begin
+        quiet_a <= quiet_a + 1'b1;
+      end
+      if (arrive_b) begin
+        captured_b <= captured_b + 1'b1;
+        quiet_b    <= '0;
+        if (!first_b) begin
+          first_b <= 1'b1;
+          phase_b <= capture_on ? since_start + 2'd1 : 2'd0;
+        end
+      end else if (capture_on && quiet_b != 7'(WATCHDOG)) begin
+        quiet_b <= quiet_b + 1'b1;
+      end
+      if (take_b && pushed)
+        pairs_written <= pairs_written + 1'b1;
+
+      // errors from arm to the end of capture
+      if (monitor_on) begin
+        fifo_errors_a  <= bump(fifo_errors_a, rx_fifo_error_a);
+        fifo_errors_b  <= bump(fifo_errors_b, rx_fifo_error_b);
+        frame_errors_a <= bump(frame_errors_a, rx_frame_error_a);
+        frame_errors_b <= bump(frame_errors_b, rx_frame_error_b);
+        underflows     <= bump(underflows, underflow);
+        overflows      <= bump(overflows, capture_enabled && overflow);
+      end
+
+      // Clear the burst figures one clock after the arm, to keep them off the command decode.
+      clear_burst <= 1'b0;
+      if (clear_burst) begin
+        invalid_cause  <= '0;
+        fifo_errors_a  <= '0;
+        fifo_errors_b  <= '0;
+        frame_errors_a <= '0;
+        frame_errors_b <= '0;
+        underflows     <= '0;
+        overflows      <= '0;
+        replay_count   <= '0;
+        captured_a     <= '0;
+        captured_b     <= '0;
+        pairs_written  <= '0;
+        first_a        <= 1'b0;
+        first_b        <= 1'b0;
+        phase_a        <= '0;
+        phase_b        <= '0;
+        since_start    <= '0;
+        quiet_a        <= '0;
+        quiet_b        <= '0;
+      end
+
+      case (state)
+        SEQ_IDLE, SEQ_READY, SEQ_CAPTURED, SEQ_INVALID, SEQ_DONE: begin
+          if (accept_modulate) begin
+            slots_shadow    <= burst_slots == '0 ? 7'd1 : burst_slots > 7'd80 ? 7'd80 : burst_slots;
+            offset_shadow   <= capture_offset;
+            stall_modulate  <= '0;
+            stall_cancel    <= '0;
+            cancel_finished <= 1'b0;
+            state           <= SEQ_MODULATE;
+            phase           <= '0;
+          end else if (accept_arm) begin
+            if (!pll_locked_sys || !rx_aligned_a || !rx_aligned_b) begin
+              events[EV_ARM_REFUSED] <= 1'b1;
+            end else begin
+              state            <= SEQ_ARMED;
+              phase            <= '0;
+              settle           <= 3'(SETTLE);
+              burst_count      <= burst_count + 1'b1;
+              clear_burst      <= 1'b1;
+              capture_valid    <= 1'b0;
+              cancel_finished  <= 1'b0;
+              stall_cancel     <= '0;
+              mem_a_port_start <= 1'b1;
+              mem_b_port_start <= 1'b1;
+              header_stream    <= 1'b0;
+            end
+          end else if (accept_cancel) begin
+            state <= SEQ_CANCEL;
+            phase <= '0;
+          end else if (cmd_modulate || cmd_arm || cmd_cancel) begin
+            events[EV_COMMAND_REFUSED] <= 1'b1;
+          end
+        end
+
+        // core steps: set up streams, wait for prefetch, command, wait for done
+        SEQ_MODULATE, SEQ_CANCEL: begin
+          if (cmd_abort || !pll_locked_sys || (phase == 2'd3 && core_abort_seen)) begin
+            state              <= SEQ_ABORT;
+            phase              <= '0;
+            core_abort_request <= 1'b1;
+            mem_a_core_stop    <= 1'b1;
+            mem_b_core_stop    <= 1'b1;
+          end else if (!core_up) begin
+            events[EV_CORE_RESET] <= 1'b1;
+            state                 <= SEQ_IDLE;
+            mem_a_core_stop       <= 1'b1;
+            mem_b_core_stop       <= 1'b1;
+          end else begin
+            case (phase)
+              2'd0: begin
+                mem_a_core_start <= 1'b1;
+                mem_b_core_start <= state == SEQ_CANCEL;
+                settle           <= 3'(SETTLE);
+                phase            <= 2'd1;
+              end
+              2'd1:
+                if (settle == '0 && mem_a_core_ready && (state == SEQ_MODULATE || mem_b_core_ready))
+                  phase <= 2'd2;
+              2'd2:
+                if (core_cmd_ready)
+                  phase <= 2'd3;
+              default:
+                if (core_done) begin
+                  mem_a_core_stop <= 1'b1;
+                  mem_b_core_stop <= state == SEQ_CANCEL;
+                  if (state == SEQ_MODULATE) begin
+                    stall_modulate            <= core_done_stalls;
+                    events[EV_MODULATE_DONE]  <= 1'b1;
+                    state                     <= SEQ_READY;
+                  end else begin
+                    stall_cancel    <= core_done_stalls;
+                    cancel_finished <= 1'b1;
+                    state           <= SEQ_HEADER;
+                    after_header    <= SEQ_DONE;
+                    phase           <= '0;
+                    settle          <= 3'(SETTLE);
+                  end
+                end
+            endcase
+          end
+        end
+
+        // wait for the replay prefetch and start on a strobe boundary
+        SEQ_ARMED:
+          if (burst_bad) begin
+            invalid_cause   <= causes_seen;
+            mem_a_port_stop <= 1'b1;
+            mem_b_port_stop <= 1'b1;
+            state           <= SEQ_HEADER;
+            after_header    <= SEQ_INVALID;
+            phase           <= '0;
+            settle          <= 3'(SETTLE);
+          end else if (settle == '0 && mem_a_port_ready && strobe_phase == 2'd3) begin
+            replay_on <= 1'b1;
+            state     <= SEQ_REPLAY;
+          end
+
+        SEQ_REPLAY:
+          if (burst_bad) begin
+            invalid_cause   <= causes_seen;
+            replay_on       <= 1'b0;
+            capture_on      <= 1'b0;
+            mem_a_port_stop <= 1'b1;
+            mem_b_port_stop <= 1'b1;
+            state           <= SEQ_HEADER;
+            after_header    <= SEQ_INVALID;
+            phase           <= '0;
+            settle          <= 3'(SETTLE);
+          end else if (capture_complete) begin
+            capture_on     <= 1'b0;
+            capture_valid  <= 1'b1;
+            header_changed <= offset_changed;
+            seen_valid     <= 1'b1;
+            last_alignment <= alignment_now;
+            events[EV_OFFSET_CHANGED] <= offset_changed;
+            state          <= SEQ_HEADER;
+            after_header   <= SEQ_CAPTURED;
+            phase          <= '0;
+            settle         <= 3'(SETTLE);
+          end
+
+        // write the burst header once the capture stream has drained
+        SEQ_HEADER:
+          if (cmd_abort) begin
+            mem_b_port_stop <= 1'b1;
+            state           <= SEQ_IDLE;
+          end else begin
+            case (phase)
+              2'd0:
+                if (mem_b_port_ready && settle == '0) begin
+                  mem_b_port_start   <= 1'b1;
+                  header_stream      <= 1'b1;
+                  header_index       <= '0;
+                  settle             <= 3'(SETTLE);
+                  phase              <= 2'd1;
+                end
+              2'd1:
+                if (settle == '0)
+                  phase <= 2'd2;
+              2'd2:
+                if (!mem_b_port_wr_full) begin
+                  header_index <= header_index + 1'b1;
+                  if (header_index == 4'(HEADER_WORDS - 1)) begin
+                    settle <= 3'(SETTLE);
+                    phase  <= 2'd3;
+                  end
+                end
+              default:
+                if (settle == '0 && mem_b_port_ready) begin
+                  state <= after_header;
+                  case (after_header)
+                    SEQ_CAPTURED: events[EV_BURST_CAPTURED] <= 1'b1;
+                    SEQ_INVALID:  events[EV_BURST_INVALID]  <= 1'b1;
+                    SEQ_DONE:     events[EV_CANCEL_DONE]    <= 1'b1;
+                    default: ;
+                  endcase
+                end
+            endcase
+          end
+
+        // hold the abort until the core has seen it and stopped
+        SEQ_ABORT:
+          if (!core_up) begin
+            core_abort_request     <= 1'b0;
+            events[EV_STEP_ABORTED] <= 1'b1;
+            state                  <= SEQ_IDLE;
+          end else begin
+            case (phase)
+              2'd0:
+                if (core_abort_seen && core_cmd_ready) begin
+                  core_abort_request <= 1'b0;
+                  phase              <= 2'd1;
+                end
+              default:
+                if (!core_abort_seen) begin
+                  events[EV_STEP_ABORTED] <= 1'b1;
+                  state                   <= SEQ_IDLE;
+                end
+            endcase
+          end
+
+        default: state <= SEQ_IDLE;
+      endcase
+    end
+
+  // figures for the registers
+  assign figures.state             = state;
+  assign figures.pll_locked        = pll_locked_sys;
+  assign figures.aligned_a         = rx_aligned_a;
+  assign figures.aligned_b         = rx_aligned_b;
+  assign figures.core_busy         = core_busy;
+  assign figures.core_abort        = core_abort_seen;
+  assign figures.invalid_cause     = invalid_cause;
+  assign figures.burst_count       = burst_count;
+  assign figures.stall_modulate    = stall_modulate;
+  assign figures.stall_cancel      = stall_cancel;
+  assign figures.fifo_errors_a     = fifo_errors_a;
+  assign figures.frame_errors_a    = frame_errors_a;
+  assign figures.fifo_errors_b     = fifo_errors_b;
+  assign figures.frame_errors_b    = frame_errors_b;
+  assign figures.replay_underflows = underflows;
+  assign figures.capture_overflows = overflows;
+  assign figures.phase_a           = phase_a;
+  assign figures.phase_b           = phase_b;
+  assign figures.samples_replayed  = replay_count;
+  assign figures.samples_captured  = pairs_written;
+
+endmodule
