@@ -160,8 +160,9 @@ The demodulator of receive antenna *r* takes the 1,024 capture samples
 
 for every symbol of every slot, where WO is the window offset (0 to 72). It
 runs the forward transform and gives y_r(t) = Y[b(t)] for t = 0..611 in tone
-order. Every capture sample is read exactly once, including the prefix
-samples that no window uses. A window offset WO advances the window into the
+order. Every capture sample is read exactly once, including the samples that
+no window uses (the first cp(m) - WO samples of each symbol and, when WO is
+above zero, its last WO samples). A window offset WO advances the window into the
 prefix, so the channel that the estimator sees includes a linear phase of
 WO samples across the tones.
 
