@@ -90,8 +90,9 @@ only the ``syn_useioff`` attribute is removed and the drivers become logic.
 Open
 ----
 
-The sequencer still misses 164 MHz on the committed seed by 1.2%. One netlist
-before the last was run on seeds 1 to 6 and gave 168.75, 157.80, 171.76,
+After these runs the sequencer still missed 164 MHz on the committed seed by
+1.2%, which the state rewrite below has since closed. One netlist before the
+last was run on seeds 1 to 6 and gave 168.75, 157.80, 171.76,
 174.58, 152.56 and 169.23 MHz, so it passes on some seeds and not on others.
 Every remaining critical path runs from the binary state register through its
 decode into a load enable, with most of the delay in routing. A one-hot state
@@ -101,3 +102,85 @@ that the unit runs at in the full design.
 Only one seed was run for the other units, and hold was not reported
 separately out of context. The figures come from ``report.json`` of each run
 and were judged by ``tb/host/ooc_check.py``.
+
+Sequencer state rewrite
+-----------------------
+
+On the committed seed the worst path of ``shell_sequencer`` started at the
+binary state register. It went through the decode of the armed and replay
+states, the burst-fault test and the select of the state after the header, and
+ended at the enable of ``capture_valid``. Three of its four routing hops
+crossed about twenty columns, because the decoded state drove most of the
+unit. Other seeds ended at the settle counter through the decode of the
+modulate step.
+
+::
+
+  Info:   clk-to-q  0.46  0.46 Source state_TRELLIS_FF_Q.Q
+  Info:    routing  1.51  3.74 Net after_header_TRELLIS_FF_Q_2_DI[1] (45,6) -> (23,5)
+  Info:    routing  1.67  5.62 Net after_header_TRELLIS_FF_Q_2_DI_LUT4_D_Z[0] (23,5) -> (45,6)
+  Info: 1.29 ns logic, 4.88 ns routing
+  ERROR: Max frequency for clock 'sys_clk': 161.97 MHz (FAIL at 164.02 MHz)
+
+The state is now held one-hot. These decodes were taken off the state logic:
+
+* Four flags (idle-like states, states that take an arm, core steps, armed or
+  replay) are registered together with the state.
+* The state after the header is held as three flags.
+* A registered flag shows that the settle count has run out.
+* The sample strobe phase is a one-hot ring of four flip-flops.
+* The end-of-replay and capture-offset compares are registered one clock
+  before they are used, and the capture start is a register of its own.
+* The empty and full flags of each receive ring are registered from the next
+  level, so the take and overflow decodes start at flip-flops.
+
+The binary state code in the figures is encoded from the one-hot register. No
+output moves by a clock, and ``make host-test`` passes 75 of 75 checks without
+a change to the testbench. A random testbench outside the repository compared
+every output of the new and the previous RTL in every clock, over 90 million
+clocks in Verilator and 300,000 in Icarus, with no difference. It found both
+faults that were planted in copies of the new RTL.
+
+A second form, in which every state bit is written from named transitions
+with no enable shared by the state register, was also tried. It reached only
+166.25 MHz on the committed seed and 163.40 MHz on seed 2, so it was dropped.
+
+The worst path of the committed seed is now the 21-bit compare of the port B
+capture count with the burst length, which is registered already.
+
+::
+
+  Info:   clk-to-q  0.46  0.46 Source captured_b_TRELLIS_FF_Q_5.Q
+  Info: 1.50 ns logic, 3.74 ns routing
+  Info: Max frequency for clock 'sys_clk': 190.80 MHz (PASS at 164.02 MHz)
+
+The four seeds below were placed and routed side by side from one netlist
+each. The committed seed is the one ``make host-ooc`` uses, with no ``--seed``
+option. Seeds 1 to 3 ran the same command with ``--seed``.
+
+.. list-table:: ``shell_sequencer`` on ``sys_clk``, target 164 MHz
+   :header-rows: 1
+
+   * - Seed
+     - Before (MHz)
+     - After (MHz)
+   * - committed
+     - 161.97
+     - 190.80
+   * - 1
+     - 152.00
+     - 179.79
+   * - 2
+     - 155.69
+     - 182.05
+   * - 3
+     - 163.19
+     - 178.25
+
+Seeds 4 to 9 on the new netlist gave 170.85, 181.42, 185.77, 180.54, 176.24
+and 173.73 MHz. The unit grew from 929 to 948 LUT4s and went from 734 to 731
+flip-flops. The other five units were run again in the same ``make
+host-ooc`` and gave the figures of the first table, and the run ended with
+6 passed, 0 failed. Hold was not reported
+separately out of context, and the sequencer was not timed inside the full
+design in this run.

@@ -120,10 +120,30 @@ module shell_sequencer
     .clk (sys_clk), .rst_n (sys_rst_n), .d (pll_locked), .q (pll_locked_sys)
   );
 
+  // Hold the state one-hot and register the flags of the state groups with it, so that no decode of
+  // several states sits in front of an enable. The binary code is encoded from it for the figures.
+  localparam int STATES = int'(SEQ_ABORT) + 1;
+
+  logic [STATES-1:0]   state_hot;
+  logic                idle_like;
+  logic                arm_allowed;
+  logic                core_step;
+  logic                monitor_on;
+  logic [1:0]          phase;
+  logic [2:0]          settle;
+  logic                settled;
+  logic [3:0]          state_code;
+  seq_state_t          state;
+
+  always_comb begin
+    state_code = '0;
+    for (int index = 0; index < STATES; index++)
+      state_code |= state_hot[index] ? 4'(index) : 4'd0;
+  end
+
+  assign state = seq_state_t'(state_code);
+
   // burst shadows and stream sizes
-  seq_state_t  state;
-  logic [1:0]  phase;
-  logic [2:0]  settle;
   logic [6:0]  slots_shadow;
   logic [9:0]  offset_shadow;
   logic [20:0] samples_total;
@@ -144,62 +164,67 @@ module shell_sequencer
     tone_words    <= (slots_wide << 14) + (slots_wide << 9) + (slots_wide << 8) - (slots_wide << 4);
   end
 
-  // sample strobe, free running from reset
-  logic [1:0] strobe_phase;
+  // sample strobe, one-hot and free running from reset
+  logic [3:0] strobe_phase;
 
   always_ff @(posedge sys_clk)
     if (!sys_rst_n)
-      strobe_phase <= '0;
+      strobe_phase <= 4'b0001;
     else
-      strobe_phase <= strobe_phase + 1'b1;
+      strobe_phase <= {strobe_phase[2:0], strobe_phase[3]};
 
   // replay engine
   logic        replay_on;
   logic [20:0] replay_count;
-  logic        tx_start;
+  logic        replay_last;
+  logic        capture_start;
   logic [31:0] stage_a;
   logic [31:0] stage_b;
   logic        staged;
-  logic [20:0] staged_index;
+  logic        staged_at_offset;
   logic        pop_due;
   logic        underflow;
 
-  assign pop_due           = replay_on && (strobe_phase == 2'd0 || strobe_phase == 2'd1);
+  assign pop_due           = replay_on && (strobe_phase[0] || strobe_phase[1]);
   assign mem_a_port_rd_pop = pop_due && mem_a_port_rd_valid;
   assign underflow         = pop_due && !mem_a_port_rd_valid;
 
+  // Compare the replay count a clock early. It only moves in strobe phase 1, so the compare made in
+  // phase 0 holds for the step that follows.
+  always_ff @(posedge sys_clk)
+    replay_last <= replay_count == samples_last;
+
   always_ff @(posedge sys_clk)
     if (!sys_rst_n) begin
-      stage_a      <= '0;
-      stage_b      <= '0;
-      staged       <= 1'b0;
-      staged_index <= '0;
-      tx_strobe    <= 1'b0;
-      tx_data_a    <= '0;
-      tx_data_b    <= '0;
-      tx_start     <= 1'b0;
+      stage_a          <= '0;
+      stage_b          <= '0;
+      staged           <= 1'b0;
+      staged_at_offset <= 1'b0;
+      tx_strobe        <= 1'b0;
+      tx_data_a        <= '0;
+      tx_data_b        <= '0;
+      capture_start    <= 1'b0;
     end else begin
-      if (pop_due && strobe_phase == 2'd0)
+      if (pop_due && strobe_phase[0])
         stage_a <= mem_a_port_rd_valid ? mem_a_port_rd_data : '0;
-      if (pop_due && strobe_phase == 2'd1)
+      if (pop_due && strobe_phase[1])
         stage_b <= mem_a_port_rd_valid ? mem_a_port_rd_data : '0;
-      if (strobe_phase == 2'd1) begin
-        staged       <= replay_on;
-        staged_index <= replay_count;
+      if (strobe_phase[1]) begin
+        staged           <= replay_on;
+        staged_at_offset <= replay_count == 21'(offset_shadow);
       end
 
       // hand both antennas over together in the strobe cycle
-      tx_strobe <= strobe_phase == 2'd2;
-      if (strobe_phase == 2'd2) begin
+      tx_strobe     <= strobe_phase[2];
+      capture_start <= strobe_phase[2] && staged && staged_at_offset;
+      if (strobe_phase[2]) begin
         tx_data_a <= staged ? stage_a : '0;
         tx_data_b <= staged ? stage_b : '0;
-        tx_start  <= staged && staged_index == 21'(offset_shadow);
       end
     end
 
   // capture engine
   logic        capture_on;
-  logic        capture_start;
   logic        capture_enabled;
   logic [1:0]  since_start;
   logic [20:0] captured_a;
@@ -215,6 +240,10 @@ module shell_sequencer
   logic [31:0] queue_b [4];
   logic [2:0]  level_a;
   logic [2:0]  level_b;
+  logic        empty_a;
+  logic        empty_b;
+  logic        full_a;
+  logic        full_b;
   logic        turn_b;
   logic        take_a;
   logic        take_b;
@@ -256,24 +285,22 @@ module shell_sequencer
       rx_valid_b_q <= rx_valid_b;
     end
 
-  assign capture_start   = tx_strobe && tx_start;
   assign capture_enabled = capture_on || capture_start;
   assign arrive_a        = capture_enabled && rx_valid_a_q && open_a;
   assign arrive_b        = capture_enabled && rx_valid_b_q && open_b;
 
   // write port A then port B of each sample
-  assign take_a   = !turn_b && level_a != '0;
-  assign take_b   = turn_b && level_b != '0;
+  assign take_a   = !turn_b && !empty_a;
+  assign take_b   = turn_b && !empty_b;
   assign overflow = ((take_a || take_b) && mem_b_port_wr_full) ||
-                    (arrive_a && level_a == 3'd4) || (arrive_b && level_b == 3'd4);
+                    (arrive_a && full_a) || (arrive_b && full_b);
 
   // The end of capture is seen a clock late, which is harmless because both counts are full by then.
   always_ff @(posedge sys_clk)
     if (!sys_rst_n)
       capture_complete <= 1'b0;
     else
-      capture_complete <= capture_on && !open_a && !open_b && level_a == '0 && level_b == '0 &&
-                          !capture_complete;
+      capture_complete <= capture_on && !open_a && !open_b && empty_a && empty_b && !capture_complete;
   assign stream_stopped   = capture_on && ((quiet_a == 7'(WATCHDOG) && open_a) ||
                                            (quiet_b == 7'(WATCHDOG) && open_b));
 
@@ -296,9 +323,14 @@ module shell_sequencer
   end
 
   // four-entry ring of each port
-  assign level_a = put_a - get_a;
-  assign level_b = put_b - get_b;
-  assign pushed  = (take_a || take_b) && !mem_b_port_wr_full;
+  logic [2:0] level_next_a;
+  logic [2:0] level_next_b;
+
+  assign level_a      = put_a - get_a;
+  assign level_b      = put_b - get_b;
+  assign pushed       = (take_a || take_b) && !mem_b_port_wr_full;
+  assign level_next_a = level_a + 3'(arrive_a) - 3'(take_a && pushed);
+  assign level_next_b = level_b + 3'(arrive_b) - 3'(take_b && pushed);
 
   always_ff @(posedge sys_clk) begin
     if (arrive_a)
@@ -309,11 +341,15 @@ module shell_sequencer
 
   always_ff @(posedge sys_clk)
     if (!sys_rst_n || !capture_enabled) begin
-      put_a  <= '0;
-      get_a  <= '0;
-      put_b  <= '0;
-      get_b  <= '0;
-      turn_b <= 1'b0;
+      put_a   <= '0;
+      get_a   <= '0;
+      put_b   <= '0;
+      get_b   <= '0;
+      turn_b  <= 1'b0;
+      empty_a <= 1'b1;
+      empty_b <= 1'b1;
+      full_a  <= 1'b0;
+      full_b  <= 1'b0;
     end else begin
       put_a <= put_a + 3'(arrive_a);
       put_b <= put_b + 3'(arrive_b);
@@ -321,16 +357,19 @@ module shell_sequencer
       get_b <= get_b + 3'(take_b && pushed);
       if (pushed)
         turn_b <= !turn_b;
+
+      // Register the level flags from the next level, so that the take and overflow decodes start at
+      // a flip-flop instead of the pointer subtraction.
+      empty_a <= level_next_a == '0;
+      empty_b <= level_next_b == '0;
+      full_a  <= level_next_a == 3'd4;
+      full_b  <= level_next_b == 3'd4;
     end
 
   // validity monitor
-  logic                  monitor_on;
   logic [CAUSE_BITS-1:0] causes_now;
   logic [CAUSE_BITS-1:0] causes_seen;
   logic [CAUSE_BITS-1:0] invalid_cause;
-  logic                  burst_bad;
-
-  assign monitor_on = state == SEQ_ARMED || state == SEQ_REPLAY;
 
   always_comb begin
     causes_now              = '0;
@@ -360,8 +399,6 @@ module shell_sequencer
       causes_seen <= causes_now;
       any_cause   <= causes_now != '0;
     end
-
-  assign burst_bad = monitor_on && any_cause;
 
   // error counters
   logic [15:0] fifo_errors_a;
@@ -400,14 +437,10 @@ module shell_sequencer
   logic        accept_modulate;
   logic        accept_arm;
   logic        accept_cancel;
-  logic        idle_like;
-
-  assign idle_like = state == SEQ_IDLE || state == SEQ_READY || state == SEQ_CAPTURED || state == SEQ_INVALID ||
-                     state == SEQ_DONE;
 
   assign accept_modulate = cmd_modulate && idle_like && core_up && !core_busy && !core_abort_seen;
-  assign accept_arm      = cmd_arm && (state == SEQ_READY || state == SEQ_CAPTURED || state == SEQ_INVALID);
-  assign accept_cancel   = cmd_cancel && state == SEQ_CAPTURED && core_up && !core_busy && !core_abort_seen;
+  assign accept_arm      = cmd_arm && arm_allowed;
+  assign accept_cancel   = cmd_cancel && state_hot[SEQ_CAPTURED] && core_up && !core_busy && !core_abort_seen;
 
   always_comb begin
     case (header_index)
@@ -430,38 +463,69 @@ module shell_sequencer
     endcase
   end
 
-  assign header_push    = state == SEQ_HEADER && phase == 2'd2;
+  assign header_push = state_hot[SEQ_HEADER] && phase == 2'd2;
 
   // stream set-up
-  assign mem_a_port_write        = 1'b0;
-  assign mem_a_port_address      = SAMPLES_BASE;
-  assign mem_a_port_length       = sample_words;
-  assign mem_b_port_write        = 1'b1;
-  assign mem_b_port_address      = header_stream ? HEADER_BASE : CAPTURE_BASE;
-  assign mem_b_port_length       = header_stream ? 24'(HEADER_WORDS) : sample_words;
-  assign mem_a_core_read_address = TONES_BASE;
-  assign mem_a_core_read_length  = tone_words;
+  assign mem_a_port_write         = 1'b0;
+  assign mem_a_port_address       = SAMPLES_BASE;
+  assign mem_a_port_length        = sample_words;
+  assign mem_b_port_write         = 1'b1;
+  assign mem_b_port_address       = header_stream ? HEADER_BASE : CAPTURE_BASE;
+  assign mem_b_port_length        = header_stream ? 24'(HEADER_WORDS) : sample_words;
+  assign mem_a_core_read_address  = TONES_BASE;
+  assign mem_a_core_read_length   = tone_words;
   assign mem_a_core_write_address = SAMPLES_BASE;
-  assign mem_b_core_read_address = CAPTURE_BASE;
-  assign mem_b_core_read_length  = state == SEQ_CANCEL ? sample_words : '0;
+  assign mem_b_core_read_address  = CAPTURE_BASE;
+  assign mem_b_core_read_length   = state_hot[SEQ_CANCEL] ? sample_words : '0;
   assign mem_b_core_write_address = RESULT_BASE;
-  assign mem_a_core_write_enable = state == SEQ_MODULATE;
-  assign mem_b_core_write_enable = state == SEQ_CANCEL;
+  assign mem_a_core_write_enable  = state_hot[SEQ_MODULATE];
+  assign mem_b_core_write_enable  = state_hot[SEQ_CANCEL];
 
-  assign core_cmd_step  = state == SEQ_CANCEL ? STEP_CANCEL : STEP_MODULATE;
+  assign core_cmd_step  = state_hot[SEQ_CANCEL] ? STEP_CANCEL : STEP_MODULATE;
   assign core_cmd_slots = slots_shadow;
-  assign core_cmd_valid = (state == SEQ_MODULATE || state == SEQ_CANCEL) && phase == 2'd2;
+  assign core_cmd_valid = core_step && phase == 2'd2;
 
-  // state after the header
-  seq_state_t after_header;
-  logic       clear_burst;
+  // state after the header, one-hot
+  logic after_captured;
+  logic after_invalid;
+  logic after_done;
+  logic clear_burst;
+
+  // move to a state with its grouped flags
+  task automatic enter(input seq_state_t next);
+    state_hot   <= STATES'(1) << next;
+    idle_like   <= next == SEQ_IDLE || next == SEQ_READY || next == SEQ_CAPTURED || next == SEQ_INVALID ||
+                   next == SEQ_DONE;
+    arm_allowed <= next == SEQ_READY || next == SEQ_CAPTURED || next == SEQ_INVALID;
+    core_step   <= next == SEQ_MODULATE || next == SEQ_CANCEL;
+    monitor_on  <= next == SEQ_ARMED || next == SEQ_REPLAY;
+  endtask
+
+  // start the settle count
+  task automatic start_settle();
+    settle  <= 3'(SETTLE);
+    settled <= 1'b0;
+  endtask
+
+  // write the header, then move on to the given state
+  task automatic enter_header(input seq_state_t next);
+    enter(SEQ_HEADER);
+    phase          <= '0;
+    after_captured <= next == SEQ_CAPTURED;
+    after_invalid  <= next == SEQ_INVALID;
+    after_done     <= next == SEQ_DONE;
+    start_settle();
+  endtask
 
   always_ff @(posedge sys_clk)
     if (!sys_rst_n) begin
-      state              <= SEQ_IDLE;
+      enter(SEQ_IDLE);
       phase              <= '0;
       settle             <= '0;
-      after_header       <= SEQ_IDLE;
+      settled            <= 1'b1;
+      after_captured     <= 1'b0;
+      after_invalid      <= 1'b0;
+      after_done         <= 1'b0;
       slots_shadow       <= 7'd1;
       offset_shadow      <= '0;
       events             <= '0;
@@ -515,13 +579,15 @@ module shell_sequencer
       mem_a_core_stop  <= 1'b0;
       mem_b_core_start <= 1'b0;
       mem_b_core_stop  <= 1'b0;
-      if (settle != '0)
-        settle <= settle - 1'b1;
+      if (!settled) begin
+        settle  <= settle - 1'b1;
+        settled <= settle == 3'd1;
+      end
 
       // replay and capture counters
-      if (replay_on && strobe_phase == 2'd1) begin
+      if (replay_on && strobe_phase[1]) begin
         replay_count <= replay_count + 1'b1;
-        if (replay_count == samples_last)
+        if (replay_last)
           replay_on <= 1'b0;
       end
 
@@ -585,23 +651,23 @@ module shell_sequencer
         quiet_b        <= '0;
       end
 
-      case (state)
-        SEQ_IDLE, SEQ_READY, SEQ_CAPTURED, SEQ_INVALID, SEQ_DONE: begin
+      unique case (1'b1)
+        idle_like: begin
           if (accept_modulate) begin
             slots_shadow    <= burst_slots == '0 ? 7'd1 : burst_slots > 7'd80 ? 7'd80 : burst_slots;
             offset_shadow   <= capture_offset;
             stall_modulate  <= '0;
             stall_cancel    <= '0;
             cancel_finished <= 1'b0;
-            state           <= SEQ_MODULATE;
+            enter(SEQ_MODULATE);
             phase           <= '0;
           end else if (accept_arm) begin
             if (!pll_locked_sys || !rx_aligned_a || !rx_aligned_b) begin
               events[EV_ARM_REFUSED] <= 1'b1;
             end else begin
-              state            <= SEQ_ARMED;
+              enter(SEQ_ARMED);
               phase            <= '0;
-              settle           <= 3'(SETTLE);
+              start_settle();
               burst_count      <= burst_count + 1'b1;
               clear_burst      <= 1'b1;
               capture_valid    <= 1'b0;
@@ -612,7 +678,7 @@ module shell_sequencer
               header_stream    <= 1'b0;
             end
           end else if (accept_cancel) begin
-            state <= SEQ_CANCEL;
+            enter(SEQ_CANCEL);
             phase <= '0;
           end else if (cmd_modulate || cmd_arm || cmd_cancel) begin
             events[EV_COMMAND_REFUSED] <= 1'b1;
@@ -620,28 +686,28 @@ module shell_sequencer
         end
 
         // core steps: set up streams, wait for prefetch, command, wait for done
-        SEQ_MODULATE, SEQ_CANCEL: begin
+        core_step: begin
           if (cmd_abort || !pll_locked_sys || (phase == 2'd3 && core_abort_seen)) begin
-            state              <= SEQ_ABORT;
+            enter(SEQ_ABORT);
             phase              <= '0;
             core_abort_request <= 1'b1;
             mem_a_core_stop    <= 1'b1;
             mem_b_core_stop    <= 1'b1;
           end else if (!core_up) begin
             events[EV_CORE_RESET] <= 1'b1;
-            state                 <= SEQ_IDLE;
+            enter(SEQ_IDLE);
             mem_a_core_stop       <= 1'b1;
             mem_b_core_stop       <= 1'b1;
           end else begin
             case (phase)
               2'd0: begin
                 mem_a_core_start <= 1'b1;
-                mem_b_core_start <= state == SEQ_CANCEL;
-                settle           <= 3'(SETTLE);
+                mem_b_core_start <= state_hot[SEQ_CANCEL];
+                start_settle();
                 phase            <= 2'd1;
               end
               2'd1:
-                if (settle == '0 && mem_a_core_ready && (state == SEQ_MODULATE || mem_b_core_ready))
+                if (settled && mem_a_core_ready && (state_hot[SEQ_MODULATE] || mem_b_core_ready))
                   phase <= 2'd2;
               2'd2:
                 if (core_cmd_ready)
@@ -649,18 +715,15 @@ module shell_sequencer
               default:
                 if (core_done) begin
                   mem_a_core_stop <= 1'b1;
-                  mem_b_core_stop <= state == SEQ_CANCEL;
-                  if (state == SEQ_MODULATE) begin
-                    stall_modulate            <= core_done_stalls;
-                    events[EV_MODULATE_DONE]  <= 1'b1;
-                    state                     <= SEQ_READY;
+                  mem_b_core_stop <= state_hot[SEQ_CANCEL];
+                  if (state_hot[SEQ_MODULATE]) begin
+                    stall_modulate           <= core_done_stalls;
+                    events[EV_MODULATE_DONE] <= 1'b1;
+                    enter(SEQ_READY);
                   end else begin
                     stall_cancel    <= core_done_stalls;
                     cancel_finished <= 1'b1;
-                    state           <= SEQ_HEADER;
-                    after_header    <= SEQ_DONE;
-                    phase           <= '0;
-                    settle          <= 3'(SETTLE);
+                    enter_header(SEQ_DONE);
                   end
                 end
             endcase
@@ -668,89 +731,83 @@ module shell_sequencer
         end
 
         // wait for the replay prefetch and start on a strobe boundary
-        SEQ_ARMED:
-          if (burst_bad) begin
+        state_hot[SEQ_ARMED]:
+          if (any_cause) begin
             invalid_cause   <= causes_seen;
             mem_a_port_stop <= 1'b1;
             mem_b_port_stop <= 1'b1;
-            state           <= SEQ_HEADER;
-            after_header    <= SEQ_INVALID;
-            phase           <= '0;
-            settle          <= 3'(SETTLE);
-          end else if (settle == '0 && mem_a_port_ready && strobe_phase == 2'd3) begin
+            enter_header(SEQ_INVALID);
+          end else if (settled && mem_a_port_ready && strobe_phase[3]) begin
             replay_on <= 1'b1;
-            state     <= SEQ_REPLAY;
+            enter(SEQ_REPLAY);
           end
 
-        SEQ_REPLAY:
-          if (burst_bad) begin
+        state_hot[SEQ_REPLAY]:
+          if (any_cause) begin
             invalid_cause   <= causes_seen;
             replay_on       <= 1'b0;
             capture_on      <= 1'b0;
             mem_a_port_stop <= 1'b1;
             mem_b_port_stop <= 1'b1;
-            state           <= SEQ_HEADER;
-            after_header    <= SEQ_INVALID;
-            phase           <= '0;
-            settle          <= 3'(SETTLE);
+            enter_header(SEQ_INVALID);
           end else if (capture_complete) begin
-            capture_on     <= 1'b0;
-            capture_valid  <= 1'b1;
-            header_changed <= offset_changed;
-            seen_valid     <= 1'b1;
-            last_alignment <= alignment_now;
+            capture_on                <= 1'b0;
+            capture_valid             <= 1'b1;
+            header_changed            <= offset_changed;
+            seen_valid                <= 1'b1;
+            last_alignment            <= alignment_now;
             events[EV_OFFSET_CHANGED] <= offset_changed;
-            state          <= SEQ_HEADER;
-            after_header   <= SEQ_CAPTURED;
-            phase          <= '0;
-            settle         <= 3'(SETTLE);
+            enter_header(SEQ_CAPTURED);
           end
 
         // write the burst header once the capture stream has drained
-        SEQ_HEADER:
+        state_hot[SEQ_HEADER]:
           if (cmd_abort) begin
             mem_b_port_stop <= 1'b1;
-            state           <= SEQ_IDLE;
+            enter(SEQ_IDLE);
           end else begin
             case (phase)
               2'd0:
-                if (mem_b_port_ready && settle == '0) begin
-                  mem_b_port_start   <= 1'b1;
-                  header_stream      <= 1'b1;
-                  header_index       <= '0;
-                  settle             <= 3'(SETTLE);
-                  phase              <= 2'd1;
+                if (mem_b_port_ready && settled) begin
+                  mem_b_port_start <= 1'b1;
+                  header_stream    <= 1'b1;
+                  header_index     <= '0;
+                  start_settle();
+                  phase            <= 2'd1;
                 end
               2'd1:
-                if (settle == '0)
+                if (settled)
                   phase <= 2'd2;
               2'd2:
                 if (!mem_b_port_wr_full) begin
                   header_index <= header_index + 1'b1;
                   if (header_index == 4'(HEADER_WORDS - 1)) begin
-                    settle <= 3'(SETTLE);
-                    phase  <= 2'd3;
+                    start_settle();
+                    phase <= 2'd3;
                   end
                 end
               default:
-                if (settle == '0 && mem_b_port_ready) begin
-                  state <= after_header;
-                  case (after_header)
-                    SEQ_CAPTURED: events[EV_BURST_CAPTURED] <= 1'b1;
-                    SEQ_INVALID:  events[EV_BURST_INVALID]  <= 1'b1;
-                    SEQ_DONE:     events[EV_CANCEL_DONE]    <= 1'b1;
-                    default: ;
-                  endcase
+                if (settled && mem_b_port_ready) begin
+                  if (after_captured) begin
+                    events[EV_BURST_CAPTURED] <= 1'b1;
+                    enter(SEQ_CAPTURED);
+                  end else if (after_invalid) begin
+                    events[EV_BURST_INVALID] <= 1'b1;
+                    enter(SEQ_INVALID);
+                  end else if (after_done) begin
+                    events[EV_CANCEL_DONE] <= 1'b1;
+                    enter(SEQ_DONE);
+                  end
                 end
             endcase
           end
 
         // hold the abort until the core has seen it and stopped
-        SEQ_ABORT:
+        state_hot[SEQ_ABORT]:
           if (!core_up) begin
-            core_abort_request     <= 1'b0;
+            core_abort_request      <= 1'b0;
             events[EV_STEP_ABORTED] <= 1'b1;
-            state                  <= SEQ_IDLE;
+            enter(SEQ_IDLE);
           end else begin
             case (phase)
               2'd0:
@@ -761,12 +818,12 @@ module shell_sequencer
               default:
                 if (!core_abort_seen) begin
                   events[EV_STEP_ABORTED] <= 1'b1;
-                  state                   <= SEQ_IDLE;
+                  enter(SEQ_IDLE);
                 end
             endcase
           end
 
-        default: state <= SEQ_IDLE;
+        default: ;
       endcase
     end
 
