@@ -313,8 +313,8 @@ Widths
      - below 2^55
      - below 2^35, 36 bits signed
    * - D (Q.16)
-     - below 2^70
-     - below 2^54, 54 bits unsigned
+     - below 2^72
+     - below 2^56, 56 bits unsigned
    * - N re, im (Q.24)
      - below 2^69
      - below 2^53, 54 bits signed
