@@ -125,6 +125,8 @@ in :doc:`pin_plan` gives every pin.
 
 .. include:: spec/sdram.rst
 
+.. include:: spec/sdram_budget.rst
+
 .. include:: spec/sequencer.rst
 
 .. include:: spec/host.rst

@@ -1,0 +1,215 @@
+Clock-domain crossings
+======================
+
+Every signal that passes from one clock domain to another goes through one of
+the primitives in ``rtl/lib``. Each primitive has two halves, one on each
+clock, and every path from one half into the other ends on a synchronizer of
+two flip-flops or on a register that a synchronized flag enables. The first
+flip-flop of every synchronizer is named ``*_sync_meta`` and the second
+``*_sync``, so a report script can find every crossing path by name.
+
+.. list-table:: Primitives
+   :header-rows: 1
+
+   * - Module
+     - Use
+     - Guarantee
+   * - ``lib_reset_sync``
+     - reset of a domain
+     - ``rst_n_out`` falls as soon as ``arst_n`` falls and rises on the
+       second rising edge of ``clk`` after ``arst_n`` has risen
+   * - ``lib_sync_bit``
+     - slow level (status, lock, enable)
+     - ``q`` follows ``d`` two or three clocks later. Two bits synchronized
+       separately can be seen in either order
+   * - ``cdc_fifo``
+     - word stream
+     - every word written is read once, in order, unless a reset discards it
+   * - ``cdc_handshake``
+     - single word (register access, command)
+     - every word accepted by the source is delivered once, unless a reset
+       discards it
+   * - ``cdc_pulse``
+     - event
+     - every pulse accepted by the source gives exactly one ``dst_pulse``,
+       if pulses are spaced as given below
+
+Ports
+-----
+
+.. list-table:: ``cdc_fifo`` (parameters ``WIDTH``, ``ADDR_BITS``)
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Meaning
+   * - ``wr_en``, ``wr_data``
+     - ``wr_clk``
+     - write ``wr_data`` in this clock unless ``wr_full`` is high
+   * - ``wr_full``
+     - ``wr_clk``
+     - the FIFO holds 2^ADDR_BITS words, or the crossing is closed
+   * - ``wr_level``
+     - ``wr_clk``
+     - words held, as the write side knows it (never fewer than the read
+       side still holds). Zero while the crossing is closed
+   * - ``rd_data``, ``rd_empty``
+     - ``rd_clk``
+     - show-ahead head of the FIFO, valid while ``rd_empty`` is low
+   * - ``rd_en``
+     - ``rd_clk``
+     - pop the head in this clock unless ``rd_empty`` is high
+   * - ``rd_level``
+     - ``rd_clk``
+     - words visible to the read side. ``rd_empty`` is high exactly when it
+       is zero or the crossing is closed
+
+The flags and levels are registers on their own clock. A word written on a
+``wr_clk`` edge is visible at the read side four or five ``rd_clk`` edges
+later, and a popped slot is free at the write side four or five ``wr_clk``
+edges later, because the synchronized pointer is turned into binary in a
+register of its own before the level is formed. The storage is inferred as a DP16KD (or distributed RAM for
+small depths) with a registered read port. Its read address is the head after
+this clock's pop, so ``rd_data`` is the head on the clock after every pop.
+
+.. list-table:: ``cdc_handshake`` (parameter ``WIDTH``)
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Meaning
+   * - ``src_valid``, ``src_data``
+     - ``src_clk``
+     - offer a word. It is taken in the clock in which ``src_ready`` is high
+   * - ``src_ready``
+     - ``src_clk``
+     - the crossing is open and the previous word has been acknowledged
+   * - ``dst_valid``, ``dst_data``
+     - ``dst_clk``
+     - a word is offered. ``dst_data`` holds until the word is taken
+   * - ``dst_ack``
+     - ``dst_clk``
+     - take the offered word. Tie it high to get a one-clock ``dst_valid``
+
+The handshake uses a request toggle and an acknowledge toggle. A word takes
+three or four destination clocks to arrive and the acknowledge two or three
+source clocks to return, so one word moves every five to eight clocks of the
+slower side.
+
+.. list-table:: ``cdc_pulse``
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Meaning
+   * - ``src_pulse``
+     - ``src_clk``
+     - event, one clock per event. Ignored while the crossing is closed
+   * - ``dst_pulse``
+     - ``dst_clk``
+     - one-clock pulse per event, two or three clocks later
+
+Two pulses must be at least two destination periods plus one source period
+apart, or they may merge into one. A client that cannot keep that spacing, or
+that must not lose an event while the crossing is closed, must use
+``cdc_handshake``.
+
+Resets
+------
+
+Each half of a crossing is reset when either domain reset is asserted. The
+two domain resets are combined and passed to a ``lib_reset_sync`` on each
+clock, so both halves enter reset at once, asynchronously, and each leaves
+it on its own clock. The primitive's registers use the result as a
+synchronous reset, so every flag and level changes on a clock edge only. A
+half then opens only after it has seen the other half released, through a
+``lib_sync_bit``. Until then it refuses transfers.
+
+.. list-table:: Crossing state during and after a reset
+   :header-rows: 1
+
+   * - Primitive
+     - While closed
+     - After both halves open
+   * - ``cdc_fifo``
+     - ``wr_full`` and ``rd_empty`` high, both levels zero
+     - empty. Every word held or written before the reset is discarded
+   * - ``cdc_handshake``
+     - ``src_ready`` and ``dst_valid`` low
+     - idle. A word in flight is lost, and it is never delivered twice
+   * - ``cdc_pulse``
+     - ``src_pulse`` ignored, no ``dst_pulse``
+     - idle. A pulse in flight is lost
+
+A transfer on the first clock edge after a reset asserts is discarded with
+the contents, because the flags change only on that edge. A crossing opens
+within four clocks of the slower side after both domain resets have been
+released, and the testbench checks this bound.
+
+Note that a half whose clock has stopped (a lost receive clock, for example)
+keeps its old state until its clock returns. For this reason every
+synchronizer is held clear until the far half has been seen released, and the
+side that still has a clock stays closed until the far half has run through
+its own reset.
+
+Timing of crossing paths
+------------------------
+
+nextpnr does not time paths between unrelated clocks, and its
+``set_false_path`` has no effect, so every crossing path is bounded by a
+check of its routed delay in the timing report. The bound depends on the kind
+of path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - End point
+     - Bound on the routed delay
+   * - gray pointer bits of ``cdc_fifo``
+     - ``wr_gray_sync_meta``, ``rd_gray_sync_meta``
+     - the shorter of the source and destination clock periods
+   * - toggles and levels (request, acknowledge, pulse, reset release, status)
+     - ``req_sync_meta``, ``ack_sync_meta``, ``toggle_sync_meta``,
+       ``level_sync_meta``
+     - one destination period
+   * - held data of ``cdc_handshake``
+     - ``dst_data_sync``
+     - one destination period
+   * - FIFO storage in distributed RAM
+     - ``rd_head``
+     - one destination period
+   * - asynchronous reset assertion
+     - clear of ``rst_sync_meta`` and ``rst_sync``
+     - none, the release is synchronized
+
+The gray pointer bound is tighter than one destination period. Gray code
+changes one bit per write, but two successive writes change two different
+bits. If the first bit arrives late and the second early, the destination
+can capture the second change without the first and see a pointer value that
+was never written, which may empty or fill the FIFO falsely. The skew between
+bits must therefore stay below one source period as well.
+
+The handshake data and the FIFO storage need only one destination period,
+because they are stable for at least one destination clock before the flag
+that enables their capture arrives. The reset release bits are sampled by
+``lib_sync_bit`` and need the same bound as any level.
+
+Verification
+------------
+
+``make cdc-test`` runs ``tb/cdc`` with three pairs of unrelated clocks
+(122.88 MHz writer against a 49.152 MHz reader, the reverse at 100 MHz, and
+two 122.88 MHz clocks that slip slowly). Each pair carries a FIFO, a
+handshake and a pulse crossing with random stalls, a full FIFO and an empty
+FIFO. The testbench resets each side alone in mid-traffic, both sides
+together, one side for less than a clock of the other, and one side while the
+other clock is stopped. From the first cycle after each reset ends, both
+clients request. The testbench checks every word against a queue, that both
+sides refuse transfers while closed, that the first word written after each
+reset arrives, that pointers change one gray bit per clock, that handshake
+data stay put while a request is open, and the reopening bound above.
+
+``make cdc-mutants`` plants eight faults in copies of the library (among
+them a binary pointer, a missing reset path and a handshake without
+acknowledge) and fails unless the testbench catches every one.

@@ -1,0 +1,809 @@
+// SDRAM bridge testbench
+
+module tb_sdram;
+
+  // clocks, sys_clk on either phase of its divider
+  localparam real SYS_HALF  = 4.069;
+  localparam real CORE_HALF = 10.173;
+  localparam real USB_HALF  = 5.0;
+
+  logic sys_clk  = 1'b0;
+  logic core_clk = 1'b0;
+  logic usb_clk  = 1'b0;
+  int   phase;
+  string corner;
+
+  initial begin
+    if (!$value$plusargs("phase=%d", phase)) phase = 0;
+    #(1.0 + phase * SYS_HALF);
+    forever #(SYS_HALF) sys_clk = ~sys_clk;
+  end
+
+  initial begin
+    #0.37;
+    forever #(CORE_HALF) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #2.11;
+    forever #(USB_HALF) usb_clk = ~usb_clk;
+  end
+
+  // domain resets
+  logic sys_arst_n  = 1'b0;
+  logic core_arst_n = 1'b0;
+  logic usb_arst_n  = 1'b0;
+  logic sys_rst_n;
+  logic core_rst_n;
+  logic usb_rst_n;
+
+  lib_reset_sync u_sys_reset  (.clk(sys_clk),  .arst_n(sys_arst_n),  .rst_n_out(sys_rst_n));
+  lib_reset_sync u_core_reset (.clk(core_clk), .arst_n(core_arst_n), .rst_n_out(core_rst_n));
+  lib_reset_sync u_usb_reset  (.clk(usb_clk),  .arst_n(usb_arst_n),  .rst_n_out(usb_rst_n));
+
+  // bridge
+  logic        port_start = 1'b0;
+  logic        port_write = 1'b0;
+  logic [22:0] port_address = '0;
+  logic [23:0] port_length = '0;
+  logic        port_stop = 1'b0;
+  logic        port_ready;
+  logic        port_rd_valid;
+  logic [31:0] port_rd_data;
+  logic        port_rd_pop;
+  logic        port_wr_push;
+  logic [31:0] port_wr_data;
+  logic        port_wr_full;
+  logic        core_start = 1'b0;
+  logic [22:0] core_read_address = '0;
+  logic [23:0] core_read_length = '0;
+  logic [22:0] core_write_address = '0;
+  logic        core_write_enable = 1'b0;
+  logic        core_stop = 1'b0;
+  logic        core_ready;
+  logic        reg_read = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [7:0]  reg_offset = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_rdata;
+  logic        core_rd_empty;
+  logic [31:0] core_rd_data;
+  logic        core_rd_pop;
+  logic        core_wr_full;
+  logic        core_wr_push;
+  logic [31:0] core_wr_data;
+  logic        host_req_valid = 1'b0;
+  logic        host_req_ready;
+  logic        host_req_write = 1'b0;
+  logic [22:0] host_req_address = '0;
+  logic [23:0] host_req_length = '0;
+  logic        host_wr_valid;
+  logic        host_wr_ready;
+  logic [31:0] host_wr_data;
+  logic        host_rd_valid;
+  logic [31:0] host_rd_data;
+  logic        host_rd_ready;
+  logic        host_up;
+  logic        pin_clk;
+  logic        pin_cke;
+  logic        pin_ras_n;
+  logic        pin_cas_n;
+  logic        pin_we_n;
+  logic [1:0]  pin_ba;
+  logic [12:0] pin_a;
+  logic [3:0]  pin_dqm;
+  wire  [31:0] pin_dq;
+
+  shell_sdram_bridge u_dut (
+    .sys_clk            (sys_clk),
+    .sys_rst_n          (sys_rst_n),
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .usb_clk            (usb_clk),
+    .usb_rst_n          (usb_rst_n),
+    .port_start         (port_start),
+    .port_write         (port_write),
+    .port_address       (port_address),
+    .port_length        (port_length),
+    .port_stop          (port_stop),
+    .port_ready         (port_ready),
+    .port_rd_valid      (port_rd_valid),
+    .port_rd_data       (port_rd_data),
+    .port_rd_pop        (port_rd_pop),
+    .port_wr_push       (port_wr_push),
+    .port_wr_data       (port_wr_data),
+    .port_wr_full       (port_wr_full),
+    .core_start         (core_start),
+    .core_read_address  (core_read_address),
+    .core_read_length   (core_read_length),
+    .core_write_address (core_write_address),
+    .core_write_enable  (core_write_enable),
+    .core_stop          (core_stop),
+    .core_ready         (core_ready),
+    .reg_select         (1'b1),
+    .reg_read           (reg_read),
+    .reg_write          (reg_write),
+    .reg_offset         (reg_offset),
+    .reg_wdata          (reg_wdata),
+    .reg_rdata          (reg_rdata),
+    .core_rd_empty      (core_rd_empty),
+    .core_rd_data       (core_rd_data),
+    .core_rd_pop        (core_rd_pop),
+    .core_wr_full       (core_wr_full),
+    .core_wr_push       (core_wr_push),
+    .core_wr_data       (core_wr_data),
+    .host_req_valid     (host_req_valid),
+    .host_req_ready     (host_req_ready),
+    .host_req_write     (host_req_write),
+    .host_req_address   (host_req_address),
+    .host_req_length    (host_req_length),
+    .host_wr_valid      (host_wr_valid),
+    .host_wr_ready      (host_wr_ready),
+    .host_wr_data       (host_wr_data),
+    .host_rd_valid      (host_rd_valid),
+    .host_rd_data       (host_rd_data),
+    .host_rd_ready      (host_rd_ready),
+    .host_up            (host_up),
+    .sdram_clk          (pin_clk),
+    .sdram_cke          (pin_cke),
+    .sdram_ras_n        (pin_ras_n),
+    .sdram_cas_n        (pin_cas_n),
+    .sdram_we_n         (pin_we_n),
+    .sdram_ba           (pin_ba),
+    .sdram_a            (pin_a),
+    .sdram_dqm          (pin_dqm),
+    .sdram_dq           (pin_dq)
+  );
+
+  // Board and pad delays of the corner, from the interface budget. The clock leaves through the
+  // same kind of pad as the commands, so only their skew differs between the corners.
+  real out_delay;
+  real clock_delay;
+  real in_delay;
+
+  initial begin
+    if (!$value$plusargs("corner=%s", corner)) corner = "typical";
+    case (corner)
+      "fast":  begin out_delay = 3.2; clock_delay = 2.8; in_delay = 0.3 + 0.8;   end
+      "slow":  begin out_delay = 4.2; clock_delay = 4.6; in_delay = 0.6 + 1.5;   end
+      default: begin out_delay = 3.7; clock_delay = 3.7; in_delay = 0.45 + 1.15; end
+    endcase
+  end
+
+  logic        mem_clk;
+  logic        mem_cke;
+  logic        mem_ras_n;
+  logic        mem_cas_n;
+  logic        mem_we_n;
+  logic [1:0]  mem_ba;
+  logic [12:0] mem_a;
+  logic [3:0]  mem_dqm;
+  wire  [31:0] mem_dq;
+  logic [31:0] fpga_data_late;
+  logic        fpga_drives_late;
+  logic [31:0] memory_data_late;
+  logic [3:0]  memory_bytes_late;
+
+  logic [35:0] memory_late;
+
+  board_delay #(.WIDTH(1)) u_clock_flight (.a(pin_clk), .delay_ns(clock_delay), .z(mem_clk));
+  board_delay #(.WIDTH(24)) u_command_flight (
+    .a        ({pin_cke, pin_ras_n, pin_cas_n, pin_we_n, pin_ba, pin_a, pin_dqm}),
+    .delay_ns (out_delay),
+    .z        ({mem_cke, mem_ras_n, mem_cas_n, mem_we_n, mem_ba, mem_a, mem_dqm})
+  );
+
+  // data in both directions, each side seeing what the other drives after the flight
+  logic fpga_drives;
+  assign fpga_drives = !u_dut.u_ctrl.g_pins.g_data[0].data_tristate;
+
+  board_delay #(.WIDTH(33)) u_write_flight (
+    .a        ({fpga_drives, pin_dq}),
+    .delay_ns (out_delay),
+    .z        ({fpga_drives_late, fpga_data_late})
+  );
+
+  board_delay #(.WIDTH(36)) u_read_flight (
+    .a        ({u_memory.drive_bytes, u_memory.drive_data}),
+    .delay_ns (in_delay),
+    .z        (memory_late)
+  );
+
+  assign memory_bytes_late = memory_late[35:32];
+  assign memory_data_late  = memory_late[31:0];
+  assign mem_dq = fpga_drives_late ? fpga_data_late : 'z;
+
+  for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_board
+    assign pin_dq[byte_index*8 +: 8] = memory_bytes_late[byte_index] ? memory_data_late[byte_index*8 +: 8] : 8'bz;
+  end
+
+  sdram_model #(.NAME("sdram")) u_memory (
+    .clk   (mem_clk),
+    .cke   (mem_cke),
+    .ras_n (mem_ras_n),
+    .cas_n (mem_cas_n),
+    .we_n  (mem_we_n),
+    .ba    (mem_ba),
+    .a     (mem_a),
+    .dqm   (mem_dqm),
+    .dq    (mem_dq)
+  );
+
+  // bus contention at the memory side
+  int contention;
+
+  always @(mem_clk)
+    if (u_memory.driving && fpga_drives_late)
+      contention++;
+
+  // results
+  int passed;
+  int failed;
+  int mismatches;
+
+  function automatic void check(input bit ok, input string what);
+    if (ok) begin
+      passed++;
+      $display("pass  %s", what);
+    end else begin
+      failed++;
+      $display("FAIL  %s", what);
+    end
+  endfunction
+
+  function automatic logic [31:0] pattern(input logic [22:0] address, input int seed);
+    logic [31:0] word;
+    word = {address, 9'(seed)};
+    return word ^ (word << 13) ^ 32'h5A5A_0000 ^ (32'(seed) * 32'h9E37_79B9);
+  endfunction
+
+  // expected contents
+  logic [31:0] expected [int];
+
+  // register access
+  // Every driver below changes its signals 1 ns after a clock edge, clear of the edge itself.
+  task automatic register_write(input logic [7:0] offset, input logic [31:0] value);
+    @(posedge sys_clk);
+    #1;
+    reg_offset = offset;
+    reg_wdata  = value;
+    reg_write  = 1'b1;
+    @(posedge sys_clk);
+    #1;
+    reg_write  = 1'b0;
+  endtask
+
+  task automatic register_read(input logic [7:0] offset, output logic [31:0] value);
+    @(posedge sys_clk);
+    #1;
+    reg_offset = offset;
+    reg_read   = 1'b1;
+    @(posedge sys_clk);
+    #1;
+    reg_read   = 1'b0;
+    value = reg_rdata;
+  endtask
+
+  // host client on usb_clk
+  logic        host_write_on = 1'b0;
+  logic [22:0] host_write_next;
+  int          host_write_left;
+  int          host_write_seed;
+  logic        host_read_on = 1'b0;
+  logic [22:0] host_read_next;
+  int          host_read_left;
+  int          host_words_checked;
+
+  assign host_wr_valid = host_write_on && host_write_left != 0;
+  assign host_wr_data  = pattern(host_write_next, host_write_seed);
+  assign host_rd_ready = host_read_on && host_read_left != 0;
+
+  always @(posedge usb_clk) begin
+    if (host_wr_valid && host_wr_ready) begin
+      host_write_next <= host_write_next + 1'b1;
+      host_write_left <= host_write_left - 1;
+    end
+    if (host_rd_ready && host_rd_valid) begin
+      if (!expected.exists(int'(host_read_next)) || host_rd_data !== expected[int'(host_read_next)]) begin
+        mismatches++;
+        if (mismatches <= 10)
+          $display("  host read %h: got %h, want %h", host_read_next, host_rd_data,
+                   expected.exists(int'(host_read_next)) ? expected[int'(host_read_next)] : 32'hx);
+      end
+      host_words_checked++;
+      host_read_next <= host_read_next + 1'b1;
+      host_read_left <= host_read_left - 1;
+    end
+  end
+
+  task automatic host_request(input bit write, input logic [22:0] address, input int length);
+    @(posedge usb_clk);
+    #1;
+    host_req_valid   = 1'b1;
+    host_req_write   = write;
+    host_req_address = address;
+    host_req_length  = 24'(length);
+    do @(posedge usb_clk); while (!host_req_ready);
+    #1;
+    host_req_valid = 1'b0;
+  endtask
+
+  task automatic host_write(input logic [22:0] address, input int length, input int seed);
+    for (int i = 0; i < length; i++)
+      expected[int'(address) + i] = pattern(address + 23'(i), seed);
+    host_request(1'b1, address, length);
+    host_write_next = address;
+    host_write_left = length;
+    host_write_seed = seed;
+    host_write_on   = 1'b1;
+    wait (host_write_left == 0);
+    @(posedge usb_clk);
+    #1;
+    host_write_on = 1'b0;
+  endtask
+
+  task automatic host_read(input logic [22:0] address, input int length);
+    host_request(1'b0, address, length);
+    host_read_next = address;
+    host_read_left = length;
+    host_read_on   = 1'b1;
+    wait (host_read_left == 0);
+    @(posedge usb_clk);
+    #1;
+    host_read_on = 1'b0;
+  endtask
+
+  // Port streams as the sequencer drives them: two words in the two clocks before every fourth clock.
+  logic [1:0]  strobe_phase = '0;
+  logic        replay_on = 1'b0;
+  logic [22:0] replay_next;
+  int          replay_left;
+  int          replay_underflows;
+  logic        capture_on = 1'b0;
+  logic [22:0] capture_next;
+  int          capture_left;
+  int          capture_seed;
+  int          capture_overflows;
+  logic        header_on = 1'b0;
+
+  always @(posedge sys_clk) strobe_phase <= strobe_phase + 1'b1;
+
+  assign port_rd_pop  = replay_on && replay_left != 0 && strobe_phase < 2 && port_rd_valid;
+  assign port_wr_push = (capture_on && capture_left != 0 && strobe_phase < 2) ||
+                        (header_on && capture_left != 0 && !port_wr_full);
+  assign port_wr_data = pattern(capture_next, capture_seed);
+
+  always @(posedge sys_clk) begin
+    if (replay_on && replay_left != 0 && strobe_phase < 2) begin
+      if (!port_rd_valid) begin
+        replay_underflows++;
+      end else begin
+        if (port_rd_data !== expected[int'(replay_next)]) begin
+          mismatches++;
+          if (mismatches <= 10)
+            $display("  replay %h: got %h, want %h", replay_next, port_rd_data, expected[int'(replay_next)]);
+        end
+        replay_next <= replay_next + 1'b1;
+        replay_left <= replay_left - 1;
+      end
+    end
+    if (port_wr_push) begin
+      if (port_wr_full)
+        capture_overflows++;
+      else begin
+        capture_next <= capture_next + 1'b1;
+        capture_left <= capture_left - 1;
+      end
+    end
+  end
+
+  task automatic port_begin(input bit write, input logic [22:0] address, input int length);
+    @(posedge sys_clk);
+    #1;
+    port_start   = 1'b1;
+    port_write   = write;
+    port_address = address;
+    port_length  = 24'(length);
+    @(posedge sys_clk);
+    #1;
+    port_start = 1'b0;
+    repeat (3) @(posedge sys_clk);
+    #1;
+  endtask
+
+  task automatic replay(input logic [22:0] address, input int length);
+    port_begin(1'b0, address, length);
+    wait (port_ready);
+    @(posedge sys_clk);
+    while (strobe_phase != 2'd3) @(posedge sys_clk);
+    #1;
+    replay_next = address;
+    replay_left = length;
+    replay_on   = 1'b1;
+    wait (replay_left == 0);
+    @(posedge sys_clk);
+    #1;
+    replay_on = 1'b0;
+  endtask
+
+  task automatic capture(input logic [22:0] address, input int length, input int seed, input bit header);
+    for (int i = 0; i < length; i++)
+      expected[int'(address) + i] = pattern(address + 23'(i), seed);
+    port_begin(1'b1, address, length);
+    capture_next = address;
+    capture_left = length;
+    capture_seed = seed;
+    if (header) header_on = 1'b1;
+    else capture_on = 1'b1;
+    wait (capture_left == 0);
+    @(posedge sys_clk);
+    #1;
+    capture_on = 1'b0;
+    header_on  = 1'b0;
+    wait (port_ready);
+  endtask
+
+  // core streams on core_clk, with random stalls
+  logic        core_reading = 1'b0;
+  logic [22:0] core_read_next;
+  int          core_read_left;
+  logic        core_writing = 1'b0;
+  logic [22:0] core_write_next;
+  int          core_write_left;
+  int          core_write_seed;
+  logic        core_read_wish;
+  logic        core_write_wish;
+  int          core_stall_percent = 30;
+
+  always @(posedge core_clk) begin
+    core_read_wish  <= $urandom_range(99) >= core_stall_percent;
+    core_write_wish <= $urandom_range(99) >= core_stall_percent;
+  end
+
+  assign core_rd_pop  = core_reading && core_read_left != 0 && core_read_wish && !core_rd_empty;
+  assign core_wr_push = core_writing && core_write_left != 0 && core_write_wish && !core_wr_full;
+  assign core_wr_data = pattern(core_write_next, core_write_seed);
+
+  always @(posedge core_clk) begin
+    if (core_rd_pop) begin
+      if (core_rd_data !== expected[int'(core_read_next)]) begin
+        mismatches++;
+        if (mismatches <= 10)
+          $display("  core read %h: got %h, want %h", core_read_next, core_rd_data, expected[int'(core_read_next)]);
+      end
+      core_read_next <= core_read_next + 1'b1;
+      core_read_left <= core_read_left - 1;
+    end
+    if (core_wr_push) begin
+      core_write_next <= core_write_next + 1'b1;
+      core_write_left <= core_write_left - 1;
+    end
+  end
+
+  task automatic core_step_start(input logic [22:0] read_address, input int read_length,
+                                 input logic [22:0] write_address, input int write_length, input int seed);
+    for (int i = 0; i < write_length; i++)
+      expected[int'(write_address) + i] = pattern(write_address + 23'(i), seed);
+    @(posedge sys_clk);
+    #1;
+    core_start         = 1'b1;
+    core_read_address  = read_address;
+    core_read_length   = 24'(read_length);
+    core_write_address = write_address;
+    core_write_enable  = write_length != 0;
+    @(posedge sys_clk);
+    #1;
+    core_start = 1'b0;
+    repeat (3) @(posedge sys_clk);
+    wait (core_ready);
+    @(posedge core_clk);
+    #1;
+    core_read_next  = read_address;
+    core_read_left  = read_length;
+    core_write_next = write_address;
+    core_write_left = write_length;
+    core_write_seed = seed;
+    core_reading    = 1'b1;
+    core_writing    = 1'b1;
+  endtask
+
+  task automatic core_step_finish();
+    wait (core_read_left == 0 && core_write_left == 0);
+    repeat (4) @(posedge core_clk);
+    #1;
+    core_reading = 1'b0;
+    core_writing = 1'b0;
+    @(posedge sys_clk);
+    #1;
+    core_stop = 1'b1;
+    @(posedge sys_clk);
+    #1;
+    core_stop = 1'b0;
+    wait (!u_dut.core_draining);
+    repeat (4) @(posedge sys_clk);
+  endtask
+
+
+  // watch the pins while sys_clk is in reset: NOP with every mask high and the data bus released
+  int  reset_pin_errors;
+  int  reset_pin_clocks;
+  int  sys_resets;
+
+  always @(posedge sys_clk)
+    if (!sys_arst_n && !sys_rst_n && u_sys_reset.rst_sync_meta == 1'b0) begin
+      reset_pin_clocks++;
+      if (reset_pin_clocks > 2 &&
+          ({pin_ras_n, pin_cas_n, pin_we_n} != 3'b111 || pin_dqm != 4'hF || pin_cke != 1'b1 || fpga_drives))
+        reset_pin_errors++;
+    end else begin
+      reset_pin_clocks = 0;
+    end
+
+  // refusal of each side while its crossing is closed
+  int core_refusal_errors;
+  int host_refusal_errors;
+
+  int core_reset_clocks;
+  int usb_reset_clocks;
+
+  always @(posedge core_clk) begin
+    core_reset_clocks = core_rst_n ? 0 : core_reset_clocks + 1;
+    if (core_reset_clocks > 1 && (!core_rd_empty || !core_wr_full))
+      core_refusal_errors++;
+  end
+
+  always @(posedge usb_clk) begin
+    usb_reset_clocks = usb_rst_n ? 0 : usb_reset_clocks + 1;
+    if (usb_reset_clocks > 1 && (host_req_ready || host_rd_valid || host_wr_ready || host_up))
+      host_refusal_errors++;
+  end
+
+  // the scenario
+  logic [31:0] value;
+  int          errors_before;
+  int          refreshes_before;
+  int          underflow_before;
+  int          checked_before;
+  int          precharges_before;
+  int          modes_before;
+
+  initial begin
+    passed = 0;
+    failed = 0;
+    mismatches = 0;
+    contention = 0;
+    reset_pin_errors = 0;
+    sys_resets = 0;
+    replay_underflows = 0;
+    capture_overflows = 0;
+    core_refusal_errors = 0;
+    host_refusal_errors = 0;
+    host_words_checked = 0;
+    replay_left = 0;
+    capture_left = 0;
+    core_read_left = 0;
+    core_write_left = 0;
+    host_write_left = 0;
+    host_read_left = 0;
+
+    #100;
+    sys_arst_n  = 1'b1;
+    core_arst_n = 1'b1;
+    usb_arst_n  = 1'b1;
+    $display("tb_sdram: phase %0d, corner %s", phase, corner);
+
+    // settings from the command line, for checks of wrong capture settings
+    wait (sys_rst_n);
+    if ($value$plusargs("read_capture=%d", value)) register_write(8'h0C, value);
+    if ($value$plusargs("read_delay=%d", value)) register_write(8'h08, value);
+
+    // initialisation
+    wait (u_dut.memory_ready);
+    repeat (8) @(posedge sys_clk);
+    check(u_memory.violations == 0 && u_memory.mode_count == 1 && u_memory.refresh_count >= 8,
+          $sformatf("initialisation: %0d refreshes, %0d mode loads, %0d violations", u_memory.refresh_count,
+                    u_memory.mode_count, u_memory.violations));
+    register_read(8'h04, value);
+    check(value[0] == 1'b1, $sformatf("contents-lost event set after reset (events %b)", value[4:0]));
+    register_write(8'h04, 32'h1F);
+
+    // host writes and reads across rows and banks
+    errors_before = mismatches;
+    host_write(23'h000F80, 700, 1);
+    host_write(23'h123456, 300, 2);
+    host_read(23'h000F80, 700);
+    host_read(23'h123456, 300);
+    check(mismatches == errors_before && host_words_checked == 1000,
+          $sformatf("host write and read back, %0d words", host_words_checked));
+
+    // single words and short bursts in scattered rows, so every burst opens and closes a row
+    errors_before  = mismatches;
+    checked_before = host_words_checked;
+    for (int i = 0; i < 12; i++)
+      host_write(23'(i * 23'h01_0400 + 23'h0000FF), 1 + i % 3, 20 + i);
+    for (int i = 0; i < 12; i++)
+      host_read(23'(i * 23'h01_0400 + 23'h0000FF), 1 + i % 3);
+    check(mismatches == errors_before && host_words_checked - checked_before == 24,
+          "short bursts in scattered rows");
+
+    // replay at full rate alongside refresh
+    host_write(23'h200000, 12288, 3);
+    errors_before    = mismatches;
+    refreshes_before = u_memory.refresh_count;
+    replay(23'h200000, 12288);
+    register_read(8'h20, value);
+    check(mismatches == errors_before && replay_underflows == 0 &&
+          u_memory.refresh_count - refreshes_before >= 20,
+          $sformatf("replay of 12288 words: %0d underflows, %0d refreshes, lowest FIFO level %0d",
+                    replay_underflows, u_memory.refresh_count - refreshes_before, value[25:16]));
+
+    // capture at full rate, then the header, then read back
+    errors_before = mismatches;
+    capture(23'h000000, 12288, 4, 1'b0);
+    capture(23'h7FFC00, 16, 5, 1'b1);
+    checked_before = host_words_checked;
+    host_read(23'h000000, 12288);
+    host_read(23'h7FFC00, 16);
+    check(mismatches == errors_before && capture_overflows == 0 && host_words_checked - checked_before == 12304,
+          $sformatf("capture of 12288 words and a header: %0d overflows", capture_overflows));
+
+    // core streams with stalls, host traffic alongside
+    errors_before = mismatches;
+    core_step_start(23'h000000, 6000, 23'h300000, 5000, 6);
+    fork
+      host_read(23'h200000, 2000);
+    join_none
+    core_step_finish();
+    wait (host_read_left == 0 && !host_read_on);
+    host_read(23'h300000, 5000);
+    check(mismatches == errors_before, "core read and write streams with stalls, host traffic alongside");
+
+    // core_clk reset alone in mid-step
+    errors_before = mismatches;
+    core_step_start(23'h200000, 8000, 23'h310000, 8000, 7);
+    fork
+      host_read(23'h000000, 3000);
+    join_none
+    wait (core_read_left < 5000);
+    #0.731 core_arst_n = 1'b0;
+    #400.0 core_arst_n = 1'b1;
+    @(posedge core_rst_n);
+    @(posedge core_clk);
+    #1;
+    check(core_rd_empty && core_wr_full, "core side refuses in the first clock after its reset");
+    core_reading = 1'b0;
+    core_writing = 1'b0;
+    wait (host_read_left == 0 && !host_read_on);
+    check(mismatches == errors_before && core_refusal_errors == 0,
+          "core_clk reset alone: host traffic intact, core side refused while in reset");
+    repeat (20) @(posedge sys_clk);
+    check(!u_dut.core_read_active && !u_dut.core_write_active, "core streams closed by the core_clk reset");
+    errors_before = mismatches;
+    core_step_start(23'h200000, 3000, 23'h320000, 3000, 8);
+    core_step_finish();
+    host_read(23'h320000, 3000);
+    check(mismatches == errors_before, "core step after the core_clk reset");
+
+    // usb_clk reset alone in mid-transfer, then a request in the first clock after it
+    errors_before = mismatches;
+    fork
+      host_read(23'h000000, 10000);
+    join_none
+    wait (host_read_left < 7000 && host_read_left > 0);
+    #0.731 usb_arst_n = 1'b0;
+    host_read_left = 0;
+    #300.0 usb_arst_n = 1'b1;
+    @(posedge usb_rst_n);
+    host_req_valid = 1'b0;
+    host_write(23'h050000, 500, 9);
+    host_read(23'h050000, 500);
+    check(mismatches == errors_before && host_refusal_errors == 0,
+          "usb_clk reset alone: refused while in reset, request in the first clock after it served");
+
+    // sys_clk reset in mid-replay; a capture asked for in the first clock after it
+    host_write(23'h200000, 8000, 10);
+    precharges_before = u_memory.precharge_all_count;
+    modes_before      = u_memory.mode_count;
+    fork
+      replay(23'h200000, 8000);
+    join_none
+    wait (replay_left > 0 && replay_left < 5000);
+    sys_resets++;
+    #0.731 sys_arst_n = 1'b0;
+    replay_left = 0;
+    #1000.0 sys_arst_n = 1'b1;
+    check(reset_pin_errors == 0, "sys_clk reset: NOP with DQM high and the data bus released");
+    @(posedge sys_rst_n);
+    #1;
+    port_start   = 1'b1;
+    port_write   = 1'b1;
+    port_address = 23'h010000;
+    port_length  = 24'd4000;
+    @(posedge sys_clk);
+    #1;
+    port_start = 1'b0;
+    for (int i = 0; i < 4000; i++)
+      expected[32'h010000 + i] = pattern(23'h010000 + 23'(i), 11);
+    capture_next = 23'h010000;
+    capture_left = 4000;
+    capture_seed = 11;
+    header_on    = 1'b1;
+    wait (capture_left == 0);
+    header_on = 1'b0;
+    wait (port_ready);
+    check(u_memory.precharge_all_count > precharges_before && u_memory.mode_count == modes_before + 1,
+          "sys_clk reset: precharge and initialisation again");
+    register_read(8'h04, value);
+    check(value[0] == 1'b1 && u_memory.late_refreshes == sys_resets && u_memory.long_rows <= sys_resets,
+          $sformatf("sys_clk reset: contents-lost event, %0d late refreshes and %0d rows open past tRAS max for %0d resets",
+                    u_memory.late_refreshes, u_memory.long_rows, sys_resets));
+    errors_before = mismatches;
+    host_read(23'h010000, 4000);
+    check(mismatches == errors_before, "capture asked for in the first clock after the sys_clk reset");
+
+    // statistics
+    register_read(8'h1C, value);
+    check(value != 0, $sformatf("refresh count register %0d", value));
+    register_read(8'h04, value);
+    check(value[4:1] == 4'b0000, $sformatf("no underflow or overflow events (%b)", value[4:1]));
+
+    // the memory's own checks
+    check(u_memory.violations == 0 && contention == 0 && u_memory.late_refreshes == sys_resets,
+          $sformatf("memory model: %0d violations, %0d clocks of bus contention", u_memory.violations, contention));
+    check(mismatches == 0, $sformatf("%0d data mismatches in all", mismatches));
+    $finish;
+  end
+
+  // stop a hung run
+  initial begin
+    #20_000_000;
+    $display("  core ready %b read active %b left %0d write active %b left %0d draining %b pending %b",
+             core_ready, u_dut.core_read_active, core_read_left, u_dut.core_write_active, core_write_left,
+             u_dut.core_draining, u_dut.core_pending);
+    $display("  host read left %0d write left %0d active %b", host_read_left, host_write_left, u_dut.host_active);
+    $display("  request valid %b up %b port active %b host up %b wr level %0d ctrl state %0d candidate %b client %0d",
+             u_dut.request_valid, u_dut.host_up_sys, u_dut.port_active, host_up, u_dut.host_write_level,
+             u_dut.u_ctrl.state, u_dut.burst_candidate, u_dut.burst_client);
+    $display("FAIL  time-out");
+    failed++;
+    $finish;
+  end
+
+  final $display("%0d passed, %0d failed", passed, failed);
+
+endmodule
+
+// Board flight with a delay set at run time. Every edge is queued, because an intra-assignment delay
+// in Verilator takes the value at the later time.
+module board_delay #(
+  parameter int WIDTH = 1
+) (
+  input  logic [WIDTH-1:0] a,
+  input  real              delay_ns,
+  output logic [WIDTH-1:0] z
+);
+
+  real              due [$];
+  logic [WIDTH-1:0] level [$];
+  event             pushed;
+
+  initial z = '0;
+
+  always @(a) begin
+    due.push_back($realtime + delay_ns);
+    level.push_back(a);
+    -> pushed;
+  end
+
+  initial
+    forever begin
+      if (due.size() == 0)
+        @(pushed);
+      if (due[0] > $realtime)
+        #(due[0] - $realtime);
+      z = level[0];
+      void'(due.pop_front());
+      void'(level.pop_front());
+    end
+
+endmodule
