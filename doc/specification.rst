@@ -117,6 +117,10 @@ in :doc:`pin_plan` gives every pin.
 
 .. include:: spec/core.rst
 
+.. include:: spec/fft_impl.rst
+
+.. include:: spec/fusion_impl.rst
+
 .. include:: spec/clocks.rst
 
 .. include:: spec/cdc.rst
@@ -130,5 +134,7 @@ in :doc:`pin_plan` gives every pin.
 .. include:: spec/sequencer.rst
 
 .. include:: spec/host.rst
+
+.. include:: spec/registers_shell.rst
 
 .. include:: spec/model.rst
