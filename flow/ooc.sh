@@ -9,8 +9,10 @@ defines=$4
 shift 4
 mkdir -p "$out"
 
+# load the ECP5 flip-flop and I/O cells first, as in the full synthesis
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
+  read_verilog -lib +/ecp5/cells_sim.v
   read_slang $defines --top $top -v $cells $*
   hierarchy -check -top $top
   synth_ecp5 -nowidelut -top $top -json $out/$top.json

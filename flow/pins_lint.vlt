@@ -2,6 +2,10 @@
 
 // The ECP5 primitive declarations have no bodies
 lint_off -file "*ecp5/cells_bb.v"
+lint_off -file "*flow/lint_cells.v"
 
-// Unused PLL and edge-clock bridge outputs are left open on purpose
+// Unused PLL outputs and the unused edge-clock bridge input are left open on purpose
 lint_off -rule PINCONNECTEMPTY -file "*rtl/shell/shell_clocks.sv"
+
+// The core takes its reset asynchronously on control flops and synchronously in its dividers
+lint_off -rule SYNCASYNCNET -file "*rtl/lib/lib_reset_sync.sv" -match "*u_core_reset.rst_sync*"

@@ -8,9 +8,24 @@ out=$3
 seed=$4
 mkdir -p "$out"
 
+# place, route and write the per-net sink delays for the crossing check
+status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$json" --lpf "$lpf" \
   --seed "$seed" --placer static \
-  --report "$out/report.json" --log "$out/nextpnr.log" \
-  --textcfg "$out/sbfd_top.config" -q
+  --report "$out/report.json" --detailed-timing-report \
+  --write "$out/routed.json" --log "$out/nextpnr.log" \
+  --textcfg "$out/sbfd_top.config" -q || status=$?
+
+# Read back the routed design for the delays of nets that no clock times, such as the PLL lock. This
+# also runs after a timing failure, so that the crossing check can still judge the run.
+if [ -f "$out/routed.json" ]; then
+  SYNC_DELAYS_CSV="$out/sync_delays.csv" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+    --json "$out/routed.json" --lpf "$lpf" --no-pack --no-place --no-route \
+    --run flow/sync_delays.py --log "$out/sync_delays.log" -q
+fi
+if [ "$status" -ne 0 ]; then
+  exit "$status"
+fi
+
 ecppack --compress "$out/sbfd_top.config" "$out/sbfd_top.bit"

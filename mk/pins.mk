@@ -1,10 +1,10 @@
 # Clocks, pins, constraints and the FPGA flow
 
-PINS_BUILD := $(BUILD)/pins
-SYNTH_DIR := $(BUILD)/synth
-PACK_DIR := $(BUILD)/pack
-PNR_DIR := $(BUILD)/pnr
-OOC_DIR := $(BUILD)/ooc
+PINS_BUILD := $(BUILD)/integrator
+SYNTH_DIR := $(PINS_BUILD)/synth
+PACK_DIR := $(PINS_BUILD)/pack
+PNR_DIR := $(PINS_BUILD)/pnr
+OOC_DIR := $(PINS_BUILD)/ooc
 LPF := constraints/sbfd_top.lpf
 PIN_PLAN := constraints/pin_plan.csv
 BANK_PLAN := constraints/bank_plan.csv
@@ -16,8 +16,8 @@ FPGA_PACKAGES := $(sort $(shell find rtl -name '*_pkg.sv' -not -path 'rtl/core/w
 FPGA_LIBDIRS := rtl/lib rtl/shell rtl/core/wrappers/fpga rtl/core rtl/top
 FPGA_SOURCES := $(FPGA_PACKAGES) $(foreach dir,$(FPGA_LIBDIRS),-y $(dir)) --libext .sv
 
-# Units left out of the top level until they are complete
-SBFD_OMIT ?= SDRAM HOST CORE
+# Units that can be left out of the top level for a quicker build, for example SBFD_OMIT=CORE
+SBFD_OMIT ?=
 SBFD_DEFINES := $(foreach unit,$(SBFD_OMIT),-D SBFD_OMIT_$(unit))
 PINS_JOBS ?= 4
 SEEDS := 1 2 3 4
@@ -42,11 +42,17 @@ lpfcheck: synth pinplan
 	$(PYTHON) flow/check_lpf.py --lpf $(LPF) --plan $(PIN_PLAN) --banks $(BANK_PLAN) --clocks $(CLOCK_PLAN) \
 	  --netlist $(SYNTH_DIR)/sbfd_top.ports.json --top sbfd_top
 
-# Place and route every seed side by side, then judge them together
+# Place and route every seed side by side, then judge them together. The crossing check and the
+# placement picture use seed 1, the committed seed.
 pnr: synth
 	$(MAKE) -j$(PINS_JOBS) -k $(addprefix pnr-seed,$(SEEDS)) || true
+	status=0; \
 	$(PYTHON) flow/timing_report.py --clocks $(CLOCK_PLAN) --omit "$(SBFD_OMIT)" \
-	  $(foreach seed,$(SEEDS),$(PNR_DIR)/seed$(seed))
+	  $(foreach seed,$(SEEDS),$(PNR_DIR)/seed$(seed)) || status=1; \
+	$(PYTHON) flow/check_cdc.py --netlist $(PNR_DIR)/seed1/routed.json --report $(PNR_DIR)/seed1/report.json \
+	  --delays $(PNR_DIR)/seed1/sync_delays.csv --list $(PNR_DIR)/seed1/crossings.csv || status=1; \
+	$(PYTHON) flow/draw_placement.py $(PNR_DIR)/seed1/routed.json $(PNR_DIR)/seed1/placement.png || status=1; \
+	exit $$status
 
 $(addprefix pnr-seed,$(SEEDS)): pnr-seed%:
 	rm -rf $(PNR_DIR)/seed$*
@@ -75,17 +81,18 @@ clocks-test:
 	iverilog -g2012 -s tb_shell_clocks -o $(PINS_BUILD)/clocks/tb.vvp $(CLOCKS_TB_SOURCES)
 	vvp -n $(PINS_BUILD)/clocks/tb.vvp
 
-LINT_PACKAGES := $(filter-out $(if $(filter CORE,$(SBFD_OMIT)),rtl/core/%) \
-  $(if $(filter HOST,$(SBFD_OMIT)),rtl/shell/shell_host_pkg.sv),$(FPGA_PACKAGES))
+LINT_PACKAGES := $(filter-out $(if $(filter CORE,$(SBFD_OMIT)),rtl/core/%),$(FPGA_PACKAGES))
 
 pins-lint:
 	verilator --lint-only -Wall --top-module sbfd_top $(foreach unit,$(SBFD_OMIT),-DSBFD_OMIT_$(unit)) \
-	  flow/pins_lint.vlt $$(yosys-config --datdir)/ecp5/cells_bb.v $(LINT_PACKAGES) \
+	  flow/pins_lint.vlt rtl/core/core_lint.vlt $$(yosys-config --datdir)/ecp5/cells_bb.v flow/lint_cells.v \
+	  $(LINT_PACKAGES) \
 	  $(foreach dir,$(FPGA_LIBDIRS),-y $(dir)) +libext+.sv rtl/top/sbfd_top.sv
 	@echo "sbfd_top lint clean"
 
-# Checks of the pin and LPF checkers themselves, with planted faults
+# Checks of the pin, LPF and crossing checkers themselves, with planted faults
 pins-test:
 	$(PYTHON) tests/flow/test_pin_checks.py
+	$(PYTHON) tests/flow/test_cdc_check.py
 
-test: pins-test
+test: pins-test clocks-test

@@ -84,6 +84,48 @@ CLKOP x CLKOP_DIV, and every other output divides the VCO.
      - 10, 9
      - 49.152 MHz, a fifth of the silicon core clock
 
+Edge clocks
+-----------
+
+Each side bank has two edge clocks, ECLK0 and ECLK1, and each is fed by its
+own ECLKSYNCB. Bank 7 carries the transmit edge clock ``eclk_tx_l`` and the
+receive edge clock of port A, and bank 2 carries ``eclk_tx_r`` and the receive
+edge clock of port B. nextpnr gives the two clocks of a bank to ECLK0 and
+ECLK1 in the order in which it meets their users, so you cannot choose which
+one gets which.
+
+The right side is reached through the edge-clock bridge in the left corner
+(ECLKBRIDGECS1). Its CLK0 input is the input of the bank 7 ECLK1 synchronizer,
+and its CLK1 input is the input of the bank 6 ECLK1 synchronizer. The bridge
+drives ECLK1 of the right banks. The bridge is fed on CLK1 with SEL tied high,
+because bank 6 has no edge-clock user. Fed on CLK0, it had a dedicated route
+only when the packer happened to put ``eclk_tx_l`` on bank 7 ECLK1. When the
+receive clock of port A landed there, routing stopped with "Unable to route
+edge clock source ... to pin u_eclk_bridge.CLK0 using dedicated routing".
+
+.. list-table:: Edge-clock assignment
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Edge clock
+   * - ``eclk_tx_l``
+     - PLL CLKOP
+     - bank 7, ECLK0 or ECLK1
+   * - receive clock of port A
+     - ``conv_a_rx_clk`` on PCLKT7_0
+     - bank 7, the other one
+   * - ``eclk_tx_r``
+     - PLL CLKOP through bank 6 ECLKI1 and ECLKBRIDGECS1
+     - bank 2, ECLK1
+   * - receive clock of port B
+     - ``conv_b_rx_clk`` on PCLKT2_0
+     - bank 2, ECLK0
+
+Both transmit edge clocks come from one PLL output, so the bridge adds only a
+fixed delay on the right side, which the divider match and the retiming FIFO
+of port B absorb.
+
 Transmit divider match
 ----------------------
 
@@ -185,6 +227,30 @@ specifies, so a reset of one domain alone also clears the crossings into it.
 The resets of the receive domains are controlled further by the converter
 ports, which hold a port in reset after a clock loss.
 
+Clock registers
+---------------
+
+The clock block sits at 0x1500 on the shell local bus. Its one register reads
+the clock status on ``sys_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x1500
+     - ``CLOCK_STATUS``
+     - RO
+     - 0
+     - 0: PLL locked, 1: transmit dividers matched (``tx_b_phase_ok``),
+       7:4: releases of the right divider (``tx_b_releases``)
+
+The release count crosses from ``ref_clk`` bit by bit. It is valid while bit 1
+is set, because it does not change once the dividers match.
+
 Verification
 ------------
 
@@ -195,3 +261,38 @@ testbench checks the period of every generated clock, the divider match for
 every forced pair of start edges and for random ones (the rising edges of
 ``sys_clk`` and ``tx_b_clk`` must coincide), that some runs needed a second
 release, and the reset behaviour of a board reset and of a lock loss.
+
+Routed crossings
+----------------
+
+nextpnr reports the delay of a path between two clocks but does not
+constrain it, and its timing constraints cannot bound such a path. ``make pnr``
+therefore checks every crossing on the routed design of the committed seed
+with ``flow/check_cdc.py``. A crossing is found by its first synchronizer
+flop, the flop whose output net ends in ``_sync_meta``. The routed delay of
+every path into such a flop must stay within a bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synchronizer input
+     - Bound on the routed delay
+   * - bit of a gray-coded FIFO pointer (``*gray*_sync_meta``)
+     - the shorter of the two clock periods, so that the pointer bits
+       arrive within one period of each other
+   * - any other flop output
+     - the period of the destination clock
+   * - a pin or the PLL lock output
+     - the period of the destination clock
+   * - a constant (first stage of a reset synchronizer)
+     - none
+
+The delays of clocked sources come from the per-sink delays of the nextpnr
+report (``--detailed-timing-report``). No clock launches a pin or the PLL
+lock, so ``flow/sync_delays.py`` reads the routed design back into nextpnr
+and writes the routed delay of every synchronizer input. A synchronizer that
+is fed through logic fails the check, because logic in front of the first
+flop can glitch and its delay is not in the net figure. The check also fails
+on a missing report section, an entry that it cannot parse, a synchronizer
+without a delay and a netlist without synchronizers. It writes every crossing
+with its delay and bound to ``crossings.csv`` in the run folder.

@@ -101,7 +101,9 @@ module shell_clocks (
 
   ECLKSYNCB u_eclk_left (.ECLKI(pll_clkop), .STOP(1'b0), .ECLKO(eclk_tx_l));
 
-  ECLKBRIDGECS u_eclk_bridge (.CLK0(pll_clkop), .CLK1(), .SEL(1'b0), .ECSOUT(bridge_clk));
+  // Feed the bridge through CLK1, which taps the bank 6 edge-clock input. CLK0 taps the bank 7 ECLK1
+  // input, which the packer may give to the receive clock of port A, and then it has no dedicated route.
+  ECLKBRIDGECS u_eclk_bridge (.CLK0(), .CLK1(pll_clkop), .SEL(1'b1), .ECSOUT(bridge_clk));
 
   ECLKSYNCB u_eclk_right (.ECLKI(bridge_clk), .STOP(1'b0), .ECLKO(eclk_tx_r));
 

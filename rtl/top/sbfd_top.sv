@@ -107,29 +107,345 @@ module sbfd_top (
     if (!sys_rst_n) heartbeat <= '0;
     else            heartbeat <= heartbeat + 27'd1;
 
-  // Core
-  logic core_busy;
+  // ---------------------------------------------------------------------------
+  // Host port and register bus
+  // ---------------------------------------------------------------------------
 
-`ifdef SBFD_OMIT_CORE
-  assign core_busy = 1'b0;
+  logic        host_rx_valid;
+  logic [31:0] host_rx_data;
+  logic        host_rx_ready;
+  logic        host_tx_valid;
+  logic [31:0] host_tx_data;
+  logic        host_tx_ready;
 
-  logic unused_core;
-  assign unused_core = ^{core_clk, core_rst_n};
-`else
+  shell_usb_fifo u_usb (
+    .usb_clk    (usb_clk),
+    .usb_rst_n  (usb_rst_n),
+    .usb_data   (usb_data),
+    .usb_be     (usb_be),
+    .usb_rxf_n  (usb_rxf_n),
+    .usb_txe_n  (usb_txe_n),
+    .usb_rd_n   (usb_rd_n),
+    .usb_wr_n   (usb_wr_n),
+    .usb_oe_n   (usb_oe_n),
+    .usb_siwu_n (usb_siwu_n),
+    .rx_valid   (host_rx_valid),
+    .rx_data    (host_rx_data),
+    .rx_ready   (host_rx_ready),
+    .tx_valid   (host_tx_valid),
+    .tx_data    (host_tx_data),
+    .tx_ready   (host_tx_ready)
+  );
+
+  logic [15:0] apb_paddr;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [31:0] apb_pwdata;
+  logic        apb_psel_core;
+  logic        apb_psel_regs;
+  logic        apb_psel_trace;
+  logic        apb_psel_root;
+  logic [31:0] apb_prdata_core;
+  logic        apb_pready_core;
+  logic        apb_pslverr_core;
+  logic [31:0] apb_prdata_regs;
+  logic        apb_pready_regs;
+  logic        apb_pslverr_regs;
+  logic [31:0] apb_prdata_trace;
+  logic        apb_pready_trace;
+  logic        apb_pslverr_trace;
+  logic [31:0] apb_prdata_root;
+  logic        apb_pready_root;
+  logic        apb_pslverr_root;
+
+  logic        host_a_req_valid;
+  logic        host_a_req_ready;
+  logic        host_b_req_valid;
+  logic        host_b_req_ready;
+  logic        host_req_write;
+  logic [22:0] host_req_address;
+  logic [23:0] host_req_length;
+  logic        host_a_wr_valid;
+  logic        host_a_wr_ready;
+  logic        host_b_wr_valid;
+  logic        host_b_wr_ready;
+  logic [31:0] host_wr_data;
+  logic        host_a_rd_valid;
+  logic [31:0] host_a_rd_data;
+  logic        host_a_rd_ready;
+  logic        host_b_rd_valid;
+  logic [31:0] host_b_rd_data;
+  logic        host_b_rd_ready;
+  logic        host_a_up;
+  logic        host_b_up;
+
+  logic        trace_stopped;
+  logic [14:0] trace_count;
+  logic        trace_rd_en;
+  logic [13:0] trace_rd_index;
+  logic [35:0] trace_rd_data;
+
+  shell_host u_host (
+    .usb_clk           (usb_clk),
+    .usb_rst_n         (usb_rst_n),
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .rx_valid          (host_rx_valid),
+    .rx_data           (host_rx_data),
+    .rx_ready          (host_rx_ready),
+    .tx_valid          (host_tx_valid),
+    .tx_data           (host_tx_data),
+    .tx_ready          (host_tx_ready),
+    .apb_paddr         (apb_paddr),
+    .apb_penable       (apb_penable),
+    .apb_pwrite        (apb_pwrite),
+    .apb_pwdata        (apb_pwdata),
+    .apb_psel_core     (apb_psel_core),
+    .apb_psel_regs     (apb_psel_regs),
+    .apb_psel_trace    (apb_psel_trace),
+    .apb_psel_root     (apb_psel_root),
+    .apb_prdata_core   (apb_prdata_core),
+    .apb_pready_core   (apb_pready_core),
+    .apb_pslverr_core  (apb_pslverr_core),
+    .apb_prdata_regs   (apb_prdata_regs),
+    .apb_pready_regs   (apb_pready_regs),
+    .apb_pslverr_regs  (apb_pslverr_regs),
+    .apb_prdata_trace  (apb_prdata_trace),
+    .apb_pready_trace  (apb_pready_trace),
+    .apb_pslverr_trace (apb_pslverr_trace),
+    .apb_prdata_root   (apb_prdata_root),
+    .apb_pready_root   (apb_pready_root),
+    .apb_pslverr_root  (apb_pslverr_root),
+    .mem_a_req_valid   (host_a_req_valid),
+    .mem_a_req_ready   (host_a_req_ready),
+    .mem_b_req_valid   (host_b_req_valid),
+    .mem_b_req_ready   (host_b_req_ready),
+    .mem_req_write     (host_req_write),
+    .mem_req_address   (host_req_address),
+    .mem_req_length    (host_req_length),
+    .mem_a_wr_valid    (host_a_wr_valid),
+    .mem_a_wr_ready    (host_a_wr_ready),
+    .mem_b_wr_valid    (host_b_wr_valid),
+    .mem_b_wr_ready    (host_b_wr_ready),
+    .mem_wr_data       (host_wr_data),
+    .mem_a_rd_valid    (host_a_rd_valid),
+    .mem_a_rd_data     (host_a_rd_data),
+    .mem_a_rd_ready    (host_a_rd_ready),
+    .mem_b_rd_valid    (host_b_rd_valid),
+    .mem_b_rd_data     (host_b_rd_data),
+    .mem_b_rd_ready    (host_b_rd_ready),
+    .mem_a_up          (host_a_up),
+    .mem_b_up          (host_b_up),
+    .trace_stopped     (trace_stopped),
+    .trace_count       (trace_count),
+    .trace_rd_en       (trace_rd_en),
+    .trace_rd_index    (trace_rd_index),
+    .trace_rd_data     (trace_rd_data)
+  );
+
+  // Shell registers and the sys_clk local bus
+  logic        seq_modulate;
+  logic        seq_arm;
+  logic        seq_cancel;
+  logic        seq_abort;
+  logic [6:0]  burst_slots;
+  logic [9:0]  capture_offset;
+  logic [shell_host_pkg::EVENT_BITS-1:0] seq_events;
+  shell_host_pkg::seq_figures_t seq_figures;
+  logic        reg_read;
+  logic        reg_write;
+  logic [4:0]  reg_select;
+  logic [7:0]  reg_offset;
+  logic [31:0] reg_wdata;
+  logic [31:0] reg_rdata_port_a;
+  logic [31:0] reg_rdata_port_b;
+  logic [31:0] reg_rdata_mem_a;
+  logic [31:0] reg_rdata_mem_b;
+  logic [31:0] reg_rdata_clocks;
+
+  shell_regs u_regs (
+    .core_clk         (core_clk),
+    .core_rst_n       (core_rst_n),
+    .sys_clk          (sys_clk),
+    .sys_rst_n        (sys_rst_n),
+    .apb_paddr        (apb_paddr[11:0]),
+    .apb_psel         (apb_psel_regs),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata_regs),
+    .apb_pready       (apb_pready_regs),
+    .apb_pslverr      (apb_pslverr_regs),
+    .seq_modulate     (seq_modulate),
+    .seq_arm          (seq_arm),
+    .seq_cancel       (seq_cancel),
+    .seq_abort        (seq_abort),
+    .burst_slots      (burst_slots),
+    .capture_offset   (capture_offset),
+    .seq_events       (seq_events),
+    .seq_figures      (seq_figures),
+    .reg_read         (reg_read),
+    .reg_write        (reg_write),
+    .reg_select       (reg_select),
+    .reg_offset       (reg_offset),
+    .reg_wdata        (reg_wdata),
+    .reg_rdata_port_a (reg_rdata_port_a),
+    .reg_rdata_port_b (reg_rdata_port_b),
+    .reg_rdata_mem_a  (reg_rdata_mem_a),
+    .reg_rdata_mem_b  (reg_rdata_mem_b),
+    .reg_rdata_clocks (reg_rdata_clocks)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Burst sequencer
+  // ---------------------------------------------------------------------------
+
+  logic        seq_cmd_valid;
+  logic        seq_cmd_ready;
+  logic [1:0]  seq_cmd_step;
+  logic [6:0]  seq_cmd_slots;
+  logic        seq_abort_request;
+  logic        seq_done;
+  logic [31:0] seq_done_stalls;
+  logic        seq_core_busy;
+  logic        seq_abort_seen;
+  logic        seq_core_up;
+
+  logic        tx_strobe;
+  logic [31:0] tx_data_a;
+  logic [31:0] tx_data_b;
+  logic        rx_valid_a;
+  logic [31:0] rx_data_a;
+  logic        rx_aligned_a;
+  logic        rx_fifo_error_a;
+  logic        rx_frame_error_a;
+  logic        rx_clock_lost_a;
+  logic [31:0] rx_figure_a;
+  logic        rx_valid_b;
+  logic [31:0] rx_data_b;
+  logic        rx_aligned_b;
+  logic        rx_fifo_error_b;
+  logic        rx_frame_error_b;
+  logic        rx_clock_lost_b;
+  logic [31:0] rx_figure_b;
+
+  logic        mem_a_port_start;
+  logic        mem_a_port_write;
+  logic [22:0] mem_a_port_address;
+  logic [23:0] mem_a_port_length;
+  logic        mem_a_port_stop;
+  logic        mem_a_port_ready;
+  logic        mem_a_port_rd_valid;
+  logic [31:0] mem_a_port_rd_data;
+  logic        mem_a_port_rd_pop;
+  logic        mem_a_core_start;
+  logic [22:0] mem_a_core_read_address;
+  logic [23:0] mem_a_core_read_length;
+  logic [22:0] mem_a_core_write_address;
+  logic        mem_a_core_write_enable;
+  logic        mem_a_core_stop;
+  logic        mem_a_core_ready;
+  logic        mem_b_port_start;
+  logic        mem_b_port_write;
+  logic [22:0] mem_b_port_address;
+  logic [23:0] mem_b_port_length;
+  logic        mem_b_port_stop;
+  logic        mem_b_port_ready;
+  logic        mem_b_port_wr_push;
+  logic [31:0] mem_b_port_wr_data;
+  logic        mem_b_port_wr_full;
+  logic        mem_b_core_start;
+  logic [22:0] mem_b_core_read_address;
+  logic [23:0] mem_b_core_read_length;
+  logic [22:0] mem_b_core_write_address;
+  logic        mem_b_core_write_enable;
+  logic        mem_b_core_stop;
+  logic        mem_b_core_ready;
+
+  shell_sequencer u_sequencer (
+    .sys_clk                  (sys_clk),
+    .sys_rst_n                (sys_rst_n),
+    .pll_locked               (pll_locked),
+    .cmd_modulate             (seq_modulate),
+    .cmd_arm                  (seq_arm),
+    .cmd_cancel               (seq_cancel),
+    .cmd_abort                (seq_abort),
+    .burst_slots              (burst_slots),
+    .capture_offset           (capture_offset),
+    .events                   (seq_events),
+    .figures                  (seq_figures),
+    .core_cmd_valid           (seq_cmd_valid),
+    .core_cmd_ready           (seq_cmd_ready),
+    .core_cmd_step            (seq_cmd_step),
+    .core_cmd_slots           (seq_cmd_slots),
+    .core_abort_request       (seq_abort_request),
+    .core_done                (seq_done),
+    .core_done_stalls         (seq_done_stalls),
+    .core_busy                (seq_core_busy),
+    .core_abort_seen          (seq_abort_seen),
+    .core_up                  (seq_core_up),
+    .tx_strobe                (tx_strobe),
+    .tx_data_a                (tx_data_a),
+    .tx_data_b                (tx_data_b),
+    .rx_valid_a               (rx_valid_a),
+    .rx_data_a                (rx_data_a),
+    .rx_aligned_a             (rx_aligned_a),
+    .rx_fifo_error_a          (rx_fifo_error_a),
+    .rx_frame_error_a         (rx_frame_error_a),
+    .rx_clock_lost_a          (rx_clock_lost_a),
+    .rx_figure_a              (rx_figure_a),
+    .rx_valid_b               (rx_valid_b),
+    .rx_data_b                (rx_data_b),
+    .rx_aligned_b             (rx_aligned_b),
+    .rx_fifo_error_b          (rx_fifo_error_b),
+    .rx_frame_error_b         (rx_frame_error_b),
+    .rx_clock_lost_b          (rx_clock_lost_b),
+    .rx_figure_b              (rx_figure_b),
+    .mem_a_port_start         (mem_a_port_start),
+    .mem_a_port_write         (mem_a_port_write),
+    .mem_a_port_address       (mem_a_port_address),
+    .mem_a_port_length        (mem_a_port_length),
+    .mem_a_port_stop          (mem_a_port_stop),
+    .mem_a_port_ready         (mem_a_port_ready),
+    .mem_a_port_rd_valid      (mem_a_port_rd_valid),
+    .mem_a_port_rd_data       (mem_a_port_rd_data),
+    .mem_a_port_rd_pop        (mem_a_port_rd_pop),
+    .mem_a_core_start         (mem_a_core_start),
+    .mem_a_core_read_address  (mem_a_core_read_address),
+    .mem_a_core_read_length   (mem_a_core_read_length),
+    .mem_a_core_write_address (mem_a_core_write_address),
+    .mem_a_core_write_enable  (mem_a_core_write_enable),
+    .mem_a_core_stop          (mem_a_core_stop),
+    .mem_a_core_ready         (mem_a_core_ready),
+    .mem_b_port_start         (mem_b_port_start),
+    .mem_b_port_write         (mem_b_port_write),
+    .mem_b_port_address       (mem_b_port_address),
+    .mem_b_port_length        (mem_b_port_length),
+    .mem_b_port_stop          (mem_b_port_stop),
+    .mem_b_port_ready         (mem_b_port_ready),
+    .mem_b_port_wr_push       (mem_b_port_wr_push),
+    .mem_b_port_wr_data       (mem_b_port_wr_data),
+    .mem_b_port_wr_full       (mem_b_port_wr_full),
+    .mem_b_core_start         (mem_b_core_start),
+    .mem_b_core_read_address  (mem_b_core_read_address),
+    .mem_b_core_read_length   (mem_b_core_read_length),
+    .mem_b_core_write_address (mem_b_core_write_address),
+    .mem_b_core_write_enable  (mem_b_core_write_enable),
+    .mem_b_core_stop          (mem_b_core_stop),
+    .mem_b_core_ready         (mem_b_core_ready)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Root enable, core and trace on core_clk
+  // ---------------------------------------------------------------------------
+
   logic        core_root_ce;
-  logic [11:0] core_apb_paddr;
-  logic        core_apb_psel;
-  logic        core_apb_penable;
-  logic        core_apb_pwrite;
-  logic [31:0] core_apb_pwdata;
-  logic [31:0] core_apb_prdata;
-  logic        core_apb_pready;
-  logic        core_apb_pslverr;
   logic        core_cmd_valid;
   logic        core_cmd_ready;
   logic [1:0]  core_cmd_step;
   logic [6:0]  core_cmd_slots;
   logic        core_abort;
+  logic        core_busy;
   logic        core_done;
   logic [1:0]  core_step;
   logic        core_fusion_idle;
@@ -141,18 +457,108 @@ module sbfd_top (
   logic [31:0] core_out_data;
   logic [35:0] core_probe;
 
+  logic        mem_a_core_rd_empty;
+  logic [31:0] mem_a_core_rd_data;
+  logic        mem_a_core_rd_pop;
+  logic        mem_b_core_rd_empty;
+  logic [31:0] mem_b_core_rd_data;
+  logic        mem_b_core_rd_pop;
+  logic        mem_a_core_wr_full;
+  logic        mem_a_core_wr_push;
+  logic        mem_b_core_wr_full;
+  logic        mem_b_core_wr_push;
+  logic [31:0] mem_core_wr_data;
+  logic        event_command;
+  logic        event_done;
+  logic        event_stall;
+
+  shell_root_ce u_root_ce (
+    .core_clk            (core_clk),
+    .core_rst_n          (core_rst_n),
+    .sys_clk             (sys_clk),
+    .sys_rst_n           (sys_rst_n),
+    .pll_locked          (pll_locked),
+    .seq_cmd_valid       (seq_cmd_valid),
+    .seq_cmd_ready       (seq_cmd_ready),
+    .seq_cmd_step        (seq_cmd_step),
+    .seq_cmd_slots       (seq_cmd_slots),
+    .seq_abort           (seq_abort_request),
+    .seq_done            (seq_done),
+    .seq_done_stalls     (seq_done_stalls),
+    .seq_core_busy       (seq_core_busy),
+    .seq_abort_seen      (seq_abort_seen),
+    .seq_core_up         (seq_core_up),
+    .root_ce             (core_root_ce),
+    .cmd_valid           (core_cmd_valid),
+    .cmd_ready           (core_cmd_ready),
+    .cmd_step            (core_cmd_step),
+    .cmd_slots           (core_cmd_slots),
+    .core_abort          (core_abort),
+    .busy                (core_busy),
+    .done                (core_done),
+    .step                (core_step),
+    .in_a_rd             (core_in_a_rd),
+    .in_a_data           (core_in_a_data),
+    .in_b_rd             (core_in_b_rd),
+    .in_b_data           (core_in_b_data),
+    .out_wr              (core_out_wr),
+    .out_data            (core_out_data),
+    .mem_a_core_rd_empty (mem_a_core_rd_empty),
+    .mem_a_core_rd_data  (mem_a_core_rd_data),
+    .mem_a_core_rd_pop   (mem_a_core_rd_pop),
+    .mem_b_core_rd_empty (mem_b_core_rd_empty),
+    .mem_b_core_rd_data  (mem_b_core_rd_data),
+    .mem_b_core_rd_pop   (mem_b_core_rd_pop),
+    .mem_a_core_wr_full  (mem_a_core_wr_full),
+    .mem_a_core_wr_push  (mem_a_core_wr_push),
+    .mem_b_core_wr_full  (mem_b_core_wr_full),
+    .mem_b_core_wr_push  (mem_b_core_wr_push),
+    .mem_core_wr_data    (mem_core_wr_data),
+    .event_command       (event_command),
+    .event_done          (event_done),
+    .event_stall         (event_stall),
+    .apb_paddr           (apb_paddr[7:0]),
+    .apb_psel            (apb_psel_root),
+    .apb_penable         (apb_penable),
+    .apb_pwrite          (apb_pwrite),
+    .apb_pwdata          (apb_pwdata),
+    .apb_prdata          (apb_prdata_root),
+    .apb_pready          (apb_pready_root),
+    .apb_pslverr         (apb_pslverr_root)
+  );
+
+`ifdef SBFD_OMIT_CORE
+  // Answer every core register access with PSLVERR and refuse steps while the core is left out
+  assign apb_prdata_core  = '0;
+  assign apb_pready_core  = 1'b1;
+  assign apb_pslverr_core = 1'b1;
+  assign core_cmd_ready   = 1'b0;
+  assign core_busy        = 1'b0;
+  assign core_done        = 1'b0;
+  assign core_step        = '0;
+  assign core_fusion_idle = 1'b1;
+  assign core_in_a_rd     = 1'b0;
+  assign core_in_b_rd     = 1'b0;
+  assign core_out_wr      = 1'b0;
+  assign core_out_data    = '0;
+  assign core_probe       = '0;
+
+  logic unused_core;
+  assign unused_core = ^{apb_psel_core, core_root_ce, core_cmd_valid, core_cmd_step, core_cmd_slots, core_abort,
+                         core_in_a_data, core_in_b_data};
+`else
   sic_core u_core (
     .clk         (core_clk),
     .rst_n       (core_rst_n),
     .root_ce     (core_root_ce),
-    .apb_paddr   (core_apb_paddr),
-    .apb_psel    (core_apb_psel),
-    .apb_penable (core_apb_penable),
-    .apb_pwrite  (core_apb_pwrite),
-    .apb_pwdata  (core_apb_pwdata),
-    .apb_prdata  (core_apb_prdata),
-    .apb_pready  (core_apb_pready),
-    .apb_pslverr (core_apb_pslverr),
+    .apb_paddr   (apb_paddr[11:0]),
+    .apb_psel    (apb_psel_core),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata_core),
+    .apb_pready  (apb_pready_core),
+    .apb_pslverr (apb_pslverr_core),
     .cmd_valid   (core_cmd_valid),
     .cmd_ready   (core_cmd_ready),
     .cmd_step    (core_cmd_step),
@@ -172,101 +578,63 @@ module sbfd_top (
   );
 `endif
 
-`ifdef SBFD_OMIT_HOST
-  // Keep the core idle and the bridge bus released while the host side is missing. The bidirectional
-  // pins stay inputs.
-`ifndef SBFD_OMIT_CORE
-  assign core_root_ce     = 1'b1;
-  assign core_apb_paddr   = '0;
-  assign core_apb_psel    = 1'b0;
-  assign core_apb_penable = 1'b0;
-  assign core_apb_pwrite  = 1'b0;
-  assign core_apb_pwdata  = '0;
-  assign core_cmd_valid   = 1'b0;
-  assign core_cmd_step    = '0;
-  assign core_cmd_slots   = '0;
-  assign core_abort       = 1'b0;
-`endif
-  assign usb_rd_n   = 1'b1;
-  assign usb_wr_n   = 1'b1;
-  assign usb_oe_n   = 1'b1;
-  assign usb_siwu_n = 1'b1;
+  shell_trace u_trace (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .probe         (core_probe),
+    .root_ce       (core_root_ce),
+    .event_command (event_command),
+    .event_done    (event_done),
+    .event_abort   (core_abort),
+    .event_stall   (event_stall),
+    .apb_paddr     (apb_paddr[7:0]),
+    .apb_psel      (apb_psel_trace),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata_trace),
+    .apb_pready    (apb_pready_trace),
+    .apb_pslverr   (apb_pslverr_trace),
+    .usb_clk       (usb_clk),
+    .usb_rst_n     (usb_rst_n),
+    .usb_stopped   (trace_stopped),
+    .usb_count     (trace_count),
+    .usb_rd_en     (trace_rd_en),
+    .usb_rd_index  (trace_rd_index),
+    .usb_rd_data   (trace_rd_data)
+  );
 
-  logic unused_host;
-  assign unused_host = ^{usb_rxf_n, usb_txe_n, usb_rst_n};
-`endif
+  // ---------------------------------------------------------------------------
+  // Converter ports
+  // ---------------------------------------------------------------------------
 
-`ifdef SBFD_OMIT_SDRAM
-  // Hold both memories in NOP with their clocks stopped while the bridges are missing. The data pins
-  // stay inputs.
-`ifndef SBFD_OMIT_CORE
-  assign core_in_a_data = '0;
-  assign core_in_b_data = '0;
-`endif
-  assign sdram_a_clk   = 1'b0;
-  assign sdram_a_cke   = 1'b0;
-  assign sdram_a_ras_n = 1'b1;
-  assign sdram_a_cas_n = 1'b1;
-  assign sdram_a_we_n  = 1'b1;
-  assign sdram_a_ba    = '0;
-  assign sdram_a_a     = '0;
-  assign sdram_a_dqm   = '1;
-  assign sdram_b_clk   = 1'b0;
-  assign sdram_b_cke   = 1'b0;
-  assign sdram_b_ras_n = 1'b1;
-  assign sdram_b_cas_n = 1'b1;
-  assign sdram_b_we_n  = 1'b1;
-  assign sdram_b_ba    = '0;
-  assign sdram_b_a     = '0;
-  assign sdram_b_dqm   = '1;
-`endif
+  // Follow the sequencer's sample framing
+  // The ports take a sample in the cycle where sample_phase is zero, which is the tx_strobe cycle.
+  logic [1:0] sample_phase;
 
-`ifdef SBFD_OMIT_CONV
-  // Drive the transmit pairs low and leave the receive clocks unused while the converter ports are missing
-  assign rx_a_clk        = 1'b0;
-  assign rx_b_clk        = 1'b0;
-  assign conv_train      = 1'b0;
-  assign conv_a_tx_clk   = 1'b0;
-  assign conv_a_tx_frame = 1'b0;
-  assign conv_a_tx_data  = '0;
-  assign conv_b_tx_clk   = 1'b0;
-  assign conv_b_tx_frame = 1'b0;
-  assign conv_b_tx_data  = '0;
+  always_ff @(posedge sys_clk)
+    if (!sys_rst_n)     sample_phase <= 2'd1;
+    else if (tx_strobe) sample_phase <= 2'd1;
+    else                sample_phase <= sample_phase + 2'd1;
 
-  logic unused_conv;
-  assign unused_conv = ^{conv_a_rx_clk, conv_a_rx_frame, conv_a_rx_data, conv_b_rx_clk, conv_b_rx_frame,
-                         conv_b_rx_data, eclk_tx_l, eclk_tx_r, tx_b_clk, tx_b_releases, tx_b_rst_n,
-                         rx_a_rst_n, rx_b_rst_n};
-`else
-  // Converter ports, A on sys_clk and B on tx_b_clk through its retiming FIFO
-  logic [1:0]  port_a_sample_phase;
-  logic [1:0]  port_b_sample_phase;
-  logic        port_tx_valid;
-  logic [31:0] port_a_tx_data;
-  logic [31:0] port_b_tx_data;
   logic        port_a_tx_ready;
   logic        port_b_tx_ready;
-  logic        port_a_rx_valid;
-  logic        port_b_rx_valid;
-  logic [31:0] port_a_rx_data;
-  logic [31:0] port_b_rx_data;
   logic        port_a_rx_ready;
   logic        port_b_rx_ready;
-  logic        port_a_train;
-  logic        port_b_train;
   logic        port_a_rx_error;
   logic        port_b_rx_error;
   logic        port_a_tx_error;
   logic        port_b_tx_error;
-  logic        port_a_clock_lost;
-  logic        port_b_clock_lost;
   logic [1:0]  port_a_slip_count;
   logic [1:0]  port_b_slip_count;
   logic [1:0]  port_a_read_phase;
   logic [1:0]  port_b_read_phase;
   logic        port_a_phase_moved;
   logic        port_b_phase_moved;
-  logic        port_counter_clear;
+  logic        port_a_train;
+  logic        port_b_train;
+  logic        port_a_counter_clear;
+  logic        port_b_counter_clear;
   logic [15:0] port_a_counters [8];
   logic [15:0] port_b_counters [8];
 
@@ -285,21 +653,21 @@ module sbfd_top (
     .tx_word_rst_n   (sys_rst_n),
     .tx_eclk         (eclk_tx_l),
     .tx_gear_reset   (~sys_rst_n),
-    .sample_phase    (port_a_sample_phase),
-    .tx_valid        (port_tx_valid),
-    .tx_data         (port_a_tx_data),
+    .sample_phase    (sample_phase),
+    .tx_valid        (tx_strobe),
+    .tx_data         (tx_data_a),
     .tx_ready        (port_a_tx_ready),
-    .rx_valid        (port_a_rx_valid),
-    .rx_data         (port_a_rx_data),
+    .rx_valid        (rx_valid_a),
+    .rx_data         (rx_data_a),
     .rx_ready        (port_a_rx_ready),
     .train_request   (port_a_train),
     .rx_error        (port_a_rx_error),
     .tx_error        (port_a_tx_error),
-    .clock_lost      (port_a_clock_lost),
+    .clock_lost      (rx_clock_lost_a),
     .slip_count      (port_a_slip_count),
     .read_phase      (port_a_read_phase),
     .phase_moved     (port_a_phase_moved),
-    .counter_clear   (port_counter_clear),
+    .counter_clear   (port_a_counter_clear),
     .frame_errors    (port_a_counters[0]),
     .overflows       (port_a_counters[1]),
     .underflows      (port_a_counters[2]),
@@ -325,21 +693,21 @@ module sbfd_top (
     .tx_word_rst_n   (tx_b_rst_n),
     .tx_eclk         (eclk_tx_r),
     .tx_gear_reset   (~tx_b_rst_n),
-    .sample_phase    (port_b_sample_phase),
-    .tx_valid        (port_tx_valid),
-    .tx_data         (port_b_tx_data),
+    .sample_phase    (sample_phase),
+    .tx_valid        (tx_strobe),
+    .tx_data         (tx_data_b),
     .tx_ready        (port_b_tx_ready),
-    .rx_valid        (port_b_rx_valid),
-    .rx_data         (port_b_rx_data),
+    .rx_valid        (rx_valid_b),
+    .rx_data         (rx_data_b),
     .rx_ready        (port_b_rx_ready),
     .train_request   (port_b_train),
     .rx_error        (port_b_rx_error),
     .tx_error        (port_b_tx_error),
-    .clock_lost      (port_b_clock_lost),
+    .clock_lost      (rx_clock_lost_b),
     .slip_count      (port_b_slip_count),
     .read_phase      (port_b_read_phase),
     .phase_moved     (port_b_phase_moved),
-    .counter_clear   (port_counter_clear),
+    .counter_clear   (port_b_counter_clear),
     .frame_errors    (port_b_counters[0]),
     .overflows       (port_b_counters[1]),
     .underflows      (port_b_counters[2]),
@@ -352,29 +720,295 @@ module sbfd_top (
 
   assign conv_train = port_a_train | port_b_train;
 
-`ifdef SBFD_OMIT_HOST
-  // Send idle samples while the sequencer is missing
-  assign port_a_sample_phase = '0;
-  assign port_b_sample_phase = '0;
-  assign port_tx_valid       = 1'b0;
-  assign port_a_tx_data      = '0;
-  assign port_b_tx_data      = '0;
-  assign port_counter_clear  = 1'b0;
+  // Count a port as aligned only while both of its directions are up, so that arm waits for the
+  // transmit retiming of port B as well.
+  assign rx_aligned_a = port_a_rx_ready & port_a_tx_ready;
+  assign rx_aligned_b = port_b_rx_ready & port_b_tx_ready;
 
-  logic unused_ports;
-  assign unused_ports = ^{port_a_tx_ready, port_b_tx_ready, port_a_rx_valid, port_b_rx_valid, port_a_rx_data,
-                          port_b_rx_data, port_a_rx_ready, port_b_rx_ready, port_a_rx_error, port_b_rx_error,
-                          port_a_tx_error, port_b_tx_error, port_a_clock_lost, port_b_clock_lost,
-                          port_a_slip_count, port_b_slip_count, port_a_read_phase, port_b_read_phase,
-                          port_a_phase_moved, port_b_phase_moved, port_a_counters[0], port_a_counters[1],
-                          port_a_counters[2], port_a_counters[3], port_a_counters[4], port_a_counters[5],
-                          port_a_counters[6], port_a_counters[7], port_b_counters[0], port_b_counters[1],
-                          port_b_counters[2], port_b_counters[3], port_b_counters[4], port_b_counters[5],
-                          port_b_counters[6], port_b_counters[7], tx_b_releases};
-`endif
+  assign rx_figure_a = {22'd0, port_a_slip_count, 5'd0, port_a_phase_moved, port_a_read_phase};
+  assign rx_figure_b = {22'd0, port_b_slip_count, 5'd0, port_b_phase_moved, port_b_read_phase};
+
+  // Split the receive error by its cause
+  // The port flags a frame error, a FIFO overflow and an underflow on one line, one clock after the
+  // event, and its counters step in that same clock. A frame error is the one that moved the frame
+  // counter. A saturated frame counter makes later frame errors count as FIFO errors, which still
+  // invalidates the burst.
+  logic [15:0] port_a_frame_errors_last;
+  logic [15:0] port_b_frame_errors_last;
+
+  always_ff @(posedge sys_clk)
+    if (!sys_rst_n) begin
+      port_a_frame_errors_last <= '0;
+      port_b_frame_errors_last <= '0;
+    end else begin
+      port_a_frame_errors_last <= port_a_counters[0];
+      port_b_frame_errors_last <= port_b_counters[0];
+    end
+
+  assign rx_frame_error_a = port_a_rx_error & (port_a_counters[0] != port_a_frame_errors_last);
+  assign rx_frame_error_b = port_b_rx_error & (port_b_counters[0] != port_b_frame_errors_last);
+  assign rx_fifo_error_a  = port_a_rx_error & ~rx_frame_error_a;
+  assign rx_fifo_error_b  = port_b_rx_error & ~rx_frame_error_b;
+
+  // Port register blocks
+  logic [31:0] port_a_status;
+  logic [31:0] port_b_status;
+
+  assign port_a_status = {16'd0, 6'd0, port_a_slip_count, 2'd0, port_a_read_phase, port_a_phase_moved,
+                          port_a_tx_ready, rx_clock_lost_a, port_a_rx_ready};
+  assign port_b_status = {16'd0, 6'd0, port_b_slip_count, 2'd0, port_b_read_phase, port_b_phase_moved,
+                          port_b_tx_ready, rx_clock_lost_b, port_b_rx_ready};
+
+  assign port_a_counter_clear = reg_write && reg_select[0] && reg_offset == 8'h04 && reg_wdata[0];
+  assign port_b_counter_clear = reg_write && reg_select[1] && reg_offset == 8'h04 && reg_wdata[0];
+
+  always_ff @(posedge sys_clk)
+    if (!sys_rst_n) begin
+      reg_rdata_port_a <= '0;
+      reg_rdata_port_b <= '0;
+    end else begin
+      reg_rdata_port_a <= '0;
+      reg_rdata_port_b <= '0;
+      if (reg_read && reg_select[0])
+        case (reg_offset)
+          8'h00:   reg_rdata_port_a <= port_a_status;
+          8'h08:   reg_rdata_port_a <= {port_a_counters[1], port_a_counters[0]};
+          8'h0C:   reg_rdata_port_a <= {port_a_counters[3], port_a_counters[2]};
+          8'h10:   reg_rdata_port_a <= {port_a_counters[5], port_a_counters[4]};
+          8'h14:   reg_rdata_port_a <= {port_a_counters[7], port_a_counters[6]};
+          default: reg_rdata_port_a <= '0;
+        endcase
+      if (reg_read && reg_select[1])
+        case (reg_offset)
+          8'h00:   reg_rdata_port_b <= port_b_status;
+          8'h08:   reg_rdata_port_b <= {port_b_counters[1], port_b_counters[0]};
+          8'h0C:   reg_rdata_port_b <= {port_b_counters[3], port_b_counters[2]};
+          8'h10:   reg_rdata_port_b <= {port_b_counters[5], port_b_counters[4]};
+          8'h14:   reg_rdata_port_b <= {port_b_counters[7], port_b_counters[6]};
+          default: reg_rdata_port_b <= '0;
+        endcase
+    end
+
+  // Clock register block
+  // tx_b_releases lives on ref_clk and changes only while the right divider is being matched, so
+  // each bit is synchronized alone and the value is read as valid only with the match flag.
+  logic       pll_locked_sys;
+  logic [3:0] tx_b_releases_sys;
+
+  lib_sync_bit #(.RESET_VALUE(1'b0)) u_pll_locked_sys (
+    .clk (sys_clk), .rst_n(sys_rst_n), .d(pll_locked), .q(pll_locked_sys));
+
+  for (genvar index = 0; index < 4; index++) begin : g_releases
+    lib_sync_bit #(.RESET_VALUE(1'b0)) u_release_sys (
+      .clk (sys_clk), .rst_n(sys_rst_n), .d(tx_b_releases[index]), .q(tx_b_releases_sys[index]));
+  end
+
+  always_ff @(posedge sys_clk)
+    if (!sys_rst_n)
+      reg_rdata_clocks <= '0;
+    else if (reg_read && reg_select[4] && reg_offset == 8'h00)
+      reg_rdata_clocks <= {24'd0, tx_b_releases_sys, 2'd0, tx_b_phase_ok, pll_locked_sys};
+    else
+      reg_rdata_clocks <= '0;
+
+  // ---------------------------------------------------------------------------
+  // SDRAM bridges
+  // ---------------------------------------------------------------------------
+
+`ifdef SBFD_OMIT_SDRAM
+  // Hold both memories in NOP with their clocks stopped while the bridges are left out. Every stream
+  // stays empty and every host transfer ends with MEMORY_DOWN. The data pins stay inputs.
+  assign mem_a_port_ready    = 1'b0;
+  assign mem_a_port_rd_valid = 1'b0;
+  assign mem_a_port_rd_data  = '0;
+  assign mem_a_core_ready    = 1'b0;
+  assign mem_b_port_ready    = 1'b0;
+  assign mem_b_port_wr_full  = 1'b1;
+  assign mem_b_core_ready    = 1'b0;
+  assign mem_a_core_rd_empty = 1'b1;
+  assign mem_a_core_rd_data  = '0;
+  assign mem_a_core_wr_full  = 1'b1;
+  assign mem_b_core_rd_empty = 1'b1;
+  assign mem_b_core_rd_data  = '0;
+  assign mem_b_core_wr_full  = 1'b1;
+  assign host_a_req_ready    = 1'b0;
+  assign host_a_wr_ready     = 1'b0;
+  assign host_a_rd_valid     = 1'b0;
+  assign host_a_rd_data      = '0;
+  assign host_a_up           = 1'b0;
+  assign host_b_req_ready    = 1'b0;
+  assign host_b_wr_ready     = 1'b0;
+  assign host_b_rd_valid     = 1'b0;
+  assign host_b_rd_data      = '0;
+  assign host_b_up           = 1'b0;
+  assign reg_rdata_mem_a     = '0;
+  assign reg_rdata_mem_b     = '0;
+
+  assign sdram_a_clk   = 1'b0;
+  assign sdram_a_cke   = 1'b0;
+  assign sdram_a_ras_n = 1'b1;
+  assign sdram_a_cas_n = 1'b1;
+  assign sdram_a_we_n  = 1'b1;
+  assign sdram_a_ba    = '0;
+  assign sdram_a_a     = '0;
+  assign sdram_a_dqm   = '1;
+  assign sdram_b_clk   = 1'b0;
+  assign sdram_b_cke   = 1'b0;
+  assign sdram_b_ras_n = 1'b1;
+  assign sdram_b_cas_n = 1'b1;
+  assign sdram_b_we_n  = 1'b1;
+  assign sdram_b_ba    = '0;
+  assign sdram_b_a     = '0;
+  assign sdram_b_dqm   = '1;
+
+  logic unused_sdram;
+  assign unused_sdram = ^{mem_a_port_start, mem_a_port_write, mem_a_port_address, mem_a_port_length,
+                          mem_a_port_stop, mem_a_port_rd_pop, mem_a_core_start, mem_a_core_read_address,
+                          mem_a_core_read_length, mem_a_core_write_address, mem_a_core_write_enable,
+                          mem_a_core_stop, mem_b_port_start, mem_b_port_write, mem_b_port_address,
+                          mem_b_port_length, mem_b_port_stop, mem_b_port_wr_push, mem_b_port_wr_data,
+                          mem_b_core_start, mem_b_core_read_address, mem_b_core_read_length,
+                          mem_b_core_write_address, mem_b_core_write_enable, mem_b_core_stop,
+                          mem_a_core_rd_pop, mem_b_core_rd_pop, mem_a_core_wr_push, mem_b_core_wr_push,
+                          mem_core_wr_data, host_a_req_valid, host_b_req_valid, host_req_write,
+                          host_req_address, host_req_length, host_a_wr_valid, host_b_wr_valid, host_wr_data,
+                          host_a_rd_ready, host_b_rd_ready, reg_select[3:2], reg_wdata[31:1]};
+`else
+  // The replay stream of SDRAM A only reads and the capture stream of SDRAM B only writes
+  logic        mem_a_port_wr_full;
+  logic        mem_b_port_rd_valid;
+  logic [31:0] mem_b_port_rd_data;
+
+  shell_sdram_bridge u_sdram_a (
+    .sys_clk            (sys_clk),
+    .sys_rst_n          (sys_rst_n),
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .usb_clk            (usb_clk),
+    .usb_rst_n          (usb_rst_n),
+    .port_start         (mem_a_port_start),
+    .port_write         (mem_a_port_write),
+    .port_address       (mem_a_port_address),
+    .port_length        (mem_a_port_length),
+    .port_stop          (mem_a_port_stop),
+    .port_ready         (mem_a_port_ready),
+    .port_rd_valid      (mem_a_port_rd_valid),
+    .port_rd_data       (mem_a_port_rd_data),
+    .port_rd_pop        (mem_a_port_rd_pop),
+    .port_wr_push       (1'b0),
+    .port_wr_data       (32'd0),
+    .port_wr_full       (mem_a_port_wr_full),
+    .core_start         (mem_a_core_start),
+    .core_read_address  (mem_a_core_read_address),
+    .core_read_length   (mem_a_core_read_length),
+    .core_write_address (mem_a_core_write_address),
+    .core_write_enable  (mem_a_core_write_enable),
+    .core_stop          (mem_a_core_stop),
+    .core_ready         (mem_a_core_ready),
+    .reg_select         (reg_select[2]),
+    .reg_read           (reg_read),
+    .reg_write          (reg_write),
+    .reg_offset         (reg_offset),
+    .reg_wdata          (reg_wdata),
+    .reg_rdata          (reg_rdata_mem_a),
+    .core_rd_empty      (mem_a_core_rd_empty),
+    .core_rd_data       (mem_a_core_rd_data),
+    .core_rd_pop        (mem_a_core_rd_pop),
+    .core_wr_full       (mem_a_core_wr_full),
+    .core_wr_push       (mem_a_core_wr_push),
+    .core_wr_data       (mem_core_wr_data),
+    .host_req_valid     (host_a_req_valid),
+    .host_req_ready     (host_a_req_ready),
+    .host_req_write     (host_req_write),
+    .host_req_address   (host_req_address),
+    .host_req_length    (host_req_length),
+    .host_wr_valid      (host_a_wr_valid),
+    .host_wr_ready      (host_a_wr_ready),
+    .host_wr_data       (host_wr_data),
+    .host_rd_valid      (host_a_rd_valid),
+    .host_rd_data       (host_a_rd_data),
+    .host_rd_ready      (host_a_rd_ready),
+    .host_up            (host_a_up),
+    .sdram_clk          (sdram_a_clk),
+    .sdram_cke          (sdram_a_cke),
+    .sdram_ras_n        (sdram_a_ras_n),
+    .sdram_cas_n        (sdram_a_cas_n),
+    .sdram_we_n         (sdram_a_we_n),
+    .sdram_ba           (sdram_a_ba),
+    .sdram_a            (sdram_a_a),
+    .sdram_dqm          (sdram_a_dqm),
+    .sdram_dq           (sdram_a_dq)
+  );
+
+  shell_sdram_bridge u_sdram_b (
+    .sys_clk            (sys_clk),
+    .sys_rst_n          (sys_rst_n),
+    .core_clk           (core_clk),
+    .core_rst_n         (core_rst_n),
+    .usb_clk            (usb_clk),
+    .usb_rst_n          (usb_rst_n),
+    .port_start         (mem_b_port_start),
+    .port_write         (mem_b_port_write),
+    .port_address       (mem_b_port_address),
+    .port_length        (mem_b_port_length),
+    .port_stop          (mem_b_port_stop),
+    .port_ready         (mem_b_port_ready),
+    .port_rd_valid      (mem_b_port_rd_valid),
+    .port_rd_data       (mem_b_port_rd_data),
+    .port_rd_pop        (1'b0),
+    .port_wr_push       (mem_b_port_wr_push),
+    .port_wr_data       (mem_b_port_wr_data),
+    .port_wr_full       (mem_b_port_wr_full),
+    .core_start         (mem_b_core_start),
+    .core_read_address  (mem_b_core_read_address),
+    .core_read_length   (mem_b_core_read_length),
+    .core_write_address (mem_b_core_write_address),
+    .core_write_enable  (mem_b_core_write_enable),
+    .core_stop          (mem_b_core_stop),
+    .core_ready         (mem_b_core_ready),
+    .reg_select         (reg_select[3]),
+    .reg_read           (reg_read),
+    .reg_write          (reg_write),
+    .reg_offset         (reg_offset),
+    .reg_wdata          (reg_wdata),
+    .reg_rdata          (reg_rdata_mem_b),
+    .core_rd_empty      (mem_b_core_rd_empty),
+    .core_rd_data       (mem_b_core_rd_data),
+    .core_rd_pop        (mem_b_core_rd_pop),
+    .core_wr_full       (mem_b_core_wr_full),
+    .core_wr_push       (mem_b_core_wr_push),
+    .core_wr_data       (mem_core_wr_data),
+    .host_req_valid     (host_b_req_valid),
+    .host_req_ready     (host_b_req_ready),
+    .host_req_write     (host_req_write),
+    .host_req_address   (host_req_address),
+    .host_req_length    (host_req_length),
+    .host_wr_valid      (host_b_wr_valid),
+    .host_wr_ready      (host_b_wr_ready),
+    .host_wr_data       (host_wr_data),
+    .host_rd_valid      (host_b_rd_valid),
+    .host_rd_data       (host_b_rd_data),
+    .host_rd_ready      (host_b_rd_ready),
+    .host_up            (host_b_up),
+    .sdram_clk          (sdram_b_clk),
+    .sdram_cke          (sdram_b_cke),
+    .sdram_ras_n        (sdram_b_ras_n),
+    .sdram_cas_n        (sdram_b_cas_n),
+    .sdram_we_n         (sdram_b_we_n),
+    .sdram_ba           (sdram_b_ba),
+    .sdram_a            (sdram_b_a),
+    .sdram_dqm          (sdram_b_dqm),
+    .sdram_dq           (sdram_b_dq)
+  );
+
+  logic unused_streams;
+  assign unused_streams = ^{mem_a_port_wr_full, mem_b_port_rd_valid, mem_b_port_rd_data};
 `endif
 
   // Status LEDs
+  logic unused_status;
+  assign unused_status = ^{apb_paddr[15:12], core_step, core_fusion_idle, port_a_tx_error, port_b_tx_error};
+
   assign led = {core_busy, heartbeat[26], tx_b_phase_ok, pll_locked};
 
 endmodule

@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+# Placement picture from a routed netlist
+
+import argparse
+import json
+import re
+import struct
+import sys
+import zlib
+
+BEL = re.compile(r'X(\d+)/Y(\d+)/')
+
+# colour of each block, by the first pattern found in the cell name
+GROUPS = [
+    ('core fusion', re.compile(r'^u_core\..*u_fusion\.'), (220, 60, 60)),
+    ('core modulators', re.compile(r'^u_core\..*u_modulator\.'), (240, 150, 40)),
+    ('core demodulators', re.compile(r'^u_core\..*u_demodulator\.'), (200, 200, 40)),
+    ('core estimators', re.compile(r'^u_core\..*u_estimator\.'), (120, 200, 60)),
+    ('core subtraction', re.compile(r'^u_core\..*u_subtract\.'), (40, 170, 120)),
+    ('core control and registers', re.compile(r'^u_core\.'), (150, 90, 40)),
+    ('SDRAM bridge A', re.compile(r'^u_sdram_a\.'), (60, 120, 230)),
+    ('SDRAM bridge B', re.compile(r'^u_sdram_b\.'), (110, 80, 220)),
+    ('converter port A', re.compile(r'^u_port_a\.'), (230, 80, 200)),
+    ('converter port B', re.compile(r'^u_port_b\.'), (170, 40, 150)),
+    ('trace', re.compile(r'^u_trace\.'), (60, 200, 220)),
+    ('host port, registers, sequencer', re.compile(r'^u_'), (140, 140, 140)),
+]
+OTHER = (90, 90, 90)
+BACKGROUND = (24, 24, 24)
+EMPTY_TILE = (40, 40, 40)
+
+
+def group_of(name):
+    for index, (_, pattern, _) in enumerate(GROUPS):
+        if pattern.search(name):
+            return index
+    return None
+
+
+def write_png(path, width, height, pixels):
+    """Write an RGB image, rows top to bottom, with no library but zlib."""
+    raw = b''.join(b'\x00' + bytes(value for pixel in row for value in pixel) for row in pixels)
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack('>I', len(data)) + body + struct.pack('>I', zlib.crc32(body) & 0xFFFFFFFF)
+
+    header = struct.pack('>IIBBBBB', width, height, 8, 2, 0, 0, 0)
+    with open(path, 'wb') as handle:
+        handle.write(b'\x89PNG\r\n\x1a\n')
+        handle.write(chunk(b'IHDR', header))
+        handle.write(chunk(b'IDAT', zlib.compress(raw, 9)))
+        handle.write(chunk(b'IEND', b''))
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Draw the placement of a routed nextpnr netlist as a PNG.')
+    parser.add_argument('netlist', help='routed JSON written by nextpnr --write')
+    parser.add_argument('png', help='picture to write')
+    parser.add_argument('--scale', type=int, default=4, help='pixels per tile')
+    args = parser.parse_args()
+
+    # read every placed cell
+    print(f'reading {args.netlist}')
+    with open(args.netlist) as handle:
+        design = json.load(handle)
+    modules = design.get('modules', {})
+    if len(modules) != 1:
+        print(f'FAIL expected one module, found {len(modules)}')
+        print('0 passed, 1 failed')
+        return 1
+    cells = next(iter(modules.values())).get('cells', {})
+    tiles = {}
+    unplaced = []
+    for name, cell in cells.items():
+        bel = cell.get('attributes', {}).get('NEXTPNR_BEL')
+        match = BEL.match(bel or '')
+        if not match:
+            unplaced.append(name)
+            continue
+        x, y = int(match.group(1)), int(match.group(2))
+        counts = tiles.setdefault((x, y), {})
+        group = group_of(name)
+        counts[group] = counts.get(group, 0) + 1
+    print(f'{len(cells)} cells, {len(tiles)} tiles used, {len(unplaced)} without a placement')
+
+    # paint each used tile in the colour of its most common block
+    width = (max(x for x, _ in tiles) + 1) * args.scale
+    height = (max(y for _, y in tiles) + 1) * args.scale
+    pixels = [[BACKGROUND] * width for _ in range(height)]
+    for (x, y), counts in tiles.items():
+        group = max(counts, key=lambda key: counts[key])
+        colour = OTHER if group is None else GROUPS[group][2]
+        for row in range(y * args.scale, (y + 1) * args.scale - 1):
+            for column in range(x * args.scale, (x + 1) * args.scale - 1):
+                pixels[row][column] = colour
+    write_png(args.png, width, height, pixels)
+
+    # list the colours and their tile counts
+    share = {}
+    for counts in tiles.values():
+        group = max(counts, key=lambda key: counts[key])
+        share[group] = share.get(group, 0) + 1
+    for index, (label, _, colour) in enumerate(GROUPS):
+        print(f'  rgb{colour}  {label}: {share.get(index, 0)} tiles')
+    print(f'  rgb{OTHER}  other: {share.get(None, 0)} tiles')
+    print(f'wrote {args.png}, {width} x {height}')
+    failed = 1 if unplaced else 0
+    if unplaced:
+        print(f'FAIL {len(unplaced)} cells have no placement, first {unplaced[0]}')
+    print(f'{1 - failed} passed, {failed} failed')
+    return failed
+
+
+if __name__ == '__main__':
+    sys.exit(main())
