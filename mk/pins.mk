@@ -22,7 +22,7 @@ SBFD_DEFINES := $(foreach unit,$(SBFD_OMIT),-D SBFD_OMIT_$(unit))
 PINS_JOBS ?= 4
 SEEDS := 1 2 3 4
 
-.PHONY: synth pack lpfcheck pnr ooc pinplan pinplan-doc clocks-test pins-test pins-lint
+.PHONY: synth ports pack lpfcheck pnr ooc pinplan pinplan-doc clocks-test pins-test pins-lint
 .PHONY: $(addprefix pnr-seed,$(SEEDS))
 
 synth:
@@ -38,9 +38,12 @@ pinplan:
 pinplan-doc:
 	$(PYTHON) flow/pinplan.py --plan $(PIN_PLAN) --banks $(BANK_PLAN) --write doc/pin_plan.rst
 
-lpfcheck: synth pinplan
+ports:
+	flow/ports.sh $(PINS_BUILD)/ports sbfd_top "$(SBFD_DEFINES)" $(FPGA_SOURCES)
+
+lpfcheck: ports pinplan
 	$(PYTHON) flow/check_lpf.py --lpf $(LPF) --plan $(PIN_PLAN) --banks $(BANK_PLAN) --clocks $(CLOCK_PLAN) \
-	  --netlist $(SYNTH_DIR)/sbfd_top.ports.json --top sbfd_top
+	  --netlist $(PINS_BUILD)/ports/sbfd_top.ports.json --top sbfd_top
 
 # Place and route every seed side by side, then judge them together. The crossing check and the
 # placement picture use seed 1, the committed seed.
