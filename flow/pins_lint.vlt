@@ -9,3 +9,7 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/shell/shell_clocks.sv"
 
 // The core takes its reset asynchronously on control flops and synchronously in its dividers
 lint_off -rule SYNCASYNCNET -file "*rtl/lib/lib_reset_sync.sv" -match "*u_core_reset.rst_sync*"
+
+// The top uses the separate frame and FIFO error outputs of each converter port, so the combined
+// receive error output stays open
+lint_off -rule PINCONNECTEMPTY -file "*rtl/top/sbfd_top.sv" -match "*rx_error*"

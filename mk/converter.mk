@@ -7,7 +7,7 @@ CONV_MODELS := $(addprefix tb/models/ecp5/,IDDRX2F.v ODDRX2F.v ODDRX1F.v DELAYF.
   CLKDIVF.v) tb/models/conv_model.sv
 CONV_TB := $(CONV_RTL) $(CONV_MODELS) tb/conv/tb_conv.sv
 CONV_SEEDS ?= 1 2 3
-CONV_PNR_SEEDS := 1 2 3
+CONV_PNR_SEEDS := 1 2 3 4
 CONV_VERILATOR := verilator --binary --timing -j 3 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   -Wno-ZERODLY -Wno-MULTIDRIVEN
 

@@ -206,6 +206,15 @@ Signals
      - out
      - ``sys_clk``
      - one-cycle pulse on a frame error, FIFO overflow or underflow
+   * - ``rx_frame_error``
+     - out
+     - ``sys_clk``
+     - one-cycle pulse on a frame error, in the same cycle as ``rx_error``
+   * - ``rx_fifo_error``
+     - out
+     - ``sys_clk``
+     - one-cycle pulse on a FIFO overflow or underflow, in the same cycle as
+       ``rx_error``
    * - ``tx_error``
      - out
      - ``sys_clk``
@@ -221,7 +230,8 @@ Signals
    * - ``counter_clear``
      - in
      - ``sys_clk``
-     - clears the counters below
+     - clears the counters below. It is registered in the port, so the
+       counters read zero two cycles after it is asserted
    * - ``frame_errors``, ``overflows``, ``underflows``, ``clock_losses``,
        ``realignments``, ``divider_retries``, ``tx_drops``, ``tx_slips``
      - out
@@ -230,6 +240,9 @@ Signals
 
 A realignment is counted when a port that was aligned before is aligned
 again. A divider retry is a divider reset made for the slip-count parity.
+``rx_error`` is always the OR of ``rx_frame_error`` and ``rx_fifo_error``,
+and each pulse of ``rx_frame_error`` is one count of ``frame_errors``. An
+overflow and an underflow in the same cycle give one pulse and two counts.
 
 Registers
 ---------
@@ -408,6 +421,11 @@ model starts on a random edge unless the testbench forces one.
      - every port refuses during the reset, port A sends that sample, port B
        counts it as dropped, both receive ports align again and loop back
        intact data
+   * - error outputs over the whole run
+     - no frame or FIFO error pulse during the loop-back, the 5 frame errors
+       on ``rx_frame_error`` only, the dropout's pulses equal to the changes
+       of the counters, and ``rx_error`` equal to the OR of the two outputs in
+       every cycle
 
 A planted run (``+plant=loop``) moves the converter's loop by one sample during
 the clock loss, and ``make conv-test`` fails unless the capture offset check
@@ -421,8 +439,22 @@ The IOLOGIC cells must connect to their pads, so nextpnr cannot place a port
 out of context. ``make conv-timing`` places both ports in a harness on the
 project pins (``tb/conv/conv_timing_top.sv``), with the LPF frequencies scaled
 so that every word clock is timed at 164 MHz, a third above 122.88 MHz, on
-three seeds. The harness clocks each side from its own PLL, so the crossing
-into ``tx_b_clk`` is timed as unrelated there.
+seeds 1 to 4. Every port input comes from a register of the harness, as in
+the top level, and each port has its own counter clear and gearing reset.
+The harness clocks each side from its own PLL, so the crossing into
+``tx_b_clk`` is timed as unrelated there.
+
+Both control state machines see their transition conditions as single
+flip-flops, decoded a cycle ahead. The alignment timer restarts a cycle after
+the state machine asks for it and reads as zero in that cycle, so each timer
+compare is a flip-flop masked by the restart flag. The tap, eye, slip and
+frame-miss limits, the lane give-up terms, the window results, the step count,
+the divider retry and the read-phase choice are registered in the same way.
+The read-phase choice is therefore made a cycle after the sixteenth arrival,
+and the monitor mask follows the state by a cycle, which is still before a
+stopped clock reaches the monitor through its synchronizer. The FIFO read
+enable is a flip-flop set from the next state, and the eye centre is worked
+out over two cycles.
 
 .. list-table:: Achieved frequency in MHz, target 164 MHz
    :header-rows: 1
@@ -431,25 +463,28 @@ into ``tx_b_clk`` is timed as unrelated there.
      - Seed 1
      - Seed 2
      - Seed 3
+     - Seed 4
    * - ``sys_clk``
-     - 153.4
-     - 154.3
-     - 160.6
+     - 183.4
+     - 180.2
+     - 183.1
+     - 189.4
    * - ``rx_a_clk``
-     - 162.0
-     - 174.4
-     - 175.1
+     - 214.2
+     - 198.5
+     - 213.0
+     - 226.7
    * - ``rx_b_clk``
-     - 169.7
-     - 173.3
-     - 161.9
+     - 190.0
+     - 184.1
+     - 204.5
+     - 199.8
    * - ``tx_b_clk``
-     - 209.5
-     - 253.0
-     - 234.0
+     - 252.0
+     - 245.0
+     - 245.6
+     - 242.1
 
-The target is not met. Every clock meets the 122.88 MHz that it runs at with
-at least 20% to spare. The longest paths run through the next-state logic of
-the two control state machines, about eight LUTs with 4.5 to 4.8 ns of
-routing, and on some seeds through the read-side level loop inside
-``cdc_fifo``.
+The target is met on every seed. The longest paths left are the eye-scan
+compare into ``best_length`` and the port state logic, four or five LUTs
+with 3 to 4 ns of routing.

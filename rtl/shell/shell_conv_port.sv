@@ -36,6 +36,8 @@ module shell_conv_port #(
 
   // status
   output logic        rx_error,
+  output logic        rx_frame_error,
+  output logic        rx_fifo_error,
   output logic        tx_error,
   output logic        clock_lost,
   output logic [1:0]  slip_count,
@@ -52,6 +54,13 @@ module shell_conv_port #(
   output logic [15:0] tx_slips
 );
 
+  // Take the counter clear into a flip-flop near the counters, because it
+  // comes from the register bus.
+  logic clear_counters;
+
+  always_ff @(posedge sys_clk)
+    clear_counters <= counter_clear;
+
   shell_conv_rx #(.HOLD_WINDOWS(HOLD_WINDOWS)) u_rx (
     .pin_clk         (rx_pin_clk),
     .pin_data        (rx_pin_data),
@@ -66,11 +75,13 @@ module shell_conv_port #(
     .sample_data     (rx_data),
     .ready           (rx_ready),
     .error           (rx_error),
+    .frame_error     (rx_frame_error),
+    .fifo_error      (rx_fifo_error),
     .clock_lost      (clock_lost),
     .slip_count      (slip_count),
     .read_phase      (read_phase),
     .phase_moved     (phase_moved),
-    .counter_clear   (counter_clear),
+    .counter_clear   (clear_counters),
     .frame_errors    (frame_errors),
     .overflows       (overflows),
     .underflows      (underflows),
@@ -87,7 +98,7 @@ module shell_conv_port #(
     .sample_data   (tx_data),
     .tx_ready      (tx_ready),
     .error         (tx_error),
-    .counter_clear (counter_clear),
+    .counter_clear (clear_counters),
     .drops         (tx_drops),
     .slips         (tx_slips),
     .word_clk      (tx_word_clk),

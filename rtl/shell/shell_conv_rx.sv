@@ -22,6 +22,8 @@ module shell_conv_rx #(
   output logic [31:0] sample_data,
   output logic        ready,
   output logic        error,
+  output logic        frame_error,
+  output logic        fifo_error,
   output logic        clock_lost,
   output logic [1:0]  slip_count,
   output logic [1:0]  read_phase,
@@ -40,8 +42,7 @@ module shell_conv_rx #(
   localparam logic [15:0] FRAME   = 16'hFF00;
 
   localparam int LAST_TAP      = 127;
-  localparam int SETTLE_CYCLES = 16;
-  localparam int CHECK_CYCLES  = 16;
+  localparam int SCAN_CYCLES   = 16;
   localparam int MIN_EYE       = 16;
   localparam int LANE_MATCHES  = 4;
   localparam int FRAME_LOSS    = 4;
@@ -181,6 +182,24 @@ module shell_conv_rx #(
 
   align_state_t align_state;
   logic [8:0]   align_timer;
+  logic         timer_restart;
+  logic         timer_at_2;
+  logic         timer_at_3;
+  logic         timer_at_7;
+  logic         timer_at_scan;
+  logic         timer_at_63;
+  logic         timer_at_511;
+  logic         timer_below_4;
+  logic         wait_3;
+  logic         wait_7;
+  logic         wait_scan;
+  logic         wait_63;
+  logic         wait_511;
+  logic         tap_last;
+  logic         eye_short;
+  logic         slips_full;
+  logic         misses_full;
+  logic [2:0]   at_hint;
   logic [6:0]   tap;
   logic [6:0]   run_length [3];
   logic [6:0]   best_length [3];
@@ -190,6 +209,8 @@ module shell_conv_rx #(
   logic [6:0]   hint_length [3];
   logic [6:0]   hint_end [3];
   logic [2:0]   use_hint;
+  logic [6:0]   hint_half [3];
+  logic [6:0]   best_half [3];
   logic [6:0]   centre [3];
   logic [2:0]   below_centre;
   logic [6:0]   eye_hint [3];
@@ -203,14 +224,16 @@ module shell_conv_rx #(
   logic [1:0]   nibble;
   logic         sample_done;
   logic         sample_checked;
-  logic [1:0]   offset_last;
+  logic [1:0]   offset_spent;
+  logic [1:0]   lane_searching;
+  logic         lane_failed;
   logic [2:0]   sample_good;
   logic [31:0]  sample_word;
   logic [15:0]  assembled [3];
   logic [3:0]   frame_previous;
   logic [2:0]   frame_misses;
   logic         aligned;
-  logic         frame_error;
+  logic         frame_miss;
   logic         frame_rise_found;
   logic [1:0]   frame_rise_bit;
   logic         move_pulse;
@@ -234,7 +257,7 @@ module shell_conv_rx #(
   // to settle after the offset is set.
   always_ff @(posedge rx_clk) begin
     frame_head  <= slice(window[2], lane_offset[2]) == 4'hF && frame_previous == 4'h0;
-    phase_armed <= align_state == A_PHASE && (phase_armed || align_timer == 9'd2);
+    phase_armed <= align_state == A_PHASE && (phase_armed || timer_at_2 && !timer_restart);
   end
 
   assign frame_start = align_state == A_PHASE && phase_armed && frame_head;
@@ -242,26 +265,27 @@ module shell_conv_rx #(
   // Centre each lane in the eye that holds the tap of the first alignment, or
   // in its widest eye the first time. Two eyes can be nearly as wide, and
   // another eye would move the sample by a bit.
-  always_comb
-    for (int lane = 0; lane < 3; lane++)
-      use_hint[lane] = eye_hint_valid && hint_length[lane] >= 7'(MIN_EYE);
-
+  // Work the centre out over two cycles. It is first used eight cycles after
+  // the last scan step.
   always_ff @(posedge rx_clk)
     for (int lane = 0; lane < 3; lane++) begin
-      centre[lane]       <= use_hint[lane] ? hint_end[lane] - ((hint_length[lane] - 7'd1) >> 1)
-                                           : best_end[lane] - ((best_length[lane] - 7'd1) >> 1);
+      use_hint[lane]     <= eye_hint_valid && hint_length[lane] >= 7'(MIN_EYE);
+      hint_half[lane]    <= (hint_length[lane] - 7'd1) >> 1;
+      best_half[lane]    <= (best_length[lane] - 7'd1) >> 1;
+      centre[lane]       <= use_hint[lane] ? hint_end[lane] - hint_half[lane] : best_end[lane] - best_half[lane];
       below_centre[lane] <= tap < centre[lane];
+      at_hint[lane]      <= tap == eye_hint[lane];
     end
 
   // check each whole sample a cycle after it is assembled
   always_ff @(posedge rx_clk) begin
-    offset_last[0] <= lane_offset[0] == 4'd8;
-    offset_last[1] <= lane_offset[1] == 4'd8;
-    sample_checked <= sample_done && !frame_start;
-    sample_good[0] <= assembled[0] == TRAIN_I;
-    sample_good[1] <= assembled[1] == TRAIN_Q;
-    sample_good[2] <= assembled[2] == FRAME;
-    sample_word    <= {assembled[1], assembled[0]};
+    offset_spent[0] <= assembled[0] != TRAIN_I && lane_offset[0] == 4'd8;
+    offset_spent[1] <= assembled[1] != TRAIN_Q && lane_offset[1] == 4'd8;
+    sample_checked  <= sample_done && !frame_start;
+    sample_good[0]  <= assembled[0] == TRAIN_I;
+    sample_good[1]  <= assembled[1] == TRAIN_Q;
+    sample_good[2]  <= assembled[2] == FRAME;
+    sample_word     <= {assembled[1], assembled[0]};
   end
 
   // assemble samples once the word phase is known
@@ -277,22 +301,54 @@ module shell_conv_rx #(
     end
   end
 
+  // Decode the timer and the other transition conditions a cycle ahead, so
+  // that the next-state logic sees single flip-flops. The timer restarts a
+  // cycle after the state machine asks for it, and it reads as zero in that
+  // cycle, so every compare is masked by timer_restart.
+  always_ff @(posedge rx_clk) begin
+    align_timer      <= timer_restart ? 9'd1 : align_timer + 9'd1;
+    timer_at_2       <= !timer_restart && align_timer == 9'd1;
+    timer_at_3       <= !timer_restart && align_timer == 9'd2;
+    timer_at_7       <= !timer_restart && align_timer == 9'd6;
+    timer_at_scan    <= !timer_restart && align_timer == 9'(SCAN_CYCLES - 2);
+    timer_at_63      <= !timer_restart && align_timer == 9'd62;
+    timer_at_511     <= !timer_restart && align_timer == 9'd510;
+    timer_below_4    <= timer_restart || align_timer < 9'd3;
+    tap_last         <= tap == 7'(LAST_TAP);
+    eye_short        <= best_length[0] < 7'(MIN_EYE) || best_length[1] < 7'(MIN_EYE) ||
+                        best_length[2] < 7'(MIN_EYE);
+    slips_full       <= slips == 2'd3;
+    misses_full      <= frame_misses == 3'(FRAME_LOSS - 1);
+    lane_searching   <= ~lane_fresh[1:0] & ~lane_locked[1:0];
+  end
+
+  assign wait_3    = timer_at_3 && !timer_restart;
+  assign wait_7    = timer_at_7 && !timer_restart;
+  assign wait_scan = timer_at_scan && !timer_restart;
+  assign wait_63   = timer_at_63 && !timer_restart;
+  assign wait_511  = timer_at_511 && !timer_restart;
+
+  // A lane gives up when it has tried its last offset, and the frame must
+  // match in every sample.
+  assign lane_failed = sample_checked &&
+                       (!sample_good[2] || |(lane_searching & offset_spent));
+
   always_ff @(posedge rx_clk) begin
     if (!rx_logic_rst_n) begin
-      align_state  <= A_LOAD;
-      align_timer  <= '0;
-      tap          <= '0;
-      delay_loadn  <= 1'b0;
-      move_pulse   <= 1'b0;
-      delay_move   <= '0;
-      align_word   <= 1'b0;
-      slips        <= '0;
-      stable       <= '0;
-      lane_locked  <= '0;
-      lane_fresh   <= '0;
-      frame_misses <= '0;
-      aligned      <= 1'b0;
-      frame_error  <= 1'b0;
+      align_state   <= A_LOAD;
+      timer_restart <= 1'b1;
+      tap           <= '0;
+      delay_loadn   <= 1'b0;
+      move_pulse    <= 1'b0;
+      delay_move    <= '0;
+      align_word    <= 1'b0;
+      slips         <= '0;
+      stable        <= '0;
+      lane_locked   <= '0;
+      lane_fresh    <= '0;
+      frame_misses  <= '0;
+      aligned       <= 1'b0;
+      frame_miss    <= 1'b0;
       for (int lane = 0; lane < 3; lane++) begin
         run_length[lane]  <= '0;
         best_length[lane] <= '0;
@@ -305,8 +361,8 @@ module shell_conv_rx #(
       lane_matches[1] <= '0;
       run_has_hint    <= '0;
     end else begin
-      align_timer <= align_timer + 9'd1;
-      frame_error <= 1'b0;
+      timer_restart <= 1'b0;
+      frame_miss    <= 1'b0;
 
       // one-cycle MOVE pulses
       move_pulse <= 1'b0;
@@ -324,18 +380,18 @@ module shell_conv_rx #(
             hint_length[lane] <= '0;
           end
           run_has_hint <= '0;
-          if (align_timer == 9'd7) begin
-            delay_loadn <= 1'b1;
-            align_timer <= '0;
-            align_state <= A_SETTLE;
+          if (wait_7) begin
+            delay_loadn   <= 1'b1;
+            timer_restart <= 1'b1;
+            align_state   <= A_SETTLE;
           end
         end
 
         A_SETTLE: begin
           stable <= 3'b111;
-          if (align_timer == 9'(SETTLE_CYCLES - 1)) begin
-            align_timer <= '0;
-            align_state <= A_CHECK;
+          if (wait_scan) begin
+            timer_restart <= 1'b1;
+            align_state   <= A_CHECK;
           end
         end
 
@@ -344,7 +400,7 @@ module shell_conv_rx #(
           for (int lane = 0; lane < 3; lane++)
             if (word[lane] != word_d4[lane])
               stable[lane] <= 1'b0;
-          if (align_timer == 9'(CHECK_CYCLES - 1))
+          if (wait_scan)
             align_state <= A_RECORD;
         end
 
@@ -352,7 +408,7 @@ module shell_conv_rx #(
         A_RECORD: begin
           for (int lane = 0; lane < 3; lane++) begin
             run_length[lane]   <= stable[lane] ? run_length[lane] + 7'd1 : 7'd0;
-            run_has_hint[lane] <= stable[lane] && (run_has_hint[lane] || tap == eye_hint[lane]);
+            run_has_hint[lane] <= stable[lane] && (run_has_hint[lane] || at_hint[lane]);
           end
           align_state <= A_COMPARE;
         end
@@ -374,8 +430,8 @@ module shell_conv_rx #(
               hint_end[lane]    <= tap;
             end
           end
-          align_timer <= '0;
-          if (tap == 7'(LAST_TAP)) begin
+          timer_restart <= 1'b1;
+          if (tap_last) begin
             align_state <= A_CENTRE_LOAD;
           end else begin
             tap         <= tap + 7'd1;
@@ -389,21 +445,21 @@ module shell_conv_rx #(
         A_CENTRE_LOAD: begin
           delay_loadn <= 1'b0;
           tap         <= '0;
-          if (best_length[0] < 7'(MIN_EYE) || best_length[1] < 7'(MIN_EYE) ||
-              best_length[2] < 7'(MIN_EYE)) begin
-            align_timer <= '0;
-            align_state <= A_FAIL;
-          end else if (align_timer == 9'd7) begin
-            delay_loadn <= 1'b1;
-            align_timer <= '0;
-            align_state <= A_CENTRE_MOVE;
+          if (wait_7) begin
+            timer_restart <= 1'b1;
+            if (eye_short) begin
+              align_state <= A_FAIL;
+            end else begin
+              delay_loadn <= 1'b1;
+              align_state <= A_CENTRE_MOVE;
+            end
           end
         end
 
         A_CENTRE_MOVE: begin
-          if (align_timer == 9'd3) begin
-            align_timer <= '0;
-            if (tap == 7'(LAST_TAP)) begin
+          if (wait_3) begin
+            timer_restart <= 1'b1;
+            if (tap_last) begin
               align_state <= A_WORD_WAIT;
             end else begin
               delay_move <= below_centre;
@@ -414,10 +470,10 @@ module shell_conv_rx #(
         end
 
         A_WORD_WAIT: begin
-          align_word <= align_timer < 9'd4 && align_word;
-          if (align_timer == 9'd63) begin
-            align_timer <= '0;
-            align_state <= A_WORD;
+          align_word <= (timer_below_4 || timer_restart) && align_word;
+          if (wait_63) begin
+            timer_restart <= 1'b1;
+            align_state   <= A_WORD;
           end
         end
 
@@ -426,9 +482,9 @@ module shell_conv_rx #(
         // fabric.
         A_WORD: begin
           if (frame_rise_found) begin
-            align_timer <= '0;
+            timer_restart <= 1'b1;
             if (frame_rise_bit[1]) begin
-              if (slips == 2'd3) begin
+              if (slips_full) begin
                 align_state <= A_FAIL;
               end else begin
                 slips       <= slips + 2'd1;
@@ -439,9 +495,9 @@ module shell_conv_rx #(
               lane_offset[2] <= 4'd4 + {3'd0, frame_rise_bit[0]};
               align_state    <= A_PHASE;
             end
-          end else if (align_timer == 9'd63) begin
-            align_timer <= '0;
-            align_state <= A_FAIL;
+          end else if (wait_63) begin
+            timer_restart <= 1'b1;
+            align_state   <= A_FAIL;
           end
         end
 
@@ -453,24 +509,24 @@ module shell_conv_rx #(
             lane_offset[1]  <= '0;
             lane_matches[0] <= '0;
             lane_matches[1] <= '0;
-            align_timer     <= '0;
+            timer_restart   <= 1'b1;
             align_state     <= A_LANE;
-          end else if (align_timer == 9'd63) begin
-            align_timer <= '0;
-            align_state <= A_FAIL;
+          end else if (wait_63) begin
+            timer_restart <= 1'b1;
+            align_state   <= A_FAIL;
           end
         end
 
         // search each data lane's bit offset on the training pattern
         A_LANE: begin
-          if (sample_checked) begin
-            if (!sample_good[2]) begin
-              align_timer <= '0;
-              align_state <= A_FAIL;
-            end else if (lane_locked[1:0] == 2'b11) begin
-              aligned     <= 1'b1;
-              align_state <= A_ALIGNED;
-            end
+          if (lane_failed) begin
+            timer_restart <= 1'b1;
+            align_state   <= A_FAIL;
+          end else if (sample_checked && lane_locked[1:0] == 2'b11) begin
+            aligned     <= 1'b1;
+            align_state <= A_ALIGNED;
+          end
+          if (sample_checked)
             for (int lane = 0; lane < 2; lane++) begin
               if (lane_fresh[lane]) begin
                 lane_fresh[lane] <= 1'b0;
@@ -479,29 +535,25 @@ module shell_conv_rx #(
                   lane_matches[lane] <= lane_matches[lane] + 3'd1;
                   if (lane_matches[lane] == 3'(LANE_MATCHES - 1))
                     lane_locked[lane] <= 1'b1;
-                end else if (offset_last[lane]) begin
-                  align_timer <= '0;
-                  align_state <= A_FAIL;
-                end else begin
+                end else if (!offset_spent[lane]) begin
                   lane_matches[lane] <= '0;
                   lane_offset[lane]  <= lane_offset[lane] + 4'd1;
                   lane_fresh[lane]   <= 1'b1;
                 end
               end
             end
-          end
         end
 
         // check the frame of every sample
         A_ALIGNED: begin
           if (sample_checked) begin
             if (!sample_good[2]) begin
-              frame_error  <= 1'b1;
+              frame_miss   <= 1'b1;
               frame_misses <= frame_misses + 3'd1;
-              if (frame_misses == 3'(FRAME_LOSS - 1)) begin
-                aligned     <= 1'b0;
-                align_timer <= '0;
-                align_state <= A_FAIL;
+              if (misses_full) begin
+                aligned       <= 1'b0;
+                timer_restart <= 1'b1;
+                align_state   <= A_FAIL;
               end
             end else begin
               frame_misses <= '0;
@@ -513,9 +565,9 @@ module shell_conv_rx #(
         // keeps them until its next reset.
         A_FAIL: begin
           aligned <= 1'b0;
-          if (align_timer == 9'd511) begin
-            align_timer <= '0;
-            align_state <= A_LOAD;
+          if (wait_511) begin
+            timer_restart <= 1'b1;
+            align_state   <= A_LOAD;
           end
         end
 
@@ -569,7 +621,7 @@ module shell_conv_rx #(
   // Status into sys_clk
   // ---------------------------------------------------------------------------
 
-  logic       frame_error_sys;
+  logic       frame_miss_sys;
   logic       overflow_sys;
   logic       aligned_sys;
   logic [1:0] slips_sys;
@@ -578,10 +630,10 @@ module shell_conv_rx #(
   cdc_pulse u_frame_error (
     .src_clk   (rx_clk),
     .src_rst_n (rx_logic_rst_n),
-    .src_pulse (frame_error),
+    .src_pulse (frame_miss),
     .dst_clk   (sys_clk),
     .dst_rst_n (sys_rst_n),
-    .dst_pulse (frame_error_sys)
+    .dst_pulse (frame_miss_sys)
   );
 
   cdc_pulse u_overflow (
@@ -593,26 +645,28 @@ module shell_conv_rx #(
     .dst_pulse (overflow_sys)
   );
 
-  lib_sync_bit u_aligned (.clk(sys_clk), .rst_n(sys_rst_n), .d(aligned), .q(aligned_sys));
+  // Take a local copy of the sys_clk reset for the port logic and the status
+  // synchronizers, to keep the wide reset net off the state decode. The copy
+  // is kept, because both ports would otherwise share one flip-flop across
+  // the die. The port logic leaves reset a cycle after the domain.
+  logic sys_reset_n;
+
+  (* keep *)
+  always_ff @(posedge sys_clk)
+    sys_reset_n <= sys_rst_n;
+
+  lib_sync_bit u_aligned (.clk(sys_clk), .rst_n(sys_reset_n), .d(aligned), .q(aligned_sys));
 
   // The slip count is settled long before aligned rises, so its bits cross
   // as quasi-static levels.
-  lib_sync_bit u_slip_0 (.clk(sys_clk), .rst_n(sys_rst_n), .d(slips[0]), .q(slips_sys[0]));
-  lib_sync_bit u_slip_1 (.clk(sys_clk), .rst_n(sys_rst_n), .d(slips[1]), .q(slips_sys[1]));
+  lib_sync_bit u_slip_0 (.clk(sys_clk), .rst_n(sys_reset_n), .d(slips[0]), .q(slips_sys[0]));
+  lib_sync_bit u_slip_1 (.clk(sys_clk), .rst_n(sys_reset_n), .d(slips[1]), .q(slips_sys[1]));
 
   lib_reset_sync u_rx_domain (.clk(sys_clk), .arst_n(rx_rst_n), .rst_n_out(rx_domain_up));
-
 
   // ---------------------------------------------------------------------------
   // Clock monitor
   // ---------------------------------------------------------------------------
-
-  // Take a local copy of the sys_clk reset, to keep its wide net off the
-  // state decode. The port logic leaves reset a cycle after the domain.
-  logic sys_reset_n;
-
-  always_ff @(posedge sys_clk)
-    sys_reset_n <= sys_rst_n;
 
   logic [2:0] monitor_count;
   logic [2:0] monitor_gray;
@@ -634,11 +688,13 @@ module shell_conv_rx #(
   logic [6:0] window_edges;
   logic       window_masked;
   logic       window_end;
-  logic       window_checked;
-  logic       window_good;
+  logic       window_pass;
+  logic       window_fail;
+  logic       edges_in_range;
   logic       monitor_mask;
 
   assign monitor_binary = {monitor_gray_sync[2], ^monitor_gray_sync[2:1], ^monitor_gray_sync};
+  assign edges_in_range = window_edges >= 7'(WINDOW_LOW) && window_edges <= 7'(WINDOW_HIGH);
 
   always_ff @(posedge sys_clk)
     if (!sys_reset_n) begin
@@ -649,20 +705,22 @@ module shell_conv_rx #(
       window_edges           <= '0;
       window_masked          <= 1'b1;
       window_end             <= 1'b0;
-      window_checked         <= 1'b0;
-      window_good            <= 1'b0;
+      window_pass            <= 1'b0;
+      window_fail            <= 1'b0;
     end else begin
       monitor_gray_sync_meta <= monitor_gray;
       monitor_gray_sync      <= monitor_gray_sync_meta;
       monitor_previous       <= monitor_binary;
       window_cycle           <= window_cycle + 6'd1;
       window_end             <= 1'b0;
+      window_pass            <= 1'b0;
+      window_fail            <= 1'b0;
       if (window_cycle == 6'd63) begin
-        window_end     <= 1'b1;
-        window_checked <= !window_masked && !monitor_mask;
-        window_good    <= window_edges >= 7'(WINDOW_LOW) && window_edges <= 7'(WINDOW_HIGH);
-        window_edges   <= {4'd0, monitor_binary - monitor_previous};
-        window_masked  <= monitor_mask;
+        window_end    <= 1'b1;
+        window_pass   <= !window_masked && !monitor_mask && edges_in_range;
+        window_fail   <= !window_masked && !monitor_mask && !edges_in_range;
+        window_edges  <= {4'd0, monitor_binary - monitor_previous};
+        window_masked <= monitor_mask;
       end else begin
         if (window_edges < 7'd120)
           window_edges <= window_edges + {4'd0, monitor_binary - monitor_previous};
@@ -693,10 +751,10 @@ module shell_conv_rx #(
   localparam int STATES = int'(S_WATCH) + 1;
 
   logic [STATES-1:0] state_hot;
-  logic              draining;
-  logic              running;
   logic              masked;
   logic [3:0]  step;
+  logic        step_restart;
+  logic        step_full;
   logic        step_end;
   logic [14:0] align_wait;
   logic        align_expired;
@@ -706,18 +764,26 @@ module shell_conv_rx #(
   logic        fifo_was_empty;
   logic [7:0]  good_windows;
   logic [3:0]  retries;
+  logic        retry_needed;
   logic        slip_recorded;
   logic [1:0]  slip_record;
   logic        phase_chosen;
   logic [3:0]  arrivals;
   logic [4:0]  pops;
+  logic        pops_full;
   logic        underflow;
   logic        read_strobe;
+  logic        read_strobe_next;
   logic [1:0]  phase_now;
   logic        first_alignment_done;
-  logic        monitor_window_bad;
   logic [1:0]  earliest;
   logic        arrivals_usable;
+  logic [1:0]  earliest_seen;
+  logic        arrivals_fit;
+  logic        arrivals_off_phase;
+  logic        go_rx_reset;
+  logic        go_watch;
+  logic        go_lost;
   logic        clock_loss_event;
   logic        realign_event;
   logic        retry_event;
@@ -730,16 +796,13 @@ module shell_conv_rx #(
   for (genvar lane = 0; lane < 3; lane++) begin : g_eye
     for (genvar bit_index = 0; bit_index < 7; bit_index++) begin : g_bit
       lib_sync_bit u_centre (
-        .clk(sys_clk), .rst_n(sys_rst_n), .d(centre[lane][bit_index]), .q(centre_sys[lane][bit_index]));
+        .clk(sys_clk), .rst_n(sys_reset_n), .d(centre[lane][bit_index]), .q(centre_sys[lane][bit_index]));
       lib_sync_bit u_hint (
         .clk(rx_clk), .rst_n(rx_logic_rst_n), .d(eye_record[lane][bit_index]), .q(eye_hint[lane][bit_index]));
     end
   end
 
   lib_sync_bit u_hint_valid (.clk(rx_clk), .rst_n(rx_logic_rst_n), .d(slip_recorded), .q(eye_hint_valid));
-
-  assign monitor_window_bad = window_end && window_checked && !window_good;
-  assign step_end           = &step;
 
   // Arrival phases must be one phase or two neighbours. The read then goes two
   // phases after the earliest.
@@ -761,35 +824,69 @@ module shell_conv_rx #(
 
   // Decode the read slot a cycle ahead to keep it off the FIFO pointer path,
   // and keep a local copy of the free-running sample phase.
+  assign read_strobe_next = sample_phase + 2'd1 == read_phase;
+
   always_ff @(posedge sys_clk)
     if (!sys_reset_n) begin
       read_strobe <= 1'b0;
       phase_now   <= '0;
     end else begin
-      read_strobe <= sample_phase + 2'd1 == read_phase;
+      read_strobe <= read_strobe_next;
       phase_now   <= sample_phase + 2'd1;
     end
 
-  assign fifo_read    = draining || (running && read_strobe);
   assign monitor_mask = masked || !rx_domain_up;
 
-  // Hold the state one-hot and register the flags of the state groups with
-  // it, so that no decode of several states sits in front of an enable.
+  // Decode every transition condition into a flip-flop a cycle ahead. Each is
+  // stable for the cycle after, because its inputs only move when the state
+  // changes or a window, a sample or a strobe comes, and those are at least
+  // two cycles apart.
+  always_ff @(posedge sys_clk) begin
+    step_full          <= !step_restart && step == 4'd14;
+    hold_reached       <= good_windows == 8'(HOLD_WINDOWS - 1);
+    align_expired      <= state_hot[S_ALIGN] && align_wait == 15'(ALIGN_TIMEOUT - 2);
+    retry_needed       <= slip_recorded && slips_sys[0] != slip_record[0] && retries != 4'(DIVIDER_RETRIES);
+    pops_full          <= pops[4];
+    arrivals_fit       <= arrivals_usable;
+    earliest_seen      <= earliest;
+    arrivals_off_phase <= !(arrivals[read_phase - 2'd1] || arrivals[read_phase - 2'd2]) ||
+                          arrivals[read_phase] || arrivals[read_phase + 2'd1];
+  end
+
+  assign step_end = step_full && !step_restart;
+
+  // A domain reset or a lost clock overrides every state, in this order.
+  assign go_rx_reset = !state_hot[S_LOST] && !state_hot[S_RX_RESET] && !rx_domain_up;
+  assign go_watch    = !go_rx_reset && !aligned_sys &&
+                       (state_hot[S_CHECK] || state_hot[S_PHASE] || state_hot[S_ENTER]);
+  assign go_lost     = !go_rx_reset && !go_watch && !state_hot[S_LOST] && window_fail;
+
+  // The FIFO read enable is a flip-flop set from the next state, so that the
+  // FIFO pointer logic starts at a register.
   task automatic enter(input port_state_t next);
-    state_hot <= STATES'(1) << next;
-    step      <= '0;
-    draining  <= next == S_PHASE || next == S_ENTER;
-    running   <= next == S_RUN;
-    masked    <= next == S_STOP || next == S_DIV_RESET || next == S_DIV_RELEASE || next == S_START ||
-                 next == S_RX_RESET;
+    state_hot    <= STATES'(1) << next;
+    step_restart <= 1'b1;
+    fifo_read    <= next == S_PHASE || next == S_ENTER || (next == S_RUN && read_strobe_next);
   endtask
+
+  // The step count restarts a cycle after the state changes and reads as zero
+  // in that cycle.
+  always_ff @(posedge sys_clk)
+    step <= step_restart ? 4'd1 : step + 4'd1;
+
+  // Mask the monitor a cycle after the divider restart begins. The monitor
+  // sees the clock stop only after its synchronizer, two cycles later.
+  always_ff @(posedge sys_clk)
+    if (!sys_reset_n)
+      masked <= 1'b0;
+    else
+      masked <= state_hot[S_STOP] || state_hot[S_DIV_RESET] || state_hot[S_DIV_RELEASE] ||
+                state_hot[S_START] || state_hot[S_RX_RESET];
 
   always_ff @(posedge sys_clk)
     if (!sys_reset_n) begin
       enter(S_LOST);
       align_wait           <= '0;
-      align_expired        <= 1'b0;
-      hold_reached         <= 1'b0;
       watch_seen           <= 1'b0;
       listening            <= 1'b0;
       fifo_was_empty       <= 1'b1;
@@ -817,36 +914,40 @@ module shell_conv_rx #(
       realign_event        <= 1'b0;
       retry_event          <= 1'b0;
     end else begin
-      step             <= step + 4'd1;
-      hold_reached     <= good_windows == 8'(HOLD_WINDOWS - 1);
+      step_restart     <= 1'b0;
+      fifo_read        <= state_hot[S_PHASE] || state_hot[S_ENTER] || (state_hot[S_RUN] && read_strobe_next);
       align_wait       <= state_hot[S_ALIGN] ? align_wait + 15'd1 : 15'd0;
-      align_expired    <= state_hot[S_ALIGN] && align_wait == 15'(ALIGN_TIMEOUT - 2);
       underflow        <= 1'b0;
       sample_valid     <= 1'b0;
-      clock_loss_event <= 1'b0;
+      clock_loss_event <= go_lost;
       realign_event    <= 1'b0;
       retry_event      <= 1'b0;
       fifo_was_empty   <= fifo_empty;
 
       // hand out one sample per strobe
-      if (running && read_strobe) begin
+      if (state_hot[S_RUN] && read_strobe) begin
         sample_valid <= !fifo_empty;
         sample_data  <= fifo_empty ? 32'd0 : fifo_data;
         underflow    <= fifo_empty;
       end
 
-      // hold the port until its clock has run for HOLD_WINDOWS good windows
+      // Hold the port until its clock has run for HOLD_WINDOWS good windows.
+      // The edge clock and the divider run meanwhile, so the monitor sees the
+      // clock come back.
+      if (!state_hot[S_LOST])
+        good_windows <= '0;
+
       if (state_hot[S_LOST]) begin
         port_release  <= 1'b0;
         train_request <= 1'b0;
-        if (window_end) begin
-          if (window_checked && window_good) begin
-            good_windows <= good_windows + 8'd1;
-            if (hold_reached)
-              enter(S_STOP);
-          end else begin
-            good_windows <= '0;
-          end
+        eclk_stop     <= 1'b0;
+        divider_reset <= 1'b0;
+        if (window_pass) begin
+          good_windows <= good_windows + 8'd1;
+          if (hold_reached)
+            enter(S_STOP);
+        end else if (window_end) begin
+          good_windows <= '0;
         end
       end
 
@@ -896,7 +997,7 @@ module shell_conv_rx #(
       // slips move the word clock by a whole cycle, so only the parity of the
       // count shows the edge.
       if (state_hot[S_CHECK] && step_end) begin
-        if (slip_recorded && slips_sys[0] != slip_record[0] && retries != 4'(DIVIDER_RETRIES)) begin
+        if (retry_needed) begin
           retries     <= retries + 4'd1;
           retry_event <= 1'b1;
           enter(S_STOP);
@@ -918,24 +1019,24 @@ module shell_conv_rx #(
       end
 
       // Drain the samples queued since alignment, then note the phase in
-      // which each new sample arrives in the empty FIFO.
+      // which each new sample arrives in the empty FIFO. The choice is made a
+      // cycle after the sixteenth arrival, from flags registered with it.
       if (state_hot[S_PHASE]) begin
         if (step_end)
           listening <= 1'b1;
         if (listening && !fifo_empty && fifo_was_empty) begin
           arrivals[phase_now] <= 1'b1;
-          pops                   <= pops + 5'd1;
+          pops                <= pops + 5'd1;
         end
-        if (pops[4]) begin
-          if (!arrivals_usable) begin
+        if (listening && pops_full) begin
+          if (!arrivals_fit) begin
             enter(S_STOP);
           end else begin
             if (!phase_chosen) begin
-              read_phase   <= earliest + 2'd2;
+              read_phase   <= earliest_seen + 2'd2;
               phase_chosen <= 1'b1;
-            end else if (!(arrivals[read_phase - 2'd1] || arrivals[read_phase - 2'd2]) ||
-                         arrivals[read_phase] || arrivals[read_phase + 2'd1]) begin
-              read_phase  <= earliest + 2'd2;
+            end else if (arrivals_off_phase) begin
+              read_phase  <= earliest_seen + 2'd2;
               phase_moved <= 1'b1;
             end
             realign_event        <= first_alignment_done;
@@ -966,18 +1067,14 @@ module shell_conv_rx #(
         end
       end
 
-      // a domain reset or a lost clock overrides every state
-      if (!state_hot[S_LOST] && !state_hot[S_RX_RESET] && !rx_domain_up) begin
+      // The overrides leave the outputs of the old state to the new state,
+      // which sets them a cycle later.
+      if (go_rx_reset) begin
         enter(S_RX_RESET);
-      end else if ((state_hot[S_CHECK] || state_hot[S_PHASE] || state_hot[S_ENTER]) && !aligned_sys) begin
+      end else if (go_watch) begin
         watch_seen <= 1'b0;
         enter(S_WATCH);
-      end else if (!state_hot[S_LOST] && monitor_window_bad) begin
-        clock_loss_event <= 1'b1;
-        good_windows     <= '0;
-        eclk_stop        <= 1'b0;
-        divider_reset    <= 1'b0;
-        port_release     <= 1'b0;
+      end else if (go_lost) begin
         enter(S_LOST);
       end
     end
@@ -1000,13 +1097,19 @@ module shell_conv_rx #(
   logic [15:0] counts [6];
 
   assign count_event = {retry_event, realign_event, clock_loss_event, underflow, overflow_sys,
-                        frame_error_sys};
+                        frame_miss_sys};
 
+  // report the two kinds of error apart as well
   always_ff @(posedge sys_clk)
-    if (!sys_reset_n)
-      error <= 1'b0;
-    else
-      error <= frame_error_sys || overflow_sys || underflow;
+    if (!sys_reset_n) begin
+      error       <= 1'b0;
+      frame_error <= 1'b0;
+      fifo_error  <= 1'b0;
+    end else begin
+      error       <= frame_miss_sys || overflow_sys || underflow;
+      frame_error <= frame_miss_sys;
+      fifo_error  <= overflow_sys || underflow;
+    end
 
   // saturate at all ones, with the flag registered beside the counter
   for (genvar index = 0; index < 6; index++) begin : g_counter

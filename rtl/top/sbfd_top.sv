@@ -621,8 +621,6 @@ module sbfd_top (
   logic        port_b_tx_ready;
   logic        port_a_rx_ready;
   logic        port_b_rx_ready;
-  logic        port_a_rx_error;
-  logic        port_b_rx_error;
   logic        port_a_tx_error;
   logic        port_b_tx_error;
   logic [1:0]  port_a_slip_count;
@@ -661,7 +659,9 @@ module sbfd_top (
     .rx_data         (rx_data_a),
     .rx_ready        (port_a_rx_ready),
     .train_request   (port_a_train),
-    .rx_error        (port_a_rx_error),
+    .rx_error        (),
+    .rx_frame_error  (rx_frame_error_a),
+    .rx_fifo_error   (rx_fifo_error_a),
     .tx_error        (port_a_tx_error),
     .clock_lost      (rx_clock_lost_a),
     .slip_count      (port_a_slip_count),
@@ -701,7 +701,9 @@ module sbfd_top (
     .rx_data         (rx_data_b),
     .rx_ready        (port_b_rx_ready),
     .train_request   (port_b_train),
-    .rx_error        (port_b_rx_error),
+    .rx_error        (),
+    .rx_frame_error  (rx_frame_error_b),
+    .rx_fifo_error   (rx_fifo_error_b),
     .tx_error        (port_b_tx_error),
     .clock_lost      (rx_clock_lost_b),
     .slip_count      (port_b_slip_count),
@@ -727,28 +729,6 @@ module sbfd_top (
 
   assign rx_figure_a = {22'd0, port_a_slip_count, 5'd0, port_a_phase_moved, port_a_read_phase};
   assign rx_figure_b = {22'd0, port_b_slip_count, 5'd0, port_b_phase_moved, port_b_read_phase};
-
-  // Split the receive error by its cause
-  // The port flags a frame error, a FIFO overflow and an underflow on one line, one clock after the
-  // event, and its counters step in that same clock. A frame error is the one that moved the frame
-  // counter. A saturated frame counter makes later frame errors count as FIFO errors, which still
-  // invalidates the burst.
-  logic [15:0] port_a_frame_errors_last;
-  logic [15:0] port_b_frame_errors_last;
-
-  always_ff @(posedge sys_clk)
-    if (!sys_rst_n) begin
-      port_a_frame_errors_last <= '0;
-      port_b_frame_errors_last <= '0;
-    end else begin
-      port_a_frame_errors_last <= port_a_counters[0];
-      port_b_frame_errors_last <= port_b_counters[0];
-    end
-
-  assign rx_frame_error_a = port_a_rx_error & (port_a_counters[0] != port_a_frame_errors_last);
-  assign rx_frame_error_b = port_b_rx_error & (port_b_counters[0] != port_b_frame_errors_last);
-  assign rx_fifo_error_a  = port_a_rx_error & ~rx_frame_error_a;
-  assign rx_fifo_error_b  = port_b_rx_error & ~rx_frame_error_b;
 
   // Port register blocks
   logic [31:0] port_a_status;

@@ -86,19 +86,36 @@ module conv_timing_top (
 
   assign conv_rst_n = rst_n;
 
-  // sample phase and a pseudo-random replay stream
+  // Drive every port input from a register, as the top level does, so that
+  // no constant folds logic away.
   logic [1:0]  sample_phase;
   logic [31:0] replay;
+  logic        replay_valid;
+  logic [1:0]  counter_clear;
 
   always_ff @(posedge sys_clk)
     if (!sys_rst_n) begin
-      sample_phase <= '0;
-      replay       <= 32'h1;
+      sample_phase  <= '0;
+      replay        <= 32'h1;
+      replay_valid  <= 1'b0;
+      counter_clear <= '0;
     end else begin
-      sample_phase <= sample_phase + 2'd1;
+      sample_phase  <= sample_phase + 2'd1;
+      replay_valid  <= sample_phase == 2'd3 && replay[7];
+      counter_clear <= {&replay[17:13], &replay[12:8]};
       if (sample_phase == 2'd0)
         replay <= {replay[30:0], replay[31] ^ replay[21] ^ replay[1] ^ replay[0]};
     end
+
+  // Hold each transmit gearing in reset with its word clock domain, from a
+  // flip-flop of its own that can be placed near the pins.
+  logic [1:0] gear_reset;
+
+  always_ff @(posedge sys_clk)
+    gear_reset[0] <= !sys_rst_n;
+
+  always_ff @(posedge tx_b_clk)
+    gear_reset[1] <= !tx_b_rst_n;
 
   // both ports
   logic [1:0]  rx_valid;
@@ -106,6 +123,8 @@ module conv_timing_top (
   logic [1:0]  ready;
   logic [1:0]  train_request;
   logic [1:0]  rx_error;
+  logic [1:0]  rx_frame_error;
+  logic [1:0]  rx_fifo_error;
   logic [1:0]  tx_error;
   logic [1:0]  clock_lost;
   logic [1:0]  tx_ready;
@@ -133,9 +152,9 @@ module conv_timing_top (
       .tx_word_clk     (port == 0 ? sys_clk : tx_b_clk),
       .tx_word_rst_n   (port == 0 ? sys_rst_n : tx_b_rst_n),
       .tx_eclk         (port == 0 ? eclk_tx_l : eclk_tx_r),
-      .tx_gear_reset   (1'b0),
+      .tx_gear_reset   (gear_reset[port]),
       .sample_phase    (sample_phase),
-      .tx_valid        (1'b1),
+      .tx_valid        (replay_valid),
       .tx_data         (port == 0 ? replay : ~replay),
       .tx_ready        (tx_ready[port]),
       .rx_valid        (rx_valid[port]),
@@ -143,12 +162,14 @@ module conv_timing_top (
       .rx_ready        (ready[port]),
       .train_request   (train_request[port]),
       .rx_error        (rx_error[port]),
+      .rx_frame_error  (rx_frame_error[port]),
+      .rx_fifo_error   (rx_fifo_error[port]),
       .tx_error        (tx_error[port]),
       .clock_lost      (clock_lost[port]),
       .slip_count      (slip_count[port]),
       .read_phase      (read_phase[port]),
       .phase_moved     (phase_moved[port]),
-      .counter_clear   (1'b0),
+      .counter_clear   (counter_clear[port]),
       .frame_errors    (counters[port][0]),
       .overflows       (counters[port][1]),
       .underflows      (counters[port][2]),
@@ -184,7 +205,8 @@ module conv_timing_top (
         counter_fold[index] <= ^counters[port][index];
       port_fold[port][0] <= ^rx_data[port] ^ rx_valid[port] ^ ready[port] ^ rx_error[port] ^
                             clock_lost[port] ^ ^slip_count[port] ^ ^read_phase[port] ^ phase_moved[port];
-      port_fold[port][1] <= ^counter_fold ^ tx_ready[port] ^ tx_error[port];
+      port_fold[port][1] <= ^counter_fold ^ tx_ready[port] ^ tx_error[port] ^ rx_frame_error[port] ^
+                            rx_fifo_error[port];
       fold_near[port]    <= port_fold[port];
     end
   end

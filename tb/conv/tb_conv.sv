@@ -151,6 +151,8 @@ module tb_conv;
   logic [1:0]  rx_ready;
   logic [1:0]  train_request;
   logic [1:0]  rx_error;
+  logic [1:0]  rx_frame_error;
+  logic [1:0]  rx_fifo_error;
   logic [1:0]  tx_error;
   logic [1:0]  clock_lost;
   logic [1:0]  slip_count [2];
@@ -192,6 +194,8 @@ module tb_conv;
     .rx_ready        (rx_ready[0]),
     .train_request   (train_request[0]),
     .rx_error        (rx_error[0]),
+    .rx_frame_error  (rx_frame_error[0]),
+    .rx_fifo_error   (rx_fifo_error[0]),
     .tx_error        (tx_error[0]),
     .clock_lost      (clock_lost[0]),
     .slip_count      (slip_count[0]),
@@ -232,6 +236,8 @@ module tb_conv;
     .rx_ready        (rx_ready[1]),
     .train_request   (train_request[1]),
     .rx_error        (rx_error[1]),
+    .rx_frame_error  (rx_frame_error[1]),
+    .rx_fifo_error   (rx_fifo_error[1]),
     .tx_error        (tx_error[1]),
     .clock_lost      (clock_lost[1]),
     .slip_count      (slip_count[1]),
@@ -278,6 +284,9 @@ module tb_conv;
   bit          rx_offset_known [2];
   int          rx_offset_steps [2];
   int          rx_error_pulses [2];
+  int          frame_error_pulses [2];
+  int          fifo_error_pulses [2];
+  int          error_mismatches [2];
   int          rx_while_down [2];
 
   initial
@@ -288,6 +297,9 @@ module tb_conv;
       rx_offset_known[port] = 1'b0;
       rx_offset_steps[port] = 0;
       rx_error_pulses[port] = 0;
+      frame_error_pulses[port] = 0;
+      fifo_error_pulses[port]  = 0;
+      error_mismatches[port]   = 0;
       rx_while_down[port]   = 0;
     end
 
@@ -295,6 +307,12 @@ module tb_conv;
     for (int port = 0; port < 2; port++) begin
       if (rx_error[port])
         rx_error_pulses[port]++;
+      if (rx_frame_error[port])
+        frame_error_pulses[port]++;
+      if (rx_fifo_error[port])
+        fifo_error_pulses[port]++;
+      if (rx_error[port] !== (rx_frame_error[port] || rx_fifo_error[port]))
+        error_mismatches[port]++;
       if (rx_valid[port] && !rx_ready[port])
         rx_while_down[port]++;
       if (rx_valid[port] && rx_data[port] != 32'd0 && rx_data[port] != 32'h3CA5A5C3 &&
@@ -468,6 +486,15 @@ module tb_conv;
   string workdir;
   real   taken;
   int misframes [2];
+  int frame_pulses_before [2];
+  int fifo_pulses_before [2];
+
+  task automatic mark_pulses();
+    for (int port = 0; port < 2; port++) begin
+      frame_pulses_before[port] = frame_error_pulses[port];
+      fifo_pulses_before[port]  = fifo_error_pulses[port];
+    end
+  endtask
 
   initial begin
     if (!$value$plusargs("seed=%d", seed))
@@ -547,6 +574,7 @@ module tb_conv;
     settle_offsets();
     misframes[0] = u_conv.tx_misframes[0];
     misframes[1] = u_conv.tx_misframes[1];
+    mark_pulses();
     wait_ns(20000.0);
     for (int port = 0; port < 2; port++) begin
       note($sformatf("port %0d: %0d samples, offset %0d", port, rx_good[port], rx_offset[port]));
@@ -557,6 +585,9 @@ module tb_conv;
                       frame_errors[port], overflows[port], underflows[port]));
       check(u_conv.tx_misframes[port] == misframes[port],
             $sformatf("port %0d transmit frame in step", port));
+      check(frame_error_pulses[port] == frame_pulses_before[port] &&
+            fifo_error_pulses[port] == fifo_pulses_before[port],
+            $sformatf("port %0d no frame or FIFO error pulse", port));
     end
 
     // -------------------------------------------------------------------------
@@ -565,10 +596,16 @@ module tb_conv;
       int pulses_before [2];
       pulses_before[0] = rx_error_pulses[0];
       pulses_before[1] = rx_error_pulses[1];
+      mark_pulses();
       u_conv.inject_frame_errors(0, 5);
       wait_ns(3000.0);
       check(frame_errors[0] == 5, $sformatf("port 0 counted %0d of 5 frame errors", frame_errors[0]));
       check(rx_error_pulses[0] - pulses_before[0] == 5, "port 0 signalled each frame error");
+      check(frame_error_pulses[0] - frame_pulses_before[0] == 5 &&
+            fifo_error_pulses[0] == fifo_pulses_before[0],
+            $sformatf("port 0 frame errors on the frame-error output only (%0d frame, %0d FIFO)",
+                      frame_error_pulses[0] - frame_pulses_before[0],
+                      fifo_error_pulses[0] - fifo_pulses_before[0]));
       check(rx_ready[0] && frame_errors[1] == 0 && rx_error_pulses[1] == pulses_before[1],
             "port 0 stays aligned and port 1 is untouched");
     end
@@ -622,16 +659,27 @@ module tb_conv;
       int  offset_before;
       int  losses_before;
       int  pulses_before;
+      int  fifo_counts_before;
+      int  frame_counts_before;
       real resume_ns;
       offset_before = rx_offset[1];
       losses_before = clock_losses[1];
       pulses_before = rx_error_pulses[1];
+      mark_pulses();
+      fifo_counts_before  = underflows[1] + overflows[1];
+      frame_counts_before = frame_errors[1];
       u_conv.stop_clock(1, 300.0);
       resume_ns = $realtime + 300.0;
       wait_ns(1500.0);
       check(clock_lost[1] && !rx_ready[1] && clock_losses[1] == losses_before + 1,
             "port 1 dropout seen as a clock loss");
       check(rx_error_pulses[1] > pulses_before, "port 1 dropout signalled as an error");
+      check(fifo_error_pulses[1] > fifo_pulses_before[1] &&
+            fifo_error_pulses[1] - fifo_pulses_before[1] == underflows[1] + overflows[1] - fifo_counts_before &&
+            frame_error_pulses[1] - frame_pulses_before[1] == frame_errors[1] - frame_counts_before,
+            $sformatf("port 1 dropout pulses match the counters (%0d FIFO, %0d frame)",
+                      fifo_error_pulses[1] - fifo_pulses_before[1],
+                      frame_error_pulses[1] - frame_pulses_before[1]));
       wait_ready(1, 800000.0, taken);
       check(rx_ready[1] && $realtime - resume_ns >= HOLD_NS, "port 1 ready again after the hold");
       settle_offsets();
@@ -812,6 +860,11 @@ module tb_conv;
       check(matched == 64, $sformatf("port 1 received the %0d recorded samples in order (%0d of 64)",
                                      64, matched));
     end
+
+    for (int port = 0; port < 2; port++)
+      check(error_mismatches[port] == 0,
+            $sformatf("port %0d rx_error is the OR of the frame and FIFO error outputs (%0d cycles differ)",
+                      port, error_mismatches[port]));
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

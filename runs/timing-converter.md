@@ -1,0 +1,85 @@
+# Converter port timing
+
+Both converter ports were placed and routed with `make conv-timing`, in the
+harness on the project pins with every word clock timed at 164 MHz, on seeds
+1 to 4. Before the change no seed met the target, and `sys_clk` failed on
+every seed. After it every clock passes on all four seeds.
+
+## Cause
+
+The first full route of the image missed `rx_a_clk` on the receive logic of
+port A, and the harness missed `sys_clk` and both receive clocks by up to
+6.6%. Every failing path ended in the next-state logic of one of the two
+control state machines. In the alignment machine (`rx_clk`) the timer compares
+(9-bit equalities against five limits), the tap and eye limits and the lane
+search terms were decoded in front of the state and timer registers. In the
+port machine (`sys_clk`) the window results, the hold count, the step count
+and the three overriding conditions fed the state bits and every group flag
+that `enter` set with them, six LUTs deep.
+
+```
+Info:   clk-to-q  0.46  0.46 Source g_port[1].u_port.clock_lost_TRELLIS_FF_Q.Q
+...
+Info:      setup  0.00  6.52 Source g_port[1].u_port.u_rx.masked_TRELLIS_FF_Q.DI
+Info: 1.71 ns logic, 4.81 ns routing
+ERROR: Max frequency for clock  '$glbnet$sys_clk': 153.44 MHz (FAIL at 164.04 MHz)
+ERROR: Max frequency for clock '$glbnet$rx_a_clk': 162.02 MHz (FAIL at 164.04 MHz)
+```
+
+## Fix
+
+Every transition condition of both machines is now a flip-flop decoded a
+cycle ahead. The alignment timer restarts a cycle after the machine asks for
+it and reads as zero in that cycle, so each compare is one flip-flop masked
+by the restart flag, with the same wait lengths as before. The step count of
+the port machine works the same way. The window pass and fail results, the
+hold, the divider retry, the read-phase choice and the lane give-up terms are
+registered, and the read-phase choice is made a cycle after the sixteenth
+arrival. The monitor mask follows the state by one cycle, and the group flags
+that duplicated single states were replaced by the state bits. The FIFO read
+enable is set from the next state, the eye centre takes two cycles, and the
+counter clear is registered in the port.
+
+The local copy of the `sys_clk` reset was merged between the two ports by
+Yosys, so one flip-flop drove both ports across the die. It now carries a
+`keep` attribute and also resets the status synchronizers. The harness now
+drives every port input from a register (sample valid, counter clear and
+gearing reset, one of each per port), as the top level does.
+
+## Results
+
+Achieved frequency in MHz against 164 MHz, from `flow/timing_report.py`.
+
+| Clock | Before, seeds 1 / 2 / 3 / 4 | After, seeds 1 / 2 / 3 / 4 |
+|---|---|---|
+| `sys_clk` | 153.4 / 154.3 / 160.6 / 153.1 | 183.4 / 180.2 / 183.1 / 189.4 |
+| `rx_a_clk` | 162.0 / 174.4 / 175.1 / 175.7 | 214.2 / 198.5 / 213.0 / 226.7 |
+| `rx_b_clk` | 169.7 / 173.3 / 161.9 / 172.5 | 190.0 / 184.1 / 204.5 / 199.8 |
+| `tx_b_clk` | 209.5 / 253.0 / 234.0 / 268.0 | 252.0 / 245.0 / 245.6 / 242.1 |
+
+```
+Info: Max frequency for clock  '$glbnet$sys_clk': 183.35 MHz (PASS at 164.04 MHz)
+Info: Max frequency for clock '$glbnet$rx_a_clk': 214.22 MHz (PASS at 164.04 MHz)
+first run met, 4 of 4 runs met
+```
+
+The design uses 2,891 TRELLIS_COMB and 2,028 TRELLIS_FF on seed 1, against
+2,960 and 1,888 before. `make conv-test` passes 232 checks, the 214 from before
+and 18 new ones on the separate frame-error and FIFO-error outputs.
+
+## Failed attempts
+
+Three intermediate runs failed on `sys_clk` on one or two seeds (147.9 to
+158.0 MHz). One path ran from the port state through the FIFO read enable into
+the read pointer logic of `cdc_fifo`. The others were made by the harness. One
+shared counter-clear register drove both ports, an inverted reset fed the
+gearing reset pins of port A, and the single harness reset synchronizer
+reached the status synchronizers of port A with 3.1 ns of routing. Each was
+fixed as described above.
+
+## Not checked
+
+The full image was not routed again, so the figures above come from the
+harness alone. The sample FIFO is the one in `cdc_fifo` as it stands now, and
+its read side is the next path in `sys_clk` on some seeds. The counter clear
+input is not exercised by the testbench.
