@@ -14,5 +14,15 @@ module OFS1P3JX (input PD, input D, input SP, input SCLK, output Q);
 endmodule
 
 (* blackbox *)
+module IFS1P3IX (input CD, input D, input SP, input SCLK, output Q);
+  parameter GSR = "ENABLED";
+endmodule
+
+(* blackbox *)
+module IFS1P3JX (input PD, input D, input SP, input SCLK, output Q);
+  parameter GSR = "ENABLED";
+endmodule
+
+(* blackbox *)
 module BB (input I, input T, output O, inout B);
 endmodule

@@ -25,40 +25,57 @@ module shell_usb_fifo #(
 );
 
   // pin registers
-  (* syn_useioff *) logic [31:0] data_in_q;
-  (* syn_useioff *) logic        rxf_n_q;
-  (* syn_useioff *) logic        txe_n_q;
-  (* syn_useioff *) logic [31:0] data_out_q;
-  (* syn_useioff *) logic [3:0]  be_out_q;
-  (* syn_useioff *) logic        rd_n_q;
-  (* syn_useioff *) logic        wr_n_q;
-  (* syn_useioff *) logic        oe_n_q;
-  logic [35:0] drive_q;
+  logic        pin_reset;
+  logic [31:0] data_in_q;
+  logic        rxf_n_q;
+  logic        txe_n_q;
+  logic [31:0] data_out_next;
+  logic        release_next;
+  logic        rd_n_next;
+  logic        wr_n_next;
+  logic        oe_n_next;
+  logic        rd_n_q;
 
-  always_ff @(posedge usb_clk)
-    data_in_q <= usb_data;
+  assign pin_reset = !usb_rst_n;
 
-  always_ff @(posedge usb_clk)
-    if (!usb_rst_n) begin
-      rxf_n_q <= 1'b1;
-      txe_n_q <= 1'b1;
-    end else begin
-      rxf_n_q <= usb_rxf_n;
-      txe_n_q <= usb_txe_n;
-    end
+  // Reset every register of a pin from pin_reset and give none an enable, because the IOLOGIC of a pin
+  // has one LSR and one CE for its input, output and tristate registers. Instantiate the registers with
+  // GSR enabled, so that the tristate registers hold the bus released from configuration onwards.
+  IFS1P3JX u_rxf_n (.PD(pin_reset), .D(usb_rxf_n), .SP(1'b1), .SCLK(usb_clk), .Q(rxf_n_q));
+  IFS1P3JX u_txe_n (.PD(pin_reset), .D(usb_txe_n), .SP(1'b1), .SCLK(usb_clk), .Q(txe_n_q));
 
   for (genvar i = 0; i < 32; i++) begin : g_data_pin
-    assign usb_data[i] = drive_q[i] ? data_out_q[i] : 1'bz;
+    logic data_out;
+    logic data_release;
+    logic data_pad;
+
+    OFS1P3IX u_out     (.CD(pin_reset), .D(data_out_next[i]), .SP(1'b1), .SCLK(usb_clk), .Q(data_out));
+    OFS1P3JX u_release (.PD(pin_reset), .D(release_next),     .SP(1'b1), .SCLK(usb_clk), .Q(data_release));
+    IFS1P3IX u_in      (.CD(pin_reset), .D(data_pad),         .SP(1'b1), .SCLK(usb_clk), .Q(data_in_q[i]));
+    BB       u_pad     (.I(data_out), .T(data_release), .O(data_pad), .B(usb_data[i]));
   end
 
+  // drive byte enables all ones, never read them
   for (genvar i = 0; i < 4; i++) begin : g_be_pin
-    assign usb_be[i] = drive_q[32 + i] ? be_out_q[i] : 1'bz;
+    logic be_out;
+    logic be_release;
+    logic unused_pad;
+
+    OFS1P3JX u_out     (.PD(pin_reset), .D(1'b1),         .SP(1'b1), .SCLK(usb_clk), .Q(be_out));
+    OFS1P3JX u_release (.PD(pin_reset), .D(release_next), .SP(1'b1), .SCLK(usb_clk), .Q(be_release));
+    BB       u_pad     (.I(be_out), .T(be_release), .O(unused_pad), .B(usb_be[i]));
   end
 
-  assign usb_rd_n   = rd_n_q;
-  assign usb_wr_n   = wr_n_q;
-  assign usb_oe_n   = oe_n_q;
-  assign usb_siwu_n = 1'b1;
+  // Drive rd_n from its own pin register and keep rd_n_q for the logic, because a register packed in
+  // the IOLOGIC can feed nothing but its pin.
+  OFS1P3JX u_rd_n   (.PD(pin_reset), .D(rd_n_next), .SP(1'b1), .SCLK(usb_clk), .Q(usb_rd_n));
+  OFS1P3JX u_wr_n   (.PD(pin_reset), .D(wr_n_next), .SP(1'b1), .SCLK(usb_clk), .Q(usb_wr_n));
+  OFS1P3JX u_oe_n   (.PD(pin_reset), .D(oe_n_next), .SP(1'b1), .SCLK(usb_clk), .Q(usb_oe_n));
+  OFS1P3JX u_siwu_n (.PD(pin_reset), .D(1'b1),      .SP(1'b1), .SCLK(usb_clk), .Q(usb_siwu_n));
+
+  always_ff @(posedge usb_clk)
+    if (pin_reset) rd_n_q <= 1'b1;
+    else           rd_n_q <= rd_n_next;
 
   // bus direction
   typedef enum logic [2:0] {
@@ -86,8 +103,6 @@ module shell_usb_fifo #(
   logic             rx_word;
   logic             rx_room;
 
-  assign rx_level = rx_wr_ptr - rx_rd_ptr;
-
   // Keep four entries free, because up to three words are on their way when rd_n is driven.
   assign rx_room  = rx_level <= (RX_BITS + 1)'(2**RX_BITS - 4);
 
@@ -98,10 +113,13 @@ module shell_usb_fifo #(
     if (rx_word)
       rx_store[rx_wr_ptr[RX_BITS-1:0]] <= data_in_q;
 
+  // Count the level in its own register, which always equals rx_wr_ptr - rx_rd_ptr, so that the room
+  // check feeding oe_n and rd_n needs no subtractor.
   always_ff @(posedge usb_clk)
     if (!usb_rst_n) begin
       rx_wr_ptr    <= '0;
       rx_rd_ptr    <= '0;
+      rx_level     <= '0;
       rd_n_delayed <= 1'b1;
     end else begin
       rd_n_delayed <= rd_n_q;
@@ -109,6 +127,7 @@ module shell_usb_fifo #(
         rx_wr_ptr <= rx_wr_ptr + 1'b1;
       if (rx_valid && rx_ready)
         rx_rd_ptr <= rx_rd_ptr + 1'b1;
+      rx_level <= rx_level + (RX_BITS + 1)'(rx_word) - (RX_BITS + 1)'(rx_valid && rx_ready);
     end
 
   assign rx_valid = rx_level != '0;
@@ -173,90 +192,109 @@ module shell_usb_fifo #(
   logic rx_waiting;
   logic tx_waiting;
   logic tx_in_flight;
+  logic stretch_full;
 
   assign rx_waiting   = !rxf_n_q && rx_room;
   assign tx_waiting   = tx_pending && !txe_n_q;
   assign tx_in_flight = offer_q || offer_judged;
-  assign write_leave  = !tx_pending || (rx_waiting && (txe_n_q || stretch_count >= 8'(STRETCH_WORDS)));
+  assign stretch_full = stretch_count >= 8'(STRETCH_WORDS);
+  assign write_leave  = !tx_pending || (rx_waiting && (txe_n_q || stretch_full));
 
+  // decide next state and strobes
+  bus_state_t bus_state_next;
+  logic       read_stay;
+
+  assign read_stay = rx_waiting && !(tx_waiting && stretch_full);
+
+  always_comb begin
+    bus_state_next = bus_state;
+    rd_n_next      = 1'b1;
+    wr_n_next      = 1'b1;
+
+    case (bus_state)
+      BUS_IDLE:
+        if (rx_waiting)
+          bus_state_next = BUS_READ_OE;
+        else if (tx_waiting)
+          bus_state_next = BUS_WRITE_ON;
+
+      BUS_READ_OE: begin
+        bus_state_next = BUS_READ;
+        rd_n_next      = !rx_waiting;
+      end
+
+      // stay while words come, leave early if responses wait
+      BUS_READ:
+        if (read_stay)
+          rd_n_next = 1'b0;
+        else
+          bus_state_next = BUS_READ_END;
+
+      // one idle clock before the FPGA drives the bus
+      BUS_READ_END:
+        if (settle_count == 2'd1 && tx_waiting)
+          bus_state_next = BUS_WRITE_ON;
+        else if (settle_count == 2'd1)
+          bus_state_next = BUS_IDLE;
+
+      BUS_WRITE_ON:
+        bus_state_next = BUS_WRITE;
+
+      BUS_WRITE: begin
+        wr_n_next = !tx_offer;
+        if (write_leave)
+          bus_state_next = BUS_WRITE_END;
+      end
+
+      // wait for the last offers to be judged, then release the bus
+      BUS_WRITE_END:
+        if (!tx_in_flight)
+          bus_state_next = BUS_IDLE;
+
+      default:
+        bus_state_next = BUS_IDLE;
+    endcase
+  end
+
+  // Decode oe_n and the bus release from the next state, so that their pin registers need no hold path.
+  // Both are written out from the present state, which gives the same result, to keep the long nets to
+  // the pins a few LUTs from their source registers.
+  assign oe_n_next     = !(bus_state == BUS_READ_OE
+                           || (rx_waiting && (bus_state == BUS_IDLE
+                                              || (bus_state == BUS_READ && !(tx_waiting && stretch_full)))));
+  assign release_next  = !(bus_state == BUS_WRITE_ON || bus_state == BUS_WRITE
+                           || (bus_state == BUS_WRITE_END && tx_in_flight));
+  assign data_out_next = tx_store[tx_send_ptr[TX_BITS-1:0]];
+
+  // count stretch and settle clocks
   always_ff @(posedge usb_clk)
     if (!usb_rst_n) begin
       bus_state     <= BUS_IDLE;
       stretch_count <= '0;
       settle_count  <= '0;
-      rd_n_q        <= 1'b1;
-      wr_n_q        <= 1'b1;
-      oe_n_q        <= 1'b1;
-      drive_q       <= '0;
-      data_out_q    <= '0;
-      be_out_q      <= '0;
     end else begin
-      rd_n_q <= 1'b1;
-      wr_n_q <= 1'b1;
+      bus_state <= bus_state_next;
 
       case (bus_state)
-        BUS_IDLE: begin
+        BUS_IDLE:
           stretch_count <= '0;
-          if (rx_waiting) begin
-            oe_n_q    <= 1'b0;
-            bus_state <= BUS_READ_OE;
-          end else if (tx_waiting) begin
-            bus_state <= BUS_WRITE_ON;
-          end
-        end
 
-        BUS_READ_OE: begin
-          bus_state <= BUS_READ;
-          rd_n_q    <= !rx_waiting;
-        end
-
-        // stay while words come, leave early if responses wait
-        BUS_READ: begin
-          if (rx_waiting && !(tx_waiting && stretch_count >= 8'(STRETCH_WORDS))) begin
-            rd_n_q        <= 1'b0;
+        BUS_READ:
+          if (read_stay)
             stretch_count <= stretch_count + 8'(!rd_n_q);
-          end else begin
-            oe_n_q       <= 1'b1;
+          else
             settle_count <= '0;
-            bus_state    <= BUS_READ_END;
-          end
-        end
 
-        // one idle clock before the FPGA drives the bus
         BUS_READ_END: begin
           stretch_count <= '0;
           settle_count  <= settle_count + 1'b1;
-          if (settle_count == 2'd1 && tx_waiting)
-            bus_state <= BUS_WRITE_ON;
-          else if (settle_count == 2'd1)
-            bus_state <= BUS_IDLE;
         end
 
-        BUS_WRITE_ON: begin
-          drive_q   <= '1;
-          be_out_q  <= '1;
-          bus_state <= BUS_WRITE;
-        end
-
-        BUS_WRITE: begin
-          if (tx_offer) begin
-            wr_n_q        <= 1'b0;
-            data_out_q    <= tx_store[tx_send_ptr[TX_BITS-1:0]];
+        BUS_WRITE:
+          if (tx_offer)
             stretch_count <= stretch_count + 1'b1;
-          end
-          if (write_leave)
-            bus_state <= BUS_WRITE_END;
-        end
 
-        // wait for the last offers to be judged, then release the bus
-        BUS_WRITE_END: begin
-          if (!tx_in_flight) begin
-            drive_q   <= '0;
-            bus_state <= BUS_IDLE;
-          end
-        end
-
-        default: bus_state <= BUS_IDLE;
+        default: ;
       endcase
     end
 
