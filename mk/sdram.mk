@@ -2,8 +2,8 @@
 
 SDRAM_BUILD := $(BUILD)/sdram
 CDC_RTL := rtl/lib/lib_reset_sync.sv rtl/lib/lib_sync_bit.sv rtl/lib/cdc_reset_link.sv rtl/lib/cdc_fifo.sv \
-  rtl/lib/cdc_handshake.sv rtl/lib/cdc_pulse.sv
-CDC_TOPS := lib_reset_sync lib_sync_bit cdc_fifo cdc_handshake cdc_pulse
+  rtl/lib/cdc_handshake.sv rtl/lib/cdc_pulse.sv rtl/lib/lib_prefetch.sv
+CDC_TOPS := lib_reset_sync lib_sync_bit cdc_fifo cdc_handshake cdc_pulse lib_prefetch
 
 .PHONY: cdc-lint cdc-test cdc-mutants
 
@@ -11,6 +11,8 @@ cdc-lint:
 	for top in $(CDC_TOPS); do \
 	  verilator --lint-only -Wall --top-module $$top $(CDC_RTL) || exit 1; \
 	done
+	verilator --lint-only -Wall --top-module cdc_fifo -GADDR_BITS=9 -GREAD_REGISTER=1 -GPRIMITIVES=1 \
+	  tb/sdram/lint.vlt tb/models/ecp5/PDPW16KD.v $(CDC_RTL)
 
 cdc-test: cdc-lint
 	rm -rf $(SDRAM_BUILD)/cdc
@@ -25,7 +27,8 @@ cdc-mutants:
 	$(PYTHON) tb/cdc/mutants.py $(SDRAM_BUILD)/cdc_mutants
 
 SDRAM_RTL := $(CDC_RTL) rtl/shell/shell_sdram_ctrl.sv rtl/shell/shell_sdram_bridge.sv
-SDRAM_MODELS := $(addprefix tb/models/ecp5/,BB.v OFS1P3IX.v OFS1P3JX.v IDDRX1F.v DELAYF.v ODDRX1F.v) tb/models/sdram_model.sv
+SDRAM_MODELS := $(addprefix tb/models/ecp5/,BB.v OFS1P3IX.v OFS1P3JX.v IDDRX1F.v DELAYF.v ODDRX1F.v PDPW16KD.v) \
+  tb/models/sdram_model.sv
 SDRAM_RUNS := phase0-typical phase1-typical phase0-fast phase1-slow
 SDRAM_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j 3 -Wno-fatal -Wno-lint -Wno-style \
   -Wno-ZERODLY -Wno-MULTIDRIVEN -Wno-INITIALDLY
@@ -36,7 +39,8 @@ sdram-lint:
 	verilator --lint-only -Wall --top-module shell_sdram_bridge tb/sdram/lint.vlt \
 	  -v $(shell yosys-config --datdir)/ecp5/cells_bb.v $(addprefix tb/models/ecp5/,BB.v OFS1P3IX.v OFS1P3JX.v) \
 	  $(SDRAM_RTL)
-	verilator --lint-only -Wall --top-module shell_sdram_bridge -GFPGA_PRIMITIVES=0 tb/sdram/lint.vlt $(SDRAM_RTL)
+	verilator --lint-only -Wall --top-module shell_sdram_bridge -GFPGA_PRIMITIVES=0 -GRAM_PRIMITIVES=0 tb/sdram/lint.vlt \
+	  $(SDRAM_RTL)
 
 sdram-build:
 	rm -rf $(SDRAM_BUILD)/sim
@@ -92,9 +96,34 @@ sdram-pack-check:
 sdram-test-icarus:
 	mkdir -p $(SDRAM_BUILD)
 	iverilog -g2012 -o $(SDRAM_BUILD)/reset.vvp -s tb_sdram_reset $(SDRAM_RTL) \
-	  $(addprefix tb/models/ecp5/,BB.v OFS1P3IX.v OFS1P3JX.v IDDRX1F.v DELAYF.v ODDRX1F.v) tb/sdram/tb_sdram_reset.sv \
+	  $(addprefix tb/models/ecp5/,BB.v OFS1P3IX.v OFS1P3JX.v IDDRX1F.v DELAYF.v ODDRX1F.v PDPW16KD.v) tb/sdram/tb_sdram_reset.sv \
 	  2> $(SDRAM_BUILD)/reset_build.log || (cat $(SDRAM_BUILD)/reset_build.log; false)
 	vvp -n $(SDRAM_BUILD)/reset.vvp | tee $(SDRAM_BUILD)/reset.log
 	tail -n 1 $(SDRAM_BUILD)/reset.log | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'
 
 test: cdc-test sdram-test sdram-test-icarus
+
+# Bridge timed alone in a harness that feeds every input from registers, each clock a third above its
+# own rate, on the committed seed and three others side by side
+SDRAM_TIMING := $(SDRAM_BUILD)/timing
+SDRAM_SEEDS := 1 2 3 4
+
+.PHONY: sdram-timing $(addprefix sdram-timing-seed,$(SDRAM_SEEDS))
+
+sdram-timing:
+	rm -rf $(SDRAM_TIMING)
+	mkdir -p $(SDRAM_TIMING)
+	TMPDIR=/tmp yosys -q -l $(SDRAM_TIMING)/yosys.log -p "read_verilog -lib +/ecp5/cells_sim.v; \
+	  read_slang --top sdram_ooc_harness -v $(shell yosys-config --datdir)/ecp5/cells_bb.v $(SDRAM_RTL) tb/sdram/ooc_harness.sv; \
+	  hierarchy -check -top sdram_ooc_harness; \
+	  synth_ecp5 -nowidelut -top sdram_ooc_harness -json $(SDRAM_TIMING)/harness.json; \
+	  tee -q -o $(SDRAM_TIMING)/harness.stat stat"
+	$(MAKE) -j4 -k $(addprefix sdram-timing-seed,$(SDRAM_SEEDS)) || true
+	$(PYTHON) flow/timing_report.py --clocks tb/sdram/ooc_clocks.csv \
+	  $(foreach seed,$(SDRAM_SEEDS),$(SDRAM_TIMING)/seed$(seed))
+
+$(addprefix sdram-timing-seed,$(SDRAM_SEEDS)): sdram-timing-seed%:
+	mkdir -p $(SDRAM_TIMING)/seed$*
+	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --pre-pack tb/sdram/ooc_clocks.py \
+	  --json $(SDRAM_TIMING)/harness.json --seed $* --report $(SDRAM_TIMING)/seed$*/report.json \
+	  --log $(SDRAM_TIMING)/seed$*/nextpnr.log -q

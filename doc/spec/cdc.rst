@@ -37,7 +37,7 @@ flip-flop of every synchronizer is named ``*_sync_meta`` and the second
 Ports
 -----
 
-.. list-table:: ``cdc_fifo`` (parameters ``WIDTH``, ``ADDR_BITS``)
+.. list-table:: ``cdc_fifo`` (parameters ``WIDTH``, ``ADDR_BITS``, ``READ_REGISTER``, ``PRIMITIVES``)
    :header-rows: 1
 
    * - Port
@@ -55,7 +55,9 @@ Ports
        side still holds). Zero while the crossing is closed
    * - ``rd_data``, ``rd_empty``
      - ``rd_clk``
-     - show-ahead head of the FIFO, valid while ``rd_empty`` is low
+     - show-ahead head of the FIFO, valid while ``rd_empty`` is low. With
+       ``READ_REGISTER`` set, ``rd_data`` is the word popped in the clock
+       before instead
    * - ``rd_en``
      - ``rd_clk``
      - pop the head in this clock unless ``rd_empty`` is high
@@ -64,13 +66,29 @@ Ports
      - words visible to the read side. ``rd_empty`` is high exactly when it
        is zero or the crossing is closed
 
-The flags and levels are registers on their own clock. A word written on a
-``wr_clk`` edge is visible at the read side four or five ``rd_clk`` edges
+The levels and ``rd_empty`` are registers on their own clock, and
+``wr_full`` is one gate after two registers. ``rd_empty`` is stored inverted,
+so it reads empty from power-up until the first reset edge. A word written on
+a ``wr_clk`` edge is visible at the read side four or five ``rd_clk`` edges
 later, and a popped slot is free at the write side four or five ``wr_clk``
 edges later, because the synchronized pointer is turned into binary in a
-register of its own before the level is formed. The storage is inferred as a DP16KD (or distributed RAM for
+register of its own before the level is formed.
+
+By default the storage is inferred as a block RAM (or distributed RAM for
 small depths) with a registered read port. Its read address is the head after
 this clock's pop, so ``rd_data`` is the head on the clock after every pop.
+The array's clock-to-output time of a DP16KD is about 5 ns, which leaves
+about 1 ns for the route at 164 MHz. A FIFO read on ``sys_clk`` therefore sets
+``READ_REGISTER``, which adds the block RAM's output register (0.8 ns
+clock-to-output) and delivers each word one clock after its pop. With
+``PRIMITIVES`` set the storage is one PDPW16KD instance (up to 36 bits and
+512 words), because Yosys does not infer the output register. Simulation
+uses the model ``tb/models/ecp5/PDPW16KD.v``.
+
+``lib_prefetch`` turns such a FIFO back into a show-ahead port with its
+valid flag and data in registers. It holds three words and fetches while the
+words held and the word on its way leave room, so it keeps up with a pop on
+every clock.
 
 .. list-table:: ``cdc_handshake`` (parameter ``WIDTH``)
    :header-rows: 1

@@ -86,7 +86,7 @@ supplies them, because the bridge reserves the words of every burst in flight.
    * - port stream, read or write
      - 512
      - ``sys_clk``
-     - one DP16KD
+     - one PDPW16KD with output register
    * - core read stream
      - 512
      - ``sys_clk`` to ``core_clk``
@@ -94,11 +94,21 @@ supplies them, because the bridge reserves the words of every burst in flight.
    * - core write stream
      - 512
      - ``core_clk`` to ``sys_clk``
+     - one PDPW16KD with output register
+   * - host read
+     - 64
+     - ``sys_clk`` to ``usb_clk``
      - one DP16KD
-   * - host read and host write
-     - 64 each
-     - ``sys_clk`` and ``usb_clk``
-     - one DP16KD each
+   * - host write
+     - 64
+     - ``usb_clk`` to ``sys_clk``
+     - one PDPW16KD with output register
+
+Every FIFO that is read on ``sys_clk`` reads through the output register of
+its block RAM. Its words reach the controller two clocks after the take, one
+clock for the pop and one for the register. A read stream passes a
+three-word show-ahead stage (``lib_prefetch``) on its way to the sequencer,
+so ``port_rd_valid`` and ``port_rd_data`` come straight from registers.
 
 Port stream
 ~~~~~~~~~~~
@@ -153,8 +163,10 @@ stream asks for a burst as soon as 128 words are free, and the burst's first
 word arrives about 15 clocks later, so its FIFO holds at least about
 512 - 128 - 20 - 8 = 356 words while words remain to be fetched, and never
 runs dry. A depth of 256 would already cover the gap. The depth is 512
-because a DP16KD holds 512 words of 36 bits in any case. The testbench
-reads the lowest level from ``PORT_LEVELS`` after the replay.
+because a block RAM holds 512 words of 36 bits in any case. The
+show-ahead stage holds up to three more words, which ``PORT_LEVELS`` does not
+count. The testbench reads the lowest level from ``PORT_LEVELS`` after the
+replay.
 
 Resets
 ------
@@ -384,38 +396,37 @@ The blocks start at 0x1300 (bridge A) and 0x1400 (bridge B).
 Timing
 ------
 
-The controller and the bridge were placed and routed out of context with
-nextpnr-ecp5 (``--85k --package CABGA554 --speed 7``) at a 164 MHz
-constraint, a third above ``sys_clk``, with the pin primitives replaced by
-plain registers (``FPGA_PRIMITIVES = 0``), because an out-of-context run has no
-pads. Run them with ``make sdram-ooc`` (the controller) and
-``make sdram-ooc-bridge`` (the whole bridge).
+The bridge is timed alone with ``make sdram-timing``. The harness
+``tb/sdram/ooc_harness.sv`` feeds every input, resets included, from shift
+registers on the input's own clock and folds every output into registers, so
+no input is a constant that folds logic away. The pin primitives are plain
+registers (``FPGA_PRIMITIVES = 0``), because an out-of-context run has no pads,
+and the block RAMs are the real primitives. Each clock is constrained a third
+above its rate (``sys_clk`` 164 MHz, ``core_clk`` 65 MHz, ``usb_clk`` 133 MHz),
+and nextpnr-ecp5 (``--85k --package CABGA554 --speed 7 --out-of-context``)
+runs seeds 1 to 4 side by side. The target is met when seed 1 and at least one
+other seed meet every clock.
 
-.. list-table::
+.. list-table:: ``sys_clk`` in the harness, MHz (target 164)
    :header-rows: 1
 
-   * - Unit
-     - Clock
-     - Achieved
-     - Result at 164 MHz
-   * - ``shell_sdram_ctrl``
-     - ``sys_clk``
-     - 190.3 MHz
-     - met
-   * - ``shell_sdram_bridge``
-     - ``sys_clk``
-     - 156.3 MHz
-     - not met
-   * - ``shell_sdram_bridge``
-     - ``core_clk``, ``usb_clk``
-     - 196.3 MHz, 200.3 MHz
-     - met
+   * - Seed
+     - 1
+     - 2
+     - 3
+     - 4
+   * - Achieved
+     - 166.1
+     - 159.7
+     - 164.4
+     - 157.6
 
-The bridge misses 164 MHz by 0.3 ns on the path from the DP16KD read data of
-a write FIFO into its head register. The block RAM runs without its output
-register, and its 4.85 ns clock-to-output leaves 1.2 ns for the route. It
-still runs 27% above ``sys_clk``. Using the output register needs a FIFO read
-pipeline of two words, which is not built yet.
+``core_clk`` reaches 152.9 MHz or more and ``usb_clk`` 142.7 MHz or more on
+every seed. The ``sys_clk`` margin is small. The paths that fail on seeds 2
+and 4 have four or five LUTs and are mostly routing: the start and stop
+inputs through the booking of an accepted burst, the choice of the next
+burst, and the register read multiplexer. ``make sdram-ooc`` still times the
+controller alone.
 
 The flow must read the ECP5 cell library (``cells_sim_ecp5.v``) as
 blackboxes before the RTL, because ``BB``, ``OFS1P3IX`` and ``OFS1P3JX`` are
@@ -424,8 +435,8 @@ declared there and not in ``cells_bb.v``.
 ``make sdram-pack-check`` places one bridge on the SDRAM A sites of the pin
 plan, with its other ports fed from a shift register, and routes it on two
 seeds. All 56 pins pack their registers into the IOLOGIC, and ``sys_clk``
-reaches 140.5 MHz and 131.9 MHz against 122.88 MHz. The full image has not
-been run with the bridges in it.
+reaches 155.6 MHz and 156.6 MHz against 122.88 MHz. The full image was last
+placed and routed with an earlier version of the bridge.
 
 Verification
 ------------

@@ -2,6 +2,7 @@
 
 module shell_sdram_bridge #(
   parameter bit FPGA_PRIMITIVES = 1'b1,
+  parameter bit RAM_PRIMITIVES  = 1'b1,
   parameter int INIT_CYCLES     = 24576,
   parameter int DELAY_DEFAULT   = 114,
   parameter int CAPTURE_DEFAULT = 9
@@ -127,6 +128,7 @@ module shell_sdram_bridge #(
   logic        accept_qqq;
   client_t     accepted_client;
   logic [8:0]  accepted_length;
+  logic [22:0] accepted_next;
   logic [8:0]  accepted_length_less;
   logic        wr_take;
   logic [31:0] wr_data;
@@ -202,6 +204,7 @@ module shell_sdram_bridge #(
   logic                 port_is_write;
   logic [22:0]          port_next;
   logic [23:0]          port_remaining;
+  logic                 port_remaining_zero;
   logic [9:0]           port_reserved;
   logic [23:0]          port_pushed;
   logic [23:0]          port_total;
@@ -216,16 +219,22 @@ module shell_sdram_bridge #(
   logic [31:0]          port_fifo_rd_data;
   logic                 port_fifo_empty;
   logic [STREAM_BITS:0] port_fifo_rd_level;
+  logic                 port_prefetch_pop;
 
   assign port_fifo_rst_n   = sys_rst_n && !port_flush;
   assign port_fifo_wr_en   = port_is_write ? port_wr_push : rd_to_port;
   assign port_fifo_wr_data = port_is_write ? port_wr_data : rd_data;
-  assign port_fifo_rd_en   = port_is_write ? take_port : port_rd_pop;
-  assign port_rd_valid     = !port_is_write && !port_fifo_empty;
-  assign port_rd_data      = port_fifo_rd_data;
+  assign port_fifo_rd_en   = port_is_write ? take_port : port_prefetch_pop;
   assign port_wr_full      = !port_is_write || !port_active || port_fifo_full;
 
-  cdc_fifo #(.WIDTH(32), .ADDR_BITS(STREAM_BITS)) u_port_fifo (
+  // The stream FIFOs read on sys_clk deliver a word on the clock after its pop, from the output
+  // register of their block RAM. A read stream passes a show-ahead stage on its way to the sequencer.
+  cdc_fifo #(
+    .WIDTH         (32),
+    .ADDR_BITS     (STREAM_BITS),
+    .READ_REGISTER (1'b1),
+    .PRIMITIVES    (RAM_PRIMITIVES)
+  ) u_port_fifo (
     .wr_clk   (sys_clk),
     .wr_rst_n (port_fifo_rst_n),
     .wr_en    (port_fifo_wr_en),
@@ -238,6 +247,18 @@ module shell_sdram_bridge #(
     .rd_data  (port_fifo_rd_data),
     .rd_empty (port_fifo_empty),
     .rd_level (port_fifo_rd_level)
+  );
+
+  lib_prefetch #(.WIDTH(32), .DEPTH(3)) u_port_prefetch (
+    .clk       (sys_clk),
+    .rst_n     (sys_rst_n),
+    .clear     (port_flush),
+    .src_empty (port_fifo_empty || port_is_write),
+    .src_pop   (port_prefetch_pop),
+    .src_data  (port_fifo_rd_data),
+    .out_valid (port_rd_valid),
+    .out_data  (port_rd_data),
+    .out_pop   (port_rd_pop)
   );
 
   // core stream FIFOs and the state of the core_clk side
@@ -286,7 +307,12 @@ module shell_sdram_bridge #(
     .rd_level (unused_core_read_rd_level)
   );
 
-  cdc_fifo #(.WIDTH(32), .ADDR_BITS(STREAM_BITS)) u_core_write_fifo (
+  cdc_fifo #(
+    .WIDTH         (32),
+    .ADDR_BITS     (STREAM_BITS),
+    .READ_REGISTER (1'b1),
+    .PRIMITIVES    (RAM_PRIMITIVES)
+  ) u_core_write_fifo (
     .wr_clk   (core_clk),
     .wr_rst_n (core_rst_n),
     .wr_en    (core_wr_push),
@@ -384,7 +410,12 @@ module shell_sdram_bridge #(
     .rd_level (unused_host_read_rd_level)
   );
 
-  cdc_fifo #(.WIDTH(32), .ADDR_BITS(HOST_BITS)) u_host_write_fifo (
+  cdc_fifo #(
+    .WIDTH         (32),
+    .ADDR_BITS     (HOST_BITS),
+    .READ_REGISTER (1'b1),
+    .PRIMITIVES    (RAM_PRIMITIVES)
+  ) u_host_write_fifo (
     .wr_clk   (usb_clk),
     .wr_rst_n (usb_rst_n),
     .wr_en    (host_wr_valid),
@@ -402,25 +433,18 @@ module shell_sdram_bridge #(
   assign host_rd_valid = !host_read_empty;
   assign host_wr_ready = !host_write_full;
 
-  // Write data of the burst in flight, two clocks after the take. Each head is registered straight
-  // from its block RAM, whose clock-to-output time leaves no room for the select.
-  logic [31:0] port_head_q;
-  logic [31:0] core_head_q;
-  logic [31:0] host_head_q;
-  client_t     head_client;
+  // Write data of the burst in flight, two clocks after the take: popped one clock after the take
+  // and out of the block-RAM output register one clock later.
+  client_t head_client;
 
-  always_ff @(posedge sys_clk) begin
-    port_head_q <= port_fifo_rd_data;
-    core_head_q <= core_write_head;
-    host_head_q <= host_write_head;
+  always_ff @(posedge sys_clk)
     head_client <= data_client;
-  end
 
   always_comb
     case (head_client)
-      CLIENT_PORT:       wr_data = port_head_q;
-      CLIENT_CORE_WRITE: wr_data = core_head_q;
-      CLIENT_HOST:       wr_data = host_head_q;
+      CLIENT_PORT:       wr_data = port_fifo_rd_data;
+      CLIENT_CORE_WRITE: wr_data = core_write_head;
+      CLIENT_HOST:       wr_data = host_write_head;
       default:           wr_data = '0;
     endcase
 
@@ -444,6 +468,7 @@ module shell_sdram_bridge #(
   logic        host_is_write;
   logic [22:0] host_next;
   logic [23:0] host_remaining;
+  logic        host_remaining_zero;
   logic [9:0]  host_reserved;
 
   // Candidate bursts of every client, in two register stages: the row and stream limits and the
@@ -466,7 +491,7 @@ module shell_sdram_bridge #(
     port_row_limit       <= row_limit(port_next[7:0], port_remaining);
     port_room            <= port_is_write ? 10'(port_fifo_rd_level) - port_reserved
                                           : 10'(STREAM_DEPTH) - 10'(port_fifo_wr_level) - port_reserved;
-    port_open            <= port_active && port_remaining != '0 && (port_is_write || !port_fifo_full);
+    port_open            <= port_active && !port_remaining_zero && (port_is_write || !port_fifo_full);
     core_read_row_limit  <= row_limit(core_read_next[7:0], core_read_remaining);
     core_read_room       <= 10'(STREAM_DEPTH) - 10'(core_read_level) - core_read_reserved;
     core_read_open       <= core_read_active && core_read_remaining != '0 && !core_read_full;
@@ -476,7 +501,7 @@ module shell_sdram_bridge #(
     host_row_limit       <= row_limit(host_next[7:0], host_remaining);
     host_room            <= host_is_write ? 10'(host_write_level) - host_reserved
                                           : 10'(HOST_DEPTH) - 10'(host_read_level) - host_reserved;
-    host_open            <= host_active && host_remaining != '0 && (host_is_write || !host_read_full);
+    host_open            <= host_active && !host_remaining_zero && (host_is_write || !host_read_full);
   end
 
   logic [8:0] port_length_now;
@@ -535,6 +560,7 @@ module shell_sdram_bridge #(
       accept_qqq       <= 1'b0;
       accepted_client  <= CLIENT_NONE;
       accepted_length  <= '0;
+      accepted_next    <= '0;
       accepted_length_less <= '0;
     end else begin
       port_events[2:1] <= port_events[1:0];
@@ -545,6 +571,7 @@ module shell_sdram_bridge #(
       accept_qqq       <= accept_qq;
       accepted_client  <= burst_client;
       accepted_length  <= burst_length;
+      accepted_next    <= burst_address + 23'(burst_length);
       accepted_length_less <= burst_length - 1'b1;
     end
 
@@ -646,31 +673,34 @@ module shell_sdram_bridge #(
 
   always_ff @(posedge sys_clk)
     if (!sys_rst_n) begin
-      port_active    <= 1'b0;
-      port_is_write  <= 1'b0;
-      port_next      <= '0;
-      port_remaining <= '0;
-      port_reserved  <= '0;
-      port_pushed    <= '0;
-      port_total     <= '0;
-      port_primed    <= 1'b0;
-      port_flush     <= 1'b0;
+      port_active         <= 1'b0;
+      port_is_write       <= 1'b0;
+      port_next           <= '0;
+      port_remaining      <= '0;
+      port_remaining_zero <= 1'b1;
+      port_reserved       <= '0;
+      port_pushed         <= '0;
+      port_total          <= '0;
+      port_primed         <= 1'b0;
+      port_flush          <= 1'b0;
     end else begin
       port_flush <= 1'b0;
       if (port_start || port_stop) begin
-        port_active    <= port_start;
-        port_is_write  <= port_start ? port_write : port_is_write;
-        port_next      <= port_address;
-        port_remaining <= port_start ? port_length : '0;
-        port_total     <= port_length;
-        port_reserved  <= '0;
-        port_pushed    <= '0;
-        port_primed    <= 1'b0;
-        port_flush     <= 1'b1;
+        port_active         <= port_start;
+        port_is_write       <= port_start ? port_write : port_is_write;
+        port_next           <= port_address;
+        port_remaining      <= port_start ? port_length : '0;
+        port_remaining_zero <= !port_start || port_length == '0;
+        port_total          <= port_length;
+        port_reserved       <= '0;
+        port_pushed         <= '0;
+        port_primed         <= 1'b0;
+        port_flush          <= 1'b1;
       end else begin
         if (accept_port) begin
-          port_next      <= port_next + 23'(accepted_length);
-          port_remaining <= port_remaining - 24'(accepted_length);
+          port_next           <= accepted_next;
+          port_remaining      <= port_remaining - 24'(accepted_length);
+          port_remaining_zero <= port_remaining == 24'(accepted_length);
         end
         port_reserved <= reserve(port_reserved, accept_port, rd_to_port || take_port, accepted_length,
                                  accepted_length_less);
@@ -682,7 +712,7 @@ module shell_sdram_bridge #(
 
         // Release the memory once every word is fetched or written. A read stream's last words
         // stay in the FIFO for the sequencer.
-        if (port_active && port_remaining == '0 && port_reserved == '0 && !accept_port &&
+        if (port_active && port_remaining_zero && port_reserved == '0 && !accept_port &&
             !take_port && !rd_to_port)
           port_active <= 1'b0;
       end
@@ -727,7 +757,7 @@ module shell_sdram_bridge #(
         core_flush          <= 1'b1;
       end else begin
         if (accept_core_read) begin
-          core_read_next      <= core_read_next + 23'(accepted_length);
+          core_read_next      <= accepted_next;
           core_read_remaining <= core_read_remaining - 24'(accepted_length);
         end
         core_read_reserved <= reserve(core_read_reserved, accept_core_read, rd_to_core, accepted_length,
@@ -742,7 +772,7 @@ module shell_sdram_bridge #(
       core_write_reserved <= reserve(core_write_reserved, accept_core_write, take_core, accepted_length,
                                      accepted_length_less);
       if (accept_core_write)
-        core_write_next <= core_write_next + 23'(accepted_length);
+        core_write_next <= accepted_next;
 
       if (core_stop && core_write_active)
         core_draining <= 1'b1;
@@ -782,24 +812,27 @@ module shell_sdram_bridge #(
 
   always_ff @(posedge sys_clk)
     if (!sys_rst_n || !host_up_sys) begin
-      host_active    <= 1'b0;
-      host_is_write  <= 1'b0;
-      host_next      <= '0;
-      host_remaining <= '0;
-      host_reserved  <= '0;
+      host_active         <= 1'b0;
+      host_is_write       <= 1'b0;
+      host_next           <= '0;
+      host_remaining      <= '0;
+      host_remaining_zero <= 1'b1;
+      host_reserved       <= '0;
     end else begin
       if (request_take) begin
-        host_active    <= 1'b1;
-        host_is_write  <= request_word[47];
-        host_next      <= request_word[46:24];
-        host_remaining <= request_word[23:0];
-      end else if (host_active && host_remaining == '0 && host_reserved == '0 &&
+        host_active         <= 1'b1;
+        host_is_write       <= request_word[47];
+        host_next           <= request_word[46:24];
+        host_remaining      <= request_word[23:0];
+        host_remaining_zero <= request_word[23:0] == '0;
+      end else if (host_active && host_remaining_zero && host_reserved == '0 &&
                    !accept_host && !take_host && !rd_to_host) begin
         host_active <= 1'b0;
       end
       if (accept_host) begin
-        host_next      <= host_next + 23'(accepted_length);
-        host_remaining <= host_remaining - 24'(accepted_length);
+        host_next           <= accepted_next;
+        host_remaining      <= host_remaining - 24'(accepted_length);
+        host_remaining_zero <= host_remaining == 24'(accepted_length);
       end
       host_reserved <= reserve(host_reserved, accept_host, rd_to_host || take_host, accepted_length,
                                accepted_length_less);
@@ -874,7 +907,7 @@ module shell_sdram_bridge #(
       refreshes     <= refreshes + 32'(refresh_done);
       if (port_fifo_wr_level > port_level_max)
         port_level_max <= port_fifo_wr_level;
-      if (port_active && !port_is_write && port_primed && port_remaining != '0 &&
+      if (port_active && !port_is_write && port_primed && !port_remaining_zero &&
           port_fifo_rd_level < port_level_min)
         port_level_min <= port_fifo_rd_level;
       if (core_read_level > core_read_level_max)

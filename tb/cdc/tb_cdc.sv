@@ -296,6 +296,9 @@ module cdc_bench #(
     if (u_fifo.rd_up && (fifo_rd_level == 4'd0) != fifo_rd_empty) begin
       level_errors++; fail("fifo rd_empty disagrees with rd_level");
     end
+    if (!u_fifo.rd_up && !fifo_rd_empty) begin
+      level_errors++; fail("fifo rd_empty low while the read half is closed");
+    end
     if (fifo_rd_empty) empty_cycles++;
 
     // record handshake words

@@ -72,7 +72,7 @@ def main() -> int:
         sources = sorted(str(p) for p in (root / "rtl" / "lib").glob("*.sv"))
         sources += [str(work / "shell_sdram_ctrl.sv"), str(work / "shell_sdram_bridge.sv")]
         sources += [str(root / "tb" / "models" / "ecp5" / f) for f in
-                    ["BB.v", "OFS1P3IX.v", "OFS1P3JX.v", "IDDRX1F.v", "DELAYF.v", "ODDRX1F.v"]]
+                    ["BB.v", "OFS1P3IX.v", "OFS1P3JX.v", "IDDRX1F.v", "DELAYF.v", "ODDRX1F.v", "PDPW16KD.v"]]
         sources += [str(root / "tb" / "models" / "sdram_model.sv"), str(root / "tb" / "sdram" / "tb_sdram.sv")]
         built = run(["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "3", "-Wno-fatal",
                      "-Wno-lint", "-Wno-style", "-Wno-ZERODLY", "-Wno-MULTIDRIVEN", "-Wno-INITIALDLY",

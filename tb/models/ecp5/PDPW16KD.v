@@ -1,0 +1,70 @@
+// PDPW16KD behavioural model, 36-bit ports only
+`timescale 1ns / 1ps
+
+module PDPW16KD #(
+  parameter DATA_WIDTH_W = 36,
+  parameter DATA_WIDTH_R = 36,
+  parameter REGMODE = "NOREG",
+  parameter RESETMODE = "SYNC",
+  parameter ASYNC_RESET_RELEASE = "SYNC",
+  parameter CSDECODE_W = "0b000",
+  parameter CSDECODE_R = "0b000",
+  parameter CLKWMUX = "CLKW",
+  parameter CLKRMUX = "CLKR",
+  parameter GSR = "ENABLED"
+) (
+  input  DI35, DI34, DI33, DI32, DI31, DI30, DI29, DI28, DI27, DI26, DI25, DI24, DI23, DI22, DI21, DI20, DI19, DI18, DI17, DI16, DI15, DI14, DI13, DI12, DI11, DI10, DI9, DI8, DI7, DI6, DI5, DI4, DI3, DI2, DI1, DI0,
+  input  ADW8, ADW7, ADW6, ADW5, ADW4, ADW3, ADW2, ADW1, ADW0,
+  input  BE3, BE2, BE1, BE0,
+  input  CEW, CLKW, CSW2, CSW1, CSW0,
+  input  ADR13, ADR12, ADR11, ADR10, ADR9, ADR8, ADR7, ADR6, ADR5, ADR4, ADR3, ADR2, ADR1, ADR0,
+  input  CER, OCER, CLKR, CSR2, CSR1, CSR0, RST,
+  output DO35, DO34, DO33, DO32, DO31, DO30, DO29, DO28, DO27, DO26, DO25, DO24, DO23, DO22, DO21, DO20, DO19, DO18, DO17, DO16, DO15, DO14, DO13, DO12, DO11, DO10, DO9, DO8, DO7, DO6, DO5, DO4, DO3, DO2, DO1, DO0
+);
+
+  reg [35:0] memory [0:511];
+  reg [35:0] latch;
+  reg [35:0] out;
+
+  wire [35:0] data          = {DI35, DI34, DI33, DI32, DI31, DI30, DI29, DI28, DI27, DI26, DI25, DI24, DI23, DI22, DI21, DI20, DI19, DI18, DI17, DI16, DI15, DI14, DI13, DI12, DI11, DI10, DI9, DI8, DI7, DI6, DI5, DI4, DI3, DI2, DI1, DI0};
+  wire [8:0]  write_address = {ADW8, ADW7, ADW6, ADW5, ADW4, ADW3, ADW2, ADW1, ADW0};
+  wire [13:0] read_address  = {ADR13, ADR12, ADR11, ADR10, ADR9, ADR8, ADR7, ADR6, ADR5, ADR4, ADR3, ADR2, ADR1, ADR0};
+  wire [3:0]  enables       = {BE3, BE2, BE1, BE0};
+
+  assign {DO35, DO34, DO33, DO32, DO31, DO30, DO29, DO28, DO27, DO26, DO25, DO24, DO23, DO22, DO21, DO20, DO19, DO18, DO17, DO16, DO15, DO14, DO13, DO12, DO11, DO10, DO9, DO8, DO7, DO6, DO5, DO4, DO3, DO2, DO1, DO0} = REGMODE == "OUTREG" ? out : latch;
+
+  integer i;
+
+  // Refuse every configuration that the model does not cover, and start from the zero contents of
+  // the default initial values
+  initial begin
+    if (DATA_WIDTH_W != 36 || DATA_WIDTH_R != 36 || RESETMODE != "SYNC" || CSDECODE_W != "0b000" ||
+        CSDECODE_R != "0b000" || CLKWMUX != "CLKW" || CLKRMUX != "CLKR" ||
+        (REGMODE != "NOREG" && REGMODE != "OUTREG"))
+      $fatal(1, "PDPW16KD %m: configuration not modelled");
+    for (i = 0; i < 512; i = i + 1)
+      memory[i] = 36'd0;
+    latch = 36'd0;
+    out   = 36'd0;
+  end
+
+  // write port, one byte enable for each nine bits
+  always @(posedge CLKW)
+    if (CEW && {CSW2, CSW1, CSW0} == 3'b000)
+      for (i = 0; i < 4; i = i + 1)
+        if (enables[i])
+          memory[write_address][i*9 +: 9] <= data[i*9 +: 9];
+
+  // Read port, word address on bits 13:5. The output register takes the word read on the edge before.
+  always @(posedge CLKR) begin
+    if (RST)
+      out <= 36'd0;
+    else if (OCER)
+      out <= latch;
+    if (RST)
+      latch <= 36'd0;
+    else if (CER && {CSR2, CSR1, CSR0} == 3'b000)
+      latch <= memory[read_address[13:5]];
+  end
+
+endmodule

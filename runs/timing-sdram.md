@@ -1,0 +1,107 @@
+# SDRAM bridge timing, out of context
+
+The first full route of the image missed `sys_clk` (122.88 MHz) on all four
+seeds at 65 to 69 MHz, on burst scheduling paths of `u_sdram_a` from
+`core_read_next` through chains of compares and adds into `burst_length`.
+That netlist was synthesized before the bridge's burst choice was split into
+its two candidate stages, which the committed bridge already has. This run
+times the committed bridge alone, finds what limits it now and fixes it.
+
+## Run
+
+```
+make sdram-timing       # harness synthesis, nextpnr seeds 1 to 4 side by side, flow/timing_report.py
+```
+
+`tb/sdram/ooc_harness.sv` drives every bridge input, resets included, from a
+shift register on the input's own clock, and folds every output into
+registers, so no input is a constant. The pin primitives are plain registers
+and the block RAMs are real. The clocks are constrained a third above their
+rates: `sys_clk` 164 MHz, `core_clk` 65 MHz, `usb_clk` 133 MHz.
+
+## Cause
+
+With realistic inputs the committed bridge reached 153.4 to 156.7 MHz. Every
+seed failed on a path out of a block RAM:
+
+```
+Info:   clk-to-q  5.05  5.05 Source u_bridge.u_core_write_fifo.storage.0.0.DOB9
+Info:    routing  1.41  6.45 Net u_bridge.core_write_head[27] (42,22) -> (46,13)
+Info:                          Sink u_bridge.core_head_q_TRELLIS_FF_Q_19.M
+```
+
+The FIFO storage was inferred without the DP16KD output register, and the
+array's 5.05 ns clock-to-output left 1 ns for the route into the head
+register of the write data (seeds 1 and 2) or into the sequencer's read data
+(`port_rd_data`, seeds 3 and 4). Yosys does not infer the output register.
+
+## Fix
+
+- `cdc_fifo` has a `READ_REGISTER` mode, in which each word leaves the block
+  RAM's output register (0.81 ns clock-to-output) one clock after its pop, and
+  a `PRIMITIVES` option that builds the storage as one PDPW16KD. The port,
+  core write and host write FIFOs, all read on `sys_clk`, use it. It replaces
+  the bridge's head registers, so the write data timing is unchanged.
+- `lib_prefetch`, a three-word show-ahead stage with registered valid and
+  data, turns the port FIFO back into the show-ahead interface that the
+  sequencer pops.
+- The next address of every client is added up when the controller accepts a
+  burst (`accepted_next`), from the burst's own address and length, instead
+  of a clock later from the stream state. The port and host streams keep a
+  registered flag for a zero remaining count, so their release no longer
+  compares 24 bits.
+- `rd_empty` of `cdc_fifo` is a single register, stored inverted so that it
+  reads empty from power-up. `wr_full` stays one gate after two registers,
+  because a register of its own adds one clock to the reopening bound after a
+  reset, and `tb/cdc` failed on that bound when it was tried.
+
+The bridge still uses five block RAMs. Its cost went from 1,738 to 1,829
+LUT4, 538 to 502 CCU2C and 2,501 to 2,616 flip-flops in the harness.
+
+## Result
+
+| `sys_clk`, MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Verdict |
+|---|---|---|---|---|---|
+| Before | 154.94 | 156.69 | 154.54 | 153.40 | 0 of 4 met |
+| After | 166.09 | 159.72 | 164.39 | 157.60 | seed 1 and seed 3 met |
+
+`core_clk` stays above 152 MHz and `usb_clk` above 142 MHz on every seed.
+
+```
+first run met, 2 of 4 runs met
+```
+
+The margin is small. Seeds 2 and 4 fail on paths of four or five LUTs that
+are mostly routing: the start and stop inputs through the booking of an
+accepted burst into `core_write_next`, and the choice of the next burst into
+`burst_candidate`. A variant that loaded the host request registers on every
+idle clock moved the worst paths to the register read multiplexer and the
+refresh request and met no seed (162.6, 158.1, 151.1, 159.4 MHz), so it was
+dropped. Registering the start, stop and register-bus inputs at the bridge
+boundary would remove these paths, but it changes the interface timing and
+was not done.
+
+`make sdram-pack-check` (one bridge on the SDRAM A pins, `sys_clk` at
+122.88 MHz) now reaches 155.6 and 156.6 MHz, against 140.5 and 131.9 MHz before.
+
+## Checks
+
+| Target | Result |
+|---|---|
+| `make cdc-test` | 78 passed, 0 failed |
+| `make sdram-test` | 80 passed, 0 failed in four runs, the wrong read delay caught |
+| `make sdram-test-icarus` | 6 passed, 0 failed |
+| `make sdram-pack-check` | 2 passed, 0 failed |
+| `make conv-test` | 232 passed, 0 failed |
+
+A fault in the read address bits of the PDPW16KD model, the output register
+turned off in `cdc_fifo`, and the room check removed from `lib_prefetch` each
+made `tb/sdram` fail. The new check in `tb/cdc` that `rd_empty` is high while
+the read half is closed failed on a first version of the flag that read not
+empty from power-up to the first reset edge.
+
+`make host-test` did not build in the shared tree (`tb/host/tb_host.sv` names
+`u_fifo.drive_q`, which the USB FIFO port no longer has); its sources contain
+no file of the bridge or the library. The full image was not placed and routed in this run, and `make sdram-mutants`
+and `make cdc-mutants` were not run. The PDPW16KD address and byte-enable
+mapping is checked against the model only, not on a board.
