@@ -208,6 +208,25 @@ def core_edge(directory):
     return run_bursts(directory, core_edge.__doc__, bursts, seed=1002)
 
 
+@case
+def top_chain3x1(directory):
+    """Three chained one-slot bursts for the top-level testbench in CI, guard
+    symbols 0 and 7 with W = 1, so two windows close in each slot, the later
+    set of each slot wins, and the set of burst 0 takes effect in burst 2."""
+    leak = channel.Channel(channel.ChannelConfig(seed=24, drift_db=-30.0))
+    regs = {"GUARD_MASK": 0x0081, "WINDOW_LEN": 1, "NOISE_INV": 0x8000, "P_INIT": 0x04000000,
+            "SUBBAND_START": 255, "SUBBAND_LEN": 102, "WINDOW_OFFSET": 8}
+    bursts = [
+        {"slots": 1, "registers": regs, "clear": True,
+         "channel": {"object": leak, "residual_delay": 8, "drift": False}},
+        {"slots": 1, "registers": {},
+         "channel": {"object": leak, "residual_delay": 8, "drift": True}},
+        {"slots": 1, "registers": {},
+         "channel": {"object": leak, "residual_delay": 8, "drift": False}},
+    ]
+    return run_bursts(directory, top_chain3x1.__doc__, bursts, seed=1004)
+
+
 @full_case
 def core_full80(directory):
     """Two chained 80-slot bursts with guard symbols 0 and 7, W = 2 and

@@ -1,0 +1,48 @@
+# Top-level testbench on sbfd_top with the converter, SDRAM and USB host models
+
+TOPTB_BUILD := $(BUILD)/toptb
+TOPTB_CASE ?= tests/cases/top_chain3x1
+TOPTB_SEED ?= 1
+TOPTB_PHASES ?= all
+TOPTB_PLL ?= tb/top/ehxplll_fast.v
+TOPTB_PACKAGES := $(sort $(shell find rtl -name '*_pkg.sv' -not -path 'rtl/core/wrappers/silicon/*'))
+TOPTB_DIRS := rtl/lib rtl/shell rtl/core/wrappers/fpga rtl/core rtl/top tb/models/ecp5
+TOPTB_SOURCES := $(TOPTB_PACKAGES) $(addprefix -y ,$(TOPTB_DIRS)) +libext+.sv+.v $(TOPTB_PLL) \
+  tb/models/conv_model.sv tb/models/sdram_model.sv tb/models/usb_host_model.sv tb/top/tb_top.sv
+TOPTB_VERILATOR := verilator --binary --timing -j 3 --timescale 1ns/1ps -O2 --top-module tb_top \
+  tb/top/lint.vlt -Wall
+
+.PHONY: top-lint top-vectors top-build top-test top-test-full
+
+top-lint:
+	verilator --lint-only --timing --timescale 1ns/1ps --top-module tb_top tb/top/lint.vlt -Wall $(TOPTB_SOURCES)
+	@echo "top-level testbench lint clean"
+
+top-vectors:
+	$(PYTHON) tb/top/make_vectors.py --case $(TOPTB_CASE) --out $(TOPTB_BUILD)/vectors --check-model --abort-variants
+
+top-build:
+	mkdir -p $(TOPTB_BUILD)
+	$(TOPTB_VERILATOR) -Mdir $(TOPTB_BUILD)/obj $(TOPTB_SOURCES) > $(TOPTB_BUILD)/build.log 2>&1 \
+	  || (tail -40 $(TOPTB_BUILD)/build.log; false)
+
+# The summary line is the verdict, so a crash or a time-out without it fails too
+top-test: top-lint top-vectors top-build
+	$(TOPTB_BUILD)/obj/Vtb_top +vectors=$(TOPTB_BUILD)/vectors +seed=$(TOPTB_SEED) +phases=$(TOPTB_PHASES) \
+	  | tee $(TOPTB_BUILD)/top-test.log
+	grep -Eq '^[0-9]+ passed, 0 failed$$' $(TOPTB_BUILD)/top-test.log
+
+# Two chained 80-slot bursts, from the full-size vectors of make model-cases-full
+TOPTB_FULL := $(TOPTB_BUILD)/full
+
+top-test-full:
+	test -f $(BUILD)/cases/core_full80/case.json || $(MAKE) model-cases-full
+	$(PYTHON) tb/top/make_vectors.py --case $(BUILD)/cases/core_full80 --out $(TOPTB_FULL)/vectors --abort-variants --abort-slots 1
+	mkdir -p $(TOPTB_FULL)
+	$(TOPTB_VERILATOR) -GMAX_SLOTS=80 -Mdir $(TOPTB_FULL)/obj $(TOPTB_SOURCES) > $(TOPTB_FULL)/build.log 2>&1 \
+	  || (tail -40 $(TOPTB_FULL)/build.log; false)
+	$(TOPTB_FULL)/obj/Vtb_top +vectors=$(TOPTB_FULL)/vectors +seed=$(TOPTB_SEED) +phases=bursts +timeout_ms=3000 \
+	  | tee $(TOPTB_FULL)/top-test.log
+	grep -Eq '^[0-9]+ passed, 0 failed$$' $(TOPTB_FULL)/top-test.log
+
+test: top-test

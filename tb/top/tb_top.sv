@@ -1,0 +1,1268 @@
+// Top-level testbench
+`timescale 1ns / 1ps
+
+module tb_top;
+
+  import shell_host_pkg::*;
+
+  parameter int MAX_SLOTS = 4;
+
+  localparam real HALF_NS      = 2.035;
+  localparam real SAMPLE_NS    = 16.0 * HALF_NS;
+  localparam int  SLOT_SAMPLES = 15360;
+  localparam int  SLOT_TONES   = 14 * 612 * 2;
+  localparam int  MAX_SAMPLES  = MAX_SLOTS * SLOT_SAMPLES;
+  localparam int  MAX_RESULT   = MAX_SLOTS * 14 * 612 * 2;
+  localparam int  PLAY_DEPTH   = MAX_SAMPLES + 4096;
+  localparam int  CONV_DEPTH   = 8192;
+  localparam int  LOOP_DELAY   = 24;
+  localparam int  CAPTURE_D    = 64;
+
+  // register map
+  localparam int CORE_ID          = 'h0000;
+  localparam int CORE_CTRL        = 'h0004;
+  localparam int CORE_STATUS      = 'h0008;
+  localparam int SLOTS_DONE       = 'h0040;
+  localparam int WINDOWS_DONE     = 'h0044;
+  localparam int SHELL_ID         = 'h1000;
+  localparam int SEQ_CTRL         = 'h1004;
+  localparam int SEQ_STATUS       = 'h1008;
+  localparam int SEQ_EVENTS       = 'h100C;
+  localparam int BURST_SLOTS      = 'h1010;
+  localparam int CAPTURE_OFFSET   = 'h1014;
+  localparam int INVALID_CAUSE    = 'h1018;
+  localparam int STALL_CANCEL     = 'h1024;
+  localparam int CLOCK_STATUS     = 'h1500;
+  localparam int ROOT_EVENTS      = 'h2104;
+
+  localparam int TONES_BASE   = 'h000000;
+  localparam int TX_BASE      = 'h200000;
+  localparam int CAPTURE_BASE = 'h000000;
+  localparam int RESULT_BASE  = 'h300000;
+  localparam int HEADER_BASE  = 'h7FFC00;
+
+  localparam int unsigned STATUS_OK      = 32'(ST_OK);
+  localparam int unsigned STATUS_SLAVE   = 32'(ST_SLAVE_ERROR);
+  localparam int unsigned STATUS_BUS     = 32'(ST_BUS_DOWN);
+  localparam int          STATE_IDLE     = int'(SEQ_IDLE);
+  localparam int          STATE_READY    = int'(SEQ_READY);
+  localparam int          STATE_CAPTURED = int'(SEQ_CAPTURED);
+  localparam int          STATE_INVALID  = int'(SEQ_INVALID);
+  localparam int          STATE_CANCEL   = int'(SEQ_CANCEL);
+  localparam int          STATE_DONE     = int'(SEQ_DONE);
+
+  localparam int CMD_MODULATE = 1;
+  localparam int CMD_ARM      = 2;
+  localparam int CMD_CANCEL   = 4;
+  localparam int CMD_ABORT    = 8;
+
+  // ---------------------------------------------------------------------------
+  // Results
+  // ---------------------------------------------------------------------------
+
+  int passed = 0;
+  int failed = 0;
+
+  function automatic void note(input string text);
+    $display("[tb_top] %0.3f us: %s", $realtime / 1000.0, text);
+    $fflush;
+  endfunction
+
+  function automatic void check(input bit ok, input string text);
+    if (ok) passed++;
+    else failed++;
+    note({ok ? "PASS " : "FAIL ", text});
+  endfunction
+
+  task automatic finish_run();
+    note($sformatf("sdram a: %0d violations, %0d refreshes; sdram b: %0d violations, %0d refreshes",
+                   u_sdram_a.violations, u_sdram_a.refresh_count, u_sdram_b.violations, u_sdram_b.refresh_count));
+    $display("%0d passed, %0d failed", passed, failed);
+    $fflush;
+    if (failed != 0 || passed == 0)
+      $fatal(1, "top-level testbench failed");
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Board
+  // ---------------------------------------------------------------------------
+
+  // The reference and the converter share one time base. ref_trim_ps shifts every reference half period
+  // to make the converter drift against it.
+  logic ref_clk     = 1'b0;
+  logic rst_n       = 1'b0;
+  bit   ref_running = 1'b1;
+  int   ref_trim_ps = 0;
+
+  initial
+    forever begin
+      #(2.0 * HALF_NS + ref_trim_ps / 1000.0);
+      if (ref_running) ref_clk = ~ref_clk;
+    end
+
+  wire  [3:0]  led;
+  wire         conv_rst_n;
+  wire         conv_train;
+  logic [1:0]  conv_tx_clk;
+  logic [3:0]  conv_tx_data;
+  logic [1:0]  conv_tx_frame;
+  logic [1:0]  conv_rx_clk;
+  logic [3:0]  conv_rx_data;
+  logic [1:0]  conv_rx_frame;
+
+  wire         sdram_a_clk;
+  wire         sdram_a_cke;
+  wire         sdram_a_ras_n;
+  wire         sdram_a_cas_n;
+  wire         sdram_a_we_n;
+  wire  [1:0]  sdram_a_ba;
+  wire  [12:0] sdram_a_a;
+  wire  [3:0]  sdram_a_dqm;
+  wire  [31:0] sdram_a_dq;
+  wire         sdram_b_clk;
+  wire         sdram_b_cke;
+  wire         sdram_b_ras_n;
+  wire         sdram_b_cas_n;
+  wire         sdram_b_we_n;
+  wire  [1:0]  sdram_b_ba;
+  wire  [12:0] sdram_b_a;
+  wire  [3:0]  sdram_b_dqm;
+  wire  [31:0] sdram_b_dq;
+
+  wire         usb_clk;
+  wire  [31:0] usb_data;
+  wire  [3:0]  usb_be;
+  wire         usb_rxf_n;
+  wire         usb_txe_n;
+  wire         usb_rd_n;
+  wire         usb_wr_n;
+  wire         usb_oe_n;
+  wire         usb_siwu_n;
+  wire         usb_reset_n;
+
+  sbfd_top dut (
+    .ref_clk         (ref_clk),
+    .rst_n           (rst_n),
+    .led             (led),
+    .conv_rst_n      (conv_rst_n),
+    .conv_train      (conv_train),
+    .conv_a_rx_clk   (conv_rx_clk[0]),
+    .conv_a_rx_frame (conv_rx_frame[0]),
+    .conv_a_rx_data  (conv_rx_data[1:0]),
+    .conv_a_tx_clk   (conv_tx_clk[0]),
+    .conv_a_tx_frame (conv_tx_frame[0]),
+    .conv_a_tx_data  (conv_tx_data[1:0]),
+    .conv_b_rx_clk   (conv_rx_clk[1]),
+    .conv_b_rx_frame (conv_rx_frame[1]),
+    .conv_b_rx_data  (conv_rx_data[3:2]),
+    .conv_b_tx_clk   (conv_tx_clk[1]),
+    .conv_b_tx_frame (conv_tx_frame[1]),
+    .conv_b_tx_data  (conv_tx_data[3:2]),
+    .sdram_a_clk     (sdram_a_clk),
+    .sdram_a_cke     (sdram_a_cke),
+    .sdram_a_ras_n   (sdram_a_ras_n),
+    .sdram_a_cas_n   (sdram_a_cas_n),
+    .sdram_a_we_n    (sdram_a_we_n),
+    .sdram_a_ba      (sdram_a_ba),
+    .sdram_a_a       (sdram_a_a),
+    .sdram_a_dqm     (sdram_a_dqm),
+    .sdram_a_dq      (sdram_a_dq),
+    .sdram_b_clk     (sdram_b_clk),
+    .sdram_b_cke     (sdram_b_cke),
+    .sdram_b_ras_n   (sdram_b_ras_n),
+    .sdram_b_cas_n   (sdram_b_cas_n),
+    .sdram_b_we_n    (sdram_b_we_n),
+    .sdram_b_ba      (sdram_b_ba),
+    .sdram_b_a       (sdram_b_a),
+    .sdram_b_dqm     (sdram_b_dqm),
+    .sdram_b_dq      (sdram_b_dq),
+    .usb_clk         (usb_clk),
+    .usb_data        (usb_data),
+    .usb_be          (usb_be),
+    .usb_rxf_n       (usb_rxf_n),
+    .usb_txe_n       (usb_txe_n),
+    .usb_rd_n        (usb_rd_n),
+    .usb_wr_n        (usb_wr_n),
+    .usb_oe_n        (usb_oe_n),
+    .usb_siwu_n      (usb_siwu_n),
+    .usb_reset_n     (usb_reset_n)
+  );
+
+  conv_model #(.HALF_NS(HALF_NS), .PLAY_DEPTH(PLAY_DEPTH)) u_conv (
+    .tx_clk   (conv_tx_clk),
+    .tx_data  (conv_tx_data),
+    .tx_frame (conv_tx_frame),
+    .rx_clk   (conv_rx_clk),
+    .rx_data  (conv_rx_data),
+    .rx_frame (conv_rx_frame),
+    .train    (conv_train)
+  );
+
+  // SDRAM boards at the typical corner of the interface budget: pad and trace flight of the clock and the
+  // commands out, and of the read data back
+  localparam real OUT_FLIGHT_NS   = 3.7;
+  localparam real CLOCK_FLIGHT_NS = 3.7;
+  localparam real IN_FLIGHT_NS    = 1.6;
+
+  logic        mem_a_clk;
+  logic [22:0] mem_a_command;
+  logic [32:0] mem_a_write;
+  logic [35:0] mem_a_read;
+  wire  [31:0] mem_a_dq;
+  logic        mem_b_clk;
+  logic [22:0] mem_b_command;
+  logic [32:0] mem_b_write;
+  logic [35:0] mem_b_read;
+  wire  [31:0] mem_b_dq;
+
+  tb_top_flight #(.WIDTH(1)) u_a_clock (.a(sdram_a_clk), .delay_ns(CLOCK_FLIGHT_NS), .z(mem_a_clk));
+  tb_top_flight #(.WIDTH(23)) u_a_command (
+    .a ({sdram_a_cke, sdram_a_ras_n, sdram_a_cas_n, sdram_a_we_n, sdram_a_ba, sdram_a_a, sdram_a_dqm}),
+    .delay_ns (OUT_FLIGHT_NS), .z (mem_a_command));
+  tb_top_flight #(.WIDTH(33)) u_a_write (
+    .a ({!dut.u_sdram_a.u_ctrl.g_pins.g_data[0].data_tristate, sdram_a_dq}), .delay_ns (OUT_FLIGHT_NS),
+    .z (mem_a_write));
+  tb_top_flight #(.WIDTH(36)) u_a_read (
+    .a ({u_sdram_a.drive_bytes, u_sdram_a.drive_data}), .delay_ns (IN_FLIGHT_NS), .z (mem_a_read));
+
+  assign mem_a_dq = mem_a_write[32] ? mem_a_write[31:0] : 'z;
+
+  tb_top_flight #(.WIDTH(1)) u_b_clock (.a(sdram_b_clk), .delay_ns(CLOCK_FLIGHT_NS), .z(mem_b_clk));
+  tb_top_flight #(.WIDTH(23)) u_b_command (
+    .a ({sdram_b_cke, sdram_b_ras_n, sdram_b_cas_n, sdram_b_we_n, sdram_b_ba, sdram_b_a, sdram_b_dqm}),
+    .delay_ns (OUT_FLIGHT_NS), .z (mem_b_command));
+  tb_top_flight #(.WIDTH(33)) u_b_write (
+    .a ({!dut.u_sdram_b.u_ctrl.g_pins.g_data[0].data_tristate, sdram_b_dq}), .delay_ns (OUT_FLIGHT_NS),
+    .z (mem_b_write));
+  tb_top_flight #(.WIDTH(36)) u_b_read (
+    .a ({u_sdram_b.drive_bytes, u_sdram_b.drive_data}), .delay_ns (IN_FLIGHT_NS), .z (mem_b_read));
+
+  assign mem_b_dq = mem_b_write[32] ? mem_b_write[31:0] : 'z;
+
+  for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_board
+    assign sdram_a_dq[byte_index*8 +: 8] = mem_a_read[32 + byte_index] ? mem_a_read[byte_index*8 +: 8] : 8'bz;
+    assign sdram_b_dq[byte_index*8 +: 8] = mem_b_read[32 + byte_index] ? mem_b_read[byte_index*8 +: 8] : 8'bz;
+  end
+
+  sdram_model #(.NAME("sdram a")) u_sdram_a (
+    .clk (mem_a_clk), .cke (mem_a_command[22]), .ras_n (mem_a_command[21]), .cas_n (mem_a_command[20]),
+    .we_n (mem_a_command[19]), .ba (mem_a_command[18:17]), .a (mem_a_command[16:4]), .dqm (mem_a_command[3:0]),
+    .dq (mem_a_dq)
+  );
+
+  sdram_model #(.NAME("sdram b")) u_sdram_b (
+    .clk (mem_b_clk), .cke (mem_b_command[22]), .ras_n (mem_b_command[21]), .cas_n (mem_b_command[20]),
+    .we_n (mem_b_command[19]), .ba (mem_b_command[18:17]), .a (mem_b_command[16:4]), .dqm (mem_b_command[3:0]),
+    .dq (mem_b_dq)
+  );
+
+  // The bridge clock runs 600 ppm slow against its nominal 100 MHz, unrelated to the reference.
+  usb_host_model #(.HALF_PERIOD_PS(5003), .SEED(11), .TIMEOUT_CLOCKS(2000000)) u_host (
+    .usb_clk (usb_clk), .usb_data (usb_data), .usb_be (usb_be), .usb_rxf_n (usb_rxf_n), .usb_txe_n (usb_txe_n),
+    .usb_rd_n (usb_rd_n), .usb_wr_n (usb_wr_n), .usb_oe_n (usb_oe_n), .usb_siwu_n (usb_siwu_n)
+  );
+
+  // Skew the right edge clock against the left one by driving the bridge output from a delayed copy
+  real  right_skew_ns = 0.0;
+  logic right_skewed;
+
+  tb_top_flight #(.WIDTH(1)) u_right_skew (.a(dut.u_clocks.pll_clkop), .delay_ns(right_skew_ns), .z(right_skewed));
+
+  always @(right_skewed)
+    if (right_skew_ns > 0.0) begin
+      if (right_skewed) force dut.u_clocks.bridge_clk = 1'b1;
+      else              force dut.u_clocks.bridge_clk = 1'b0;
+    end
+
+  // ---------------------------------------------------------------------------
+  // Vectors
+  // ---------------------------------------------------------------------------
+
+  string vectors;
+  string case_path;
+  int    slots;
+  int    clear_first;
+  int    result_words;
+  int    expect_slots_done;
+  int    expect_windows_done;
+  int    reg_count;
+  int    reg_address [16];
+  int    reg_value [16];
+
+  logic [31:0] tone_words [SLOT_TONES * MAX_SLOTS];
+  logic [31:0] tx_words [2 * MAX_SAMPLES];
+  logic [31:0] capture_words [2 * MAX_SAMPLES];
+  logic [31:0] result_words_expected [MAX_RESULT];
+  logic [31:0] rx_words_a [MAX_SAMPLES];
+  logic [31:0] rx_words_b [MAX_SAMPLES];
+
+  // Read a plan file of one keyword and value a line
+  task automatic read_plan(input string name);
+    int    handle;
+    string key;
+    int    value;
+    int    address;
+    handle = $fopen(name, "r");
+    if (handle == 0) begin
+      check(0, $sformatf("plan %s opened", name));
+      finish_run();
+    end
+    reg_count = 0;
+    while ($fscanf(handle, "%s", key) == 1 && key != "end") begin
+      if (key == "case") void'($fscanf(handle, "%s", case_path));
+      else if (key == "reg") begin
+        void'($fscanf(handle, "%h %h", address, value));
+        reg_address[reg_count] = address;
+        reg_value[reg_count]   = value;
+        reg_count++;
+      end else if (key == "abort_at") void'($fscanf(handle, "%d %d", address, value));
+      else begin
+        if ($fscanf(handle, "%d", value) != 1) begin
+          check(0, $sformatf("plan %s: unparsed line at %s", name, key));
+          finish_run();
+        end
+        case (key)
+          "slots":        slots = value;
+          "clear":        clear_first = value;
+          "result_words": result_words = value;
+          "slots_done":   expect_slots_done = value;
+          "windows_done": expect_windows_done = value;
+          default: begin
+            check(0, $sformatf("plan %s: unknown item %s", name, key));
+            finish_run();
+          end
+        endcase
+      end
+    end
+    $fclose(handle);
+  endtask
+
+  int corrupt_word = -1;
+
+  task automatic load_burst(input int index);
+    string folder;
+    folder = $sformatf("%s/burst%0d", vectors, index);
+    read_plan({folder, "/plan.txt"});
+    if (slots > MAX_SLOTS) begin
+      check(0, $sformatf("burst of %0d slots fits the %0d-slot build", slots, MAX_SLOTS));
+      finish_run();
+    end
+    $readmemh({case_path, "/tones.hex"}, tone_words, 0, slots * SLOT_TONES - 1);
+    $readmemh({case_path, "/tx.hex"}, tx_words, 0, 2 * slots * SLOT_SAMPLES - 1);
+    $readmemh({case_path, "/capture.hex"}, capture_words, 0, 2 * slots * SLOT_SAMPLES - 1);
+    $readmemh({case_path, "/result.hex"}, result_words_expected, 0, result_words - 1);
+    $readmemh({folder, "/rx_a.hex"}, rx_words_a, 0, slots * SLOT_SAMPLES - 1);
+    // A planted fault in the expected words, to show that the comparisons catch it
+    if ($value$plusargs("corrupt_word=%d", corrupt_word)) begin
+      note($sformatf("expected word %0d of every file flipped on purpose", corrupt_word));
+      tx_words[corrupt_word][0]              = ~tx_words[corrupt_word][0];
+      capture_words[corrupt_word][0]         = ~capture_words[corrupt_word][0];
+      result_words_expected[corrupt_word][0] = ~result_words_expected[corrupt_word][0];
+    end
+    $readmemh({folder, "/rx_b.hex"}, rx_words_b, 0, slots * SLOT_SAMPLES - 1);
+    note($sformatf("burst %0d: %0d slots from %s", index, slots, case_path));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Host access
+  // ---------------------------------------------------------------------------
+
+  // One packet at a time, because the responses come back in order on one pipe
+  int unsigned packet_tag = 0;
+  bit          host_busy = 1'b0;
+
+  task automatic host_take();
+    while (host_busy) #(10.0);
+    host_busy = 1'b1;
+    packet_tag++;
+  endtask
+
+  task automatic reg_read(input int address, output int unsigned value, output int unsigned status);
+    int unsigned data [$];
+    int unsigned items;
+    host_take();
+    u_host.reg_read(address, 1, packet_tag, data, status, items);
+    host_busy = 1'b0;
+    value = data.size() != 0 ? data[0] : 32'hDEAD_BEEF;
+  endtask
+
+  task automatic reg_write(input int address, input int unsigned value, output int unsigned status);
+    int unsigned data [$];
+    int unsigned items;
+    data.push_back(value);
+    host_take();
+    u_host.reg_write(address, data, packet_tag, status, items);
+    host_busy = 1'b0;
+  endtask
+
+  // Read or write a register that must answer OK
+  task automatic read_ok(input int address, output int unsigned value);
+    int unsigned status;
+    reg_read(address, value, status);
+    if (status != STATUS_OK)
+      check(0, $sformatf("read of %04h answered status %0d", address, status));
+  endtask
+
+  task automatic write_ok(input int address, input int unsigned value);
+    int unsigned status;
+    reg_write(address, value, status);
+    if (status != STATUS_OK)
+      check(0, $sformatf("write of %04h answered status %0d", address, status));
+  endtask
+
+  task automatic memory_read(input bit memory_b, input int address, input int length,
+                             output int unsigned data [$], output int unsigned status);
+    int unsigned items;
+    host_take();
+    u_host.mem_read(memory_b, address, length, packet_tag, data, status, items);
+    host_busy = 1'b0;
+  endtask
+
+  task automatic memory_write(input bit memory_b, input int address, input int unsigned data [$],
+                              output int unsigned status);
+    int unsigned items;
+    host_take();
+    u_host.mem_write(memory_b, address, data, packet_tag, status, items);
+    host_busy = 1'b0;
+  endtask
+
+  // Poll the sequencer deadline its state is one of the wanted ones
+  task automatic wait_state(input int wanted_mask, input real timeout_us, input string what,
+                            output int state);
+    int unsigned value;
+    int unsigned status;
+    realtime     deadline;
+    deadline = $realtime + timeout_us * 1000.0;
+    state = -1;
+    while ($realtime < deadline) begin
+      reg_read(SEQ_STATUS, value, status);
+      if (status == STATUS_OK) begin
+        state = value & 'hF;
+        if (wanted_mask[state]) return;
+      end
+      #(2000.0);
+    end
+    check(0, $sformatf("%s: sequencer reached a wanted state within %0.0f us (state %0d)", what, timeout_us, state));
+  endtask
+
+  task automatic wait_aligned(input real timeout_us);
+    int unsigned value;
+    int unsigned status;
+    realtime     deadline;
+    deadline = $realtime + timeout_us * 1000.0;
+    while ($realtime < deadline) begin
+      reg_read(SEQ_STATUS, value, status);
+      if (status == STATUS_OK && value[8] && value[9] && value[10]) return;
+      #(2000.0);
+    end
+    check(0, $sformatf("PLL locked and both ports aligned within %0.0f us (status %08h)", timeout_us, value));
+  endtask
+
+  task automatic wait_core_idle(input real timeout_us, input string what);
+    int unsigned value;
+    int unsigned status;
+    realtime     deadline;
+    deadline = $realtime + timeout_us * 1000.0;
+    while ($realtime < deadline) begin
+      reg_read(CORE_STATUS, value, status);
+      if (status == STATUS_OK && value[0] == 1'b0 && value[5:4] == 2'b00) return;
+      #(2000.0);
+    end
+    check(0, $sformatf("%s: core idle within %0.0f us (status %08h)", what, timeout_us, value));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Transmit monitor and receive playback
+  // ---------------------------------------------------------------------------
+
+  // Every transmit sample that the converter model took is compared with the modulate output, from the
+  // first replayed sample on, and the first replayed sample starts the receive file after the loop delay.
+  bit      monitor_on;
+  bit      monitor_compare;
+  int      monitor_samples;
+  int      monitor_seen [2];
+  int      monitor_next [2];
+  int      monitor_errors [2];
+  realtime monitor_start [2];
+  int      play_length;
+  bit      play_started [2];
+
+  task automatic monitor_reset(input bit compare);
+    if (tx_words[0] == 0 || tx_words[1] == 0)
+      note("the first transmit sample is zero, so the replay start is found one sample late");
+    for (int port = 0; port < 2; port++) begin
+      monitor_seen[port]   = u_conv.tx_count[port];
+      monitor_next[port]   = -1;
+      monitor_errors[port] = 0;
+      play_started[port]   = 1'b0;
+    end
+    monitor_samples = slots * SLOT_SAMPLES;
+    monitor_compare = compare;
+    monitor_on      = 1'b1;
+  endtask
+
+  bit play_due [2];
+
+  // Start each receive file the loop delay after its port's first replayed sample, on the sample after the
+  // next one the model chooses, so that the start never races the model
+  for (genvar port = 0; port < 2; port++) begin : g_playback
+    initial begin
+      int count;
+      play_due[port] = 1'b0;
+      forever begin
+        wait (play_due[port]);
+        play_due[port] = 1'b0;
+        #(monitor_start[port] + LOOP_DELAY * SAMPLE_NS - $realtime);
+        count = u_conv.rx_count[port];
+        wait (u_conv.rx_count[port] != count);
+        u_conv.play_index[port]  = 0;
+        u_conv.play_length[port] = play_length;
+        play_started[port] = 1'b1;
+      end
+    end
+  end
+
+  initial begin
+    monitor_on = 1'b0;
+    forever begin
+      #(8.0 * SAMPLE_NS);
+      for (int port = 0; port < 2; port++)
+        while (monitor_on && monitor_seen[port] < u_conv.tx_count[port]) begin
+          int          slot;
+          logic [31:0] value;
+          slot  = monitor_seen[port] % CONV_DEPTH;
+          value = u_conv.tx_value[port][slot];
+          monitor_seen[port]++;
+          if (monitor_next[port] < 0) begin
+            if (value != 0) begin
+              monitor_next[port]  = 1;
+              if (monitor_compare && value != tx_words[port]) begin
+                note($sformatf("port %0d sample 0: pins %08h, expected %08h", port, value, tx_words[port]));
+                monitor_errors[port]++;
+              end
+              monitor_start[port] = u_conv.tx_time[port][slot];
+              play_due[port] = 1'b1;
+            end
+          end else if (monitor_next[port] < monitor_samples) begin
+            if (monitor_compare && value != tx_words[2 * monitor_next[port] + port]) begin
+              if (monitor_errors[port] < 4)
+                note($sformatf("port %0d sample %0d: pins %08h, expected %08h", port, monitor_next[port], value,
+                               tx_words[2 * monitor_next[port] + port]));
+              monitor_errors[port]++;
+            end
+            monitor_next[port]++;
+          end
+        end
+    end
+  end
+
+  // Compare the core's own output stream with the expected words, to tell a core fault from a memory
+  // fault when a comparison through the host fails
+  int probe_index;
+  int probe_errors;
+  bit probe_cancel;
+
+  always @(posedge dut.core_clk)
+    if (dut.core_out_wr && dut.core_root_ce && !dut.core_abort) begin
+      logic [31:0] expected;
+      expected = probe_cancel ? result_words_expected[probe_index] : tx_words[probe_index];
+      if (dut.core_out_data != expected) begin
+        if (probe_errors < 4)
+          note($sformatf("core output word %0d: %08h, expected %08h", probe_index, dut.core_out_data, expected));
+        probe_errors++;
+      end
+      probe_index++;
+    end
+
+  // Fill the receive files: a marker word per position, or the capture from a lead-in on
+  function automatic logic [31:0] marker(input int port, input int index);
+    logic [15:0] low;
+    low = 16'(index);
+    return {low ^ (port == 0 ? 16'h5A5A : 16'hA5A5), low};
+  endfunction
+
+  task automatic fill_playback(input bit markers, input int lead [2]);
+    for (int port = 0; port < 2; port++)
+      for (int index = 0; index < PLAY_DEPTH; index++) begin
+        logic [31:0] word;
+        if (markers || index < lead[port] || index >= lead[port] + slots * SLOT_SAMPLES)
+          word = marker(port, index);
+        else
+          word = port == 0 ? rx_words_a[index - lead[port]] : rx_words_b[index - lead[port]];
+        if (port == 0) u_conv.play_memory_a[index] = word;
+        else           u_conv.play_memory_b[index] = word;
+      end
+    play_length = PLAY_DEPTH;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Domain resets
+  // ---------------------------------------------------------------------------
+
+  // Hold a domain's reset synchronizer clear, so the domain enters reset at once and leaves it on its own
+  // clock two edges after the release, as a reset of its source would.
+  task automatic domain_reset(input string domain, input real duration_ns);
+    note($sformatf("%s domain reset for %0.0f ns", domain, duration_ns));
+    if (domain == "sys") sys_resets++;
+    if (domain == "tx_b") tx_b_resets++;
+    case (domain)
+      "sys":  begin force dut.u_clocks.u_sys_reset.rst_sync_meta = 1'b0;  force dut.u_clocks.u_sys_reset.rst_sync = 1'b0;  end
+      "tx_b": begin force dut.u_clocks.u_tx_b_reset.rst_sync_meta = 1'b0; force dut.u_clocks.u_tx_b_reset.rst_sync = 1'b0; end
+      "core": begin force dut.u_clocks.u_core_reset.rst_sync_meta = 1'b0; force dut.u_clocks.u_core_reset.rst_sync = 1'b0; end
+      "rx_a": begin force dut.u_clocks.u_rx_a_reset.rst_sync_meta = 1'b0; force dut.u_clocks.u_rx_a_reset.rst_sync = 1'b0; end
+      "rx_b": begin force dut.u_clocks.u_rx_b_reset.rst_sync_meta = 1'b0; force dut.u_clocks.u_rx_b_reset.rst_sync = 1'b0; end
+      "usb":  begin force dut.u_clocks.u_usb_reset.rst_sync_meta = 1'b0;  force dut.u_clocks.u_usb_reset.rst_sync = 1'b0;  end
+      default: check(0, $sformatf("known domain %s", domain));
+    endcase
+    #(duration_ns);
+    case (domain)
+      "sys":  begin release dut.u_clocks.u_sys_reset.rst_sync_meta;  release dut.u_clocks.u_sys_reset.rst_sync;  end
+      "tx_b": begin release dut.u_clocks.u_tx_b_reset.rst_sync_meta; release dut.u_clocks.u_tx_b_reset.rst_sync; end
+      "core": begin release dut.u_clocks.u_core_reset.rst_sync_meta; release dut.u_clocks.u_core_reset.rst_sync; end
+      "rx_a": begin release dut.u_clocks.u_rx_a_reset.rst_sync_meta; release dut.u_clocks.u_rx_a_reset.rst_sync; end
+      "rx_b": begin release dut.u_clocks.u_rx_b_reset.rst_sync_meta; release dut.u_clocks.u_rx_b_reset.rst_sync; end
+      "usb":  begin release dut.u_clocks.u_usb_reset.rst_sync_meta;  release dut.u_clocks.u_usb_reset.rst_sync;  end
+      default: ;
+    endcase
+  endtask
+
+  // Host reads of one register, back to back, that run across a reset. Every answer must be the right
+  // value or the error code that the reset allows, and the port must answer OK again afterwards.
+  bit          traffic_on;
+  int          traffic_good;
+  int          traffic_refused;
+  int          traffic_bad;
+  int unsigned traffic_last_status;
+
+  task automatic register_traffic(input int address, input int unsigned expected, input int unsigned refused_code);
+    int unsigned value;
+    int unsigned status;
+    traffic_good    = 0;
+    traffic_refused = 0;
+    traffic_bad     = 0;
+    while (traffic_on) begin
+      reg_read(address, value, status);
+      traffic_last_status = status;
+      if (status == STATUS_OK && value == expected) traffic_good++;
+      else if (status == refused_code) traffic_refused++;
+      else begin
+        traffic_bad++;
+        if (traffic_bad <= 4)
+          note($sformatf("traffic read of %04h: status %0d value %08h", address, status, value));
+      end
+    end
+  endtask
+
+  task automatic reset_in_traffic(input string domain, input int address, input int unsigned expected,
+                                  input int unsigned refused_code);
+    traffic_on = 1'b1;
+    fork
+      register_traffic(address, expected, refused_code);
+      begin
+        #(3000.0);
+        domain_reset(domain, 500.0);
+        #(5000.0);
+        traffic_on = 1'b0;
+      end
+    join
+    check(traffic_bad == 0 && traffic_good > 0 && traffic_last_status == STATUS_OK,
+          $sformatf("%s reset in register traffic: %0d right, %0d refused with code %0d, %0d wrong, last OK",
+                    domain, traffic_good, traffic_refused, refused_code, traffic_bad));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Burst steps
+  // ---------------------------------------------------------------------------
+
+  int          capture_lead [2];
+  bit          lead_known;
+  int unsigned header_words [16];
+  int unsigned valid_header [16];
+  bit          valid_header_known;
+  int          core_slots;
+  int          core_windows;
+
+  task automatic read_header(output int unsigned words [16]);
+    int unsigned data [$];
+    int unsigned status;
+    memory_read(1'b1, HEADER_BASE, 16, data, status);
+    check(status == STATUS_OK && data.size() == 16, $sformatf("burst header read, status %0d", status));
+    for (int index = 0; index < 16; index++)
+      words[index] = index < data.size() ? data[index] : 0;
+  endtask
+
+  task automatic read_core_counts(output int counted_slots, output int counted_windows);
+    int unsigned value;
+    read_ok(SLOTS_DONE, value);
+    counted_slots = value;
+    read_ok(WINDOWS_DONE, value);
+    counted_windows = value;
+  endtask
+
+  task automatic load_tones();
+    int unsigned data [$];
+    int unsigned status;
+    int          errors;
+    for (int index = 0; index < slots * SLOT_TONES; index++)
+      data.push_back(tone_words[index]);
+    memory_write(1'b0, TONES_BASE, data, status);
+    check(status == STATUS_OK, $sformatf("%0d tone words loaded into SDRAM A, status %0d", data.size(), status));
+    note($sformatf("SDRAM A model holds %0d words after %0d write bursts", u_sdram_a.memory.num(),
+                   u_sdram_a.write_count));
+    // Read every tone back through the host port
+    memory_read(1'b0, TONES_BASE, slots * SLOT_TONES, data, status);
+    errors = 0;
+    for (int index = 0; index < slots * SLOT_TONES; index++)
+      if (index >= data.size() || data[index] != (tone_words[index] ^ 32'(index == corrupt_word))) begin
+        if (errors < 4)
+          note($sformatf("tone word %0d: %08h, expected %08h", index, index < data.size() ? data[index] : 0,
+                         tone_words[index]));
+        errors++;
+      end
+    check(status == STATUS_OK && errors == 0 && u_sdram_a.violations == 0,
+          $sformatf("%0d tone words read back (%0d differ), %0d SDRAM A violations", slots * SLOT_TONES, errors,
+                    u_sdram_a.violations));
+  endtask
+
+  task automatic modulate(input bit compare);
+    int unsigned data [$];
+    int unsigned status;
+    int unsigned value;
+    int          state;
+    int          errors;
+
+    // Write the registers of the burst, then clear if asked
+    for (int index = 0; index < reg_count; index++)
+      write_ok(reg_address[index], reg_value[index]);
+    if (clear_first != 0) begin
+      write_ok(CORE_CTRL, 1);
+      wait_core_idle(2000.0, "clear");
+    end
+    write_ok(BURST_SLOTS, slots);
+    write_ok(CAPTURE_OFFSET, CAPTURE_D);
+    write_ok(SEQ_EVENTS, 'h3FF);
+
+    note("modulate");
+    probe_index  = 0;
+    probe_errors = 0;
+    probe_cancel = 1'b0;
+    write_ok(SEQ_CTRL, CMD_MODULATE);
+    wait_state(1 << STATE_READY, 3500.0 * slots + 3000.0, "modulate", state);
+    read_ok(SEQ_EVENTS, value);
+    check(state == STATE_READY && value[EV_MODULATE_DONE], $sformatf("modulate done, events %03h", value));
+    note($sformatf("core wrote %0d words, %0d differ from tx.hex", probe_index, probe_errors));
+    if (!compare) return;
+
+    // Compare every transmit word
+    memory_read(1'b0, TX_BASE, 2 * slots * SLOT_SAMPLES, data, status);
+    errors = 0;
+    for (int index = 0; index < 2 * slots * SLOT_SAMPLES; index++)
+      if (index >= data.size() || data[index] != tx_words[index]) begin
+        if (errors < 4)
+          note($sformatf("transmit word %0d: %08h, expected %08h", index,
+                         index < data.size() ? data[index] : 0, tx_words[index]));
+        errors++;
+      end
+    check(status == STATUS_OK && errors == 0,
+          $sformatf("%0d transmit words equal tx.hex (%0d differ, status %0d)", 2 * slots * SLOT_SAMPLES, errors,
+                    status));
+  endtask
+
+  // Arm once. fault picks what happens in mid-capture: none, frame, dropout, rx_b, tx_b or abort.
+  int arm_count = 0;
+
+  task automatic arm(input string fault, output int state);
+    int unsigned value;
+    int lead [2];
+    bit markers;
+    int this_arm;
+
+    markers = !lead_known;
+    lead    = capture_lead;
+    fill_playback(markers, lead);
+    wait_aligned(3000.0);
+    write_ok(SEQ_EVENTS, 'h3FF);
+    monitor_reset(fault == "none" && !markers);
+    note($sformatf("arm, fault %s, receive files %s", fault, markers ? "of markers" : "from the capture"));
+    arm_count++;
+    this_arm = arm_count;
+    write_ok(SEQ_CTRL, CMD_ARM);
+
+    // inject the fault well into the capture
+    if (fault != "none")
+      fork
+        begin
+          wait (play_started[0] && play_started[1]);
+          #((CAPTURE_D + 1500) * SAMPLE_NS);
+          if (this_arm == arm_count)
+          case (fault)
+            "frame":   begin note("frame errors on port B"); u_conv.inject_frame_errors(1, 2); end
+            "dropout": begin note("300 ns receive clock dropout on port A"); u_conv.stop_clock(0, 300.0); end
+            "rx_b":    domain_reset("rx_b", 200.0);
+            "tx_b":    domain_reset("tx_b", 200.0);
+            "abort":   begin note("abort command"); write_ok(SEQ_CTRL, CMD_ABORT); end
+            default:   check(0, $sformatf("known fault %s", fault));
+          endcase
+        end
+      join_none
+
+    wait_state((1 << SEQ_CAPTURED) | (1 << SEQ_INVALID) | (1 << SEQ_IDLE), 600.0 * slots + 1000.0, "capture",
+               state);
+    monitor_on = 1'b0;
+    read_ok(INVALID_CAUSE, value);
+    note($sformatf("capture ended in state %0d, invalid causes %04h", state, value));
+    read_header(header_words);
+  endtask
+
+  // Find the receive-file position of capture sample 0 of each port from the marker words
+  task automatic measure_lead();
+    int unsigned data [$];
+    int unsigned status;
+    bit ok;
+    memory_read(1'b1, CAPTURE_BASE, 8, data, status);
+    ok = status == STATUS_OK && data.size() == 8;
+    for (int port = 0; port < 2 && ok; port++) begin
+      int first;
+      first = int'(data[port][15:0]);
+      for (int sample = 0; sample < 4; sample++)
+        if (data[2 * sample + port] != marker(port, first + sample)) ok = 0;
+      capture_lead[port] = first;
+    end
+    lead_known = ok;
+    check(ok, $sformatf("capture sample 0 found in the receive files: port A position %0d, port B %0d",
+                        capture_lead[0], capture_lead[1]));
+    if (ok)
+      note($sformatf("round trip: capture offset %0d, converter loop %0d samples, so the FPGA adds %0d and %0d",
+                     CAPTURE_D, LOOP_DELAY, CAPTURE_D - LOOP_DELAY - capture_lead[0],
+                     CAPTURE_D - LOOP_DELAY - capture_lead[1]));
+  endtask
+
+  task automatic check_core_untouched(input string what);
+    int counted_slots;
+    int counted_windows;
+    int unsigned value;
+    read_core_counts(counted_slots, counted_windows);
+    read_ok(CORE_STATUS, value);
+    check(counted_slots == core_slots && counted_windows == core_windows && value[0] == 1'b0,
+          $sformatf("%s: core idle with %0d slots and %0d windows as before", what, counted_slots, counted_windows));
+  endtask
+
+  // An arm that must end invalid with one of the expected causes
+  task automatic invalid_arm(input string fault, input int cause_mask);
+    int state;
+    arm(fault, state);
+    check(state == STATE_INVALID && (header_words[3] & cause_mask) != 0 && header_words[2][0] == 1'b0 &&
+          header_words[0] == 32'h5342_4844,
+          $sformatf("fault %s: burst invalid, header causes %04h, wanted any of %04h", fault, header_words[3], cause_mask));
+    if (!lead_known && header_words[12] >= 8) measure_lead();
+    check_core_untouched({"after fault ", fault});
+  endtask
+
+  task automatic valid_arm(input string what);
+    int unsigned data [$];
+    int unsigned status;
+    int state;
+    int errors;
+    real skew;
+
+    arm("none", state);
+    check(state == STATE_CAPTURED, $sformatf("%s: burst captured (state %0d)", what, state));
+
+    // Both antennas leave with the same sample, and every sample is the modulate output
+    skew = monitor_start[1] - monitor_start[0];
+    check(monitor_next[0] == monitor_samples && monitor_next[1] == monitor_samples &&
+          monitor_errors[0] == 0 && monitor_errors[1] == 0,
+          $sformatf("%s: %0d and %0d samples replayed at the pins equal tx.hex (%0d and %0d differ)", what,
+                    monitor_next[0], monitor_next[1], monitor_errors[0], monitor_errors[1]));
+    check(skew < SAMPLE_NS / 2.0 && skew > -SAMPLE_NS / 2.0,
+          $sformatf("%s: port B starts %0.3f ns after port A, right side skewed by %0.2f ns", what, skew,
+                    right_skew_ns));
+
+    // Header figures
+    check(header_words[0] == 32'h5342_4844 && header_words[2][0] && header_words[2][14:8] == 7'(slots) &&
+          header_words[3] == 0 && header_words[4][9:0] == 10'(CAPTURE_D) && header_words[8] == 0 &&
+          header_words[9] == 0 && header_words[10] == 0 && header_words[11] == slots * SLOT_SAMPLES &&
+          header_words[12] == slots * SLOT_SAMPLES,
+          $sformatf("%s: header valid, %0d samples replayed and %0d captured, no errors", what, header_words[11],
+                    header_words[12]));
+    note($sformatf("%s: capture phases %03h, alignment figures %08h %08h", what, header_words[5], header_words[6],
+                   header_words[7]));
+    if (valid_header_known)
+      check(header_words[5] == valid_header[5] && header_words[6] == valid_header[6] &&
+            header_words[7] == valid_header[7] && header_words[2][2] == 1'b0,
+            $sformatf("%s: capture phases and alignment figures equal those of the first valid burst", what));
+    else begin
+      valid_header       = header_words;
+      valid_header_known = 1'b1;
+    end
+
+    // The capture equals the model's capture
+    memory_read(1'b1, CAPTURE_BASE, 2 * slots * SLOT_SAMPLES, data, status);
+    errors = 0;
+    for (int index = 0; index < 2 * slots * SLOT_SAMPLES; index++)
+      if (index >= data.size() || data[index] != capture_words[index]) begin
+        if (errors < 4)
+          note($sformatf("capture word %0d: %08h, expected %08h", index, index < data.size() ? data[index] : 0,
+                         capture_words[index]));
+        errors++;
+      end
+    check(status == STATUS_OK && errors == 0,
+          $sformatf("%s: %0d capture words equal capture.hex (%0d differ)", what, 2 * slots * SLOT_SAMPLES,
+                    errors));
+    if (errors != 0 && data.size() > 4000)
+      for (int shift = -8; shift <= 8; shift++) begin
+        bit same = 1'b1;
+        for (int sample = 1000; sample < 1016; sample++)
+          if (data[2 * sample] != capture_words[2 * (sample + shift)]) same = 1'b0;
+        if (same) note($sformatf("%s: capture sample n holds model capture sample n + (%0d)", what, shift));
+      end
+  endtask
+
+  task automatic memory_traffic();
+    int unsigned data [$];
+    int unsigned status;
+    int reads = 0;
+    int wrong = 0;
+    while (traffic_on) begin
+      memory_read(1'b0, TONES_BASE + 1024 * (reads % 64), 1024, data, status);
+      for (int index = 0; index < 1024; index++)
+        if (status != STATUS_OK || index >= data.size() || data[index] != tone_words[1024 * (reads % 64) + index])
+          wrong++;
+      reads++;
+      #(20000.0);
+    end
+    check(wrong == 0, $sformatf("%0d host reads of 1024 tone words during the step, %0d words wrong", reads, wrong));
+  endtask
+
+  task automatic cancel(input string what);
+    int unsigned data [$];
+    int unsigned status;
+    int unsigned stall;
+    int state;
+    int errors;
+    int counted_slots;
+    int counted_windows;
+
+    note($sformatf("%s: cancel", what));
+    probe_index  = 0;
+    probe_errors = 0;
+    probe_cancel = 1'b1;
+    write_ok(SEQ_CTRL, CMD_CANCEL);
+
+    // Read tones back through the host while the core streams from the same memory
+    traffic_on = 1'b1;
+    fork
+      begin
+        wait_state(1 << STATE_DONE, 3500.0 * slots + 3000.0, "cancel", state);
+        traffic_on = 1'b0;
+      end
+      memory_traffic();
+    join
+    check(state == STATE_DONE, $sformatf("%s: cancel done", what));
+    note($sformatf("%s: core wrote %0d words, %0d differ from the model", what, probe_index, probe_errors));
+
+    memory_read(1'b1, RESULT_BASE, result_words, data, status);
+    errors = 0;
+    for (int index = 0; index < result_words; index++)
+      if (index >= data.size() || data[index] != result_words_expected[index]) begin
+        if (errors < 4)
+          note($sformatf("result word %0d: %08h, expected %08h", index, index < data.size() ? data[index] : 0,
+                         result_words_expected[index]));
+        errors++;
+      end
+    check(status == STATUS_OK && errors == 0,
+          $sformatf("%s: %0d result words equal the model (%0d differ)", what, result_words, errors));
+
+    read_core_counts(counted_slots, counted_windows);
+    check(counted_slots == expect_slots_done && counted_windows == expect_windows_done,
+          $sformatf("%s: core counts %0d slots and %0d windows, model %0d and %0d", what, counted_slots,
+                    counted_windows, expect_slots_done, expect_windows_done));
+    core_slots   = counted_slots;
+    core_windows = counted_windows;
+
+    read_header(header_words);
+    read_ok(STALL_CANCEL, stall);
+    check(header_words[2][1] && header_words[2][0] && header_words[14] == stall,
+          $sformatf("%s: header shows the cancel done, %0d stalled core clocks", what, stall));
+  endtask
+
+  // Run the cancel step and reset sys_clk in its middle
+  task automatic cancel_with_sys_reset(input real delay_us);
+    int unsigned value;
+    int unsigned events;
+    int state;
+    note("cancel with a sys_clk reset in its middle");
+    write_ok(SEQ_CTRL, CMD_CANCEL);
+    wait_state(1 << STATE_CANCEL, 200.0, "cancel start", state);
+    #(delay_us * 1000.0);
+    reset_in_traffic("sys", SHELL_ID, 32'h5348_0001, STATUS_SLAVE);
+    wait_core_idle(3000.0, "abort after the sys_clk reset");
+    read_ok(ROOT_EVENTS, events);
+    read_ok(SEQ_EVENTS, value);
+    check(events[0] && events[1] && value[EV_CONTENTS_LOST],
+          $sformatf("abort of the cancel recorded, root events %01h, sequencer events %03h", events, value));
+    read_ok(SEQ_STATUS, value);
+    check(value[3:0] == 4'(STATE_IDLE), $sformatf("sequencer idle after the reset (state %0d)", value[3:0]));
+    write_ok(ROOT_EVENTS, 'hF);
+  endtask
+
+  // Stop the reference long enough for the PLL to lose lock
+  task automatic pll_lock_drop(input real skew_ns);
+    int unsigned value;
+    note($sformatf("PLL lock drop, right side skew set to %0.2f ns", skew_ns));
+    ref_running = 1'b0;
+    sys_resets++;
+    #(300.0);
+    right_skew_ns = skew_ns;
+    if (skew_ns == 0.0) release dut.u_clocks.bridge_clk;
+    ref_running = 1'b1;
+    wait_aligned(3000.0);
+    read_ok(CLOCK_STATUS, value);
+    check(value[0] && value[1], $sformatf("PLL locked again and the right divider matched after %0d releases",
+                                          value[7:4]));
+    read_ok(SEQ_EVENTS, value);
+    check(value[EV_CONTENTS_LOST], $sformatf("SDRAM contents reported lost, events %03h", value));
+  endtask
+
+  // Drift the reference against the converter by one picosecond a half period, up and back
+  task automatic phase_wander(input real ramp_us);
+    note($sformatf("reference phase wanders against the converter over %0.0f us", 2 * ramp_us));
+    ref_trim_ps = 1;
+    #(ramp_us * 1000.0);
+    ref_trim_ps = -1;
+    #(ramp_us * 1000.0);
+    ref_trim_ps = 0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Host port reset
+  // ---------------------------------------------------------------------------
+
+  // Reset usb_clk in the middle of a memory read, then read a register from the first clock after it
+  task automatic usb_reset_test();
+    int unsigned header_word;
+    int unsigned value;
+    int unsigned status;
+    int unsigned items;
+    bit ok;
+    note("usb_clk reset in the middle of a memory read");
+    host_take();
+    u_host.send({OP_MEM_READ, 8'hEE, 16'd0});
+    u_host.send({1'b1, 8'd0, 23'(CAPTURE_BASE)});
+    u_host.send(4096);
+    #(5000.0);
+    fork
+      domain_reset("usb", 300.0);
+      begin
+        #(100.0);
+        u_host.flush();
+      end
+    join
+    wait (dut.usb_rst_n === 1'b1);
+    u_host.flush();
+    header_word = {OP_REG_READ, 8'h55, 16'd1};
+    u_host.send(header_word);
+    u_host.send(SHELL_ID);
+    u_host.expect_header(header_word, ok);
+    u_host.receive(value, ok);
+    u_host.finish_status(status, items);
+    host_busy = 1'b0;
+    check(ok && value == 32'h5348_0001 && status == STATUS_OK,
+          $sformatf("register read from the first usb_clk cycle after the reset: %08h, status %0d", value, status));
+  endtask
+
+  // Model-side checks over the whole run. A sys_clk reset stops refresh, so each one may cost one late
+  // refresh per memory.
+  int sys_resets = 0;
+  int tx_b_resets = 0;
+
+  task automatic model_checks();
+    check(u_sdram_a.violations == 0 && u_sdram_b.violations == 0,
+          $sformatf("SDRAM models saw %0d and %0d timing or command violations", u_sdram_a.violations,
+                    u_sdram_b.violations));
+    check(u_sdram_a.late_refreshes <= sys_resets && u_sdram_b.late_refreshes <= sys_resets,
+          $sformatf("late refreshes %0d and %0d, at most one per sys_clk reset (%0d)", u_sdram_a.late_refreshes,
+                    u_sdram_b.late_refreshes, sys_resets));
+    check(u_host.protocol_errors == 0, $sformatf("USB bridge model saw %0d protocol errors", u_host.protocol_errors));
+    // A reset of a transmit side may cut the frame that is on the pins, so each may leave one frame out
+    // of step: port A resets with sys_clk, port B with sys_clk and tx_b_clk
+    check(u_conv.tx_misframes[0] <= sys_resets && u_conv.tx_misframes[1] <= sys_resets + tx_b_resets,
+          $sformatf("converter model saw %0d and %0d transmit frames out of step, at most %0d and %0d resets allow",
+                    u_conv.tx_misframes[0], u_conv.tx_misframes[1], sys_resets, sys_resets + tx_b_resets));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequence
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    int          bursts;
+    int          handle;
+    int          seed;
+    int          timeout_ms;
+    int          state;
+    int unsigned value;
+    string       phases;
+
+    if (!$value$plusargs("vectors=%s", vectors)) vectors = "build/toptb/vectors";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("timeout_ms=%d", timeout_ms)) timeout_ms = 400;
+    if (!$value$plusargs("phases=%s", phases)) phases = "all";
+    void'($urandom(seed));
+
+    // Converter phase offsets from the seed. They are whole bit periods and the lanes are not skewed, so
+    // that the converter changes its pins only at times when the FPGA clocks also change, which keeps the
+    // run several times faster. The converter testbench covers fractional phases and lane skews.
+    for (int port = 0; port < 2; port++) begin
+      u_conv.rx_phase_ns[port] = 2.0 * HALF_NS * (1 + $urandom % 8);
+      u_conv.loop_delay[port]  = LOOP_DELAY;
+      for (int lane = 0; lane < 3; lane++)
+        u_conv.lane_skew_ns[port][lane] = 0.0;
+    end
+    note($sformatf("seed %0d, receive phases %0.3f and %0.3f ns, phases %s", seed, u_conv.rx_phase_ns[0],
+                   u_conv.rx_phase_ns[1], phases));
+
+    handle = $fopen({vectors, "/bursts.txt"}, "r");
+    if (handle == 0 || $fscanf(handle, "%d", bursts) != 1) begin
+      check(0, {"vector folder ", vectors, " readable"});
+      finish_run();
+    end
+    $fclose(handle);
+
+    fork
+      begin
+        #(timeout_ms * 1.0e6);
+        check(0, $sformatf("run finished within %0d ms of simulated time", timeout_ms));
+        finish_run();
+      end
+    join_none
+
+    // Bring-up
+    #(200.0);
+    rst_n = 1'b1;
+    u_host.checking = 1'b1;
+    wait (dut.usb_rst_n === 1'b1 && dut.core_rst_n === 1'b1);
+    #(1000.0);
+    read_ok(CORE_ID, value);
+    check(value == 32'h5C1C_0001, $sformatf("core identifier %08h", value));
+    wait_aligned(3000.0);
+    read_ok(SHELL_ID, value);
+    check(value == 32'h5348_0001, $sformatf("shell identifier %08h", value));
+    note("PLL locked and both converter ports aligned");
+
+    // Resets of the register domains with host traffic running across them
+    if (phases == "all" || phases == "resets") begin
+      reset_in_traffic("core", CORE_ID, 32'h5C1C_0001, STATUS_BUS);
+      wait_core_idle(3000.0, "clear after the core reset");
+      reset_in_traffic("sys", SHELL_ID, 32'h5348_0001, STATUS_SLAVE);
+      usb_reset_test();
+      wait_aligned(3000.0);
+    end
+    read_core_counts(core_slots, core_windows);
+
+    // Host memory path alone
+    if (phases == "memory") begin
+      load_burst(0);
+      load_tones();
+    end
+
+    // First burst, with faults on its replay. The first fault's capture locates the receive files.
+    if (phases == "all" || phases == "bursts") begin
+      load_burst(0);
+      load_tones();
+      modulate(1'b1);
+      invalid_arm("frame", 1 << 3);
+      invalid_arm("dropout", (1 << 0) | (1 << 4) | (1 << 8));
+      invalid_arm("rx_b", (1 << 1) | (1 << 5));
+      invalid_arm("abort", 1 << 11);
+      if (lead_known) begin
+        valid_arm("burst 0");
+        cancel("burst 0");
+      end
+    end
+
+    // Second burst: transmit B reset and reference drift on its replays, a sys_clk reset in the middle of
+    // its cancel step, a PLL lock drop, then the whole burst again with the right side skewed
+    if ((phases == "all" || phases == "bursts") && bursts > 1 && lead_known) begin
+      int counted_slots;
+      int counted_windows;
+      load_burst(1);
+      load_tones();
+      note("host bridge throttled from here on");
+      u_host.throttle_tx = 1'b1;
+      u_host.throttle_rx = 1'b1;
+      modulate(1'b1);
+      arm("tx_b", state);
+      note($sformatf("transmit B reset in mid-replay ended in state %0d, causes %04h", state, header_words[3]));
+      fork
+        phase_wander(200.0);
+        valid_arm("burst 1");
+      join
+      cancel_with_sys_reset(150.0);
+      read_core_counts(counted_slots, counted_windows);
+      check(counted_slots == core_slots && counted_windows == core_windows,
+            $sformatf("aborted cancel left the state of the valid bursts (%0d slots, %0d windows fused since)",
+                      counted_slots - core_slots, counted_windows - core_windows));
+      read_plan($sformatf("%s/abort/s%0d_w%0d/plan.txt", vectors, counted_slots - core_slots,
+                          counted_windows - core_windows));
+      $readmemh($sformatf("%s/abort/s%0d_w%0d/result.hex", vectors, counted_slots - core_slots,
+                          counted_windows - core_windows), result_words_expected, 0, result_words - 1);
+      core_slots   = counted_slots;
+      core_windows = counted_windows;
+      pll_lock_drop(3.0);
+      load_tones();
+      modulate(1'b1);
+      valid_arm("burst 1 again, right side skewed");
+      cancel("burst 1 again");
+    end
+
+    // Third burst: plain, to apply a coefficient set carried from an earlier burst
+    if ((phases == "all" || phases == "bursts") && bursts > 2 && lead_known) begin
+      load_burst(2);
+      load_tones();
+      modulate(1'b1);
+      valid_arm("burst 2");
+      cancel("burst 2");
+    end
+
+    model_checks();
+    finish_run();
+  end
+
+endmodule
+
+// Board flight with a delay set at run time. Every edge is queued, because Verilator evaluates the right
+// side of an intra-assignment delay at the later time.
+module tb_top_flight #(
+  parameter int WIDTH = 1
+) (
+  input  logic [WIDTH-1:0] a,
+  input  real              delay_ns,
+  output logic [WIDTH-1:0] z
+);
+
+  realtime          due [$];
+  logic [WIDTH-1:0] level [$];
+  event             pushed;
+
+  initial z = '0;
+
+  always @(a) begin
+    due.push_back($realtime + delay_ns);
+    level.push_back(a);
+    -> pushed;
+  end
+
+  initial
+    forever begin
+      if (due.size() == 0)
+        @(pushed);
+      if (due[0] > $realtime)
+        #(due[0] - $realtime);
+      z = level[0];
+      void'(due.pop_front());
+      void'(level.pop_front());
+    end
+
+endmodule
