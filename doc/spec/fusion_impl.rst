@@ -117,7 +117,7 @@ issue.
        leading one and mantissa
      - 4
    * - 4
-     - 38 to 56
+     - 39 to 57
      - reciprocal of the mantissa
      - none
    * - 5
@@ -171,7 +171,16 @@ stage 1, where li_low is zero when the register is below 2\ :sup:`17`.
 Stage 6 finds the smallest k with E <= B 4\ :sup:`k` from the bit lengths
 lE and lB. With k_a = max(0, ceil((lE - lB) / 2)), k is k_a when
 E <= B 4\ :sup:`k_a` and k_a + 1 otherwise, so one compare of 65 bits
-decides it.
+decides it. Every leading-one search (of D, B and E) takes two register
+stages. The first finds the leading one of each 16-bit group, and the second
+picks the highest non-zero group.
+
+Stage 9 limits d to 20 bits before it adds h. Because \|h\| < 2\ :sup:`17`,
+any d outside [-2\ :sup:`19`, 2\ :sup:`19`) saturates h' to the same
+value as the limited d does, so the row adder is 21 bits wide. The rounding
+bias of d is added to the low limb sum while the high limb sum is formed.
+The interpolation starts from 4 h(j) + 2 and adds h(j + 1) - h(j) once per
+tone, so every coefficient word takes one 21-bit add.
 
 Reciprocal
 ----------
@@ -245,10 +254,13 @@ Memories and access phases
      - none
 
 A read and a write of one store fall on different phases, so they never meet
-in one cycle. A tone's state is written only after its last read of the pass.
-The subtraction reads only the bank in use and the pass writes only the bank
-being written. On the FPGA the P, h and coefficient stores take 4, 4 and 16
-DP16KD and the Gs store is distributed RAM.
+in one cycle. The enables and addresses of the P, h and snapshot accesses are
+decoded from the next state of the pass sequencer and leave flip-flops, so
+``snap_re`` and ``snap_addr`` are registered outputs. A tone's state is
+written only after its last read of the pass. The subtraction reads only the
+bank in use and the pass writes only the bank being written. On the FPGA the
+P, h and coefficient stores take 4, 4 and 16 DP16KD and the Gs store is
+distributed RAM.
 
 Coefficient banks
 -----------------
@@ -268,8 +280,11 @@ The compares of the counts are registered, so a promotion and the choice of
 the write bank take effect two unit cycles after the slot start or the
 accepting cycle. Both have time to spare: the first coefficient write of a
 pass comes 125 cycles after its start, and the subtraction reads symbol 0 of
-a slot long after the slot starts. If a pass ends, a promotion and a choice
-fall in one cycle, they take effect in that order.
+a slot long after the slot starts. A pass end and a promotion in one cycle
+take effect in that order. A choice never falls in the cycle of a pass end,
+because the pass that it serves has only just started. A choice that falls
+in the cycle of a promotion waits one cycle, so that it works from registered
+states only and sees the result of the promotion.
 
 After a clear, bank 0 is in use and holds zeros, so the subtraction passes y
 through until the first set takes effect.
@@ -279,13 +294,15 @@ Clear
 
 The unit runs a clear after a core reset and whenever ``clear_req`` is high
 while it is idle and no snapshot is waiting. A clear writes zeros to the
-1,836 coefficient words and, in the same cycles, P00 = P11 =
-max(min(p0, p_max), max(p_min, 1)), P01 = 0 and h = 0 to the 153 state words.
-It takes 1,836 unit cycles. ``clear_busy`` is high from its first to its last
-cycle, the register bank drops its request when it sees ``clear_busy`` rise,
-and a request that is still high afterwards starts another clear. A clear
-also discards the pending sets and clears ``overrun``. A request made during
-a pass waits until the pass has ended.
+1,836 coefficient words and, one cycle behind the first 153 of them, P00 =
+P11 = max(min(p0, p_max), max(p_min, 1)), P01 = 0 and h = 0 to the 153 state
+words. The clamp of p0 is registered, so each state word takes the register
+values of the cycle before its write. The clear takes 1,836 unit cycles.
+``clear_busy`` is high from its first to its last cycle, the register bank
+drops its request when it sees ``clear_busy`` rise, and a request that is
+still high afterwards starts another clear. A clear also discards the
+pending sets and clears ``overrun``. A request made during a pass waits until
+the pass has ended.
 
 Overrun
 -------
@@ -299,31 +316,38 @@ Timing and resources
 --------------------
 
 You run ``make fusion-ooc`` to synthesise the unit with ``synth_ecp5
--nowidelut`` and place it out of context on the LFE5U-85F-7BG554 against
-65 MHz, a third above the 49.152 MHz core clock. Every path closes in one
-core clock period, and the unit has no multicycle path.
+-nowidelut`` inside ``fusion_ooc_harness`` and to place it out of context on
+the LFE5U-85F-7BG554 against 65 MHz, a third above the 49.152 MHz core clock,
+on seeds 1 to 4 side by side. The harness registers every input and every
+output of the unit, as the core does, so no input is a constant that
+synthesis could fold and the paths into and out of the unit are timed. The
+target fails if any seed misses 65 MHz. Every path closes in one core clock
+period, and the unit has no multicycle path.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Result
-   * - Fmax after routing, seed 1
-     - 65.95 MHz (target 65 MHz)
-   * - LUT4, carry cells included
-     - 12,318
+   * - Fmax after routing, seeds 1, 2, 3, 4
+     - 93.58, 84.68, 88.55, 94.15 MHz (target 65 MHz)
+   * - LUT4
+     - 7,269
+   * - CCU2C
+     - 2,422
    * - Flip-flops
-     - 8,632
+     - 9,095 (and 646 in the harness)
    * - DP16KD
      - 24
    * - MULT18X18D
      - 22
 
-The margin is small. The critical path is the bit length of E in stage 6,
-a 66-bit leading-one search, and it is followed by the saturations, the
-block-RAM outputs and the 72-bit accumulations. The LUT count is above the
-requirements' estimate of 9,000 for the unit. Most of it goes to the
-operand multiplexers of the lanes and to the wide accumulators.
+The slowest paths start at the 16-cycle phase counter and its decodes, which
+fan out to the operand multiplexers of the lanes, and at the zero test of B.
+The leading-one searches, the clamps, the h' adder and the interpolation
+each take one short step. The LUT count is above the
+requirements' estimate of 9,000 for the unit. Most of it goes to the operand
+multiplexers of the lanes and to the wide accumulators.
 
 Verification
 ------------
@@ -357,4 +381,6 @@ the coefficient port and compares ``COEF_STATE``.
    * - ``fusion_banks``
      - two windows in one slot, windows in consecutive slots, a slot start
        during a pass, counts running on across a burst boundary, a clear
-       requested during a pass, and two sets due at one slot start
+       requested during a pass, two sets due at one slot start, and a slot
+       start in the accepting cycle of a window whose set has the count of
+       the set being promoted

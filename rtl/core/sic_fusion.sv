@@ -208,19 +208,34 @@ module sic_fusion
     .coef_wdata (new_data)
   );
 
-  // Clear writes P = p0 I and h = 0 on every pilot tone
-  logic clearing;
-  logic clear_state;
+  // Clear writes P = p0 I and h = 0 on every pilot tone. The state words are
+  // written one cycle behind the coefficient words, so the clamp of p0 gets
+  // a register stage of its own.
+  logic        clearing;
+  logic        clear_state;
+  logic [7:0]  clear_state_addr;
+  logic [30:0] clear_state_value;
 
-  assign clearing    = state == ST_CLEAR;
-  assign clear_state = clearing && clear_addr < 11'(PILOTS);
+  assign clearing = state == ST_CLEAR;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) clear_state <= 1'b0;
+    else if (ce) clear_state <= clearing && clear_addr < 11'(PILOTS);
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce) begin
+      clear_state_addr  <= clear_addr[7:0];
+      clear_state_value <= clear_value;
+    end
+  end
 
   sic_sram_1r1w #(.WIDTH(126), .DEPTH(PILOTS)) u_p_store (
     .clk,
     .ce,
     .we    (clear_state || p_we),
-    .waddr (clearing ? clear_addr[7:0] : p_waddr),
-    .wdata (clearing ? {64'd0, clear_value, clear_value} : p_wdata),
+    .waddr (clear_state ? clear_state_addr : p_waddr),
+    .wdata (clear_state ? {64'd0, clear_state_value, clear_state_value} : p_wdata),
     .re    (p_re),
     .raddr (p_raddr),
     .rdata (p_rdata)
@@ -230,8 +245,8 @@ module sic_fusion
     .clk,
     .ce,
     .we    (clear_state || h_we),
-    .waddr (clearing ? clear_addr[7:0] : h_waddr),
-    .wdata (clearing ? 144'd0 : h_wdata),
+    .waddr (clear_state ? clear_state_addr : h_waddr),
+    .wdata (clear_state ? 144'd0 : h_wdata),
     .re    (h_re),
     .raddr (h_raddr),
     .rdata (h_rdata)
@@ -257,6 +272,8 @@ module sic_fusion
   logic [31:0] effective;
   logic [1:0]  promote_delay;
   logic [1:0]  choose_delay;
+  logic        choose_wait;
+  logic        choose_now;
   logic        due   [3];
   logic        same  [3];
   logic        newer [3][3];
@@ -273,13 +290,20 @@ module sic_fusion
     end
   end
 
+  // Hold the choice of the write bank while a promotion takes effect, so the
+  // choice works from registered states only. It then sees the promotion as
+  // if both had taken effect in one cycle, promotion first.
+  assign choose_now = (choose_delay[1] || choose_wait) && !promote_delay[1];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       promote_delay <= '0;
       choose_delay  <= '0;
+      choose_wait   <= 1'b0;
     end else if (ce) begin
       promote_delay <= {promote_delay[0], slot_start};
       choose_delay  <= {choose_delay[0], take_snapshot};
+      choose_wait   <= (choose_delay[1] || choose_wait) && promote_delay[1] && !clearing;
     end
   end
 
@@ -289,7 +313,7 @@ module sic_fusion
   logic [1:0] chosen;
   logic       found;
 
-  // Apply pass end, then slot start, then pass start
+  // Apply pass end, then slot start
   always_comb begin
     for (int b = 0; b < 3; b++) next_status[b] = bank_status[b];
     next_use = use_bank;
@@ -313,27 +337,29 @@ module sic_fusion
         next_status[next_use] = BANK_USE;
       end
     end
+  end
 
-    // A new set replaces a pending set of the same count, else takes a free
-    // bank. Only after an overrun is neither left, and then the oldest
-    // pending set is overwritten.
+  // A new set replaces a pending set of the same count, else takes a free
+  // bank. Only after an overrun is neither left, and then the oldest pending
+  // set is overwritten.
+  always_comb begin
     chosen = write_bank;
     found  = 1'b0;
     for (int b = 0; b < 3; b++) begin
-      if (!found && next_status[b] == BANK_PENDING && same[b]) begin
+      if (!found && bank_status[b] == BANK_PENDING && same[b]) begin
         chosen = 2'(b);
         found  = 1'b1;
       end
     end
     for (int b = 0; b < 3; b++) begin
-      if (!found && next_status[b] == BANK_FREE) begin
+      if (!found && bank_status[b] == BANK_FREE) begin
         chosen = 2'(b);
         found  = 1'b1;
       end
     end
     if (!found) begin
       for (int b = 0; b < 3; b++) begin
-        if (next_status[b] == BANK_PENDING && (!found || newer[chosen][b])) begin
+        if (bank_status[b] == BANK_PENDING && (!found || newer[chosen][b])) begin
           chosen = 2'(b);
           found  = 1'b1;
         end
@@ -357,7 +383,7 @@ module sic_fusion
         for (int b = 0; b < 3; b++) bank_status[b] <= next_status[b];
         use_bank <= next_use;
         if (promote) applied <= 1'b1;
-        if (choose_delay[1]) begin
+        if (choose_now) begin
           bank_status[chosen] <= BANK_WRITE;
           bank_count[chosen]  <= effective;
           write_bank          <= chosen;

@@ -49,6 +49,26 @@ module sic_fusion_update
   logic [3:0] phase;
   logic [7:0] slot;
   logic       running;
+  logic [3:0] phase_next;
+  logic [7:0] slot_next;
+  logic       running_next;
+  logic       last;
+
+  always_comb begin
+    phase_next   = phase;
+    slot_next    = slot;
+    running_next = running;
+    last         = running && slot == 8'(LAST_SLOT) && phase == 4'(LAST_PHASE);
+    if (start && !running) begin
+      running_next = 1'b1;
+      phase_next   = '0;
+      slot_next    = '0;
+    end else if (running) begin
+      phase_next = phase + 4'd1;
+      if (phase == 4'd15) slot_next = slot + 8'd1;
+      if (last) running_next = 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -58,20 +78,11 @@ module sic_fusion_update
       done      <= 1'b0;
       snap_done <= 1'b0;
     end else if (ce) begin
-      done      <= 1'b0;
+      running   <= running_next;
+      phase     <= phase_next;
+      slot      <= slot_next;
+      done      <= last;
       snap_done <= running && slot == 8'(PILOTS - 1 + 63 / TONE_SLOT) && phase == 4'(63 % TONE_SLOT);
-      if (start && !running) begin
-        running <= 1'b1;
-        phase   <= '0;
-        slot    <= '0;
-      end else if (running) begin
-        phase <= phase + 4'd1;
-        if (phase == 4'd15) slot <= slot + 8'd1;
-        if (slot == 8'(LAST_SLOT) && phase == 4'(LAST_PHASE)) begin
-          running <= 1'b0;
-          done    <= 1'b1;
-        end
-      end
     end
   end
 
@@ -90,9 +101,9 @@ module sic_fusion_update
 
 
   // Saturate to 18 and 32 bits, testing the sign extension instead of comparing
-  function automatic logic signed [17:0] sat18(input logic signed [49:0] value);
-    if (value[49:17] == '0 || value[49:17] == '1) return value[17:0];
-    return value[49] ? 18'sh20000 : 18'sh1FFFF;
+  function automatic logic signed [17:0] sat18(input logic signed [20:0] value);
+    if (value[20:17] == '0 || value[20:17] == '1) return value[17:0];
+    return value[20] ? 18'sh20000 : 18'sh1FFFF;
   endfunction
 
   function automatic logic signed [31:0] sat32(input logic signed [71:0] value);
@@ -100,12 +111,19 @@ module sic_fusion_update
     return value[71] ? 32'sh80000000 : 32'sh7FFFFFFF;
   endfunction
 
-  // Clamp a diagonal entry to [pmin, pmax]
+  // Clamp a diagonal entry to [pmin, pmax], both compares side by side
+  logic        [30:0] pmax_clamped;
+
+  always_ff @(posedge clk) begin
+    if (ce) pmax_clamped <= (pmax < pmin) ? pmin : pmax;
+  end
+
   function automatic logic [30:0] clamp_diag(input logic signed [31:0] value);
-    logic signed [32:0] limited;
-    limited = (33'(value) > $signed({2'b00, pmax})) ? $signed({2'b00, pmax}) : 33'(value);
-    if (limited < $signed({2'b00, pmin})) limited = $signed({2'b00, pmin});
-    return limited[30:0];
+    logic above;
+    logic below;
+    above = 33'(value) > $signed({2'b00, pmax});
+    below = 33'(value) < $signed({2'b00, pmin});
+    return above ? pmax_clamped : below ? pmin : value[30:0];
   endfunction
 
   // Decode the memory events, with every operand explicit for event-driven simulators
@@ -121,13 +139,52 @@ module sic_fusion_update
     for (int k = 0; k < 16; k++) phase_is[k] = running && phase == 4'(k);
   end
 
-  // Memory reads
-  assign p_re      = phase_is[0] && valid_lag[0];
-  assign p_raddr   = tone_lag[0];
-  assign snap_re   = (phase_is[0] && valid_lag[0]) || (phase_is[15] && valid_lag[3]);
-  assign snap_addr = phase_is[15] ? tone_lag[3] : tone_lag[0];
-  assign h_re      = (phase_is[15] && valid_lag[3]) || (phase_is[9] && valid_lag[6]);
-  assign h_raddr   = phase_is[15] ? tone_lag[3] : tone_lag[6];
+  // Memory accesses of the state of a pass
+  typedef struct packed {
+    logic       p_re;
+    logic [7:0] p_raddr;
+    logic       snap_re;
+    logic [7:0] snap_addr;
+    logic       h_re;
+    logic [7:0] h_raddr;
+    logic       p_we;
+    logic [7:0] p_waddr;
+    logic       h_we;
+    logic [7:0] h_waddr;
+  } access_t;
+
+  function automatic access_t decode_access(input logic run, input logic [3:0] step, input logic [7:0] count);
+    access_t access;
+    logic    valid [7];
+    for (int k = 0; k < 7; k++) valid[k] = count >= 8'(k) && count - 8'(k) < 8'(PILOTS);
+    access.p_re      = run && step == 4'd0 && valid[0];
+    access.p_raddr   = count;
+    access.snap_re   = run && ((step == 4'd0 && valid[0]) || (step == 4'd15 && valid[3]));
+    access.snap_addr = (run && step == 4'd15) ? count - 8'd3 : count;
+    access.h_re      = run && ((step == 4'd15 && valid[3]) || (step == 4'd9 && valid[6]));
+    access.h_raddr   = (run && step == 4'd15) ? count - 8'd3 : count - 8'd6;
+    access.p_we      = run && step == 4'd6 && valid[5];
+    access.p_waddr   = count - 8'd5;
+    access.h_we      = run && step == 4'd12 && valid[6];
+    access.h_waddr   = count - 8'd6;
+    return access;
+  endfunction
+
+  // Decode the accesses from the next sequencer state, so that the memory
+  // enables and addresses leave flip-flops
+  access_t access;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) access <= decode_access(1'b0, 4'd0, 8'd0);
+    else if (ce) access <= decode_access(running_next, phase_next, slot_next);
+  end
+
+  assign p_re      = access.p_re;
+  assign p_raddr   = access.p_raddr;
+  assign snap_re   = access.snap_re;
+  assign snap_addr = access.snap_addr;
+  assign h_re      = access.h_re;
+  assign h_raddr   = access.h_raddr;
 
   //--------------------------------------------------------------------------
   // Stage 1: scaled Gram matrix and prediction
@@ -409,27 +466,31 @@ module sic_fusion_update
   end
 
   // Normalise D for the reciprocal
-  logic [5:0]  det_msb;
-  logic [6:0]  det_length;
-  logic [17:0] mantissa;
-  logic [17:0] det_top;
-  logic [17:0] recip;
-  logic        recip_valid;
+  logic [5*LEAD_GROUPS-1:0] det_groups;
+  logic [5:0]               det_msb;
+  logic [5:0]               det_left;
+  logic [5:0]               det_position;
+  logic [17:0]              mantissa;
+  logic [17:0]              recip;
+  logic                     recip_valid;
 
-  assign det_length = bit_length({10'b0, det});
-  assign det_top    = 18'(({det[54:0], 9'b0} << (6'd54 - det_msb)) >> 46);
+  assign det_position = 6'(lead_position(det_groups));
 
   always_ff @(posedge clk) begin
     if (ce) begin
-      if (at(36)) det_msb <= 6'(det_length - 7'd1);
-      if (at(37)) mantissa <= det_top;
+      if (at(36)) det_groups <= lead_groups(80'(det));
+      if (at(37)) begin
+        det_msb  <= det_position;
+        det_left <= 6'd54 - det_position;
+      end
+      if (at(38)) mantissa <= 18'(({det[54:0], 9'b0} << det_left) >> 46);
     end
   end
 
   sic_recip u_recip (
     .clk,
     .ce,
-    .valid_in  (phase_is[6]),
+    .valid_in  (phase_is[7]),
     .x         (mantissa),
     .valid_out (recip_valid),
     .y         (recip)
@@ -438,7 +499,7 @@ module sic_fusion_update
 `ifndef SYNTHESIS
   // Check the reciprocal arrives before stage 5 takes it
   always_ff @(posedge clk) begin
-    if (ce && running && recip_valid && !(at(38 + RECIP_LATENCY) && recip[17]))
+    if (ce && running && recip_valid && !(at(39 + RECIP_LATENCY) && recip[17]))
       $error("%m: reciprocal out of schedule");
   end
 `endif
@@ -447,15 +508,24 @@ module sic_fusion_update
   // Stage 5: P' = N y scaled by the exponent
   //--------------------------------------------------------------------------
   logic [5:0]         msb_copy;
-  logic [5:0]         msb_late;
+  logic signed [71:0] round_bias;
+  logic [5:0]         scale_shift;
   logic signed [55:0] n_copy [4];
+  logic [53:0]        n_limbs [4];
 
+  // Decode the rounding bit and the shift ahead of the scaling
   always_ff @(posedge clk) begin
     if (ce) begin
       if (at(50)) msb_copy <= det_msb;
-      if (at(60)) msb_late <= msb_copy;
+      if (at(60)) begin
+        round_bias  <= 72'sd1 <<< (msb_copy + 6'd1);
+        scale_shift <= msb_copy + 6'd2;
+      end
       for (int i = 0; i < 4; i++) begin
-        if (at(53)) n_copy[i] <= n_val[i];
+        if (at(53)) begin
+          n_copy[i]  <= n_val[i];
+          n_limbs[i] <= split3(64'(n_val[i]));
+        end
       end
     end
   end
@@ -489,7 +559,7 @@ module sic_fusion_update
   always_comb begin
     s5_index = (phase - 4'd9);
     {s5_value, s5_limb} = value_limb(s5_index);
-    s5_limbs = split3(64'(n_copy[s5_value]));
+    s5_limbs = n_limbs[s5_value];
     s5_x     = (s5_limb == 2'd0) ? s5_limbs[17:0] : (s5_limb == 2'd1) ? s5_limbs[35:18] : s5_limbs[53:36];
   end
 
@@ -516,8 +586,8 @@ module sic_fusion_update
           default: s5_acc <= s5_acc + (72'(s5_prod) <<< 36);
         endcase
       end
-      if (at(62) || at(65) || at(68) || at(71)) s5_round <= s5_acc + (72'sd1 <<< (msb_late + 6'd1));
-      if (at(63) || at(66) || at(69) || at(72)) s5_scaled <= s5_round >>> (msb_late + 6'd2);
+      if (at(62) || at(65) || at(68) || at(71)) s5_round <= s5_acc + round_bias;
+      if (at(63) || at(66) || at(69) || at(72)) s5_scaled <= s5_round >>> scale_shift;
       if (at(64)) p_scaled[0] <= sat32(s5_scaled);
       if (at(67)) p_scaled[1] <= sat32(s5_scaled);
       if (at(70)) p_scaled[2] <= sat32(s5_scaled);
@@ -570,6 +640,8 @@ module sic_fusion_update
   logic        [65:0] bound;
   logic signed [65:0] energy_acc;
   logic        [65:0] energy;
+  logic [5*LEAD_GROUPS-1:0] bound_groups;
+  logic [5*LEAD_GROUPS-1:0] energy_groups;
   logic [6:0]         bound_length;
   logic [6:0]         energy_length;
   logic [5:0]         shift_guess;
@@ -582,8 +654,6 @@ module sic_fusion_update
   logic               neg_im;
   logic [31:0]        mag_re_shifted;
   logic [31:0]        mag_im_shifted;
-  logic signed [31:0] p01_re_clamped;
-  logic signed [31:0] p01_im_clamped;
 
   always_ff @(posedge clk) begin
     if (ce && running) begin
@@ -596,11 +666,13 @@ module sic_fusion_update
       if (at(78)) energy <= energy_acc + (66'(s6_prod) <<< 18);
 
       // Find the smallest k with E <= B 4^k from the bit lengths
-      if (at(75)) bound_length <= bit_length(bound);
-      if (at(79)) energy_length <= bit_length(energy);
-      if (at(80)) shift_guess <= (energy_length > bound_length) ? 6'((energy_length - bound_length + 7'd1) >> 1) : 6'd0;
-      if (at(81)) bound_shifted <= bound << {shift_guess, 1'b0};
-      if (at(82)) begin
+      if (at(75)) bound_groups <= lead_groups(80'(bound));
+      if (at(76)) bound_length <= lead_length(bound_groups);
+      if (at(79)) energy_groups <= lead_groups(80'(energy));
+      if (at(80)) energy_length <= lead_length(energy_groups);
+      if (at(81)) shift_guess <= (energy_length > bound_length) ? 6'((energy_length - bound_length + 7'd1) >> 1) : 6'd0;
+      if (at(82)) bound_shifted <= bound << {shift_guess, 1'b0};
+      if (at(83)) begin
         shift      <= (energy <= bound_shifted) ? shift_guess : shift_guess + 6'd1;
         bound_zero <= bound == '0;
         mag_re     <= p_scaled[2][31] ? 33'(-34'(p_scaled[2])) : 33'(p_scaled[2]);
@@ -610,25 +682,26 @@ module sic_fusion_update
       end
 
       // Shift the magnitude, keep the sign
-      if (at(83)) begin
+      if (at(84)) begin
         mag_re_shifted <= 32'(mag_re >> shift);
         mag_im_shifted <= 32'(mag_im >> shift);
-      end
-      if (at(84)) begin
-        p01_re_clamped <= bound_zero ? '0 : neg_re ? -mag_re_shifted : mag_re_shifted;
-        p01_im_clamped <= bound_zero ? '0 : neg_im ? -mag_im_shifted : mag_im_shifted;
       end
     end
   end
 
-  logic [125:0] p_final;
+  logic signed [31:0] p01_re_clamped;
+  logic signed [31:0] p01_im_clamped;
+  logic [125:0]       p_final;
+
+  assign p01_re_clamped = bound_zero ? '0 : neg_re ? -mag_re_shifted : mag_re_shifted;
+  assign p01_im_clamped = bound_zero ? '0 : neg_im ? -mag_im_shifted : mag_im_shifted;
 
   always_ff @(posedge clk) begin
     if (ce && at(85)) p_final <= {p01_im_clamped, p01_re_clamped, p11_keep, p00_keep};
   end
 
-  assign p_we    = phase_is[6] && valid_lag[5];
-  assign p_waddr = tone_lag[5];
+  assign p_we    = access.p_we;
+  assign p_waddr = access.p_waddr;
   assign p_wdata = p_final;
 
   //--------------------------------------------------------------------------
@@ -731,12 +804,12 @@ module sic_fusion_update
   //--------------------------------------------------------------------------
   // Stage 8: row update d = e P'
   //--------------------------------------------------------------------------
-  logic signed [31:0] e_keep [2][4];
+  logic [35:0]        e_keep [2][4];
 
   always_ff @(posedge clk) begin
     if (ce && at(85)) begin
       for (int r = 0; r < 2; r++) begin
-        for (int o = 0; o < 4; o++) e_keep[r][o] <= e_val[r][o];
+        for (int o = 0; o < 4; o++) e_keep[r][o] <= split2(64'(e_val[r][o]));
       end
     end
   end
@@ -745,7 +818,6 @@ module sic_fusion_update
   logic               s8_row;
   logic [1:0]         s8_sum;
   logic               s8_limb;
-  logic signed [31:0] s8_e [3];
   logic [35:0]        s8_e_limbs [3];
   logic signed [17:0] s8_x [3];
   logic [35:0]        s8_y [3];
@@ -757,15 +829,12 @@ module sic_fusion_update
     s8_sum   = s8_index[2:1];
     s8_limb  = s8_index[0];
     unique case (s8_sum)
-      2'd0:    begin s8_e[0] = e_keep[s8_row][0]; s8_e[1] = e_keep[s8_row][2]; s8_e[2] = e_keep[s8_row][3]; end
-      2'd1:    begin s8_e[0] = e_keep[s8_row][1]; s8_e[1] = e_keep[s8_row][3]; s8_e[2] = e_keep[s8_row][2]; end
-      2'd2:    begin s8_e[0] = e_keep[s8_row][2]; s8_e[1] = e_keep[s8_row][0]; s8_e[2] = e_keep[s8_row][1]; end
-      default: begin s8_e[0] = e_keep[s8_row][3]; s8_e[1] = e_keep[s8_row][1]; s8_e[2] = e_keep[s8_row][0]; end
+      2'd0:    begin s8_e_limbs[0] = e_keep[s8_row][0]; s8_e_limbs[1] = e_keep[s8_row][2]; s8_e_limbs[2] = e_keep[s8_row][3]; end
+      2'd1:    begin s8_e_limbs[0] = e_keep[s8_row][1]; s8_e_limbs[1] = e_keep[s8_row][3]; s8_e_limbs[2] = e_keep[s8_row][2]; end
+      2'd2:    begin s8_e_limbs[0] = e_keep[s8_row][2]; s8_e_limbs[1] = e_keep[s8_row][0]; s8_e_limbs[2] = e_keep[s8_row][1]; end
+      default: begin s8_e_limbs[0] = e_keep[s8_row][3]; s8_e_limbs[1] = e_keep[s8_row][1]; s8_e_limbs[2] = e_keep[s8_row][0]; end
     endcase
-    for (int k = 0; k < 3; k++) begin
-      s8_e_limbs[k] = split2(64'(s8_e[k]));
-      s8_x[k] = s8_limb ? s8_e_limbs[k][35:18] : s8_e_limbs[k][17:0];
-    end
+    for (int k = 0; k < 3; k++) s8_x[k] = s8_limb ? s8_e_limbs[k][35:18] : s8_e_limbs[k][17:0];
     s8_y[0] = split2(64'(s8_sum[1] ? p_final[61:31] : p_final[30:0]));
     s8_y[1] = split2(64'($signed(p_final[93:62])));
     s8_y[2] = split2(64'($signed(p_final[125:94])));
@@ -782,9 +851,10 @@ module sic_fusion_update
   logic signed [57:0] s8_pair;
   logic signed [57:0] s8_lanes;
   logic signed [57:0] d_low;
+  logic signed [57:0] d_low_biased;
   logic signed [57:0] d_high;
   logic signed [75:0] d_full;
-  logic signed [49:0] d_val [8];
+  logic signed [19:0] d_val [8];
 
   always_comb begin
     s8_back     = (phase - 4'd9);
@@ -795,14 +865,23 @@ module sic_fusion_update
                                                                       : s8_pair + 58'(s8_prod[2]);
   end
 
+  // Limit d to 20 bits. Any d beyond that range saturates h' exactly as the
+  // full value would, because |h| < 2^17, so the row adder stays narrow.
+  function automatic logic signed [19:0] limit20(input logic signed [50:0] value);
+    if (value[50:19] == '0 || value[50:19] == '1) return value[19:0];
+    return value[50] ? 20'sh80000 : 20'sh7FFFF;
+  endfunction
+
+  // Add the rounding bias to the low limb sum while the high one forms
   always_ff @(posedge clk) begin
     if (ce && running) begin
       if (!s8_back[0]) begin
         d_low  <= s8_lanes;
-        d_full <= 76'(d_low) + (76'(d_high) <<< 18);
+        d_full <= 76'(d_low_biased) + (76'(d_high) <<< 18);
       end else begin
-        d_high <= s8_lanes;
-        d_val[s8_done_sum] <= 50'((d_full + 76'sh1000000) >>> 25);
+        d_high       <= s8_lanes;
+        d_low_biased <= d_low + 58'sh1000000;
+        d_val[s8_done_sum] <= limit20(51'(d_full >>> 25));
       end
     end
   end
@@ -819,33 +898,44 @@ module sic_fusion_update
     if (ce && at(106)) h_old <= h_rdata;
     if (ce && at(107)) begin
       for (int s = 0; s < 8; s++) begin
-        h_new[18 * s +: 18] <= sat18(50'($signed(h_old[18 * s +: 18])) + d_val[s]);
+        h_new[18 * s +: 18] <= sat18(21'($signed(h_old[18 * s +: 18])) + 21'(d_val[s]));
       end
     end
   end
 
-  assign h_we    = phase_is[12] && valid_lag[6];
-  assign h_waddr = tone_lag[6];
+  assign h_we    = access.h_we;
+  assign h_waddr = access.h_waddr;
   assign h_wdata = h_new;
 
-  // Interpolate four tones below each pilot, then copy the last pilot
-  function automatic logic [143:0] interpolate(input logic [143:0] lower, input logic [143:0] upper,
-                                               input logic [1:0] step);
-    logic [143:0] result;
-    logic signed [20:0] base;
-    logic signed [20:0] difference;
-    logic signed [20:0] mix;
-    for (int s = 0; s < 8; s++) begin
-      base       = 21'($signed(lower[18 * s +: 18]));
-      difference = 21'($signed(upper[18 * s +: 18])) - base;
-      mix        = (base <<< 2) + (step[0] ? difference : 21'sd0) + (step[1] ? difference <<< 1 : 21'sd0) + 21'sd2;
-      result[18 * s +: 18] = 18'(mix >>> 2);
-    end
-    return result;
-  endfunction
+  // Interpolate four tones below each pilot, then copy the last pilot. The
+  // sum 4 h(j) + d (h(j+1) - h(j)) + 2 steps up by the difference once per
+  // tone, so each cycle takes one narrow add.
+  logic [1:0]         step;
+  logic signed [20:0] ramp      [8];
+  logic signed [20:0] ramp_next [8];
+  logic signed [20:0] slope     [8];
+  logic [143:0]       ramp_word;
 
-  logic [1:0] step;
   assign step = phase[1:0];
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      ramp_next[s] = ramp[s] + slope[s];
+      ramp_word[18 * s +: 18] = 18'(ramp_next[s] >>> 2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce) begin
+      for (int s = 0; s < 8; s++) begin
+        if (at(108)) begin
+          ramp[s]  <= {h_prev[18 * s + 17], h_prev[18 * s +: 18], 2'b10};
+          slope[s] <= 21'($signed(h_new[18 * s +: 18])) - 21'($signed(h_prev[18 * s +: 18]));
+        end
+        if (at(109) || at(110) || at(111)) ramp[s] <= ramp_next[s];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (ce) begin
@@ -853,7 +943,7 @@ module sic_fusion_update
       if (at(108) || at(109) || at(110) || at(111)) begin
         coef_we    <= in_pass(8'(108 / TONE_SLOT)) && tone(108) != 8'd0;
         coef_tone  <= 10'({tone(108) - 8'd1, step});
-        coef_wdata <= interpolate(h_prev, h_new, step);
+        coef_wdata <= at(108) ? h_prev : ramp_word;
       end
       if (at(112) || at(113) || at(114) || at(115)) begin
         coef_we    <= in_pass(8'(112 / TONE_SLOT)) && tone(112) == 8'(PILOTS - 1);

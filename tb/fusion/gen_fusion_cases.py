@@ -132,6 +132,16 @@ class Case:
         state = (int(self.banks.applied) << 2) | (int(pending >= 2) << 1) | int(pending >= 1)
         self.lines.append(f"S {q:x} {self.banks.in_use} {state:x}")
 
+    # Slot start in the accepting cycle of the next window, checked later by U
+    def slot_with_window(self, q):
+        self.banks.slot_start(q)
+        self.lines.append(f"Z {q:x}")
+
+    def check_use(self):
+        pending = len(self.banks.pending)
+        state = (int(self.banks.applied) << 2) | (int(pending >= 2) << 1) | int(pending >= 1)
+        self.lines.append(f"U {self.banks.in_use} {state:x}")
+
     def require(self, offdiag=0, shifted=0):
         self.lines.append(f"O {offdiag:x} {shifted:x}")
 
@@ -302,6 +312,14 @@ def case_banks(folder):
     case.window(15, 2, *snap())
     case.slot(20)
     case.slot(21)
+    # Slot start in the accepting cycle of a window of the same count. The
+    # promotion of the pending set comes first, so the new set takes a free
+    # bank, not the one just put in use.
+    case.window(21, 2, *snap())
+    case.slot_with_window(23)
+    case.window(21, 2, *snap())
+    case.check_use()
+    case.slot(24)
     return case.write(folder)
 
 

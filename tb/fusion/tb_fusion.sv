@@ -239,6 +239,10 @@ module tb_fusion;
     mode = MODE_NONE;
   endtask
 
+  // Slot start armed for the accepting cycle of the next window
+  bit          slot_with_window = 1'b0;
+  logic [31:0] slot_with_q;
+
   task automatic start_window(input logic [31:0] q, input logic [5:0] gd);
     int start_windows;
     int waited;
@@ -251,6 +255,21 @@ module tb_fusion;
     snap_ready <= 1'b1;
     snap_q     = q;
     snap_gd    = gd;
+
+    // Raise the slot start for exactly the estimator edge that takes the window
+    if (slot_with_window) begin
+      bit was_idle;
+      @(negedge clk);
+      while (!slow_edge) @(negedge clk);
+      was_idle   = idle;
+      slot_start = 1'b1;
+      slot_q     = slot_with_q;
+      @(negedge clk);
+      slot_start = 1'b0;
+      slot_with_window = 1'b0;
+      verdict($sformatf("slot start %0d in the accepting cycle", slot_with_q),
+              was_idle && !idle && dut.u_update.running);
+    end
     waited = 0;
     while (idle && waited < 1000) begin
       @(posedge clk);
@@ -277,14 +296,17 @@ module tb_fusion;
     mode = MODE_NONE;
   endtask
 
-  task automatic check_slot(input logic [31:0] q, input int set, input logic [2:0] state, output bit ok);
+  task automatic check_slot(input bit issue, input logic [31:0] q, input int set, input logic [2:0] state,
+                            output bit ok);
     int errors;
     errors = 0;
     @(negedge clk);
-    slot_start = 1'b1;
-    slot_q     = q;
-    wait_fusion_edge();
-    slot_start = 1'b0;
+    if (issue) begin
+      slot_start = 1'b1;
+      slot_q     = q;
+      wait_fusion_edge();
+      slot_start = 1'b0;
+    end
     repeat (4) wait_fusion_edge();
     if (coef_state[4:2] !== state) begin
       $display("  slot %0d: coefficient state %b, want %b", q, coef_state[4:2], state);
@@ -406,8 +428,20 @@ module tb_fusion;
           int set;
           logic [31:0] state;
           count = $fscanf(fd, " %h %d %h", q, set, state);
-          check_slot(q, set, state[2:0], ok);
+          check_slot(1'b1, q, set, state[2:0], ok);
           verdict($sformatf("slot start %0d uses set %0d", q, set), ok);
+        end
+        "Z": begin
+          count = $fscanf(fd, " %h", slot_with_q);
+          if (count != 1) $fatal(1, "bad slot line");
+          slot_with_window = 1'b1;
+        end
+        "U": begin
+          int set;
+          logic [31:0] state;
+          count = $fscanf(fd, " %d %h", set, state);
+          check_slot(1'b0, slot_with_q, set, state[2:0], ok);
+          verdict($sformatf("set %0d in use after slot start %0d", set, slot_with_q), ok);
         end
         "O": begin
           logic [31:0] want_offdiag;
