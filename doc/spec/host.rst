@@ -11,9 +11,13 @@ clients of the two SDRAM bridges, and trace packets read the trace buffer.
 Bridge pins
 -----------
 
-Every pin is registered in its PIO on ``usb_clk``. The data and byte-enable
-drivers are switched by fabric registers, one per pin, because the tristate
-register of the PIO is not packed by the place-and-route tool.
+Every pin is registered in its PIO on ``usb_clk``. A data pin holds its
+input, output and tristate registers, and a byte-enable pin its output and
+tristate registers. The registers of one pin share the port reset and have no
+clock enable, because the PIO has one of each. They are ECP5 cells with the
+global set/reset enabled, so the bus is released from configuration onwards,
+before ``usb_clk`` runs. The port keeps a second ``rd_n`` register in the fabric
+for its own logic.
 
 .. list-table::
    :header-rows: 1
@@ -253,16 +257,26 @@ if ``TRACE_CONFIG`` asks for it. It first stores the pre-trigger depth set in
 ``TRACE_PRE``, then looks for the trigger condition chosen in
 ``TRACE_CONFIG``, stores the rest of the ring from the trigger on and stops.
 
+The probe word and the trigger inputs come from deep logic in the core, so
+the unit registers them, and the trigger compare, before it uses them. Every
+entry and every trigger condition is therefore two core clocks older than the
+clock in which the unit stores it. An arm, a stop and trigger now take effect
+at once.
+
 When the unit has stopped, ``TRACE_COUNT`` gives the number of entries held
 and ``TRACE_TRIGGER_INDEX`` the entry at which the trigger was seen, counted
-from the oldest entry. ``TRACE_TIME`` holds the value of a free-running
-48-bit ``core_clk`` counter at the trigger. The counter is cleared by a core
-clock reset.
+from the oldest entry. ``TRACE_TIME`` holds the value that a free-running
+48-bit ``core_clk`` counter had in the clock in which the core presented the
+trigger entry. The counter is cleared by a core clock reset.
 
 The trace buffer is read on ``usb_clk`` through the second port of the block
-RAMs. The port reads only while the unit is stopped, which it learns through a
-two-flop synchronizer, so the buffer and the count do not change during the
-read. Arming the unit during a read ends that read with TRACE_BUSY.
+RAMs. The port reads only while the unit is stopped, so the buffer and the
+count do not change during the read. The stopped state is registered on
+``core_clk`` and reaches ``usb_clk`` through a two-flop synchronizer. While
+it is seen there, the entry count and the ring position of the oldest entry
+are copied into ``usb_clk`` registers, and the port acts on the stopped state
+one clock later, so it never uses a count older than the flag. Arming the
+unit during a read ends that read with TRACE_BUSY.
 
 Resets
 ------

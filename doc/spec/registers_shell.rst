@@ -215,7 +215,7 @@ Trace capture
      - ``TRACE_TIME``
      - RO
      - 0
-     - bits 31:0 of the time stamp of the trigger
+     - bits 31:0 of the time stamp of the trigger entry
    * - 0x202C
      - ``TRACE_TIME_HIGH``
      - RO
@@ -252,6 +252,11 @@ stop command ends the capture at once, and ``TRACE_COUNT`` then gives the
 entries held. The trigger entry is ``TRACE_PRE`` when the capture ran to its
 end. Trigger now (bit 2) is taken in state 2 whatever the condition, and an
 arm during a capture starts a new one.
+
+The conditions are judged on the probe word and the core signals of two core
+clocks earlier, which is also the word that the entry holds. The time stamp
+is the counter value of the clock in which the core presented the trigger
+entry.
 
 Root enable and abort
 ---------------------
@@ -290,3 +295,9 @@ Root enable and abort
 These registers are on ``core_clk`` so that they keep their values through a
 ``sys_clk`` reset, and you can read after such a reset whether the fused state
 was touched.
+
+The sequencer sees the core busy level and the core abort through a
+``core_clk`` register each and a two-flop synchronizer, so its copies
+(``SEQ_STATUS`` bits 11 and 12) follow ``ROOT_STATUS`` one core clock and two
+or three ``sys_clk`` clocks later. The register of the abort is set while
+``core_clk`` is in reset, because the abort is raised then.

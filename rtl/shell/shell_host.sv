@@ -130,7 +130,9 @@ module shell_host
     HOST_ECHO,
     HOST_ARG1,
     HOST_ARG2,
+    HOST_SUMS,
     HOST_LIMITS,
+    HOST_VERDICT,
     HOST_CHECK,
     HOST_DROP,
     HOST_REG_DATA,
@@ -166,12 +168,20 @@ module shell_host
   logic [35:0] trace_word;
   logic        trace_lost;
   logic        known_opcode;
-  logic        arguments_bad;
+  logic        fields_bad;
+  logic        register_past_end;
+  logic        memory_past_end;
+  logic        trace_past_depth;
+  logic        trace_past_count;
+  logic        trace_count_valid;
   logic        arguments_refused;
   logic        is_write;
   logic        op_reg_write;
   logic        op_reg_read;
   logic        op_mem_write;
+  logic        op_register;
+  logic        op_memory;
+  logic        op_trace;
   logic [17:0] reg_last;
   logic [24:0] mem_last;
   logic [16:0] trace_last;
@@ -182,29 +192,26 @@ module shell_host
   logic [31:0] mem_rd_data;
 
   assign opcode       = header[31:24];
-  assign known_opcode = opcode >= OP_REG_WRITE && opcode <= OP_TRACE_READ;
   assign is_write     = op_reg_write || op_mem_write;
 
-  // argument limits
-  assign reg_last   = {2'b00, argument1[15:0]} + {header[15:0], 2'b00};
-  assign mem_last   = {2'b00, argument1[22:0]} + {1'b0, argument2[23:0]};
-  assign trace_last = {3'b000, argument1[13:0]} + {1'b0, argument2[15:0]};
+  // Check the arguments in three registered steps: the sums of the last item with the reserved fields,
+  // then each limit compare on its own, then the verdict. The full image maps a sum and its compare, or a
+  // compare and the verdict, into one long LUT chain.
+  always_ff @(posedge usb_clk) begin
+    reg_last   <= {2'b00, argument1[15:0]} + {header[15:0], 2'b00};
+    mem_last   <= {2'b00, argument1[22:0]} + {1'b0, argument2[23:0]};
+    trace_last <= {3'b000, argument1[13:0]} + {1'b0, argument2[15:0]};
+    fields_bad <= (op_register && (argument1[31:16] != '0 || argument1[1:0] != '0 || header[15:0] == '0)) ||
+                  (op_memory && (header[15:0] != '0 || argument1[30:23] != '0 || argument2[31:24] != '0 ||
+                                 argument2[23:0] == '0)) ||
+                  (op_trace && (header[15:0] != '0 || argument1[31:14] != '0 || argument2[31:16] != '0 ||
+                                argument2[15:0] == '0));
 
-  always_comb begin
-    arguments_bad = 1'b0;
-    case (opcode)
-      OP_REG_WRITE, OP_REG_READ:
-        arguments_bad = argument1[31:16] != '0 || argument1[1:0] != '0 || header[15:0] == '0 ||
-                        reg_last > 18'h10000;
-      OP_MEM_WRITE, OP_MEM_READ:
-        arguments_bad = header[15:0] != '0 || argument1[30:23] != '0 || argument2[31:24] != '0 ||
-                        argument2[23:0] == '0 || mem_last > 25'h0800000;
-      OP_TRACE_READ:
-        arguments_bad = header[15:0] != '0 || argument1[31:14] != '0 || argument2[31:16] != '0 ||
-                        argument2[15:0] == '0 || trace_last > 17'(TRACE_DEPTH) ||
-                        (trace_stopped && trace_last > {2'b00, trace_count});
-      default: arguments_bad = 1'b0;
-    endcase
+    register_past_end <= reg_last > 18'h10000;
+    memory_past_end   <= mem_last > 25'h0800000;
+    trace_past_depth  <= trace_last > 17'(TRACE_DEPTH);
+    trace_past_count  <= trace_last > {2'b00, trace_count};
+    trace_count_valid <= trace_stopped;
   end
 
   // memory selected by the packet
@@ -306,6 +313,10 @@ module shell_host
       op_reg_write <= 1'b0;
       op_reg_read  <= 1'b0;
       op_mem_write <= 1'b0;
+      op_register  <= 1'b0;
+      op_memory    <= 1'b0;
+      op_trace     <= 1'b0;
+      known_opcode <= 1'b0;
       argument1    <= '0;
       argument2    <= '0;
       items_left   <= '0;
@@ -330,6 +341,10 @@ module shell_host
             op_reg_write <= rx_data[31:24] == OP_REG_WRITE;
             op_reg_read  <= rx_data[31:24] == OP_REG_READ;
             op_mem_write <= rx_data[31:24] == OP_MEM_WRITE;
+            op_register  <= rx_data[31:24] == OP_REG_WRITE || rx_data[31:24] == OP_REG_READ;
+            op_memory    <= rx_data[31:24] == OP_MEM_WRITE || rx_data[31:24] == OP_MEM_READ;
+            op_trace     <= rx_data[31:24] == OP_TRACE_READ;
+            known_opcode <= rx_data[31:24] >= OP_REG_WRITE && rx_data[31:24] <= OP_TRACE_READ;
             argument1    <= '0;
             argument2    <= '0;
             items_done   <= '0;
@@ -351,8 +366,8 @@ module shell_host
         HOST_ARG1:
           if (rx_valid) begin
             argument1  <= rx_data;
-            if (opcode == OP_REG_WRITE || opcode == OP_REG_READ)
-              host_state <= HOST_LIMITS;
+            if (op_register)
+              host_state <= HOST_SUMS;
             else
               host_state <= HOST_ARG2;
           end
@@ -360,12 +375,18 @@ module shell_host
         HOST_ARG2:
           if (rx_valid) begin
             argument2  <= rx_data;
-            host_state <= HOST_LIMITS;
+            host_state <= HOST_SUMS;
           end
 
-        // register the limit checks, they hold long adders
-        HOST_LIMITS: begin
-          arguments_refused <= arguments_bad;
+        // wait for the sums and the limit compares, then form the verdict
+        HOST_SUMS: host_state <= HOST_LIMITS;
+
+        HOST_LIMITS: host_state <= HOST_VERDICT;
+
+        HOST_VERDICT: begin
+          arguments_refused <= fields_bad || (op_register && register_past_end) ||
+                               (op_memory && memory_past_end) ||
+                               (op_trace && (trace_past_depth || (trace_count_valid && trace_past_count)));
           host_state        <= HOST_CHECK;
         end
 

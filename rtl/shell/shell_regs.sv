@@ -182,6 +182,8 @@ module shell_regs
   logic [31:0] local_rdata;
   logic [31:0] response_data;
   logic [EVENT_BITS-1:0] events;
+  logic        seq_read;
+  logic [3:0]  seq_index;
 
   assign access_block   = access_address[11:8];
 
@@ -207,25 +209,25 @@ module shell_regs
   assign reg_write = regs_state == REGS_ACCESS && access_write && reg_select != '0;
   assign reg_read  = regs_state == REGS_ACCESS && !access_write && reg_select != '0;
 
-  // sequencer register read mux
+  // sequencer register read mux, indexed by the word decoded when the request was taken
   always_comb begin
-    case (access_address[7:0])
-      8'h00: seq_rdata = SHELL_ID;
-      8'h08: seq_rdata = {19'd0, seq_figures.core_abort, seq_figures.core_busy, seq_figures.aligned_b,
+    case (seq_index)
+      4'h0: seq_rdata = SHELL_ID;
+      4'h2: seq_rdata = {19'd0, seq_figures.core_abort, seq_figures.core_busy, seq_figures.aligned_b,
                           seq_figures.aligned_a, seq_figures.pll_locked, 4'd0, seq_figures.state};
-      8'h0C: seq_rdata = 32'(events);
-      8'h10: seq_rdata = {25'd0, burst_slots};
-      8'h14: seq_rdata = {22'd0, capture_offset};
-      8'h18: seq_rdata = 32'(seq_figures.invalid_cause);
-      8'h1C: seq_rdata = {16'd0, seq_figures.burst_count};
-      8'h20: seq_rdata = seq_figures.stall_modulate;
-      8'h24: seq_rdata = seq_figures.stall_cancel;
-      8'h28: seq_rdata = {seq_figures.frame_errors_a, seq_figures.fifo_errors_a};
-      8'h2C: seq_rdata = {seq_figures.frame_errors_b, seq_figures.fifo_errors_b};
-      8'h30: seq_rdata = {seq_figures.capture_overflows, seq_figures.replay_underflows};
-      8'h34: seq_rdata = {22'd0, seq_figures.phase_b, 6'd0, seq_figures.phase_a};
-      8'h38: seq_rdata = {11'd0, seq_figures.samples_replayed};
-      8'h3C: seq_rdata = {11'd0, seq_figures.samples_captured};
+      4'h3: seq_rdata = 32'(events);
+      4'h4: seq_rdata = {25'd0, burst_slots};
+      4'h5: seq_rdata = {22'd0, capture_offset};
+      4'h6: seq_rdata = 32'(seq_figures.invalid_cause);
+      4'h7: seq_rdata = {16'd0, seq_figures.burst_count};
+      4'h8: seq_rdata = seq_figures.stall_modulate;
+      4'h9: seq_rdata = seq_figures.stall_cancel;
+      4'hA: seq_rdata = {seq_figures.frame_errors_a, seq_figures.fifo_errors_a};
+      4'hB: seq_rdata = {seq_figures.frame_errors_b, seq_figures.fifo_errors_b};
+      4'hC: seq_rdata = {seq_figures.capture_overflows, seq_figures.replay_underflows};
+      4'hD: seq_rdata = {22'd0, seq_figures.phase_b, 6'd0, seq_figures.phase_a};
+      4'hE: seq_rdata = {11'd0, seq_figures.samples_replayed};
+      4'hF: seq_rdata = {11'd0, seq_figures.samples_captured};
       default: seq_rdata = '0;
     endcase
   end
@@ -252,6 +254,8 @@ module shell_regs
       access_write   <= 1'b0;
       access_address <= '0;
       access_wdata   <= '0;
+      seq_read       <= 1'b0;
+      seq_index      <= '0;
       burst_slots    <= 7'd4;
       capture_offset <= '0;
       events         <= EVENT_BITS'(1) << EV_CONTENTS_LOST;
@@ -292,11 +296,13 @@ module shell_regs
             access_write   <= request_sys[44];
             access_address <= request_sys[43:32];
             access_wdata   <= request_sys[31:0];
+            seq_read       <= !request_sys[44] && request_sys[43:38] == '0 && request_sys[33:32] == '0;
+            seq_index      <= request_sys[37:34];
             regs_state     <= REGS_ACCESS;
           end
 
         REGS_ACCESS: begin
-          response_data <= (access_write || access_block != 4'h0) ? '0 : seq_rdata;
+          response_data <= seq_read ? seq_rdata : '0;
           if (!access_write && reg_select != '0)
             regs_state <= REGS_READ;
           else

@@ -196,12 +196,26 @@ module shell_root_ce (
 
   assign seq_done = done_arrived;
 
+  // Register busy and the abort in core_clk before they cross, because the core and the abort causes
+  // drive them from logic that can glitch. The abort is set in reset, as the lost crossing sets it then.
+  logic busy_q;
+  logic abort_q;
+
+  always_ff @(posedge core_clk)
+    if (!core_rst_n) begin
+      busy_q  <= 1'b0;
+      abort_q <= 1'b1;
+    end else begin
+      busy_q  <= busy;
+      abort_q <= core_abort;
+    end
+
   lib_sync_bit #(.RESET_VALUE(1'b0)) u_busy_sync (
-    .clk (sys_clk), .rst_n (sys_rst_n), .d (busy), .q (seq_core_busy)
+    .clk (sys_clk), .rst_n (sys_rst_n), .d (busy_q), .q (seq_core_busy)
   );
 
   lib_sync_bit #(.RESET_VALUE(1'b0)) u_abort_seen_sync (
-    .clk (sys_clk), .rst_n (sys_rst_n), .d (core_abort), .q (seq_abort_seen)
+    .clk (sys_clk), .rst_n (sys_rst_n), .d (abort_q), .q (seq_abort_seen)
   );
 
   // sticky abort events

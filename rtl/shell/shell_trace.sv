@@ -79,22 +79,39 @@ module shell_trace
       endcase
     end
 
-  // trigger condition
-  logic match;
-  logic condition;
+  // Register the probe bus and the trigger compare, because the probe comes from deep core logic. The
+  // unit therefore sees every core clock two clocks late, and the time stamp is taken back by as much.
+  localparam int PROBE_LATENCY = 2;
 
-  assign match = (probe & match_mask) == (match_value & match_mask);
+  logic [35:0] probe_q;
+  logic        root_ce_q;
+  logic [3:0]  events_q;
+  logic [35:0] entry;
+  logic        entry_enabled;
+  logic        match;
+  logic        condition;
 
-  always_comb begin
+  always_ff @(posedge core_clk) begin
+    probe_q   <= probe;
+    root_ce_q <= root_ce;
+    events_q  <= {event_stall, event_abort, event_done, event_command};
+  end
+
+  // compare and select the trigger
+  assign match = (probe_q & match_mask) == (match_value & match_mask);
+
+  always_ff @(posedge core_clk) begin
+    entry         <= probe_q;
+    entry_enabled <= root_ce_q;
     case (trigger_select)
-      3'd0: condition = 1'b1;
-      3'd1: condition = match;
-      3'd2: condition = !match;
-      3'd3: condition = event_command;
-      3'd4: condition = event_done;
-      3'd5: condition = event_abort;
-      3'd6: condition = event_stall;
-      default: condition = 1'b0;
+      3'd0: condition <= 1'b1;
+      3'd1: condition <= match;
+      3'd2: condition <= !match;
+      3'd3: condition <= events_q[0];
+      3'd4: condition <= events_q[1];
+      3'd5: condition <= events_q[2];
+      3'd6: condition <= events_q[3];
+      default: condition <= 1'b0;
     endcase
   end
 
@@ -114,7 +131,7 @@ module shell_trace
   logic [13:0]  trigger_index;
   logic [13:0]  write_next;
 
-  assign store      = state != TRACE_STOPPED && (root_ce || !enabled_only);
+  assign store      = state != TRACE_STOPPED && (entry_enabled || !enabled_only);
   assign write_next = write_address == 14'(DEPTH - 1) ? '0 : write_address + 1'b1;
 
   always_ff @(posedge core_clk)
@@ -161,7 +178,7 @@ module shell_trace
           TRACE_WAITING:
             if (store && (condition || host_trigger || trigger_now)) begin
               trigger_address <= write_address;
-              trigger_time    <= time_now;
+              trigger_time    <= time_now - 48'(PROBE_LATENCY);
               triggered       <= 1'b1;
               post_left       <= 15'(DEPTH) - {1'b0, pre_depth} - 1'b1;
               if (pre_depth == 14'(DEPTH - 1))
@@ -223,14 +240,39 @@ module shell_trace
 
   assign write_enable = store && !arm && !stop;
 
-  // The usb_clk side reads the count and the oldest position only while the stopped flag, seen through
-  // its synchronizer, is high. Both are held while the unit is stopped, so they are stable then.
+  // The usb_clk side takes the count and the oldest position into its own registers while the stopped
+  // flag, seen through its synchronizer, is high. Both are held while the unit is stopped, so they are
+  // stable then, and the flag is passed on one clock later so that it never leads the registers.
+  logic        stopped;
+  logic        stopped_seen;
+  logic [13:0] oldest_held;
+
+  always_ff @(posedge core_clk)
+    if (!core_rst_n)
+      stopped <= 1'b0;
+    else
+      stopped <= state == TRACE_STOPPED && !arm;
+
   lib_sync_bit #(.RESET_VALUE(1'b0)) u_stopped_sync (
-    .clk (usb_clk), .rst_n (usb_rst_n), .d (state == TRACE_STOPPED && core_rst_n), .q (usb_stopped)
+    .clk (usb_clk), .rst_n (usb_rst_n), .d (stopped), .q (stopped_seen)
   );
 
-  assign usb_count    = count;
-  assign read_sum     = {1'b0, usb_rd_index} + {1'b0, oldest};
+  always_ff @(posedge usb_clk)
+    if (!usb_rst_n)
+      usb_stopped <= 1'b0;
+    else
+      usb_stopped <= stopped_seen;
+
+  always_ff @(posedge usb_clk)
+    if (!usb_rst_n) begin
+      usb_count   <= '0;
+      oldest_held <= '0;
+    end else if (stopped_seen) begin
+      usb_count   <= count;
+      oldest_held <= oldest;
+    end
+
+  assign read_sum     = {1'b0, usb_rd_index} + {1'b0, oldest_held};
   assign read_address = read_sum >= 15'(DEPTH) ? 14'(read_sum - 15'(DEPTH)) : read_sum[13:0];
 
   // Hold each block's output in a fabric register before the bank multiplexer, because the block RAM
@@ -242,7 +284,7 @@ module shell_trace
 
     always_ff @(posedge core_clk)
       if (write_enable && write_address[13:9] == 5'(bank))
-        storage[write_address[8:0]] <= probe;
+        storage[write_address[8:0]] <= entry;
 
     always_ff @(posedge usb_clk)
       if (read_enable_q)

@@ -426,7 +426,7 @@ module tb_host;
   int contention = 0;
 
   always @(posedge usb_clk)
-    if (u_fifo.drive_q[0] && !usb_oe_n)
+    if (!u_fifo.g_data_pin[0].data_release && !usb_oe_n)
       contention++;
 
   // register helpers

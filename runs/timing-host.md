@@ -1,0 +1,170 @@
+# Host port, trace and root enable timing
+
+The first full place and route of the image missed `usb_clk` on all four seeds
+(72.1 to 76.9 MHz against 100 MHz) on the argument checks of the host packet
+engine, and `core_clk` on seed 3 on a path from core logic through the probe
+bus into the trace trigger. The crossing check of that run failed on three
+synchronizers whose input came from logic. This record covers the fixes in
+the packet engine, the trace unit, the root enable unit and the shell
+register block, and the out-of-context runs that judged them.
+
+## Causes
+
+The packet engine formed the last item of a packet (a 25-bit add of address
+and length) and compared it with the limit and with the trace count in the
+same clock. In the full netlist the add and the compare came out as one carry
+chain followed by 14 LUTs in series.
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_host.argument2_TRELLIS_FF_Q_23.Q
+Info:      setup  0.00  13.01 Source u_host.arguments_refused_TRELLIS_FF_Q.DI
+Info: 4.20 ns logic, 8.80 ns routing
+```
+
+The trace unit compared the probe bus with the match value and selected the
+trigger condition without a register, so the core's probe logic, the compare
+and the capture control formed one path.
+
+```
+Info:    routing  1.78  20.89 Net core_probe[34] (84,81) -> (87,63)
+Info:      setup  0.00  24.94 Source u_trace.post_left_TRELLIS_FF_Q_14.CE
+Info: 4.00 ns logic, 20.94 ns routing
+```
+
+The core drives `busy` from logic, the abort is an OR of several causes, and
+the trace unit decoded its stopped state in front of its synchronizer. Each
+fed a `lib_sync_bit` directly.
+
+## Fixes
+
+- The packet engine checks its arguments in three registered steps. The sums
+  of the last register, memory word and trace entry are registered together
+  with the reserved-field checks, each limit compare is registered on its own
+  one clock later, and the verdict follows. The opcode classes and the
+  known-opcode test are decoded into flags when the header is taken. A packet
+  takes two `usb_clk` clocks more before its first item.
+- The trace unit registers the probe word, the root enable and the four
+  trigger events, then registers the compare result and the selected
+  condition with the matching entry. Every entry is two core clocks older than
+  the clock that stores it, and the time stamp is corrected by two clocks so
+  that it still names the clock in which the core presented the entry.
+- The stopped state of the trace unit is a `core_clk` register. On `usb_clk`
+  the entry count and the oldest ring position are copied into registers while
+  the synchronized flag is high, and the flag is passed on one clock later. The
+  host's trace limit compare therefore starts at `usb_clk` registers.
+- The root enable unit registers `busy` and the abort on `core_clk` before
+  their synchronizers. The abort register is set during a core reset, as the
+  unregistered abort was.
+- The shell register block decodes the sequencer word index and a read flag
+  when it takes a request, so its read multiplexer is indexed by four register
+  bits instead of the eight-bit offset. This was not a failure in the image,
+  but the block missed 164 MHz on two of four seeds in the new harness.
+
+## Out-of-context runs
+
+`make host-ooc` now places every unit except the bridge port in a generated
+harness that puts a register on every input and output, so no path is left
+untimed or folded to a constant. Each unit runs on the committed seed (no
+`--seed` option) and on seeds 1 to 3, three at a time. A unit passes when the
+committed seed and one other meet every clock. The crossing check runs on the
+routed netlist of the committed seed.
+
+Achieved frequency in MHz, committed seed and seeds 1, 2 and 3. The targets
+are 133 MHz for `usb_clk`, 65 MHz for `core_clk` and 164 MHz for `sys_clk`.
+
+| Unit | Clock | Before | After |
+|---|---|---|---|
+| `shell_host` | `usb_clk` | 130.98, 136.33, 135.48, 131.16 | 159.06, 166.75, 157.95, 158.76 |
+| `shell_host` | `core_clk` | 153.56, 177.43, 140.23, 145.29 | 176.43, 179.18, 177.71, 171.82 |
+| `shell_trace` | `core_clk` | 104.59, 119.26, 110.69, 113.08 | 104.23, 103.38, 106.09, 112.11 |
+| `shell_trace` | `usb_clk` | 154.34, 153.80, 154.77, 152.65 | 146.50, 150.69, 152.49, 155.30 |
+| `shell_root_ce` | `core_clk` | 175.53, 207.08, 195.08, 203.62 | 203.79, 193.42, 216.97, 201.25 |
+| `shell_root_ce` | `sys_clk` | 285.88, 318.37, 294.72, 388.50 | 306.56, 302.48, 262.26, 282.33 |
+| `shell_regs` | `sys_clk` | 165.37, 158.96, 149.25, 167.34 | 176.37, 176.96, 171.76, 169.61 |
+| `shell_regs` | `core_clk` | 265.82, 276.01, 282.09, 301.02 | 250.19, 278.94, 279.10, 277.70 |
+
+```
+before  ERROR: Max frequency for clock  'usb_clk': 130.98 MHz (FAIL at 133.01 MHz)
+after   Info: Max frequency for clock  'usb_clk': 159.06 MHz (PASS at 133.01 MHz)
+```
+
+The worst `usb_clk` path of the packet engine is now the memory stream
+handshake, from the memory select through the ready and valid multiplexers
+into the item counter enables (6.29 ns). The worst `core_clk` path of the
+trace unit is the arm decode into the write addresses of the 24 block RAMs
+(9.59 ns), and its worst `usb_clk` path is the 24-way read multiplexer
+(6.83 ns). The probe ends at the unit's first register.
+
+The harness registers every input, so it cannot show the probe path of the
+image. To judge that part, the image was synthesized with `flow/synth.sh` on
+one tree before and after the change, and the LUT levels in front of each
+endpoint were counted in the netlist, back to the nearest register, through
+the core where a path starts there.
+
+| Endpoint | Before | After |
+|---|---|---|
+| `u_host.arguments_refused` | 8 (16 in the first full route) | 3 |
+| worst other `u_host` register on `usb_clk` | 9 (`host_state`) | 7 (`fields_bad`) |
+| worst `u_trace` control register | 14 (`post_left` enable, from the probe) | 8 (`post_left` enable, from the APB decode) |
+| `u_trace.probe_q`, first trace register | | 10, all in the core |
+| `u_regs.response_data` | 9 | 8 |
+
+A two-step form of the argument checks (sums, then compares and verdict
+together) was tried first. It reached 162 to 174 MHz out of context, but
+the synthesized image still had 8 LUT levels in front of
+`arguments_refused`, because the compare with the trace count and the
+verdict were mapped into one chain. The verdict therefore has its own clock.
+
+## Crossings
+
+`flow/check_cdc.py` on the committed seed before the change:
+
+```
+FAIL u_unit.u_abort_seen_sync.level_sync_meta: data pin DI is driven by TRELLIS_COMB core_abort_d_LUT4_Z, not by a flop ...
+35 passed, 1 failed
+FAIL u_unit.u_stopped_sync.level_sync_meta: data pin DI is driven by TRELLIS_COMB u_unit.u_stopped_sync.d_LUT4_Z, not by a flop ...
+8 passed, 1 failed
+```
+
+After the change it reported 26, 11, 38 and 26 checks passed and none failed
+for the packet engine, the trace unit, the root enable unit and the register
+block. The harness drives `busy` from a register, so the busy synchronizer
+could fail only in the image.
+
+## Checks
+
+`make host-test` passes 75 of 75 checks and `make host-lint` is clean. Three
+faults planted in copies of the new RTL were caught, each by one check:
+
+| Fault | Failed check |
+|---|---|
+| time stamp corrected by one clock instead of two | trigger time stamp matches the trigger entry |
+| memory limit compare held at zero | memory read past the end refused |
+| trace stopped flag held high | trace read while armed is refused |
+
+A value of 0 instead of 1 for the abort register during a core reset passed
+all 75 checks. The sequencer acts on the lost crossing first in that case, and
+no register can be read while `core_clk` is in reset, so the value is not
+visible.
+
+`tb/host/ooc_check.py` failed on the runs before the change (`4 passed, 2
+failed`), and `tb/host/ooc_harness.py` stops with a problem line on a unit
+with an inout port or without a clock table.
+
+## Not met or not checked
+
+- `shell_sequencer` misses 164 MHz in the new harness on the committed seed
+  (162.52 MHz) and on seeds 1 and 3 (160.95, 161.19). Its worst paths start at
+  the registered `cmd_abort` and `core_done` inputs and at the header index,
+  which the previous bare run left untimed. So `make host-ooc` ends with
+  `5 passed, 1 failed`.
+- The bridge port is timed bare, as before, and its figures are not part of
+  this change.
+- The image was not placed and routed with these changes, and hold was not
+  analysed apart from the hold lines of the nextpnr logs, of which there were
+  none.
+- The host reads the trace count and position through the synchronized
+  stopped flag. In the three or four `usb_clk` clocks between an arm and the
+  fall of the flag on `usb_clk`, a read can still use the old count and
+  return entries of the new capture. Its status is TRACE_BUSY unless the read
+  ends inside that window.
