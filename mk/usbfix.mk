@@ -42,3 +42,15 @@ $(addprefix usb-planted-,$(USB_PLANTED)): usb-planted-%:
 	  (echo "FAIL  planted fault $* was not caught"; false)
 
 test: usb-proof usb-pack-check
+
+# LUT levels from the nearest register inside the port, judged on the synthesized pack harness
+USB_DEPTH_LIMIT := 4
+
+.PHONY: usb-depth
+usb-depth:
+	rm -rf $(BUILD)/usbfix/depth
+	mkdir -p $(BUILD)/usbfix/depth
+	TMPDIR=/tmp yosys -q -l $(BUILD)/usbfix/depth/yosys.log -p "read_verilog -lib +/ecp5/cells_sim.v; \
+	  read_slang --top usb_pack_harness rtl/lib/lib_reset_sync.sv $(USB_RTL) tb/host/usb_pack_harness.sv; \
+	  synth_ecp5 -nowidelut -top usb_pack_harness -json $(BUILD)/usbfix/depth/harness.json"
+	tb/host/usb_depth.py $(BUILD)/usbfix/depth/harness.json --limit $(USB_DEPTH_LIMIT) --prefix u_usb.

@@ -94,44 +94,76 @@ module shell_usb_fifo #(
 
   // receive buffer
   localparam int RX_BITS = 4;
+  localparam int RX_ROOM_LEVEL = 2**RX_BITS - 4;
 
   logic [31:0]      rx_store [2**RX_BITS];
   logic [RX_BITS:0] rx_wr_ptr;
   logic [RX_BITS:0] rx_rd_ptr;
   logic [RX_BITS:0] rx_level;
+  logic [RX_BITS:0] rx_level_next;
+  logic             rx_room_next;
   logic             rd_n_delayed;
   logic             rx_word;
+  logic             rx_pop;
   logic             rx_room;
-
-  // Keep four entries free, because up to three words are on their way when rd_n is driven.
-  assign rx_room  = rx_level <= (RX_BITS + 1)'(2**RX_BITS - 4);
+  logic             rx_crowded;
 
   // take a word when the bridge offered it and the strobe was low at that edge
-  assign rx_word  = !rxf_n_q && !rd_n_delayed;
+  assign rx_word = !rxf_n_q && !rd_n_delayed;
+  assign rx_pop  = rx_valid && rx_ready;
 
   always_ff @(posedge usb_clk)
     if (rx_word)
       rx_store[rx_wr_ptr[RX_BITS-1:0]] <= data_in_q;
 
-  // Count the level in its own register, which always equals rx_wr_ptr - rx_rd_ptr, so that the room
-  // check feeding oe_n and rd_n needs no subtractor.
+  // Keep the level, rx_valid and the room flag in registers, so that the strobe and direction decisions
+  // start at flip-flops. The level always equals rx_wr_ptr - rx_rd_ptr. Each flag picks its next value
+  // from decodes of the present level, one per step, to keep the adder out of its path. The room flag
+  // keeps four entries free, because up to three words are on their way when rd_n is driven.
+  logic rx_up;
+  logic rx_down;
+  logic rx_valid_next;
+
+  assign rx_up   = rx_word && !rx_pop;
+  assign rx_down = rx_pop && !rx_word;
+
+  always_comb
+    if (rx_up) begin
+      rx_level_next = rx_level + 1'b1;
+      rx_valid_next = rx_level != '1;
+      rx_room_next  = rx_level < (RX_BITS + 1)'(RX_ROOM_LEVEL) || rx_level == '1;
+    end else if (rx_down) begin
+      rx_level_next = rx_level - 1'b1;
+      rx_valid_next = rx_level != (RX_BITS + 1)'(1);
+      rx_room_next  = rx_level <= (RX_BITS + 1)'(RX_ROOM_LEVEL + 1) && rx_level != '0;
+    end else begin
+      rx_level_next = rx_level;
+      rx_valid_next = rx_valid;
+      rx_room_next  = rx_room;
+    end
+
   always_ff @(posedge usb_clk)
     if (!usb_rst_n) begin
       rx_wr_ptr    <= '0;
       rx_rd_ptr    <= '0;
       rx_level     <= '0;
+      rx_valid     <= 1'b0;
+      rx_crowded   <= 1'b0;
       rd_n_delayed <= 1'b1;
     end else begin
       rd_n_delayed <= rd_n_q;
       if (rx_word)
         rx_wr_ptr <= rx_wr_ptr + 1'b1;
-      if (rx_valid && rx_ready)
+      if (rx_pop)
         rx_rd_ptr <= rx_rd_ptr + 1'b1;
-      rx_level <= rx_level + (RX_BITS + 1)'(rx_word) - (RX_BITS + 1)'(rx_valid && rx_ready);
+      rx_level <= rx_level_next;
+      rx_valid <= rx_valid_next;
+      rx_crowded <= !rx_room_next;
     end
 
-  assign rx_valid = rx_level != '0;
-  assign rx_data  = rx_store[rx_rd_ptr[RX_BITS-1:0]];
+  // Store the room flag inverted, so that every flag clears at reset.
+  assign rx_room = !rx_crowded;
+  assign rx_data = rx_store[rx_rd_ptr[RX_BITS-1:0]];
 
   // transmit buffer with replay of refused words
   localparam int TX_BITS = 4;
@@ -140,39 +172,91 @@ module shell_usb_fifo #(
   logic [TX_BITS:0] tx_wr_ptr;
   logic [TX_BITS:0] tx_send_ptr;
   logic [TX_BITS:0] tx_commit_ptr;
+  logic [TX_BITS:0] tx_level;
+  logic [TX_BITS:0] tx_level_next;
+  logic [TX_BITS:0] tx_unsent;
+  logic [TX_BITS:0] tx_unsent_next;
+  logic             tx_pending;
+  logic             tx_full;
   logic             offer_q;
   logic             offer_judged;
+  logic             offer_open;
+  logic             tx_push;
   logic             tx_accepted;
   logic             tx_refused;
-  logic             tx_pending;
   logic             tx_offer;
-  logic             write_leave;
 
-  assign tx_ready    = (tx_wr_ptr - tx_commit_ptr) != (TX_BITS + 1)'(2**TX_BITS);
-  assign tx_pending  = tx_send_ptr != tx_wr_ptr;
+  assign tx_ready    = !tx_full;
+  assign tx_push     = tx_valid && tx_ready;
   assign tx_accepted = offer_judged && !txe_n_q;
   assign tx_refused  = offer_judged && txe_n_q;
 
-  // offer a word only while the bridge had room at the last edge
-  assign tx_offer    = bus_state == BUS_WRITE && tx_pending && !txe_n_q && !write_leave;
-
   always_ff @(posedge usb_clk)
-    if (tx_valid && tx_ready)
+    if (tx_push)
       tx_store[tx_wr_ptr[TX_BITS-1:0]] <= tx_data;
+
+  // Count the stored words (tx_wr_ptr - tx_commit_ptr) and the words not yet offered
+  // (tx_wr_ptr - tx_send_ptr) in their own registers, so that tx_ready and the pending flag come
+  // from flip-flops and the offer needs no pointer compare. A refusal rewinds the send pointer to the
+  // commit pointer, so the unsent count restarts from the stored count.
+  // pick the next flags from decodes of the present counts
+  localparam logic [TX_BITS:0] TX_FULL = (TX_BITS + 1)'(2**TX_BITS);
+
+  logic tx_ready_next;
+  logic tx_pending_next;
+
+  always_comb
+    if (tx_push && !tx_accepted) begin
+      tx_level_next = tx_level + 1'b1;
+      tx_ready_next = tx_level != TX_FULL - 1'b1;
+    end else if (tx_accepted && !tx_push) begin
+      tx_level_next = tx_level - 1'b1;
+      tx_ready_next = tx_level != TX_FULL + 1'b1;
+    end else begin
+      tx_level_next = tx_level;
+      tx_ready_next = tx_ready;
+    end
+
+  always_comb
+    if (tx_refused && tx_push) begin
+      tx_unsent_next  = tx_level + 1'b1;
+      tx_pending_next = tx_level != '1;
+    end else if (tx_refused) begin
+      tx_unsent_next  = tx_level;
+      tx_pending_next = tx_level != '0;
+    end else if (tx_push && !tx_offer) begin
+      tx_unsent_next  = tx_unsent + 1'b1;
+      tx_pending_next = tx_unsent != '1;
+    end else if (tx_offer && !tx_push) begin
+      tx_unsent_next  = tx_unsent - 1'b1;
+      tx_pending_next = tx_unsent != (TX_BITS + 1)'(1);
+    end else begin
+      tx_unsent_next  = tx_unsent;
+      tx_pending_next = tx_pending;
+    end
 
   always_ff @(posedge usb_clk)
     if (!usb_rst_n) begin
       tx_wr_ptr     <= '0;
       tx_send_ptr   <= '0;
       tx_commit_ptr <= '0;
+      tx_level      <= '0;
+      tx_unsent     <= '0;
+      tx_full       <= 1'b0;
+      tx_pending    <= 1'b0;
       offer_q       <= 1'b0;
       offer_judged  <= 1'b0;
     end else begin
-      if (tx_valid && tx_ready)
+      if (tx_push)
         tx_wr_ptr <= tx_wr_ptr + 1'b1;
 
       if (tx_accepted)
         tx_commit_ptr <= tx_commit_ptr + 1'b1;
+
+      tx_level   <= tx_level_next;
+      tx_unsent  <= tx_unsent_next;
+      tx_full    <= !tx_ready_next;
+      tx_pending <= tx_pending_next;
 
       // Rewind to the refused word and forget the word now on the pins. The bridge refuses that one
       // too, because txe_n stays high for at least two edges.
@@ -193,12 +277,19 @@ module shell_usb_fifo #(
   logic tx_waiting;
   logic tx_in_flight;
   logic stretch_full;
+  logic room_and_full;
+  logic write_leave;
 
   assign rx_waiting   = !rxf_n_q && rx_room;
   assign tx_waiting   = tx_pending && !txe_n_q;
   assign tx_in_flight = offer_q || offer_judged;
-  assign stretch_full = stretch_count >= 8'(STRETCH_WORDS);
   assign write_leave  = !tx_pending || (rx_waiting && (txe_n_q || stretch_full));
+
+  // Offer a word only while the bridge had room at the last edge. offer_open is bus_state == BUS_WRITE
+  // with a word pending, and room_and_full is rx_room with stretch_full, both kept one edge ahead, so
+  // the offer is one LUT from flip-flops. It equals the write state with a word pending and no
+  // reason to leave.
+  assign tx_offer = offer_open && !txe_n_q && !(!rxf_n_q && room_and_full);
 
   // decide next state and strobes
   bus_state_t bus_state_next;
@@ -267,32 +358,47 @@ module shell_usb_fifo #(
   assign data_out_next = tx_store[tx_send_ptr[TX_BITS-1:0]];
 
   // count stretch and settle clocks
+  logic [7:0] stretch_count_next;
+  logic       stretch_full_next;
+
+  logic       stretch_step;
+
+  assign stretch_step = (bus_state == BUS_READ && read_stay && !rd_n_q) || tx_offer;
+
+  always_comb
+    if (bus_state == BUS_IDLE || bus_state == BUS_READ_END) begin
+      stretch_count_next = '0;
+      stretch_full_next  = 1'b0;
+    end else if (stretch_step) begin
+      stretch_count_next = stretch_count + 1'b1;
+      stretch_full_next  = stretch_count >= 8'(STRETCH_WORDS - 1) && stretch_count != '1;
+    end else begin
+      stretch_count_next = stretch_count;
+      stretch_full_next  = stretch_full;
+    end
+
   always_ff @(posedge usb_clk)
     if (!usb_rst_n) begin
       bus_state     <= BUS_IDLE;
       stretch_count <= '0;
+      stretch_full  <= 1'b0;
       settle_count  <= '0;
+      offer_open    <= 1'b0;
+      room_and_full <= 1'b0;
     end else begin
-      bus_state <= bus_state_next;
+      bus_state     <= bus_state_next;
+      stretch_count <= stretch_count_next;
+      stretch_full  <= stretch_full_next;
+      offer_open    <= bus_state_next == BUS_WRITE && tx_pending_next;
+      room_and_full <= rx_room_next && stretch_full_next;
 
       case (bus_state)
-        BUS_IDLE:
-          stretch_count <= '0;
-
         BUS_READ:
-          if (read_stay)
-            stretch_count <= stretch_count + 8'(!rd_n_q);
-          else
+          if (!read_stay)
             settle_count <= '0;
 
-        BUS_READ_END: begin
-          stretch_count <= '0;
-          settle_count  <= settle_count + 1'b1;
-        end
-
-        BUS_WRITE:
-          if (tx_offer)
-            stretch_count <= stretch_count + 1'b1;
+        BUS_READ_END:
+          settle_count <= settle_count + 1'b1;
 
         default: ;
       endcase

@@ -46,12 +46,22 @@ prove oe_n comb holds \
 # receive level against the pointers
 prove rx_level induction holds 'rx_level == rx_wr_ptr - rx_rd_ptr'
 
+# registered flags against the counts and pointers they stand for (the sed replacement needs \& for &)
+flags='tx_pending == (tx_send_ptr != tx_wr_ptr) \&\& tx_level == tx_wr_ptr - tx_commit_ptr
+  \&\& tx_unsent == tx_wr_ptr - tx_send_ptr \&\& tx_ready == (tx_wr_ptr - tx_commit_ptr != 5'"'"'d16)
+  \&\& rx_level == rx_wr_ptr - rx_rd_ptr \&\& rx_valid == (rx_level != 5'"'"'d0)
+  \&\& stretch_full == (stretch_count >= 8'"'"'(STRETCH_WORDS))
+  \&\& offer_open == (bus_state == BUS_WRITE \&\& tx_pending) \&\& room_and_full == (rx_room \&\& stretch_full)'
+prove flags induction holds "$(echo "$flags" | tr '\n' ' ') \&\& rx_room == (rx_level <= 5'd12)"
+
 # wrong forms that the proofs must refute
 prove release-wrong comb fails \
   'release_next == !(bus_state_next == BUS_WRITE_ON || bus_state_next == BUS_WRITE || bus_state_next == BUS_WRITE_END)'
 prove oe_n-wrong comb fails \
   'oe_n_next == !(bus_state_next == BUS_READ_OE || bus_state_next == BUS_READ || bus_state_next == BUS_READ_END)'
 prove rx_level-wrong induction fails 'rx_level == rx_wr_ptr - rx_rd_ptr + 1'"'"'b1'
+
+prove flags-wrong induction fails "$(echo "$flags" | tr '\n' ' ') \&\& rx_room == (rx_level <= 5'd13)"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
