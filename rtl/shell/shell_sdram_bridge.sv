@@ -220,12 +220,13 @@ module shell_sdram_bridge #(
   logic                 port_fifo_empty;
   logic [STREAM_BITS:0] port_fifo_rd_level;
   logic                 port_prefetch_pop;
+  logic                 port_release;
+  logic                 port_wr_blocked;
 
   assign port_fifo_rst_n   = sys_rst_n && !port_flush;
-  assign port_fifo_wr_en   = port_is_write ? port_wr_push : rd_to_port;
+  assign port_fifo_wr_en   = port_is_write ? port_wr_push && !port_wr_blocked : rd_to_port;
   assign port_fifo_wr_data = port_is_write ? port_wr_data : rd_data;
   assign port_fifo_rd_en   = port_is_write ? take_port : port_prefetch_pop;
-  assign port_wr_full      = !port_is_write || !port_active || port_fifo_full;
 
   // The stream FIFOs read on sys_clk deliver a word on the clock after its pop, from the output
   // register of their block RAM. A read stream passes a show-ahead stage on its way to the sequencer.
@@ -710,15 +711,31 @@ module shell_sdram_bridge #(
             (port_pushed == port_total || port_pushed >= 24'(PREFETCH_WORDS)))
           port_primed <= 1'b1;
 
-        // Release the memory once every word is fetched or written. A read stream's last words
-        // stay in the FIFO for the sequencer.
-        if (port_active && port_remaining_zero && port_reserved == '0 && !accept_port &&
-            !take_port && !rd_to_port)
+        if (port_release)
           port_active <= 1'b0;
       end
     end
 
-  assign port_ready = memory_ready && (port_is_write ? !port_active && !port_start : port_primed);
+  // Release the memory once every word is fetched or written. A read stream's last words stay in
+  // the FIFO for the sequencer.
+  assign port_release = port_active && port_remaining_zero && port_reserved == '0 && !accept_port &&
+                        !take_port && !rd_to_port;
+
+  // Drive the port status from registers, a clock behind the stream state. The sequencer pushes
+  // from a register as well, so full is raised two words early and a push seen as not full always
+  // fits. The FIFO's own full flag is left out of the register, because it reopens after a flush
+  // exactly on the fourth clock after port_start, the first clock in which a push may come.
+  always_ff @(posedge sys_clk)
+    if (!sys_rst_n) begin
+      port_ready      <= 1'b0;
+      port_wr_blocked <= 1'b1;
+    end else begin
+      port_ready      <= memory_ready && (port_is_write ? !port_active && !port_start : port_primed);
+      port_wr_blocked <= port_start || port_stop || port_flush || !port_is_write || !port_active ||
+                         port_release || port_fifo_wr_level >= (STREAM_BITS + 1)'(STREAM_DEPTH - 2);
+    end
+
+  assign port_wr_full = port_wr_blocked || port_fifo_full;
 
   // core streams
   always_ff @(posedge sys_clk)
@@ -803,9 +820,15 @@ module shell_sdram_bridge #(
       end
     end
 
-  assign core_ready = memory_ready && !core_draining && !core_pending && !core_start &&
-                      (!core_read_active || core_read_pushed == core_read_total ||
-                       core_read_pushed >= 24'(PREFETCH_WORDS));
+  // Register the core status at the boundary, so that the prefetch compare ends at a flip-flop
+  // here and not in the sequencer's state decode.
+  always_ff @(posedge sys_clk)
+    if (!sys_rst_n)
+      core_ready <= 1'b0;
+    else
+      core_ready <= memory_ready && !core_draining && !core_pending && !core_start &&
+                    (!core_read_active || core_read_pushed == core_read_total ||
+                     core_read_pushed >= 24'(PREFETCH_WORDS));
 
   // Host transfers, one at a time in arrival order. A request waits while a port stream runs.
   assign request_take = request_valid && !host_active && host_up_sys && !port_active && !port_start;

@@ -185,8 +185,9 @@ module shell_sequencer
   logic        pop_due;
   logic        underflow;
 
-  assign pop_due           = replay_on && (strobe_phase[0] || strobe_phase[1]);
-  assign mem_a_port_rd_pop = pop_due && mem_a_port_rd_valid;
+  // The pop leaves a register and is a request: the bridge ignores it while no word is valid. It is
+  // set wherever replay_on is, for the strobe phases 0 and 1 of the clock that follows.
+  assign mem_a_port_rd_pop = pop_due;
   assign underflow         = pop_due && !mem_a_port_rd_valid;
 
   // Compare the replay count a clock early. It only moves in strobe phase 1, so the compare made in
@@ -308,19 +309,32 @@ module shell_sequencer
   logic [3:0]  header_index;
   logic [31:0] header_word;
   logic        header_push;
-  logic        header_stream;
+
+  // Push into the bridge from registers, a clock after the word leaves its queue. The bridge raises
+  // full early enough for the word in flight.
+  logic        push_now;
+  logic [31:0] push_data;
 
   always_comb begin
-    mem_b_port_wr_push = 1'b0;
-    mem_b_port_wr_data = '0;
+    push_now  = 1'b0;
+    push_data = '0;
     if (header_push) begin
-      mem_b_port_wr_push = !mem_b_port_wr_full;
-      mem_b_port_wr_data = header_word;
+      push_now  = !mem_b_port_wr_full;
+      push_data = header_word;
     end else if (take_a || take_b) begin
-      mem_b_port_wr_push = !mem_b_port_wr_full;
-      mem_b_port_wr_data = take_a ? queue_a[get_a[1:0]] : queue_b[get_b[1:0]];
+      push_now  = !mem_b_port_wr_full;
+      push_data = take_a ? queue_a[get_a[1:0]] : queue_b[get_b[1:0]];
     end
   end
+
+  always_ff @(posedge sys_clk)
+    if (!sys_rst_n) begin
+      mem_b_port_wr_push <= 1'b0;
+      mem_b_port_wr_data <= '0;
+    end else begin
+      mem_b_port_wr_push <= push_now;
+      mem_b_port_wr_data <= push_data;
+    end
 
   // four-entry ring of each port
   logic [2:0] level_next_a;
@@ -470,16 +484,21 @@ module shell_sequencer
   assign mem_a_port_address       = SAMPLES_BASE;
   assign mem_a_port_length        = sample_words;
   assign mem_b_port_write         = 1'b1;
-  assign mem_b_port_address       = header_stream ? HEADER_BASE : CAPTURE_BASE;
-  assign mem_b_port_length        = header_stream ? 24'(HEADER_WORDS) : sample_words;
   assign mem_a_core_read_address  = TONES_BASE;
   assign mem_a_core_read_length   = tone_words;
   assign mem_a_core_write_address = SAMPLES_BASE;
   assign mem_b_core_read_address  = CAPTURE_BASE;
-  assign mem_b_core_read_length   = state_hot[SEQ_CANCEL] ? sample_words : '0;
   assign mem_b_core_write_address = RESULT_BASE;
   assign mem_a_core_write_enable  = state_hot[SEQ_MODULATE];
   assign mem_b_core_write_enable  = state_hot[SEQ_CANCEL];
+
+  // Register the stream settings from the state every clock. A start leaves its register in the
+  // same clock, so it meets the settings of the state that issued it.
+  always_ff @(posedge sys_clk) begin
+    mem_b_port_address     <= state_hot[SEQ_HEADER] ? HEADER_BASE : CAPTURE_BASE;
+    mem_b_port_length      <= state_hot[SEQ_HEADER] ? 24'(HEADER_WORDS) : sample_words;
+    mem_b_core_read_length <= state_hot[SEQ_CANCEL] ? sample_words : '0;
+  end
 
   assign core_cmd_step  = state_hot[SEQ_CANCEL] ? STEP_CANCEL : STEP_MODULATE;
   assign core_cmd_slots = slots_shadow;
@@ -533,7 +552,7 @@ module shell_sequencer
       mem_a_port_stop    <= 1'b0;
       mem_b_port_start   <= 1'b0;
       mem_b_port_stop    <= 1'b0;
-      header_stream      <= 1'b0;
+      pop_due            <= 1'b0;
       mem_a_core_start   <= 1'b0;
       mem_a_core_stop    <= 1'b0;
       mem_b_core_start   <= 1'b0;
@@ -585,6 +604,7 @@ module shell_sequencer
       end
 
       // replay and capture counters
+      pop_due <= replay_on && (strobe_phase[3] || strobe_phase[0]);
       if (replay_on && strobe_phase[1]) begin
         replay_count <= replay_count + 1'b1;
         if (replay_last)
@@ -675,7 +695,6 @@ module shell_sequencer
               stall_cancel     <= '0;
               mem_a_port_start <= 1'b1;
               mem_b_port_start <= 1'b1;
-              header_stream    <= 1'b0;
             end
           end else if (accept_cancel) begin
             enter(SEQ_CANCEL);
@@ -739,6 +758,7 @@ module shell_sequencer
             enter_header(SEQ_INVALID);
           end else if (settled && mem_a_port_ready && strobe_phase[3]) begin
             replay_on <= 1'b1;
+            pop_due   <= 1'b1;
             enter(SEQ_REPLAY);
           end
 
@@ -746,6 +766,7 @@ module shell_sequencer
           if (any_cause) begin
             invalid_cause   <= causes_seen;
             replay_on       <= 1'b0;
+            pop_due         <= 1'b0;
             capture_on      <= 1'b0;
             mem_a_port_stop <= 1'b1;
             mem_b_port_stop <= 1'b1;
@@ -770,7 +791,6 @@ module shell_sequencer
               2'd0:
                 if (mem_b_port_ready && settled) begin
                   mem_b_port_start <= 1'b1;
-                  header_stream    <= 1'b1;
                   header_index     <= '0;
                   start_settle();
                   phase            <= 2'd1;

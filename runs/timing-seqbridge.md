@@ -1,0 +1,84 @@
+# Sequencer and SDRAM bridge interface timing
+
+The second full route of the image missed `sys_clk` (122.88 MHz) on a path
+from the SDRAM A bridge into the sequencer state. The bridge formed
+`core_ready` from a 24-bit compare of its prefetch counters, and the
+sequencer used it in the decode of its phase register:
+
+```
+seed 2: Source u_sdram_a.core_read_total_TRELLIS_FF_Q_4.Q ... Sink u_sequencer.phase_TRELLIS_FF_Q_1.DI  12.06 ns
+seed 4: Source u_sdram_a.core_read_pushed_TRELLIS_FF_Q_5.Q ... Sink u_sequencer.phase_TRELLIS_FF_Q_1.DI  9.59 ns
+```
+
+Five LUTs of compare in the bridge, 2.7 ns of routing between the two units
+and five LUTs of state decode gave 82.9 MHz (seed 2) and 104.3 MHz (seed 4).
+Seed 1 did not finish routing, and seed 3 failed on the transmit gearing
+reset, which the top level already fixes.
+
+## Fix
+
+Every status that the bridge gives the sequencer now leaves a flip-flop.
+
+| Signal | Before | After |
+|---|---|---|
+| `core_ready` | prefetch compare, combinational | registered, one clock later |
+| `port_ready` | decode of stream state and `port_start` | registered, one clock later |
+| `port_wr_full` | decode of stream state and FIFO full | registered block flag, raised two words early, OR the FIFO full flag |
+| `port_rd_valid`, `port_rd_data` | registers of the show-ahead stage | unchanged |
+
+The sequencer drives the bridge from flip-flops as well.
+
+| Signal | Before | After |
+|---|---|---|
+| `mem_a_port_rd_pop` | replay window AND `port_rd_valid` | registered replay window. The bridge ignores a pop while no word is valid |
+| `mem_b_port_wr_push`, `mem_b_port_wr_data` | decode of queue, header and `port_wr_full` | registered, one clock later |
+| `mem_b_port_address`, `mem_b_port_length`, `mem_b_core_read_length` | multiplexers on the state | registered from the state every clock |
+
+Every wait on a ready flag follows a start and the four-clock settle count,
+so the added clock does not change the order of events. A pushed word now
+reaches the bridge a clock after the sequencer decides it, so the bridge
+raises full at 510 of 512 words, and a push seen as not full always fits.
+A push while the block flag is high is dropped, as the specification states.
+
+The FIFO full flag stays outside the register. The port FIFO reopens after
+its flush on exactly the fourth clock after `port_start`, the first clock in
+which the bridge testbench pushes, and a registered copy of it made that
+push an overflow in all four runs of `make sdram-test` (76 passed, 4 failed).
+
+Because the sequencer now pops on every replay clock, a replay underflow
+also sets the bridge's underflow event, which it never did before.
+
+## Results
+
+Out of context, `sys_clk` constrained at 164 MHz. The bridge harness was run
+with the steps of `make sdram-timing`, three seeds at a time, and the
+sequencer with `make host-ooc HOST_OOC_UNITS=shell_sequencer HOST_CDC_UNITS=`.
+
+| `sys_clk`, MHz | Seed 1 / committed | Seed 2 / 1 | Seed 3 / 2 | Seed 4 / 3 |
+|---|---|---|---|---|
+| Bridge before | 166.09 | 159.72 | 164.39 | 157.60 |
+| Bridge after | 160.18 | 156.89 | 159.72 | 158.25 |
+| Sequencer before | 190.80 | 179.79 | 182.05 | 178.25 |
+| Sequencer after | 164.80 | 146.71 | 151.70 | 159.11 |
+
+The bridge still fails on the start and stop inputs through the booking of
+an accepted burst (`core_write_next`) and on the register read multiplexer,
+as in the previous bridge run, and meets no seed. The sequencer meets only the
+committed seed, so `make host-ooc` fails. It now fails on the header word
+multiplexer (`header_index` through 16 words into `mem_b_port_wr_data`),
+which the new write-data register times inside the unit. Registering the
+header word a clock ahead of its push would remove it, and was not done.
+
+## Checks
+
+| Target | Result |
+|---|---|
+| `make sdram-test` | 80 passed, 0 failed in four runs, the wrong read delay caught |
+| `make host-test` | 75 passed, 0 failed |
+| `make host-lint` | clean |
+| `make sdram-lint` | clean |
+
+The registered full flag was seen to fail `make sdram-test` as described
+above. The full image was not placed and routed, `make cdc-test` was not
+run (none of its sources changed), and the sequencer's timing inside the
+full design is unchecked.
