@@ -13,3 +13,6 @@ lint_off -rule SYNCASYNCNET -file "*rtl/lib/lib_reset_sync.sv" -match "*u_core_r
 // The top uses the separate frame and FIFO error outputs of each converter port, so the combined
 // receive error output stays open
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/sbfd_top.sv" -match "*rx_error*"
+
+// The sys_clk reset also feeds the local reset copies of the I/O-heavy units, which assert asynchronously
+lint_off -rule SYNCASYNCNET -file "*rtl/lib/lib_reset_sync.sv" -match "*u_sys_reset.rst_sync*"
