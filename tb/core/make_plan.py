@@ -1,0 +1,143 @@
+#!/usr/bin/env python3
+"""Write the core testbench plan from the model's case files."""
+
+import argparse
+import json
+import pathlib
+import sys
+
+REGISTERS = {
+    "GUARD_MASK": 0x010, "WINDOW_LEN": 0x014, "LAMBDA_INV": 0x018, "NOISE_INV": 0x01C,
+    "P_INIT": 0x020, "P_MIN": 0x024, "P_MAX": 0x028, "WINDOW_OFFSET": 0x02C,
+    "SUBBAND_START": 0x030, "SUBBAND_LEN": 0x034, "PROBE_SEL": 0x038,
+}
+
+
+class Plan:
+    def __init__(self, cases):
+        self.cases = cases
+        self.lines = []
+
+    def add(self, text):
+        self.lines.append(text)
+
+    def load(self, case, index):
+        burst = self.cases[case]["bursts"][index]
+        path = self.cases[case]["path"] / burst["directory"]
+        slots = burst["slots"]
+        self.add(f"load {path} {slots} {burst['result_tones']}")
+        return burst
+
+    def registers(self, burst):
+        for name, value in burst["registers"].items():
+            self.add(f"write {REGISTERS[name]:03x} {value:08x}")
+
+
+def read_case(root, name):
+    path = root / name
+    manifest = json.loads((path / "case.json").read_text())
+    manifest["path"] = path
+    return manifest
+
+
+def chain_scenario(plan):
+    """The chained bursts with stalls, register writes during steps, an abort,
+    a clear during a fusion pass and a core reset in mid-traffic."""
+    case = "core_chain2x4"
+    plan.add("# chained four-slot bursts")
+    plan.add("reset")
+    plan.add("stalls 1")
+
+    # first burst, registers changed during both steps
+    burst = plan.load(case, 0)
+    plan.registers(burst)
+    plan.add("clear")
+    plan.add(f"modulate {burst['slots']} junk")
+    plan.add("cancel junk")
+    plan.add("state")
+    plan.add(f"counts {burst['slots_done']} {burst['windows_done']}")
+
+    # second burst, aborted early in its cancel step, then run again in full
+    burst = plan.load(case, 1)
+    plan.registers(burst)
+    plan.add(f"modulate {burst['slots']} abort 30000")
+    plan.add(f"modulate {burst['slots']}")
+    plan.add("cancel abort 40")
+    plan.add(f"counts {plan.cases[case]['bursts'][0]['slots_done']} {plan.cases[case]['bursts'][0]['windows_done']}")
+    plan.add(f"modulate {burst['slots']}")
+    plan.add("cancel clear_in_pass")
+    plan.add("state")
+    plan.add(f"counts {burst['slots_done']} {burst['windows_done']}")
+    plan.add("cleared")
+    plan.add("probe")
+
+    # the clear made the state of a fresh first burst
+    first = plan.load(case, 0)
+    plan.registers(first)
+    plan.add(f"modulate {first['slots']}")
+    plan.add("cancel")
+    plan.add("state")
+    plan.add(f"counts {burst['slots_done'] + first['slots_done']} {burst['windows_done'] + first['windows_done']}")
+
+    # core reset in the middle of a modulate step
+    plan.add(f"modulate {first['slots']} reset 20000")
+
+
+def edge_scenario(plan):
+    """The edge-value bursts from reset, with stalls."""
+    case = "core_edge"
+    plan.add("# edge values")
+    plan.add("reset")
+    plan.add("stalls 1")
+    for index, burst in enumerate(plan.cases[case]["bursts"]):
+        plan.load(case, index)
+        plan.registers(burst)
+        if burst["clear"]:
+            plan.add("clear")
+        plan.add(f"modulate {burst['slots']}")
+        plan.add("cancel")
+        plan.add("state")
+        plan.add(f"counts {burst['slots_done']} {burst['windows_done']}")
+
+
+def overrun_scenario(plan):
+    """A fusion pass held back until the next window closes."""
+    case = "core_edge"
+    plan.add("# fusion overrun")
+    plan.add("reset")
+    plan.add("stalls 0")
+    burst = plan.load(case, 0)
+    plan.registers(burst)
+    plan.add(f"modulate {burst['slots']}")
+    plan.add("cancel overrun")
+
+
+SCENARIOS = {"chain": chain_scenario, "edge": edge_scenario, "overrun": overrun_scenario}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--cases", default="tests/cases", help="case folder")
+    parser.add_argument("--out", required=True, help="plan file to write")
+    parser.add_argument("scenarios", nargs="+", choices=sorted(SCENARIOS))
+    args = parser.parse_args()
+
+    root = pathlib.Path(args.cases).resolve()
+    cases = {}
+    for name in ("core_chain2x4", "core_edge"):
+        if not (root / name / "case.json").exists():
+            print(f"missing case {name} under {root}")
+            return 1
+        cases[name] = read_case(root, name)
+
+    plan = Plan(cases)
+    for name in args.scenarios:
+        SCENARIOS[name](plan)
+    plan.add("end")
+    pathlib.Path(args.out).write_text("\n".join(plan.lines) + "\n")
+    print(f"wrote {len(plan.lines)} plan lines to {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

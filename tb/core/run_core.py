@@ -1,0 +1,153 @@
+#!/usr/bin/env python3
+"""Build and run the core testbench on one view, or compare the two views."""
+
+import argparse
+import os
+import pathlib
+import re
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+BUILD = pathlib.Path(os.environ.get("BUILD", ROOT / "build")).resolve() / "coretop"
+TESTBENCH = ROOT / "tb" / "core" / "tb_core.sv"
+SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$", re.M)
+OVERRUN_ERRORS = re.compile(r"overrun|still pending|still running", re.I)
+
+results = []
+
+
+def report(ok, text):
+    results.append(bool(ok))
+    print(f"{'PASS' if ok else 'FAIL'} {text}", flush=True)
+
+
+def run(command, log=None, timeout=7200):
+    print("$ " + " ".join(str(part) for part in command), flush=True)
+    try:
+        done = subprocess.run([str(part) for part in command], cwd=ROOT, capture_output=True, text=True,
+                              timeout=timeout)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return 1, str(error)
+    text = done.stdout + done.stderr
+    if log:
+        log.write_text(text)
+    return done.returncode, text
+
+
+def build(view, out, coverage):
+    flags = ["--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-j", "3", "--top-module", "tb_core",
+             "--Mdir", out / "obj", "-o", "vsim", "-O2"]
+    if coverage:
+        flags += ["--coverage-line"]
+    if view == "silicon":
+        flags += ["-DSILICON_VIEW"]
+    code, text = run(["verilator"] + flags + ["-f", f"rtl/core/core_{view}.f", TESTBENCH],
+                     log=out / "build.log")
+    report(code == 0, f"{view}: testbench built" + ("" if code == 0 else "\n" + text[-3000:]))
+    return code == 0
+
+
+def simulate(view, out, name, scenarios, extra=()):
+    plan = out / f"plan_{name}.txt"
+    code, text = run([sys.executable, ROOT / "tb" / "core" / "make_plan.py", "--cases", ROOT / "tests" / "cases",
+                      "--out", plan] + list(scenarios))
+    if code:
+        report(False, f"{view} {name}: plan written\n{text}")
+        return None
+    code, text = run([out / "obj" / "vsim", f"+plan={plan}", f"+log={out / (name + '.log')}"] + list(extra),
+                     log=out / f"{name}.out")
+    for line in text.splitlines():
+        if line.startswith(("PASS", "FAIL", "#", "%", "loaded")) or "Error" in line:
+            print(f"  {line}", flush=True)
+    summary = SUMMARY.findall(text)
+    return code, text, summary
+
+
+def run_view(view, coverage):
+    out = BUILD / (view + ("-coverage" if coverage else ""))
+    out.mkdir(parents=True, exist_ok=True)
+    if not build(view, out, coverage):
+        return
+
+    # main scenarios, where any simulation error stops the run
+    extra = [f"+verilator+coverage+file+{out / 'coverage.dat'}"] if coverage else []
+    outcome = simulate(view, out, "core", ["chain", "edge"], extra)
+    if outcome:
+        code, text, summary = outcome
+        errors = [line for line in text.splitlines() if "%Error" in line]
+        report(code == 0 and summary and summary[-1][1] == "0" and not errors,
+               f"{view}: chained and edge bursts, {summary[-1][0] + ' checks passed' if summary else 'no summary'}"
+               + (f", {summary[-1][1]} failed" if summary else "") + "".join("\n  " + line for line in errors[:5]))
+
+    if coverage:
+        return
+
+    # overrun scenario, where the overrun errors are expected and nothing else
+    outcome = simulate(view, out, "overrun", ["overrun"], ["+verilator+error+limit+1000"])
+    if outcome:
+        code, text, summary = outcome
+        errors = [line for line in text.splitlines() if "%Error" in line]
+        expected = [line for line in errors if OVERRUN_ERRORS.search(line)]
+        report(summary and summary[-1][1] == "0" and expected and len(expected) == len(errors),
+               f"{view}: fusion overrun flagged, {len(expected)} expected simulation errors, "
+               f"{len(errors) - len(expected)} others")
+
+
+def coverage_figure():
+    out = BUILD / "fpga-coverage"
+    if not (out / "coverage.dat").exists():
+        report(False, "coverage data written")
+        return
+    code, text = run(["verilator_coverage", "--annotate", out / "annotated", "--annotate-min", "1", "--annotate-all",
+                      out / "coverage.dat"])
+    report(code == 0, "coverage annotated")
+    per_file = {}
+    for path in sorted((out / "annotated").rglob("*.sv")):
+        covered = total = 0
+        for line in path.read_text(errors="replace").splitlines():
+            match = re.match(r"^\s*([%~ ])(\d+)\s", line)
+            if match:
+                total += 1
+                covered += match.group(1) == " "
+        per_file[path.name] = (covered, total)
+    core = {name: value for name, value in per_file.items() if name.startswith("sic_") and not name.startswith("sic_macro")}
+    covered = sum(value[0] for value in core.values())
+    total = sum(value[1] for value in core.values())
+    for name, (hit, count) in sorted(core.items()):
+        print(f"  {name:28s} {hit:5d} of {count:5d} lines", flush=True)
+    figure = 100.0 * covered / total if total else 0.0
+    print(f"  core line coverage {figure:.1f}% ({covered} of {total})", flush=True)
+    report(figure >= 90.0, f"core line coverage {figure:.1f}% against 90%")
+
+
+def compare():
+    logs = [BUILD / view / "core.log" for view in ("fpga", "silicon")]
+    if not all(log.exists() for log in logs):
+        report(False, "both views have a log")
+        return
+    first, second = (log.read_text().splitlines() for log in logs)
+    differences = [index for index, (a, b) in enumerate(zip(first, second)) if a != b]
+    same = not differences and len(first) == len(second)
+    report(same, f"FPGA and silicon logs identical ({len(first)} lines)"
+           + ("" if same else f", first difference at line {differences[0] + 1 if differences else len(first)}"))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("action", choices=("fpga", "silicon", "compare", "coverage"))
+    args = parser.parse_args()
+    if args.action == "compare":
+        compare()
+    elif args.action == "coverage":
+        run_view("fpga", coverage=True)
+        coverage_figure()
+    else:
+        run_view(args.action, coverage=False)
+    passed = sum(results)
+    print(f"{passed} passed, {len(results) - passed} failed")
+    return 0 if results and all(results) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
