@@ -23,70 +23,73 @@ does not exist yet or has not passed.
      - serious
      - Three banks (in use, pending, being written), the later set wins
        within a slot, and the processed-slot count runs across bursts.
-     - Core testbench on ``core_chain2x4`` (windows in consecutive slots);
-       fusion unit testbench. *open*
+     - Core testbench on ``core_chain2x4`` (windows in consecutive slots),
+       bit-exact; fusion unit testbench (two windows in one slot and in
+       consecutive slots); model unit tests.
    * - R2
      - With per-symbol scrambled pilots a (-1)^m cover leaves a cross term.
        For W = 2 one tone's snapshot of h0 took 71% of h1.
      - serious
      - No cover. The snapshot is kept as the correlation rows and the Gram
        matrix, and fusion uses the information form, which never inverts G.
-     - Model unit tests with singular and strongly non-diagonal G; RTL
-       bit-exact on the same cases. *open*
+     - Model unit tests with singular and strongly non-diagonal G; fusion
+       testbench bit-exact on a singular-G case.
    * - R3
      - With measurement matrix I the covariance stays a multiple of I on every
        tone, so the off-diagonal datapath only ever sees zeros.
      - serious
      - G differs per tone, so P does.
-     - Model test and testbench check that some tones reach a non-zero P01;
-       line coverage of that datapath. *open*
+     - Model test; the fusion testbench reaches a non-zero P01 on 680 tone
+       updates and compares each with the model.
    * - R4
      - The cancel path read the host tones, which hold no pilots, so pilot
        cells kept their full leakage and the depth was capped near 14.5 dB.
      - serious
      - The cancel path runs the tones through the same pilot insertion as the
        modulator.
-     - Model depth measured on guard symbols; RTL bit-exact on pilot cells. *open*
+     - Model depth on guard symbols (57.2 dB); top-level and core results
+       bit-exact on every tone of guard symbols.
    * - R5
      - A streaming transform holds up to 2,047 samples, so the last symbols
        leave only if the core keeps stepping after the last sample.
      - serious
      - The core reads only on its own requests, drains on internal zero
        samples and reports done after the last fusion pass.
-     - Last symbol of the last slot present and bit-exact in modulate and
-       cancel output. *open*
+     - Model unit test; transform testbench (last symbol after the drain);
+       core and top-level outputs bit-exact to the last word.
    * - R6
      - sys_clk can start on either edge of the 245.76 MHz edge clock, and one
        read setting cannot hold the 5.2 ns read eye in both cases.
      - serious
      - The SDRAM clock is forwarded from sys_clk by an ODDRX1F, inverted; read
        data pass a DELAYF with a register-set delay and capture cycle.
-     - SDRAM interface budget; SDRAM model with timing checks in both divider
-       phases. *open*
+     - SDRAM interface budget; bridge testbench against the SDRAM model with
+       timing checks in both divider phases, and a wrong read delay caught.
    * - R7
      - A sys_clk reset in mid-cancel made the core fuse zero snapshots and
        shrink h to about 1.5%.
      - serious
      - The core's root enable stalls the core while a FIFO it needs is empty
        or full; an abort discards the open window.
-     - sys_clk reset and host traffic in mid-cancel; fused state equal to the
-       model over the valid bursts only. *open*
+     - Top-level testbench: sys_clk reset in mid-cancel, state equal to that
+       of the valid bursts, the repeated burst bit-exact.
    * - R8
      - After a reset of one side, a toggle handshake repeated the last APB
        write and a FIFO kept one side's pointer.
      - serious
      - A reset of either side resets both halves of a crossing, and the other
        side refuses transfers until both are out of reset.
-     - Each domain reset alone in mid-traffic, and an access in the first
-       cycle after each reset ends. *open*
+     - Crossing, host, converter, SDRAM and top-level testbenches: each
+       domain reset alone in mid-traffic and an access in the first cycle
+       after it.
    * - R9
      - A write of 1/lambda during a fusion pass split the tones between old
        and new values; a change of W closed an odd window.
      - serious
      - Burst-shaping registers are shadowed (see C3 for the copy point); the
        model follows the same rule.
-     - Register writes during each step, results equal to the model on the
-       old values. *open*
+     - Host testbench (writes during modulate, replay and cancel) and core
+       testbench (writes during both steps), results equal to the model.
    * - R10
      - A clear that zeroed P stopped every update; the first symbols read
        uninitialised coefficients; a clear during a pass lost to its
@@ -94,23 +97,24 @@ does not exist yet or has not passed.
      - serious
      - A clear loads P = p0 I and h = 0, zeroes every bank and runs only while
        the core and fusion are idle.
-     - Clear requested during a pass; four-state reset run. *open*
+     - Fusion and core testbenches (clear during a pass waits); four-state
+       run of the fusion unit. The four-state run of the top level is *open*.
    * - R11
      - A 300 ns receive clock gap fell between two 1 us monitor windows and
        the burst stayed valid.
      - serious
      - Any FIFO, frame or alignment error makes the burst invalid, the clock
        monitor uses 64-cycle windows, and arm waits for alignment.
-     - 300 ns dropout and re-arm during realignment, each giving an invalid
-       burst and an untouched core state. *open*
+     - Converter testbench; top-level testbench (300 ns dropout gives an
+       invalid burst with the core state untouched).
    * - R12
      - After a realignment the receive divider can start on the other edge
        and the capture then takes sample n - 1.
      - serious
      - The word-alignment slip count shows the divider phase, and the divider
        is reset again until it matches the count at first alignment.
-     - Realignment with the divider forced onto the other edge, capture offset
-       unchanged. *open*
+     - Converter testbench, realignment with the divider forced onto the
+       other edge, capture offset unchanged.
    * - R13
      - Windows closing in the last two slots were due in slots that did not
        exist; two-slot test bursts never applied a set inside a burst.
@@ -118,66 +122,72 @@ does not exist yet or has not passed.
      - Windows restart every burst, a partial window is discarded, and the
        effect rule counts processed slots; CI runs two chained four-slot
        bursts.
-     - ``core_chain2x4`` bit-exact across the burst boundary. *open*
+     - ``core_chain2x4`` at core level and ``top_chain3x1`` at top level,
+       bit-exact across the burst boundaries.
    * - R14
      - r = 0 was legal, the determinant could reach zero or go negative after
        rounding, and 1/lambda = 1.05 on a full-scale P overflowed.
      - serious
      - det M is formed as at least 1, 1/r is limited by its register width,
        and P is clamped after every update.
-     - Cases at the floor of r, the largest 1/lambda and a long run without
-       pilots. *open*
+     - Model unit tests and fusion testbench at the floor of r, the largest
+       1/lambda and without pilots. The core testbench's ``core_edge`` case
+       still differs from the model (*open*, listed).
    * - R15
      - A clipped input (32767, 32767) rotated by 45 degrees gives 46,340,
        which wraps in 16 bits.
      - medium
      - Two guard bits and saturation in every transform stage.
-     - Full-scale clipped input case, model and RTL. *open*
+     - Model unit test and transform testbench with a clipped full-scale
+       input.
    * - R16
      - Resetting the SDRAM pin registers to zero issues a mode-register load
        on every edge and stops refresh.
      - medium
      - A sys_clk reset drives NOP with DQM high, then precharges and
        initialises again; the contents count as lost.
-     - sys_clk reset in mid-replay against the SDRAM model's command checks. *open*
+     - Bridge testbench: sys_clk reset in mid-replay against the SDRAM
+       model's command checks.
    * - R17
      - Nothing reacted to a PLL lock loss.
      - medium
      - Lock loss invalidates the burst, aborts the core, reinitialises the
        SDRAMs and sets a status bit.
-     - Lock drop in the top-level testbench. *open*
+     - Top-level testbench: lock drop, burst invalid, SDRAMs initialised
+       again. The capture offset after the relock is *open* (listed).
    * - R18
      - Tones 303 to 305 lie above the last pilot, so interpolation would read
        past the table.
      - medium
      - They take the last pilot tone's coefficients.
-     - Model unit test and bit-exact edge tones. *open*
+     - Model unit test; fusion testbench on tones 608 to 611.
    * - R19
      - Across four tones linear interpolation of a residual delay of 11 samples
        leaves about -41 dB, and of 36 samples about -20 dB.
      - medium
      - The specification bounds D and the window offset so the residual delay
        stays small.
-     - Model sweep of residual delay with the depth recorded. *open*
+     - Model sweep of residual delay 0 to 40 samples (``runs/model-depth.md``).
    * - R20
      - A flip-flop-made clk/8 samples root-clock data after it changed in the
        same step, so the two builds would differ.
      - medium
      - Silicon views gate the root clock with a latched enable.
-     - Core testbench on both builds with identical outputs. *open*
+     - Wrapper testbench and core testbench on both builds, logs identical.
    * - R21
      - Two complex products per tone need 4,896 real products a symbol against
        4,384 from four multipliers at the sample clock.
      - medium
      - Subtraction at half the root clock with four multipliers.
-     - Resource report and bit-exact results. *open*
+     - Core synthesis report (four multipliers per unit) and bit-exact
+       results.
    * - R22
      - A FREQUENCY value or a LOCATE moved within its bank passes synthesis and
        packing unnoticed.
      - serious
      - A CI check compares every LOCATE, IOBUF and FREQUENCY line with the pin
        and clock plans.
-     - The check, seen to fail on a planted bad input. *open*
+     - LPF checker tests; planted faults F002 and F004 caught in CI.
    * - R23
      - The offset status compares only the FPGA's figures, so a change of the
        converter's own latency is not flagged.
@@ -199,7 +209,7 @@ does not exist yet or has not passed.
      - After the diagonal clamp the off-diagonal is shifted down until
        \|P01\|^2 <= (P00 - p_min)(P11 - p_min), so P >= p_min I.
      - Model unit test of the clamp on that case; fusion testbench with the
-       clamp acting. *open*
+       clamp acting (k above zero on 68 updates).
    * - C2
      - A gray pointer from sys_clk to core_clk bounded by the destination
        period let one bit arrive 17 ns after another, so the core saw a
@@ -208,15 +218,15 @@ does not exist yet or has not passed.
      - The routed delay of every gray-pointer bit is bounded by the shorter of
        the two periods, and of every other synchronizer input by the
        destination period.
-     - Routed-delay check on the nextpnr report. *open*
+     - ``flow/check_cdc.py`` on the routed image: 361 paths within bound.
    * - C3
      - Settings copied at arm came after the modulate step had used them, so
        cancel correlated user data against pilots in the wrong symbol.
      - serious
      - Burst-shaping settings are copied when the modulate step starts and
        held until the next one; arm does not copy them.
-     - Mask changed between modulate and arm, results equal to the model on
-       the modulate-time values. *open*
+     - Host testbench (slots of the modulate step used by cancel) and core
+       testbench (writes during steps).
    * - C4
      - A sys_clk reset in mid-cancel emptied the core's read FIFO for good, so
        the stalled core never reached fusion idle and abort never took
@@ -224,4 +234,5 @@ does not exist yet or has not passed.
      - serious
      - Abort, also raised by a sys_clk reset, overrides the stall; the shell
        feeds zeros and discards writes until fusion is idle.
-     - sys_clk reset in mid-cancel followed by a valid burst. *open*
+     - Host testbench (zero feed during an abort); top-level testbench
+       (sys_clk reset in mid-cancel followed by a valid, bit-exact burst).
