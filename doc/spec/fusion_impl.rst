@@ -55,10 +55,14 @@ Ports
      - in, out
      - 1
      - clear request and the running clear
-   * - ``lambda_inv``, ``noise_inv``, ``p_init``, ``p_min``, ``p_max``
+   * - ``lambda_inv``, ``noise_inv``, ``p_min``, ``p_max``
      - in
-     - 18, 16, 31, 31, 31
-     - shadowed registers
+     - 18, 16, 31, 31
+     - shadow copies of the registers, used by a pass
+   * - ``p_init``, ``clear_p_min``, ``clear_p_max``
+     - in
+     - 31, 31, 31
+     - ``P_INIT``, ``P_MIN`` and ``P_MAX`` as written, used by a clear
    * - ``idle``, ``overrun``, ``coef_state``
      - out
      - 1, 1, 5
@@ -297,7 +301,11 @@ while it is idle and no snapshot is waiting. A clear writes zeros to the
 1,836 coefficient words and, one cycle behind the first 153 of them, P00 =
 P11 = max(min(p0, p_max), max(p_min, 1)), P01 = 0 and h = 0 to the 153 state
 words. The clamp of p0 is registered, so each state word takes the register
-values of the cycle before its write. The clear takes 1,836 unit cycles.
+values of the cycle before its write. The clear takes p0, p_min and p_max
+from ``p_init``, ``clear_p_min`` and ``clear_p_max``, never from the shadow
+copy. A host normally writes new limits and clears before the next modulate
+step loads the shadow, and the shadow would still hold the old limits. The
+clear takes 1,836 unit cycles.
 ``clear_busy`` is high from its first to its last cycle, the register bank
 drops its request when it sees ``clear_busy`` rise, and a request that is
 still high afterwards starts another clear. A clear also discards the
@@ -330,13 +338,13 @@ period, and the unit has no multicycle path.
    * - Figure
      - Result
    * - Fmax after routing, seeds 1, 2, 3, 4
-     - 93.58, 84.68, 88.55, 94.15 MHz (target 65 MHz)
+     - 83.25, 89.69, 90.55, 91.33 MHz (target 65 MHz)
    * - LUT4
-     - 7,269
+     - 7,253
    * - CCU2C
-     - 2,422
+     - 2,419
    * - Flip-flops
-     - 9,095 (and 646 in the harness)
+     - 9,095 (and 708 in the harness)
    * - DP16KD
      - 24
    * - MULT18X18D
@@ -378,6 +386,11 @@ the coefficient port and compares ``COEF_STATE``.
        ``P_INIT`` = ``P_MIN`` = 0
    * - ``fusion_no_pilots``
      - 40 windows of zero snapshots with gd = 0, so P grows to p_max
+   * - ``fusion_edge``
+     - a clear with P_MIN and P_MAX written after the shadow copy, then
+       W = 1 windows at ``NOISE_INV`` = 0xFFFF and ``LAMBDA_INV`` = 0x3FFFF
+       from P = p_max = 0x7FFFFFFF, where P'00 passes 2\ :sup:`31` and
+       saturates, and W = 16 windows with full-scale c from the same start
    * - ``fusion_banks``
      - two windows in one slot, windows in consecutive slots, a slot start
        during a pass, counts running on across a burst boundary, a clear

@@ -115,7 +115,7 @@ module sic_core
 
   shadow_t     shadow;
   logic        shadow_load;
-  logic [30:0] p_init;
+  logic [30:0] p_init, clear_p_min, clear_p_max;
   logic [3:0]  probe_sel;
   logic        clear_pending, clear_req, clear_busy, core_idle;
   logic        fusion_overrun, snap_lost;
@@ -142,6 +142,8 @@ module sic_core
     .cmd_slots      (cmd_slots),
     .shadow         (shadow),
     .p_init         (p_init),
+    .clear_p_min    (clear_p_min),
+    .clear_p_max    (clear_p_max),
     .probe_sel      (probe_sel),
     .core_idle      (core_idle),
     .clear_busy     (clear_busy),
@@ -366,9 +368,11 @@ module sic_core
     .clear_busy   (clear_busy),
     .lambda_inv   (shadow.lambda_inv),
     .noise_inv    (shadow.noise_inv),
-    .p_init       (p_init),
     .p_min        (shadow.p_min),
     .p_max        (shadow.p_max),
+    .p_init       (p_init),
+    .clear_p_min  (clear_p_min),
+    .clear_p_max  (clear_p_max),
     .idle         (fusion_idle),
     .overrun      (fusion_overrun),
     .coef_state   (coef_state),

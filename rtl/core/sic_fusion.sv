@@ -30,9 +30,11 @@ module sic_fusion
   output logic         clear_busy,
   input  logic [17:0]  lambda_inv,
   input  logic [15:0]  noise_inv,
-  input  logic [30:0]  p_init,
   input  logic [30:0]  p_min,
   input  logic [30:0]  p_max,
+  input  logic [30:0]  p_init,
+  input  logic [30:0]  clear_p_min,
+  input  logic [30:0]  clear_p_max,
 
   output logic         idle,
   output logic         overrun,
@@ -136,13 +138,14 @@ module sic_fusion
     end
   end
 
-  // Clamp the start value to [p_min, p_max]
+  // Clamp the start value to P_MIN and P_MAX as written, not to their shadow
+  // copy, because a host writes new limits and clears before a step loads them.
   logic [30:0] clear_pmin;
   logic [30:0] clear_p;
   logic [30:0] clear_value;
 
-  assign clear_pmin  = (p_min == '0) ? 31'd1 : p_min;
-  assign clear_p     = (p_init > p_max) ? p_max : p_init;
+  assign clear_pmin  = (clear_p_min == '0) ? 31'd1 : clear_p_min;
+  assign clear_p     = (p_init > clear_p_max) ? clear_p_max : p_init;
   assign clear_value = (clear_p < clear_pmin) ? clear_pmin : clear_p;
 
   assign idle = state == ST_IDLE && !clear_busy;

@@ -23,6 +23,8 @@ module sic_regbank
   input  logic [6:0]  cmd_slots,
   output shadow_t     shadow,
   output logic [30:0] p_init,
+  output logic [30:0] clear_p_min,
+  output logic [30:0] clear_p_max,
   output logic [3:0]  probe_sel,
 
   // Clear request towards fusion
@@ -52,6 +54,9 @@ module sic_regbank
   logic [9:0]  subband_start;
   logic [9:0]  subband_len;
   logic        clear_busy_seen;
+
+  assign clear_p_min = p_min;
+  assign clear_p_max = p_max;
 
   // Complete every transfer in its first access cycle unless the core stalls
   // A write lands only in an enabled clock, so the access phase waits out a

@@ -21,6 +21,8 @@ module fusion_ooc_harness (
   input  logic [30:0]  p_init,
   input  logic [30:0]  p_min,
   input  logic [30:0]  p_max,
+  input  logic [30:0]  clear_p_min,
+  input  logic [30:0]  clear_p_max,
 
   output logic         snap_taken,
   output logic         snap_re,
@@ -54,6 +56,8 @@ module fusion_ooc_harness (
   logic [30:0]  p_init_q;
   logic [30:0]  p_min_q;
   logic [30:0]  p_max_q;
+  logic [30:0]  clear_p_min_q;
+  logic [30:0]  clear_p_max_q;
 
   always_ff @(posedge clk) begin
     rst_n_q       <= rst_n;
@@ -75,6 +79,8 @@ module fusion_ooc_harness (
     p_init_q      <= p_init;
     p_min_q       <= p_min;
     p_max_q       <= p_max;
+    clear_p_min_q <= clear_p_min;
+    clear_p_max_q <= clear_p_max;
   end
 
   logic         snap_taken_d;
@@ -111,9 +117,11 @@ module fusion_ooc_harness (
     .clear_busy   (clear_busy_d),
     .lambda_inv   (lambda_inv_q),
     .noise_inv    (noise_inv_q),
-    .p_init       (p_init_q),
     .p_min        (p_min_q),
     .p_max        (p_max_q),
+    .p_init       (p_init_q),
+    .clear_p_min  (clear_p_min_q),
+    .clear_p_max  (clear_p_max_q),
     .idle         (idle_d),
     .overrun      (overrun_d),
     .coef_state   (coef_state_d),

@@ -11,7 +11,8 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 BUILD = pathlib.Path(os.environ.get("BUILD", ROOT / "build")).resolve() / "fusion"
 CORE = ROOT / "rtl" / "core"
 TB = ROOT / "tb" / "fusion"
-CASES = ("fusion_random", "fusion_singular", "fusion_limits", "fusion_no_pilots", "fusion_banks")
+CASES = ("fusion_random", "fusion_singular", "fusion_limits", "fusion_no_pilots", "fusion_banks",
+         "fusion_edge")
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$", re.MULTILINE)
 
 totals = [0, 0]

@@ -51,6 +51,8 @@ module tb_fusion;
   logic [30:0]  p_init = 31'h01000000;
   logic [30:0]  p_min = 31'h10;
   logic [30:0]  p_max = 31'h10000000;
+  logic [30:0]  clear_p_min = 31'h10;
+  logic [30:0]  clear_p_max = 31'h10000000;
   logic         idle;
   logic         overrun;
   logic [4:0]   coef_state;
@@ -80,9 +82,11 @@ module tb_fusion;
     .clear_busy,
     .lambda_inv,
     .noise_inv,
-    .p_init,
     .p_min,
     .p_max,
+    .p_init,
+    .clear_p_min,
+    .clear_p_max,
     .idle,
     .overrun,
     .coef_state,
@@ -377,6 +381,12 @@ module tb_fusion;
         "R": begin
           count = $fscanf(fd, " %h %h %h %h %h", lambda_inv, noise_inv, p_init, p_min, p_max);
           if (count != 5) $fatal(1, "bad register line");
+          clear_p_min = p_min;
+          clear_p_max = p_max;
+        end
+        "L": begin
+          count = $fscanf(fd, " %h %h", clear_p_min, clear_p_max);
+          if (count != 2) $fatal(1, "bad limit line");
         end
         "C": begin
           logic [31:0] raise;
