@@ -636,16 +636,13 @@ module sbfd_top (
   logic [15:0] port_a_counters [8];
   logic [15:0] port_b_counters [8];
 
-  // Local sys_clk resets of the units that reach the pins
-  // Each I/O-heavy unit takes its own copy of the sys_clk reset, asserted with it and released two clocks
-  // later, so one synchronizer does not drive every pin register across the die.
-  logic sys_rst_n_port_a;
-  logic sys_rst_n_port_b;
+  // Local sys_clk resets of the SDRAM bridges
+  // Each bridge takes its own copy of the sys_clk reset, asserted with it and released two clocks later,
+  // so one synchronizer does not drive every SDRAM pin register across the die. The converter ports keep
+  // the shared reset: their read-phase choice after a sys_clk reset depends on its release cycle.
   logic sys_rst_n_sdram_a;
   logic sys_rst_n_sdram_b;
 
-  lib_reset_sync u_sys_reset_port_a  (.clk(sys_clk), .arst_n(sys_rst_n), .rst_n_out(sys_rst_n_port_a));
-  lib_reset_sync u_sys_reset_port_b  (.clk(sys_clk), .arst_n(sys_rst_n), .rst_n_out(sys_rst_n_port_b));
   lib_reset_sync u_sys_reset_sdram_a (.clk(sys_clk), .arst_n(sys_rst_n), .rst_n_out(sys_rst_n_sdram_a));
   lib_reset_sync u_sys_reset_sdram_b (.clk(sys_clk), .arst_n(sys_rst_n), .rst_n_out(sys_rst_n_sdram_b));
 
@@ -655,7 +652,7 @@ module sbfd_top (
   (* keep *) logic tx_a_gear_reset;
   (* keep *) logic tx_b_gear_reset;
 
-  always_ff @(posedge sys_clk)  tx_a_gear_reset <= ~sys_rst_n_port_a;
+  always_ff @(posedge sys_clk)  tx_a_gear_reset <= ~sys_rst_n;
   always_ff @(posedge tx_b_clk) tx_b_gear_reset <= ~tx_b_rst_n;
 
   shell_conv_port #(.RETIME(1'b0)) u_port_a (
@@ -666,11 +663,11 @@ module sbfd_top (
     .tx_pin_data     (conv_a_tx_data),
     .tx_pin_frame    (conv_a_tx_frame),
     .sys_clk         (sys_clk),
-    .sys_rst_n       (sys_rst_n_port_a),
+    .sys_rst_n       (sys_rst_n),
     .rx_rst_n        (rx_a_rst_n),
     .rx_clk          (rx_a_clk),
     .tx_word_clk     (sys_clk),
-    .tx_word_rst_n   (sys_rst_n_port_a),
+    .tx_word_rst_n   (sys_rst_n),
     .tx_eclk         (eclk_tx_l),
     .tx_gear_reset   (tx_a_gear_reset),
     .sample_phase    (sample_phase),
@@ -708,7 +705,7 @@ module sbfd_top (
     .tx_pin_data     (conv_b_tx_data),
     .tx_pin_frame    (conv_b_tx_frame),
     .sys_clk         (sys_clk),
-    .sys_rst_n       (sys_rst_n_port_b),
+    .sys_rst_n       (sys_rst_n),
     .rx_rst_n        (rx_b_rst_n),
     .rx_clk          (rx_b_clk),
     .tx_word_clk     (tx_b_clk),
