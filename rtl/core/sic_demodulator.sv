@@ -53,11 +53,17 @@ module sic_demodulator (
   assign window_first  = symbol_length - 11'd1024 - 11'(window_offset);
   assign in_window     = symbol_sample >= window_first && symbol_sample < window_first + 11'd1024;
 
+  // Feed nothing on a start edge
+  // A start while busy restarts the unit, so a sample fed on that edge
+  // would belong to the aborted burst and shift the new one.
+  logic running;
+  assign running = busy && !start;
+
   // Push window samples, then internal zeros until the last symbol is out
   // Drain samples only step the pipeline. Their data are replaced by zero,
   // so nothing from the stream after the burst can reach an output.
   assign draining  = input_done && written_symbols != total_symbols;
-  assign advance   = busy && smp_valid && (input_done ? draining : in_window);
+  assign advance   = running && smp_valid && (input_done ? draining : in_window);
   assign feed_data = input_done ? 32'd0 : smp_data;
 
   always_ff @(posedge clk)

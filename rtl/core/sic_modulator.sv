@@ -55,7 +55,13 @@ module sic_modulator (
   logic        feed_ready, advance, output_ok;
   logic [31:0] feed_data;
 
-  assign tone_accepting = busy && !tones_done;
+  // Take nothing on a start edge
+  // A start while busy restarts the unit, so a word taken or fed on that
+  // edge would belong to the aborted burst and shift the new one.
+  logic running;
+  assign running = busy && !start;
+
+  assign tone_accepting = running && !tones_done;
   assign tone_low       = tone_index < 10'(HALF_TONES);
 
   // Take low tones into the FIFO, high tones straight into the transform
@@ -154,7 +160,7 @@ module sic_modulator (
     endcase
   end
 
-  assign advance = busy && feed_ready && output_ok;
+  assign advance = running && feed_ready && output_ok;
 
   always_ff @(posedge clk)
     if (ce) begin

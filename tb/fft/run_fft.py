@@ -54,23 +54,28 @@ def unpack(words):
     return real, imag
 
 
-def simulate(binary, name, real, imag, stall=20, gap=20, seed=1):
+def simulate(binary, name, real, imag, stall=20, gap=20, seed=1, aborted=None):
     directory = binary.parent / name
     directory.mkdir(parents=True, exist_ok=True)
     in_path = directory / "in.hex"
     out_path = directory / "out.hex"
     words = pack(real.reshape(-1), imag.reshape(-1))
+    restart = 0
+    if aborted is not None:
+        restart = aborted[0].size
+        words = np.concatenate([pack(*aborted), words])
     in_path.write_text("".join(f"{int(word):08x}\n" for word in words))
     try:
         done = subprocess.run([str(binary), f"+in={in_path}", f"+out={out_path}", f"+stall={stall}",
-                               f"+gap={gap}", f"+seed={seed}"], capture_output=True, text=True, timeout=600)
+                               f"+gap={gap}", f"+seed={seed}", f"+restart={restart}"],
+                              capture_output=True, text=True, timeout=600)
     except subprocess.TimeoutExpired:
         return None, "time-out"
     if done.returncode or "0 index errors" not in done.stdout:
-        return None, (done.stdout + done.stderr).strip().splitlines()[-1:]
+        return None, [line for line in (done.stdout + done.stderr).splitlines() if "index errors" in line][-1:]
     lines = out_path.read_text().split()
-    if len(lines) != words.size:
-        return None, f"{len(lines)} outputs for {words.size} inputs"
+    if len(lines) != real.size:
+        return None, f"{len(lines)} outputs for {real.size} inputs"
     out_real, out_imag = unpack([int(line, 16) for line in lines])
     # Outputs leave in bit-reversed order
     blocks = real.shape[0]
@@ -131,6 +136,13 @@ for inverse in (False, True):
     report(f"{direction}: random without stalls or gaps", ok, detail)
     ok, detail = check(binary, inverse, "heavy_stalls", *next(cases())[1:], stall=60, gap=70, seed=7)
     report(f"{direction}: random with heavy stalls and gaps", ok, detail)
+
+    # Start again in mid-block after a partial run
+    for partial, stall, gap in ((1500, 0, 0), (700, 30, 30), (2047, 0, 50)):
+        noise = generator.integers(-32768, 32768, (2, partial))
+        ok, detail = check(binary, inverse, f"restart_after_{partial}", *next(cases())[1:], stall=stall, gap=gap,
+                           aborted=(noise[0], noise[1]))
+        report(f"{direction}: restart after {partial} words, stall {stall}%, gap {gap}%", ok, detail)
 
     # Show that the comparison catches the wrong direction
     name, real, imag = next(cases())

@@ -73,7 +73,7 @@ def run_sim(binary, name, words, arguments):
         return None, "time-out"
     text = done.stdout + done.stderr
     if done.returncode or " 0 protocol errors" not in text:
-        tail = [line for line in text.splitlines() if line.strip()][-3:]
+        tail = [line for line in text.splitlines() if line.strip() and not line.startswith("- ")][-3:]
         return None, " | ".join(tail)
     return [int(line, 16) for line in (directory / "out.hex").read_text().split()], text
 
@@ -89,17 +89,20 @@ def random_tones(slots, amplitude):
 
 # Modulator against the modulate step of the model
 def check_modulator(binary, name, bursts, guard_mask, amplitude, options, continuous=False, model_mask=None,
-                    antennas=(0, 1)):
+                    antennas=(0, 1), aborts=None):
+    aborts = aborts or {}
     for antenna in antennas:
         words, expected = [], []
-        for slots in bursts:
+        for index, slots in enumerate(bursts):
             tones = random_tones(slots, amplitude)
             mask = guard_mask if model_mask is None else model_mask
             samples = CoreModel().modulate(tones, {"GUARD_MASK": mask}, slots)
             x = modulator.transmitted_tones(tones, guard_mask)
             words.append(pack(x[..., antenna].reshape(-1)))
-            expected.append(samples[:, antenna])
+            if index not in aborts:
+                expected.append(samples[:, antenna])
         arguments = dict(options, bursts=len(bursts))
+        arguments.update({f"abort{index}": count for index, count in aborts.items()})
         arguments.update({f"slots{index}": slots for index, slots in enumerate(bursts)})
         label = f"modulator antenna {antenna}: {name}"
         output, text = run_sim(binary, f"{name.replace(' ', '_').replace(',', '')}_{antenna}",
@@ -140,12 +143,20 @@ if not only or "modulator" in only:
         check_modulator(binary, "one slot, full-scale tones", [1], 0b0, 32767, {"stall": 40, "gap": 5})
         check_modulator(binary, "wrong reference", [1], 0b100, 4096, {"stall": 0, "gap": 0}, model_mask=0b1000,
                         antennas=(0,))
+        check_modulator(binary, "restart after 30000 samples, then 2 slots", [4, 2], 0b11, 4096,
+                        {"stall": 0, "gap": 0}, aborts={0: 30000})
+        check_modulator(binary, "restarts in the first symbol and mid-burst, stalls", [1, 2, 1], 0b101, 8192,
+                        {"stall": 20, "gap": 20}, aborts={0: 1, 1: 9000})
+        check_modulator(binary, "restart one cycle after start", [1, 1], 0b1, 4096,
+                        {"stall": 0, "gap": 0}, aborts={0: 0})
 
 # Demodulator against the receive tones of the cancel step
-def check_demodulator(binary, name, bursts, offsets, amplitude, options, model_shift=0, antennas=(0, 1)):
+def check_demodulator(binary, name, bursts, offsets, amplitude, options, model_shift=0, antennas=(0, 1),
+                      aborts=None):
+    aborts = aborts or {}
     for antenna in antennas:
         words, expected = [], []
-        for slots, offset in zip(bursts, offsets):
+        for index, (slots, offset) in enumerate(zip(bursts, offsets)):
             shape = (slots * frame.SLOT_SAMPLES, 2)
             capture = (generator.integers(-amplitude, amplitude + 1, shape)
                        + 1j * generator.integers(-amplitude, amplitude + 1, shape))
@@ -155,8 +166,10 @@ def check_demodulator(binary, name, bursts, offsets, amplitude, options, model_s
                         slots=slots)
             y = core.taps["y"][..., antenna]
             words.append(pack(capture[:, antenna]))
-            expected.append(y.reshape(-1))
+            if index not in aborts:
+                expected.append(y.reshape(-1))
         arguments = dict(options, bursts=len(bursts))
+        arguments.update({f"abort{index}": count for index, count in aborts.items()})
         arguments.update({f"slots{index}": slots for index, slots in enumerate(bursts)})
         arguments.update({f"wo{index}": offset for index, offset in enumerate(offsets)})
         label = f"demodulator antenna {antenna}: {name}"
@@ -173,7 +186,7 @@ def check_demodulator(binary, name, bursts, offsets, amplitude, options, model_s
             continue
         got = unpack([int(row[3], 16) for row in rows])
         order = []
-        for slots in bursts:
+        for slots in [slots for index, slots in enumerate(bursts) if index not in aborts]:
             for s in range(slots):
                 for m in range(frame.SYMBOLS):
                     for t in range(frame.TONES):
@@ -202,6 +215,10 @@ if not only or "demodulator" in only:
         check_demodulator(binary, "one slot, offset 45, heavy stalls", [1], [45], 2000, {"stall": 50, "gap": 50})
         check_demodulator(binary, "wrong reference", [1], [10], 8192, {"stall": 0, "gap": 0}, model_shift=1,
                           antennas=(0,))
+        check_demodulator(binary, "restart after 9000 tones, then 2 slots", [2, 2], [8, 40], 8192,
+                          {"stall": 0, "gap": 0}, aborts={0: 9000})
+        check_demodulator(binary, "restarts in the first symbol and mid-burst, stalls", [1, 2, 1], [0, 72, 31],
+                          16384, {"stall": 20, "gap": 25}, aborts={0: 0, 1: 5000})
 
 passed = sum(results)
 failed = len(results) - passed

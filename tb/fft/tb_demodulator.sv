@@ -31,16 +31,23 @@ module tb_demodulator;
   int          protocol_errors = 0;
 
   // Collect tones
+  logic recording = 1'b1;
+  int   burst_tones = 0;
+
   always @(posedge clk)
     if (ce && tone_valid) begin
-      $fdisplay(out_file, "%0d %0d %0d %h %0d", slot_index, sym_index, tone_index, tone_y, tone_last);
-      tones++;
+      burst_tones++;
+      if (recording) begin
+        $fdisplay(out_file, "%0d %0d %0d %h %0d", slot_index, sym_index, tone_index, tone_y, tone_last);
+        tones++;
+      end
     end
 
   initial begin
     string in_name, out_name;
     int    in_file, bursts = 1, burst_slots = 1, offset = 8, stall_percent = 0, gap_percent = 0, seed = 1;
-    int    cycles, total, drained;
+    int    cycles, total, drained, abort_after;
+    logic  restart = 1'b0;
     logic [31:0] word;
 
     if (!$value$plusargs("in=%s", in_name) || !$value$plusargs("out=%s", out_name))
@@ -74,14 +81,26 @@ module tb_demodulator;
       if (samples.size() < total)
         $fatal(1, "sample file too short for burst %0d", burst);
       $display("burst %0d: %0d slots, window offset %0d", burst, burst_slots, offset);
+      abort_after = -1;
+      void'($value$plusargs($sformatf("abort%0d=%%d", burst), abort_after));
+      burst_tones = 0;
 
-      // Start
-      start = 1'b1;
-      slots = 7'(burst_slots);
+      // Start and ignore outputs on its edge
+      recording = 1'b0;
+      start     = 1'b1;
+      slots     = 7'(burst_slots);
       wo    = 7'(offset);
+      // Offer the next burst's first word, which a restart must not take
+      if (restart) begin
+        ce        = 1'b1;
+        smp_valid = 1'b1;
+        smp_data  = samples[0];
+      end
       do @(posedge clk); while (!ce);
       @(negedge clk);
-      start = 1'b0;
+      start     = 1'b0;
+      restart   = 1'b0;
+      recording = abort_after < 0;
 
       // Stream the capture, then drain samples until done
       cycles  = 0;
@@ -102,6 +121,8 @@ module tb_demodulator;
         end
         if (ce && done)
           break;
+        if (abort_after >= 0 && burst_tones >= abort_after)
+          break;
         cycles++;
         if (cycles > burst_slots * 15360 * 20 + 50000) begin
           $display("time-out in burst %0d", burst);
@@ -110,13 +131,29 @@ module tb_demodulator;
         end
         @(negedge clk);
       end
+      @(negedge clk);
+      smp_valid = 1'b0;
+      smp_drain = 1'b0;
+
+      // Abort mid-burst and restart with the next burst
+      // The unit sees a reset without enabled edges, as in a core reset,
+      // and only the next start may return it to its initial state.
+      if (abort_after >= 0) begin
+        $display("  aborted after %0d tones with %0d samples left", burst_tones, total);
+        ce    = 1'b0;
+        rst_n = 1'b0;
+        repeat (20) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (20) @(negedge clk);
+        repeat (total) void'(samples.pop_front());
+        restart = 1'b1;
+        continue;
+      end
+
       if (total != 0) begin
         $display("done before the capture was read");
         protocol_errors++;
       end
-      @(negedge clk);
-      smp_valid = 1'b0;
-      smp_drain = 1'b0;
       if (busy)
         protocol_errors++;
       $display("  %0d drain samples, %0d tones so far", drained, tones);

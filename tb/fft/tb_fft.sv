@@ -28,10 +28,12 @@ module tb_fft;
   int          index_errors = 0;
   int          stall_percent = 20;
   int          gap_percent = 20;
+  int          restart_after = 0;
+  logic        recording = 1'b1;
 
   // Collect outputs
   always @(posedge clk)
-    if (ce && out_valid) begin
+    if (ce && out_valid && recording) begin
       if (out_index != 10'(outputs))
         index_errors++;
       $fdisplay(out_file, "%h", out_data);
@@ -60,15 +62,16 @@ module tb_fft;
     void'($value$plusargs("stall=%d", stall_percent));
     void'($value$plusargs("gap=%d", gap_percent));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("restart=%d", restart_after));
     in_file = $fopen(in_name, "r");
     if (in_file == 0)
       $fatal(1, "cannot open %s", in_name);
     while ($fscanf(in_file, "%h", word) == 1)
       words.push_back(word);
     $fclose(in_file);
-    if (words.size() == 0 || words.size() % 1024 != 0)
-      $fatal(1, "input holds %0d words, not whole blocks", words.size());
-    expected_outputs = words.size();
+    if (words.size() <= restart_after || (words.size() - restart_after) % 1024 != 0)
+      $fatal(1, "input holds %0d words, not whole blocks after %0d", words.size(), restart_after);
+    expected_outputs = words.size() - restart_after;
     out_file = $fopen(out_name, "w");
     void'($urandom(seed));
 
@@ -79,6 +82,29 @@ module tb_fft;
     rst_n = 1'b1;
     @(negedge clk);
 
+    // Stream a partial run, stop the enable, then start again
+    // The words up to the restart are dropped, and the outputs of the new
+    // run must match a run from reset.
+    if (restart_after > 0) begin
+      recording = 1'b0;
+      start     = 1'b1;
+      while (restart_after > 0) begin
+        ce       = ($urandom_range(99) >= stall_percent);
+        in_valid = ($urandom_range(99) >= gap_percent);
+        in_data  = words[0];
+        @(posedge clk);
+        if (ce && in_valid) begin
+          void'(words.pop_front());
+          restart_after--;
+        end
+        @(negedge clk);
+        if (ce)
+          start = 1'b0;
+      end
+      ce = 1'b0;
+      repeat (10) @(negedge clk);
+    end
+
     // Stream the blocks, then zeros until the last block is out
     start = 1'b1;
     while (outputs < expected_outputs) begin
@@ -88,9 +114,14 @@ module tb_fft;
       @(posedge clk);
       if (ce && in_valid && words.size() != 0)
         void'(words.pop_front());
-      if (ce)
-        start = 1'b0;
+
+      // Drop start away from the edge, which the unit samples
+      // Outputs on the start edge still belong to the previous run.
       @(negedge clk);
+      if (ce) begin
+        start     = 1'b0;
+        recording = 1'b1;
+      end
     end
     $fclose(out_file);
     $display("%0d outputs, %0d index errors", outputs, index_errors);

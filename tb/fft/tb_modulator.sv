@@ -27,16 +27,23 @@ module tb_modulator;
   int          protocol_errors = 0;
 
   // Collect samples
+  logic recording = 1'b1;
+  int   burst_samples = 0;
+
   always @(posedge clk)
     if (ce && smp_valid) begin
-      $fdisplay(out_file, "%h", smp_data);
-      samples++;
+      burst_samples++;
+      if (recording) begin
+        $fdisplay(out_file, "%h", smp_data);
+        samples++;
+      end
     end
 
   initial begin
     string in_name, out_name;
     int    in_file, bursts = 1, burst_slots = 1, stall_percent = 0, gap_percent = 0, seed = 1;
-    int    cycles;
+    int    cycles, abort_after, burst_tones, burst_taken;
+    logic  restart = 1'b0;
     logic [31:0] word;
 
     if (!$value$plusargs("in=%s", in_name) || !$value$plusargs("out=%s", out_name))
@@ -77,13 +84,31 @@ module tb_modulator;
       $display("burst %0d: %0d slots", burst, burst_slots);
       gaps  = 0;
       first = -1;
+      abort_after = -1;
+      void'($value$plusargs($sformatf("abort%0d=%%d", burst), abort_after));
+      burst_tones   = burst_slots * 14 * 612;
+      burst_taken   = 0;
+      burst_samples = 0;
 
-      // Start
-      start = 1'b1;
-      slots = 7'(burst_slots);
+      // Start and ignore outputs on its edge
+      recording = 1'b0;
+      start     = 1'b1;
+      slots     = 7'(burst_slots);
+      // Offer the next burst's first word, which a restart must not take
+      if (restart) begin
+        ce         = 1'b1;
+        tone_valid = 1'b1;
+        tone_data  = tones[0];
+      end
       do @(posedge clk); while (!ce);
+      if (tone_valid && tone_ready) begin
+        $display("  tone taken on the start edge");
+        protocol_errors++;
+      end
       @(negedge clk);
-      start = 1'b0;
+      start     = 1'b0;
+      restart   = 1'b0;
+      recording = abort_after < 0;
 
       // Feed tones until done
       cycles = 0;
@@ -95,8 +120,11 @@ module tb_modulator;
         if (ce && tone_valid && tone_ready) begin
           void'(tones.pop_front());
           taken++;
+          burst_taken++;
         end
         if (ce && done)
+          break;
+        if (abort_after >= 0 && burst_samples >= abort_after)
           break;
         if (ce && smp_valid && first < 0) begin
           first = samples;
@@ -114,6 +142,22 @@ module tb_modulator;
       end
       @(negedge clk);
       tone_valid = 1'b0;
+
+      // Abort mid-burst and restart with the next burst
+      // The unit sees a reset without enabled edges, as in a core reset,
+      // and only the next start may return it to its initial state.
+      if (abort_after >= 0) begin
+        $display("  aborted after %0d samples and %0d tones", burst_samples, burst_taken);
+        ce    = 1'b0;
+        rst_n = 1'b0;
+        repeat (20) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (20) @(negedge clk);
+        repeat (burst_tones - burst_taken) void'(tones.pop_front());
+        restart = 1'b1;
+        continue;
+      end
+
       if (busy)
         protocol_errors++;
       $display("  %0d tones taken, %0d samples so far, %0d output gaps", taken, samples, gaps);
