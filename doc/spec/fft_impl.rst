@@ -159,7 +159,9 @@ zero words, stops writing when the last symbol is in its bank, and raises
    * - ``start``, ``slots``
      - in
      - 1, 7
-     - starts a burst of ``slots`` slots, a start while busy restarts the unit
+     - starts a burst of ``slots`` slots, a start while busy restarts the unit.
+       No tone is taken and the transform does not step on the start edge,
+       so a restart after an abort behaves like a fresh start
    * - ``busy``, ``done``
      - out
      - 1
@@ -263,19 +265,20 @@ fft-ooc``, seed 1). A modulator or demodulator includes its transform.
      - 16
      - 82.3
    * - ``sic_modulator``
-     - 4,884
+     - 4,882
      - 12
      - 16
-     - 73.1
+     - 72.2
    * - ``sic_demodulator``
-     - 4,711
+     - 4,714
      - 11
      - 16
-     - 78.8
+     - 76.2
 
 The LUT4 figure is the TRELLIS_COMB count, which includes both halves of
-every carry cell. The modulator is 84 LUT4 above its share of the resource
-estimate (4,800 per unit).
+every carry cell. The modulator is 82 LUT4 above its share of the resource
+estimate (4,800 per unit). The figures are from seed 1 out of context at
+65 MHz.
 
 Clock and SRAM wrappers
 -----------------------
