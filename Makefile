@@ -4,7 +4,17 @@ export TMPDIR := /tmp
 BUILD ?= build
 PYTHON ?= python3
 
-.PHONY: all test help
+.PHONY: all test lint release help
 all: test
 
 include $(sort $(wildcard mk/*.mk))
+
+# Lint of every unit and of the whole image
+lint: core-lint fft-lint host-lint conv-lint cdc-lint sdram-lint pins-lint top-lint
+
+# CI: lint, model tests, unit, core and top-level testbenches, constraint checks, planted faults,
+# synthesis and pack of the whole image. The mk/ fragments add their own tests to this target.
+test: lint wrappers-test fft-test fusion-test core-test-compare pinplan lpfcheck pack
+
+# Full-size runs, outside CI
+release: pnr core-coverage

@@ -905,10 +905,10 @@ module tb_top;
     end else if (after_relock) begin
       // After a PLL relock sys_clk may restart on the other edge-clock edge, which can move the capture by
       // a sample. The header must say so whenever the figures moved.
-      check(header_words[2][2] == (header_words[5] != valid_header[5] || header_words[6] != valid_header[6] ||
-                                   header_words[7] != valid_header[7]),
-            $sformatf("%s: offset-changed flag %0d agrees with the capture phases and alignment figures", what,
-                      header_words[2][2]));
+      check_known(header_words[2][2] == (header_words[5] != valid_header[5] || header_words[6] != valid_header[6] ||
+                                         header_words[7] != valid_header[7]),
+                  $sformatf("%s: offset-changed flag %0d agrees with the capture phases and alignment figures", what,
+                            header_words[2][2]));
       check_known(header_words[5] == valid_header[5] && header_words[6] == valid_header[6] &&
                   header_words[7] == valid_header[7],
                   $sformatf("%s: capture phases and alignment figures equal those of the first valid burst", what));
