@@ -11,53 +11,119 @@ cancellation depth.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, pin plan, clock and reset plan |
+| `doc/` | specification, interface, design review, pin plan, planted faults |
 | `model/` | bit-exact core model, channel model, test-vector generator |
 | `rtl/core/` | canceller core; `wrappers/silicon` and `wrappers/fpga` are the two views |
 | `rtl/shell/`, `rtl/lib/`, `rtl/top/` | FPGA shell, clock-crossing library, top level |
-| `constraints/` | LPF, pin plan and clock plan tables |
-| `tb/` | testbenches and behavioural models |
-| `tests/` | model unit tests, generated test vectors (`tests/cases/`) |
-| `flow/` | synthesis, place-and-route and report scripts |
-| `runs/` | records of full-size runs |
+| `constraints/` | LPF, pin plan, bank plan and clock plan |
+| `tb/` | testbenches and behavioural models (ECP5 primitives, converter, SDRAM, USB host) |
+| `tests/` | model unit tests, flow checker tests, generated test vectors (`tests/cases/`) |
+| `flow/` | synthesis, place-and-route, report and check scripts; planted-fault runner |
+| `faults/` | the planted-fault table |
+| `runs/` | records of full-size and timing runs |
 
 ## Build and test
 
-You need Yosys (with `read_slang`), nextpnr-ecp5 with ecppack, Verilator 5,
-Icarus Verilog, GNU make and Python 3 with NumPy and pytest. `.ci/run`
-installs the Python packages and checks that the tools are present.
+You need Yosys 0.69 (with `read_slang`), nextpnr-ecp5 with ecppack, Verilator
+5, Icarus Verilog 13, GNU make and Python 3 with NumPy and pytest. `.ci/run`
+installs the Python packages, checks that the tools are present and runs the
+test command. Set `TMPDIR=/tmp` when you run Yosys by hand.
 
 The test command, which CI runs, is
 
-    make test
+    make -j4 --output-sync=target test
 
-It lints the RTL, runs the model's unit tests, the unit and core testbenches,
-checks the constraints against the pin and clock plans, and synthesizes and
-packs the whole design. Set `TMPDIR=/tmp` when you run Yosys by hand.
+It lints every unit and the whole image, runs the model's unit tests and the
+generated-vector checks, the unit testbenches (transform, wrappers, fusion,
+crossings, SDRAM bridge, converter ports, host port, clocks), the core
+testbench on both wrapper views with an output comparison, the top-level
+testbench on `sbfd_top` with pin-level models, the pin-plan, LPF and
+routed-crossing checker tests, the planted-fault runner, and synthesizes and
+packs the whole image. Each step prints its progress and ends with an
+`N passed, M failed` line.
 
 Full-size runs are outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pnr` | places and routes the image on four seeds side by side |
-| `make model-cases-full` | writes 80-slot test vectors into `build/cases/` |
+| `make pnr` | synthesizes and places and routes the image on seeds 1 to 4 side by side, then checks clocks, routed crossings and draws the placement |
+| `make release` | `pnr` and the core line coverage |
+| `make model-depth` | the cancellation-depth runs of `runs/model-depth.md` |
+| `make model-cases-full` | two chained 80-slot bursts of test vectors into `build/cases/` |
+| `make top-test TOPTB_CASE=tests/cases/core_chain2x4` | the top-level testbench on two chained four-slot bursts (about 50 minutes) |
+| `make ooc TOP=<module> FREQ=<MHz>` and the units' `*-ooc`, `*-timing` targets | out-of-context timing of one unit |
 
 `build/` holds every result and can be a link to a cache folder.
 
 ## Status
 
-The status below is updated with every landing.
+Figures below name the commit of the run that made them. CI on a clean
+checkout of 5a69e81 passed in 26 minutes (`ci: 6251 passed, 0 failed`, the
+sum of every test's summary line).
 
 ### Met
 
-Nothing is claimed as met yet.
+| Item | Figure | Commit |
+|---|---|---|
+| Specification, interface, design review table | `doc/` | 5a69e81 |
+| Bit-exact model at full size, 80-slot modulate and cancel in about 3 s | 99 unit tests written from the specification pass | 52141e3 |
+| Cancellation depth, residual delay 8 samples, converged | 41.1 dB over the band, 47.6 dB in the subband, 57.2 dB on guard symbols (`runs/model-depth.md`) | 52141e3 |
+| Transform, modulator, demodulator bit-exact to the model | 24 + 28 checks, clipped full-scale input, restarts and stalls included | f815fef |
+| Fusion and interpolation bit-exact to the model, both wrapper views and Icarus | 19 checks; pass of 5,100 core clocks against 8,768 | 3966cd9 |
+| Core testbench on both wrapper views, two chained four-slot bursts, aborts, clear and the edge-value case | every modulate and cancel word and the fusion state equal the model; the logs of both views are identical (104 lines) | 5a69e81 |
+| Top level bit-exact end to end through the pins | three chained one-slot bursts: transmit samples, capture and every result word equal the model, the set of burst 0 applied in burst 2 (`98 passed, 0 failed`, with the known misses listed below) | 5a69e81 |
+| Pin plan against the device database, LPF against the pin and clock plans | 2,577 and 2,393 checks; planted faults caught | 9562129 |
+| Routed crossings bounded (gray pointers by the shorter period) | 362 paths within bound, `1100 passed, 0 failed` | `runs/full-image-fourth-route`, 5a69e81 |
+| Out of context, a third above the clock | fusion 84.7-94.2 MHz (65), transform 82.3 (65), converter ports 180-227 (164), host port 158-167 (133), USB port 169-186 in its pin harness (133) | see `runs/timing-*.md` |
+| core_clk, rx_a_clk, rx_b_clk, tx_b_clk, ref_clk in the full image | met on all four seeds | `runs/full-image-fourth-route`, 5a69e81 |
+| Planted faults | four drawn rows, each caught | 708009d |
 
 ### Open
 
-Every unit and check is still open; the known-issues list says which parts
-are not built yet.
+| Item | Best figure | Record |
+|---|---|---|
+| sys_clk in the full image (122.94 MHz) | 102.0 MHz (seed 1) | `runs/full-image-fourth-route`, 5a69e81 |
+| usb_clk in the full image (100 MHz) | 95.1 MHz (seed 3); 105.9 MHz on one seed of the third route | `runs/full-image-fourth-route`, 5a69e81 |
+| Bitstream | not packed, because no run met every clock | |
+| Release runs | 80-slot Verilator run, 90% line coverage of the RTL, netlist smoke test, four-state Icarus run of the top level | not run |
 
 ## Known issues
 
-- The top-level testbench, the full-size place and route and the release runs
-  are not done yet.
+- sys_clk and usb_clk do not close in the full image (best 102.0 and
+  95.1 MHz on the fourth route). The worst paths are the bridge's
+  unregistered start and stop inputs, the host read FIFO read on usb_clk
+  without its block RAM's output register, and on one seed the fan-out of the
+  synchronized sys_clk reset into the sequencer.
+- The SDRAM bridge (156.9-160.2 MHz) and the sequencer (146.7-164.8 MHz) miss
+  the 164 MHz out-of-context target after their interface was registered.
+- After a sys_clk reset the receive read phases are chosen again, so the
+  capture figures in the burst header move while the capture stays on the
+  same samples. The top-level testbench lists this as a known miss.
+- After a PLL lock loss, sys_clk can restart on the other edge-clock edge and
+  the capture of port B moves by one sample, and the burst header does not
+  raise offset-changed because the sys_clk reset also cleared the reference
+  figures. The top-level testbench lists both as known misses. The fix is a
+  left-divider match against the reference, as the right divider already has
+  against sys_clk, and reference figures that survive a sys_clk reset.
+- The fusion unit uses 12,318 LUT4 against the 9,000 of the estimate and 22
+  multipliers against 16; the SDRAM bridges use 10 block RAMs against 8. These
+  are estimates, and the design was neither padded nor cut.
+- The top-level testbench in CI runs three chained one-slot bursts (22
+  minutes of simulation). The two chained four-slot bursts run at core level
+  in CI and at top level only by hand (`make top-test
+  TOPTB_CASE=tests/cases/core_chain2x4`). The 80-slot top-level run has not
+  been run.
+- Verilator spends most of the top-level run in its timing scheduler rather
+  than in the design, so the testbench models are the place to speed it up.
+- The second parameter set (window length and forgetting factor) is not built.
+- The transform unit tests generate their random inputs from fixed seeds at
+  run time instead of reading them from `tests/cases/`.
+- The USB bridge's assumption that TXE# stays high for two clocks once it
+  rises is taken from the bridge's documented behaviour and not checked.
+- Every figure of the SDRAM interface budget is assumed, as the budget marks.
+- The receive FIFOs of the converter ports are in distributed RAM rather than
+  block RAM.
+- The modulator uses 82 LUT4 more than its share of the estimate.
+- Icarus does not run the whole top level yet: it rejects the unpacked-array
+  parameters of the transform's twiddle package and the SDRAM model's
+  associative arrays, so the four-state reset run is open.
