@@ -132,7 +132,7 @@ does not exist yet or has not passed.
        and P is clamped after every update.
      - Model unit tests and fusion testbench at the floor of r, the largest
        1/lambda and without pilots. The core testbench's ``core_edge`` case
-       still differs from the model (*open*, listed).
+       (extreme register values) is bit-exact on both wrapper views.
    * - R15
      - A clipped input (32767, 32767) rotated by 45 degrees gives 46,340,
        which wraps in 16 bits.
@@ -218,7 +218,8 @@ does not exist yet or has not passed.
      - The routed delay of every gray-pointer bit is bounded by the shorter of
        the two periods, and of every other synchronizer input by the
        destination period.
-     - ``flow/check_cdc.py`` on the routed image: 361 paths within bound.
+     - ``flow/check_cdc.py`` on the routed image: 362 paths within bound
+       on the fourth full route.
    * - C3
      - Settings copied at arm came after the modulate step had used them, so
        cancel correlated user data against pilots in the wrong symbol.
