@@ -89,10 +89,14 @@ module EHXPLLL #(
   reg      vco = 1'b0;
   integer  vco_edges = 0;
 
+  // A testbench drops the lock with the reference running by setting unlock_until through the hierarchy.
+  // The VCO stops until the reference has been stable again.
+  realtime unlock_until = -1.0;
+
   always @(posedge CLKI) begin
     candidate = $realtime - last_edge;
     last_edge = $realtime;
-    if (RST || STDBY) begin
+    if (RST || STDBY || $realtime < unlock_until) begin
       stable_count = 0;
       locked = 1'b0;
     end else if (ref_period > 0.0 && candidate > 0.99 * ref_period && candidate < 1.01 * ref_period) begin
@@ -147,6 +151,14 @@ module EHXPLLL #(
   function integer start_count(input integer divider, input integer cphase);
     start_count = ((divider - (cphase - (divider - 1)) % divider) % divider);
   endfunction
+
+  // Start every divider at its phase from power-up as well, not only after a lock loss
+  initial begin
+    count_op = start_count(CLKOP_DIV, CLKOP_CPHASE);
+    count_os = start_count(CLKOS_DIV, CLKOS_CPHASE);
+    count_os2 = start_count(CLKOS2_DIV, CLKOS2_CPHASE);
+    count_os3 = start_count(CLKOS3_DIV, CLKOS3_CPHASE);
+  end
 
   always @(posedge vco) begin
     if (!locked && stable_count <= 4) begin
