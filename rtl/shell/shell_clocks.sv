@@ -16,10 +16,13 @@ module shell_clocks (
 
   output logic       pll_locked,
   output logic       tx_b_phase_ok,
+  output logic [3:0] sys_releases,
   output logic [3:0] tx_b_releases,
+  output logic [1:0] sys_frame,
 
   output logic       ref_rst_n,
   output logic       sys_rst_n,
+  output logic       sys_keep_rst_n,
   output logic       tx_b_rst_n,
   output logic       core_rst_n,
   output logic       rx_a_rst_n,
@@ -147,42 +150,66 @@ module shell_clocks (
     if (!fast_rst_n) fast_parity <= 1'b0;
     else             fast_parity <= ~fast_parity;
 
-  // Release the right divider on a chosen parity of the PLL output, so that every new attempt starts
-  // it one edge-clock cycle later than the last.
+  // Release each divider on a chosen parity of the PLL output, so that every new attempt starts it one
+  // edge-clock cycle later than the last.
+  logic left_request;
+  logic left_try_parity;
+  logic fast_left_release;
+  logic fast_left_parity;
+  logic fast_left_rst;
   logic release_request;
   logic try_parity;
 
+  lib_sync_bit #(.RESET_VALUE(1'b0)) u_fast_left_release (
+    .clk (pll_clkos), .rst_n(fast_rst_n), .d(left_request), .q(fast_left_release));
+  lib_sync_bit #(.RESET_VALUE(1'b0)) u_fast_left_parity (
+    .clk (pll_clkos), .rst_n(fast_rst_n), .d(left_try_parity), .q(fast_left_parity));
   lib_sync_bit #(.RESET_VALUE(1'b0)) u_fast_release (
     .clk (pll_clkos), .rst_n(fast_rst_n), .d(release_request), .q(fast_release));
   lib_sync_bit #(.RESET_VALUE(1'b0)) u_fast_parity (
     .clk (pll_clkos), .rst_n(fast_rst_n), .d(try_parity), .q(fast_try_parity));
 
   always_ff @(posedge pll_clkos)
+    if (!fast_rst_n || !fast_left_release)     fast_left_rst <= 1'b1;
+    else if (fast_parity == fast_left_parity)  fast_left_rst <= 1'b0;
+
+  always_ff @(posedge pll_clkos)
     if (!fast_rst_n || !fast_release)         fast_divider_rst <= 1'b1;
     else if (fast_parity == fast_try_parity)  fast_divider_rst <= 1'b0;
 
+  assign left_divider_rst  = fast_left_rst;
   assign right_divider_rst = fast_divider_rst;
 
-  // Sample the parity reference on both word clocks
+  // Sample the parity reference on both word clocks and on the reference
   // These flops cross from the shifted PLL output on purpose, a quarter word period from its edges. The
-  // value is static once the dividers run and is read only through the synchronizers below.
+  // PLL aligns CLKOP with its input, so ref_clk sees the same margin. Each value is static once the
+  // dividers run and is read only through the synchronizers below.
   logic sys_parity;
   logic tx_b_parity;
+  logic ref_parity;
   logic ref_sys_parity;
   logic ref_tx_b_parity;
+  logic ref_own_parity;
 
   always_ff @(posedge sys_clk)  sys_parity  <= fast_parity;
   always_ff @(posedge tx_b_clk) tx_b_parity <= fast_parity;
+  always_ff @(posedge ref_clk)  ref_parity  <= fast_parity;
 
   lib_sync_bit #(.RESET_VALUE(1'b0)) u_ref_sys_parity (
     .clk (ref_clk), .rst_n(ref_rst_n), .d(sys_parity), .q(ref_sys_parity));
   lib_sync_bit #(.RESET_VALUE(1'b1)) u_ref_tx_b_parity (
     .clk (ref_clk), .rst_n(ref_rst_n), .d(tx_b_parity), .q(ref_tx_b_parity));
+  lib_sync_bit #(.RESET_VALUE(1'b1)) u_ref_own_parity (
+    .clk (ref_clk), .rst_n(ref_rst_n), .d(ref_parity), .q(ref_own_parity));
 
   // Divider release sequence
+  // The left divider must start on the edge-clock edge that rises with ref_clk, and the right one on the
+  // edge of the left one. A mismatch holds that divider in reset and releases it one edge later.
   typedef enum logic [2:0] {
     WAIT_LOCK,
     RELEASE_LEFT,
+    CHECK_LEFT,
+    HOLD_LEFT,
     RELEASE_RIGHT,
     CHECK_RIGHT,
     HOLD_RIGHT,
@@ -191,31 +218,52 @@ module shell_clocks (
 
   release_state_t state;
   logic [7:0]     wait_count;
-  logic           left_released;
+  logic           left_matched;
   logic           pll_up;
 
   always_ff @(posedge ref_clk)
     if (!ref_rst_n || !ref_locked) begin
       state           <= WAIT_LOCK;
       wait_count      <= '0;
-      left_released   <= 1'b0;
+      left_request    <= 1'b0;
+      left_try_parity <= 1'b0;
+      left_matched    <= 1'b0;
       release_request <= 1'b0;
       try_parity      <= 1'b0;
+      sys_releases    <= '0;
       tx_b_releases   <= '0;
     end else begin
       wait_count <= wait_count + 8'd1;
       case (state)
         WAIT_LOCK:
           if (wait_count == 8'(LOCK_WAIT)) begin
-            state         <= RELEASE_LEFT;
-            wait_count    <= '0;
-            left_released <= 1'b1;
+            state        <= RELEASE_LEFT;
+            wait_count   <= '0;
+            left_request <= 1'b1;
           end
         RELEASE_LEFT:
-          if (wait_count == 8'(DIVIDER_HOLD)) begin
+          if (wait_count == 8'(PHASE_SETTLE)) begin
+            state      <= CHECK_LEFT;
+            wait_count <= '0;
+            if (sys_releases != 4'hf) sys_releases <= sys_releases + 4'd1;
+          end
+        CHECK_LEFT:
+          if (ref_sys_parity == ref_own_parity) begin
             state           <= RELEASE_RIGHT;
             wait_count      <= '0;
+            left_matched    <= 1'b1;
             release_request <= 1'b1;
+          end else begin
+            state           <= HOLD_LEFT;
+            wait_count      <= '0;
+            left_request    <= 1'b0;
+            left_try_parity <= ~left_try_parity;
+          end
+        HOLD_LEFT:
+          if (wait_count == 8'(DIVIDER_HOLD)) begin
+            state        <= RELEASE_LEFT;
+            wait_count   <= '0;
+            left_request <= 1'b1;
           end
         RELEASE_RIGHT:
           if (wait_count == 8'(PHASE_SETTLE)) begin
@@ -245,8 +293,6 @@ module shell_clocks (
       endcase
     end
 
-  assign left_divider_rst = ~left_released;
-
   // Remember the first lock, so that a later lock loss stops the core without resetting it
   always_ff @(posedge ref_clk)
     if (!ref_rst_n)     pll_up <= 1'b0;
@@ -258,13 +304,34 @@ module shell_clocks (
   assign tx_b_running = (state == RUNNING);
 
   lib_reset_sync u_sys_reset (
-    .clk (sys_clk), .arst_n(board_rst_n & pll_lock & left_released), .rst_n_out(sys_rst_n));
+    .clk (sys_clk), .arst_n(board_rst_n & pll_lock & left_matched), .rst_n_out(sys_rst_n));
+  lib_reset_sync u_sys_keep_reset (.clk(sys_clk), .arst_n(board_rst_n), .rst_n_out(sys_keep_rst_n));
   lib_reset_sync u_tx_b_reset (
     .clk (tx_b_clk), .arst_n(board_rst_n & pll_lock & tx_b_running), .rst_n_out(tx_b_rst_n));
   lib_reset_sync u_core_reset (.clk(core_clk), .arst_n(board_rst_n & pll_up), .rst_n_out(core_rst_n));
   lib_reset_sync u_rx_a_reset (.clk(rx_a_clk), .arst_n(board_rst_n), .rst_n_out(rx_a_rst_n));
   lib_reset_sync u_rx_b_reset (.clk(rx_b_clk), .arst_n(board_rst_n), .rst_n_out(rx_b_rst_n));
   lib_reset_sync u_usb_reset (.clk(usb_clk), .arst_n(board_rst_n), .rst_n_out(usb_rst_n));
+
+  // Sample framing from the reference
+  // ref_clk runs on through every sys_clk reset and relock, so it counts the four word clocks of a sample
+  // and sys_clk takes its framing from that count. Once the left divider has matched, sys_clk rises with
+  // ref_clk, so its falling edge takes the Gray count half a period clear of the count's changes.
+  logic [1:0] ref_frame_gray;
+  logic [1:0] frame_gray_sync_meta;
+  logic [1:0] frame_gray_sync;
+
+  always_ff @(posedge ref_clk)
+    if (!ref_rst_n) ref_frame_gray <= '0;
+    else            ref_frame_gray <= {ref_frame_gray[0], ~ref_frame_gray[1]};
+
+  always_ff @(negedge sys_clk)
+    frame_gray_sync_meta <= ref_frame_gray;
+
+  always_ff @(posedge sys_clk) begin
+    frame_gray_sync <= frame_gray_sync_meta;
+    sys_frame       <= {frame_gray_sync[1], ^frame_gray_sync};
+  end
 
   // Report the divider match on sys_clk
   // The dividers stop sys_clk during a reset, so the flag is also gated by the reset itself.

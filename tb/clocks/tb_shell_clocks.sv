@@ -16,8 +16,9 @@ module tb_shell_clocks;
 
   logic       eclk_tx_l, eclk_tx_r, sys_clk, tx_b_clk, core_clk;
   logic       pll_locked, tx_b_phase_ok;
-  logic [3:0] tx_b_releases;
-  logic       ref_rst_n, sys_rst_n, tx_b_rst_n, core_rst_n, rx_a_rst_n, rx_b_rst_n, usb_rst_n;
+  logic [3:0] sys_releases, tx_b_releases;
+  logic [1:0] sys_frame;
+  logic       ref_rst_n, sys_rst_n, sys_keep_rst_n, tx_b_rst_n, core_rst_n, rx_a_rst_n, rx_b_rst_n, usb_rst_n;
 
   int passed = 0;
   int failed = 0;
@@ -82,6 +83,39 @@ module tb_shell_clocks;
     check(worst < 0.1, $sformatf("%s: tx_b_clk rises with sys_clk, worst skew %.3f ns", label, worst));
   endtask
 
+  // Check that sys_clk rises with ref_clk and that its sample framing keeps one relation to the
+  // reference count, the same after every relock and board reset
+  realtime ref_edge = 0.0;
+  int      ref_count = 0;
+  int      frame_relation = -1;
+
+  always @(posedge ref_clk) begin
+    ref_edge = $realtime;
+    ref_count = (ref_count + 1) % 4;
+  end
+
+  task automatic check_reference(input string label);
+    realtime worst = 0.0;
+    realtime skew;
+    int      relation;
+    bit      steady = 1'b1;
+    repeat (64) begin
+      @(posedge sys_clk);
+      skew = $realtime - ref_edge;
+      if (skew > 4.0) skew = skew - 8.138;
+      if (skew < 0.0) skew = -skew;
+      if (skew > worst) worst = skew;
+      #(0.1);
+      relation = (int'(sys_frame) - ref_count + 4) % 4;
+      if (frame_relation < 0) frame_relation = relation;
+      if (relation != frame_relation) steady = 1'b0;
+    end
+    check(worst < 0.1, $sformatf("%s: sys_clk rises with ref_clk, worst skew %.3f ns, %0d left releases", label,
+                                 worst, sys_releases));
+    check(steady, $sformatf("%s: sys_clk framing %0d cycles from the reference count, as since the board reset",
+                            label, frame_relation));
+  endtask
+
   task automatic wait_phase_ok(input string label);
     realtime start;
     start = $realtime;
@@ -95,6 +129,7 @@ module tb_shell_clocks;
   endtask
 
   int retried = 0;
+  int left_retried = 0;
 
   initial begin
     $display("shell_clocks testbench");
@@ -117,6 +152,7 @@ module tb_shell_clocks;
     measure("tx_b_clk", 3, 200, 8.138);
     measure("core_clk", 4, 100, 20.345);
     check_aligned("power-up");
+    check_reference("power-up");
 
     // Force every start-edge combination of the two dividers
     for (int left = 0; left < 2; left++)
@@ -133,9 +169,13 @@ module tb_shell_clocks;
         ref_run = 1'b1;
         wait_phase_ok($sformatf("edges %0d/%0d", left, right));
         if (tx_b_releases > 1) retried++;
+        if (sys_releases > 1) left_retried++;
         check_aligned($sformatf("edges %0d/%0d", left, right));
+        check_reference($sformatf("edges %0d/%0d", left, right));
+        check(sys_keep_rst_n === 1'b1, "sys_clk record reset untouched by the lock loss");
       end
     check(retried > 0, $sformatf("the right divider was released again in %0d of 4 runs", retried));
+    check(left_retried > 0, $sformatf("the left divider was released again in %0d of 4 runs", left_retried));
 
     // Random start edges
     dut.u_div_left.start_mode = -1;
@@ -147,6 +187,7 @@ module tb_shell_clocks;
       ref_run = 1'b1;
       wait_phase_ok($sformatf("random run %0d", run));
       check_aligned($sformatf("random run %0d", run));
+      check_reference($sformatf("random run %0d", run));
     end
 
     // Board reset alone
@@ -156,9 +197,13 @@ module tb_shell_clocks;
     check(sys_rst_n === 1'b0 && tx_b_rst_n === 1'b0 && core_rst_n === 1'b0 && usb_rst_n === 1'b0
           && rx_a_rst_n === 1'b0 && rx_b_rst_n === 1'b0, "board reset asserts every domain reset");
     check(tx_b_phase_ok === 1'b0, "phase match cleared by the board reset");
+    check(sys_keep_rst_n === 1'b0, "board reset asserts the sys_clk record reset");
+    // the reference count restarts with the board reset
+    frame_relation = -1;
     board_rst_n = 1'b1;
     wait_phase_ok("after board reset");
     check_aligned("after board reset");
+    check_reference("after board reset");
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "shell_clocks testbench failed");
