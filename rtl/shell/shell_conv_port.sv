@@ -17,6 +17,7 @@ module shell_conv_port #(
   // clocks and resets
   input  logic        sys_clk,
   input  logic        sys_rst_n,
+  input  logic        sys_keep_rst_n,
   input  logic        rx_rst_n,
   output logic        rx_clk,
   input  logic        tx_word_clk,
@@ -69,6 +70,7 @@ module shell_conv_port #(
     .rx_clk          (rx_clk),
     .sys_clk         (sys_clk),
     .sys_rst_n       (sys_rst_n),
+    .sys_keep_rst_n  (sys_keep_rst_n),
     .sample_phase    (sample_phase),
     .train_request   (train_request),
     .sample_valid    (rx_valid),

@@ -16,6 +16,7 @@ module shell_conv_rx #(
 
   input  logic        sys_clk,
   input  logic        sys_rst_n,
+  input  logic        sys_keep_rst_n,
   input  logic [1:0]  sample_phase,
   output logic        train_request,
   output logic        sample_valid,
@@ -896,20 +897,11 @@ module shell_conv_rx #(
       divider_reset        <= 1'b0;
       port_release         <= 1'b0;
       train_request        <= 1'b0;
-      slip_recorded        <= 1'b0;
-      slip_record          <= '0;
-      eye_record[0]        <= '0;
-      eye_record[1]        <= '0;
-      eye_record[2]        <= '0;
-      phase_chosen         <= 1'b0;
-      read_phase           <= '0;
-      phase_moved          <= 1'b0;
       arrivals             <= '0;
       pops                 <= '0;
       underflow            <= 1'b0;
       sample_valid         <= 1'b0;
       sample_data          <= '0;
-      first_alignment_done <= 1'b0;
       clock_loss_event     <= 1'b0;
       realign_event        <= 1'b0;
       retry_event          <= 1'b0;
@@ -1002,13 +994,6 @@ module shell_conv_rx #(
           retry_event <= 1'b1;
           enter(S_STOP);
         end else begin
-          if (!slip_recorded) begin
-            eye_record[0] <= centre_sys[0];
-            eye_record[1] <= centre_sys[1];
-            eye_record[2] <= centre_sys[2];
-          end
-          slip_recorded <= 1'b1;
-          slip_record   <= slips_sys;
           retries       <= '0;
           train_request <= 1'b0;
           arrivals      <= '0;
@@ -1032,15 +1017,7 @@ module shell_conv_rx #(
           if (!arrivals_fit) begin
             enter(S_STOP);
           end else begin
-            if (!phase_chosen) begin
-              read_phase   <= earliest_seen + 2'd2;
-              phase_chosen <= 1'b1;
-            end else if (arrivals_off_phase) begin
-              read_phase  <= earliest_seen + 2'd2;
-              phase_moved <= 1'b1;
-            end
-            realign_event        <= first_alignment_done;
-            first_alignment_done <= 1'b1;
+            realign_event <= first_alignment_done;
             enter(S_ENTER);
           end
         end
@@ -1076,6 +1053,50 @@ module shell_conv_rx #(
         enter(S_WATCH);
       end else if (go_lost) begin
         enter(S_LOST);
+      end
+    end
+
+  // Alignment record
+  // The slip count, eye taps and read phase are reset by the board reset only, so the alignment after a
+  // sys_clk reset or a relock is a realignment and the capture offset is kept. They are written only in
+  // the check and phase states, which a port in reset never reaches.
+  logic record_slips;
+  logic record_phase;
+
+  assign record_slips = sys_reset_n && state_hot[S_CHECK] && step_end && !retry_needed;
+  assign record_phase = sys_reset_n && state_hot[S_PHASE] && listening && pops_full && arrivals_fit;
+
+  always_ff @(posedge sys_clk)
+    if (!sys_keep_rst_n) begin
+      slip_recorded        <= 1'b0;
+      slip_record          <= '0;
+      eye_record[0]        <= '0;
+      eye_record[1]        <= '0;
+      eye_record[2]        <= '0;
+      phase_chosen         <= 1'b0;
+      read_phase           <= '0;
+      phase_moved          <= 1'b0;
+      first_alignment_done <= 1'b0;
+    end else begin
+      if (record_slips) begin
+        if (!slip_recorded) begin
+          eye_record[0] <= centre_sys[0];
+          eye_record[1] <= centre_sys[1];
+          eye_record[2] <= centre_sys[2];
+        end
+        slip_recorded <= 1'b1;
+        slip_record   <= slips_sys;
+      end
+
+      if (record_phase) begin
+        if (!phase_chosen) begin
+          read_phase   <= earliest_seen + 2'd2;
+          phase_chosen <= 1'b1;
+        end else if (arrivals_off_phase) begin
+          read_phase  <= earliest_seen + 2'd2;
+          phase_moved <= 1'b1;
+        end
+        first_alignment_done <= 1'b1;
       end
     end
 

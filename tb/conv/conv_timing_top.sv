@@ -70,6 +70,7 @@ module conv_timing_top (
 
   // domain resets
   logic sys_rst_n;
+  logic sys_keep_rst_n;
   logic tx_b_rst_n;
   logic rx_a_rst_n;
   logic rx_b_rst_n;
@@ -80,6 +81,7 @@ module conv_timing_top (
   assign tx_b_phase_ok = lock_right;
 
   lib_reset_sync u_sys_reset (.clk(sys_clk), .arst_n(rst_n & pll_locked), .rst_n_out(sys_rst_n));
+  lib_reset_sync u_sys_keep_reset (.clk(sys_clk), .arst_n(rst_n), .rst_n_out(sys_keep_rst_n));
   lib_reset_sync u_tx_b_reset (.clk(tx_b_clk), .arst_n(rst_n & pll_locked), .rst_n_out(tx_b_rst_n));
   lib_reset_sync u_rx_a_reset (.clk(rx_a_clk), .arst_n(rst_n), .rst_n_out(rx_a_rst_n));
   lib_reset_sync u_rx_b_reset (.clk(rx_b_clk), .arst_n(rst_n), .rst_n_out(rx_b_rst_n));
@@ -147,6 +149,7 @@ module conv_timing_top (
       .tx_pin_frame    (tx_frames[port]),
       .sys_clk         (sys_clk),
       .sys_rst_n       (sys_rst_n),
+      .sys_keep_rst_n  (sys_keep_rst_n),
       .rx_rst_n        (port == 0 ? rx_a_rst_n : rx_b_rst_n),
       .rx_clk          (rx_clocks[port]),
       .tx_word_clk     (port == 0 ? sys_clk : tx_b_clk),

@@ -83,14 +83,17 @@ module tb_conv;
   // ---------------------------------------------------------------------------
 
   logic       sys_arst_n = 1'b0;
+  logic       keep_arst_n = 1'b0;
   logic       tx_b_arst_n = 1'b0;
   logic [1:0] rx_arst_n = 2'b00;
   logic       sys_rst_n;
+  logic       sys_keep_rst_n;
   logic       tx_b_rst_n;
   logic [1:0] rx_rst_n;
   logic [1:0] rx_clk;
 
   lib_reset_sync u_sys_reset (.clk(sys_clk), .arst_n(sys_arst_n), .rst_n_out(sys_rst_n));
+  lib_reset_sync u_keep_reset (.clk(sys_clk), .arst_n(keep_arst_n), .rst_n_out(sys_keep_rst_n));
   lib_reset_sync u_tx_b_reset (.clk(tx_b_clk), .arst_n(tx_b_arst_n), .rst_n_out(tx_b_rst_n));
   lib_reset_sync u_rx_a_reset (.clk(rx_clk[0]), .arst_n(rx_arst_n[0]), .rst_n_out(rx_rst_n[0]));
   lib_reset_sync u_rx_b_reset (.clk(rx_clk[1]), .arst_n(rx_arst_n[1]), .rst_n_out(rx_rst_n[1]));
@@ -99,7 +102,7 @@ module tb_conv;
   // Replay engine
   // ---------------------------------------------------------------------------
 
-  logic [1:0]  sample_phase;
+  logic [1:0]  sample_phase = 2'd0;
   int          replay_index;
   logic        replay_on = 1'b1;
   logic        tx_valid;
@@ -119,15 +122,15 @@ module tb_conv;
     return value == encode(port, int'(index_of(port, value)));
   endfunction
 
+  // The sample framing runs through a sys_clk reset, as the clock unit's framing does in the top level.
   always_ff @(posedge sys_clk)
-    if (!sys_rst_n) begin
-      sample_phase <= '0;
+    sample_phase <= sample_phase + 2'd1;
+
+  always_ff @(posedge sys_clk)
+    if (!sys_rst_n)
       replay_index <= 0;
-    end else begin
-      sample_phase <= sample_phase + 2'd1;
-      if (sample_phase == 2'd0)
-        replay_index <= replay_index + 1;
-    end
+    else if (sample_phase == 2'd0)
+      replay_index <= replay_index + 1;
 
   assign tx_valid   = replay_on;
   assign tx_data[0] = encode(0, replay_index);
@@ -179,6 +182,7 @@ module tb_conv;
     .tx_pin_frame    (conv_tx_frame[0]),
     .sys_clk         (sys_clk),
     .sys_rst_n       (sys_rst_n),
+    .sys_keep_rst_n  (sys_keep_rst_n),
     .rx_rst_n        (rx_rst_n[0]),
     .rx_clk          (rx_clk[0]),
     .tx_word_clk     (sys_clk),
@@ -221,6 +225,7 @@ module tb_conv;
     .tx_pin_frame    (conv_tx_frame[1]),
     .sys_clk         (sys_clk),
     .sys_rst_n       (sys_rst_n),
+    .sys_keep_rst_n  (sys_keep_rst_n),
     .rx_rst_n        (rx_rst_n[1]),
     .rx_clk          (rx_clk[1]),
     .tx_word_clk     (tx_b_clk),
@@ -520,7 +525,8 @@ module tb_conv;
     // hold every reset while the clocks start
     start_dividers();
     wait_ns(300.0);
-    rx_arst_n = 2'b11;
+    rx_arst_n   = 2'b11;
+    keep_arst_n = 1'b1;
 
     note("transmit: sample n leaves both ports in the same sample period");
     for (int point = 0; point < 8; point++) begin
@@ -795,12 +801,26 @@ module tb_conv;
     begin
       int a_count;
       bit sent_first;
+      int offset_before [2];
+      int slips_before [2];
+      int phase_before [2];
+      for (int port = 0; port < 2; port++) begin
+        offset_before[port] = rx_offset[port];
+        slips_before[port]  = slip_count[port];
+        phase_before[port]  = read_phase[port];
+      end
       sys_arst_n = 1'b0;
       wait_sys(2);
       #(0.1);
       check(!rx_ready[0] && !rx_ready[1] && !tx_ready[0] && !tx_ready[1], "every port refuses during the reset");
       wait_ns(100.0);
       a_count = u_conv.tx_count[0];
+
+      // release two edges ahead of a strobe cycle, so that the first cycle after the reset takes a sample
+      do begin
+        @(posedge sys_clk);
+        #(0.1);
+      end while (sample_phase != 2'd2);
       sys_arst_n = 1'b1;
       @(posedge sys_rst_n);
       #(0.1);
@@ -823,10 +843,18 @@ module tb_conv;
         end
       join
       check(rx_ready == 2'b11 && taken >= HOLD_NS - 1000.0, "both receive ports aligned again after the hold");
+      for (int port = 0; port < 2; port++)
+        check(slip_count[port] == slips_before[port] && read_phase[port] == phase_before[port] &&
+              !phase_moved[port] && realignments[port] == 1,
+              $sformatf("port %0d slip count %0d and read phase %0d kept, counted as a realignment", port,
+                        slip_count[port], read_phase[port]));
       settle_offsets();
       wait_ns(4000.0);
       check(rx_good[0] > 100 && rx_good[1] > 100 && rx_bad[0] == 0 && rx_bad[1] == 0 &&
             rx_offset_steps[0] == 0 && rx_offset_steps[1] == 0, "receive data intact after the reset");
+      check(rx_offset[0] == offset_before[0] && rx_offset[1] == offset_before[1],
+            $sformatf("capture offsets unchanged (%0d and %0d, were %0d and %0d)", rx_offset[0], rx_offset[1],
+                      offset_before[0], offset_before[1]));
     end
 
     // -------------------------------------------------------------------------
