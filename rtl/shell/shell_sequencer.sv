@@ -5,7 +5,9 @@ module shell_sequencer
 (
   input  logic        sys_clk,
   input  logic        sys_rst_n,
+  input  logic        sys_keep_rst_n,
   input  logic        pll_locked,
+  input  logic [1:0]  sample_frame,
 
   // commands and settings
   input  logic        cmd_modulate,
@@ -164,14 +166,12 @@ module shell_sequencer
     tone_words    <= (slots_wide << 14) + (slots_wide << 9) + (slots_wide << 8) - (slots_wide << 4);
   end
 
-  // sample strobe, one-hot and free running from reset
+  // Decode the sample strobe from the clock unit's framing
+  // The framing runs through a sys_clk reset, so the strobe keeps its phase and needs no reset.
   logic [3:0] strobe_phase;
 
   always_ff @(posedge sys_clk)
-    if (!sys_rst_n)
-      strobe_phase <= 4'b0001;
-    else
-      strobe_phase <= {strobe_phase[2:0], strobe_phase[3]};
+    strobe_phase <= 4'b0001 << sample_frame;
 
   // replay engine
   logic        replay_on;
@@ -441,6 +441,21 @@ module shell_sequencer
   always_ff @(posedge sys_clk)
     alignment_differs <= alignment_now != last_alignment;
 
+  // Keep the figures of the last valid burst through a sys_clk reset and a relock, so that the first
+  // burst after either is compared with the burst before it. Only the board reset clears them.
+  logic record_alignment;
+
+  assign record_alignment = sys_rst_n && state_hot[SEQ_REPLAY] && !any_cause && capture_complete;
+
+  always_ff @(posedge sys_clk)
+    if (!sys_keep_rst_n) begin
+      seen_valid     <= 1'b0;
+      last_alignment <= '0;
+    end else if (record_alignment) begin
+      seen_valid     <= 1'b1;
+      last_alignment <= alignment_now;
+    end
+
   // burst bookkeeping
   logic [15:0] burst_count;
   logic [31:0] stall_modulate;
@@ -578,8 +593,6 @@ module shell_sequencer
       frame_errors_b     <= '0;
       underflows         <= '0;
       overflows          <= '0;
-      seen_valid         <= 1'b0;
-      last_alignment     <= '0;
       burst_count        <= '0;
       stall_modulate     <= '0;
       stall_cancel       <= '0;
@@ -775,8 +788,6 @@ module shell_sequencer
             capture_on                <= 1'b0;
             capture_valid             <= 1'b1;
             header_changed            <= offset_changed;
-            seen_valid                <= 1'b1;
-            last_alignment            <= alignment_now;
             events[EV_OFFSET_CHANGED] <= offset_changed;
             enter_header(SEQ_CAPTURED);
           end

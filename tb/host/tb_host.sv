@@ -18,9 +18,11 @@ module tb_host;
   logic usb_arst_n  = 1'b0;
   logic core_arst_n = 1'b0;
   logic sys_arst_n  = 1'b0;
+  logic keep_arst_n = 1'b0;
   logic usb_rst_n;
   logic core_rst_n;
   logic sys_rst_n;
+  logic sys_keep_rst_n;
   logic pll_locked = 1'b1;
 
   always #10173ps core_clk = ~core_clk;
@@ -29,6 +31,12 @@ module tb_host;
   lib_reset_sync u_usb_reset  (.clk(usb_clk),  .arst_n(usb_arst_n),  .rst_n_out(usb_rst_n));
   lib_reset_sync u_core_reset (.clk(core_clk), .arst_n(core_arst_n), .rst_n_out(core_rst_n));
   lib_reset_sync u_sys_reset  (.clk(sys_clk),  .arst_n(sys_arst_n),  .rst_n_out(sys_rst_n));
+  lib_reset_sync u_keep_reset (.clk(sys_clk),  .arst_n(keep_arst_n), .rst_n_out(sys_keep_rst_n));
+
+  // sample framing of the clock unit, free running through sys_clk resets
+  logic [1:0] sample_frame = 2'd0;
+
+  always @(posedge sys_clk) sample_frame <= sample_frame + 2'd1;
 
   // bridge pins and host
   wire  [31:0] usb_data;
@@ -316,8 +324,8 @@ module tb_host;
   logic        mem_b_core_ready;
 
   shell_sequencer u_seq (
-    .sys_clk (sys_clk), .sys_rst_n (sys_rst_n), .pll_locked (pll_locked),
-    .cmd_modulate (seq_modulate), .cmd_arm (seq_arm), .cmd_cancel (seq_cancel), .cmd_abort (seq_abort_cmd),
+    .sys_clk (sys_clk), .sys_rst_n (sys_rst_n), .sys_keep_rst_n (sys_keep_rst_n), .pll_locked (pll_locked),
+    .sample_frame (sample_frame), .cmd_modulate (seq_modulate), .cmd_arm (seq_arm), .cmd_cancel (seq_cancel), .cmd_abort (seq_abort_cmd),
     .burst_slots (burst_slots), .capture_offset (capture_offset), .events (seq_events), .figures (seq_figures),
     .core_cmd_valid (seq_cmd_valid), .core_cmd_ready (seq_cmd_ready), .core_cmd_step (seq_cmd_step),
     .core_cmd_slots (seq_cmd_slots), .core_abort_request (seq_abort_request), .core_done (seq_done),
@@ -526,6 +534,7 @@ module tb_host;
     usb_arst_n  = 1'b1;
     core_arst_n = 1'b1;
     sys_arst_n  = 1'b1;
+    keep_arst_n = 1'b1;
     #2us;
     u_host.checking = 1'b1;
 
