@@ -63,9 +63,12 @@ module sbfd_top (
   logic       rx_b_clk;
   logic       pll_locked;
   logic       tx_b_phase_ok;
+  logic [3:0] sys_releases;
   logic [3:0] tx_b_releases;
+  logic [1:0] sys_frame;
   logic       ref_rst_n;
   logic       sys_rst_n;
+  logic       sys_keep_rst_n;
   logic       tx_b_rst_n;
   logic       core_rst_n;
   logic       rx_a_rst_n;
@@ -84,10 +87,13 @@ module sbfd_top (
     .tx_b_clk      (tx_b_clk),
     .core_clk      (core_clk),
     .pll_locked    (pll_locked),
-    .tx_b_phase_ok (tx_b_phase_ok),
-    .tx_b_releases (tx_b_releases),
-    .ref_rst_n     (ref_rst_n),
-    .sys_rst_n     (sys_rst_n),
+    .tx_b_phase_ok  (tx_b_phase_ok),
+    .sys_releases   (sys_releases),
+    .tx_b_releases  (tx_b_releases),
+    .sys_frame      (sys_frame),
+    .ref_rst_n      (ref_rst_n),
+    .sys_rst_n      (sys_rst_n),
+    .sys_keep_rst_n (sys_keep_rst_n),
     .tx_b_rst_n    (tx_b_rst_n),
     .core_rst_n    (core_rst_n),
     .rx_a_rst_n    (rx_a_rst_n),
@@ -365,7 +371,9 @@ module sbfd_top (
   shell_sequencer u_sequencer (
     .sys_clk                  (sys_clk),
     .sys_rst_n                (sys_rst_n),
+    .sys_keep_rst_n           (sys_keep_rst_n),
     .pll_locked               (pll_locked),
+    .sample_frame             (sys_frame),
     .cmd_modulate             (seq_modulate),
     .cmd_arm                  (seq_arm),
     .cmd_cancel               (seq_cancel),
@@ -608,14 +616,13 @@ module sbfd_top (
   // Converter ports
   // ---------------------------------------------------------------------------
 
-  // Follow the sequencer's sample framing
-  // The ports take a sample in the cycle where sample_phase is zero, which is the tx_strobe cycle.
+  // Follow the sample framing of the clock unit
+  // The ports take a sample in the cycle where sample_phase is zero, which is the tx_strobe cycle. The
+  // framing comes from ref_clk and needs no reset.
   logic [1:0] sample_phase;
 
   always_ff @(posedge sys_clk)
-    if (!sys_rst_n)     sample_phase <= 2'd1;
-    else if (tx_strobe) sample_phase <= 2'd1;
-    else                sample_phase <= sample_phase + 2'd1;
+    sample_phase <= sys_frame + 2'd1;
 
   logic        port_a_tx_ready;
   logic        port_b_tx_ready;
@@ -638,8 +645,7 @@ module sbfd_top (
 
   // Local sys_clk resets of the SDRAM bridges
   // Each bridge takes its own copy of the sys_clk reset, asserted with it and released two clocks later,
-  // so one synchronizer does not drive every SDRAM pin register across the die. The converter ports keep
-  // the shared reset: their read-phase choice after a sys_clk reset depends on its release cycle.
+  // so one synchronizer does not drive every SDRAM pin register across the die.
   logic sys_rst_n_sdram_a;
   logic sys_rst_n_sdram_b;
 
@@ -664,6 +670,7 @@ module sbfd_top (
     .tx_pin_frame    (conv_a_tx_frame),
     .sys_clk         (sys_clk),
     .sys_rst_n       (sys_rst_n),
+    .sys_keep_rst_n  (sys_keep_rst_n),
     .rx_rst_n        (rx_a_rst_n),
     .rx_clk          (rx_a_clk),
     .tx_word_clk     (sys_clk),
@@ -706,6 +713,7 @@ module sbfd_top (
     .tx_pin_frame    (conv_b_tx_frame),
     .sys_clk         (sys_clk),
     .sys_rst_n       (sys_rst_n),
+    .sys_keep_rst_n  (sys_keep_rst_n),
     .rx_rst_n        (rx_b_rst_n),
     .rx_clk          (rx_b_clk),
     .tx_word_clk     (tx_b_clk),
@@ -789,15 +797,19 @@ module sbfd_top (
     end
 
   // Clock register block
-  // tx_b_releases lives on ref_clk and changes only while the right divider is being matched, so
-  // each bit is synchronized alone and the value is read as valid only with the match flag.
+  // Both release counts live on ref_clk and change only while a divider is being matched, so each bit
+  // is synchronized alone. The left count is settled before sys_clk leaves reset, and the right count is
+  // read as valid only with the match flag.
   logic       pll_locked_sys;
+  logic [3:0] sys_releases_sys;
   logic [3:0] tx_b_releases_sys;
 
   lib_sync_bit #(.RESET_VALUE(1'b0)) u_pll_locked_sys (
     .clk (sys_clk), .rst_n(sys_rst_n), .d(pll_locked), .q(pll_locked_sys));
 
   for (genvar index = 0; index < 4; index++) begin : g_releases
+    lib_sync_bit #(.RESET_VALUE(1'b0)) u_left_release_sys (
+      .clk (sys_clk), .rst_n(sys_rst_n), .d(sys_releases[index]), .q(sys_releases_sys[index]));
     lib_sync_bit #(.RESET_VALUE(1'b0)) u_release_sys (
       .clk (sys_clk), .rst_n(sys_rst_n), .d(tx_b_releases[index]), .q(tx_b_releases_sys[index]));
   end
@@ -806,7 +818,7 @@ module sbfd_top (
     if (!sys_rst_n)
       reg_rdata_clocks <= '0;
     else if (reg_read && reg_select[4] && reg_offset == 8'h00)
-      reg_rdata_clocks <= {24'd0, tx_b_releases_sys, 2'd0, tx_b_phase_ok, pll_locked_sys};
+      reg_rdata_clocks <= {20'd0, sys_releases_sys, tx_b_releases_sys, 2'd0, tx_b_phase_ok, pll_locked_sys};
     else
       reg_rdata_clocks <= '0;
 

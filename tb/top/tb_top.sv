@@ -62,7 +62,6 @@ module tb_top;
 
   int passed = 0;
   int failed = 0;
-  int missed = 0;
 
   function automatic void note(input string text);
     $display("[tb_top] %0.3f us: %s", $realtime / 1000.0, text);
@@ -75,19 +74,9 @@ module tb_top;
     note({ok ? "PASS " : "FAIL ", text});
   endfunction
 
-  // A check whose failure is a listed known issue of the design: it is counted and printed, and it does
-  // not fail the run
-  function automatic void check_known(input bit ok, input string text);
-    if (ok) passed++;
-    else missed++;
-    note({ok ? "PASS " : "KNOWN MISS ", text});
-  endfunction
-
   task automatic finish_run();
     note($sformatf("sdram a: %0d violations, %0d refreshes; sdram b: %0d violations, %0d refreshes",
                    u_sdram_a.violations, u_sdram_a.refresh_count, u_sdram_b.violations, u_sdram_b.refresh_count));
-    if (missed != 0)
-      $display("[tb_top] %0d known misses, listed in the README's known issues", missed);
     $display("%0d passed, %0d failed", passed, failed);
     $fflush;
     if (failed != 0 || passed == 0)
@@ -103,13 +92,12 @@ module tb_top;
   // to make the converter drift against it.
   logic ref_clk     = 1'b0;
   logic rst_n       = 1'b0;
-  bit   ref_running = 1'b1;
   int   ref_trim_ps = 0;
 
   initial
     forever begin
       #(2.0 * HALF_NS + ref_trim_ps / 1000.0);
-      if (ref_running) ref_clk = ~ref_clk;
+      ref_clk = ~ref_clk;
     end
 
   wire  [3:0]  led;
@@ -903,21 +891,21 @@ module tb_top;
       valid_header       = header_words;
       valid_header_known = 1'b1;
     end else if (after_relock) begin
-      // After a PLL relock sys_clk may restart on the other edge-clock edge, which can move the capture by
-      // a sample. The header must say so whenever the figures moved.
-      check_known(header_words[2][2] == (header_words[5] != valid_header[5] || header_words[6] != valid_header[6] ||
-                                         header_words[7] != valid_header[7]),
-                  $sformatf("%s: offset-changed flag %0d agrees with the capture phases and alignment figures", what,
-                            header_words[2][2]));
-      check_known(header_words[5] == valid_header[5] && header_words[6] == valid_header[6] &&
-                  header_words[7] == valid_header[7],
-                  $sformatf("%s: capture phases and alignment figures equal those of the first valid burst", what));
+      // After a PLL relock sys_clk restarts on its matched edge with the reference's framing, so the
+      // capture keeps its offset. The header must also say so whenever the figures moved.
+      check(header_words[2][2] == (header_words[5] != valid_header[5] || header_words[6] != valid_header[6] ||
+                                   header_words[7] != valid_header[7]),
+            $sformatf("%s: offset-changed flag %0d agrees with the capture phases and alignment figures", what,
+                      header_words[2][2]));
+      check(header_words[5] == valid_header[5] && header_words[6] == valid_header[6] &&
+            header_words[7] == valid_header[7],
+            $sformatf("%s: capture phases and alignment figures equal those of the first valid burst", what));
     end else if (after_reset) begin
-      // A sys_clk reset chooses the receive read phases again, which can move the figures while the capture
-      // stays on the same samples (the capture compare below decides). Later bursts compare with this one.
-      check_known(header_words[5] == valid_header[5] && header_words[6] == valid_header[6] &&
-                  header_words[7] == valid_header[7] && header_words[2][2] == 1'b0,
-                  $sformatf("%s: capture phases and alignment figures equal those of the last valid burst", what));
+      // A sys_clk reset keeps the framing and the ports' alignment records, so the figures stay those of
+      // the last valid burst and offset-changed stays low.
+      check(header_words[5] == valid_header[5] && header_words[6] == valid_header[6] &&
+            header_words[7] == valid_header[7] && header_words[2][2] == 1'b0,
+            $sformatf("%s: capture phases and alignment figures equal those of the last valid burst", what));
       valid_header = header_words;
     end else
       check(header_words[5] == valid_header[5] && header_words[6] == valid_header[6] &&
@@ -934,14 +922,9 @@ module tb_top;
                          capture_words[index]));
         errors++;
       end
-    if (after_relock)
-      check_known(status == STATUS_OK && errors == 0,
-                  $sformatf("%s: %0d capture words equal capture.hex (%0d differ)", what, 2 * slots * SLOT_SAMPLES,
-                            errors));
-    else
-      check(status == STATUS_OK && errors == 0,
-            $sformatf("%s: %0d capture words equal capture.hex (%0d differ)", what, 2 * slots * SLOT_SAMPLES,
-                      errors));
+    check(status == STATUS_OK && errors == 0,
+          $sformatf("%s: %0d capture words equal capture.hex (%0d differ)", what, 2 * slots * SLOT_SAMPLES,
+                    errors));
     if (errors != 0 && data.size() > 4000)
       for (int shift = -8; shift <= 8; shift++) begin
         bit same = 1'b1;
@@ -1039,20 +1022,20 @@ module tb_top;
     write_ok(ROOT_EVENTS, 'hF);
   endtask
 
-  // Stop the reference long enough for the PLL to lose lock
+  // Drop the PLL lock for 300 ns while the reference runs on. The converter takes its clock from the same
+  // reference, so a stopped reference would move the converter too, which its model does not follow.
   task automatic pll_lock_drop(input real skew_ns);
     int unsigned value;
     note($sformatf("PLL lock drop, right side skew set to %0.2f ns", skew_ns));
-    ref_running = 1'b0;
+    dut.u_clocks.u_pll.unlock_until = $realtime + 300.0;
     sys_resets++;
     #(300.0);
     right_skew_ns = skew_ns;
     if (skew_ns == 0.0) release dut.u_clocks.bridge_clk;
-    ref_running = 1'b1;
     wait_aligned(3000.0);
     read_ok(CLOCK_STATUS, value);
-    check(value[0] && value[1], $sformatf("PLL locked again and the right divider matched after %0d releases",
-                                          value[7:4]));
+    check(value[0] && value[1], $sformatf("PLL locked again, dividers matched after %0d and %0d releases",
+                                          value[11:8], value[7:4]));
     read_ok(SEQ_EVENTS, value);
     check(value[EV_CONTENTS_LOST], $sformatf("SDRAM contents reported lost, events %03h", value));
   endtask
