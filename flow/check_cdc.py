@@ -43,12 +43,17 @@ def load_json(path, checker, what):
 
 def clock_of(event):
     """Return the clock net of a timing event, None for an unclocked start, or raise on anything else."""
+    return edge_of(event)[1]
+
+
+def edge_of(event):
+    """Return the edge and the clock net of a timing event, (None, None) for an unclocked start."""
     if event == '<async>':
-        return None
+        return None, None
     match = EVENT.fullmatch(event or '')
     if not match:
         raise ValueError(f'unparsed event {event!r}')
-    return match.group(2)
+    return match.group(1), match.group(2)
 
 
 def read_report(report, checker):
@@ -80,9 +85,9 @@ def read_report(report, checker):
                 if not (isinstance(delay, list) and len(delay) == 2 and
                         all(isinstance(value, (int, float)) for value in delay)):
                     raise ValueError(f'unparsed delay {delay!r}')
-                capture = clock_of(endpoint['event'])
+                edge, capture = edge_of(endpoint['event'])
                 sinks[(endpoint['cell'], endpoint['port'])].append(
-                    (record['net'], record['driver'], launch, capture, max(delay)))
+                    (record['net'], record['driver'], launch, capture, edge, max(delay)))
         except (ValueError, TypeError, AttributeError) as error:
             unparsed += 1
             if unparsed <= 5:
@@ -202,10 +207,10 @@ def main():
             entries = sinks.get((cell, pin), [])
             if not entries and kind in UNCLOCKED_DRIVERS and (cell, pin) in delays:
                 # No clock launches a pin or the PLL lock, so the routed delay comes from the read-back list
-                entries = [(driver, driver, None, clock, delays[(cell, pin)])]
+                entries = [(driver, driver, None, clock, None, delays[(cell, pin)])]
             if not checker.check(entries, f'{net}: no routed delay for pin {pin} in the report'):
                 continue
-            for source_net, source, launch, capture, delay in entries:
+            for source_net, source, launch, capture, edge, delay in entries:
                 if capture is None or capture not in periods:
                     checker.check(False, f'{net}: capture clock {capture} has no period')
                     continue
@@ -217,6 +222,11 @@ def main():
                         continue
                     bound = min(bound, periods[launch])
                     rule = 'shorter period'
+                # A falling-edge first stage samples half a period from a source that moves with the rising
+                # edge, so its margin is that half period
+                if edge == 'negedge':
+                    bound = min(bound, periods[capture] / 2.0)
+                    rule = 'half period'
                 margin = bound - delay
                 rows.append((net, source, launch or 'unclocked', capture, delay, bound, margin, rule))
                 checker.check(delay <= bound, f'{net}: {delay:.3f} ns from {source} exceeds the {rule} '

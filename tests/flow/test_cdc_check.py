@@ -34,6 +34,8 @@ def design():
         'pll': {'type': 'EHXPLLL', 'port_directions': {'LOCK': 'output'}, 'connections': {'LOCK': [40]},
                 'parameters': {}},
         'lock_meta': flop(41, 40, 3),
+        'frame_q': flop(50, 51, 3),
+        'frame_meta': flop(52, 50, 2),
     }
     netnames = {
         'u_fifo.wr_gray[0]': {'bits': [10]}, 'u_fifo.wr_gray_next[0]': {'bits': [11]},
@@ -42,6 +44,8 @@ def design():
         'u_flag.level_sync_meta': {'bits': [22]},
         'u_reset.one': {'bits': [30]}, 'u_reset.rst_sync_meta': {'bits': [31]},
         'pll_lock': {'bits': [40]}, 'u_lock.level_sync_meta': {'bits': [41]},
+        'frame_gray[0]': {'bits': [50]}, 'frame_gray_next[0]': {'bits': [51]},
+        'frame_gray_sync_meta[0]': {'bits': [52]},
         SYS: {'bits': [2]}, USB: {'bits': [3]},
     }
     netlist = {'modules': {'top': {'cells': cells, 'netnames': netnames}}}
@@ -52,6 +56,8 @@ def design():
              'endpoints': [{'cell': 'ptr_meta', 'port': 'M', 'event': f'posedge {USB}', 'delay': [1.0, 1.2]}]},
             {'net': 'u_flag.level', 'driver': 'level_q', 'port': 'Q', 'event': f'posedge {SYS}',
              'endpoints': [{'cell': 'level_meta', 'port': 'M', 'event': f'posedge {USB}', 'delay': [2.0, 2.5]}]},
+            {'net': 'frame_gray[0]', 'driver': 'frame_q', 'port': 'Q', 'event': f'posedge {USB}',
+             'endpoints': [{'cell': 'frame_meta', 'port': 'M', 'event': f'negedge {SYS}', 'delay': [1.5, 2.0]}]},
         ],
     }
     delays = [['cell', 'pin', 'net', 'driver_type', 'route_ns'],
@@ -109,6 +115,12 @@ def main():
         bad['detailed_net_timings'][0]['endpoints'][0]['delay'] = [8.5, 9.0]
         suite.run('gray bit over the shorter period fails', netlist, bad, delays, False,
                   'exceeds the shorter period')
+
+        # a falling-edge stage inside the shorter period but over half its own
+        bad = copy.deepcopy(report)
+        bad['detailed_net_timings'][2]['endpoints'][0]['delay'] = [4.5, 5.0]
+        suite.run('falling-edge stage over half the period fails', netlist, bad, delays, False,
+                  'exceeds the half period')
 
         # the report section is missing
         bad = copy.deepcopy(report)
