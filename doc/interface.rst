@@ -188,3 +188,37 @@ the side not in reset refuses transfers until the crossing reopens. No port
 accepts a transfer while the logic behind it is in reset. The clock and reset
 plan gives what a reset of each domain alone does to the others, and the host
 port section gives the responses a packet receives meanwhile.
+
+Capture offset across resets
+----------------------------
+
+The capture starts at the same offset from the replay in every burst from one
+board reset to the next. A ``sys_clk`` reset or a PLL lock loss and relock
+keeps it, because ``sys_clk`` restarts on the edge that rises with the
+reference, the sample framing is taken from the reference, and the converter
+ports keep their alignment record. What you see at the registers and in the
+burst header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Registers and header
+   * - ``sys_clk`` reset or PLL relock
+     - ``PORT_STATUS`` keeps the read phase, the read-phase-moved bit and
+       the slip count. The port counters clear, and the alignment that
+       follows counts one realignment. ``CLOCK_STATUS`` bits 11:8 and 7:4
+       give the releases that the left and right dividers needed. Header
+       words 5 to 7 of the next valid burst equal those of the last valid
+       burst, and offset-changed (word 2, bit 2) is low.
+   * - The receive arrivals leave the kept read phase
+     - The port chooses a new read phase and sets read-phase-moved, which
+       stays set until a board reset. The next valid burst sets
+       offset-changed.
+   * - Board reset
+     - Every figure clears. The first valid burst after it sets the
+       reference figures and does not set offset-changed.
+
+The framing holds only while the reference runs. The converter takes its
+clock from the same reference, so a stopped reference is outside this
+guarantee, and offset-changed then shows only what the figures show.

@@ -19,7 +19,7 @@ transmit dividers and the reset synchronizer of every domain.
    * - ``ref_clk``
      - 122.88 MHz
      - ball A2 (ULC_GPLL1T_IN)
-     - PLL reference, divider release sequence
+     - PLL reference, divider release sequence, sample framing
    * - ``eclk_tx_l``, ``eclk_tx_r``
      - 245.76 MHz
      - PLL CLKOP, ECLKSYNCB in bank 7, and through ECLKBRIDGECS in bank 2
@@ -126,35 +126,46 @@ Both transmit edge clocks come from one PLL output, so the bridge adds only a
 fixed delay on the right side, which the divider match and the retiming FIFO
 of port B absorb.
 
-Transmit divider match
-----------------------
+Divider match
+-------------
 
-A CLKDIVF can start on either of two edge-clock edges, 4.07 ns apart. Both
-transmit ports must put sample *n* on their pins in the same sample period
-with a fixed offset, so the right divider must start on the same edge as the
-left one. After every release the edge of each divider is measured and the
-right divider is released again until the two match.
+A CLKDIVF can start on either of two edge-clock edges, 4.07 ns apart. The
+left divider must start on the edge that rises with ``ref_clk``, so that
+``sys_clk`` stands at the same phase against the reference, and so against
+the converter, after every relock. Both transmit ports must put sample *n* on
+their pins in the same sample period with a fixed offset, so the right divider
+must start on the same edge as the left one. After every release the edge of
+the divider is measured, and the divider is released again until it matches.
 
 The measurement uses ``pll_clkos``. A flip-flop on ``pll_clkos`` toggles on
 every edge, that is half an edge-clock period after every rising edge of
-CLKOP. ``sys_clk`` and ``tx_b_clk`` each sample it, a quarter word period from
-its edges, and each sample is constant while its divider runs. Equal samples
-mean equal start edges. Both samples are read on ``ref_clk`` through two-flop
-synchronizers.
+CLKOP. ``ref_clk``, ``sys_clk`` and ``tx_b_clk`` each sample it, a quarter
+word period from its edges, and each sample is constant while the clocks run.
+The PLL aligns CLKOP with its reference input, so equal samples on ``ref_clk``
+and ``sys_clk`` mean that ``sys_clk`` rises with ``ref_clk``, and equal
+samples on ``sys_clk`` and ``tx_b_clk`` mean equal start edges. The toggle
+restarts at an arbitrary edge after every lock, which changes every sample
+together and none of the comparisons. The samples are read on ``ref_clk``
+through two-flop synchronizers.
 
 The sequence runs on ``ref_clk``:
 
 1. Hold both dividers in reset until the PLL has been locked for 256
    ``ref_clk`` cycles (2.1 µs).
-2. Release the left divider, which starts ``sys_clk``.
-3. After 16 cycles, release the right divider on a chosen parity of
-   ``pll_clkos`` and wait 64 cycles.
-4. If the samples differ, hold the right divider in reset for 16 cycles,
-   flip the chosen parity, so that the next release comes one edge-clock
-   period later, and return to step 3.
-5. Otherwise release the ``tx_b_clk`` domain from reset.
+2. Release the left divider on a chosen parity of ``pll_clkos`` and wait 64
+   cycles.
+3. If the ``sys_clk`` sample differs from the ``ref_clk`` sample, hold the
+   left divider in reset for 16 cycles, flip the chosen parity, so that the
+   next release comes one edge-clock period later, and return to step 2.
+4. Otherwise release the ``sys_clk`` domain from reset, release the right
+   divider on its own chosen parity and wait 64 cycles.
+5. If the ``tx_b_clk`` sample differs from the ``sys_clk`` sample, hold the
+   right divider in reset for 16 cycles, flip its parity and return to
+   step 4.
+6. Otherwise release the ``tx_b_clk`` domain from reset.
 
-One or two releases are normal. The match takes about 3 to 5 µs after lock.
+One or two releases of each divider are normal. The match takes about 3 to
+6 µs after lock.
 
 .. list-table:: Divider status
    :header-rows: 1
@@ -166,6 +177,10 @@ One or two releases are normal. The match takes about 3 to 5 µs after lock.
      - ``sys_clk``
      - high once the right divider matches the left one, low in reset. The
        transmit port B retiming FIFO may start only while it is high.
+   * - ``sys_releases``
+     - ``ref_clk``
+     - number of releases of the left divider since lock, saturating at 15.
+       Stable while the ``sys_clk`` domain is out of reset.
    * - ``tx_b_releases``
      - ``ref_clk``
      - number of releases of the right divider since lock, saturating at 15.
@@ -174,12 +189,39 @@ One or two releases are normal. The match takes about 3 to 5 µs after lock.
      - none
      - PLL lock output, to be synchronized by its user
 
-Note that the paths from the ``pll_clkos`` toggle into the two sampling
+Note that the paths from the ``pll_clkos`` toggle into the three sampling
 flip-flops cross clock domains on purpose and are not timed by nextpnr. They
 have a quarter word period (2.03 ns) of margin less the difference between the
-insertion delay of the CLKDIVF outputs and of the ``pll_clkos`` global. A
-wrong sample only costs another release, because the check repeats until the
-samples agree.
+insertion delay of the sampling clock and of the ``pll_clkos`` global. For
+``ref_clk`` the difference also holds the delay from the reference ball to the
+PLL input. A wrong sample during a match only costs another release, because
+the check repeats until the samples agree. A sample that stayed wrong in every
+match would put ``sys_clk`` on the other edge every time, which is still one
+fixed phase.
+
+Sample framing
+--------------
+
+Every sample takes four word clocks, and the transmit framing, the replay
+strobe and the receive read slots all count from one phase of ``sys_clk``
+(``sys_frame``). ``sys_frame`` comes from a 2-bit Gray counter on ``ref_clk``
+that runs from the board reset on. The reference never stops, so the framing
+stands at the same phase against the reference, and so against the
+converter, through every ``sys_clk`` reset and relock.
+
+The count crosses into ``sys_clk`` on the falling edge of ``sys_clk``
+(``frame_gray_sync_meta``), then on a rising edge, and is decoded to binary in
+a third flop. Once the left divider has matched, ``sys_clk`` rises with
+``ref_clk``, so the falling edge takes the count half a word period (4.07 ns)
+from its changes, less the clock-to-output and routed delay of the Gray
+counter and the insertion difference of the two clocks. ``make pnr`` bounds
+the routed delay into the falling-edge stage by half the ``sys_clk`` period.
+The latency from the count to ``sys_frame`` is therefore fixed. The Gray code changes one bit a
+cycle, so a late sample could only delay the count by one cycle. The
+``sys_frame`` flops have no reset, and the count is valid once ``sys_clk`` has
+run three cycles, which it has done during the divider match.
+
+A board reset restarts the count, and with it the framing.
 
 Resets
 ------
@@ -201,7 +243,10 @@ reset.
      - ``rst_n``
      - ``ref_clk``
    * - ``sys_rst_n``
-     - ``rst_n``, PLL lock loss, left divider in reset
+     - ``rst_n``, PLL lock loss, left divider not matched
+     - ``sys_clk``
+   * - ``sys_keep_rst_n``
+     - ``rst_n``
      - ``sys_clk``
    * - ``tx_b_rst_n``
      - ``rst_n``, PLL lock loss, divider match not reached
@@ -219,7 +264,14 @@ reset.
 A board reset resets every domain, stops ``sys_clk`` and ``tx_b_clk`` while
 the dividers are held, and repeats the divider match. A PLL lock loss resets
 the ``sys_clk`` and ``tx_b_clk`` domains and repeats the match when the lock
-returns. It leaves the core reset alone, because the fused state must survive,
+returns.
+
+``sys_keep_rst_n`` resets the few ``sys_clk`` flops that hold the alignment
+record of the converter ports and the figures of the last valid burst. It
+follows the board reset only, so a ``sys_clk`` reset or a relock leaves the
+record in place, and the capture keeps its offset. These flops are written
+only in port and sequencer states that the ``sys_clk`` reset leaves at once,
+so a clock that runs off frequency during a lock loss cannot change them. It leaves the core reset alone, because the fused state must survive,
 so the shell stops the core through its root enable instead. The ``core_clk``
 domain is reset only by the board reset. Every crossing resets both of its
 halves when either side is reset, as the clock-domain-crossing library
@@ -246,10 +298,11 @@ the clock status on ``sys_clk``.
      - RO
      - 0
      - 0: PLL locked, 1: transmit dividers matched (``tx_b_phase_ok``),
-       7:4: releases of the right divider (``tx_b_releases``)
+       7:4: releases of the right divider (``tx_b_releases``), 11:8: releases
+       of the left divider (``sys_releases``)
 
-The release count crosses from ``ref_clk`` bit by bit. It is valid while bit 1
-is set, because it does not change once the dividers match.
+The release counts cross from ``ref_clk`` bit by bit. They are valid while
+bit 1 is set, because they do not change once the dividers match.
 
 Verification
 ------------
@@ -257,10 +310,13 @@ Verification
 ``make clocks-test`` runs the clock testbench in Verilator and in Icarus with
 behavioural models of the PLL, ECLKSYNCB, ECLKBRIDGECS and CLKDIVF. The CLKDIVF
 model picks its start edge at random or as forced by the testbench. The
-testbench checks the period of every generated clock, the divider match for
-every forced pair of start edges and for random ones (the rising edges of
-``sys_clk`` and ``tx_b_clk`` must coincide), that some runs needed a second
-release, and the reset behaviour of a board reset and of a lock loss.
+testbench stops the reference to make the PLL lose lock. It checks the period
+of every generated clock, the divider match for every forced pair of start
+edges and for random ones (``sys_clk`` must rise with ``ref_clk``, and
+``tx_b_clk`` with ``sys_clk``), that some runs needed a second release of
+each divider, that ``sys_frame`` keeps one relation to the reference count
+from the board reset on, and the reset behaviour of a board reset and of a
+lock loss.
 
 Routed crossings
 ----------------
@@ -282,6 +338,9 @@ every path into such a flop must stay within a bound.
        arrive within one period of each other
    * - any other flop output
      - the period of the destination clock
+   * - a first stage on the falling edge (``frame_gray_sync_meta``)
+     - half the period of the destination clock, because the source moves
+       with the rising edge
    * - a pin or the PLL lock output
      - the period of the destination clock
    * - a constant (first stage of a reset synchronizer)

@@ -63,8 +63,11 @@ The receive word clock is frequency locked to ``sys_clk``, because the
 converter takes its clock from the board reference (an assumption of the
 interface budget), so every sample reaches the ``sys_clk`` side of the
 16-word FIFO at a fixed phase. ``sample_phase`` is a free-running count of
-``sys_clk`` cycles, zero in the replay strobe cycle. The port reads one sample
-a sample period in the cycle whose ``sample_phase`` equals the read phase.
+``sys_clk`` cycles, zero in the replay strobe cycle. It follows the clock
+unit's framing, which keeps its phase against the reference through every
+``sys_clk`` reset and relock (Clocks and resets, Sample framing). The port
+reads one sample a sample period in the cycle whose ``sample_phase`` equals
+the read phase.
 
 The read phase is chosen when the port first aligns. The port drains the FIFO
 for 16 cycles, then watches 16 samples arrive in the empty FIFO and notes the
@@ -75,16 +78,17 @@ arrival that the write pointer synchronizer delays by a cycle. The port then
 drains up to a read slot, so that the first read takes the next sample to
 arrive and the FIFO holds no backlog.
 
-The read phase is kept across bursts and realignments. After a realignment
-the arrivals are checked against it, and only if they fall in the read phase
-or the phase after it, or in neither of the two phases before it, is a new
-read phase chosen and ``phase_moved`` set. ``phase_moved`` stays set until a
-``sys_clk`` reset.
+The read phase is kept across bursts, realignments, ``sys_clk`` resets and
+relocks, and only a board reset clears it. After a realignment the arrivals
+are checked against it, and only if they fall in the read phase or the phase
+after it, or in neither of the two phases before it, is a new read phase
+chosen and ``phase_moved`` set. ``phase_moved`` stays set until a board
+reset.
 
 A CLKDIVF can leave reset on either of two edge-clock edges, 4.07 ns apart.
 The parity of the slip count shows which, because the other edge shifts the
 frame by two bits and needs one slip more or less. The slip count of the first
-alignment is recorded. After every later alignment the port compares the
+alignment after the board reset is recorded. After every later alignment the port compares the
 parity with the record and, if it differs, resets the divider and aligns
 again, up to 8 times. Note that the slip itself also moves the word clock by
 one edge-clock cycle, so after word alignment the word clock stands at the
@@ -158,6 +162,11 @@ Signals
      - out
      - pins
      - transmit pairs, straight to the pads
+   * - ``sys_keep_rst_n``
+     - in
+     - ``sys_clk``
+     - reset of the alignment record (slip count, eye taps, read phase),
+       from the board reset only
    * - ``rx_rst_n``
      - in
      - ``rx_clk``
@@ -178,7 +187,8 @@ Signals
    * - ``sample_phase[1:0]``
      - in
      - ``sys_clk``
-     - free-running sample phase, zero in the strobe cycle
+     - free-running sample phase, zero in the strobe cycle, not reset with
+       ``sys_clk``
    * - ``tx_valid``, ``tx_data[31:0]``
      - in
      - ``sys_clk``
@@ -298,10 +308,11 @@ Resets
    * - Reset
      - Effect on the port
    * - ``sys_clk`` domain
-     - The port control returns to the clock hold and forgets the slip count,
-       the eye taps and the read phase, so the next alignment is a first
-       alignment after 100 us of clock. The counters clear. The receive logic
-       and both halves of the receive FIFO and of every receive crossing are
+     - The port control returns to the clock hold and keeps the slip count,
+       the eye taps and the read phase, so the next alignment, after 100 us
+       of clock, is a realignment and the capture offset is unchanged. The
+       counters clear, and the realignment is counted. The receive logic and
+       both halves of the receive FIFO and of every receive crossing are
        reset. Port A stops sending (pins low) and takes the sample offered in
        the first cycle after the reset. Both halves of port B's retiming reset,
        and port B refuses samples until it has locked again.
@@ -318,7 +329,9 @@ Resets
        sends with the same skew as before. Port A and both receive sides are
        untouched.
 
-A board reset or a PLL lock loss resets all of these domains together.
+A board reset resets all of these domains together and clears the alignment
+record, so the next alignment is a first alignment. A PLL lock loss resets
+the ``sys_clk`` and ``tx_b_clk`` domains, with the effects of both rows.
 
 Crossings
 ---------
@@ -419,8 +432,9 @@ model starts on a random edge unless the testbench forces one.
    * - ``sys_clk`` reset in mid-traffic, a sample offered in the first cycle
        after it
      - every port refuses during the reset, port A sends that sample, port B
-       counts it as dropped, both receive ports align again and loop back
-       intact data
+       counts it as dropped, both receive ports align again with the slip
+       count and read phase kept, count a realignment, and loop back intact
+       data at the capture offsets of before the reset
    * - error outputs over the whole run
      - no frame or FIFO error pulse during the loop-back, the 5 frame errors
        on ``rx_frame_error`` only, the dropout's pulses equal to the changes

@@ -140,9 +140,11 @@ replay stream to be prefetched before the first sample is replayed.
 Replay and capture
 ------------------
 
-A free-running counter divides ``sys_clk`` by four and gives the sample
-strobe. It starts with the ``sys_clk`` reset, so the transmit framing keeps
-one phase from reset to reset. In every strobe cycle the replay engine hands
+The sample strobe comes every fourth ``sys_clk`` cycle and is decoded from the
+clock unit's framing (``sample_frame``), which counts ``ref_clk`` cycles from
+the board reset on. The strobe is not reset with ``sys_clk``, so the transmit
+framing keeps one phase against the reference through every ``sys_clk`` reset
+and relock. In every strobe cycle the replay engine hands
 sample n of both antennas to both transmit ports together (``tx_strobe``,
 ``tx_data_a``, ``tx_data_b``). Outside replay the ports get zero samples. The
 two words of a sample are taken from the replay stream in the two clocks
@@ -161,7 +163,9 @@ Because the transmit framing, the receive read phases and D stay fixed from
 burst to burst, the capture starts at the same offset from the replay in
 every burst. The sequencer compares the capture phases and the ports'
 alignment figures with those of the last valid burst and sets the
-offset-changed event when they differ.
+offset-changed event and header bit when they differ. The figures of the
+last valid burst are reset by the board reset only, so the first burst after
+a ``sys_clk`` reset or a relock is compared with the last one before it.
 
 The capture offset D is limited to 0 to 1,023 samples. The demodulator window
 sees the transmitted symbol shifted by D - L - WO samples, where L is the loop
@@ -301,7 +305,11 @@ Resets
    * - ``sys_clk``
      - The sequencer returns to IDLE and sets the SDRAM-contents-lost event.
        Replay and capture stop. The core abort is raised until the core is
-       idle, and the command crossing refuses commands until it reopens.
+       idle, and the command crossing refuses commands until it reopens. The
+       sample strobe and the figures of the last valid burst are kept.
+   * - board
+     - As ``sys_clk``, and the figures of the last valid burst are cleared,
+       so the next valid burst does not set offset-changed.
    * - ``core_clk``
      - The core and the root enable logic are reset. A modulate or cancel
        step in progress ends with the core-reset event and the sequencer
@@ -322,6 +330,10 @@ all on ``sys_clk``.
    * - Signal
      - Direction
      - Meaning
+   * - ``sample_frame``
+     - in
+     - framing of the clock unit (``sys_frame``). ``tx_strobe`` is high in
+       the cycles where it is zero
    * - ``tx_strobe``
      - out
      - sample strobe, every fourth clock
