@@ -83,3 +83,31 @@ The full image was not routed again, so the figures above come from the
 harness alone. The sample FIFO is the one in `cdc_fifo` as it stands now, and
 its read side is the next path in `sys_clk` on some seeds. The counter clear
 input is not exercised by the testbench.
+
+## Alignment record on the board reset
+
+The slip count, eye taps, read phase and their flags moved from the
+`sys_clk` reset to a reset that follows the board reset only, so that a
+`sys_clk` reset or a relock keeps the capture offset. Their write enables are
+two new terms decoded from flip-flops that already existed. Both ports were
+timed again with `make conv-timing` on seeds 1 to 4, and every clock still
+meets 164 MHz.
+
+| Clock | Before, seeds 1 / 2 / 3 / 4 | After, seeds 1 / 2 / 3 / 4 |
+|---|---|---|
+| `sys_clk` | 183.4 / 180.2 / 183.1 / 189.4 | 179.1 / 183.0 / 185.7 / 178.7 |
+| `rx_a_clk` | 214.2 / 198.5 / 213.0 / 226.7 | 202.7 / 192.5 / 220.5 / 201.7 |
+| `rx_b_clk` | 190.0 / 184.1 / 204.5 / 199.8 | 194.3 / 203.5 / 195.4 / 196.6 |
+| `tx_b_clk` | 252.0 / 245.0 / 245.6 / 242.1 | 265.9 / 249.4 / 232.5 / 253.0 |
+
+```
+Info: Max frequency for clock  '$glbnet$sys_clk': 179.08 MHz (PASS at 164.04 MHz)
+Info:      setup  0.00  5.60 Source g_port[1].u_port.u_rx.fifo_read_TRELLIS_FF_Q.DI
+Info: 1.50 ns logic, 4.10 ns routing
+first run met, 4 of 4 runs met
+```
+
+The longest `sys_clk` path on seed 4 runs from the step restart flag through
+the hold compare into the FIFO read enable, as before. Seed 1 uses 2,892
+TRELLIS_COMB and 2,030 TRELLIS_FF. The clock unit's divider match and
+framing were not timed out of context, and the full image was not routed.
