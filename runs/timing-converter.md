@@ -108,6 +108,6 @@ first run met, 4 of 4 runs met
 ```
 
 The longest `sys_clk` path on seed 4 runs from the step restart flag through
-the hold compare into the FIFO read enable, as before. Seed 1 uses 2,892
+the hold compare into the FIFO read enable. Seed 1 uses 2,892
 TRELLIS_COMB and 2,030 TRELLIS_FF. The clock unit's divider match and
 framing were not timed out of context, and the full image was not routed.
