@@ -165,7 +165,9 @@ The sequence runs on ``ref_clk``:
 6. Otherwise release the ``tx_b_clk`` domain from reset.
 
 One or two releases of each divider are normal. The match takes about 3 to
-6 µs after lock.
+6 µs after lock. The reset of the left divider is also held from ``ref_clk``,
+because ``pll_clkos`` can stop while the lock is lost, so ``sys_clk`` stops as
+soon as the lock loss reaches ``ref_clk`` and does not run off frequency.
 
 .. list-table:: Divider status
    :header-rows: 1

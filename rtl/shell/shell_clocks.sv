@@ -177,7 +177,9 @@ module shell_clocks (
     if (!fast_rst_n || !fast_release)         fast_divider_rst <= 1'b1;
     else if (fast_parity == fast_try_parity)  fast_divider_rst <= 1'b0;
 
-  assign left_divider_rst  = fast_left_rst;
+  // Hold the left divider from ref_clk as well, because pll_clkos can stop while the lock is lost, and
+  // sys_clk must not run off frequency meanwhile. The release still comes from the pll_clkos flop.
+  assign left_divider_rst  = fast_left_rst | ~left_request;
   assign right_divider_rst = fast_divider_rst;
 
   // Sample the parity reference on both word clocks and on the reference
