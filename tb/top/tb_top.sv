@@ -1034,8 +1034,8 @@ module tb_top;
     if (skew_ns == 0.0) release dut.u_clocks.bridge_clk;
     wait_aligned(3000.0);
     read_ok(CLOCK_STATUS, value);
-    check(value[0] && value[1], $sformatf("PLL locked again, dividers matched after %0d and %0d releases",
-                                          value[11:8], value[7:4]));
+    check(value[0] && value[1] && value[11:8] != 0 && value[7:4] != 0,
+          $sformatf("PLL locked again, dividers matched after %0d and %0d releases", value[11:8], value[7:4]));
     read_ok(SEQ_EVENTS, value);
     check(value[EV_CONTENTS_LOST], $sformatf("SDRAM contents reported lost, events %03h", value));
   endtask
