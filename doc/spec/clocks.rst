@@ -207,9 +207,11 @@ Sample framing
 Every sample takes four word clocks, and the transmit framing, the replay
 strobe and the receive read slots all count from one phase of ``sys_clk``
 (``sys_frame``). ``sys_frame`` comes from a 2-bit Gray counter on ``ref_clk``
-that runs from the board reset on. The reference never stops, so the framing
-stands at the same phase against the reference, and so against the
-converter, through every ``sys_clk`` reset and relock.
+that runs from the board reset on. The reference keeps running through a
+``sys_clk`` reset and a PLL lock loss, so the framing stands at the same phase
+against the reference, and so against the converter, after every one of
+them. If the reference itself stops, the count pauses, and the framing moves
+against the converter by the cycles lost.
 
 The count crosses into ``sys_clk`` on the falling edge of ``sys_clk``
 (``frame_gray_sync_meta``), then on a rising edge, and is decoded to binary in
@@ -218,10 +220,10 @@ a third flop. Once the left divider has matched, ``sys_clk`` rises with
 from its changes, less the clock-to-output and routed delay of the Gray
 counter and the insertion difference of the two clocks. ``make pnr`` bounds
 the routed delay into the falling-edge stage by half the ``sys_clk`` period.
-The latency from the count to ``sys_frame`` is therefore fixed. The Gray code changes one bit a
-cycle, so a late sample could only delay the count by one cycle. The
-``sys_frame`` flops have no reset, and the count is valid once ``sys_clk`` has
-run three cycles, which it has done during the divider match.
+The latency from the count to ``sys_frame`` is therefore fixed. The Gray code
+changes one bit a cycle, so a late sample could only delay the count by one
+cycle. The ``sys_frame`` flops have no reset, and the count is valid once
+``sys_clk`` has run three cycles, which it has done during the divider match.
 
 A board reset restarts the count, and with it the framing.
 
@@ -266,20 +268,20 @@ reset.
 A board reset resets every domain, stops ``sys_clk`` and ``tx_b_clk`` while
 the dividers are held, and repeats the divider match. A PLL lock loss resets
 the ``sys_clk`` and ``tx_b_clk`` domains and repeats the match when the lock
-returns.
-
-``sys_keep_rst_n`` resets the few ``sys_clk`` flops that hold the alignment
-record of the converter ports and the figures of the last valid burst. It
-follows the board reset only, so a ``sys_clk`` reset or a relock leaves the
-record in place, and the capture keeps its offset. These flops are written
-only in port and sequencer states that the ``sys_clk`` reset leaves at once,
-so a clock that runs off frequency during a lock loss cannot change them. It leaves the core reset alone, because the fused state must survive,
+returns. It leaves the core reset alone, because the fused state must survive,
 so the shell stops the core through its root enable instead. The ``core_clk``
 domain is reset only by the board reset. Every crossing resets both of its
 halves when either side is reset, as the clock-domain-crossing library
 specifies, so a reset of one domain alone also clears the crossings into it.
 The resets of the receive domains are controlled further by the converter
 ports, which hold a port in reset after a clock loss.
+
+``sys_keep_rst_n`` resets the few ``sys_clk`` flops that hold the alignment
+record of the converter ports and the figures of the last valid burst. It
+follows the board reset only, so a ``sys_clk`` reset or a relock leaves the
+record in place, and the capture keeps its offset. These flops are written
+only in port and sequencer states that the ``sys_clk`` reset leaves at once,
+so a clock that runs off frequency during a lock loss cannot change them.
 
 Clock registers
 ---------------

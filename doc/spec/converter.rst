@@ -88,9 +88,9 @@ reset.
 A CLKDIVF can leave reset on either of two edge-clock edges, 4.07 ns apart.
 The parity of the slip count shows which, because the other edge shifts the
 frame by two bits and needs one slip more or less. The slip count of the first
-alignment after the board reset is recorded. After every later alignment the port compares the
-parity with the record and, if it differs, resets the divider and aligns
-again, up to 8 times. Note that the slip itself also moves the word clock by
+alignment after the board reset is recorded. After every later alignment the
+port compares the parity with the record and, if it differs, resets the
+divider and aligns again, up to 8 times. Note that the slip itself also moves the word clock by
 one edge-clock cycle, so after word alignment the word clock stands at the
 same phase against the data from either start edge. The parity rule is a
 second guard for the write phase (design review, R12), and each retry costs
