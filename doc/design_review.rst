@@ -154,7 +154,9 @@ does not exist yet or has not passed.
      - Lock loss invalidates the burst, aborts the core, reinitialises the
        SDRAMs and sets a status bit.
      - Top-level testbench: lock drop, burst invalid, SDRAMs initialised
-       again. The capture offset after the relock is *open* (listed).
+       again, and after the relock the capture figures and the capture equal
+       those of the first valid burst; clock testbench (divider match against
+       ``ref_clk`` and framing after every relock).
    * - R18
      - Tones 303 to 305 lie above the last pilot, so interpolation would read
        past the table.
