@@ -109,5 +109,9 @@ first run met, 4 of 4 runs met
 
 The longest `sys_clk` path on seed 4 runs from the step restart flag through
 the hold compare into the FIFO read enable. Seed 1 uses 2,892
-TRELLIS_COMB and 2,030 TRELLIS_FF. The clock unit's divider match and
-framing were not timed out of context, and the full image was not routed.
+TRELLIS_COMB and 2,030 TRELLIS_FF. The clock unit with its new divider match
+and framing was timed alone with `make ooc TOP=shell_clocks FREQ=164` and met
+every clock (`sys_clk` 439.4 MHz, `ref_clk` 253.7 MHz, `pll_clkos`
+473.5 MHz). That run came before the left divider reset was also held from
+`ref_clk`, which adds one LUT on an asynchronous reset pin. The full image was
+not routed.
