@@ -46,3 +46,17 @@ top-test-full:
 	grep -Eq '^[0-9]+ passed, 0 failed$$' $(TOPTB_FULL)/top-test.log
 
 test: top-test
+
+# Line coverage of the RTL by the top-level testbench, for a release
+TOPTB_COVERAGE := $(TOPTB_BUILD)/coverage
+
+.PHONY: top-coverage
+top-coverage: top-vectors
+	mkdir -p $(TOPTB_COVERAGE)
+	$(TOPTB_VERILATOR) --coverage-line -Mdir $(TOPTB_COVERAGE)/obj $(TOPTB_SOURCES) > $(TOPTB_COVERAGE)/build.log 2>&1 \
+	  || (tail -40 $(TOPTB_COVERAGE)/build.log; false)
+	rm -f $(TOPTB_COVERAGE)/coverage.dat
+	$(TOPTB_COVERAGE)/obj/Vtb_top +vectors=$(TOPTB_BUILD)/vectors +seed=$(TOPTB_SEED) +phases=$(TOPTB_PHASES) \
+	  +verilator+coverage+file+$(TOPTB_COVERAGE)/coverage.dat | tee $(TOPTB_COVERAGE)/top-test.log
+	grep -Eq '^[0-9]+ passed, 0 failed$$' $(TOPTB_COVERAGE)/top-test.log
+	$(PYTHON) flow/line_coverage.py $(TOPTB_COVERAGE)/coverage.dat --out $(TOPTB_COVERAGE)/annotated --rtl rtl
