@@ -62,6 +62,7 @@ module tb_top;
 
   int passed = 0;
   int failed = 0;
+  int missed = 0;
 
   function automatic void note(input string text);
     $display("[tb_top] %0.3f us: %s", $realtime / 1000.0, text);
@@ -74,9 +75,19 @@ module tb_top;
     note({ok ? "PASS " : "FAIL ", text});
   endfunction
 
+  // A check whose failure is a listed known issue of the design: it is counted and printed, and it does
+  // not fail the run
+  function automatic void check_known(input bit ok, input string text);
+    if (ok) passed++;
+    else missed++;
+    note({ok ? "PASS " : "KNOWN MISS ", text});
+  endfunction
+
   task automatic finish_run();
     note($sformatf("sdram a: %0d violations, %0d refreshes; sdram b: %0d violations, %0d refreshes",
                    u_sdram_a.violations, u_sdram_a.refresh_count, u_sdram_b.violations, u_sdram_b.refresh_count));
+    if (missed != 0)
+      $display("[tb_top] %0d known misses, listed in the README's known issues", missed);
     $display("%0d passed, %0d failed", passed, failed);
     $fflush;
     if (failed != 0 || passed == 0)
@@ -89,15 +100,22 @@ module tb_top;
   // ---------------------------------------------------------------------------
 
   // The reference and the converter share one time base. ref_trim_ps shifts every reference half period
-  // to make the converter drift against it.
+  // to make the converter drift against it. ref_skip leaves out that many whole reference periods with the
+  // clock held low, so that the edges come back on the old time grid.
   logic ref_clk     = 1'b0;
   logic rst_n       = 1'b0;
   int   ref_trim_ps = 0;
+  int   ref_skip    = 0;
 
   initial
     forever begin
       #(2.0 * HALF_NS + ref_trim_ps / 1000.0);
-      ref_clk = ~ref_clk;
+      if (ref_clk || ref_skip == 0)
+        ref_clk = ~ref_clk;
+      else begin
+        ref_skip--;
+        #(2.0 * HALF_NS + ref_trim_ps / 1000.0);
+      end
     end
 
   wire  [3:0]  led;
@@ -768,7 +786,7 @@ module tb_top;
                     status));
   endtask
 
-  // Arm once. fault picks what happens in mid-capture: none, frame, dropout, rx_b, tx_b or abort.
+  // Arm once. fault picks what happens in mid-capture: none, frame, dropout, rx_b, tx_b, abort or refstop.
   int arm_count = 0;
 
   task automatic arm(input string fault, output int state);
@@ -801,6 +819,7 @@ module tb_top;
             "rx_b":    domain_reset("rx_b", 200.0);
             "tx_b":    domain_reset("tx_b", 200.0);
             "abort":   begin note("abort command"); write_ok(SEQ_CTRL, CMD_ABORT); end
+            "refstop": reference_stop();
             default:   check(0, $sformatf("known fault %s", fault));
           endcase
         end
@@ -858,11 +877,26 @@ module tb_top;
     check_core_untouched({"after fault ", fault});
   endtask
 
-  task automatic valid_arm(input string what, input bit after_relock = 1'b0, input bit after_reset = 1'b0);
+  // Model capture word with the capture of each port moved by shift samples. Samples moved in from outside
+  // the receive file are the marker words that surround it in the converter model.
+  function automatic logic [31:0] moved_capture(input int index, input int shift [2]);
+    int port;
+    int sample;
+    port   = index % 2;
+    sample = index / 2 + shift[port];
+    if (sample < 0 || sample >= slots * SLOT_SAMPLES)
+      return marker(port, capture_lead[port] + sample);
+    return capture_words[2 * sample + port];
+  endfunction
+
+  task automatic valid_arm(input string what, input bit after_relock = 1'b0, input bit after_reset = 1'b0,
+                           input bit after_reference_stop = 1'b0);
     int unsigned data [$];
     int unsigned status;
     int state;
     int errors;
+    int move [2];
+    bit figures_moved;
     real skew;
 
     arm("none", state);
@@ -887,9 +921,18 @@ module tb_top;
                     header_words[12]));
     note($sformatf("%s: capture phases %03h, alignment figures %08h %08h", what, header_words[5], header_words[6],
                    header_words[7]));
+    figures_moved = header_words[5] != valid_header[5] || header_words[6] != valid_header[6] ||
+                    header_words[7] != valid_header[7];
     if (!valid_header_known) begin
       valid_header       = header_words;
       valid_header_known = 1'b1;
+    end else if (after_reference_stop) begin
+      // A stopped reference moves the framing against the converter, so the figures may move. The header
+      // must say so exactly when they do, and later bursts compare with this one.
+      check(header_words[2][2] == figures_moved,
+            $sformatf("%s: offset-changed flag %0d agrees with the capture phases and alignment figures (moved %0d)",
+                      what, header_words[2][2], figures_moved));
+      valid_header = header_words;
     end else if (after_relock) begin
       // After a PLL relock sys_clk restarts on its matched edge with the reference's framing, so the
       // capture keeps its offset. The header must also say so whenever the figures moved.
@@ -899,7 +942,7 @@ module tb_top;
                       header_words[2][2]));
       check(header_words[5] == valid_header[5] && header_words[6] == valid_header[6] &&
             header_words[7] == valid_header[7],
-            $sformatf("%s: capture phases and alignment figures equal those of the first valid burst", what));
+            $sformatf("%s: capture phases and alignment figures equal those of the last valid burst", what));
     end else if (after_reset) begin
       // A sys_clk reset keeps the framing and the ports' alignment records, so the figures stay those of
       // the last valid burst and offset-changed stays low.
@@ -914,6 +957,44 @@ module tb_top;
 
     // The capture equals the model's capture
     memory_read(1'b1, CAPTURE_BASE, 2 * slots * SLOT_SAMPLES, data, status);
+
+    // After a reference stop the capture of a port may move by a whole sample, which the figures do not
+    // show, because they give the phase within a sample only. Find each port's move from the capture
+    // itself, require every word to equal the model's capture moved by it, and allow at most one sample,
+    // because the framing moves by less than one. The receive files then follow the move, so that the
+    // later bursts compare bit for bit with the model again.
+    if (after_reference_stop) begin
+      errors = 0;
+      for (int port = 0; port < 2; port++) begin
+        int fewest;
+        fewest = -1;
+        for (int trial = -2; trial <= 2; trial++) begin
+          int misses;
+          int moved [2];
+          moved       = '{0, 0};
+          moved[port] = trial;
+          misses      = 0;
+          for (int sample = 0; sample < slots * SLOT_SAMPLES; sample++)
+            if (2 * sample + port >= data.size() || data[2 * sample + port] != moved_capture(2 * sample + port, moved))
+              misses++;
+          if (fewest < 0 || misses < fewest) begin
+            fewest     = misses;
+            move[port] = trial;
+          end
+        end
+        errors += fewest;
+      end
+      check(status == STATUS_OK && errors == 0 && move[0] >= -1 && move[0] <= 1 && move[1] >= -1 &&
+            move[1] <= 1,
+            $sformatf("%s: %0d capture words equal capture.hex moved by %0d samples on port A and %0d on port B (%0d differ)",
+                      what, 2 * slots * SLOT_SAMPLES, move[0], move[1], errors));
+      note($sformatf("%s: capture moved %0d, offset-changed %0d", what, move[0] != 0 || move[1] != 0,
+                     header_words[2][2]));
+      for (int port = 0; port < 2; port++)
+        capture_lead[port] += move[port];
+      return;
+    end
+
     errors = 0;
     for (int index = 0; index < 2 * slots * SLOT_SAMPLES; index++)
       if (index >= data.size() || data[index] != capture_words[index]) begin
@@ -1038,6 +1119,49 @@ module tb_top;
           $sformatf("PLL locked again, dividers matched after %0d and %0d releases", value[11:8], value[7:4]));
     read_ok(SEQ_EVENTS, value);
     check(value[EV_CONTENTS_LOST], $sformatf("SDRAM contents reported lost, events %03h", value));
+  endtask
+
+  // Stop the reference for 37 periods (301 ns) while the converter runs on, so the PLL loses lock. The
+  // framing count pauses with it and comes back one word clock (37 modulo 4) off against the converter.
+  // +reference_stop_periods=0 leaves the reference running, to show that the checks below catch it.
+  int reference_stop_periods = 37;
+
+  task automatic reference_stop();
+    void'($value$plusargs("reference_stop_periods=%d", reference_stop_periods));
+    note($sformatf("reference stopped for %0d periods while the converter runs on", reference_stop_periods));
+    sys_resets++;
+    ref_skip = reference_stop_periods;
+  endtask
+
+  // Stop the reference in mid-capture. The lock loss resets sys_clk, which ends the burst in IDLE with the
+  // SDRAM contents lost, while the validity rules ask for INVALID with the PLL lock-loss cause.
+  task automatic reference_stop_arm();
+    int unsigned events;
+    int unsigned causes;
+    int unsigned value;
+    int state;
+
+    write_ok(ROOT_EVENTS, 'hF);
+    arm("refstop", state);
+    read_ok(SEQ_EVENTS, events);
+    read_ok(INVALID_CAUSE, causes);
+    check(state == STATE_IDLE && events[EV_CONTENTS_LOST] && !events[EV_BURST_CAPTURED],
+          $sformatf("reference stop: burst left without a capture, state %0d, events %03h", state, events));
+    check_known(state == STATE_INVALID && causes[10] && header_words[3][10] && !header_words[2][0],
+                $sformatf("reference stop: burst invalid with the PLL lock-loss cause, state %0d, causes %04h, header causes %04h",
+                          state, causes, header_words[3]));
+
+    // The prototype relocks and aligns on its own, without a board reset
+    wait_aligned(3000.0);
+    read_ok(CLOCK_STATUS, value);
+    check(value[0] && value[1] && value[11:8] != 0 && value[7:4] != 0,
+          $sformatf("reference stop: PLL locked again, dividers matched after %0d and %0d releases", value[11:8],
+                    value[7:4]));
+
+    // The core was idle, so no step was aborted and the fused state is that of the last cancel
+    read_ok(ROOT_EVENTS, value);
+    check(value[0] == 1'b0, $sformatf("reference stop: no core step aborted, root events %01h", value));
+    check_core_untouched("after the reference stop");
   endtask
 
   // Drift the reference against the converter by one picosecond a half period, up and back
@@ -1229,6 +1353,18 @@ module tb_top;
       modulate(1'b1);
       valid_arm("burst 1 again", 1'b0, 1'b1);
       cancel("burst 1 again");
+    end
+
+    // Reference stop in mid-capture of the third burst, then the burst loaded and armed again by register.
+    // Its cancel below shows that the fused state of the first two bursts came through.
+    if ((phases == "all" || phases == "bursts") && bursts > 2 && lead_known) begin
+      load_burst(2);
+      load_tones();
+      modulate(1'b1);
+      reference_stop_arm();
+      load_tones();
+      modulate(1'b1);
+      valid_arm("after the reference stop", 1'b0, 1'b0, 1'b1);
     end
 
     // Third burst: plain, to apply a coefficient set carried from an earlier burst
