@@ -105,6 +105,14 @@ sum of every test's summary line).
   figures. The top-level testbench lists both as known misses. The fix is a
   left-divider match against the reference, as the right divider already has
   against sys_clk, and reference figures that survive a sys_clk reset.
+- A reference stop in mid-capture makes the PLL lose lock, and the lock loss
+  resets the sys_clk domain at once. The burst therefore ends in IDLE with the
+  SDRAM-contents-lost event, and no header is written for it, where the
+  sequencer's validity rules give INVALID with the PLL lock-loss cause. The
+  top-level testbench lists this as a known miss. A fix needs the open burst
+  and its cause kept through the sys_clk reset, as the figures of the last
+  valid burst already are. The core state, the relock, the offset-changed flag
+  and the capture of the next burst are checked and pass.
 - The fusion unit uses 12,318 LUT4 against the 9,000 of the estimate and 22
   multipliers against 16; the SDRAM bridges use 10 block RAMs against 8. These
   are estimates, and the design was neither padded nor cut.
