@@ -124,7 +124,8 @@ module cdc_fifo #(
 
   // Keep the empty flag in a register of its own, so that rd_en sees it straight from a flip-flop.
   // It needs no term for a closed read half, because the pointer synchronizer is held clear then. It
-  // is stored inverted, so that it also reads empty from power-up to the first reset edge.
+  // is stored inverted, so that it also reads empty from power-up to the first reset edge. It compares
+  // the pointers instead of testing the level, to keep the carry chain out of its path.
   always_ff @(posedge rd_clk)
     if (!rd_reset_n) begin
       rd_ptr       <= '0;
@@ -137,10 +138,10 @@ module cdc_fifo #(
       rd_ptr_plus  <= rd_ptr_plus + 1'b1;
       rd_gray      <= to_gray(rd_ptr_plus);
       rd_level_q   <= rd_held_after_pop;
-      rd_waiting_q <= rd_held_after_pop != '0;
+      rd_waiting_q <= wr_seen != rd_ptr_plus;
     end else begin
       rd_level_q   <= rd_held;
-      rd_waiting_q <= rd_held != '0;
+      rd_waiting_q <= wr_seen != rd_ptr;
     end
 
   always_ff @(posedge rd_clk)
