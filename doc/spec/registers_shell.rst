@@ -45,7 +45,9 @@ An access between 0x1600 and 0x1FFF, or from 0x2200 on, ends with PSLVERR.
 
 The ``sys_clk`` blocks from 0x1100 to 0x15FF share one local bus. A block sees
 a one-clock ``reg_read`` or ``reg_write`` strobe with an 8-bit byte offset and
-the write data, and it returns its read data on the next clock.
+the write data, and it returns its read data on the next clock. Two strobes
+are at least three clocks apart, so a block may apply a write a clock after its
+strobe.
 
 Burst sequencer
 ---------------

@@ -110,6 +110,23 @@ clock for the pop and one for the register. A read stream passes a
 three-word show-ahead stage (``lib_prefetch``) on its way to the sequencer,
 so ``port_rd_valid`` and ``port_rd_data`` come straight from registers.
 
+Stream set-up
+~~~~~~~~~~~~~
+
+The bridge registers ``port_start``, ``port_stop``, ``core_start`` and
+``core_stop`` at its boundary, together with the address, length and flags
+that are sampled with them, so the stream state changes on the second clock
+edge after the pulse. Two things still act on the pulse itself. The port FIFO
+is flushed from it and reopens on the fourth clock after ``port_start``, the
+first clock in which a push is accepted. ``port_ready`` and ``core_ready`` are
+held low in the two clocks after a start and show the new stream from the
+third. The sequencer reads them no sooner than the fourth clock after its
+start. A host request is not taken in the clock of ``port_start`` or the clock
+after it.
+
+A burst that was chosen from the old stream state in the clock of the pulse
+can still be accepted. It runs detached, as a burst in flight at a stop does.
+
 Port stream
 ~~~~~~~~~~~
 
@@ -152,9 +169,9 @@ During replay the sequencer takes two words every four clocks, which is
 0.5 words a clock (1.966 Gb/s of the 3.932 Gb/s peak). Capture writes at the
 same rate. A full row of 256 words costs about 25 clocks besides its data:
 precharge and tRP (4), activate and tRCD (4), the read pipeline to the last
-word (10), the terminate and the choice of the next burst (5 to 7). The
-stream therefore runs at about 0.91 words a clock, or 0.84 with bursts of
-128 words.
+word (10), the terminate and the choice of the next burst (5 to 8, because a
+waiting candidate is offered on every other clock). The stream therefore runs
+at about 0.91 words a clock, or 0.84 with bursts of 128 words.
 
 The longest gap in the data comes when a refresh falls between two rows:
 precharge, tRP, refresh and tRFC (14 clocks) and the row change (25 clocks),
@@ -311,7 +328,8 @@ The pins are ``sdram_clk``, ``sdram_cke``, ``sdram_ras_n``, ``sdram_cas_n``,
 ``sdram_we_n``, ``sdram_ba[1:0]``, ``sdram_a[12:0]``, ``sdram_dqm[3:0]`` and
 ``sdram_dq[31:0]``. The board ties chip select low. The register block sits
 on the shell's local bus (``reg_select``, ``reg_read``, ``reg_write``,
-``reg_offset``, ``reg_wdata``, with ``reg_rdata`` on the next clock).
+``reg_offset``, ``reg_wdata``, with ``reg_rdata`` on the next clock). A write
+is decoded into flip-flops and takes effect one clock after its strobe.
 
 Registers
 ---------
@@ -479,17 +497,20 @@ allows one of each per ``sys_clk`` reset only.
      - in mid-replay: NOP with DQM high and the bus released, precharge and
        initialisation again, contents-lost event, a capture started in the
        first clock after the reset written correctly
+   * - ready hold-off
+     - ``port_ready`` and ``core_ready`` low in the two clocks after every
+       start
    * - model
      - no violation, no bus contention, one late refresh per ``sys_clk`` reset
    * - wrong read delay
      - ``make sdram-test-bad-delay`` runs with ``READ_DELAY`` = 0 in the fast
        corner and must fail
 
-``make sdram-mutants`` plants fourteen faults in copies of the controller and
+``make sdram-mutants`` plants sixteen faults in copies of the controller and
 the bridge (timing parameters one clock short, a late refresh, the CAS
 latency, the initialisation, the capture point, the read masks, the read
-drain, the pin reset values and the burst reservation) and fails unless the
-testbench catches each. Two of them are equivalent and stay listed: the
-controller never precharges sooner than six clocks after an activate or three
-after the last write word, so shortening tRAS or tWR by a clock changes no
-command.
+drain, the pin reset values, the burst reservation and the ready hold-off
+after a start) and fails unless the testbench catches each. Two of them are
+equivalent and stay listed: the controller never precharges sooner than six
+clocks after an activate or three after the last write word, so shortening
+tRAS or tWR by a clock changes no command.

@@ -115,6 +115,45 @@ module shell_sdram_bridge #(
     return (second < first) ? second : first;
   endfunction
 
+  // Register the sequencer's start and stop inputs and their values at the boundary, so that the
+  // stream state and the burst booking see them from flip-flops of this unit. The port FIFO flush and
+  // the ready and request hold-offs still act on the raw pulse, to keep the FIFO reopening on the
+  // fourth clock after port_start and no ready flag from the stream before.
+  logic        port_start_q;
+  logic        port_stop_q;
+  logic        port_write_q;
+  logic [22:0] port_address_q;
+  logic [23:0] port_length_q;
+  logic        core_start_q;
+  logic        core_stop_q;
+  logic [22:0] core_read_address_q;
+  logic [23:0] core_read_length_q;
+  logic [22:0] core_write_address_q;
+  logic        core_write_enable_q;
+
+  always_ff @(posedge sys_clk)
+    if (!sys_rst_n) begin
+      port_start_q <= 1'b0;
+      port_stop_q  <= 1'b0;
+      core_start_q <= 1'b0;
+      core_stop_q  <= 1'b0;
+    end else begin
+      port_start_q <= port_start;
+      port_stop_q  <= port_stop;
+      core_start_q <= core_start;
+      core_stop_q  <= core_stop;
+    end
+
+  always_ff @(posedge sys_clk) begin
+    port_write_q         <= port_write;
+    port_address_q       <= port_address;
+    port_length_q        <= port_length;
+    core_read_address_q  <= core_read_address;
+    core_read_length_q   <= core_read_length;
+    core_write_address_q <= core_write_address;
+    core_write_enable_q  <= core_write_enable;
+  end
+
   // controller
   logic        burst_candidate;
   logic        burst_valid;
@@ -184,6 +223,11 @@ module shell_sdram_bridge #(
   // The burst in flight and which client its data belong to. A client that is stopped or reset
   // while its burst runs is detached from it: read words are dropped and zeros are written.
   client_t data_client;
+  client_t data_client_next;
+  logic    data_port;
+  logic    data_core_read;
+  logic    data_core_write;
+  logic    data_host;
 
   logic rd_to_port;
   logic rd_to_core;
@@ -192,12 +236,12 @@ module shell_sdram_bridge #(
   logic take_core;
   logic take_host;
 
-  assign rd_to_port = rd_valid && data_client == CLIENT_PORT;
-  assign rd_to_core = rd_valid && data_client == CLIENT_CORE_READ;
-  assign rd_to_host = rd_valid && data_client == CLIENT_HOST;
-  assign take_port  = take_q && data_client == CLIENT_PORT;
-  assign take_core  = take_q && data_client == CLIENT_CORE_WRITE;
-  assign take_host  = take_q && data_client == CLIENT_HOST;
+  assign rd_to_port = rd_valid && data_port;
+  assign rd_to_core = rd_valid && data_core_read;
+  assign rd_to_host = rd_valid && data_host;
+  assign take_port  = take_q && data_port;
+  assign take_core  = take_q && data_core_write;
+  assign take_host  = take_q && data_host;
 
   // port stream FIFO, one direction at a time
   logic                 port_active;
@@ -547,8 +591,8 @@ module shell_sdram_bridge #(
   logic [2:0] core_events;
   logic [2:0] host_events;
 
-  assign port_events[0] = port_start || port_stop;
-  assign core_events[0] = core_start || core_stop || !core_up_sys;
+  assign port_events[0] = port_start_q || port_stop_q;
+  assign core_events[0] = core_start_q || core_stop_q || !core_up_sys;
   assign host_events[0] = !host_up_sys;
 
   always_ff @(posedge sys_clk)
@@ -588,7 +632,9 @@ module shell_sdram_bridge #(
   // Choose the next burst: a host write already under way first, so that no other client reads
   // around it; then the port stream alone while it runs, once a core write stream has drained; then
   // the core streams in turn; then the host. No choice is made in the four clocks after an accept,
-  // because the booking and the candidate stages still hold the state from before it.
+  // because the booking and the candidate stages still hold the state from before it. A candidate is
+  // offered for one clock and chosen again no sooner than a clock later, whether taken or not, so
+  // that the controller's accept does not reach the choice in the same clock.
   logic host_writing;
   logic port_blocked;
 
@@ -604,7 +650,7 @@ module shell_sdram_bridge #(
       burst_client    <= CLIENT_NONE;
     end else begin
       burst_candidate <= 1'b0;
-      if (!burst_accept && !accept_q && !accept_qq && !accept_qqq) begin
+      if (!burst_candidate && !accept_q && !accept_qq && !accept_qqq) begin
         if (host_writing) begin
           burst_candidate <= host_wants && host_settled;
           burst_write     <= 1'b1;
@@ -685,18 +731,17 @@ module shell_sdram_bridge #(
       port_primed         <= 1'b0;
       port_flush          <= 1'b0;
     end else begin
-      port_flush <= 1'b0;
-      if (port_start || port_stop) begin
-        port_active         <= port_start;
-        port_is_write       <= port_start ? port_write : port_is_write;
-        port_next           <= port_address;
-        port_remaining      <= port_start ? port_length : '0;
-        port_remaining_zero <= !port_start || port_length == '0;
-        port_total          <= port_length;
+      port_flush <= port_start || port_stop;
+      if (port_start_q || port_stop_q) begin
+        port_active         <= port_start_q;
+        port_is_write       <= port_start_q ? port_write_q : port_is_write;
+        port_next           <= port_address_q;
+        port_remaining      <= port_start_q ? port_length_q : '0;
+        port_remaining_zero <= !port_start_q || port_length_q == '0;
+        port_total          <= port_length_q;
         port_reserved       <= '0;
         port_pushed         <= '0;
         port_primed         <= 1'b0;
-        port_flush          <= 1'b1;
       end else begin
         if (accept_port) begin
           port_next           <= accepted_next;
@@ -730,7 +775,8 @@ module shell_sdram_bridge #(
       port_ready      <= 1'b0;
       port_wr_blocked <= 1'b1;
     end else begin
-      port_ready      <= memory_ready && (port_is_write ? !port_active && !port_start : port_primed);
+      port_ready      <= memory_ready && !port_start && !port_start_q &&
+                         (port_is_write ? !port_active : port_primed);
       port_wr_blocked <= port_start || port_stop || port_flush || !port_is_write || !port_active ||
                          port_release || port_fifo_wr_level >= (STREAM_BITS + 1)'(STREAM_DEPTH - 2);
     end
@@ -764,11 +810,11 @@ module shell_sdram_bridge #(
         core_turn <= accept_core_write;
 
       // read stream
-      if (core_start || core_stop) begin
-        core_read_active    <= core_start && core_read_length != '0;
-        core_read_next      <= core_read_address;
-        core_read_remaining <= core_start ? core_read_length : '0;
-        core_read_total     <= core_start ? core_read_length : '0;
+      if (core_start_q || core_stop_q) begin
+        core_read_active    <= core_start_q && core_read_length_q != '0;
+        core_read_next      <= core_read_address_q;
+        core_read_remaining <= core_start_q ? core_read_length_q : '0;
+        core_read_total     <= core_start_q ? core_read_length_q : '0;
         core_read_reserved  <= '0;
         core_read_pushed    <= '0;
         core_flush          <= 1'b1;
@@ -791,16 +837,16 @@ module shell_sdram_bridge #(
       if (accept_core_write)
         core_write_next <= accepted_next;
 
-      if (core_stop && core_write_active)
+      if (core_stop_q && core_write_active)
         core_draining <= 1'b1;
 
-      if (core_start && (core_draining || (core_stop && core_write_active))) begin
+      if (core_start_q && (core_draining || (core_stop_q && core_write_active))) begin
         core_pending         <= 1'b1;
-        core_pending_enable  <= core_write_enable;
-        core_pending_address <= core_write_address;
-      end else if (core_start) begin
-        core_write_active <= core_write_enable;
-        core_write_next   <= core_write_address;
+        core_pending_enable  <= core_write_enable_q;
+        core_pending_address <= core_write_address_q;
+      end else if (core_start_q) begin
+        core_write_active <= core_write_enable_q;
+        core_write_next   <= core_write_address_q;
         core_write_flush  <= 1'b1;
       end
 
@@ -826,12 +872,13 @@ module shell_sdram_bridge #(
     if (!sys_rst_n)
       core_ready <= 1'b0;
     else
-      core_ready <= memory_ready && !core_draining && !core_pending && !core_start &&
+      core_ready <= memory_ready && !core_draining && !core_pending && !core_start && !core_start_q &&
                     (!core_read_active || core_read_pushed == core_read_total ||
                      core_read_pushed >= 24'(PREFETCH_WORDS));
 
   // Host transfers, one at a time in arrival order. A request waits while a port stream runs.
-  assign request_take = request_valid && !host_active && host_up_sys && !port_active && !port_start;
+  assign request_take = request_valid && !host_active && host_up_sys && !port_active && !port_start &&
+                        !port_start_q;
 
   always_ff @(posedge sys_clk)
     if (!sys_rst_n || !host_up_sys) begin
@@ -861,23 +908,41 @@ module shell_sdram_bridge #(
                                accepted_length_less);
     end
 
-  // owner of the data of the burst in flight
-  always_ff @(posedge sys_clk)
-    if (!sys_rst_n)
-      data_client <= CLIENT_NONE;
-    else if (accept_q)
+  // Find the owner of the data of the burst in flight
+  always_comb begin
+    data_client_next = data_client;
+    if (accept_q)
       case (accepted_client)
-        CLIENT_PORT:       data_client <= client_t'(port_kept ? accepted_client : CLIENT_NONE);
+        CLIENT_PORT:       data_client_next = client_t'(port_kept && !port_start && !port_stop ? accepted_client
+                                                                                              : CLIENT_NONE);
         CLIENT_CORE_READ,
-        CLIENT_CORE_WRITE: data_client <= client_t'(core_kept ? accepted_client : CLIENT_NONE);
-        CLIENT_HOST:       data_client <= client_t'(host_kept ? accepted_client : CLIENT_NONE);
-        default:           data_client <= CLIENT_NONE;
+        CLIENT_CORE_WRITE: data_client_next = client_t'(core_kept ? accepted_client : CLIENT_NONE);
+        CLIENT_HOST:       data_client_next = client_t'(host_kept ? accepted_client : CLIENT_NONE);
+        default:           data_client_next = CLIENT_NONE;
       endcase
     else if ((data_client == CLIENT_PORT && (port_start || port_stop)) ||
              ((data_client == CLIENT_CORE_READ || data_client == CLIENT_CORE_WRITE) && !core_up_sys) ||
-             (data_client == CLIENT_CORE_READ && (core_start || core_stop)) ||
+             (data_client == CLIENT_CORE_READ && (core_start_q || core_stop_q)) ||
              (data_client == CLIENT_HOST && !host_up_sys))
-      data_client <= CLIENT_NONE;
+      data_client_next = CLIENT_NONE;
+  end
+
+  // Keep one flag per client beside the code, so that every take and read word is one gate from a
+  // flip-flop on its way to the FIFO pointers.
+  always_ff @(posedge sys_clk)
+    if (!sys_rst_n) begin
+      data_client     <= CLIENT_NONE;
+      data_port       <= 1'b0;
+      data_core_read  <= 1'b0;
+      data_core_write <= 1'b0;
+      data_host       <= 1'b0;
+    end else begin
+      data_client     <= data_client_next;
+      data_port       <= data_client_next == CLIENT_PORT;
+      data_core_read  <= data_client_next == CLIENT_CORE_READ;
+      data_core_write <= data_client_next == CLIENT_CORE_WRITE;
+      data_host       <= data_client_next == CLIENT_HOST;
+    end
 
   // statistics
   logic [31:0]          words_read;
@@ -892,6 +957,10 @@ module shell_sdram_bridge #(
   logic [HOST_BITS:0]   host_write_level_max;
   logic [4:0]           events;
   logic                 clear_statistics;
+  logic                 write_events;
+  logic                 write_delay;
+  logic                 write_capture;
+  logic [6:0]           write_data;
   logic                 port_underflow;
   logic                 port_overflow;
 
@@ -941,15 +1010,33 @@ module shell_sdram_bridge #(
         host_read_level_max <= host_read_level;
       if (host_write_level > host_write_level_max)
         host_write_level_max <= host_write_level;
-      events <= (reg_select && reg_write && reg_offset == 8'h04 ? events & ~reg_wdata[4:0] : events) |
+      events <= (write_events ? events & ~write_data[4:0] : events) |
                 {core_overflow, core_underflow, port_overflow, port_underflow, 1'b0};
     end
 
   // registers
   logic [24:0] unused_wdata;
 
-  assign unused_wdata     = reg_wdata[31:7];
-  assign clear_statistics = reg_select && reg_write && reg_offset == 8'h2C && reg_wdata[0];
+  assign unused_wdata = reg_wdata[31:7];
+
+  // Decode register writes into flip-flops and apply them a clock later, which the local bus allows
+  // because its strobes are at least three clocks apart. Reads stay direct, since the bus takes read
+  // data on the next clock.
+  always_ff @(posedge sys_clk)
+    if (!sys_rst_n) begin
+      write_events     <= 1'b0;
+      write_delay      <= 1'b0;
+      write_capture    <= 1'b0;
+      clear_statistics <= 1'b0;
+    end else begin
+      write_events     <= reg_select && reg_write && reg_offset == 8'h04;
+      write_delay      <= reg_select && reg_write && reg_offset == 8'h08;
+      write_capture    <= reg_select && reg_write && reg_offset == 8'h0C;
+      clear_statistics <= reg_select && reg_write && reg_offset == 8'h2C && reg_wdata[0];
+    end
+
+  always_ff @(posedge sys_clk)
+    write_data <= reg_wdata[6:0];
 
   always_ff @(posedge sys_clk)
     if (!sys_rst_n) begin
@@ -957,10 +1044,10 @@ module shell_sdram_bridge #(
       read_capture <= 4'(CAPTURE_DEFAULT);
       reg_rdata    <= '0;
     end else begin
-      if (reg_select && reg_write && reg_offset == 8'h08)
-        read_delay <= reg_wdata[6:0];
-      if (reg_select && reg_write && reg_offset == 8'h0C)
-        read_capture <= reg_wdata[3:0] < 4'd6 ? 4'd6 : reg_wdata[3:0] > 4'd11 ? 4'd11 : reg_wdata[3:0];
+      if (write_delay)
+        read_delay <= write_data;
+      if (write_capture)
+        read_capture <= write_data[3:0] < 4'd6 ? 4'd6 : write_data[3:0] > 4'd11 ? 4'd11 : write_data[3:0];
 
       reg_rdata <= '0;
       if (reg_select && reg_read)

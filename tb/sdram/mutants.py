@@ -41,6 +41,10 @@ MUTANTS = [
      "        if (streaming) begin\n          mask = 1'b1;\n          if (at_end) begin"),
     ("no wait for the read pipeline", "shell_sdram_ctrl.sv",
      "if (read_pipe == '0 && !read_slot)", "if (!read_slot)"),
+    ("port ready not held off for the registered start", "shell_sdram_bridge.sv",
+     "memory_ready && !port_start && !port_start_q &&", "memory_ready && !port_start &&"),
+    ("core ready not held off for the registered start", "shell_sdram_bridge.sv",
+     "!core_start && !core_start_q &&", "!core_start &&"),
 ]
 
 

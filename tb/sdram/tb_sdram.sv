@@ -558,6 +558,35 @@ module tb_sdram;
       host_refusal_errors++;
   end
 
+  // Ready flags are held low in the two clocks after every start, while the registered start has not
+  // yet reached the stream state, so that no start sees the ready flag of the stream before it.
+  int ready_holdoff_errors;
+  int port_starts;
+  int core_starts;
+  int port_holdoff;
+  int core_holdoff;
+
+  always @(posedge sys_clk) begin
+    if (port_holdoff > 0) begin
+      if (port_ready)
+        ready_holdoff_errors++;
+      port_holdoff--;
+    end
+    if (core_holdoff > 0) begin
+      if (core_ready)
+        ready_holdoff_errors++;
+      core_holdoff--;
+    end
+    if (port_start) begin
+      port_starts++;
+      port_holdoff = 2;
+    end
+    if (core_start) begin
+      core_starts++;
+      core_holdoff = 2;
+    end
+  end
+
   // the scenario
   logic [31:0] value;
   int          errors_before;
@@ -578,6 +607,11 @@ module tb_sdram;
     capture_overflows = 0;
     core_refusal_errors = 0;
     host_refusal_errors = 0;
+    ready_holdoff_errors = 0;
+    port_starts = 0;
+    core_starts = 0;
+    port_holdoff = 0;
+    core_holdoff = 0;
     host_words_checked = 0;
     replay_left = 0;
     capture_left = 0;
@@ -746,6 +780,11 @@ module tb_sdram;
     check(value != 0, $sformatf("refresh count register %0d", value));
     register_read(8'h04, value);
     check(value[4:1] == 4'b0000, $sformatf("no underflow or overflow events (%b)", value[4:1]));
+
+    // ready flags after every start
+    check(ready_holdoff_errors == 0 && port_starts > 0 && core_starts > 0,
+          $sformatf("ready flags low in the two clocks after %0d port and %0d core starts, %0d errors",
+                    port_starts, core_starts, ready_holdoff_errors));
 
     // the memory's own checks
     check(u_memory.violations == 0 && contention == 0 && u_memory.late_refreshes == sys_resets,
