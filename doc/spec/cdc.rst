@@ -78,9 +78,10 @@ By default the storage is inferred as a block RAM (or distributed RAM for
 small depths) with a registered read port. Its read address is the head after
 this clock's pop, so ``rd_data`` is the head on the clock after every pop.
 The array's clock-to-output time of a DP16KD is about 5 ns, which leaves
-about 1 ns for the route at 164 MHz. A FIFO read on ``sys_clk`` therefore sets
-``READ_REGISTER``, which adds the block RAM's output register (0.8 ns
-clock-to-output) and delivers each word one clock after its pop. With
+about 1 ns for the route at 164 MHz. A FIFO read on ``sys_clk`` or
+``usb_clk`` therefore sets ``READ_REGISTER``, which adds the block RAM's
+output register (0.8 ns clock-to-output) and delivers each word one clock
+after its pop. With
 ``PRIMITIVES`` set the storage is one PDPW16KD instance (up to 36 bits and
 512 words), because Yosys does not infer the output register. Simulation
 uses the model ``tb/models/ecp5/PDPW16KD.v``.

@@ -98,17 +98,22 @@ supplies them, because the bridge reserves the words of every burst in flight.
    * - host read
      - 64
      - ``sys_clk`` to ``usb_clk``
-     - one DP16KD
+     - one PDPW16KD with output register
    * - host write
      - 64
      - ``usb_clk`` to ``sys_clk``
      - one PDPW16KD with output register
 
-Every FIFO that is read on ``sys_clk`` reads through the output register of
-its block RAM. Its words reach the controller two clocks after the take, one
-clock for the pop and one for the register. A read stream passes a
-three-word show-ahead stage (``lib_prefetch``) on its way to the sequencer,
-so ``port_rd_valid`` and ``port_rd_data`` come straight from registers.
+Every FIFO that is read on ``sys_clk`` or ``usb_clk`` reads through the
+output register of its block RAM. Words for the memory reach the controller
+two clocks after the take, one clock for the pop and one for the register. A
+read stream passes a three-word show-ahead stage (``lib_prefetch``) on its way
+to the sequencer, and the host read words pass one on ``usb_clk``, so
+``port_rd_valid``, ``port_rd_data``, ``host_rd_valid`` and ``host_rd_data``
+come straight from registers. A word written into the host read FIFO raises
+``host_rd_valid`` six or seven ``usb_clk`` edges later, two more than the
+crossing alone takes. The host stage is reset with the ``usb_clk`` half of the
+host crossing, so it drops its words on the same edge as the FIFO.
 
 Stream set-up
 ~~~~~~~~~~~~~

@@ -401,7 +401,7 @@ module shell_sdram_bridge #(
 
   // host request, data FIFOs and link
   logic                host_up_sys;
-  logic                unused_usb_reset_n;
+  logic                host_usb_reset_n;
   logic                unused_sys_host_reset_n;
   logic                request_valid;
   logic [47:0]         request_word;
@@ -419,7 +419,7 @@ module shell_sdram_bridge #(
   cdc_reset_link u_host_link (
     .a_clk     (usb_clk),
     .a_rst_n   (usb_rst_n),
-    .a_reset_n (unused_usb_reset_n),
+    .a_reset_n (host_usb_reset_n),
     .a_up      (host_up),
     .b_clk     (sys_clk),
     .b_rst_n   (sys_rst_n),
@@ -440,7 +440,18 @@ module shell_sdram_bridge #(
     .dst_ack   (request_take)
   );
 
-  cdc_fifo #(.WIDTH(32), .ADDR_BITS(HOST_BITS)) u_host_read_fifo (
+  // The host read FIFO also reads through its block RAM's output register, and a show-ahead stage
+  // on usb_clk gives the host port its words from registers. The stage is reset with the usb_clk half
+  // of the host crossing, so it drops its words on the same edge as the FIFO on a reset of either side.
+  logic        host_read_pop;
+  logic [31:0] host_read_head;
+
+  cdc_fifo #(
+    .WIDTH         (32),
+    .ADDR_BITS     (HOST_BITS),
+    .READ_REGISTER (1'b1),
+    .PRIMITIVES    (RAM_PRIMITIVES)
+  ) u_host_read_fifo (
     .wr_clk   (sys_clk),
     .wr_rst_n (sys_rst_n),
     .wr_en    (rd_to_host),
@@ -449,10 +460,22 @@ module shell_sdram_bridge #(
     .wr_level (host_read_level),
     .rd_clk   (usb_clk),
     .rd_rst_n (usb_rst_n),
-    .rd_en    (host_rd_ready),
-    .rd_data  (host_rd_data),
+    .rd_en    (host_read_pop),
+    .rd_data  (host_read_head),
     .rd_empty (host_read_empty),
     .rd_level (unused_host_read_rd_level)
+  );
+
+  lib_prefetch #(.WIDTH(32), .DEPTH(3)) u_host_prefetch (
+    .clk       (usb_clk),
+    .rst_n     (host_usb_reset_n),
+    .clear     (!host_up),
+    .src_empty (host_read_empty),
+    .src_pop   (host_read_pop),
+    .src_data  (host_read_head),
+    .out_valid (host_rd_valid),
+    .out_data  (host_rd_data),
+    .out_pop   (host_rd_ready)
   );
 
   cdc_fifo #(
@@ -475,7 +498,6 @@ module shell_sdram_bridge #(
     .rd_level (host_write_level)
   );
 
-  assign host_rd_valid = !host_read_empty;
   assign host_wr_ready = !host_write_full;
 
   // Write data of the burst in flight, two clocks after the take: popped one clock after the take
