@@ -107,6 +107,7 @@ test: cdc-test sdram-test sdram-test-icarus
 # own rate, on the committed seed and three others side by side
 SDRAM_TIMING := $(SDRAM_BUILD)/timing
 SDRAM_SEEDS := 1 2 3 4
+SDRAM_TIMING_JOBS ?= 4
 
 .PHONY: sdram-timing $(addprefix sdram-timing-seed,$(SDRAM_SEEDS))
 
@@ -118,7 +119,7 @@ sdram-timing:
 	  hierarchy -check -top sdram_ooc_harness; \
 	  synth_ecp5 -nowidelut -top sdram_ooc_harness -json $(SDRAM_TIMING)/harness.json; \
 	  tee -q -o $(SDRAM_TIMING)/harness.stat stat"
-	$(MAKE) -j4 -k $(addprefix sdram-timing-seed,$(SDRAM_SEEDS)) || true
+	$(MAKE) -j$(SDRAM_TIMING_JOBS) -k $(addprefix sdram-timing-seed,$(SDRAM_SEEDS)) || true
 	$(PYTHON) flow/timing_report.py --clocks tb/sdram/ooc_clocks.csv \
 	  $(foreach seed,$(SDRAM_SEEDS),$(SDRAM_TIMING)/seed$(seed))
 

@@ -439,16 +439,17 @@ other seed meet every clock.
      - 3
      - 4
    * - Achieved
-     - 166.1
-     - 159.7
-     - 164.4
-     - 157.6
+     - 165.3
+     - 159.9
+     - 167.1
+     - 157.4
 
-``core_clk`` reaches 152.9 MHz or more and ``usb_clk`` 142.7 MHz or more on
-every seed. The ``sys_clk`` margin is small. The paths that fail on seeds 2
-and 4 have four or five LUTs and are mostly routing: the start and stop
-inputs through the booking of an accepted burst, the choice of the next
-burst, and the register read multiplexer. ``make sdram-ooc`` still times the
+Seed 1 and seed 3 meet every clock, so the target is met. ``core_clk``
+reaches 147.2 MHz or more and ``usb_clk`` 190.5 MHz or more on every seed.
+The ``sys_clk`` margin is small. The paths that fail on seeds 2 and 4 have
+five LUTs and are three quarters routing: the end of a core write drain into
+``core_write_next``, and the next burst's address through the controller's
+open-row compare into its state. ``make sdram-ooc`` still times the
 controller alone.
 
 The flow must read the ECP5 cell library (``cells_sim_ecp5.v``) as
@@ -458,7 +459,7 @@ declared there and not in ``cells_bb.v``.
 ``make sdram-pack-check`` places one bridge on the SDRAM A sites of the pin
 plan, with its other ports fed from a shift register, and routes it on two
 seeds. All 56 pins pack their registers into the IOLOGIC, and ``sys_clk``
-reaches 155.6 MHz and 156.6 MHz against 122.88 MHz. The full image was last
+reaches 166.3 MHz and 153.4 MHz against 122.88 MHz. The full image was last
 placed and routed with an earlier version of the bridge.
 
 Verification

@@ -105,3 +105,108 @@ empty from power-up to the first reset edge.
 no file of the bridge or the library. The full image was not placed and routed in this run, and `make sdram-mutants`
 and `make cdc-mutants` were not run. The PDPW16KD address and byte-enable
 mapping is checked against the model only, not on a board.
+
+## Registered stream set-up and host read stage
+
+The third full route of the image missed `sys_clk` on paths from the
+sequencer's stop pulses into the booking registers of bridge B
+(`u_sequencer.mem_b_core_stop` to `u_sdram_b.core_read_reserved` and
+`core_write_reserved`, 9.9 to 10.9 ns of 8.1), and `usb_clk` on paths from
+the block RAM of either host read FIFO through the host port into
+`u_usb.tx_store` (9.4 to 11.1 ns of 10.0). This run times the bridge alone
+with `make sdram-timing`, before and after the fix.
+
+### Cause
+
+The bridge used `port_start`, `port_stop`, `core_start` and `core_stop` and
+their addresses and lengths straight from the sequencer's registers, so the
+route between the two units came in front of the booking logic. The host read
+FIFO was inferred without its output register and read on `usb_clk`, so
+`host_rd_data` left the block RAM array. Alone, the bridge failed every seed
+on paths of the same kind:
+
+```
+seed 1: Source sys_in_TRELLIS_FF_Q_151.Q ... Net u_bridge.clear_statistics ... Sink u_bridge.core_write_level_max_TRELLIS_FF_Q_8.LSR  6.24 ns
+seed 4: Source u_bridge.accept_q_TRELLIS_FF_Q.Q ... Sink u_bridge.core_write_next_TRELLIS_FF_Q.DI  6.32 ns
+usb_clk: clk-to-q  5.05  5.05 Source u_bridge.u_host_read_fifo.g_inferred.storage.0.0.DOB13
+```
+
+### Fix
+
+- The start and stop pulses and the values that come with them are
+  registered at the bridge boundary, and the stream state, the booking and
+  the settle counts of the burst choice use the registered copies. The port
+  FIFO flush, the hold-off of `port_ready` and `core_ready` and the gate on the
+  host request still act on the raw pulse, so the FIFO reopens on the fourth
+  clock after `port_start` as before and neither ready flag shows the stream
+  before the start.
+- Register writes are decoded into flip-flops and applied a clock after the
+  strobe, which takes the register decode off the reset of the statistics.
+- Each client has its own data-owner flag, and a waiting burst candidate is
+  offered every other clock, so the controller's accept no longer reaches the
+  choice in the same clock.
+- The host read FIFO is a PDPW16KD with its output register, followed by a
+  three-word `lib_prefetch` on `usb_clk`, so `host_rd_valid` and
+  `host_rd_data` leave flip-flops.
+- `rd_empty` of `cdc_fifo` compares the pointers instead of testing the
+  level, which gives the same flag without the subtraction in front of it.
+
+The ready flags now show a new stream from the third clock after its start,
+one clock later than before. The sequencer first reads them on the fourth, at
+the end of its settle count, so its order of events is unchanged. A host read
+word reaches `host_rd_valid` two `usb_clk` clocks later than before. The
+harness needs 1,946 LUT4 against 1,845, 488 CCU2C against 506 and 2,732
+flip-flops against 2,619, and one more block RAM is a PDPW16KD instead of a
+DP16KD.
+
+### Result
+
+| Clock, MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Verdict |
+|---|---|---|---|---|---|
+| `sys_clk` before | 160.18 | 156.89 | 159.72 | 158.25 | 0 of 4 met |
+| `sys_clk` after | 165.29 | 159.92 | 167.11 | 157.43 | seed 1 and seed 3 met |
+| `usb_clk` before | 162.47 | 148.37 | 157.13 | 153.82 | |
+| `usb_clk` after | 211.46 | 190.55 | 223.31 | 220.02 | |
+
+```
+first run met, 2 of 4 runs met
+```
+
+`core_clk` stays above 147 MHz against 65 MHz on every seed. Seeds 2 and 4
+still miss `sys_clk` on paths of five LUTs that are three quarters routing:
+
+```
+seed 2: Source u_bridge.core_quiet_TRELLIS_FF_Q_1.Q ... Sink u_bridge.core_write_next_TRELLIS_FF_Q_21.DI  6.25 ns
+seed 4: Source u_bridge.burst_address_TRELLIS_FF_Q_2.Q ... Sink u_bridge.u_ctrl.state_TRELLIS_FF_Q_10.DI  6.35 ns
+```
+
+The first is the end of a core write drain loading the pending address, and
+the second is the controller's open-row compare. Neither was changed here.
+
+`make sdram-pack-check` (one bridge on the SDRAM A pins) reaches 166.3 and
+153.4 MHz on `sys_clk` against 122.88 MHz, and 143.1 and 144.1 MHz on
+`usb_clk` against 100 MHz.
+
+### Checks
+
+| Target | Result |
+|---|---|
+| `make sdram-test` | 84 passed, 0 failed in four runs, the wrong read delay caught |
+| `make cdc-test` | 78 passed, 0 failed |
+| `make sdram-test-icarus` | 6 passed, 0 failed |
+| `make sdram-mutants` | 14 passed, 0 failed, 2 equivalent faults listed |
+| `make faults` | 8 passed, 0 failed |
+| `make host-test` | 75 passed, 0 failed |
+| `make conv-test` | 232 passed, 0 failed |
+| `make sdram-pack-check` | 2 passed, 0 failed |
+| `make lint` | clean |
+
+`tb/sdram` now checks on every start that `port_ready` and `core_ready` stay
+low in the two clocks after it. Two new faults in `make sdram-mutants` remove
+the hold-off for the registered start, one for each flag, and the check
+failed on each with 3 errors.
+
+The full image was not placed and routed in this run, so the `usb_clk` path
+into `u_usb.tx_store` and the bridge inputs in the whole design are unchecked.
+The added host read latency is derived from the crossing and the show-ahead
+stage and was not measured on its own.
