@@ -61,3 +61,7 @@ are not built yet.
 
 - The top-level testbench, the full-size place and route and the release runs
   are not done yet.
+- After a `sys_clk` reset the receive read phases are chosen again, and the
+  capture of one or both converter ports can move by a sample. `make
+  top-test` then fails its capture and result compares after the reset on
+  some seeds of the testbench, the committed seed among them.
