@@ -96,15 +96,6 @@ sum of every test's summary line).
   synchronized sys_clk reset into the sequencer.
 - The SDRAM bridge (156.9-160.2 MHz) and the sequencer (146.7-164.8 MHz) miss
   the 164 MHz out-of-context target after their interface was registered.
-- After a sys_clk reset the receive read phases are chosen again, so the
-  capture figures in the burst header move while the capture stays on the
-  same samples. The top-level testbench lists this as a known miss.
-- After a PLL lock loss, sys_clk can restart on the other edge-clock edge and
-  the capture of port B moves by one sample, and the burst header does not
-  raise offset-changed because the sys_clk reset also cleared the reference
-  figures. The top-level testbench lists both as known misses. The fix is a
-  left-divider match against the reference, as the right divider already has
-  against sys_clk, and reference figures that survive a sys_clk reset.
 - A reference stop in mid-capture makes the PLL lose lock, and the lock loss
   resets the sys_clk domain at once. The burst therefore ends in IDLE with the
   SDRAM-contents-lost event, and no header is written for it, where the
