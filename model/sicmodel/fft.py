@@ -145,7 +145,7 @@ def write_twiddle_rom(directory, command):
 
     def entries(table):
         words = []
-        for value in table:
+        for value in reversed(table):
             value = int(value)
             words.append(f"-18'sd{-value}" if value < 0 else f"18'sd{value}")
         rows = [", ".join(words[i:i + 8]) for i in range(0, SIZE, 8)]
@@ -160,13 +160,24 @@ def write_twiddle_rom(directory, command):
         "\n"
         "  localparam int TWIDDLE_SIZE = 1024;\n"
         "\n"
-        "  localparam logic signed [17:0] TWIDDLE_COS [TWIDDLE_SIZE] = '{\n"
+        "  // Tables as flat vectors\n"
+        "  // Icarus Verilog takes no array parameter, packed or unpacked, so each table is one vector with\n"
+        "  // C(q) or S(q) in bits 18q + 17 to 18q, listed from q = 1023 down to q = 0.\n"
+        "  localparam logic [18*TWIDDLE_SIZE-1:0] TWIDDLE_COS_TABLE = {\n"
         f"    {entries(TWIDDLE_COS)}\n"
         "  };\n"
         "\n"
-        "  localparam logic signed [17:0] TWIDDLE_SIN [TWIDDLE_SIZE] = '{\n"
+        "  localparam logic [18*TWIDDLE_SIZE-1:0] TWIDDLE_SIN_TABLE = {\n"
         f"    {entries(TWIDDLE_SIN)}\n"
         "  };\n"
+        "\n"
+        "  function automatic logic signed [17:0] twiddle_cosine(int q);\n"
+        "    return TWIDDLE_COS_TABLE[18*q +: 18];\n"
+        "  endfunction\n"
+        "\n"
+        "  function automatic logic signed [17:0] twiddle_sine(int q);\n"
+        "    return TWIDDLE_SIN_TABLE[18*q +: 18];\n"
+        "  endfunction\n"
         "\n"
         "endpackage\n"
     )

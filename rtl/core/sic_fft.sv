@@ -117,14 +117,21 @@ module sic_fft
         out_index <= in_count + 10'(1 - OUT_OFFSET);
     end
 
+  // Pair inputs
+  // Every element is driven by a continuous assignment from a register and read whole, because Icarus
+  // Verilog takes no array driven both by processes and by continuous assignments, and cannot select
+  // a member of an array element.
   word_t pair_in [6];
+  word_t first_in;
 
   // Register the input
   always_ff @(posedge clk)
     if (advance) begin
-      pair_in[0].re <= 18'(signed'(in_data[15:0]));
-      pair_in[0].im <= 18'(signed'(in_data[31:16]));
+      first_in.re <= 18'(signed'(in_data[15:0]));
+      first_in.im <= 18'(signed'(in_data[31:16]));
     end
+
+  assign pair_in[0] = first_in;
 
   for (genvar pair = 0; pair < 5; pair++) begin : g_pair
     localparam int HALF = 512 >> (2 * pair);
@@ -136,10 +143,11 @@ module sic_fft
     localparam int TWIDDLE_OFFSET = MID_OFFSET + QUARTER + 1;
 
     logic [9:0] half_position, quarter_position;
-    word_t      half_delayed, half_stored, middle;
+    word_t      stage_in, half_delayed, half_stored, middle;
     word_t      quarter_delayed, quarter_stored, stage_out;
     logic       half_second, quarter_second, rotate;
 
+    assign stage_in         = pair_in[pair];
     assign half_position    = in_count - 10'(IN_OFFSET);
     assign quarter_position = in_count - 10'(MID_OFFSET);
     assign half_second      = half_position[HALF_BITS-1];
@@ -160,18 +168,18 @@ module sic_fft
     );
 
     always_comb begin
-      half_stored = pair_in[pair];
+      half_stored = stage_in;
       if (half_second) begin
-        half_stored.re = round_saturate(20'(half_delayed.re) - 20'(pair_in[pair].re), 1'b1);
-        half_stored.im = round_saturate(20'(half_delayed.im) - 20'(pair_in[pair].im), 1'b1);
+        half_stored.re = round_saturate(20'(half_delayed.re) - 20'(stage_in.re), 1'b1);
+        half_stored.im = round_saturate(20'(half_delayed.im) - 20'(stage_in.im), 1'b1);
       end
     end
 
     always_ff @(posedge clk)
       if (advance) begin
         if (half_second) begin
-          middle.re <= halve_sum(half_delayed.re, pair_in[pair].re);
-          middle.im <= halve_sum(half_delayed.im, pair_in[pair].im);
+          middle.re <= halve_sum(half_delayed.re, stage_in.re);
+          middle.im <= halve_sum(half_delayed.im, stage_in.im);
         end else begin
           middle <= half_delayed;
         end
@@ -244,8 +252,9 @@ module sic_fft
       // small ROM. The sine is negated here for the forward transform.
       initial
         for (int entry = 0; entry < TABLE_SIZE; entry++)
-          table_rom[entry] = {INVERSE ? TWIDDLE_SIN[entry * STEP] : -TWIDDLE_SIN[entry * STEP],
-                              TWIDDLE_COS[entry * STEP]};
+          table_rom[entry] = {INVERSE ? sic_twiddle_pkg::twiddle_sine(entry * STEP)
+                                      : -sic_twiddle_pkg::twiddle_sine(entry * STEP),
+                              sic_twiddle_pkg::twiddle_cosine(entry * STEP)};
 
       // Form the index n3 (h + 2 k2)
       assign twiddle_position = in_count - 10'(TWIDDLE_OFFSET);
@@ -269,17 +278,24 @@ module sic_fft
         end
 
       // Round and saturate
+      word_t twiddled;
+
       always_ff @(posedge clk)
         if (advance) begin
-          pair_in[pair + 1].re <= twiddle_round(37'(product_rc) - 37'(product_is));
-          pair_in[pair + 1].im <= twiddle_round(37'(product_rs) + 37'(product_ic));
+          twiddled.re <= twiddle_round(37'(product_rc) - 37'(product_is));
+          twiddled.im <= twiddle_round(37'(product_rs) + 37'(product_ic));
         end
+
+      assign pair_in[pair + 1] = twiddled;
     end else begin : g_last
       assign pair_in[pair + 1] = stage_out;
     end
   end
 
   // Saturate the output to 16 bits
-  assign out_data = {output_saturate(pair_in[5].im), output_saturate(pair_in[5].re)};
+  word_t last_out;
+
+  assign last_out = pair_in[5];
+  assign out_data = {output_saturate(last_out.im), output_saturate(last_out.re)};
 
 endmodule

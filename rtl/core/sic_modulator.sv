@@ -183,7 +183,7 @@ module sic_modulator (
             end
           FEED_LOW:
             if (feed_count == 9'(HALF_TONES - 1)) begin
-              feed_phase  <= (feed_symbol + 1'b1 == total_symbols) ? FEED_DRAIN : FEED_HIGH;
+              feed_phase  <= feed_phase_t'((feed_symbol + 1'b1 == total_symbols) ? FEED_DRAIN : FEED_HIGH);
               feed_count  <= '0;
               feed_symbol <= feed_symbol + 1'b1;
             end

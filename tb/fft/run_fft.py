@@ -40,7 +40,20 @@ def build(inverse):
     if done.returncode:
         print(done.stdout[-2000:] + done.stderr[-2000:])
         return None
-    return directory / "vsim"
+    return [str(directory / "vsim")], directory
+
+
+def build_icarus(inverse):
+    directory = BUILD / ("icarus_inverse" if inverse else "icarus_forward")
+    directory.mkdir(parents=True, exist_ok=True)
+    image = directory / "tb_fft.vvp"
+    command = ["iverilog", "-g2012", "-s", "tb_fft", f"-Ptb_fft.INVERSE={int(inverse)}", "-o", str(image)]
+    command += [str(path) for path in SOURCES]
+    done = subprocess.run(command, capture_output=True, text=True)
+    if done.returncode:
+        print(done.stdout[-2000:] + done.stderr[-2000:])
+        return None
+    return ["vvp", "-n", str(image)], directory
 
 
 def pack(real, imag):
@@ -55,7 +68,8 @@ def unpack(words):
 
 
 def simulate(binary, name, real, imag, stall=20, gap=20, seed=1, aborted=None):
-    directory = binary.parent / name
+    command, base = binary
+    directory = base / name
     directory.mkdir(parents=True, exist_ok=True)
     in_path = directory / "in.hex"
     out_path = directory / "out.hex"
@@ -66,7 +80,7 @@ def simulate(binary, name, real, imag, stall=20, gap=20, seed=1, aborted=None):
         words = np.concatenate([pack(*aborted), words])
     in_path.write_text("".join(f"{int(word):08x}\n" for word in words))
     try:
-        done = subprocess.run([str(binary), f"+in={in_path}", f"+out={out_path}", f"+stall={stall}",
+        done = subprocess.run(command + [f"+in={in_path}", f"+out={out_path}", f"+stall={stall}",
                                f"+gap={gap}", f"+seed={seed}", f"+restart={restart}"],
                               capture_output=True, text=True, timeout=600)
     except subprocess.TimeoutExpired:
@@ -148,6 +162,24 @@ for inverse in (False, True):
     name, real, imag = next(cases())
     ok, detail = check(binary, inverse, "wrong_reference", real, imag, reference_inverse=not inverse)
     report(f"{direction}: comparison fails against the other direction", not ok, detail)
+
+# Four-state runs in Icarus of a few cases each way
+for inverse in (False, True):
+    direction = "inverse" if inverse else "forward"
+    print(f"build {direction} transform in Icarus", flush=True)
+    binary = build_icarus(inverse)
+    if binary is None:
+        report(f"build {direction} transform in Icarus", False)
+        continue
+    chosen = {"random", "clipped full scale", "impulses"}
+    for name, real, imag in cases():
+        if name in chosen:
+            ok, detail = check(binary, inverse, name.replace(" ", "_"), np.asarray(real), np.asarray(imag))
+            report(f"{direction} in Icarus: {name}", ok, detail)
+    noise = generator.integers(-32768, 32768, (2, 700))
+    ok, detail = check(binary, inverse, "restart_after_700", *next(cases())[1:], stall=30, gap=30,
+                       aborted=(noise[0], noise[1]))
+    report(f"{direction} in Icarus: restart after 700 words, stall 30%, gap 30%", ok, detail)
 
 passed = sum(results)
 failed = len(results) - passed
