@@ -18,7 +18,8 @@ module sdram_model #(
   parameter int    T_MRD_CLOCKS   = 2,
   parameter real   T_REFI         = 7800.0,
   parameter real   T_POWER_UP     = 100000.0,
-  parameter int    INIT_REFRESHES = 8
+  parameter int    INIT_REFRESHES = 8,
+  parameter int    MEMORY_WORDS   = 1 << 23
 ) (
   input  logic        clk,
   input  logic        cke,
@@ -49,8 +50,15 @@ module sdram_model #(
   int      nop_masked_clocks;
   logic    driving;
 
-  // memory words by {bank, row, column}, missing words read as unknown
+  // Memory words by {bank, row, column}, unwritten words read as unknown
+  // Icarus Verilog has no associative arrays, so there the store is a dynamic array of MEMORY_WORDS
+  // words, onto which the addresses are folded.
+`ifdef __ICARUS__
+  logic [31:0] memory [];
+  bit          stored [];
+`else
   logic [31:0] memory [int];
+`endif
 
   // input timing
   realtime command_changed = -1.0e9;
@@ -79,9 +87,12 @@ module sdram_model #(
   logic [12:0] burst_row;
   logic [7:0]  burst_column;
 
-  // read words by the edge at which they are due, and DQM by edge
-  logic [31:0] due_word [longint];
-  logic [3:0]  mask_at [longint];
+  // Read words by the edge at which they are due, and DQM by edge
+  // Each ring holds the last eight edges and tags every slot with its edge.
+  logic [31:0] due_word [8];
+  longint      due_edge [8];
+  logic [3:0]  mask_at [8];
+  longint      mask_edge [8];
   logic [31:0] drive_data;
   logic [3:0]  drive_bytes;
 
@@ -110,6 +121,14 @@ module sdram_model #(
     read_burst          = 1'b0;
     write_burst         = 1'b0;
     refreshed_once      = 1'b0;
+`ifdef __ICARUS__
+    memory = new[MEMORY_WORDS];
+    stored = new[MEMORY_WORDS];
+`endif
+    for (int position = 0; position < 8; position++) begin
+      due_edge[position]  = -100;
+      mask_edge[position] = -100;
+    end
     for (int b = 0; b < 4; b++) begin
       bank_active[b]   = 1'b0;
       bank_row[b]      = '0;
@@ -127,7 +146,38 @@ module sdram_model #(
   endfunction
 
   function automatic int word_key(input logic [1:0] bank, input logic [12:0] row, input logic [7:0] column);
+`ifdef __ICARUS__
+    return int'({bank, row, column}) % MEMORY_WORDS;
+`else
     return int'({bank, row, column});
+`endif
+  endfunction
+
+  function automatic logic [31:0] read_word(input int key);
+`ifdef __ICARUS__
+    return stored[key] ? memory[key] : 'x;
+`else
+    return memory.exists(key) ? memory[key] : 'x;
+`endif
+  endfunction
+
+  function automatic void write_word(input int key, input logic [31:0] value);
+    memory[key] = value;
+`ifdef __ICARUS__
+    stored[key] = 1'b1;
+`endif
+  endfunction
+
+  function automatic logic [2:0] slot(input longint edge_number);
+    return 3'(edge_number);
+  endfunction
+
+  function automatic void forget_memory();
+`ifdef __ICARUS__
+    stored = new[MEMORY_WORDS];
+`else
+    memory.delete();
+`endif
   endfunction
 
   // hold checks at every input change
@@ -165,10 +215,12 @@ module sdram_model #(
       violation($sformatf("command or address setup, %0.3f ns before the edge", now - command_changed));
     if (cke !== 1'b1)
       violation("CKE not high");
-    if ($isunknown({ras_n, cas_n, we_n}))
+    // Icarus 13 gets $isunknown wrong on concatenations, so an unknown bit is found by the reduction
+    if ((^{ras_n, cas_n, we_n}) === 1'bx)
       violation("unknown command");
     last_edge = now;
-    mask_at[edge_index] = dqm;
+    mask_at[slot(edge_index)]   = dqm;
+    mask_edge[slot(edge_index)] = edge_index;
     data_sampled = 1'b0;
     command = {ras_n, cas_n, we_n};
 
@@ -176,7 +228,7 @@ module sdram_model #(
     for (int b = 0; b < 4; b++)
       if (bank_active[b] && !tras_reported[b] && now - activated_at[b] > T_RAS_MAX) begin
         long_rows++;
-        memory.delete();
+        forget_memory();
         $display("  [%s] bank %0d open longer than tRAS max, contents lost", NAME, b);
         tras_reported[b] = 1'b1;
       end
@@ -274,7 +326,7 @@ module sdram_model #(
         // A late refresh loses the contents; the testbench counts these against its own resets.
         if (refreshed_once && now - refreshed_at > T_REFI) begin
           late_refreshes++;
-          memory.delete();
+          forget_memory();
           $display("  [%s] refresh %0.3f us after the last one, contents lost", NAME,
                    (now - refreshed_at) / 1000.0);
         end
@@ -320,7 +372,7 @@ module sdram_model #(
       logic [31:0] new_word;
       int key;
       key = word_key(burst_bank, burst_row, burst_column);
-      old_word = memory.exists(key) ? memory[key] : 'x;
+      old_word = read_word(key);
       new_word = old_word;
       for (int byte_index = 0; byte_index < 4; byte_index++)
         if (!dqm[byte_index]) begin
@@ -331,7 +383,7 @@ module sdram_model #(
       if (dqm != 4'hF) begin
         if (now - data_changed < T_IS)
           violation($sformatf("write data setup, %0.3f ns before the edge", now - data_changed));
-        memory[key] = new_word;
+        write_word(key, new_word);
         written_at[burst_bank] = now;
         data_sampled = 1'b1;
       end
@@ -342,12 +394,12 @@ module sdram_model #(
     if (read_burst) begin
       int key;
       key = word_key(burst_bank, burst_row, burst_column);
-      due_word[edge_index + CAS_LATENCY] = memory.exists(key) ? memory[key] : 'x;
+      due_word[slot(edge_index + CAS_LATENCY)] = read_word(key);
+      due_edge[slot(edge_index + CAS_LATENCY)] = edge_index + CAS_LATENCY;
       burst_column = burst_column + 1'b1;
     end
 
     drive_output(edge_index);
-    if (mask_at.exists(edge_index - 4)) mask_at.delete(edge_index - 4);
     edge_index++;
   end
 
@@ -359,11 +411,11 @@ module sdram_model #(
     logic [3:0]  next_bytes;
     next_value = '0;
     next_bytes = '0;
-    if (due_word.exists(index + 1)) begin
-      next_value = due_word[index + 1];
+    if (due_edge[slot(index + 1)] == index + 1) begin
+      next_value = due_word[slot(index + 1)];
       for (int byte_index = 0; byte_index < 4; byte_index++)
-        next_bytes[byte_index] = mask_at.exists(index - 1) && !mask_at[index - 1][byte_index];
-      due_word.delete(index + 1);
+        next_bytes[byte_index] = mask_edge[slot(index - 1)] == index - 1 && !mask_at[slot(index - 1)][byte_index];
+      due_edge[slot(index + 1)] = -100;
     end
     fork
       begin

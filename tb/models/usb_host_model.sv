@@ -156,6 +156,35 @@ module usb_host_model
     items  = word >> 8;
   endtask
 
+  // One-word register accesses
+  task automatic reg_write_word(input int unsigned address, input int unsigned word, input int unsigned tag,
+                                output int unsigned status);
+    int unsigned header = {OP_REG_WRITE, 8'(tag), 16'd1};
+    int unsigned items;
+    bit ok;
+    send(header);
+    send(address);
+    send(word);
+    expect_header(header, ok);
+    finish_status(status, items);
+  endtask
+
+  task automatic reg_read_word(input int unsigned address, input int unsigned tag, output int unsigned word,
+                               output int unsigned status);
+    int unsigned header = {OP_REG_READ, 8'(tag), 16'd1};
+    int unsigned items;
+    bit ok;
+    send(header);
+    send(address);
+    expect_header(header, ok);
+    word = 32'hDEAD_BEEF;
+    if (address[1:0] == 0 && address < 32'h10000)
+      receive(word, ok);
+    finish_status(status, items);
+  endtask
+
+  // Leave out the tasks with queue arguments in Icarus Verilog, which crashes on them even uncalled
+`ifndef __ICARUS__
   task automatic reg_write(input int unsigned address, input int unsigned data [$], input int unsigned tag,
                            output int unsigned status, output int unsigned items);
     int unsigned header = {OP_REG_WRITE, 8'(tag), 16'(data.size())};
@@ -241,6 +270,7 @@ module usb_host_model
       end
     finish_status(status, items);
   endtask
+`endif
 
   // a raw word that is not a packet header
   task automatic bad_header(input int unsigned word, output int unsigned status);
