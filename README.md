@@ -37,23 +37,60 @@ It lints every unit and the whole image, runs the model's unit tests and the
 generated-vector checks, the unit testbenches (transform, wrappers, fusion,
 crossings, SDRAM bridge, converter ports, host port, clocks), the core
 testbench on both wrapper views with an output comparison, the top-level
-testbench on `sbfd_top` with pin-level models, the pin-plan, LPF and
-routed-crossing checker tests, the planted-fault runner, and synthesizes and
-packs the whole image. Each step prints its progress and ends with an
-`N passed, M failed` line.
+testbench on `sbfd_top` with pin-level models, the four-state reset run of
+the whole image in Icarus, the pin-plan, LPF and routed-crossing checker
+tests, the planted-fault runner, and synthesizes and packs the whole image.
+Each step prints its progress and ends with an `N passed, M failed` line.
 
 Full-size runs are outside CI:
 
 | Target | What it does |
 |---|---|
 | `make pnr` | synthesizes and places and routes the image on seeds 1 to 4 side by side, then checks clocks, routed crossings and draws the placement |
-| `make release` | `pnr` and the core line coverage |
+| `make release` | `pnr`, the core line coverage, the four-state reset run and the netlist smoke test, each with its planted fault |
 | `make model-depth` | the cancellation-depth runs of `runs/model-depth.md` |
 | `make model-cases-full` | two chained 80-slot bursts of test vectors into `build/cases/` |
 | `make top-test TOPTB_CASE=tests/cases/core_chain2x4` | the top-level testbench on two chained four-slot bursts (about 50 minutes) |
 | `make ooc TOP=<module> FREQ=<MHz>` and the units' `*-ooc`, `*-timing` targets | out-of-context timing of one unit |
 
 `build/` holds every result and can be a link to a cache folder.
+
+### Four-state reset run and netlist smoke test
+
+The four-state run (`tb/reset4`) simulates the whole RTL image in Icarus with
+the converter, SDRAM and USB host models and the project's ECP5 cell models.
+It holds the board reset for 2 us, releases it and requires every domain reset
+to be released within 1,000 ref_clk cycles (8.1 us). From then on, for 40 us,
+no X or Z may appear on any output pin, on the output enables of the SDRAM
+data and the USB data and byte enables, which stand for the bidirectional
+buses, or in the internal control state (domain resets, PLL lock, sequencer,
+core root enable and step control, SDRAM, USB and host state machines). The
+core and shell identifiers are read over the USB port inside that window. The
+SDRAM power-up wait is cut to 1,024 clocks for this run, so that the
+initialisation and the first refreshes are checked too. At time zero the
+testbench clears the sys_clk and tx_b_clk reset synchronizers, as the global
+set and reset does in the device, because their clocks are stopped while their
+asynchronous inputs are low.
+
+The netlist smoke test writes the netlist of `make synth` as Verilog and
+simulates it in Icarus with the Yosys ECP5 cell models, the project's models
+of the block RAMs, multipliers and clock, DDR and delay cells, and the same
+board models. It releases the reset, waits for the PLL lock on LED 0, reads
+the core and shell identifiers and the sequencer status over the USB port, and
+writes `BURST_SLOTS` and reads it back. Yosys has no simulation model of
+DP16KD or MULT18X18D, so the project's models stand in for them. Before the
+smoke test, `make netlist-models-test` synthesizes the block RAM and
+multiplier shapes of the image (9, 18 and 36 bits, read-before-write, an
+initialised table, signed and unsigned products) and compares their netlist
+with their RTL, once more with a flipped write bit that must be caught.
+
+| Target | What it does | Run time |
+|---|---|---|
+| `make reset4-test` | the four-state reset run | under 1 minute |
+| `make reset4-test-fault` | the same run with SIWU# left undriven, which must fail on that pin | under 1 minute |
+| `make netlist-models-test` | the block RAM and multiplier model check and its planted fault | under 1 minute |
+| `make netlist-smoke` | synthesis, the model check, netlist compile (about 11 minutes) and the smoke test (under 1 minute) | about 20 minutes |
+| `make netlist-smoke-fault` | the smoke test with the reference clock stopped at the reset release, which must fail | under 1 minute after `netlist-smoke` |
 
 ## Status
 
