@@ -13,7 +13,7 @@ make top-test TOPTB_CASE=tests/cases/core_chain2x4
 
 | Commit | Result | Wall time | Simulated |
 |---|---|---|---|
-| 5a69e81 | `79 passed, 2 failed` | 56 min | 99 ms |
+| 5a69e81 | `79 passed, 2 failed` | not recorded (ended on `$fatal`) | 99 ms |
 | dbf822b | `85 passed, 0 failed` | 56 min | 99 ms |
 
 The run at 5a69e81 failed the capture and result compares of the burst that
