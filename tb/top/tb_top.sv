@@ -1107,6 +1107,8 @@ module tb_top;
                     u_conv.tx_misframes[0], u_conv.tx_misframes[1], sys_resets, sys_resets + tx_b_resets));
   endtask
 
+  `include "tb/top/tb_top_trace.svh"
+
   // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
@@ -1248,6 +1250,9 @@ module tb_top;
       modulate(1'b1);
       valid_arm("after the PLL relock, right side skewed", 1'b1);
     end
+
+    if (phases == "all" || phases == "trace") trace_phase();
+    if (phases == "all" || phases == "host") host_error_phase();
 
     model_checks();
     finish_run();
