@@ -77,6 +77,7 @@ sum of every test's summary line).
 | Out of context, a third above the clock | fusion 84.7-94.2 MHz (65), transform 82.3 (65), converter ports 180-227 (164), host port 158-167 (133), USB port 169-186 in its pin harness (133) | see `runs/timing-*.md` |
 | core_clk, rx_a_clk, rx_b_clk, tx_b_clk, ref_clk in the full image | met on all four seeds | `runs/full-image-fourth-route`, 5a69e81 |
 | Planted faults | four drawn rows, each caught | 708009d |
+| RTL line coverage of the top-level testbench | 94.5% (3,885 of 4,110 lines), trace capture and host port errors included (`runs/top-coverage.md`) | 6f9e0dc |
 
 ### Open
 
@@ -85,7 +86,7 @@ sum of every test's summary line).
 | sys_clk in the full image (122.94 MHz) | 102.0 MHz (seed 1) | `runs/full-image-fourth-route`, 5a69e81 |
 | usb_clk in the full image (100 MHz) | 95.1 MHz (seed 3); 105.9 MHz on one seed of the third route | `runs/full-image-fourth-route`, 5a69e81 |
 | Bitstream | not packed, because no run met every clock | |
-| Release runs | 80-slot Verilator run, 90% line coverage of the RTL, netlist smoke test, four-state Icarus run of the top level | not run |
+| Release runs | 80-slot Verilator run, netlist smoke test, four-state Icarus run of the top level | not run |
 
 ## Known issues
 
@@ -109,7 +110,8 @@ sum of every test's summary line).
   multipliers against 16; the SDRAM bridges use 10 block RAMs against 8. These
   are estimates, and the design was neither padded nor cut.
 - The top-level testbench in CI runs three chained one-slot bursts (22
-  minutes of simulation). The two chained four-slot bursts run at core level
+  minutes of simulation), then the trace and host port phases (about a
+  minute more). The two chained four-slot bursts run at core level
   in CI and at top level only by hand (`make top-test
   TOPTB_CASE=tests/cases/core_chain2x4`). The 80-slot top-level run has not
   been run.

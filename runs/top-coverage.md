@@ -1,0 +1,78 @@
+# Top-level line coverage
+
+The release asks that the top-level testbench covers 90% of the RTL's lines.
+`make top-coverage` builds `tb/top/tb_top.sv` on `sbfd_top` with
+`--coverage-line`, runs the CI case (`tests/cases/top_chain3x1`, seed 1, every
+phase) and counts the lines of every RTL file with `flow/line_coverage.py`.
+The annotated sources are written to `build/toptb/coverage/annotated`, where a
+line that starts with `%00` never ran.
+
+## Run
+
+```
+make top-coverage BUILD=build/cov
+```
+
+The run took 29 minutes of wall time on a shared machine, 1,599 s of it in the
+simulation (38 ms simulated at 24.8 us/s). It ended as follows.
+
+```
+205 passed, 0 failed
+  sic_fft_delay.sv                     3 of     5 lines   60.0%
+  sic_sram_1r1w.sv                    13 of    17 lines   76.5%
+  sic_fft.sv                          85 of   109 lines   78.0%
+  sic_clk_div.sv                       5 of     6 lines   83.3%
+  shell_conv_rx.sv                   432 of   482 lines   89.6%
+  shell_conv_tx.sv                    78 of    87 lines   89.7%
+PASS RTL line coverage 94.5% (3885 of 4110 lines in 36 files) against 90%
+1 passed, 0 failed
+```
+
+## Cause and fix
+
+Before, the testbench ran only bursts, resets and clock faults. It never armed
+the trace unit, sent a trace packet or a packet with a bad opcode or argument,
+read an unmapped address, sent a memory packet into a `sys_clk` reset, or read
+the converter port and SDRAM bridge registers. The run at 32b4ba9 gave 88.3%
+(3,629 of 4,110 lines).
+
+Two phases were added in `tb/top/tb_top_trace.svh` and run after the bursts
+(`+phases=trace` and `+phases=host` run them alone). The trace phase starts a
+modulate step for probe traffic and arms the unit on the accepted command, a
+probe mismatch, a stall (the testbench holds the core's tone FIFO empty), trigger now with the ring wrapped, the first core
+output word, every enabled clock with the largest pre-trigger depth, and the
+abort. A model of the unit, fed from the probe bus and the trace commands on
+the APB, gives the expected count, trigger entry, time stamp and entries, and
+the entries after the output trigger are compared with `tx.hex`. The phase
+ends with a core clock reset during a trace read and during a register read.
+The host phase sends unknown opcodes, register, memory and trace packets with
+broken arguments, reads and writes unmapped addresses, resets `sys_clk` during
+a memory write and a memory read, and then reads the shell and core register
+map. Both phases take 1.75 ms of simulated time, about 70 s of the run.
+
+| File | Lines | Before | After |
+|---|---|---|---|
+| `shell_trace.sv` | 133 | 54.9% | 98.5% |
+| `sbfd_top.sv` | 36 | 55.6% | 100.0% |
+| `shell_host.sv` | 300 | 70.7% | 97.3% |
+| `shell_regs.sv` | 125 | 84.0% | 95.2% |
+| `sic_regbank.sv` | 92 | 84.8% | 98.9% |
+| `shell_sdram_bridge.sv` | 347 | 87.6% | 96.0% |
+| `shell_sequencer.sv` | 424 | 89.2% | 94.8% |
+| `sic_ctrl.sv` | 288 | 89.2% | 94.4% |
+| `shell_root_ce.sv` | 43 | 90.7% | 95.3% |
+| every RTL file | 4,110 | 88.3% | 94.5% |
+
+No check of the new phases found a design fault, and no RTL was changed.
+
+## Not covered
+
+The lines left are mostly fault paths that the unit testbenches reach and
+the top level does not: the converter ports' alignment failures and read-phase
+moves, the transform's saturation and its reset branch, and SDRAM controller
+states. The trace unit's clamp of a `TRACE_PRE` write above 12,287 is not
+exercised, because the specification does not define the value read back. A
+stall after the trigger in the enabled-clocks mode is not exercised either. The
+arm during a trace read cannot be sent through the host port, because the port
+answers packets in order. The core clock reset during a trace read covers the
+same TRACE_BUSY ending.
