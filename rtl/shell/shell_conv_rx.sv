@@ -29,6 +29,7 @@ module shell_conv_rx #(
   output logic [1:0]  slip_count,
   output logic [1:0]  read_phase,
   output logic        phase_moved,
+  output logic        edge_moved,
   input  logic        counter_clear,
   output logic [15:0] frame_errors,
   output logic [15:0] overflows,
@@ -1063,8 +1064,11 @@ module shell_conv_rx #(
   logic record_slips;
   logic record_phase;
 
-  assign record_slips = sys_reset_n && state_hot[S_CHECK] && step_end && !retry_needed;
-  assign record_phase = sys_reset_n && state_hot[S_PHASE] && listening && pops_full && arrivals_fit;
+  // Gate both writes with the domain reset itself. The local copy falls a cycle late, and the clock can
+  // run off frequency in that cycle during a lock loss.
+  assign record_slips = sys_rst_n && sys_reset_n && state_hot[S_CHECK] && step_end && !retry_needed;
+  assign record_phase = sys_rst_n && sys_reset_n && state_hot[S_PHASE] && listening && pops_full &&
+                        arrivals_fit;
 
   always_ff @(posedge sys_clk)
     if (!sys_keep_rst_n) begin
@@ -1076,16 +1080,21 @@ module shell_conv_rx #(
       phase_chosen         <= 1'b0;
       read_phase           <= '0;
       phase_moved          <= 1'b0;
+      edge_moved           <= 1'b0;
       first_alignment_done <= 1'b0;
     end else begin
+      // Keep the slip count of the first alignment. A later one can only differ in parity after the last
+      // retry, and that is flagged instead.
       if (record_slips) begin
         if (!slip_recorded) begin
           eye_record[0] <= centre_sys[0];
           eye_record[1] <= centre_sys[1];
           eye_record[2] <= centre_sys[2];
+          slip_record   <= slips_sys;
+        end else if (slips_sys[0] != slip_record[0]) begin
+          edge_moved <= 1'b1;
         end
         slip_recorded <= 1'b1;
-        slip_record   <= slips_sys;
       end
 
       if (record_phase) begin

@@ -636,6 +636,8 @@ module sbfd_top (
   logic [1:0]  port_b_read_phase;
   logic        port_a_phase_moved;
   logic        port_b_phase_moved;
+  logic        port_a_edge_moved;
+  logic        port_b_edge_moved;
   logic        port_a_train;
   logic        port_b_train;
   logic        port_a_counter_clear;
@@ -693,6 +695,7 @@ module sbfd_top (
     .slip_count      (port_a_slip_count),
     .read_phase      (port_a_read_phase),
     .phase_moved     (port_a_phase_moved),
+    .edge_moved      (port_a_edge_moved),
     .counter_clear   (port_a_counter_clear),
     .frame_errors    (port_a_counters[0]),
     .overflows       (port_a_counters[1]),
@@ -736,6 +739,7 @@ module sbfd_top (
     .slip_count      (port_b_slip_count),
     .read_phase      (port_b_read_phase),
     .phase_moved     (port_b_phase_moved),
+    .edge_moved      (port_b_edge_moved),
     .counter_clear   (port_b_counter_clear),
     .frame_errors    (port_b_counters[0]),
     .overflows       (port_b_counters[1]),
@@ -754,17 +758,19 @@ module sbfd_top (
   assign rx_aligned_a = port_a_rx_ready & port_a_tx_ready;
   assign rx_aligned_b = port_b_rx_ready & port_b_tx_ready;
 
-  assign rx_figure_a = {22'd0, port_a_slip_count, 5'd0, port_a_phase_moved, port_a_read_phase};
-  assign rx_figure_b = {22'd0, port_b_slip_count, 5'd0, port_b_phase_moved, port_b_read_phase};
+  assign rx_figure_a = {22'd0, port_a_slip_count, 4'd0, port_a_edge_moved, port_a_phase_moved,
+                        port_a_read_phase};
+  assign rx_figure_b = {22'd0, port_b_slip_count, 4'd0, port_b_edge_moved, port_b_phase_moved,
+                        port_b_read_phase};
 
   // Port register blocks
   logic [31:0] port_a_status;
   logic [31:0] port_b_status;
 
-  assign port_a_status = {16'd0, 6'd0, port_a_slip_count, 2'd0, port_a_read_phase, port_a_phase_moved,
-                          port_a_tx_ready, rx_clock_lost_a, port_a_rx_ready};
-  assign port_b_status = {16'd0, 6'd0, port_b_slip_count, 2'd0, port_b_read_phase, port_b_phase_moved,
-                          port_b_tx_ready, rx_clock_lost_b, port_b_rx_ready};
+  assign port_a_status = {16'd0, 6'd0, port_a_slip_count, 1'b0, port_a_edge_moved, port_a_read_phase,
+                          port_a_phase_moved, port_a_tx_ready, rx_clock_lost_a, port_a_rx_ready};
+  assign port_b_status = {16'd0, 6'd0, port_b_slip_count, 1'b0, port_b_edge_moved, port_b_read_phase,
+                          port_b_phase_moved, port_b_tx_ready, rx_clock_lost_b, port_b_rx_ready};
 
   assign port_a_counter_clear = reg_write && reg_select[0] && reg_offset == 8'h04 && reg_wdata[0];
   assign port_b_counter_clear = reg_write && reg_select[1] && reg_offset == 8'h04 && reg_wdata[0];

@@ -161,6 +161,7 @@ module tb_conv;
   logic [1:0]  slip_count [2];
   logic [1:0]  read_phase [2];
   logic [1:0]  phase_moved;
+  logic [1:0]  edge_moved;
   logic        counter_clear = 1'b0;
   logic [15:0] frame_errors [2];
   logic [15:0] overflows [2];
@@ -205,6 +206,7 @@ module tb_conv;
     .slip_count      (slip_count[0]),
     .read_phase      (read_phase[0]),
     .phase_moved     (phase_moved[0]),
+    .edge_moved      (edge_moved[0]),
     .counter_clear   (counter_clear),
     .frame_errors    (frame_errors[0]),
     .overflows       (overflows[0]),
@@ -248,6 +250,7 @@ module tb_conv;
     .slip_count      (slip_count[1]),
     .read_phase      (read_phase[1]),
     .phase_moved     (phase_moved[1]),
+    .edge_moved      (edge_moved[1]),
     .counter_clear   (counter_clear),
     .frame_errors    (frame_errors[1]),
     .overflows       (overflows[1]),
@@ -889,6 +892,136 @@ module tb_conv;
                                      64, matched));
     end
 
+    // -------------------------------------------------------------------------
+    note("receive: realignment of port 0 that ends with two slips more than the record");
+    begin
+      int         slips_before;
+      int         retries_before;
+      int         offset_before;
+      logic [1:0] slips_forced;
+      slips_before   = slip_count[0];
+      retries_before = divider_retries[0];
+      offset_before  = rx_offset[0];
+      slips_forced   = 2'(slips_before + 2);
+      rx_arst_n[0] = 1'b0;
+      wait_ns(200.0);
+      force u_port_a.u_rx.slips_sys = slips_forced;
+      rx_arst_n[0] = 1'b1;
+      @(posedge rx_rst_n[0]);
+      wait_ready(0, 600000.0, taken);
+      release u_port_a.u_rx.slips_sys;
+      check(rx_ready[0] && divider_retries[0] == retries_before, "port 0 realigned without a divider retry");
+      check(slip_count[0] == slips_before && !edge_moved[0],
+            $sformatf("port 0 slip count %0d kept through a realignment with %0d slips", slip_count[0],
+                      slips_forced));
+      settle_offsets();
+      wait_ns(4000.0);
+      check(rx_good[0] > 100 && rx_bad[0] == 0 && rx_offset[0] == offset_before,
+            "port 0 capture offset unchanged");
+    end
+
+    // -------------------------------------------------------------------------
+    note("receive: port 0 divider on the other edge past the last retry");
+    begin
+      int slips_before;
+      int retries_before;
+      int offset_before;
+      int good_edge;
+      slips_before   = slip_count[0];
+      retries_before = divider_retries[0];
+      offset_before  = rx_offset[0];
+      good_edge      = u_port_a.u_rx.u_divider.start_edge;
+      u_port_a.u_rx.u_divider.start_mode = 1 - good_edge;
+      rx_arst_n[0] = 1'b0;
+      wait_ns(200.0);
+      rx_arst_n[0] = 1'b1;
+      @(posedge rx_rst_n[0]);
+      wait_ready(0, 1500000.0, taken);
+      check(rx_ready[0] && divider_retries[0] == retries_before + 8,
+            $sformatf("port 0 ready after %0d divider retries", divider_retries[0] - retries_before));
+      check(slip_count[0] == slips_before,
+            $sformatf("port 0 slip count %0d kept after the last retry, was %0d", slip_count[0], slips_before));
+      check(edge_moved[0] && !edge_moved[1], "port 0 flags the divider edge moved, port 1 does not");
+      settle_offsets();
+      wait_ns(4000.0);
+      note($sformatf("port 0 on the other edge: %0d samples, offset %0d", rx_good[0], rx_offset[0]));
+      check(rx_good[0] > 100 && rx_bad[0] == 0, "port 0 receive data intact on the other edge");
+
+      // the next realignment goes back to the recorded edge
+      u_port_a.u_rx.u_divider.start_mode = good_edge;
+      retries_before = divider_retries[0];
+      rx_arst_n[0] = 1'b0;
+      wait_ns(200.0);
+      rx_arst_n[0] = 1'b1;
+      @(posedge rx_rst_n[0]);
+      wait_ready(0, 600000.0, taken);
+      check(rx_ready[0] && divider_retries[0] == retries_before && slip_count[0] == slips_before &&
+            edge_moved[0], "port 0 back on the recorded edge without a retry, the flag kept");
+      settle_offsets();
+      wait_ns(4000.0);
+      check(rx_good[0] > 100 && rx_bad[0] == 0 && rx_offset[0] == offset_before,
+            $sformatf("port 0 capture offset back to %0d (%0d)", offset_before, rx_offset[0]));
+      u_port_a.u_rx.u_divider.start_mode = -1;
+    end
+
+    // -------------------------------------------------------------------------
+    // Assert the sys_clk reset in the cycle before each record write of a first alignment. The record
+    // must be closed from the edge that follows.
+    note("reset: the alignment record closes as the sys_clk reset asserts");
+    begin
+      bit  caught;
+      real start;
+      keep_arst_n = 1'b0;
+      sys_arst_n  = 1'b0;
+      wait_ns(100.0);
+      keep_arst_n = 1'b1;
+      sys_arst_n  = 1'b1;
+
+      caught = 1'b0;
+      start  = $realtime;
+      while (!caught && $realtime - start < 800000.0) begin
+        @(posedge sys_clk);
+        #(0.1);
+        if (u_port_a.u_rx.record_slips === 1'b1) begin
+          sys_arst_n = 1'b0;
+          caught     = 1'b1;
+        end
+      end
+      @(posedge sys_clk);
+      #(0.1);
+      check(caught && u_port_a.u_rx.slip_recorded === 1'b0,
+            "port 0 slip record not written on the edge after the sys_clk reset asserts");
+      wait_ns(100.0);
+      sys_arst_n = 1'b1;
+
+      caught = 1'b0;
+      start  = $realtime;
+      while (!caught && $realtime - start < 800000.0) begin
+        @(posedge sys_clk);
+        #(0.1);
+        if (u_port_b.u_rx.record_phase === 1'b1) begin
+          sys_arst_n = 1'b0;
+          caught     = 1'b1;
+        end
+      end
+      @(posedge sys_clk);
+      #(0.1);
+      check(caught && u_port_b.u_rx.phase_chosen === 1'b0,
+            "port 1 read phase not recorded on the edge after the sys_clk reset asserts");
+      wait_ns(100.0);
+      sys_arst_n = 1'b1;
+
+      fork
+        wait_ready(0, 800000.0, taken);
+        begin
+          real taken_b;
+          wait_ready(1, 800000.0, taken_b);
+        end
+      join
+      check(rx_ready == 2'b11, "both receive ports aligned again");
+      check(edge_moved == 2'b00, "the board reset clears the divider-edge flag");
+    end
+
     for (int port = 0; port < 2; port++)
       check(error_mismatches[port] == 0,
             $sformatf("port %0d rx_error is the OR of the frame and FIFO error outputs (%0d cycles differ)",
@@ -900,7 +1033,7 @@ module tb_conv;
 
   // stop a run that hangs
   initial begin
-    #(6000000.0);
+    #(9000000.0);
     $display("%10.1f ns  FAIL  time limit", $realtime);
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
