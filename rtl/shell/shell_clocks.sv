@@ -19,6 +19,7 @@ module shell_clocks (
   output logic [3:0] sys_releases,
   output logic [3:0] tx_b_releases,
   output logic [1:0] sys_frame,
+  output logic [1:0] ref_stops,
 
   output logic       ref_rst_n,
   output logic       sys_rst_n,
@@ -129,11 +130,13 @@ module shell_clocks (
   );
 
   // Reference domain reset and lock
+  // A lock loss clears ref_locked at once, however short it is and whether or not ref_clk runs, so that
+  // every restart of the PLL outputs passes through the release sequence below.
   logic ref_locked;
 
   lib_reset_sync u_ref_reset (.clk(ref_clk), .arst_n(board_rst_n), .rst_n_out(ref_rst_n));
 
-  lib_sync_bit #(.RESET_VALUE(1'b0)) u_ref_lock (.clk(ref_clk), .rst_n(ref_rst_n), .d(pll_lock), .q(ref_locked));
+  lib_reset_sync u_ref_lock (.clk(ref_clk), .arst_n(ref_rst_n & pll_lock), .rst_n_out(ref_locked));
 
   // Parity reference on the shifted PLL output
   // It toggles half an edge-clock period after every rising edge of the edge clock, so both word clocks
@@ -144,7 +147,8 @@ module shell_clocks (
   logic fast_try_parity;
   logic fast_divider_rst;
 
-  lib_reset_sync u_fast_reset (.clk(pll_clkos), .arst_n(board_rst_n & pll_lock), .rst_n_out(fast_rst_n));
+  // Release the toggle only after ref_locked, when the state machine has already withdrawn both requests
+  lib_reset_sync u_fast_reset (.clk(pll_clkos), .arst_n(ref_locked), .rst_n_out(fast_rst_n));
 
   always_ff @(posedge pll_clkos)
     if (!fast_rst_n) fast_parity <= 1'b0;
@@ -177,10 +181,11 @@ module shell_clocks (
     if (!fast_rst_n || !fast_release)         fast_divider_rst <= 1'b1;
     else if (fast_parity == fast_try_parity)  fast_divider_rst <= 1'b0;
 
-  // Hold the left divider from ref_clk as well, because pll_clkos can stop while the lock is lost, and
-  // sys_clk must not run off frequency meanwhile. The release still comes from the pll_clkos flop.
+  // Hold both dividers from the reference domain as well, because pll_clkos can stop while the lock is
+  // lost, and the word clocks must not run off frequency meanwhile. Both requests clear without a clock,
+  // so this also holds when the reference itself stops. The release still comes from the pll_clkos flops.
   assign left_divider_rst  = fast_left_rst | ~left_request;
-  assign right_divider_rst = fast_divider_rst;
+  assign right_divider_rst = fast_divider_rst | ~release_request;
 
   // Sample the parity reference on both word clocks and on the reference
   // These flops cross from the shifted PLL output on purpose, a quarter word period from its edges. The
@@ -223,8 +228,8 @@ module shell_clocks (
   logic           left_matched;
   logic           pll_up;
 
-  always_ff @(posedge ref_clk)
-    if (!ref_rst_n || !ref_locked) begin
+  always_ff @(posedge ref_clk or negedge ref_locked)
+    if (!ref_locked) begin
       state           <= WAIT_LOCK;
       wait_count      <= '0;
       left_request    <= 1'b0;
@@ -296,9 +301,13 @@ module shell_clocks (
     end
 
   // Remember the first lock, so that a later lock loss stops the core without resetting it
+  logic lock_seen;
+
+  lib_sync_bit #(.RESET_VALUE(1'b0)) u_lock_seen (.clk(ref_clk), .rst_n(ref_rst_n), .d(pll_lock), .q(lock_seen));
+
   always_ff @(posedge ref_clk)
     if (!ref_rst_n)     pll_up <= 1'b0;
-    else if (ref_locked) pll_up <= 1'b1;
+    else if (lock_seen) pll_up <= 1'b1;
 
   // Domain resets
   logic tx_b_running;
@@ -334,6 +343,55 @@ module shell_clocks (
     frame_gray_sync <= frame_gray_sync_meta;
     sys_frame       <= {frame_gray_sync[1], ^frame_gray_sync};
   end
+
+  // Count reference stops on usb_clk
+  // The framing count pauses while the reference stops, so the converter may see another framing after
+  // it. Each stop counts once the reference had run, and the count crosses into sys_clk for the burst
+  // figures.
+  localparam int STOP_WAIT = 15;
+
+  logic       usb_beat;
+  logic       usb_beat_last;
+  logic       ref_seen;
+  logic       ref_idle;
+  logic [3:0] idle_count;
+  logic [1:0] stop_count;
+  logic [1:0] stop_gray;
+  logic [1:0] sys_stop_gray;
+
+  lib_sync_bit #(.RESET_VALUE(1'b0)) u_usb_beat (
+    .clk (usb_clk), .rst_n(usb_rst_n), .d(ref_frame_gray[1]), .q(usb_beat));
+
+  always_ff @(posedge usb_clk)
+    if (!usb_rst_n) begin
+      usb_beat_last <= 1'b0;
+      ref_seen      <= 1'b0;
+      ref_idle      <= 1'b0;
+      idle_count    <= '0;
+      stop_count    <= '0;
+      stop_gray     <= '0;
+    end else begin
+      usb_beat_last <= usb_beat;
+      stop_gray     <= stop_count ^ (stop_count >> 1);
+      if (usb_beat != usb_beat_last) begin
+        ref_seen   <= 1'b1;
+        ref_idle   <= 1'b0;
+        idle_count <= '0;
+      end else if (idle_count != 4'(STOP_WAIT)) begin
+        idle_count <= idle_count + 4'd1;
+      end else if (ref_seen && !ref_idle) begin
+        ref_idle   <= 1'b1;
+        stop_count <= stop_count + 2'd1;
+      end
+    end
+
+  // The Gray count changes at most once a stop, microseconds apart, so each bit crosses alone
+  lib_sync_bit #(.RESET_VALUE(1'b0)) u_stop_0 (
+    .clk (sys_clk), .rst_n(sys_rst_n), .d(stop_gray[0]), .q(sys_stop_gray[0]));
+  lib_sync_bit #(.RESET_VALUE(1'b0)) u_stop_1 (
+    .clk (sys_clk), .rst_n(sys_rst_n), .d(stop_gray[1]), .q(sys_stop_gray[1]));
+
+  assign ref_stops = {sys_stop_gray[1], ^sys_stop_gray};
 
   // Report the divider match on sys_clk
   // The dividers stop sys_clk during a reset, so the flag is also gated by the reset itself.

@@ -8,6 +8,7 @@ module shell_sequencer
   input  logic        sys_keep_rst_n,
   input  logic        pll_locked,
   input  logic [1:0]  sample_frame,
+  input  logic [1:0]  reference_stops,
 
   // commands and settings
   input  logic        cmd_modulate,
@@ -428,13 +429,13 @@ module shell_sequencer
 
   // figures of the last valid burst
   logic        seen_valid;
-  logic [67:0] last_alignment;
-  logic [67:0] alignment_now;
+  logic [69:0] last_alignment;
+  logic [69:0] alignment_now;
   logic        offset_changed;
 
   logic        alignment_differs;
 
-  assign alignment_now  = {phase_a, phase_b, rx_figure_a, rx_figure_b};
+  assign alignment_now  = {reference_stops, phase_a, phase_b, rx_figure_a, rx_figure_b};
   assign offset_changed = seen_valid && alignment_differs;
 
   // compare a clock late, the figures are stable long before capture ends
@@ -478,7 +479,7 @@ module shell_sequencer
       4'd2:    header_word = {17'd0, slots_shadow, 5'd0, header_changed, cancel_finished, capture_valid};
       4'd3:    header_word = 32'(invalid_cause);
       4'd4:    header_word = {22'd0, offset_shadow};
-      4'd5:    header_word = {22'd0, phase_b, 6'd0, phase_a};
+      4'd5:    header_word = {14'd0, reference_stops, 6'd0, phase_b, 6'd0, phase_a};
       4'd6:    header_word = rx_figure_a;
       4'd7:    header_word = rx_figure_b;
       4'd8:    header_word = {frame_errors_a, fifo_errors_a};

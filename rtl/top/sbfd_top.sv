@@ -66,6 +66,7 @@ module sbfd_top (
   logic [3:0] sys_releases;
   logic [3:0] tx_b_releases;
   logic [1:0] sys_frame;
+  logic [1:0] ref_stops;
   logic       ref_rst_n;
   logic       sys_rst_n;
   logic       sys_keep_rst_n;
@@ -91,6 +92,7 @@ module sbfd_top (
     .sys_releases   (sys_releases),
     .tx_b_releases  (tx_b_releases),
     .sys_frame      (sys_frame),
+    .ref_stops      (ref_stops),
     .ref_rst_n      (ref_rst_n),
     .sys_rst_n      (sys_rst_n),
     .sys_keep_rst_n (sys_keep_rst_n),
@@ -374,6 +376,7 @@ module sbfd_top (
     .sys_keep_rst_n           (sys_keep_rst_n),
     .pll_locked               (pll_locked),
     .sample_frame             (sys_frame),
+    .reference_stops          (ref_stops),
     .cmd_modulate             (seq_modulate),
     .cmd_arm                  (seq_arm),
     .cmd_cancel               (seq_cancel),
@@ -824,7 +827,8 @@ module sbfd_top (
     if (!sys_rst_n)
       reg_rdata_clocks <= '0;
     else if (reg_read && reg_select[4] && reg_offset == 8'h00)
-      reg_rdata_clocks <= {20'd0, sys_releases_sys, tx_b_releases_sys, 2'd0, tx_b_phase_ok, pll_locked_sys};
+      reg_rdata_clocks <= {18'd0, ref_stops, sys_releases_sys, tx_b_releases_sys, 2'd0, tx_b_phase_ok,
+                           pll_locked_sys};
     else
       reg_rdata_clocks <= '0;
 

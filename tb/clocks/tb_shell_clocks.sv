@@ -18,6 +18,7 @@ module tb_shell_clocks;
   logic       pll_locked, tx_b_phase_ok;
   logic [3:0] sys_releases, tx_b_releases;
   logic [1:0] sys_frame;
+  logic [1:0] ref_stops;
   logic       ref_rst_n, sys_rst_n, sys_keep_rst_n, tx_b_rst_n, core_rst_n, rx_a_rst_n, rx_b_rst_n, usb_rst_n;
 
   int passed = 0;
@@ -130,6 +131,10 @@ module tb_shell_clocks;
 
   int retried = 0;
   int left_retried = 0;
+  int stops = 0;
+
+  localparam realtime PULSE_WIDTH = 4.0;
+  realtime pulse_start [2] = '{1.0, 3.5};
 
   initial begin
     $display("shell_clocks testbench");
@@ -144,6 +149,7 @@ module tb_shell_clocks;
           && rx_a_rst_n === 1'b0 && rx_b_rst_n === 1'b0, "no domain leaves reset while rst_n is low");
     board_rst_n = 1'b1;
     wait_phase_ok("power-up");
+    check(ref_stops == 2'd0, "no reference stop counted at power-up");
     check(sys_rst_n && tx_b_rst_n && core_rst_n && usb_rst_n && rx_a_rst_n && rx_b_rst_n,
           "every domain out of reset");
     measure("eclk_tx_l", 0, 200, 4.069);
@@ -163,11 +169,14 @@ module tb_shell_clocks;
         ref_run = 1'b0;
         #(1000.0);
         check(pll_locked === 1'b0, "lock lost while the reference stops");
+        check(dut.left_divider_rst === 1'b1, "left divider held in reset while the reference is stopped");
         check(sys_rst_n === 1'b0 && tx_b_rst_n === 1'b0, "sys_clk and tx_b_clk domains reset on lock loss");
         check(core_rst_n === 1'b1, "core domain keeps running state through a lock loss");
         check(usb_rst_n === 1'b1 && rx_a_rst_n === 1'b1, "usb and receive domains untouched by a lock loss");
         ref_run = 1'b1;
+        stops++;
         wait_phase_ok($sformatf("edges %0d/%0d", left, right));
+        check(ref_stops == 2'(stops), $sformatf("reference stop counted (%0d of %0d)", ref_stops, stops));
         if (tx_b_releases > 1) retried++;
         if (sys_releases > 1) left_retried++;
         check_aligned($sformatf("edges %0d/%0d", left, right));
@@ -185,10 +194,33 @@ module tb_shell_clocks;
       ref_run = 1'b0;
       #(1000.0);
       ref_run = 1'b1;
+      stops++;
       wait_phase_ok($sformatf("random run %0d", run));
+      check(ref_stops == 2'(stops), $sformatf("reference stop counted (%0d of %0d)", ref_stops, stops));
       check_aligned($sformatf("random run %0d", run));
       check_reference($sformatf("random run %0d", run));
     end
+
+    // Drop LOCK for less than a reference period while every PLL output runs on. The pulse ends before
+    // the next ref_clk edge, and the two start times put the restart of the pll_clkos toggle one
+    // edge-clock period apart, so one of them restarts it inverted.
+    dut.u_div_left.start_mode = 0;
+    dut.u_div_right.start_mode = 0;
+    foreach (pulse_start[index]) begin
+      $display("LOCK low for %.1f ns, %.1f ns after a ref_clk edge", PULSE_WIDTH, pulse_start[index]);
+      @(posedge ref_clk);
+      #(pulse_start[index]);
+      force dut.pll_lock = 1'b0;
+      #(PULSE_WIDTH);
+      release dut.pll_lock;
+      #(100.0);
+      wait_phase_ok($sformatf("short lock drop %0d", index));
+      check_aligned($sformatf("short lock drop %0d", index));
+      check_reference($sformatf("short lock drop %0d", index));
+      check(ref_stops == 2'(stops), "a lock drop with the reference running is not a reference stop");
+    end
+    dut.u_div_left.start_mode = -1;
+    dut.u_div_right.start_mode = -1;
 
     // Board reset alone
     $display("board reset");
@@ -202,6 +234,7 @@ module tb_shell_clocks;
     frame_relation = -1;
     board_rst_n = 1'b1;
     wait_phase_ok("after board reset");
+    check(ref_stops == 2'd0, "board reset clears the reference stop count");
     check_aligned("after board reset");
     check_reference("after board reset");
 
