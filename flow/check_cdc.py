@@ -10,6 +10,13 @@ import sys
 
 SYNC_NET = re.compile(r'_sync_meta(\[\d+\])?$')
 GRAY = re.compile(r'gray')
+TOGGLE_SAMPLE = re.compile(r'(^|\.)((ref|sys|tx_b)_parity_sync_meta)$')
+TOGGLE_SAMPLES = ('ref_parity_sync_meta', 'sys_parity_sync_meta', 'tx_b_parity_sync_meta')
+
+# Route bounds of the clock unit, derived in the clocks specification (Routed crossings)
+TOGGLE_SAMPLE_BOUND_NS = 1.0
+CLOCK_TO_OUTPUT_NS = 0.46
+FALLING_EDGE_OFFSET_NS = 1.0
 EVENT = re.compile(r'(posedge|negedge) (\S+)')
 DATA_PINS = ('DI', 'M')
 CONSTANT_DRIVERS = ('VCC', 'GND')
@@ -189,6 +196,10 @@ def main():
     synchronizers = find_synchronizers(netlist, checker) if netlist is not None else []
     checker.check(len(synchronizers) > 0, 'no synchronizer flop (*_sync_meta) in the netlist')
     print(f'  {len(synchronizers)} synchronizer flops')
+    found = [TOGGLE_SAMPLE.search(net).group(2) for _, net, _, _ in synchronizers if TOGGLE_SAMPLE.search(net)]
+    for name in TOGGLE_SAMPLES:
+        checker.check(found.count(name) == 1, f'parity toggle sample {name} found {found.count(name)} times, '
+                      f'not once')
     print(f'reading {args.delays}')
     delays = read_delays(args.delays, checker)
 
@@ -223,10 +234,15 @@ def main():
                     bound = min(bound, periods[launch])
                     rule = 'shorter period'
                 # A falling-edge first stage samples half a period from a source that moves with the rising
-                # edge, so its margin is that half period
+                # edge. The source's clock-to-output and the offset of the two clocks come off that half.
                 if edge == 'negedge':
-                    bound = min(bound, periods[capture] / 2.0)
-                    rule = 'half period'
+                    bound = min(bound, periods[capture] / 2.0 - CLOCK_TO_OUTPUT_NS - FALLING_EDGE_OFFSET_NS)
+                    rule = 'half period less allowances'
+                # The divider match samples the pll_clkos toggle a quarter edge-clock period from its
+                # change, so its route gets a fixed bound
+                if TOGGLE_SAMPLE.search(net):
+                    bound = TOGGLE_SAMPLE_BOUND_NS
+                    rule = 'toggle sample bound'
                 margin = bound - delay
                 rows.append((net, source, launch or 'unclocked', capture, delay, bound, margin, rule))
                 checker.check(delay <= bound, f'{net}: {delay:.3f} ns from {source} exceeds the {rule} '

@@ -189,25 +189,26 @@ module shell_clocks (
 
   // Sample the parity reference on both word clocks and on the reference
   // These flops cross from the shifted PLL output on purpose, a quarter word period from its edges. The
-  // PLL aligns CLKOP with its input, so ref_clk sees the same margin. Each value is static once the
-  // dividers run and is read only through the synchronizers below.
-  logic sys_parity;
-  logic tx_b_parity;
-  logic ref_parity;
+  // PLL aligns CLKOP with its input, so ref_clk sees the same margin less the toggle's clock-to-output
+  // and route. The _sync_meta names let the routed crossing check bound each route. Each value is
+  // static once the dividers run and is read only through the synchronizers below.
+  logic sys_parity_sync_meta;
+  logic tx_b_parity_sync_meta;
+  logic ref_parity_sync_meta;
   logic ref_sys_parity;
   logic ref_tx_b_parity;
   logic ref_own_parity;
 
-  always_ff @(posedge sys_clk)  sys_parity  <= fast_parity;
-  always_ff @(posedge tx_b_clk) tx_b_parity <= fast_parity;
-  always_ff @(posedge ref_clk)  ref_parity  <= fast_parity;
+  always_ff @(posedge sys_clk)  sys_parity_sync_meta  <= fast_parity;
+  always_ff @(posedge tx_b_clk) tx_b_parity_sync_meta <= fast_parity;
+  always_ff @(posedge ref_clk)  ref_parity_sync_meta  <= fast_parity;
 
   lib_sync_bit #(.RESET_VALUE(1'b0)) u_ref_sys_parity (
-    .clk (ref_clk), .rst_n(ref_rst_n), .d(sys_parity), .q(ref_sys_parity));
+    .clk (ref_clk), .rst_n(ref_rst_n), .d(sys_parity_sync_meta), .q(ref_sys_parity));
   lib_sync_bit #(.RESET_VALUE(1'b1)) u_ref_tx_b_parity (
-    .clk (ref_clk), .rst_n(ref_rst_n), .d(tx_b_parity), .q(ref_tx_b_parity));
+    .clk (ref_clk), .rst_n(ref_rst_n), .d(tx_b_parity_sync_meta), .q(ref_tx_b_parity));
   lib_sync_bit #(.RESET_VALUE(1'b1)) u_ref_own_parity (
-    .clk (ref_clk), .rst_n(ref_rst_n), .d(ref_parity), .q(ref_own_parity));
+    .clk (ref_clk), .rst_n(ref_rst_n), .d(ref_parity_sync_meta), .q(ref_own_parity));
 
   // Divider release sequence
   // The left divider must start on the edge-clock edge that rises with ref_clk, and the right one on the

@@ -14,6 +14,7 @@ CHECK = os.path.join(ROOT, 'flow', 'check_cdc.py')
 
 SYS = '$glbnet$sys_clk'
 USB = '$glbnet$usb_clk'
+FAST = '$glbnet$u_clocks.pll_clkos'
 
 
 def flop(q_bit, data_bit, clock_bit, pin='M'):
@@ -36,6 +37,10 @@ def design():
         'lock_meta': flop(41, 40, 3),
         'frame_q': flop(50, 51, 3),
         'frame_meta': flop(52, 50, 2),
+        'toggle_q': flop(60, 61, 4),
+        'toggle_sample': flop(62, 60, 3),
+        'toggle_sys': flop(63, 60, 2),
+        'toggle_tx_b': flop(64, 60, 2),
     }
     netnames = {
         'u_fifo.wr_gray[0]': {'bits': [10]}, 'u_fifo.wr_gray_next[0]': {'bits': [11]},
@@ -46,11 +51,15 @@ def design():
         'pll_lock': {'bits': [40]}, 'u_lock.level_sync_meta': {'bits': [41]},
         'frame_gray[0]': {'bits': [50]}, 'frame_gray_next[0]': {'bits': [51]},
         'frame_gray_sync_meta[0]': {'bits': [52]},
-        SYS: {'bits': [2]}, USB: {'bits': [3]},
+        'u_clocks.fast_parity': {'bits': [60]}, 'u_clocks.fast_parity_next': {'bits': [61]},
+        'u_clocks.ref_parity_sync_meta': {'bits': [62]}, 'u_clocks.sys_parity_sync_meta': {'bits': [63]},
+        'u_clocks.tx_b_parity_sync_meta': {'bits': [64]},
+        SYS: {'bits': [2]}, USB: {'bits': [3]}, FAST: {'bits': [4]},
     }
     netlist = {'modules': {'top': {'cells': cells, 'netnames': netnames}}}
     report = {
-        'fmax': {SYS: {'achieved': 150.0, 'constraint': 122.88}, USB: {'achieved': 140.0, 'constraint': 100.0}},
+        'fmax': {SYS: {'achieved': 150.0, 'constraint': 122.88}, USB: {'achieved': 140.0, 'constraint': 100.0},
+                 FAST: {'achieved': 300.0, 'constraint': 245.76}},
         'detailed_net_timings': [
             {'net': 'u_fifo.wr_gray[0]', 'driver': 'ptr_q', 'port': 'Q', 'event': f'posedge {SYS}',
              'endpoints': [{'cell': 'ptr_meta', 'port': 'M', 'event': f'posedge {USB}', 'delay': [1.0, 1.2]}]},
@@ -58,6 +67,10 @@ def design():
              'endpoints': [{'cell': 'level_meta', 'port': 'M', 'event': f'posedge {USB}', 'delay': [2.0, 2.5]}]},
             {'net': 'frame_gray[0]', 'driver': 'frame_q', 'port': 'Q', 'event': f'posedge {USB}',
              'endpoints': [{'cell': 'frame_meta', 'port': 'M', 'event': f'negedge {SYS}', 'delay': [1.5, 2.0]}]},
+            {'net': 'u_clocks.fast_parity', 'driver': 'toggle_q', 'port': 'Q', 'event': f'posedge {FAST}',
+             'endpoints': [{'cell': 'toggle_sample', 'port': 'M', 'event': f'posedge {USB}', 'delay': [0.5, 0.6]},
+                           {'cell': 'toggle_sys', 'port': 'M', 'event': f'posedge {SYS}', 'delay': [0.8, 0.9]},
+                           {'cell': 'toggle_tx_b', 'port': 'M', 'event': f'posedge {SYS}', 'delay': [0.8, 0.95]}]},
         ],
     }
     delays = [['cell', 'pin', 'net', 'driver_type', 'route_ns'],
@@ -122,6 +135,26 @@ def main():
         suite.run('falling-edge stage over half the period fails', netlist, bad, delays, False,
                   'exceeds the half period')
 
+        # a falling-edge stage inside half the period that arrives after the falling edge once the
+        # clock-to-output and the clock offset are added
+        bad = copy.deepcopy(report)
+        bad['detailed_net_timings'][2]['endpoints'][0]['delay'] = [2.8, 3.0]
+        suite.run('falling-edge stage past the offset allowance fails', netlist, bad, delays, False,
+                  'exceeds the half period less allowances')
+
+        # a parity toggle sample routed far enough to land on the toggle's change
+        bad = copy.deepcopy(report)
+        bad['detailed_net_timings'][3]['endpoints'][0]['delay'] = [2.0, 2.2]
+        suite.run('parity toggle sample over its route bound fails', netlist, bad, delays, False,
+                  'exceeds the toggle sample bound')
+
+        # the toggle samples must be found, or the run was not checked
+        bad_netlist = copy.deepcopy(netlist)
+        names = bad_netlist['modules']['top']['netnames']
+        names['u_clocks.ref_parity'] = names.pop('u_clocks.ref_parity_sync_meta')
+        suite.run('netlist without the parity toggle samples fails', bad_netlist, report, delays, False,
+                  'parity toggle sample')
+
         # the report section is missing
         bad = copy.deepcopy(report)
         del bad['detailed_net_timings']
@@ -168,6 +201,10 @@ def main():
 
         print(f'{suite.passed} passed, {suite.failed} failed')
         return 0 if suite.failed == 0 else 1
+
+
+def test_planted_faults():
+    assert main() == 0
 
 
 if __name__ == '__main__':

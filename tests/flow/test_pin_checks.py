@@ -218,5 +218,9 @@ def main():
         return 1 if suite.failed else 0
 
 
+def test_planted_faults():
+    assert main() == 0
+
+
 if __name__ == '__main__':
     sys.exit(main())
