@@ -650,12 +650,15 @@ module shell_conv_rx #(
   // Take a local copy of the sys_clk reset for the port logic and the status
   // synchronizers, to keep the wide reset net off the state decode. The copy
   // is kept, because both ports would otherwise share one flip-flop across
-  // the die. The port logic leaves reset a cycle after the domain.
+  // the die. It asserts with the domain reset, so that no edge after the
+  // reset can write the alignment record, and the port logic leaves reset a
+  // cycle after the domain.
   logic sys_reset_n;
 
   (* keep *)
-  always_ff @(posedge sys_clk)
-    sys_reset_n <= sys_rst_n;
+  always_ff @(posedge sys_clk or negedge sys_rst_n)
+    if (!sys_rst_n) sys_reset_n <= 1'b0;
+    else            sys_reset_n <= 1'b1;
 
   lib_sync_bit u_aligned (.clk(sys_clk), .rst_n(sys_reset_n), .d(aligned), .q(aligned_sys));
 
@@ -1062,13 +1065,17 @@ module shell_conv_rx #(
   // sys_clk reset or a relock is a realignment and the capture offset is kept. They are written only in
   // the check and phase states, which a port in reset never reaches.
   logic record_slips;
+  logic slips_pending;
   logic record_phase;
 
-  // Gate both writes with the domain reset itself. The local copy falls a cycle late, and the clock can
-  // run off frequency in that cycle during a lock loss.
-  assign record_slips = sys_rst_n && sys_reset_n && state_hot[S_CHECK] && step_end && !retry_needed;
-  assign record_phase = sys_rst_n && sys_reset_n && state_hot[S_PHASE] && listening && pops_full &&
-                        arrivals_fit;
+  // Write the slip record a cycle after the check, from a flop, to keep the check decode off the wide
+  // record enable. The slip count and the taps are static by then.
+  always_ff @(posedge sys_clk)
+    if (!sys_reset_n) slips_pending <= 1'b0;
+    else              slips_pending <= state_hot[S_CHECK] && step_end && !retry_needed;
+
+  assign record_slips = sys_reset_n && slips_pending;
+  assign record_phase = sys_reset_n && state_hot[S_PHASE] && listening && pops_full && arrivals_fit;
 
   always_ff @(posedge sys_clk)
     if (!sys_keep_rst_n) begin

@@ -115,3 +115,37 @@ every clock (`sys_clk` 439.4 MHz, `ref_clk` 253.7 MHz, `pll_clkos`
 473.5 MHz). That run came before the left divider reset was also held from
 `ref_clk`, which adds one LUT on an asynchronous reset pin. The full image was
 not routed.
+
+## Record closed by the reset, slip count kept
+
+The record writes must stop on the `sys_clk` edge at which the reset asserts,
+and the slip record is now written once with a new `edge_moved` flag. Both
+ports were timed again with `make conv-timing` on seeds 1 to 4, and every
+clock meets 164 MHz.
+
+The first attempt gated both record enables with `sys_rst_n` itself. Its long
+route from the harness reset synchronizer then sat in front of the eye-tap
+enables, and `sys_clk` failed on three seeds.
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_sys_reset.rst_sync_TRELLIS_FF_Q.Q
+Info:                          Sink g_port[0].u_port.u_rx.record_slips_LUT4_Z.C
+Info:      setup  0.00  7.03 Source g_port[0].u_port.u_rx.eye_record[0]_TRELLIS_FF_Q_3.CE
+Info: 1.08 ns logic, 5.94 ns routing
+```
+
+The second attempt left the enables on the port's local reset copy and made
+that copy assert asynchronously with `sys_rst_n`. Seed 4 still missed by
+1.1%, on a path from the step count through the check decode into the tap
+enables. The slip record is now written a cycle after the check, from a
+flip-flop, which met on every seed.
+
+| Clock | Before | First attempt | Second attempt | Now |
+|---|---|---|---|---|
+| `sys_clk` | 179.1 / 183.0 / 185.7 / 178.7 | 142.3 / 164.3 / 147.7 / 153.7 | 176.7 / 170.9 / 176.0 / 162.2 | 172.0 / 182.2 / 168.2 / 171.9 |
+| `rx_a_clk` | 202.7 / 192.5 / 220.5 / 201.7 | 211.8 / 196.3 / 192.6 / 196.5 | 217.0 / 180.9 / 202.4 / 194.5 | 197.6 / 226.1 / 197.2 / 201.3 |
+| `rx_b_clk` | 194.3 / 203.5 / 195.4 / 196.6 | 195.8 / 189.0 / 191.1 / 190.4 | 186.7 / 194.6 / 205.5 / 180.9 | 201.9 / 184.7 / 196.0 / 187.5 |
+| `tx_b_clk` | 265.9 / 249.4 / 232.5 / 253.0 | 275.0 / 244.2 / 280.0 / 226.4 | 270.6 / 266.0 / 275.0 / 261.9 | 261.4 / 261.9 / 237.2 / 276.6 |
+
+Figures are seeds 1 / 2 / 3 / 4 in MHz. The longest `sys_clk` path on seed 4
+now ends in the port state. The full image was not routed with this change.
