@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work, by reading it against the
 requirements and working concrete cases through it. A second reading added
-cases C1 to C4. Each row gives the failing case, its severity, the fix now in
+cases C1 to C4. The later change of the clock architecture (left divider
+matched against ``ref_clk``, framing from the reference, kept alignment
+record) was reviewed the same way as the plan and added C5 to C10. Each row gives the failing case, its severity, the fix now in
 the specification, and the test or run that covers it. A test marked *open*
 does not exist yet or has not passed.
 
@@ -239,3 +241,69 @@ does not exist yet or has not passed.
        feeds zeros and discards writes until fusion is idle.
      - Host testbench (zero feed during an abort); top-level testbench
        (sys_clk reset in mid-cancel followed by a valid, bit-exact burst).
+   * - C5
+     - The three samples of the ``pll_clkos`` toggle had no routed bound and
+       the crossing check did not find them. A 2.2 ns route into the
+       ``ref_clk`` sample lands it on the toggle's change, so the left
+       divider takes either edge after each relock, a silent 4.07 ns framing
+       step worth about -12.6 dB of cancellation at the band edge.
+     - serious
+     - The samples are named ``*_parity_sync_meta``. The crossing check
+       requires all three and bounds each route by 1.0 ns, derived in the
+       clocks specification with the feedback route and clock-to-output. The
+       toggle phase is not moved and the four flops are not placed together.
+     - Crossing-check tests (a 2.2 ns sample route and a missing sample
+       fail). The bound on a routed image is *open*.
+   * - C6
+     - A LOCK pulse shorter than a ``ref_clk`` period reset the ``pll_clkos``
+       domain but not the release sequence, so both dividers restarted on a
+       toggle of arbitrary phase and no match ran.
+     - medium
+     - ``ref_locked`` is cleared asynchronously by any low LOCK, resets the
+       sequence and holds the ``pll_clkos`` domain until both requests are
+       withdrawn, so every restart is matched again.
+     - Clock testbench, two 4 ns LOCK pulses (one of them put ``sys_clk``
+       4.07 ns off ``ref_clk`` before the fix).
+   * - C7
+     - The falling-edge framing stage was bounded by half the ``sys_clk``
+       period, so a route of 3.6 to 4.07 ns passed and still arrived on or
+       after the falling edge once the clock-to-output is added.
+     - minor
+     - The bound is half the period less 0.46 ns of clock-to-output and
+       1.0 ns for the clock offset and setup (2.61 ns).
+     - Crossing-check tests (a 3.0 ns route fails). The bound on a routed
+       image is *open*.
+   * - C8
+     - With the reference stopped, nothing on ``ref_clk`` could clear the left
+       divider's request, so ``sys_clk`` could run off frequency through the
+       stop, and nothing recorded that the framing may have moved against
+       the converter.
+     - minor
+     - Both divider requests clear without a clock. A ``usb_clk`` monitor
+       counts reference stops into ``CLOCK_STATUS`` and the burst figures, so
+       the next valid burst sets offset-changed. Four stops between two
+       valid bursts go unseen.
+     - Clock testbench: both dividers held during every stop (failed before
+       the fix), each stop counted once, short lock drops not counted.
+       offset-changed after a stop at top level is *open*.
+   * - C9
+     - The port's record writes were gated by a registered copy of
+       ``sys_rst_n``, so the edge after the reset asserted could still write
+       the slip count or the read phase.
+     - minor
+     - The port's local reset copy, which gates both writes, now asserts
+       asynchronously with ``sys_rst_n``.
+     - Converter testbench, the reset asserted in the cycle before each
+       record write of a first alignment (both writes went through before
+       the fix).
+   * - C10
+     - The slip record was rewritten at every alignment, so a realignment
+       with two more slips changed the figure and set offset-changed, and
+       after the last retry the record took the other parity.
+     - minor
+     - The count of the first alignment is kept. An alignment accepted on the
+       other edge after the last retry sets ``edge_moved`` (``PORT_STATUS``
+       bit 6, figure bit 3), and the next realignment retries towards the
+       first edge.
+     - Converter testbench, a forced two-slip realignment and a divider held
+       on the other edge past the last retry (both failed before the fix).

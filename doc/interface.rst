@@ -215,10 +215,21 @@ burst header:
      - The port chooses a new read phase and sets read-phase-moved, which
        stays set until a board reset. The next valid burst sets
        offset-changed.
+   * - A receive divider stays on the other edge after the last of its 8
+       retries
+     - ``PORT_STATUS`` keeps the slip count and sets divider-edge-moved
+       (bit 6), which stays set until a board reset and is bit 3 of the
+       alignment figure. The next valid burst sets offset-changed.
+   * - The reference stops
+     - The PLL loses lock and the relock follows as above. ``CLOCK_STATUS``
+       bits 13:12 and header word 5 bits 17:16 count the stop, so the next
+       valid burst sets offset-changed.
    * - Board reset
      - Every figure clears. The first valid burst after it sets the
        reference figures and does not set offset-changed.
 
 The framing holds only while the reference runs. The converter takes its
 clock from the same reference, so a stopped reference is outside this
-guarantee, and offset-changed then shows only what the figures show.
+guarantee. The stop itself is flagged, because the framing count pauses while
+the converter's own framing may not. Four stops between two valid bursts
+bring the count back to its old value and are not flagged.

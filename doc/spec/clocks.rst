@@ -165,9 +165,20 @@ The sequence runs on ``ref_clk``:
 6. Otherwise release the ``tx_b_clk`` domain from reset.
 
 One or two releases of each divider are normal. The match takes about 3 to
-6 µs after lock. The reset of the left divider is also held from ``ref_clk``,
-because ``pll_clkos`` can stop while the lock is lost, so ``sys_clk`` stops as
-soon as the lock loss reaches ``ref_clk`` and does not run off frequency.
+6 µs after lock.
+
+The lock enters the ``ref_clk`` domain through a reset synchronizer
+(``ref_locked``), which is cleared asynchronously by a low LOCK of any length
+and released on the second ``ref_clk`` edge after the lock returns. It resets
+the sequence asynchronously, and the ``pll_clkos`` toggle and its release
+flops leave reset only after it. Every restart of the PLL outputs therefore
+withdraws both release requests before the toggle runs again, and the match
+repeats. A LOCK pulse shorter than a ``ref_clk`` period, which a two-flop
+synchronizer can miss, restarts the toggle at a phase set by the pulse length,
+so without this the dividers would start on the wrong edge half of the time
+with no check. Each divider reset is also held by its release request, which
+falls without a clock. The word clocks therefore stop at the lock loss, even
+when ``pll_clkos`` or the reference stops, and do not run off frequency.
 
 .. list-table:: Divider status
    :header-rows: 1
@@ -192,14 +203,26 @@ soon as the lock loss reaches ``ref_clk`` and does not run off frequency.
      - PLL lock output, to be synchronized by its user
 
 Note that the paths from the ``pll_clkos`` toggle into the three sampling
-flip-flops cross clock domains on purpose and are not timed by nextpnr. They
-have a quarter word period (2.03 ns) of margin less the difference between the
-insertion delay of the sampling clock and of the ``pll_clkos`` global. For
-``ref_clk`` the difference also holds the delay from the reference ball to the
-PLL input. A wrong sample during a match only costs another release, because
-the check repeats until the samples agree. A sample that stayed wrong in every
-match would put ``sys_clk`` on the other edge every time, which is still one
-fixed phase.
+flip-flops (``ref_parity_sync_meta``, ``sys_parity_sync_meta`` and
+``tx_b_parity_sync_meta``) cross clock domains on purpose and are not timed by
+nextpnr. The toggle changes one clock-to-output and one route after each
+``pll_clkos`` edge, and a sampling edge comes a quarter word period (2.035 ns)
+after that edge, so the sample is taken m = 2.035 ns - t_co - r + Δ after the
+change. Here r is the route into the sampling flop and Δ is how much later
+the sampling clock arrives than the ``pll_clkos`` global. For
+``ref_clk``, Δ holds the PLL feedback route (CLKOP to CLKFB, 0.786 ns in the
+previous full route) less the ``pll_clkos`` leg to its DCCA (0.15 ns). For the
+word clocks it holds the ECLKSYNC, CLKDIVF and global delays less the same leg.
+nextpnr reports none of these clock-tree delays (they read as 0 ns), so Δ is
+assumed to lie between -0.575 ns and 2.5 ns. With t_co = 0.46 ns, m stays
+positive while r is at most 1.0 ns, and ``make pnr`` holds every one of the
+three routes to that bound. The next change comes 4.07 ns - m after the
+sample edge, which is positive for any Δ below 2.5 ns. A route of
+2.2 ns in the previous full-image figures would put the ``ref_clk`` sample
+on the change. Each divider would then land on either edge after each relock,
+and nothing would report it, because a 4.07 ns step stays inside the kept read
+phase of the converter ports. The out-of-context route of the clock unit has
+0.64 to 0.95 ns on these paths.
 
 Sample framing
 --------------
@@ -217,15 +240,26 @@ The count crosses into ``sys_clk`` on the falling edge of ``sys_clk``
 (``frame_gray_sync_meta``), then on a rising edge, and is decoded to binary in
 a third flop. Once the left divider has matched, ``sys_clk`` rises with
 ``ref_clk``, so the falling edge takes the count half a word period (4.07 ns)
-from its changes, less the clock-to-output and routed delay of the Gray
-counter and the insertion difference of the two clocks. ``make pnr`` bounds
-the routed delay into the falling-edge stage by half the ``sys_clk`` period.
-The latency from the count to ``sys_frame`` is therefore fixed. The Gray code
-changes one bit a cycle, so a late sample could only delay the count by one
-cycle. The ``sys_frame`` flops have no reset, and the count is valid once
+from its changes, less the clock-to-output (0.46 ns) and routed delay of the
+Gray counter and the insertion difference of the two clocks. With 1.0 ns
+allowed for the insertion difference and setup, ``make pnr`` bounds the
+routed delay into the falling-edge stage by 4.07 - 0.46 - 1.0 = 2.61 ns. A
+route between 3.61 ns and the half period would pass a half-period bound and
+still arrive after the falling edge. The latency from the count to
+``sys_frame`` is therefore fixed. The Gray code changes one bit a cycle, so a
+late sample could only delay the count by one cycle. The ``sys_frame`` flops have no reset, and the count is valid once
 ``sys_clk`` has run three cycles, which it has done during the divider match.
 
 A board reset restarts the count, and with it the framing.
+
+Because a stopped reference moves the framing against the converter, the
+stops are counted. A monitor on ``usb_clk`` samples the second bit of the Gray
+count, which changes every 16.3 ns while the reference runs. When it stays
+still for 16 ``usb_clk`` cycles (160 ns) once the reference has run, one stop
+is counted. The count (``ref_stops``, modulo 4) is reset by the board reset
+only, crosses into ``sys_clk`` as a Gray code and is part of the burst figures,
+so the first valid burst after a stop sets offset-changed. A PLL lock loss
+with the reference running is not counted.
 
 Resets
 ------
@@ -279,9 +313,12 @@ ports, which hold a port in reset after a clock loss.
 ``sys_keep_rst_n`` resets the few ``sys_clk`` flops that hold the alignment
 record of the converter ports and the figures of the last valid burst. It
 follows the board reset only, so a ``sys_clk`` reset or a relock leaves the
-record in place, and the capture keeps its offset. These flops are written
-only in port and sequencer states that the ``sys_clk`` reset leaves at once,
-so a clock that runs off frequency during a lock loss cannot change them.
+record in place, and the capture keeps its offset. Every write enable of
+these flops is gated by ``sys_rst_n`` or by a local copy that asserts
+asynchronously with it, so no ``sys_clk`` edge after the reset asserts can
+change them. A copy that only followed the reset on the next edge would let
+one more edge write them, at a clock that may run off frequency during a
+lock loss.
 
 Clock registers
 ---------------
@@ -303,7 +340,8 @@ the clock status on ``sys_clk``.
      - 0
      - 0: PLL locked, 1: transmit dividers matched (``tx_b_phase_ok``),
        7:4: releases of the right divider (``tx_b_releases``), 11:8: releases
-       of the left divider (``sys_releases``)
+       of the left divider (``sys_releases``), 13:12: reference stops since
+       the board reset, modulo 4 (``ref_stops``)
 
 The release counts cross from ``ref_clk`` bit by bit. They are valid while
 bit 1 is set, because they do not change once the dividers match.
@@ -320,7 +358,12 @@ edges and for random ones (``sys_clk`` must rise with ``ref_clk``, and
 ``tx_b_clk`` with ``sys_clk``), that some runs needed a second release of
 each divider, that ``sys_frame`` keeps one relation to the reference count
 from the board reset on, and the reset behaviour of a board reset and of a
-lock loss.
+lock loss. During every reference stop both dividers must be held in reset,
+and each stop must be counted once. Two LOCK pulses of 4 ns, forced while the
+PLL outputs run on and ending before the next ``ref_clk`` edge, must each be
+followed by a new match with ``sys_clk`` on the ``ref_clk`` edge and the
+framing unchanged. The two start times restart the toggle one edge-clock
+period apart, so one of them restarts it inverted.
 
 Routed crossings
 ----------------
@@ -343,8 +386,13 @@ every path into such a flop must stay within a bound.
    * - any other flop output
      - the period of the destination clock
    * - a first stage on the falling edge (``frame_gray_sync_meta``)
-     - half the period of the destination clock, because the source moves
-       with the rising edge
+     - half the period of the destination clock less 0.46 ns of
+       clock-to-output and 1.0 ns for the clock offset and setup (2.61 ns for
+       ``sys_clk``), because the source moves with the rising edge
+   * - a sample of the ``pll_clkos`` toggle (``ref_parity_sync_meta``,
+       ``sys_parity_sync_meta``, ``tx_b_parity_sync_meta``)
+     - 1.0 ns, derived under Divider match. The check fails unless it finds
+       each of the three flops exactly once
    * - a pin or the PLL lock output
      - the period of the destination clock
    * - a constant (first stage of a reset synchronizer)

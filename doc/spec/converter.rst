@@ -88,9 +88,16 @@ reset.
 A CLKDIVF can leave reset on either of two edge-clock edges, 4.07 ns apart.
 The parity of the slip count shows which, because the other edge shifts the
 frame by two bits and needs one slip more or less. The slip count of the first
-alignment after the board reset is recorded. After every later alignment the
+alignment after the board reset is recorded, and later alignments never
+change the record, so a realignment that ends with two slips more leaves the
+figures alone. After every later alignment the
 port compares the parity with the record and, if it differs, resets the
-divider and aligns again, up to 8 times. Note that the slip itself also moves the word clock by
+divider and aligns again, up to 8 times. If the ninth alignment still has the
+other parity, the port goes on with it and sets ``edge_moved``, which stays
+set until a board reset and changes the alignment figure, so the next valid
+burst sets offset-changed. The record keeps the first parity, so the next
+realignment retries towards the first edge again. With a random start edge
+this happens once in 512 realignments. Note that the slip itself also moves the word clock by
 one edge-clock cycle, so after word alignment the word clock stands at the
 same phase against the data from either start edge. The parity rule is a
 second guard for the write phase (design review, R12), and each retry costs
@@ -165,8 +172,10 @@ Signals
    * - ``sys_keep_rst_n``
      - in
      - ``sys_clk``
-     - reset of the alignment record (slip count, eye taps, read phase),
-       from the board reset only
+     - reset of the alignment record (slip count, eye taps, read phase,
+       ``edge_moved``), from the board reset only. The port's local copy
+       of ``sys_rst_n`` gates every record write and asserts asynchronously
+       with it, so no edge after the reset asserts writes the record
    * - ``rx_rst_n``
      - in
      - ``rx_clk``
@@ -237,6 +246,11 @@ Signals
      - out
      - ``sys_clk``
      - slip count of the first alignment, read phase, read phase changed
+   * - ``edge_moved``
+     - out
+     - ``sys_clk``
+     - an alignment was accepted on the other divider edge after the last
+       retry
    * - ``counter_clear``
      - in
      - ``sys_clk``
@@ -272,7 +286,8 @@ Port A's block is at 0x1100 and port B's at 0x1200 on the shell local bus.
      - RO
      - 0
      - 0: receive ready, 1: clock lost, 2: transmit ready, 3: read phase
-       moved, 5:4: read phase, 9:8: slip count
+       moved, 5:4: read phase, 6: divider edge moved (``edge_moved``), 9:8:
+       slip count
    * - 0x04
      - ``PORT_CONTROL``
      - W1
@@ -435,6 +450,18 @@ model starts on a random edge unless the testbench forces one.
        counts it as dropped, both receive ports align again with the slip
        count and read phase kept, count a realignment, and loop back intact
        data at the capture offsets of before the reset
+   * - realignment of port A with the slip count forced two above the record
+     - realigned without a divider retry, slip count and capture offset
+       unchanged, ``edge_moved`` low
+   * - port A divider forced onto the other edge for every start
+     - ready after exactly 8 divider retries with the slip count kept,
+       ``edge_moved`` set on port A only, data intact; the next realignment
+       on the first edge needs no retry, keeps the flag and restores the
+       capture offset
+   * - ``sys_clk`` reset asserted in the cycle before the slip record of a
+       first alignment (port A) and before its read-phase record (port B)
+     - neither record written on the next edge, both ports align again, and
+       the board reset has cleared ``edge_moved``
    * - error outputs over the whole run
      - no frame or FIFO error pulse during the loop-back, the 5 frame errors
        on ``rx_frame_error`` only, the dropout's pulses equal to the changes

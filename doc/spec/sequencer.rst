@@ -161,9 +161,10 @@ samples, so capture ends D samples later.
 
 Because the transmit framing, the receive read phases and D stay fixed from
 burst to burst, the capture starts at the same offset from the replay in
-every burst. The sequencer compares the capture phases and the ports'
-alignment figures with those of the last valid burst and sets the
-offset-changed event and header bit when they differ. The figures of the
+every burst. The sequencer compares the capture phases, the ports'
+alignment figures and the clock unit's count of reference stops with those of
+the last valid burst and sets the offset-changed event and header bit when
+they differ. The figures of the
 last valid burst are reset by the board reset only, so the first burst after
 a ``sys_clk`` reset or a relock is compared with the last one before it.
 
@@ -238,7 +239,8 @@ words of the region are not written.
    * - 4
      - 9:0 capture offset D
    * - 5
-     - 1:0 capture phase of port A, 9:8 capture phase of port B
+     - 1:0 capture phase of port A, 9:8 capture phase of port B, 17:16
+       reference stops since the board reset, modulo 4
    * - 6
      - alignment figure of port A
    * - 7
@@ -334,6 +336,10 @@ all on ``sys_clk``.
      - in
      - framing of the clock unit (``sys_frame``). ``tx_strobe`` is high in
        the cycles where it is zero
+   * - ``reference_stops``
+     - in
+     - reference stops since the board reset, modulo 4 (``ref_stops`` of the
+       clock unit), part of the burst figures
    * - ``tx_strobe``
      - out
      - sample strobe, every fourth clock
