@@ -280,6 +280,12 @@ reset.
    * - ``ref_rst_n``
      - ``rst_n``
      - ``ref_clk``
+   * - ``ref_locked``
+     - ``rst_n``, PLL lock loss of any length
+     - ``ref_clk``
+   * - ``pll_clkos`` domain (divider match only)
+     - ``rst_n``, PLL lock loss, both through ``ref_locked``
+     - ``pll_clkos``
    * - ``sys_rst_n``
      - ``rst_n``, PLL lock loss, left divider not matched
      - ``sys_clk``
