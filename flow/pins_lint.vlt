@@ -16,3 +16,7 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/top/sbfd_top.sv" -match "*rx_error*"
 
 // The sys_clk reset also feeds the local reset copies of the I/O-heavy units, which assert asynchronously
 lint_off -rule SYNCASYNCNET -file "*rtl/lib/lib_reset_sync.sv" -match "*u_sys_reset.rst_sync*"
+
+// The lock reset of ref_clk resets the pll_clkos domain asynchronously and the release sequence
+// synchronously, so that the sequence sees every lock loss on a ref_clk edge
+lint_off -rule SYNCASYNCNET -file "*rtl/lib/lib_reset_sync.sv" -match "*u_ref_lock.rst_sync*"

@@ -130,13 +130,16 @@ module shell_clocks (
   );
 
   // Reference domain reset and lock
-  // A lock loss clears ref_locked at once, however short it is and whether or not ref_clk runs, so that
-  // every restart of the PLL outputs passes through the release sequence below.
+  // A lock loss or a reference stop clears ref_locked at once, however short the loss, and ref_locked
+  // stays low until the second ref_clk edge after both end, so every restart of the PLL outputs passes
+  // through the release sequence below.
   logic ref_locked;
 
   lib_reset_sync u_ref_reset (.clk(ref_clk), .arst_n(board_rst_n), .rst_n_out(ref_rst_n));
 
-  lib_reset_sync u_ref_lock (.clk(ref_clk), .arst_n(ref_rst_n & pll_lock), .rst_n_out(ref_locked));
+  logic ref_idle;
+
+  lib_reset_sync u_ref_lock (.clk(ref_clk), .arst_n(ref_rst_n & pll_lock & ~ref_idle), .rst_n_out(ref_locked));
 
   // Parity reference on the shifted PLL output
   // It toggles half an edge-clock period after every rising edge of the edge clock, so both word clocks
@@ -181,11 +184,12 @@ module shell_clocks (
     if (!fast_rst_n || !fast_release)         fast_divider_rst <= 1'b1;
     else if (fast_parity == fast_try_parity)  fast_divider_rst <= 1'b0;
 
-  // Hold both dividers from the reference domain as well, because pll_clkos can stop while the lock is
-  // lost, and the word clocks must not run off frequency meanwhile. Both requests clear without a clock,
-  // so this also holds when the reference itself stops. The release still comes from the pll_clkos flops.
-  assign left_divider_rst  = fast_left_rst | ~left_request;
-  assign right_divider_rst = fast_divider_rst | ~release_request;
+  // Hold both dividers from the reference domain and from the reference monitor as well, because
+  // pll_clkos can stop while the lock is lost, and the word clocks must not run off frequency meanwhile.
+  // The monitor holds them when the reference itself stops and ref_clk cannot act. The release still
+  // comes from the pll_clkos flops.
+  assign left_divider_rst  = fast_left_rst | ~left_request | ref_idle;
+  assign right_divider_rst = fast_divider_rst | ~release_request | ref_idle;
 
   // Sample the parity reference on both word clocks and on the reference
   // These flops cross from the shifted PLL output on purpose, a quarter word period from its edges. The
@@ -229,7 +233,7 @@ module shell_clocks (
   logic           left_matched;
   logic           pll_up;
 
-  always_ff @(posedge ref_clk or negedge ref_locked)
+  always_ff @(posedge ref_clk)
     if (!ref_locked) begin
       state           <= WAIT_LOCK;
       wait_count      <= '0;
@@ -302,13 +306,9 @@ module shell_clocks (
     end
 
   // Remember the first lock, so that a later lock loss stops the core without resetting it
-  logic lock_seen;
-
-  lib_sync_bit #(.RESET_VALUE(1'b0)) u_lock_seen (.clk(ref_clk), .rst_n(ref_rst_n), .d(pll_lock), .q(lock_seen));
-
   always_ff @(posedge ref_clk)
-    if (!ref_rst_n)     pll_up <= 1'b0;
-    else if (lock_seen) pll_up <= 1'b1;
+    if (!ref_rst_n)      pll_up <= 1'b0;
+    else if (ref_locked) pll_up <= 1'b1;
 
   // Domain resets
   logic tx_b_running;
@@ -354,7 +354,6 @@ module shell_clocks (
   logic       usb_beat;
   logic       usb_beat_last;
   logic       ref_seen;
-  logic       ref_idle;
   logic [3:0] idle_count;
   logic [1:0] stop_count;
   logic [1:0] stop_gray;

@@ -45,6 +45,28 @@ module tb_shell_clocks;
     end
   endtask
 
+  // Note the shortest word-clock phase, which the SDRAM pins would see as a short clock cycle when a
+  // divider is stopped
+  realtime sys_change = 0.0;
+  realtime tx_b_change = 0.0;
+  realtime shortest_sys = 1.0e9;
+  realtime shortest_tx_b = 1.0e9;
+
+  realtime shortest_sys_at = 0.0;
+
+  always @(sys_clk) begin
+    if ($realtime - sys_change < shortest_sys) begin
+      shortest_sys    = $realtime - sys_change;
+      shortest_sys_at = $realtime;
+    end
+    sys_change = $realtime;
+  end
+
+  always @(tx_b_clk) begin
+    if ($realtime - tx_b_change < shortest_tx_b) shortest_tx_b = $realtime - tx_b_change;
+    tx_b_change = $realtime;
+  end
+
   // Measure the period of a clock over a number of rising edges
   task automatic wait_edge(input int which);
     case (which)
@@ -200,6 +222,25 @@ module tb_shell_clocks;
       check_aligned($sformatf("random run %0d", run));
       check_reference($sformatf("random run %0d", run));
     end
+
+    // Drop the lock with the reference running, as the PLL does on a disturbance. The word clocks must
+    // stop without a short phase.
+    shortest_sys  = 1.0e9;
+    shortest_tx_b = 1.0e9;
+    for (int run = 0; run < 4; run++) begin
+      $display("lock drop %0d with the reference running", run);
+      @(posedge ref_clk);
+      #(run * 2.0);
+      dut.u_pll.unlock_until = $realtime + 300.0;
+      #(400.0);
+      check(sys_rst_n === 1'b0 && tx_b_rst_n === 1'b0, "sys_clk and tx_b_clk domains reset on the lock drop");
+      wait_phase_ok($sformatf("lock drop %0d", run));
+      check_aligned($sformatf("lock drop %0d", run));
+      check_reference($sformatf("lock drop %0d", run));
+    end
+    check(shortest_sys > 4.0 && shortest_tx_b > 4.0,
+          $sformatf("no word-clock phase under an edge-clock period in the lock drops (%.3f ns at %.1f ns, %.3f ns)",
+                    shortest_sys, shortest_sys_at, shortest_tx_b));
 
     // Drop LOCK for less than a reference period while every PLL output runs on. The pulse ends before
     // the next ref_clk edge, and the two start times put the restart of the pll_clkos toggle one
