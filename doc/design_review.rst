@@ -279,10 +279,10 @@ does not exist yet or has not passed.
        stop, and nothing recorded that the framing may have moved against
        the converter.
      - minor
-     - Both divider requests clear without a clock. A ``usb_clk`` monitor
-       counts reference stops into ``CLOCK_STATUS`` and the burst figures, so
-       the next valid burst sets offset-changed. Four stops between two
-       valid bursts go unseen.
+     - A ``usb_clk`` monitor of the reference holds both dividers and the
+       release sequence through a stop, and counts stops into
+       ``CLOCK_STATUS`` and the burst figures, so the next valid burst sets
+       offset-changed. Four stops between two valid bursts go unseen.
      - Clock testbench: both dividers held during every stop (failed before
        the fix), each stop counted once, short lock drops not counted.
        offset-changed after a stop at top level is *open*.

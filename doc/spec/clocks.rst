@@ -170,15 +170,23 @@ One or two releases of each divider are normal. The match takes about 3 to
 The lock enters the ``ref_clk`` domain through a reset synchronizer
 (``ref_locked``), which is cleared asynchronously by a low LOCK of any length
 and released on the second ``ref_clk`` edge after the lock returns. It resets
-the sequence asynchronously, and the ``pll_clkos`` toggle and its release
-flops leave reset only after it. Every restart of the PLL outputs therefore
-withdraws both release requests before the toggle runs again, and the match
-repeats. A LOCK pulse shorter than a ``ref_clk`` period, which a two-flop
-synchronizer can miss, restarts the toggle at a phase set by the pulse length,
-so without this the dividers would start on the wrong edge half of the time
-with no check. Each divider reset is also held by its release request, which
-falls without a clock. The word clocks therefore stop at the lock loss, even
-when ``pll_clkos`` or the reference stops, and do not run off frequency.
+the sequence on the next ``ref_clk`` edge, and the ``pll_clkos`` toggle and
+its release flops leave reset only after it. Every restart of the PLL outputs
+therefore withdraws both release requests before the toggle runs again, and
+the match repeats. A LOCK pulse shorter than a ``ref_clk`` period, which a
+two-flop synchronizer can miss, restarts the toggle at a phase set by the
+pulse length, so without this the dividers would start on the wrong edge half
+of the time with no check. Each divider reset is also held by its release
+request, so the word clocks stop at the lock loss even when ``pll_clkos``
+stops. The requests fall on a ``ref_clk`` edge rather than at once, because
+a divider reset in the first nanoseconds of a lock drop cuts a word-clock
+phase short, which the SDRAM pins see as a short clock cycle.
+
+When the reference itself stops, ``ref_clk`` has no edge to act on. The
+reference monitor (see Sample framing) then holds both dividers in reset and
+clears ``ref_locked`` once the reference has been still for 160 ns, so the
+word clocks do not run off frequency through the stop, and the match repeats
+when the reference returns.
 
 .. list-table:: Divider status
    :header-rows: 1
@@ -281,7 +289,7 @@ reset.
      - ``rst_n``
      - ``ref_clk``
    * - ``ref_locked``
-     - ``rst_n``, PLL lock loss of any length
+     - ``rst_n``, PLL lock loss of any length, reference stop
      - ``ref_clk``
    * - ``pll_clkos`` domain (divider match only)
      - ``rst_n``, PLL lock loss, both through ``ref_locked``
@@ -365,7 +373,9 @@ edges and for random ones (``sys_clk`` must rise with ``ref_clk``, and
 each divider, that ``sys_frame`` keeps one relation to the reference count
 from the board reset on, and the reset behaviour of a board reset and of a
 lock loss. During every reference stop both dividers must be held in reset,
-and each stop must be counted once. Two LOCK pulses of 4 ns, forced while the
+and each stop must be counted once. Four lock drops with the reference running
+must each be followed by a new match, with no word-clock phase shorter than
+an edge-clock period. Two LOCK pulses of 4 ns, forced while the
 PLL outputs run on and ending before the next ``ref_clk`` edge, must each be
 followed by a new match with ``sys_clk`` on the ``ref_clk`` edge and the
 framing unchanged. The two start times restart the toggle one edge-clock
