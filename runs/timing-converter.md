@@ -149,3 +149,8 @@ flip-flop, which met on every seed.
 
 Figures are seeds 1 / 2 / 3 / 4 in MHz. The longest `sys_clk` path on seed 4
 now ends in the port state. The full image was not routed with this change.
+
+The clock unit with the lock reset of the release sequence, the reference
+monitor and the named toggle samples was timed alone with `make ooc
+TOP=shell_clocks FREQ=164` and met every clock (`sys_clk` 457.5 MHz, `ref_clk`
+266.5 MHz, `pll_clkos` 370.5 MHz, `usb_clk` 311.4 MHz).
