@@ -307,7 +307,7 @@ module shell_clocks (
 
   // Remember the first lock, so that a later lock loss stops the core without resetting it
   always_ff @(posedge ref_clk)
-    if (!ref_rst_n)      pll_up <= 1'b0;
+    if (!ref_rst_n)     pll_up <= 1'b0;
     else if (ref_locked) pll_up <= 1'b1;
 
   // Domain resets
