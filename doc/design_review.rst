@@ -253,7 +253,8 @@ does not exist yet or has not passed.
        clocks specification with the feedback route and clock-to-output. The
        toggle phase is not moved and the four flops are not placed together.
      - Crossing-check tests (a 2.2 ns sample route and a missing sample
-       fail). The bound on a routed image is *open*.
+       fail). *open*: on a seed-1 route the three routes are 1.05 to
+       1.15 ns (``runs/clock-review-route.md``).
    * - C6
      - A LOCK pulse shorter than a ``ref_clk`` period reset the ``pll_clkos``
        domain but not the release sequence, so both dividers restarted on a
@@ -271,8 +272,8 @@ does not exist yet or has not passed.
      - minor
      - The bound is half the period less 0.46 ns of clock-to-output and
        1.0 ns for the clock offset and setup (2.61 ns).
-     - Crossing-check tests (a 3.0 ns route fails). The bound on a routed
-       image is *open*.
+     - Crossing-check tests (a 3.0 ns route fails); 1.65 ns on a seed-1
+       route (``runs/clock-review-route.md``).
    * - C8
      - With the reference stopped, nothing on ``ref_clk`` could clear the left
        divider's request, so ``sys_clk`` could run off frequency through the

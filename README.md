@@ -105,11 +105,12 @@ sum of every test's summary line).
   figures. The top-level testbench lists both as known misses. The fix is a
   left-divider match against the reference, as the right divider already has
   against sys_clk, and reference figures that survive a sys_clk reset.
-- The divider match and the falling-edge framing stage rely on routed
-  bounds (1.0 ns into each sample of the `pll_clkos` toggle, 2.61 ns into
-  `frame_gray_sync_meta`) that assume a range of clock-tree delays, because
-  nextpnr reports none of them. The toggle's phase is not centred in the
-  window and the four flops are not placed together.
+- The three samples of the `pll_clkos` toggle miss their routed bound of
+  1.0 ns by 0.05 to 0.15 ns on a seed-1 route (`runs/clock-review-route.md`).
+  The bound assumes a range of clock-tree delays, because nextpnr reports
+  none of them. The toggle's phase is not centred in the window and the four
+  flops are not placed together. The falling-edge framing stage meets its
+  bound of 2.61 ns.
 - A stopped reference is counted and changes the burst figures, but only the
   clock testbench checks it. The top-level testbench does not stop the
   reference, because its converter model does not follow a stopped clock.
