@@ -42,3 +42,14 @@ The bound was left as derived. Placing the toggle and its three samples
 together, or moving the `pll_clkos` phase so that the window is centred, are
 the fixes in view. Neither was tried, so the case stays open. Timing was not
 met either: `sys_clk` 99.0 MHz and `usb_clk` 85.4 MHz, the known misses.
+
+## Top-level testbench
+
+The first version of the lock fix cleared both divider requests
+asynchronously. `make top-test` then ended `100 passed, 2 failed`: both
+SDRAM models saw a 6.105 ns clock period at the PLL lock drop, because the
+left divider was reset a few nanoseconds into the drop and cut a `sys_clk`
+phase short. The release sequence is now reset on the next `ref_clk` edge,
+and only the reference monitor holds the dividers without a clock. With that
+change (commit 7c8eb8a) `make top-test` ends `102 passed, 0 failed` in
+23 minutes, with no SDRAM violation at the lock drop.
