@@ -66,6 +66,7 @@ module sbfd_top (
   logic [3:0] sys_releases;
   logic [3:0] tx_b_releases;
   logic [1:0] sys_frame;
+  logic [1:0] ref_stops;
   logic       ref_rst_n;
   logic       sys_rst_n;
   logic       sys_keep_rst_n;
@@ -91,6 +92,7 @@ module sbfd_top (
     .sys_releases   (sys_releases),
     .tx_b_releases  (tx_b_releases),
     .sys_frame      (sys_frame),
+    .ref_stops      (ref_stops),
     .ref_rst_n      (ref_rst_n),
     .sys_rst_n      (sys_rst_n),
     .sys_keep_rst_n (sys_keep_rst_n),
@@ -374,6 +376,7 @@ module sbfd_top (
     .sys_keep_rst_n           (sys_keep_rst_n),
     .pll_locked               (pll_locked),
     .sample_frame             (sys_frame),
+    .reference_stops          (ref_stops),
     .cmd_modulate             (seq_modulate),
     .cmd_arm                  (seq_arm),
     .cmd_cancel               (seq_cancel),
@@ -636,6 +639,8 @@ module sbfd_top (
   logic [1:0]  port_b_read_phase;
   logic        port_a_phase_moved;
   logic        port_b_phase_moved;
+  logic        port_a_edge_moved;
+  logic        port_b_edge_moved;
   logic        port_a_train;
   logic        port_b_train;
   logic        port_a_counter_clear;
@@ -693,6 +698,7 @@ module sbfd_top (
     .slip_count      (port_a_slip_count),
     .read_phase      (port_a_read_phase),
     .phase_moved     (port_a_phase_moved),
+    .edge_moved      (port_a_edge_moved),
     .counter_clear   (port_a_counter_clear),
     .frame_errors    (port_a_counters[0]),
     .overflows       (port_a_counters[1]),
@@ -736,6 +742,7 @@ module sbfd_top (
     .slip_count      (port_b_slip_count),
     .read_phase      (port_b_read_phase),
     .phase_moved     (port_b_phase_moved),
+    .edge_moved      (port_b_edge_moved),
     .counter_clear   (port_b_counter_clear),
     .frame_errors    (port_b_counters[0]),
     .overflows       (port_b_counters[1]),
@@ -754,17 +761,19 @@ module sbfd_top (
   assign rx_aligned_a = port_a_rx_ready & port_a_tx_ready;
   assign rx_aligned_b = port_b_rx_ready & port_b_tx_ready;
 
-  assign rx_figure_a = {22'd0, port_a_slip_count, 5'd0, port_a_phase_moved, port_a_read_phase};
-  assign rx_figure_b = {22'd0, port_b_slip_count, 5'd0, port_b_phase_moved, port_b_read_phase};
+  assign rx_figure_a = {22'd0, port_a_slip_count, 4'd0, port_a_edge_moved, port_a_phase_moved,
+                        port_a_read_phase};
+  assign rx_figure_b = {22'd0, port_b_slip_count, 4'd0, port_b_edge_moved, port_b_phase_moved,
+                        port_b_read_phase};
 
   // Port register blocks
   logic [31:0] port_a_status;
   logic [31:0] port_b_status;
 
-  assign port_a_status = {16'd0, 6'd0, port_a_slip_count, 2'd0, port_a_read_phase, port_a_phase_moved,
-                          port_a_tx_ready, rx_clock_lost_a, port_a_rx_ready};
-  assign port_b_status = {16'd0, 6'd0, port_b_slip_count, 2'd0, port_b_read_phase, port_b_phase_moved,
-                          port_b_tx_ready, rx_clock_lost_b, port_b_rx_ready};
+  assign port_a_status = {16'd0, 6'd0, port_a_slip_count, 1'b0, port_a_edge_moved, port_a_read_phase,
+                          port_a_phase_moved, port_a_tx_ready, rx_clock_lost_a, port_a_rx_ready};
+  assign port_b_status = {16'd0, 6'd0, port_b_slip_count, 1'b0, port_b_edge_moved, port_b_read_phase,
+                          port_b_phase_moved, port_b_tx_ready, rx_clock_lost_b, port_b_rx_ready};
 
   assign port_a_counter_clear = reg_write && reg_select[0] && reg_offset == 8'h04 && reg_wdata[0];
   assign port_b_counter_clear = reg_write && reg_select[1] && reg_offset == 8'h04 && reg_wdata[0];
@@ -818,7 +827,8 @@ module sbfd_top (
     if (!sys_rst_n)
       reg_rdata_clocks <= '0;
     else if (reg_read && reg_select[4] && reg_offset == 8'h00)
-      reg_rdata_clocks <= {20'd0, sys_releases_sys, tx_b_releases_sys, 2'd0, tx_b_phase_ok, pll_locked_sys};
+      reg_rdata_clocks <= {18'd0, ref_stops, sys_releases_sys, tx_b_releases_sys, 2'd0, tx_b_phase_ok,
+                           pll_locked_sys};
     else
       reg_rdata_clocks <= '0;
 

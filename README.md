@@ -142,6 +142,12 @@ sum of every test's summary line).
   and its cause kept through the sys_clk reset, as the figures of the last
   valid burst already are. The core state, the relock, the offset-changed flag
   and the capture of the next burst are checked and pass.
+- The three samples of the `pll_clkos` toggle miss their routed bound of
+  1.0 ns by 0.05 to 0.15 ns on a seed-1 route (`runs/clock-review-route.md`).
+  The bound assumes a range of clock-tree delays, because nextpnr reports
+  none of them. The toggle's phase is not centred in the window and the four
+  flops are not placed together. The falling-edge framing stage meets its
+  bound of 2.61 ns.
 - The fusion unit uses 12,318 LUT4 against the 9,000 of the estimate and 22
   multipliers against 16; the SDRAM bridges use 10 block RAMs against 8. These
   are estimates, and the design was neither padded nor cut.
