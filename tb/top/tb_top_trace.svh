@@ -840,6 +840,18 @@
       string name;
       base = memory == 0 ? 'h1300 : 'h1400;
       name = memory == 0 ? "A" : "B";
+
+      // wait out the power-up wait of 200 us after the last sys_clk reset
+      begin
+        realtime deadline;
+        deadline = $realtime + 300.0e3;
+        read_ok(base, value);
+        while (!value[0] && $realtime < deadline) begin
+          #(2000.0);
+          read_ok(base, value);
+        end
+        check(value[0], $sformatf("bridge %s initialised again after the reset, status %02h", name, value));
+      end
       read_block(base, 11, data);
       check(data[0][0] && data[0][1] && data[1][0] && data[2] == 114 && data[3] == 9,
             $sformatf("bridge %s after the reset: status %02h, events %02h, read delay %0d, read capture %0d", name,
