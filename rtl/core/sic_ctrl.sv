@@ -123,6 +123,21 @@ module sic_ctrl
 
   assign shadow_load = take_modulate;
 
+  // Register the command take for the stream and pilot restarts
+  // The take contains the root enable, which arrives late from the shell, so
+  // only the step state, the start and the shadow copy act on it directly.
+  // The readers, the pilot generator and the counters restart one clock later.
+  logic step_begin, cancel_begin;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      step_begin   <= 1'b0;
+      cancel_begin <= 1'b0;
+    end else if (ce) begin
+      step_begin   <= take_modulate || take_cancel;
+      cancel_begin <= take_cancel;
+    end
+
   // Units see start on their next edge, and their outputs are ignored on it
   logic start_pending;
 
@@ -179,7 +194,7 @@ module sic_ctrl
       fetch_slot   <= '0;
       stage_full   <= 1'b0;
     end else if (ce) begin
-      if (take_modulate || take_cancel) begin
+      if (step_begin) begin
         fetch_on     <= 1'b1;
         fetch_half   <= 1'b0;
         fetch_tone   <= '0;
@@ -253,7 +268,7 @@ module sic_ctrl
     .clk     (clk),
     .ce      (ce),
     .rst_n   (rst_n),
-    .restart (take_modulate || take_cancel),
+    .restart (step_begin),
     .advance (stage_to_head && stage_pilot),
     .sign_0  (pilot_sign_0),
     .sign_1  (pilot_sign_1)
@@ -263,7 +278,7 @@ module sic_ctrl
     if (!rst_n)
       head_valid <= 1'b0;
     else if (ce) begin
-      if (take_modulate || take_cancel || state == STOPPING || state == IDLE)
+      if (step_begin || state == STOPPING || state == IDLE)
         head_valid <= 1'b0;
       else if (stage_to_head)
         head_valid <= 1'b1;
@@ -328,7 +343,7 @@ module sic_ctrl
       cstage_full    <= 1'b0;
       cstage_last    <= 1'b0;
     end else if (ce) begin
-      if (take_cancel) begin
+      if (cancel_begin) begin
         capture_on     <= 1'b1;
         capture_half   <= 1'b0;
         capture_sample <= '0;
@@ -378,7 +393,7 @@ module sic_ctrl
       sample_last  <= 1'b0;
       drain        <= 1'b0;
     end else if (ce) begin
-      if (take_cancel || state != CANCEL) begin
+      if (cancel_begin || state != CANCEL) begin
         sample_valid <= 1'b0;
         sample_last  <= 1'b0;
         drain        <= 1'b0;
@@ -470,7 +485,7 @@ module sic_ctrl
       pair_group <= '0;
       out_done   <= 1'b0;
     end else if (ce) begin
-      if (take_modulate || take_cancel) begin
+      if (step_begin) begin
         pair_count <= '0;
         pair_group <= '0;
         out_done   <= 1'b0;
@@ -502,7 +517,7 @@ module sic_ctrl
       slot_q     <= '0;
       tones_done <= 1'b0;
     end else if (ce) begin
-      if (take_cancel) begin
+      if (cancel_begin) begin
         q_base     <= slots_done;
         slot_q     <= slots_done;
         slot_start <= 1'b1;
