@@ -133,13 +133,14 @@ module sic_modulator (
     end
 
   // Transform feed in bin order: high tones, zero bins, low tones
-  logic        fft_next_valid, fft_out_valid;
+  logic        fft_next_valid, fft_out_valid, fft_step, fft_in_valid;
   logic [9:0]  fft_out_index;
-  logic [31:0] fft_out_data;
+  logic [31:0] fft_out_data, fft_word;
   logic [10:0] written_symbols;
   logic        writes_done, writing_last_symbol;
-  logic [1:0]  bank_full;
-  logic        write_bank, target_bank, write_last;
+  logic [1:0]  bank_full, next_bank_full;
+  logic        write_bank, next_target_bank, write_last, next_write_last;
+  logic        index_last, index_before_last;
 
   always_comb begin
     feed_ready = 1'b0;
@@ -193,6 +194,21 @@ module sic_modulator (
       end
     end
 
+  // Register the transform input
+  // The feed decides each step one clock ahead, so the enables of the whole
+  // pipeline come from a flip-flop and not from the stall decision.
+  always_ff @(posedge clk)
+    if (ce) begin
+      if (!rst_n || start)
+        fft_step <= 1'b0;
+      else
+        fft_step <= advance;
+      if (advance)
+        fft_word <= feed_data;
+    end
+
+  assign fft_in_valid = fft_step && !start;
+
   sic_fft #(
     .INVERSE (1'b1)
   ) u_fft (
@@ -200,8 +216,8 @@ module sic_modulator (
     .ce         (ce),
     .rst_n      (rst_n),
     .start      (start),
-    .in_valid   (advance),
-    .in_data    (feed_data),
+    .in_valid   (fft_in_valid),
+    .in_data    (fft_word),
     .next_valid (fft_next_valid),
     .out_valid  (fft_out_valid),
     .out_index  (fft_out_index),
@@ -217,20 +233,39 @@ module sic_modulator (
   logic [10:0] read_symbols;
   logic [31:0] buffer_data;
 
-  assign write_enable = fft_out_valid && !writes_done;
-  assign write_last   = write_enable && fft_out_index == 10'd1023;
+  // Track the output position
+  // Once the pipeline has filled, out_index moves on by one in every step,
+  // so both flags are right whenever out_valid can be high.
+  always_ff @(posedge clk)
+    if (ce && fft_in_valid) begin
+      index_last        <= fft_out_index == 10'd1022;
+      index_before_last <= fft_out_index == 10'd1021;
+    end
 
-  // Stall the transform while the bank for its next word is still being read
-  assign target_bank = write_last ? !write_bank : write_bank;
-  assign output_ok   = !fft_next_valid || !bank_full[target_bank] || writes_done ||
-                       (write_last && writing_last_symbol);
+  assign write_enable = fft_out_valid && !writes_done;
+  assign write_last   = write_enable && index_last;
+
+  // Hold the next step while the bank for its output is still being read
+  // The step decided now runs in the next clock, so the bank states, the
+  // write bank and the last-word flag are taken as they will be then. Before
+  // the pipeline has filled no bank is full, so the transform's fill flag is
+  // not needed.
+  assign next_write_last  = fft_in_valid && fft_next_valid && !writes_done && index_before_last;
+  assign next_target_bank = write_bank ^ write_last ^ next_write_last;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_next_full
+    assign next_bank_full[bank] = (write_last && write_bank == bank[0]) ||
+                                  (bank_full[bank] && !(read_last && read_bank == bank[0]));
+  end
+
+  assign output_ok = !next_bank_full[next_target_bank] || writes_done || (write_last && writing_last_symbol) ||
+                     (next_write_last && writing_last_symbol);
 
   // Write each output at its sample position
   assign write_address = {write_bank, reverse_bits(fft_out_index)};
 
   assign read_length  = (read_symbol_in_slot == 4'd0) ? 11'd1112 : 11'd1096;
   assign read_enable  = read_active;
-  assign read_last    = read_active && read_count == read_length - 1'b1;
 
   // Read the prefix, the last cp(m) samples, then the whole body
   always_comb begin
@@ -263,6 +298,7 @@ module sic_modulator (
         writing_last_symbol <= 1'b0;
         bank_full       <= '0;
         read_active     <= 1'b0;
+        read_last       <= 1'b0;
         read_bank       <= 1'b0;
         read_count      <= '0;
         read_symbol_in_slot <= '0;
@@ -279,6 +315,9 @@ module sic_modulator (
         // Start reading a full bank
         if (!read_active && bank_full[read_bank])
           read_active <= 1'b1;
+
+        // Flag the last read one clock ahead
+        read_last <= read_active && !read_last && read_count == read_length - 11'd2;
 
         if (read_active) begin
           read_count <= read_count + 1'b1;
