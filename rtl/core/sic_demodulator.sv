@@ -82,9 +82,24 @@ module sic_demodulator (
       end
     end
 
-  logic       fft_next_valid, fft_out_valid;
-  logic [9:0] fft_out_index;
-  logic [31:0] fft_out_data;
+  logic        fft_next_valid, fft_out_valid, fft_step, fft_in_valid;
+  logic [9:0]  fft_out_index;
+  logic [31:0] fft_out_data, fft_word;
+
+  // Register the transform input
+  // The window decision then ends at a few flip-flops, and the enables of the
+  // whole pipeline come from one.
+  always_ff @(posedge clk)
+    if (ce) begin
+      if (!rst_n || start)
+        fft_step <= 1'b0;
+      else
+        fft_step <= advance;
+      if (advance)
+        fft_word <= feed_data;
+    end
+
+  assign fft_in_valid = fft_step && !start;
 
   sic_fft #(
     .INVERSE (1'b0)
@@ -93,8 +108,8 @@ module sic_demodulator (
     .ce         (ce),
     .rst_n      (rst_n),
     .start      (start),
-    .in_valid   (advance),
-    .in_data    (feed_data),
+    .in_valid   (fft_in_valid),
+    .in_data    (fft_word),
     .next_valid (fft_next_valid),
     .out_valid  (fft_out_valid),
     .out_index  (fft_out_index),
