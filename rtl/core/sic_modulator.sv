@@ -62,16 +62,21 @@ module sic_modulator (
   assign running = busy && !start;
 
   assign tone_accepting = running && !tones_done;
-  assign tone_low       = tone_index < 10'(HALF_TONES);
 
   // Take low tones into the FIFO, high tones straight into the transform
+  // high_turn is decoded from flags only, so the output-side decision is the
+  // last term of both the handshake and the feed.
+  logic high_turn, symbol_match;
+
+  assign high_turn = tone_accepting && !tone_low && feed_phase == FEED_HIGH && symbol_match;
+
   always_comb begin
     tone_ready = 1'b0;
     if (tone_accepting) begin
       if (tone_low)
         tone_ready = fifo_count != 10'(FIFO_DEPTH);
       else
-        tone_ready = feed_phase == FEED_HIGH && feed_symbol == tone_symbol && output_ok;
+        tone_ready = high_turn && output_ok;
     end
   end
 
@@ -81,17 +86,35 @@ module sic_modulator (
     if (ce) begin
       if (!rst_n || start) begin
         tone_index  <= '0;
+        tone_low    <= 1'b1;
         tone_symbol <= '0;
         tones_done  <= 1'b0;
       end else if (tone_take) begin
         if (tone_index == 10'd611) begin
           tone_index  <= '0;
+          tone_low    <= 1'b1;
           tone_symbol <= tone_symbol + 1'b1;
           tones_done  <= tone_symbol + 1'b1 == total_symbols;
         end else begin
           tone_index <= tone_index + 1'b1;
+          if (tone_index == 10'(HALF_TONES - 1))
+            tone_low <= 1'b0;
         end
       end
+    end
+
+  // Keep the symbol compare in a flip-flop
+  // The tones run at most one symbol ahead of the feed, so a flag that drops
+  // when the tones move on and rises when the feed follows equals
+  // feed_symbol == tone_symbol.
+  always_ff @(posedge clk)
+    if (ce) begin
+      if (!rst_n || start)
+        symbol_match <= 1'b1;
+      else if (tone_take && tone_index == 10'd611)
+        symbol_match <= 1'b0;
+      else if (advance && feed_phase == FEED_LOW && feed_count == 9'(HALF_TONES - 1))
+        symbol_match <= 1'b1;
     end
 
   // Hold the low tones until the zero bins have gone
@@ -133,21 +156,21 @@ module sic_modulator (
     end
 
   // Transform feed in bin order: high tones, zero bins, low tones
-  logic        fft_next_valid, fft_out_valid, fft_step, fft_in_valid;
+  logic        unused_next_valid, fft_out_valid, fft_step, fft_in_valid;
   logic [9:0]  fft_out_index;
   logic [31:0] fft_out_data, fft_word;
   logic [10:0] written_symbols;
   logic        writes_done, writing_last_symbol;
   logic [1:0]  bank_full, next_bank_full;
   logic        write_bank, next_target_bank, write_last, next_write_last;
-  logic        index_last, index_before_last;
+  logic        index_before_last, filled;
 
   always_comb begin
     feed_ready = 1'b0;
     feed_data  = '0;
     case (feed_phase)
       FEED_HIGH: begin
-        feed_ready = tone_take && !tone_low;
+        feed_ready = tone_valid && high_turn;
         feed_data  = tone_data;
       end
       FEED_ZERO:
@@ -218,7 +241,7 @@ module sic_modulator (
     .start      (start),
     .in_valid   (fft_in_valid),
     .in_data    (fft_word),
-    .next_valid (fft_next_valid),
+    .next_valid (unused_next_valid),
     .out_valid  (fft_out_valid),
     .out_index  (fft_out_index),
     .out_data   (fft_out_data)
@@ -234,23 +257,28 @@ module sic_modulator (
   logic [31:0] buffer_data;
 
   // Track the output position
-  // Once the pipeline has filled, out_index moves on by one in every step,
-  // so both flags are right whenever out_valid can be high.
+  // Once the first output is out, out_index moves on by one in every step,
+  // so the flag is right whenever filled is set.
   always_ff @(posedge clk)
-    if (ce && fft_in_valid) begin
-      index_last        <= fft_out_index == 10'd1022;
+    if (ce && fft_in_valid)
       index_before_last <= fft_out_index == 10'd1021;
+
+  always_ff @(posedge clk)
+    if (ce) begin
+      if (!rst_n || start)
+        filled <= 1'b0;
+      else if (fft_out_valid)
+        filled <= 1'b1;
     end
 
   assign write_enable = fft_out_valid && !writes_done;
-  assign write_last   = write_enable && index_last;
 
   // Hold the next step while the bank for its output is still being read
   // The step decided now runs in the next clock, so the bank states, the
   // write bank and the last-word flag are taken as they will be then. Before
-  // the pipeline has filled no bank is full, so the transform's fill flag is
-  // not needed.
-  assign next_write_last  = fft_in_valid && fft_next_valid && !writes_done && index_before_last;
+  // the first output no bank is full, so the transform's fill flag is not
+  // needed. A start clears every flag that these terms feed.
+  assign next_write_last  = fft_step && filled && !writes_done && index_before_last;
   assign next_target_bank = write_bank ^ write_last ^ next_write_last;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_next_full
@@ -297,6 +325,7 @@ module sic_modulator (
         writes_done     <= 1'b0;
         writing_last_symbol <= 1'b0;
         bank_full       <= '0;
+        write_last      <= 1'b0;
         read_active     <= 1'b0;
         read_last       <= 1'b0;
         read_bank       <= 1'b0;
@@ -304,6 +333,9 @@ module sic_modulator (
         read_symbol_in_slot <= '0;
         read_symbols    <= '0;
       end else begin
+        // Flag the last word of a block one clock ahead
+        write_last <= next_write_last;
+
         // Flag the last symbol ahead of time to keep compares off the stall path
         if (write_last) begin
           write_bank          <= !write_bank;
