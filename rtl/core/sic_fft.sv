@@ -243,6 +243,7 @@ module sic_fft
       logic [INDEX_BITS-1:0]        column, index;
       logic [1:0]                   row;
       logic [35:0]                  table_rom [TABLE_SIZE];
+      logic [35:0]                  twiddle_next;
       logic signed [17:0]           twiddle_cos, twiddle_sin;
       word_t                        operand;
       logic signed [35:0]           product_rc, product_is, product_rs, product_ic;
@@ -256,15 +257,23 @@ module sic_fft
                                       : -sic_twiddle_pkg::twiddle_sine(entry * STEP),
                               sic_twiddle_pkg::twiddle_cosine(entry * STEP)};
 
-      // Form the index n3 (h + 2 k2)
-      assign twiddle_position = in_count - 10'(TWIDDLE_OFFSET);
+      // Form the index n3 (h + 2 k2) of the next step
+      assign twiddle_position = in_count + 10'(1 - TWIDDLE_OFFSET);
       assign column = INDEX_BITS'(twiddle_position[QUARTER_BITS-2:0]);
       assign row    = {twiddle_position[QUARTER_BITS-1], twiddle_position[QUARTER_BITS]};
       assign index  = (row[0] ? column : '0) + (row[1] ? column << 1 : '0);
 
+      // Read the table one step ahead
+      // The block RAM output then reaches a register, not a multiplier. The
+      // word read on a start step is that of the old count, and it only meets
+      // words from before the start.
+      always_ff @(posedge clk)
+        if (advance)
+          twiddle_next <= table_rom[index];
+
       always_ff @(posedge clk)
         if (advance) begin
-          {twiddle_sin, twiddle_cos} <= table_rom[index];
+          {twiddle_sin, twiddle_cos} <= twiddle_next;
           operand                    <= stage_out;
         end
 
