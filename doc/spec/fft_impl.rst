@@ -71,6 +71,9 @@ W(i 4\ :sup:`p`) for i = 0 to 3Q - 3 and is loaded from the generated package
 ``sic_twiddle_pkg``. The index i = n3 (h + 2 k2) is formed with one adder. The
 table read, the multiplier operands, the four 18 x 18 products and the
 rounded sum are each registered, so every multiplier has registered operands.
+The table is read one step ahead into a register of its own, so no block RAM
+output drives a multiplier directly. The word read on a start step belongs to
+the old count and only meets words from before the start.
 The forward transform stores -S(q) in its table, so both directions share one
 datapath.
 
@@ -140,10 +143,12 @@ The transform output is written at its natural sample position into one of
 two 1,024-word banks. A full bank is read as the cyclic prefix, the last
 cp(m) samples, followed by all 1,024 samples, and ``smp_valid`` marks one
 sample in each cycle. The transform is held back whenever the bank of its next
-output is still being read. With tones arriving in time, the samples of a
-burst leave without a gap, 1,112 cycles for symbol 0 and 1,096 for the other
-symbols. With a tone in every cycle, the first sample leaves 2,378 cycles
-after ``start``.
+output is still being read. The feed registers each transform word and its
+step, so the step is decided one cycle before it runs, from the bank states,
+the write bank and the last-word flag as they will be in that cycle. With
+tones arriving in time, the samples of a burst leave without a gap, 1,112
+cycles for symbol 0 and 1,096 for the other symbols. With a tone in every
+cycle, the first sample leaves 2,379 cycles after ``start``.
 
 After the last symbol's tones the modulator drains the transform on internal
 zero words, stops writing when the last symbol is in its bank, and raises
@@ -191,9 +196,11 @@ samples cannot be held back, so a bank must be empty again before the
 transform finishes the symbol after next. It is read in 612 cycles against
 at least 1,096, and a simulation error flags an overrun.
 
-The unit needs 1,661 drain samples from the end of the capture to ``done``
-when they come without a gap: 1,046 transform steps and one more, 612 tones
-read out and two output registers. Samples after that are not used.
+The window decision loads a registered transform word and step, as in the
+modulator. The unit needs 1,662 drain samples from the end of the capture to
+``done`` when they come without a gap: the step register, 1,046 transform
+steps and one more, 612 tones read out and two output registers. Samples
+after that are not used.
 
 .. list-table:: ``sic_demodulator`` ports (besides ``clk``, ``ce``, ``rst_n``)
    :header-rows: 1
