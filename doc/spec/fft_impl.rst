@@ -267,25 +267,27 @@ fft-ooc``, seed 1). A modulator or demodulator includes its transform.
      - MULT18X18D
      - Fmax (MHz)
    * - ``sic_fft``
-     - 4,453
+     - 4,451
      - 7
      - 16
-     - 82.3
+     - 79.1
    * - ``sic_modulator``
-     - 4,882
+     - 4,862
      - 12
      - 16
-     - 72.2
+     - 80.0
    * - ``sic_demodulator``
-     - 4,714
+     - 4,706
      - 11
      - 16
-     - 76.2
+     - 80.0
 
 The LUT4 figure is the TRELLIS_COMB count, which includes both halves of
-every carry cell. The modulator is 82 LUT4 above its share of the resource
+every carry cell. The modulator is 62 LUT4 above its share of the resource
 estimate (4,800 per unit). The figures are from seed 1 out of context at
-65 MHz.
+65 MHz. In every unit the worst path runs from a delay-line block RAM through
+a butterfly. The control of a unit alone is not timed against its real
+enable, so the core is timed as a whole as well (``make core-ooc``).
 
 Clock and SRAM wrappers
 -----------------------
