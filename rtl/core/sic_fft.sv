@@ -92,6 +92,22 @@ module sic_fft
       end
     end
 
+  // Form the count after this cycle
+  // Every pipeline position is registered from it, so the delay-line
+  // addresses and the twiddle indices start at flip-flops instead of a chain
+  // of shared subtractions from in_count.
+  logic [9:0] count_next;
+
+  always_comb begin
+    count_next = in_count;
+    if (!rst_n)
+      count_next = '0;
+    else if (start)
+      count_next = {9'd0, in_valid};
+    else if (in_valid)
+      count_next = in_count + 1'b1;
+  end
+
   // Register the output position and the fill flag
   // Both feed the stall logic of the units around the transform, so they
   // come straight from flip-flops.
@@ -147,12 +163,18 @@ module sic_fft
     word_t      quarter_delayed, quarter_stored, stage_out;
     logic       half_second, quarter_second, rotate;
 
-    assign stage_in         = pair_in[pair];
-    assign half_position    = in_count - 10'(IN_OFFSET);
-    assign quarter_position = in_count - 10'(MID_OFFSET);
-    assign half_second      = half_position[HALF_BITS-1];
-    assign quarter_second   = quarter_position[QUARTER_BITS-1];
-    assign rotate           = quarter_position[QUARTER_BITS];
+    assign stage_in = pair_in[pair];
+
+    // Register the positions of both butterflies
+    always_ff @(posedge clk)
+      if (ce) begin
+        half_position    <= count_next - 10'(IN_OFFSET);
+        quarter_position <= count_next - 10'(MID_OFFSET);
+      end
+
+    assign half_second    = half_position[HALF_BITS-1];
+    assign quarter_second = quarter_position[QUARTER_BITS-1];
+    assign rotate         = quarter_position[QUARTER_BITS];
 
     // Butterfly half a block apart
     sic_fft_delay #(
@@ -258,7 +280,10 @@ module sic_fft
                               sic_twiddle_pkg::twiddle_cosine(entry * STEP)};
 
       // Form the index n3 (h + 2 k2) of the next step
-      assign twiddle_position = in_count + 10'(1 - TWIDDLE_OFFSET);
+      always_ff @(posedge clk)
+        if (ce)
+          twiddle_position <= count_next + 10'(1 - TWIDDLE_OFFSET);
+
       assign column = INDEX_BITS'(twiddle_position[QUARTER_BITS-2:0]);
       assign row    = {twiddle_position[QUARTER_BITS-1], twiddle_position[QUARTER_BITS]};
       assign index  = (row[0] ? column : '0) + (row[1] ? column << 1 : '0);
