@@ -64,7 +64,9 @@ A delay line of 32 words or more is a ``sic_sram_1r1w`` written at the
 position of the current word and read at the next position. The read returns
 the word that the next step will overwrite, so the two addresses of a step
 always differ and the read data reach the butterfly one step later, exactly
-the delay length after they were written.
+the delay length after they were written. The positions that address the
+delay lines and the twiddle tables are registers, each loaded with the count
+of the next cycle minus its fixed offset.
 
 The twiddle of pair *p* comes from its own table, which holds
 W(i 4\ :sup:`p`) for i = 0 to 3Q - 3 and is loaded from the generated package
@@ -267,23 +269,23 @@ fft-ooc``, seed 1). A modulator or demodulator includes its transform.
      - MULT18X18D
      - Fmax (MHz)
    * - ``sic_fft``
-     - 4,451
+     - 4,500
      - 7
      - 16
-     - 79.1
+     - 80.2
    * - ``sic_modulator``
-     - 4,862
+     - 4,908
      - 12
      - 16
-     - 80.0
+     - 83.7
    * - ``sic_demodulator``
-     - 4,706
+     - 4,764
      - 11
      - 16
-     - 80.0
+     - 78.0
 
 The LUT4 figure is the TRELLIS_COMB count, which includes both halves of
-every carry cell. The modulator is 62 LUT4 above its share of the resource
+every carry cell. The modulator is 108 LUT4 above its share of the resource
 estimate (4,800 per unit). The figures are from seed 1 out of context at
 65 MHz. In every unit the worst path runs from a delay-line block RAM through
 a butterfly. The control of a unit alone is not timed against its real
