@@ -62,16 +62,21 @@ module sic_modulator (
   assign running = busy && !start;
 
   assign tone_accepting = running && !tones_done;
-  assign tone_low       = tone_index < 10'(HALF_TONES);
 
   // Take low tones into the FIFO, high tones straight into the transform
+  // high_turn is decoded from flags only, so the output-side decision is the
+  // last term of both the handshake and the feed.
+  logic high_turn, symbol_match;
+
+  assign high_turn = tone_accepting && !tone_low && feed_phase == FEED_HIGH && symbol_match;
+
   always_comb begin
     tone_ready = 1'b0;
     if (tone_accepting) begin
       if (tone_low)
         tone_ready = fifo_count != 10'(FIFO_DEPTH);
       else
-        tone_ready = feed_phase == FEED_HIGH && feed_symbol == tone_symbol && output_ok;
+        tone_ready = high_turn && output_ok;
     end
   end
 
@@ -81,17 +86,35 @@ module sic_modulator (
     if (ce) begin
       if (!rst_n || start) begin
         tone_index  <= '0;
+        tone_low    <= 1'b1;
         tone_symbol <= '0;
         tones_done  <= 1'b0;
       end else if (tone_take) begin
         if (tone_index == 10'd611) begin
           tone_index  <= '0;
+          tone_low    <= 1'b1;
           tone_symbol <= tone_symbol + 1'b1;
           tones_done  <= tone_symbol + 1'b1 == total_symbols;
         end else begin
           tone_index <= tone_index + 1'b1;
+          if (tone_index == 10'(HALF_TONES - 1))
+            tone_low <= 1'b0;
         end
       end
+    end
+
+  // Keep the symbol compare in a flip-flop
+  // The tones run at most one symbol ahead of the feed, so a flag that drops
+  // when the tones move on and rises when the feed follows equals
+  // feed_symbol == tone_symbol.
+  always_ff @(posedge clk)
+    if (ce) begin
+      if (!rst_n || start)
+        symbol_match <= 1'b1;
+      else if (tone_take && tone_index == 10'd611)
+        symbol_match <= 1'b0;
+      else if (advance && feed_phase == FEED_LOW && feed_count == 9'(HALF_TONES - 1))
+        symbol_match <= 1'b1;
     end
 
   // Hold the low tones until the zero bins have gone
@@ -133,20 +156,21 @@ module sic_modulator (
     end
 
   // Transform feed in bin order: high tones, zero bins, low tones
-  logic        fft_next_valid, fft_out_valid;
+  logic        unused_next_valid, fft_out_valid, fft_step, fft_in_valid;
   logic [9:0]  fft_out_index;
-  logic [31:0] fft_out_data;
+  logic [31:0] fft_out_data, fft_word;
   logic [10:0] written_symbols;
   logic        writes_done, writing_last_symbol;
-  logic [1:0]  bank_full;
-  logic        write_bank, target_bank, write_last;
+  logic [1:0]  bank_full, next_bank_full;
+  logic        write_bank, next_target_bank, write_last, next_write_last;
+  logic        index_before_last, filled;
 
   always_comb begin
     feed_ready = 1'b0;
     feed_data  = '0;
     case (feed_phase)
       FEED_HIGH: begin
-        feed_ready = tone_take && !tone_low;
+        feed_ready = tone_valid && high_turn;
         feed_data  = tone_data;
       end
       FEED_ZERO:
@@ -193,6 +217,21 @@ module sic_modulator (
       end
     end
 
+  // Register the transform input
+  // The feed decides each step one clock ahead, so the enables of the whole
+  // pipeline come from a flip-flop and not from the stall decision.
+  always_ff @(posedge clk)
+    if (ce) begin
+      if (!rst_n || start)
+        fft_step <= 1'b0;
+      else
+        fft_step <= advance;
+      if (advance)
+        fft_word <= feed_data;
+    end
+
+  assign fft_in_valid = fft_step && !start;
+
   sic_fft #(
     .INVERSE (1'b1)
   ) u_fft (
@@ -200,9 +239,9 @@ module sic_modulator (
     .ce         (ce),
     .rst_n      (rst_n),
     .start      (start),
-    .in_valid   (advance),
-    .in_data    (feed_data),
-    .next_valid (fft_next_valid),
+    .in_valid   (fft_in_valid),
+    .in_data    (fft_word),
+    .next_valid (unused_next_valid),
     .out_valid  (fft_out_valid),
     .out_index  (fft_out_index),
     .out_data   (fft_out_data)
@@ -217,20 +256,44 @@ module sic_modulator (
   logic [10:0] read_symbols;
   logic [31:0] buffer_data;
 
-  assign write_enable = fft_out_valid && !writes_done;
-  assign write_last   = write_enable && fft_out_index == 10'd1023;
+  // Track the output position
+  // Once the first output is out, out_index moves on by one in every step,
+  // so the flag is right whenever filled is set.
+  always_ff @(posedge clk)
+    if (ce && fft_in_valid)
+      index_before_last <= fft_out_index == 10'd1021;
 
-  // Stall the transform while the bank for its next word is still being read
-  assign target_bank = write_last ? !write_bank : write_bank;
-  assign output_ok   = !fft_next_valid || !bank_full[target_bank] || writes_done ||
-                       (write_last && writing_last_symbol);
+  always_ff @(posedge clk)
+    if (ce) begin
+      if (!rst_n || start)
+        filled <= 1'b0;
+      else if (fft_out_valid)
+        filled <= 1'b1;
+    end
+
+  assign write_enable = fft_out_valid && !writes_done;
+
+  // Hold the next step while the bank for its output is still being read
+  // The step decided now runs in the next clock, so the bank states, the
+  // write bank and the last-word flag are taken as they will be then. Before
+  // the first output no bank is full, so the transform's fill flag is not
+  // needed. A start clears every flag that these terms feed.
+  assign next_write_last  = fft_step && filled && !writes_done && index_before_last;
+  assign next_target_bank = write_bank ^ write_last ^ next_write_last;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_next_full
+    assign next_bank_full[bank] = (write_last && write_bank == bank[0]) ||
+                                  (bank_full[bank] && !(read_last && read_bank == bank[0]));
+  end
+
+  assign output_ok = !next_bank_full[next_target_bank] || writes_done || (write_last && writing_last_symbol) ||
+                     (next_write_last && writing_last_symbol);
 
   // Write each output at its sample position
   assign write_address = {write_bank, reverse_bits(fft_out_index)};
 
   assign read_length  = (read_symbol_in_slot == 4'd0) ? 11'd1112 : 11'd1096;
   assign read_enable  = read_active;
-  assign read_last    = read_active && read_count == read_length - 1'b1;
 
   // Read the prefix, the last cp(m) samples, then the whole body
   always_comb begin
@@ -262,12 +325,17 @@ module sic_modulator (
         writes_done     <= 1'b0;
         writing_last_symbol <= 1'b0;
         bank_full       <= '0;
+        write_last      <= 1'b0;
         read_active     <= 1'b0;
+        read_last       <= 1'b0;
         read_bank       <= 1'b0;
         read_count      <= '0;
         read_symbol_in_slot <= '0;
         read_symbols    <= '0;
       end else begin
+        // Flag the last word of a block one clock ahead
+        write_last <= next_write_last;
+
         // Flag the last symbol ahead of time to keep compares off the stall path
         if (write_last) begin
           write_bank          <= !write_bank;
@@ -279,6 +347,9 @@ module sic_modulator (
         // Start reading a full bank
         if (!read_active && bank_full[read_bank])
           read_active <= 1'b1;
+
+        // Flag the last read one clock ahead
+        read_last <= read_active && !read_last && read_count == read_length - 11'd2;
 
         if (read_active) begin
           read_count <= read_count + 1'b1;
