@@ -96,8 +96,8 @@ module shell_sdram_ctrl #(
   logic [1:0]  burst_bank;
   logic [12:0] burst_row;
   logic [7:0]  burst_column;
-  logic [8:0]  burst_words;
-  logic [8:0]  word_count;
+  logic [8:0]  words_left;
+  logic        last_word;
   logic        at_end;
   logic [9:0]  read_pipe;
 
@@ -219,8 +219,8 @@ module shell_sdram_ctrl #(
       burst_bank     <= '0;
       burst_row      <= '0;
       burst_column   <= '0;
-      burst_words    <= '0;
-      word_count     <= '0;
+      words_left     <= '0;
+      last_word      <= 1'b0;
       at_end         <= 1'b0;
       ready          <= 1'b0;
       refresh_done   <= 1'b0;
@@ -285,7 +285,8 @@ module shell_sdram_ctrl #(
             burst_row      <= burst_address[22:10];
             burst_bank     <= burst_address[9:8];
             burst_column   <= burst_address[7:0];
-            burst_words    <= burst_length;
+            words_left     <= burst_length;
+            last_word      <= burst_length == 9'd1;
             then_refresh   <= 1'b0;
             if (row_open && open_bank == burst_address[9:8] && open_row == burst_address[22:10])
               state <= state_t'(burst_write ? ST_WRITE : ST_READ);
@@ -327,27 +328,32 @@ module shell_sdram_ctrl #(
             state      <= state_t'(burst_is_write ? ST_WRITE : ST_READ);
           end
 
+        // Count the words down and keep the last-word compare one word ahead, so at_end loads a
+        // flag register and no compare sits behind issue.
         ST_READ:
           if (issue) begin
             streaming  <= 1'b1;
-            word_count <= 9'd1;
-            at_end     <= burst_words == 9'd1;
+            words_left <= words_left - 1'b1;
+            last_word  <= words_left == 9'd2;
+            at_end     <= last_word;
           end else if (streaming) begin
             if (at_end) begin
               streaming <= 1'b0;
               at_end    <= 1'b0;
               state     <= ST_DRAIN;
             end else begin
-              word_count <= word_count + 1'b1;
-              at_end     <= word_count + 1'b1 == burst_words;
+              words_left <= words_left - 1'b1;
+              last_word  <= words_left == 9'd2;
+              at_end     <= last_word;
             end
           end
 
         ST_WRITE:
           if (issue) begin
             streaming  <= 1'b1;
-            word_count <= 9'd1;
-            at_end     <= burst_words == 9'd1;
+            words_left <= words_left - 1'b1;
+            last_word  <= words_left == 9'd2;
+            at_end     <= last_word;
             write_age  <= 4'd1;
             write_ok   <= T_WR == 1;
           end else if (streaming) begin
@@ -356,8 +362,9 @@ module shell_sdram_ctrl #(
               at_end    <= 1'b0;
               state     <= ST_IDLE;
             end else begin
-              word_count <= word_count + 1'b1;
-              at_end     <= word_count + 1'b1 == burst_words;
+              words_left <= words_left - 1'b1;
+              last_word  <= words_left == 9'd2;
+              at_end     <= last_word;
               write_age  <= 4'd1;
               write_ok   <= T_WR == 1;
             end
@@ -456,41 +463,68 @@ module shell_sdram_ctrl #(
       endcase
     end
 
-  // pin registers
-  logic pin_reset;
+  // Pin resets, one register per pin group
+  // A single reset net to all 56 IOLOGIC sites spans the die edge, so each group of pins takes its own
+  // copy. A copy is set asynchronously with rst_n, so the pins still show NOP from the first clock of a
+  // reset, and clears one clock after rst_n, while the controller is still in its power-up wait. The
+  // copies start set, as the level-sensitive set holds them in the device while rst_n is low from
+  // configuration. Without it a simulation whose reset is low from time zero sees no falling edge.
+  localparam int GROUP_COMMAND = 0;
+  localparam int GROUP_ADDRESS = 1;
+  localparam int GROUP_DATA    = 2;
+  localparam int PIN_GROUPS    = GROUP_DATA + 4;
 
-  assign pin_reset = !rst_n;
+  logic [PIN_GROUPS-1:0] pin_reset;
+
+  initial pin_reset = '1;
+
+  /* verilator lint_off SYNCASYNCNET */
+  for (genvar group = 0; group < PIN_GROUPS; group++) begin : g_pin_reset
+    (* keep *) always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) pin_reset[group] <= 1'b1;
+      else        pin_reset[group] <= 1'b0;
+  end
+  /* verilator lint_on SYNCASYNCNET */
 
   if (FPGA_PRIMITIVES) begin : g_pins
     // Forward sys_clk inverted, so the SDRAM samples half a clock after the pin registers launch
     ODDRX1F u_clock (.SCLK(clk), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sdram_clk));
 
-    OFS1P3JX u_cke   (.PD(pin_reset), .D(1'b1),         .SP(1'b1), .SCLK(clk), .Q(sdram_cke));
-    OFS1P3JX u_ras_n (.PD(pin_reset), .D(command_q[2]), .SP(1'b1), .SCLK(clk), .Q(sdram_ras_n));
-    OFS1P3JX u_cas_n (.PD(pin_reset), .D(command_q[1]), .SP(1'b1), .SCLK(clk), .Q(sdram_cas_n));
-    OFS1P3JX u_we_n  (.PD(pin_reset), .D(command_q[0]), .SP(1'b1), .SCLK(clk), .Q(sdram_we_n));
+    logic command_reset;
+    logic address_reset;
+
+    assign command_reset = pin_reset[GROUP_COMMAND];
+    assign address_reset = pin_reset[GROUP_ADDRESS];
+
+    OFS1P3JX u_cke   (.PD(command_reset), .D(1'b1),         .SP(1'b1), .SCLK(clk), .Q(sdram_cke));
+    OFS1P3JX u_ras_n (.PD(command_reset), .D(command_q[2]), .SP(1'b1), .SCLK(clk), .Q(sdram_ras_n));
+    OFS1P3JX u_cas_n (.PD(command_reset), .D(command_q[1]), .SP(1'b1), .SCLK(clk), .Q(sdram_cas_n));
+    OFS1P3JX u_we_n  (.PD(command_reset), .D(command_q[0]), .SP(1'b1), .SCLK(clk), .Q(sdram_we_n));
 
     for (genvar i = 0; i < 2; i++) begin : g_bank
-      OFS1P3IX u_ba (.CD(pin_reset), .D(bank_q[i]), .SP(1'b1), .SCLK(clk), .Q(sdram_ba[i]));
+      OFS1P3IX u_ba (.CD(command_reset), .D(bank_q[i]), .SP(1'b1), .SCLK(clk), .Q(sdram_ba[i]));
     end
 
     for (genvar i = 0; i < 13; i++) begin : g_address
-      OFS1P3IX u_a (.CD(pin_reset), .D(address_q[i]), .SP(1'b1), .SCLK(clk), .Q(sdram_a[i]));
+      OFS1P3IX u_a (.CD(address_reset), .D(address_q[i]), .SP(1'b1), .SCLK(clk), .Q(sdram_a[i]));
     end
 
     for (genvar i = 0; i < 4; i++) begin : g_mask
-      OFS1P3JX u_dqm (.PD(pin_reset), .D(mask_q), .SP(1'b1), .SCLK(clk), .Q(sdram_dqm[i]));
+      OFS1P3JX u_dqm (.PD(command_reset), .D(mask_q), .SP(1'b1), .SCLK(clk), .Q(sdram_dqm[i]));
     end
 
     for (genvar i = 0; i < 32; i++) begin : g_data
+      logic data_reset;
       logic data_out;
       logic data_tristate;
       logic data_in;
       logic data_delayed;
       logic unused_limit;
 
-      OFS1P3IX u_out (.CD(pin_reset), .D(data_out_q[i]), .SP(1'b1), .SCLK(clk), .Q(data_out));
-      OFS1P3JX u_oe  (.PD(pin_reset), .D(tristate_q),    .SP(1'b1), .SCLK(clk), .Q(data_tristate));
+      assign data_reset = pin_reset[GROUP_DATA + i / 8];
+
+      OFS1P3IX u_out (.CD(data_reset), .D(data_out_q[i]), .SP(1'b1), .SCLK(clk), .Q(data_out));
+      OFS1P3JX u_oe  (.PD(data_reset), .D(tristate_q),    .SP(1'b1), .SCLK(clk), .Q(data_tristate));
       BB u_pad (.I(data_out), .T(data_tristate), .O(data_in), .B(sdram_dq[i]));
 
       DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(DELAY_DEFAULT)) u_delay (
@@ -502,7 +536,7 @@ module shell_sdram_ctrl #(
         .CFLAG     (unused_limit)
       );
 
-      IDDRX1F u_capture (.D(data_delayed), .SCLK(clk), .RST(pin_reset), .Q0(rise_word[i]), .Q1(fall_word[i]));
+      IDDRX1F u_capture (.D(data_delayed), .SCLK(clk), .RST(data_reset), .Q0(rise_word[i]), .Q1(fall_word[i]));
     end
   end else begin : g_plain
     // Plain registers for out-of-context timing, where no pin exists to place the primitives on.
@@ -518,21 +552,29 @@ module shell_sdram_ctrl #(
     logic [31:0] fall_sample;
 
     always_ff @(posedge clk)
-      if (pin_reset) begin
-        command_pin  <= CMD_NOP;
-        address_pin  <= '0;
-        bank_pin     <= '0;
-        mask_pin     <= 1'b1;
-        tristate_pin <= 1'b1;
-        data_pin     <= '0;
+      if (pin_reset[GROUP_COMMAND]) begin
+        command_pin <= CMD_NOP;
+        bank_pin    <= '0;
+        mask_pin    <= 1'b1;
       end else begin
-        command_pin  <= command_q;
-        address_pin  <= address_q;
-        bank_pin     <= bank_q;
-        mask_pin     <= mask_q;
-        tristate_pin <= tristate_q;
-        data_pin     <= data_out_q;
+        command_pin <= command_q;
+        bank_pin    <= bank_q;
+        mask_pin    <= mask_q;
       end
+
+    always_ff @(posedge clk)
+      if (pin_reset[GROUP_ADDRESS]) address_pin <= '0;
+      else                          address_pin <= address_q;
+
+    always_ff @(posedge clk)
+      if (pin_reset[GROUP_DATA]) tristate_pin <= 1'b1;
+      else                       tristate_pin <= tristate_q;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      always_ff @(posedge clk)
+        if (pin_reset[GROUP_DATA + lane]) data_pin[8*lane +: 8] <= '0;
+        else                              data_pin[8*lane +: 8] <= data_out_q[8*lane +: 8];
+    end
 
     always_ff @(posedge clk) begin
       rise_sample <= sdram_dq;
