@@ -524,7 +524,9 @@ module tb_sdram;
   endtask
 
 
-  // watch the pins while sys_clk is in reset: NOP with every mask high and the data bus released
+  // Watch the pins while sys_clk is in reset: NOP with every mask high and the data bus released. The
+  // pin registers load the reset values on the first edge of the reset, so the pins must show them from
+  // the second sample on.
   int  reset_pin_errors;
   int  reset_pin_clocks;
   int  sys_resets;
@@ -532,7 +534,7 @@ module tb_sdram;
   always @(posedge sys_clk)
     if (!sys_arst_n && !sys_rst_n && u_sys_reset.rst_sync_meta == 1'b0) begin
       reset_pin_clocks++;
-      if (reset_pin_clocks > 2 &&
+      if (reset_pin_clocks > 1 &&
           ({pin_ras_n, pin_cas_n, pin_we_n} != 3'b111 || pin_dqm != 4'hF || pin_cke != 1'b1 || fpga_drives))
         reset_pin_errors++;
     end else begin
