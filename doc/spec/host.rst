@@ -71,6 +71,11 @@ buffer has room, and a write stretch while responses are waiting. When both
 directions have work, the port switches after 64 words so that neither
 direction waits long.
 
+The packet engine hands its response words to the bridge port through a
+two-word register stage, so ``tx_valid`` and the engine's own ready flag both
+come from registers. A response word reaches the port one ``usb_clk`` clock
+after the engine sends it.
+
 Packets
 -------
 
@@ -241,7 +246,14 @@ FIFOs on ``usb_clk``. During replay and capture the port streams own both
 memories, so a memory packet waits until capture has ended. If the bridge's
 ``sys_clk`` side is in reset when the request is due, the packet gets
 MEMORY_DOWN at once. If the reset comes during the transfer, the remaining
-write words are dropped and the remaining read words come back as zero. The
+write words are dropped and the remaining read words come back as zero.
+
+The port takes ``host_up`` of each bridge through a register of its own, so
+it sees a memory crossing close or reopen one ``usb_clk`` clock after the
+bridge does. No word passes in that clock, because the bridge's host ports
+refuse transfers from the edge on which ``host_up`` falls. For a memory
+packet the crossing therefore reopens within four clocks of the slower side
+and one more ``usb_clk`` clock. The
 memory contents count as lost after a ``sys_clk`` reset in any case. A
 ``usb_clk`` reset must make the bridge drop a host transfer in progress,
 because the packet that started it is lost with the reset.

@@ -186,6 +186,11 @@ module shell_host
   logic [24:0] mem_last;
   logic [16:0] trace_last;
   logic        mem_up;
+  logic        mem_a_up_q;
+  logic        mem_b_up_q;
+  logic        send_valid;
+  logic [31:0] send_data;
+  logic        send_ready;
   logic        mem_req_ready;
   logic        mem_wr_ready;
   logic        mem_rd_valid;
@@ -214,8 +219,21 @@ module shell_host
     trace_count_valid <= trace_stopped;
   end
 
+  // Take each bridge's host_up through a register of its own, because the flag comes from the far
+  // side of the bridge and would lead every memory decision below. The engine sees a crossing open
+  // or close one clock after the bridge. The bridge's ports refuse from the edge on which host_up
+  // falls, so nothing is taken in the extra clock.
+  always_ff @(posedge usb_clk)
+    if (!usb_rst_n) begin
+      mem_a_up_q <= 1'b0;
+      mem_b_up_q <= 1'b0;
+    end else begin
+      mem_a_up_q <= mem_a_up;
+      mem_b_up_q <= mem_b_up;
+    end
+
   // memory selected by the packet
-  assign mem_up        = mem_select_b ? mem_b_up       : mem_a_up;
+  assign mem_up        = mem_select_b ? mem_b_up_q     : mem_a_up_q;
   assign mem_req_ready = mem_select_b ? mem_b_req_ready : mem_a_req_ready;
   assign mem_wr_ready  = mem_select_b ? mem_b_wr_ready  : mem_a_wr_ready;
   assign mem_rd_valid  = mem_select_b ? mem_b_rd_valid  : mem_a_rd_valid;
@@ -248,8 +266,8 @@ module shell_host
     mem_a_rd_ready = 1'b0;
     mem_b_rd_ready = 1'b0;
     if (host_state == HOST_MEM_READ && !mem_lost && mem_up) begin
-      mem_a_rd_ready = tx_ready && !mem_select_b;
-      mem_b_rd_ready = tx_ready && mem_select_b;
+      mem_a_rd_ready = send_ready && !mem_select_b;
+      mem_b_rd_ready = send_ready && mem_select_b;
     end
   end
 
@@ -264,36 +282,64 @@ module shell_host
   end
 
   always_comb begin
-    tx_valid = 1'b0;
-    tx_data  = '0;
+    send_valid = 1'b0;
+    send_data  = '0;
     case (host_state)
       HOST_ECHO: begin
-        tx_valid = 1'b1;
-        tx_data  = header;
+        send_valid = 1'b1;
+        send_data  = header;
       end
       HOST_REG_RETURN: begin
-        tx_valid = op_reg_read;
-        tx_data  = reg_rdata;
+        send_valid = op_reg_read;
+        send_data  = reg_rdata;
       end
       HOST_MEM_READ: begin
-        tx_valid = (mem_lost || !mem_up) ? 1'b1 : mem_rd_valid;
-        tx_data  = (mem_lost || !mem_up) ? '0 : mem_rd_data;
+        send_valid = (mem_lost || !mem_up) ? 1'b1 : mem_rd_valid;
+        send_data  = (mem_lost || !mem_up) ? '0 : mem_rd_data;
       end
       HOST_TRACE_LOW: begin
-        tx_valid = 1'b1;
-        tx_data  = trace_word[31:0];
+        send_valid = 1'b1;
+        send_data  = trace_word[31:0];
       end
       HOST_TRACE_HIGH: begin
-        tx_valid = 1'b1;
-        tx_data  = {28'd0, trace_word[35:32]};
+        send_valid = 1'b1;
+        send_data  = {28'd0, trace_word[35:32]};
       end
       HOST_STATUS: begin
-        tx_valid = 1'b1;
-        tx_data  = {items_done, status};
+        send_valid = 1'b1;
+        send_data  = {items_done, status};
       end
       default: ;
     endcase
   end
+
+  // Send stage
+  // Hand the words to the bridge port from registers, with a spare entry for the word that arrives
+  // while the port refuses. send_ready is then a register too, so the decode of either side never
+  // runs into the other's.
+  logic        spare_valid;
+  logic [31:0] spare_data;
+  logic        send_take;
+  logic        out_free;
+
+  assign send_ready = !spare_valid;
+  assign send_take  = send_valid && send_ready;
+  assign out_free   = !tx_valid || tx_ready;
+
+  always_ff @(posedge usb_clk)
+    if (!usb_rst_n) begin
+      tx_valid    <= 1'b0;
+      tx_data     <= '0;
+      spare_valid <= 1'b0;
+      spare_data  <= '0;
+    end else if (out_free) begin
+      tx_valid    <= spare_valid || send_take;
+      tx_data     <= spare_valid ? spare_data : send_data;
+      spare_valid <= 1'b0;
+    end else if (send_take) begin
+      spare_valid <= 1'b1;
+      spare_data  <= send_data;
+    end
 
   assign request_valid = host_state == HOST_REG_SEND && core_up_usb;
   assign request_word  = {op_reg_write, reg_address, reg_wdata};
@@ -354,7 +400,7 @@ module shell_host
 
         // echo the header, then read the arguments
         HOST_ECHO:
-          if (tx_ready) begin
+          if (send_ready) begin
             if (!known_opcode) begin
               status     <= ST_BAD_OPCODE;
               host_state <= HOST_STATUS;
@@ -474,7 +520,7 @@ module shell_host
 
         // return read data, then move to the next register
         HOST_REG_RETURN:
-          if (op_reg_write || tx_ready) begin
+          if (op_reg_write || send_ready) begin
             items_done  <= items_done + 24'(reg_ok);
             items_left  <= items_left - 1'b1;
             reg_address <= reg_address + 16'd4;
@@ -518,7 +564,7 @@ module shell_host
             status   <= first_failure(status, ST_MEMORY_DOWN);
             mem_lost <= 1'b1;
           end
-          if (tx_valid && tx_ready) begin
+          if (send_valid && send_ready) begin
             items_done <= items_done + 24'(!mem_lost && mem_up);
             items_left <= items_left - 1'b1;
             if (items_left == 24'd1)
@@ -545,11 +591,11 @@ module shell_host
         end
 
         HOST_TRACE_LOW:
-          if (tx_ready)
+          if (send_ready)
             host_state <= HOST_TRACE_HIGH;
 
         HOST_TRACE_HIGH:
-          if (tx_ready) begin
+          if (send_ready) begin
             items_done  <= items_done + 24'(!trace_lost);
             items_left  <= items_left - 1'b1;
             trace_index <= trace_index + 1'b1;
@@ -560,7 +606,7 @@ module shell_host
           end
 
         HOST_STATUS:
-          if (tx_ready)
+          if (send_ready)
             host_state <= HOST_HEADER;
 
         default: host_state <= HOST_HEADER;
