@@ -101,12 +101,22 @@ module shell_usb_fifo #(
   logic [RX_BITS:0] rx_rd_ptr;
   logic [RX_BITS:0] rx_level;
   logic [RX_BITS:0] rx_level_next;
-  logic             rx_room_next;
   logic             rd_n_delayed;
   logic             rx_word;
   logic             rx_pop;
   logic             rx_room;
   logic             rx_crowded;
+
+  // next receive and stretch flags, worked out below
+  typedef struct packed {
+    logic crowded;
+    logic stretch_full;
+    logic room_and_full;
+  } flags_t;
+
+  (* keep *) flags_t flags_if_empty;
+  (* keep *) flags_t flags_if_ready;
+  flags_t            flags_next;
 
   // take a word when the bridge offered it and the strobe was low at that edge
   assign rx_word = !rxf_n_q && !rd_n_delayed;
@@ -131,15 +141,12 @@ module shell_usb_fifo #(
     if (rx_up) begin
       rx_level_next = rx_level + 1'b1;
       rx_valid_next = rx_level != '1;
-      rx_room_next  = rx_level < (RX_BITS + 1)'(RX_ROOM_LEVEL) || rx_level == '1;
     end else if (rx_down) begin
       rx_level_next = rx_level - 1'b1;
       rx_valid_next = rx_level != (RX_BITS + 1)'(1);
-      rx_room_next  = rx_level <= (RX_BITS + 1)'(RX_ROOM_LEVEL + 1) && rx_level != '0;
     end else begin
       rx_level_next = rx_level;
       rx_valid_next = rx_valid;
-      rx_room_next  = rx_room;
     end
 
   always_ff @(posedge usb_clk)
@@ -158,7 +165,7 @@ module shell_usb_fifo #(
         rx_rd_ptr <= rx_rd_ptr + 1'b1;
       rx_level <= rx_level_next;
       rx_valid <= rx_valid_next;
-      rx_crowded <= !rx_room_next;
+      rx_crowded <= flags_next.crowded;
     end
 
   // Store the room flag inverted, so that every flag clears at reset.
@@ -359,23 +366,57 @@ module shell_usb_fifo #(
 
   // count stretch and settle clocks
   logic [7:0] stretch_count_next;
-  logic       stretch_full_next;
-
   logic       stretch_step;
 
   assign stretch_step = (bus_state == BUS_READ && read_stay && !rd_n_q) || tx_offer;
 
   always_comb
-    if (bus_state == BUS_IDLE || bus_state == BUS_READ_END) begin
+    if (bus_state == BUS_IDLE || bus_state == BUS_READ_END)
       stretch_count_next = '0;
-      stretch_full_next  = 1'b0;
-    end else if (stretch_step) begin
+    else if (stretch_step)
       stretch_count_next = stretch_count + 1'b1;
-      stretch_full_next  = stretch_count >= 8'(STRETCH_WORDS - 1) && stretch_count != '1;
-    end else begin
+    else
       stretch_count_next = stretch_count;
-      stretch_full_next  = stretch_full;
-    end
+
+  // Work out the next room and stretch flags for both values of rxf_n_q and pick one in the last LUT.
+  // rxf_n_q leaves an IOLOGIC on the die edge, and its route alone takes about half the clock, so it
+  // must not lead the level and stretch decodes. The candidates are kept as nets, so synthesis
+  // cannot fold the select back into the decodes.
+  function automatic flags_t flags_after(input logic rxf_n);
+    logic   word;
+    logic   waiting;
+    logic   offer;
+    logic   step;
+    logic   room;
+    flags_t flags;
+
+    word    = !rxf_n && !rd_n_delayed;
+    waiting = !rxf_n && rx_room;
+    offer   = offer_open && !txe_n_q && !(!rxf_n && room_and_full);
+    step    = (bus_state == BUS_READ && waiting && !(tx_waiting && stretch_full) && !rd_n_q) || offer;
+
+    if (word && !rx_pop)
+      room = rx_level < (RX_BITS + 1)'(RX_ROOM_LEVEL) || rx_level == '1;
+    else if (rx_pop && !word)
+      room = rx_level <= (RX_BITS + 1)'(RX_ROOM_LEVEL + 1) && rx_level != '0;
+    else
+      room = rx_room;
+
+    if (bus_state == BUS_IDLE || bus_state == BUS_READ_END)
+      flags.stretch_full = 1'b0;
+    else if (step)
+      flags.stretch_full = stretch_count >= 8'(STRETCH_WORDS - 1) && stretch_count != '1;
+    else
+      flags.stretch_full = stretch_full;
+
+    flags.crowded       = !room;
+    flags.room_and_full = room && flags.stretch_full;
+    return flags;
+  endfunction
+
+  assign flags_if_empty = flags_after(1'b1);
+  assign flags_if_ready = flags_after(1'b0);
+  assign flags_next     = rxf_n_q ? flags_if_empty : flags_if_ready;
 
   always_ff @(posedge usb_clk)
     if (!usb_rst_n) begin
@@ -388,9 +429,9 @@ module shell_usb_fifo #(
     end else begin
       bus_state     <= bus_state_next;
       stretch_count <= stretch_count_next;
-      stretch_full  <= stretch_full_next;
+      stretch_full  <= flags_next.stretch_full;
       offer_open    <= bus_state_next == BUS_WRITE && tx_pending_next;
-      room_and_full <= rx_room_next && stretch_full_next;
+      room_and_full <= flags_next.room_and_full;
 
       case (bus_state)
         BUS_READ:
