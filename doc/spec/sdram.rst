@@ -47,6 +47,13 @@ The SDRAM clock is ``sys_clk`` forwarded inverted through an ODDRX1F, so the
 SDRAM samples its inputs half a clock after the pin registers launch them,
 whichever edge the ``sys_clk`` divider started on.
 
+The pin registers take their reset in six groups: the commands with CKE, the
+bank and DQM, the address, and each data byte. Every group has a reset
+register of its own, set asynchronously with the ``sys_clk`` reset and
+released one clock after it. The pins therefore show NOP from the first clock
+of the reset, and no single net has to reach all 56 pins on the edge of the
+die.
+
 Read data
 ~~~~~~~~~
 
@@ -500,9 +507,9 @@ allows one of each per ``sys_clk`` reset only.
      - in mid-read: refusal during the reset, a request in the first clock
        after it served correctly
    * - ``sys_clk`` reset
-     - in mid-replay: NOP with DQM high and the bus released, precharge and
-       initialisation again, contents-lost event, a capture started in the
-       first clock after the reset written correctly
+     - in mid-replay: NOP with DQM high and the bus released from the first
+       clock, precharge and initialisation again, contents-lost event, a
+       capture started in the first clock after the reset written correctly
    * - ready hold-off
      - ``port_ready`` and ``core_ready`` low in the two clocks after every
        start
@@ -512,11 +519,11 @@ allows one of each per ``sys_clk`` reset only.
      - ``make sdram-test-bad-delay`` runs with ``READ_DELAY`` = 0 in the fast
        corner and must fail
 
-``make sdram-mutants`` plants sixteen faults in copies of the controller and
+``make sdram-mutants`` plants seventeen faults in copies of the controller and
 the bridge (timing parameters one clock short, a late refresh, the CAS
 latency, the initialisation, the capture point, the read masks, the read
-drain, the pin reset values, the burst reservation and the ready hold-off
-after a start) and fails unless the testbench catches each. Two of them are
+drain, the pin reset values, a pin reset one clock late, the burst
+reservation and the ready hold-off after a start) and fails unless the testbench catches each. Two of them are
 equivalent and stay listed: the controller never precharges sooner than six
 clocks after an activate or three after the last write word, so shortening
 tRAS or tWR by a clock changes no command.
