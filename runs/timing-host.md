@@ -168,3 +168,62 @@ with an inout port or without a clock table.
   fall of the flag on `usb_clk`, a read can still use the old count and
   return entries of the new capture. Its status is TRACE_BUSY unless the read
   ends inside that window.
+
+## Memory flags and the send stage
+
+The fifth full route missed `usb_clk` (100 MHz) on seeds 3 and 4 at 90.7 and
+92.5 MHz on the memory decodes of the packet engine. Seed 4:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_sdram_a.u_host_request.u_link.u_a_peer.level_sync_TRELLIS_FF_Q.Q
+Info:    routing  0.94  1.40 Net host_a_up (106,53) -> (103,55)
+Info:    routing  3.02  5.45 Net u_host.op_reg_read_LUT4_C_Z[2] (103,55) -> (53,59)
+Info:    routing  2.42  8.07 Net trace_rd_en_LUT4_C_Z_LUT4_Z_16_D_LUT4_Z_C[1] (53,59) -> (23,68)
+Info:      setup  0.00  10.81 Source u_usb.offer_open_TRELLIS_FF_Q.DI
+```
+
+### Cause
+
+`host_up` of the bridge fed the engine's memory decodes directly, and the
+engine's `tx_valid` went without a register into the USB port, where it
+formed `tx_push` and the port's level and offer flags. The engine's item
+counter then took the same `tx_push` back. The engine sits near the bridges
+and the port near its pins, so the path crossed the die twice: 10.8 to
+11.0 ns of 10.0 ns, eight LUTs and 8.1 ns of routing.
+
+### Fix
+
+- The engine takes `mem_a_up` and `mem_b_up` through a register of its own.
+  It sees a memory crossing close or reopen one `usb_clk` clock after the
+  bridge. The bridge's host ports refuse from the edge on which `host_up`
+  falls (`src_ready` and `wr_full` follow the crossing's own up flag, and the
+  read stage is reset on that edge), so no word passes in the extra clock.
+  The host specification gives the new reopening bound.
+- Response words leave the engine through a two-word register stage. The
+  port sees `tx_valid` and `tx_data` from registers, and the engine's ready
+  flag is the inverted fill flag of the second entry, so neither side's
+  decode runs into the other. A response word reaches the port one clock
+  later than before.
+
+### Result
+
+`make host-ooc`, committed seed and seeds 1, 2 and 3, MHz (target 133):
+
+| Unit | Clock | Before | After |
+|---|---|---|---|
+| `shell_host` | `usb_clk` | 159.06, 166.75, 157.95, 158.76 | 161.00, 168.32, 179.82, 175.32 |
+| `shell_host` | `core_clk` | 176.43, 179.18, 177.71, 171.82 | 185.74, 162.34, 157.43, 179.37 |
+
+The worst `usb_clk` paths of the engine are now five LUTs from `host_state`
+into `status` and `items_left` (5.56 to 6.21 ns), against six LUTs from the
+memory select into `items_done` before. Out of context the harness registers
+every port, so these figures cannot show the round trip through the USB port
+that failed in the image. The other units of `make host-ooc` were not
+changed, and `shell_sequencer` still misses 164 MHz on seeds 1 and 3
+(161.06, 161.79), as before.
+
+### Checks
+
+`make host-test` passes 75 of 75 checks, `make host-lint` is clean, and the
+crossing check of `make host-ooc` passes for every unit. The full image has
+not been routed with this change in this record.

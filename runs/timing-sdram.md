@@ -236,3 +236,74 @@ The full image was not placed and routed in this run, so the `usb_clk` path
 into `u_usb.tx_store` and the bridge inputs in the whole design are unchecked.
 The added host read latency is derived from the crossing and the show-ahead
 stage and was not measured on its own.
+
+## Pin reset groups and the last-word flag
+
+The fifth full route of the image missed `sys_clk` (122.88 MHz) on every
+seed at 95.4 to 112.4 MHz. Two of the worst paths were in the controller.
+
+### Cause
+
+On seed 2 the bridge's local reset reached the pin registers through one
+inverter and one net to all 56 IOLOGIC sites, which spans the top edge of the
+die:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_sys_reset_sdram_a.rst_sync_TRELLIS_FF_Q.Q
+Info:    routing  2.94  3.40 Net sys_rst_n_sdram_a (103,18) -> (97,59)
+Info:    routing  6.77  10.38 Net u_sdram_a.u_ctrl.pin_reset (97,59) -> (20,0)
+Info:      setup  0.10  10.48 Source u_sdram_a.u_ctrl.g_pins.g_data[2].u_pad$IOL.LSR
+```
+
+On seeds 3 and 4 the path ran from `hold_ok` or `state` through `issue` into
+`at_end`, 8.9 to 9.2 ns. Synthesis shared the two last-word compares
+(`burst_words == 1` at the READ or WRITE and `word_count + 1 == burst_words`
+while streaming) into one compare behind a multiplexer that `issue` selects,
+so `issue` led a chain of seven LUTs.
+
+### Fix
+
+- Each pin group (commands with CKE, bank and DQM, the address, and each data
+  byte) takes its reset from its own register, six in all. A register is set
+  asynchronously with `rst_n` and cleared one clock after it, so the pins
+  still load NOP on the first edge of a reset. The registers carry `keep`,
+  because synthesis otherwise merges the six into one.
+- The burst counts its words down in `words_left`, and `last_word` holds the
+  compare one word ahead. `at_end` loads `last_word` on every word, so
+  nothing follows `issue` but its own multiplexer.
+
+The testbench allowed the pins one clock more than the specification. It now
+requires NOP from the second sample of a reset, and it failed on a copy of the
+controller whose pin reset registers had no asynchronous set (`20 passed,
+1 failed`). That copy is the seventeenth fault of `make sdram-mutants`.
+
+### Result
+
+| `sys_clk`, MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Verdict |
+|---|---|---|---|---|---|
+| Before | 165.29 | 159.92 | 167.11 | 157.43 | seed 1 and seed 3 met |
+| After | 167.70 | 171.03 | 164.74 | 160.75 | seeds 1, 2 and 3 met |
+
+`core_clk` stays above 155 MHz and `usb_clk` above 200 MHz on every seed.
+Seed 4 misses on the register read path of the bridge (`sys_in` to
+`reg_rdata`, five LUTs, 4.72 of 6.22 ns routing), which this change does not
+touch. The harness has plain registers in place of the pins, so it shows the
+effect of `at_end` but not of the reset groups.
+
+`make sdram-pack-check` places the bridge on the SDRAM A pins. Both seeds
+meet `sys_clk` with every pin in its IOLOGIC, at 147.67 and 151.13 MHz against
+166.25 and 153.42 MHz before. The worst path on both seeds after the change
+is the core write booking of the bridge (`core_write_reserved` to
+`core_write_next`), not the pin reset.
+
+### Checks
+
+| Target | Result |
+|---|---|
+| `make sdram-test` | 84 passed, 0 failed in four runs, the wrong read delay caught |
+| `make cdc-test` | 78 passed, 0 failed |
+| `make sdram-test-icarus` | 6 passed, 0 failed |
+| `make sdram-pack-check` | 2 passed, 0 failed |
+
+`make sdram-mutants` was not run. Whether the reset groups remove the pin
+reset path from the full image is left to the next full route.

@@ -75,3 +75,66 @@ The pack harness places all the logic next to the pins. It cannot show the sprea
 its figures do not predict the result in place. The `tx_valid` and `rx_ready` inputs come from
 the host's combinational decode, and that decode adds its own levels in front of `tx_push` and
 `rx_pop`.
+
+## Flags after the rxf_n input register
+
+In the fifth full route of the image, `usb_clk` met 100 MHz only on seed 2
+(102.89 MHz), and there its worst path was inside the port, from the
+`usb_rxf_n` input register to `room_and_full`:
+
+```
+clk-to-q 0.500 usb_rxf_n$tr_io$IOL
+routing  4.713 usb_rxf_n$tr_io$IOL -> u_usb.rx_word_LUT4_Z        u_usb.rxf_n_q
+routing  2.564 u_usb.rx_word_LUT4_Z -> u_usb.rx_crowded_LUT4_A_Z_LUT4_Z
+setup    0.000 u_usb.room_and_full_TRELLIS_FF_Q                    9.72 ns in all
+```
+
+Seeds 3 and 4 failed on the packet engine's memory decodes, which the host
+timing record covers.
+
+### Cause
+
+`rxf_n_q` is the input register in the pin's IOLOGIC, so its net starts on
+the edge of the die and takes about half the clock before the first LUT. In
+the synthesized port it was followed by four LUT levels into
+`room_and_full`, `stretch_full`, `offer_open`, `tx_unsent` and the `oe_n`
+register. The flags were one step ahead of their counts, as the table above
+gives, but the step itself (a word taken or not) is decided by `rxf_n_q`.
+
+### Fix
+
+The next values of `rx_crowded`, `stretch_full` and `room_and_full` are
+worked out twice, once for each value of `rxf_n_q`, by one function of the
+present registers. `rxf_n_q` selects between the two results in the last LUT.
+The two candidate sets are `keep` nets, so synthesis cannot fold the select
+back into the decodes. The definitions are unchanged, and `make usb-proof`
+still proves every flag against its count (8 passed, 0 failed).
+
+Counted on the pack harness netlist (`make usb-depth` synthesis), the LUT
+levels after `rxf_n_q` changed as follows.
+
+| Endpoints by LUT levels after `rxf_n_q` | 1 | 2 | 3 | 4 | 5 |
+|---|---|---|---|---|---|
+| Before | 13 | 11 | 35 | 6 | 5 |
+| After | 16 | 25 | 21 | 7 | 1 |
+
+`room_and_full`, `stretch_full` and `rx_crowded` are one LUT after
+`rxf_n_q`. `offer_open` is still five LUTs after it, through `tx_offer` and
+the next-state decode, and `tx_unsent` and the `oe_n` register four.
+
+### Result
+
+| Figure | Before | After |
+|---|---|---|
+| `make host-ooc`, port bare at 133 MHz, committed seed and seeds 1 to 3 | 202.43, 209.51, 199.04, 205.80 MHz | 197.24, 194.29, 193.50, 196.81 MHz |
+| Pack harness at 100 MHz, seeds 1 to 4 | 178.35, 186.43, 169.12, 185.77 MHz | 179.95, 184.95, 185.87, 181.19 MHz |
+| Pack harness packing checks | 193 passed, 0 failed | 193 passed, 0 failed |
+| `make usb-depth` | 5 endpoints over 4 levels | 3 endpoints over 4 levels |
+
+The bare port loses a few MHz out of context, where the input register is a
+fabric flip-flop beside the logic, and it stays 45% above its target. The
+pack harness places the logic next to the pins, so neither run shows the long
+route of the image. `make usb-depth` still fails: `offer_open`,
+`room_and_full` and `rx_crowded` have five levels. The last two now start at
+`rx_level`, a fabric register beside the logic, and pass through the
+candidate nets.
