@@ -446,18 +446,16 @@ other seed meet every clock.
      - 3
      - 4
    * - Achieved
-     - 165.3
-     - 159.9
-     - 167.1
-     - 157.4
+     - 167.7
+     - 171.0
+     - 164.7
+     - 160.8
 
-Seed 1 and seed 3 meet every clock, so the target is met. ``core_clk``
-reaches 147.2 MHz or more and ``usb_clk`` 190.5 MHz or more on every seed.
-The ``sys_clk`` margin is small. The paths that fail on seeds 2 and 4 have
-five LUTs and are three quarters routing: the end of a core write drain into
-``core_write_next``, and the next burst's address through the controller's
-open-row compare into its state. ``make sdram-ooc`` still times the
-controller alone.
+Seeds 1, 2 and 3 meet every clock, so the target is met. ``core_clk``
+reaches 155.4 MHz or more and ``usb_clk`` 200.0 MHz or more on every seed.
+The ``sys_clk`` margin is small. The path that fails on seed 4 has five LUTs
+and is three quarters routing: the register read multiplexer of the bridge
+into ``reg_rdata``. ``make sdram-ooc`` still times the controller alone.
 
 The flow must read the ECP5 cell library (``cells_sim_ecp5.v``) as
 blackboxes before the RTL, because ``BB``, ``OFS1P3IX`` and ``OFS1P3JX`` are
@@ -466,7 +464,7 @@ declared there and not in ``cells_bb.v``.
 ``make sdram-pack-check`` places one bridge on the SDRAM A sites of the pin
 plan, with its other ports fed from a shift register, and routes it on two
 seeds. All 56 pins pack their registers into the IOLOGIC, and ``sys_clk``
-reaches 166.3 MHz and 153.4 MHz against 122.88 MHz. The full image was last
+reaches 147.7 MHz and 151.1 MHz against 122.88 MHz. The full image was last
 placed and routed with an earlier version of the bridge.
 
 Verification
