@@ -71,10 +71,11 @@ buffer has room, and a write stretch while responses are waiting. When both
 directions have work, the port switches after 64 words so that neither
 direction waits long.
 
-The packet engine hands its response words to the bridge port through a
-two-word register stage, so ``tx_valid`` and the engine's own ready flag both
-come from registers. A response word reaches the port one ``usb_clk`` clock
-after the engine sends it.
+The packet engine exchanges words with the bridge port through a two-word
+register stage in each direction. The port's ``rx_ready`` and ``tx_valid``
+and the engine's own valid and ready flags therefore all come from registers.
+A received word reaches the engine, and a response word reaches the port, one
+``usb_clk`` clock later than it would without the stage.
 
 Packets
 -------

@@ -188,6 +188,9 @@ module shell_host
   logic        mem_up;
   logic        mem_a_up_q;
   logic        mem_b_up_q;
+  logic        receive_valid;
+  logic [31:0] receive_data;
+  logic        receive_ready;
   logic        send_valid;
   logic [31:0] send_data;
   logic        send_ready;
@@ -242,7 +245,7 @@ module shell_host
   assign mem_req_write   = op_mem_write;
   assign mem_req_address = argument1[22:0];
   assign mem_req_length  = argument2[23:0];
-  assign mem_wr_data     = rx_data;
+  assign mem_wr_data     = receive_data;
 
   always_comb begin
     mem_a_req_valid = 1'b0;
@@ -257,8 +260,8 @@ module shell_host
     mem_a_wr_valid = 1'b0;
     mem_b_wr_valid = 1'b0;
     if (host_state == HOST_MEM_WRITE && !mem_lost && mem_up) begin
-      mem_a_wr_valid = rx_valid && !mem_select_b;
-      mem_b_wr_valid = rx_valid && mem_select_b;
+      mem_a_wr_valid = receive_valid && !mem_select_b;
+      mem_b_wr_valid = receive_valid && mem_select_b;
     end
   end
 
@@ -273,11 +276,11 @@ module shell_host
 
   // word streams
   always_comb begin
-    rx_ready = 1'b0;
+    receive_ready = 1'b0;
     case (host_state)
-      HOST_HEADER, HOST_ARG1, HOST_ARG2, HOST_DROP, HOST_REG_DATA: rx_ready = 1'b1;
-      HOST_MEM_WRITE: rx_ready = (mem_lost || !mem_up) ? 1'b1 : mem_wr_ready;
-      default: rx_ready = 1'b0;
+      HOST_HEADER, HOST_ARG1, HOST_ARG2, HOST_DROP, HOST_REG_DATA: receive_ready = 1'b1;
+      HOST_MEM_WRITE: receive_ready = (mem_lost || !mem_up) ? 1'b1 : mem_wr_ready;
+      default: receive_ready = 1'b0;
     endcase
   end
 
@@ -312,6 +315,33 @@ module shell_host
       default: ;
     endcase
   end
+
+  // Receive stage
+  // Take the words from the bridge port into two registers, so that rx_ready is a register and the
+  // engine's decode of receive_ready stays inside the engine.
+  logic        held_valid;
+  logic [31:0] held_data;
+  logic        receive_take;
+  logic        receive_pop;
+
+  assign rx_ready      = !held_valid;
+  assign receive_take  = rx_valid && rx_ready;
+  assign receive_pop   = receive_valid && receive_ready;
+
+  always_ff @(posedge usb_clk)
+    if (!usb_rst_n) begin
+      receive_valid <= 1'b0;
+      receive_data  <= '0;
+      held_valid    <= 1'b0;
+      held_data     <= '0;
+    end else if (receive_pop || !receive_valid) begin
+      receive_valid <= held_valid || receive_take;
+      receive_data  <= held_valid ? held_data : rx_data;
+      held_valid    <= 1'b0;
+    end else if (receive_take) begin
+      held_valid <= 1'b1;
+      held_data  <= rx_data;
+    end
 
   // Send stage
   // Hand the words to the bridge port from registers, with a spare entry for the word that arrives
@@ -382,15 +412,15 @@ module shell_host
     end else begin
       case (host_state)
         HOST_HEADER:
-          if (rx_valid) begin
-            header       <= rx_data;
-            op_reg_write <= rx_data[31:24] == OP_REG_WRITE;
-            op_reg_read  <= rx_data[31:24] == OP_REG_READ;
-            op_mem_write <= rx_data[31:24] == OP_MEM_WRITE;
-            op_register  <= rx_data[31:24] == OP_REG_WRITE || rx_data[31:24] == OP_REG_READ;
-            op_memory    <= rx_data[31:24] == OP_MEM_WRITE || rx_data[31:24] == OP_MEM_READ;
-            op_trace     <= rx_data[31:24] == OP_TRACE_READ;
-            known_opcode <= rx_data[31:24] >= OP_REG_WRITE && rx_data[31:24] <= OP_TRACE_READ;
+          if (receive_valid) begin
+            header       <= receive_data;
+            op_reg_write <= receive_data[31:24] == OP_REG_WRITE;
+            op_reg_read  <= receive_data[31:24] == OP_REG_READ;
+            op_mem_write <= receive_data[31:24] == OP_MEM_WRITE;
+            op_register  <= receive_data[31:24] == OP_REG_WRITE || receive_data[31:24] == OP_REG_READ;
+            op_memory    <= receive_data[31:24] == OP_MEM_WRITE || receive_data[31:24] == OP_MEM_READ;
+            op_trace     <= receive_data[31:24] == OP_TRACE_READ;
+            known_opcode <= receive_data[31:24] >= OP_REG_WRITE && receive_data[31:24] <= OP_TRACE_READ;
             argument1    <= '0;
             argument2    <= '0;
             items_done   <= '0;
@@ -410,8 +440,8 @@ module shell_host
           end
 
         HOST_ARG1:
-          if (rx_valid) begin
-            argument1  <= rx_data;
+          if (receive_valid) begin
+            argument1  <= receive_data;
             if (op_register)
               host_state <= HOST_SUMS;
             else
@@ -419,8 +449,8 @@ module shell_host
           end
 
         HOST_ARG2:
-          if (rx_valid) begin
-            argument2  <= rx_data;
+          if (receive_valid) begin
+            argument2  <= receive_data;
             host_state <= HOST_SUMS;
           end
 
@@ -481,7 +511,7 @@ module shell_host
 
         // drop the data words of a refused write
         HOST_DROP:
-          if (rx_valid) begin
+          if (receive_valid) begin
             items_left <= items_left - 1'b1;
             if (items_left == 24'd1)
               host_state <= HOST_STATUS;
@@ -489,8 +519,8 @@ module shell_host
 
         // register packets, one access at a time
         HOST_REG_DATA:
-          if (rx_valid) begin
-            reg_wdata  <= rx_data;
+          if (receive_valid) begin
+            reg_wdata  <= receive_data;
             host_state <= HOST_REG_SEND;
           end
 
@@ -551,7 +581,7 @@ module shell_host
             status   <= first_failure(status, ST_MEMORY_DOWN);
             mem_lost <= 1'b1;
           end
-          if (rx_valid && rx_ready) begin
+          if (receive_valid && receive_ready) begin
             items_done <= items_done + 24'(!mem_lost && mem_up);
             items_left <= items_left - 1'b1;
             if (items_left == 24'd1)
