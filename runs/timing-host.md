@@ -204,19 +204,25 @@ and the port near its pins, so the path crossed the die twice: 10.8 to
   flag is the inverted fill flag of the second entry, so neither side's
   decode runs into the other. A response word reaches the port one clock
   later than before.
+- Received words pass a two-word register stage of the same kind, so the
+  port's `rx_ready` is a register. A full route of the image with only the
+  send stage moved the seed 2 limit to this direction, from `mem_select_b`
+  through the memory write decode into the port's `rx_pop` and
+  `room_and_full` (11.27 ns of 10.0, 9.56 ns of it routing).
 
 ### Result
 
 `make host-ooc`, committed seed and seeds 1, 2 and 3, MHz (target 133):
 
-| Unit | Clock | Before | After |
-|---|---|---|---|
-| `shell_host` | `usb_clk` | 159.06, 166.75, 157.95, 158.76 | 161.00, 168.32, 179.82, 175.32 |
-| `shell_host` | `core_clk` | 176.43, 179.18, 177.71, 171.82 | 185.74, 162.34, 157.43, 179.37 |
+| Unit | Clock | Before | Send stage | Both stages |
+|---|---|---|---|---|
+| `shell_host` | `usb_clk` | 159.06, 166.75, 157.95, 158.76 | 161.00, 168.32, 179.82, 175.32 | 156.08, 171.64, 159.54, 162.28 |
+| `shell_host` | `core_clk` | 176.43, 179.18, 177.71, 171.82 | 185.74, 162.34, 157.43, 179.37 | 178.41, 185.63, 177.68, 181.72 |
 
-The worst `usb_clk` paths of the engine are now five LUTs from `host_state`
-into `status` and `items_left` (5.56 to 6.21 ns), against six LUTs from the
-memory select into `items_done` before. Out of context the harness registers
+With both stages the worst `usb_clk` paths of the engine are four or five
+LUTs from `host_state`, `header` or the memory select into `status`,
+`items_left` and the stage registers (5.83 to 6.41 ns), against six LUTs from
+the memory select into `items_done` before. Out of context the harness registers
 every port, so these figures cannot show the round trip through the USB port
 that failed in the image. The other units of `make host-ooc` were not
 changed, and `shell_sequencer` still misses 164 MHz on seeds 1 and 3
@@ -224,6 +230,6 @@ changed, and `shell_sequencer` still misses 164 MHz on seeds 1 and 3
 
 ### Checks
 
-`make host-test` passes 75 of 75 checks, `make host-lint` is clean, and the
-crossing check of `make host-ooc` passes for every unit. The full image has
+`make host-test` passes 75 of 75 checks with both stages, `make host-lint` is
+clean, and the crossing check of `make host-ooc` passes for every unit. The full image has
 not been routed with this change in this record.
