@@ -17,7 +17,8 @@ flip-flop of every synchronizer is named ``*_sync_meta`` and the second
    * - ``lib_reset_sync``
      - reset of a domain
      - ``rst_n_out`` falls as soon as ``arst_n`` falls and rises on the
-       second rising edge of ``clk`` after ``arst_n`` has risen
+       second rising edge of ``clk`` after ``arst_n`` has risen. Every
+       instance keeps its own flip-flops in the netlist
    * - ``lib_sync_bit``
      - slow level (status, lock, enable)
      - ``q`` follows ``d`` two or three clocks later. Two bits synchronized

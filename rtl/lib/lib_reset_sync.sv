@@ -9,8 +9,10 @@ module lib_reset_sync (
   logic rst_sync_meta;
   logic rst_sync;
 
-  // assert asynchronously, release on the second edge
-  always_ff @(posedge clk or negedge arst_n)
+  // Assert asynchronously, release on the second edge. Keep every synchronizer, because synthesis
+  // otherwise merges those with the same clock and input, and one of them then drives the logic of
+  // every copy across the die.
+  (* keep *) always_ff @(posedge clk or negedge arst_n)
     if (!arst_n) begin
       rst_sync_meta <= 1'b0;
       rst_sync      <= 1'b0;
