@@ -446,16 +446,17 @@ other seed meet every clock.
      - 3
      - 4
    * - Achieved
-     - 167.7
-     - 171.0
-     - 164.7
-     - 160.8
+     - 158.2
+     - 173.0
+     - 166.0
+     - 165.3
 
-Seeds 1, 2 and 3 meet every clock, so the target is met. ``core_clk``
-reaches 155.4 MHz or more and ``usb_clk`` 200.0 MHz or more on every seed.
-The ``sys_clk`` margin is small. The path that fails on seed 4 has five LUTs
-and is three quarters routing: the register read multiplexer of the bridge
-into ``reg_rdata``. ``make sdram-ooc`` still times the controller alone.
+Seeds 2, 3 and 4 meet every clock, but seed 1 does not, so the target is not
+met. ``core_clk`` reaches 153.9 MHz or more and ``usb_clk`` 211.8 MHz or more
+on every seed. The ``sys_clk`` margin is small. The path that fails on seed 1
+has four LUTs and is three quarters routing: the accept of a burst candidate
+through the controller's open-row decision into its state. ``make sdram-ooc``
+still times the controller alone.
 
 The flow must read the ECP5 cell library (``cells_sim_ecp5.v``) as
 blackboxes before the RTL, because ``BB``, ``OFS1P3IX`` and ``OFS1P3JX`` are

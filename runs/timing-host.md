@@ -214,15 +214,19 @@ and the port near its pins, so the path crossed the die twice: 10.8 to
 
 `make host-ooc`, committed seed and seeds 1, 2 and 3, MHz (target 133):
 
-| Unit | Clock | Before | Send stage | Both stages |
+| Unit | Clock | Before | Send stage | Committed |
 |---|---|---|---|---|
-| `shell_host` | `usb_clk` | 159.06, 166.75, 157.95, 158.76 | 161.00, 168.32, 179.82, 175.32 | 156.08, 171.64, 159.54, 162.28 |
-| `shell_host` | `core_clk` | 176.43, 179.18, 177.71, 171.82 | 185.74, 162.34, 157.43, 179.37 | 178.41, 185.63, 177.68, 181.72 |
+| `shell_host` | `usb_clk` | 159.06, 166.75, 157.95, 158.76 | 161.00, 168.32, 179.82, 175.32 | 150.40, 160.54, 167.45, 170.74 |
+| `shell_host` | `core_clk` | 176.43, 179.18, 177.71, 171.82 | 185.74, 162.34, 157.43, 179.37 | 183.08, 178.73, 168.29, 182.02 |
 
-With both stages the worst `usb_clk` paths of the engine are four or five
-LUTs from `host_state`, `header` or the memory select into `status`,
-`items_left` and the stage registers (5.83 to 6.41 ns), against six LUTs from
-the memory select into `items_done` before. Out of context the harness registers
+The committed state has both stages, and `lib_reset_sync` now keeps every
+instance in the netlist (the SDRAM timing record gives the reason), so the
+engine's three crossings no longer share their reset flip-flops. With both
+stages but before that change, `usb_clk` reached 156.08, 171.64, 159.54 and
+162.28 MHz. The worst `usb_clk` paths of the engine are four or five LUTs from
+`host_state`, `header` or the memory select into `status`, `items_left` and
+the stage registers, against six LUTs from the memory select into
+`items_done` before. Out of context the harness registers
 every port, so these figures cannot show the round trip through the USB port
 that failed in the image. The other units of `make host-ooc` were not
 changed, and `shell_sequencer` still misses 164 MHz on seeds 1 and 3

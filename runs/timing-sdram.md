@@ -282,13 +282,28 @@ controller whose pin reset registers had no asynchronous set (`20 passed,
 | `sys_clk`, MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Verdict |
 |---|---|---|---|---|---|
 | Before | 165.29 | 159.92 | 167.11 | 157.43 | seed 1 and seed 3 met |
-| After | 167.70 | 171.03 | 164.74 | 160.75 | seeds 1, 2 and 3 met |
+| Reset groups and `last_word` | 167.70 | 171.03 | 164.74 | 160.75 | seeds 1, 2 and 3 met |
+| Every reset synchronizer kept | 158.18 | 172.95 | 165.95 | 165.32 | not met, seed 1 misses |
 
-`core_clk` stays above 155 MHz and `usb_clk` above 200 MHz on every seed.
-Seed 4 misses on the register read path of the bridge (`sys_in` to
-`reg_rdata`, five LUTs, 4.72 of 6.22 ns routing), which this change does not
-touch. The harness has plain registers in place of the pins, so it shows the
-effect of `at_end` but not of the reset groups.
+The harness has plain registers in place of the pins, so it shows the effect
+of `at_end` but not of the reset groups. With the first two changes, seed 4
+missed on the register read path of the bridge (`sys_in` to `reg_rdata`, five
+LUTs, 4.72 of 6.22 ns routing).
+
+The last row is the committed state. The full image merged the reset
+synchronizers of the two bridges, which have the same clock and input, and
+with them every crossing flag that matched across the bridges, so
+`lib_reset_sync` now keeps its flip-flops. The harness then has 2,774
+flip-flops against 2,732, and the placement moves. Seed 1 misses by 3.6% on
+the accept of a burst candidate into the controller's state (`burst_candidate`
+to `u_ctrl.state`, four LUTs, 4.92 of 6.32 ns routing), the open-row decision
+that seed 4 missed on in the previous run. That logic is unchanged, and it is
+the next thing to take out of the clock of the accept. `core_clk` stays above
+153 MHz and `usb_clk` above 211 MHz on every seed.
+
+```
+first run not met, 3 of 4 runs met
+```
 
 `make sdram-pack-check` places the bridge on the SDRAM A pins. Both seeds
 meet `sys_clk` with every pin in its IOLOGIC, at 147.67 and 151.13 MHz against
@@ -304,6 +319,7 @@ is the core write booking of the bridge (`core_write_reserved` to
 | `make cdc-test` | 78 passed, 0 failed |
 | `make sdram-test-icarus` | 6 passed, 0 failed |
 | `make sdram-pack-check` | 2 passed, 0 failed |
+| `make sdram-mutants` | 15 passed, 0 failed, 2 equivalent faults listed |
 
-`make sdram-mutants` was not run. Whether the reset groups remove the pin
-reset path from the full image is left to the next full route.
+Whether the reset groups remove the pin reset path from the full image is
+left to the next full route.
