@@ -94,8 +94,10 @@ sum of every test's summary line).
   unregistered start and stop inputs, the host read FIFO read on usb_clk
   without its block RAM's output register, and on one seed the fan-out of the
   synchronized sys_clk reset into the sequencer.
-- The SDRAM bridge (156.9-160.2 MHz) and the sequencer (146.7-164.8 MHz) miss
-  the 164 MHz out-of-context target after their interface was registered.
+- The SDRAM bridge alone misses the 164 MHz out-of-context target on seed 1
+  (158.2 MHz, seeds 2 to 4 at 165.3-173.0 MHz) on the accept of a burst
+  candidate into the controller's open-row decision. The sequencer
+  (146.7-164.8 MHz) misses it after its interface was registered.
 - A reference stop in mid-capture makes the PLL lose lock, and the lock loss
   resets the sys_clk domain at once. The burst therefore ends in IDLE with the
   SDRAM-contents-lost event, and no header is written for it, where the
