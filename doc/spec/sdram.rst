@@ -465,7 +465,7 @@ declared there and not in ``cells_bb.v``.
 ``make sdram-pack-check`` places one bridge on the SDRAM A sites of the pin
 plan, with its other ports fed from a shift register, and routes it on two
 seeds. All 56 pins pack their registers into the IOLOGIC, and ``sys_clk``
-reaches 147.7 MHz and 151.1 MHz against 122.88 MHz. The full image was last
+reaches 152.1 MHz and 151.2 MHz against 122.88 MHz. The full image was last
 placed and routed with an earlier version of the bridge.
 
 Verification

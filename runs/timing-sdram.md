@@ -306,10 +306,12 @@ first run not met, 3 of 4 runs met
 ```
 
 `make sdram-pack-check` places the bridge on the SDRAM A pins. Both seeds
-meet `sys_clk` with every pin in its IOLOGIC, at 147.67 and 151.13 MHz against
-166.25 and 153.42 MHz before. The worst path on both seeds after the change
-is the core write booking of the bridge (`core_write_reserved` to
-`core_write_next`), not the pin reset.
+meet `sys_clk` with every pin in its IOLOGIC, at 152.07 and 151.24 MHz in the
+committed state against 166.25 and 153.42 MHz before (147.67 and 151.13 MHz
+before the synchronizers were kept). The worst paths of the committed state
+are the bridge's register read into `reg_rdata` (seed 1, 6.58 ns) and its
+core write booking into `core_write_next` (seed 2, 6.61 ns), not the pin
+reset.
 
 ### Checks
 
