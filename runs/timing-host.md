@@ -235,5 +235,7 @@ changed, and `shell_sequencer` still misses 164 MHz on seeds 1 and 3
 ### Checks
 
 `make host-test` passes 75 of 75 checks with both stages, `make host-lint` is
-clean, and the crossing check of `make host-ooc` passes for every unit. The full image has
+clean, and the crossing check of `make host-ooc` passes for every unit. `make
+top-test` ends `122 passed, 0 failed` on the committed state, with the one
+known miss that the README lists. The full image has
 not been routed with this change in this record.
