@@ -47,6 +47,13 @@ The SDRAM clock is ``sys_clk`` forwarded inverted through an ODDRX1F, so the
 SDRAM samples its inputs half a clock after the pin registers launch them,
 whichever edge the ``sys_clk`` divider started on.
 
+The pin registers take their reset in six groups: the commands with CKE, the
+bank and DQM, the address, and each data byte. Every group has a reset
+register of its own, set asynchronously with the ``sys_clk`` reset and
+released one clock after it. The pins therefore show NOP from the first clock
+of the reset, and no single net has to reach all 56 pins on the edge of the
+die.
+
 Read data
 ~~~~~~~~~
 
@@ -439,18 +446,17 @@ other seed meet every clock.
      - 3
      - 4
    * - Achieved
+     - 158.2
+     - 173.0
+     - 166.0
      - 165.3
-     - 159.9
-     - 167.1
-     - 157.4
 
-Seed 1 and seed 3 meet every clock, so the target is met. ``core_clk``
-reaches 147.2 MHz or more and ``usb_clk`` 190.5 MHz or more on every seed.
-The ``sys_clk`` margin is small. The paths that fail on seeds 2 and 4 have
-five LUTs and are three quarters routing: the end of a core write drain into
-``core_write_next``, and the next burst's address through the controller's
-open-row compare into its state. ``make sdram-ooc`` still times the
-controller alone.
+Seeds 2, 3 and 4 meet every clock, but seed 1 does not, so the target is not
+met. ``core_clk`` reaches 153.9 MHz or more and ``usb_clk`` 211.8 MHz or more
+on every seed. The ``sys_clk`` margin is small. The path that fails on seed 1
+has four LUTs and is three quarters routing: the accept of a burst candidate
+through the controller's open-row decision into its state. ``make sdram-ooc``
+still times the controller alone.
 
 The flow must read the ECP5 cell library (``cells_sim_ecp5.v``) as
 blackboxes before the RTL, because ``BB``, ``OFS1P3IX`` and ``OFS1P3JX`` are
@@ -459,7 +465,7 @@ declared there and not in ``cells_bb.v``.
 ``make sdram-pack-check`` places one bridge on the SDRAM A sites of the pin
 plan, with its other ports fed from a shift register, and routes it on two
 seeds. All 56 pins pack their registers into the IOLOGIC, and ``sys_clk``
-reaches 166.3 MHz and 153.4 MHz against 122.88 MHz. The full image was last
+reaches 152.1 MHz and 151.2 MHz against 122.88 MHz. The full image was last
 placed and routed with an earlier version of the bridge.
 
 Verification
@@ -500,9 +506,9 @@ allows one of each per ``sys_clk`` reset only.
      - in mid-read: refusal during the reset, a request in the first clock
        after it served correctly
    * - ``sys_clk`` reset
-     - in mid-replay: NOP with DQM high and the bus released, precharge and
-       initialisation again, contents-lost event, a capture started in the
-       first clock after the reset written correctly
+     - in mid-replay: NOP with DQM high and the bus released from the first
+       clock, precharge and initialisation again, contents-lost event, a
+       capture started in the first clock after the reset written correctly
    * - ready hold-off
      - ``port_ready`` and ``core_ready`` low in the two clocks after every
        start
@@ -512,11 +518,11 @@ allows one of each per ``sys_clk`` reset only.
      - ``make sdram-test-bad-delay`` runs with ``READ_DELAY`` = 0 in the fast
        corner and must fail
 
-``make sdram-mutants`` plants sixteen faults in copies of the controller and
+``make sdram-mutants`` plants seventeen faults in copies of the controller and
 the bridge (timing parameters one clock short, a late refresh, the CAS
 latency, the initialisation, the capture point, the read masks, the read
-drain, the pin reset values, the burst reservation and the ready hold-off
-after a start) and fails unless the testbench catches each. Two of them are
+drain, the pin reset values, a pin reset one clock late, the burst
+reservation and the ready hold-off after a start) and fails unless the testbench catches each. Two of them are
 equivalent and stay listed: the controller never precharges sooner than six
 clocks after an activate or three after the last write word, so shortening
 tRAS or tWR by a clock changes no command.
