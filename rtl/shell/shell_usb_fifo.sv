@@ -414,8 +414,12 @@ module shell_usb_fifo #(
     return flags;
   endfunction
 
-  assign flags_if_empty = flags_after(1'b1);
-  assign flags_if_ready = flags_after(1'b0);
+  // Call the function from always_comb, which is sensitive to the signals that the function reads.
+  // A continuous assignment would see only the constant argument and never evaluate again.
+  always_comb begin
+    flags_if_empty = flags_after(1'b1);
+    flags_if_ready = flags_after(1'b0);
+  end
   assign flags_next     = rxf_n_q ? flags_if_empty : flags_if_ready;
 
   always_ff @(posedge usb_clk)
