@@ -76,3 +76,14 @@ stall after the trigger in the enabled-clocks mode is not exercised either. The
 arm during a trace read cannot be sent through the host port, because the port
 answers packets in order. The core clock reset during a trace read covers the
 same TRACE_BUSY ending.
+
+## Run after the merge of the other testbench phases
+
+`make top-coverage` on commit ebda642, with the reference-stop phase, the
+clock-review fixes and the registered core control in, ended as follows.
+
+```
+227 passed, 0 failed
+PASS RTL line coverage 94.5% (4012 of 4245 lines in 36 files) against 90%
+1 passed, 0 failed
+```
