@@ -155,10 +155,12 @@ does not exist yet or has not passed.
      - medium
      - Lock loss invalidates the burst, aborts the core, reinitialises the
        SDRAMs and sets a status bit.
-     - Top-level testbench: lock drop, burst invalid, SDRAMs initialised
-       again, and after the relock the capture figures and the capture equal
-       those of the first valid burst; clock testbench (divider match against
-       ``ref_clk`` and framing after every relock).
+     - Top-level testbench: lock drop, SDRAMs initialised again, and after
+       the relock the capture figures and the capture equal those of the last
+       valid burst; clock testbench (divider match against ``ref_clk`` and
+       framing after every relock). A lock loss in mid-burst ends the burst
+       in IDLE without a header instead of INVALID with the lock-loss cause
+       (*open*, listed).
    * - R18
      - Tones 303 to 305 lie above the last pilot, so interpolation would read
        past the table.
@@ -253,8 +255,8 @@ does not exist yet or has not passed.
        clocks specification with the feedback route and clock-to-output. The
        toggle phase is not moved and the four flops are not placed together.
      - Crossing-check tests (a 2.2 ns sample route and a missing sample
-       fail). *open*: on a seed-1 route the three routes are 1.05 to
-       1.15 ns (``runs/clock-review-route.md``).
+       fail). *open*: the three routes are 1.06 to 1.66 ns on the sixth
+       full route and 1.05 to 1.15 ns in ``runs/clock-review-route.md``.
    * - C6
      - A LOCK pulse shorter than a ``ref_clk`` period reset the ``pll_clkos``
        domain but not the release sequence, so both dividers restarted on a
