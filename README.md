@@ -47,10 +47,11 @@ Full-size runs are outside CI:
 | Target | What it does |
 |---|---|
 | `make pnr` | synthesizes and places and routes the image on seeds 1 to 4 side by side, then checks clocks, routed crossings and draws the placement |
-| `make release` | `pnr`, the core line coverage, the four-state reset run and the netlist smoke test, each with its planted fault |
+| `make release` | `pnr`, the core and top-level line coverage, the four-state reset run and the netlist smoke test, each with its planted fault |
+| `make top-coverage` | the top-level testbench with line coverage, failing below 90% of the RTL's lines (`runs/top-coverage.md`) |
 | `make model-depth` | the cancellation-depth runs of `runs/model-depth.md` |
 | `make model-cases-full` | two chained 80-slot bursts of test vectors into `build/cases/` |
-| `make top-test TOPTB_CASE=tests/cases/core_chain2x4` | the top-level testbench on two chained four-slot bursts (about 50 minutes) |
+| `make top-test TOPTB_CASE=tests/cases/core_chain2x4` | the top-level testbench on two chained four-slot bursts (about 56 minutes) |
 | `make ooc TOP=<module> FREQ=<MHz>` and the units' `*-ooc`, `*-timing` targets | out-of-context timing of one unit |
 
 `build/` holds every result and can be a link to a cache folder.
@@ -95,72 +96,99 @@ with their RTL, once more with a flipped write bit that must be caught.
 ## Status
 
 Figures below name the commit of the run that made them. CI on a clean
-checkout of 5a69e81 passed in 26 minutes (`ci: 6251 passed, 0 failed`, the
-sum of every test's summary line).
+checkout of ef7fc61 passed in 23 minutes (`ci: 6668 passed, 0 failed`, the sum of
+every test's summary line).
 
 ### Met
 
 | Item | Figure | Commit |
 |---|---|---|
-| Specification, interface, design review table | `doc/` | 5a69e81 |
+| Specification, interface, design review table (plan findings R1-R24, second reading C1-C4, clock-change review C5-C10) | `doc/` | ef7fc61 |
 | Bit-exact model at full size, 80-slot modulate and cancel in about 3 s | 99 unit tests written from the specification pass | 52141e3 |
 | Cancellation depth, residual delay 8 samples, converged | 41.1 dB over the band, 47.6 dB in the subband, 57.2 dB on guard symbols (`runs/model-depth.md`) | 52141e3 |
-| Transform, modulator, demodulator bit-exact to the model | 24 + 28 checks, clipped full-scale input, restarts and stalls included | f815fef |
-| Fusion and interpolation bit-exact to the model, both wrapper views and Icarus | 19 checks; pass of 5,100 core clocks against 8,768 | 3966cd9 |
-| Core testbench on both wrapper views, two chained four-slot bursts, aborts, clear and the edge-value case | every modulate and cancel word and the fusion state equal the model; the logs of both views are identical (104 lines) | 5a69e81 |
-| Top level bit-exact end to end through the pins | three chained one-slot bursts: transmit samples, capture and every result word equal the model, the set of burst 0 applied in burst 2 (`98 passed, 0 failed`, with the known misses listed below) | 5a69e81 |
-| Pin plan against the device database, LPF against the pin and clock plans | 2,577 and 2,393 checks; planted faults caught | 9562129 |
-| Routed crossings bounded (gray pointers by the shorter period) | 362 paths within bound, `1100 passed, 0 failed` | `runs/full-image-fourth-route`, 5a69e81 |
-| Out of context, a third above the clock | fusion 84.7-94.2 MHz (65), transform 82.3 (65), converter ports 180-227 (164), host port 158-167 (133), USB port 169-186 in its pin harness (133) | see `runs/timing-*.md` |
-| core_clk, rx_a_clk, rx_b_clk, tx_b_clk, ref_clk in the full image | met on all four seeds | `runs/full-image-fourth-route`, 5a69e81 |
-| Planted faults | four drawn rows, each caught | 708009d |
-| RTL line coverage of the top-level testbench | 94.5% (3,885 of 4,110 lines), trace capture and host port errors included (`runs/top-coverage.md`) | 6f9e0dc |
+| Transform, modulator, demodulator bit-exact to the model | 32 + 28 checks in Verilator and Icarus, clipped full-scale input, restarts and stalls included | ef7fc61 |
+| Fusion and interpolation bit-exact to the model, both wrapper views and Icarus | 19 checks; pass of 5,100 core clocks against 8,768 | ef7fc61 |
+| Core testbench on both wrapper views, two chained four-slot bursts, aborts, clear and the edge-value case | every modulate and cancel word and the fusion state equal the model; the logs of both views are identical (104 lines) | ef7fc61 |
+| Top level bit-exact end to end through the pins, CI case | three chained one-slot bursts, faults, each domain reset in traffic, a sys_clk reset in mid-cancel, a reference stop, a PLL lock drop with the right side skewed, trace capture and host port errors (`227 passed, 0 failed`, one known miss listed below) | ef7fc61 |
+| Top level on two chained four-slot bursts | `85 passed, 0 failed`, both antennas in the same sample and an equal capture offset in every valid burst (`runs/top-chain2x4.md`) | dbf822b |
+| RTL line coverage of the top-level testbench | 94.5% (4,012 of 4,245 lines), trace capture and host port errors included (`runs/top-coverage.md`) | ebda642 |
+| Four-state reset run of the whole image in Icarus | `22 passed, 0 failed`, a planted undriven output caught (`runs/four-state-and-netlist.md`) | ef7fc61 |
+| Netlist smoke test of the synthesized image in Icarus | `8 passed, 0 failed`, a stopped reference caught; in `make release` | d14b69b |
+| Pin plan against the device database, LPF against the pin and clock plans | 2,577 and 2,393 checks; planted faults caught | ef7fc61 |
+| Planted faults | four drawn rows, each caught | ef7fc61 |
+| Out of context, a third above the clock | fusion 84.7-94.2 MHz (65), converter ports 168.2-182.2 on sys_clk and 184.7-226.1 on the receive clocks (164), host port 150.4-170.7 (133), USB port 193-197 (133) | `runs/timing-*.md` |
+| usb_clk, core_clk, rx_a_clk, rx_b_clk, tx_b_clk, ref_clk in the full image | met on all four seeds; usb_clk 100.9-115.3 MHz, core_clk 51.0-54.5 MHz | `runs/full-image-sixth-route`, 94158c8 |
 
 ### Open
 
 | Item | Best figure | Record |
 |---|---|---|
-| sys_clk in the full image (122.94 MHz) | 102.0 MHz (seed 1) | `runs/full-image-fourth-route`, 5a69e81 |
-| usb_clk in the full image (100 MHz) | 95.1 MHz (seed 3); 105.9 MHz on one seed of the third route | `runs/full-image-fourth-route`, 5a69e81 |
+| sys_clk in the full image (122.94 MHz) | 109.4-120.9 MHz, best on seed 2 | `runs/full-image-sixth-route`, 94158c8 |
+| Every clock on the committed seed and one other | not met | `runs/full-image-sixth-route`, 94158c8 |
+| Routed crossings bounded | 1,268 paths within bound; the three samples of the `pll_clkos` toggle exceed their 1.0 ns bound (1.06-1.66 ns) | `runs/full-image-sixth-route`, 94158c8 |
+| Out of context, a third above the clock | core 64.95-77.58 MHz (65, seed 2 short by 0.05), SDRAM bridge 158.2-173.0 (164, seed 1 short), sequencer 146.7-164.8 (164) | `runs/timing-core.md`, `runs/timing-sdram.md`, `runs/timing-seqbridge.md` |
 | Bitstream | not packed, because no run met every clock | |
-| Release runs | 80-slot Verilator run, netlist smoke test, four-state Icarus run of the top level | not run |
+| Release runs | the 80-slot Verilator run | not run |
 
 ## Known issues
 
-- sys_clk and usb_clk do not close in the full image (best 102.0 and
-  95.1 MHz on the fourth route). The worst paths are the bridge's
-  unregistered start and stop inputs, the host read FIFO read on usb_clk
-  without its block RAM's output register, and on one seed the fan-out of the
-  synchronized sys_clk reset into the sequencer.
+- sys_clk does not close in the full image. The sixth route reached 109.4-120.9 MHz
+  against 122.94. The worst paths are the register read multiplexer of the
+  shell's local bus into each bridge's read-data register (6-7 LUT levels
+  across the die) and, on one seed, the booking of a core write burst after
+  its registered start.
+- core_clk meets in the full image with 3.8-11.0% to spare, less than the
+  third that the units are given alone. The core alone reaches 64.95-77.58
+  MHz against 65. The root enable is built from the crossing FIFOs' flags
+  through up to seven LUT levels in `shell_root_ce`, which the core's
+  out-of-context runs do not see, and the next core limit is a transform
+  butterfly between delay-line block RAMs with no register after the read.
 - The SDRAM bridge alone misses the 164 MHz out-of-context target on seed 1
-  (158.2 MHz, seeds 2 to 4 at 165.3-173.0 MHz) on the accept of a burst
-  candidate into the controller's open-row decision. The sequencer
-  (146.7-164.8 MHz) misses it after its interface was registered.
-- A reference stop in mid-capture makes the PLL lose lock, and the lock loss
-  resets the sys_clk domain at once. The burst therefore ends in IDLE with the
-  SDRAM-contents-lost event, and no header is written for it, where the
+  (158.2 MHz) on the accept of a burst candidate into the controller's
+  open-row decision. The sequencer (146.7-164.8 MHz) misses it on its header
+  word multiplexer.
+- A PLL lock loss in mid-burst (for example from a reference stop) resets the
+  sys_clk domain at once, so the burst ends in IDLE with the
+  SDRAM-contents-lost event and no header is written for it, where the
   sequencer's validity rules give INVALID with the PLL lock-loss cause. The
   top-level testbench lists this as a known miss. A fix needs the open burst
   and its cause kept through the sys_clk reset, as the figures of the last
   valid burst already are. The core state, the relock, the offset-changed flag
   and the capture of the next burst are checked and pass.
-- The three samples of the `pll_clkos` toggle miss their routed bound of
-  1.0 ns by 0.05 to 0.15 ns on a seed-1 route (`runs/clock-review-route.md`).
+- The three samples of the `pll_clkos` toggle that match the dividers miss
+  their routed bound of 1.0 ns (1.06-1.66 ns on the sixth route, 1.05-1.15 ns
+  in `runs/clock-review-route.md`).
   The bound assumes a range of clock-tree delays, because nextpnr reports
   none of them. The toggle's phase is not centred in the window and the four
-  flops are not placed together. The falling-edge framing stage meets its
-  bound of 2.61 ns.
+  flops are not placed together. The margins of the ref_clk sample and of the
+  falling-edge framing stage rest on the argument in the clocks section and
+  are not measured on hardware.
+- After a reference stop, one port's capture can move by a whole sample. The
+  burst figures give the phase within a sample only, so the testbench finds
+  the move from the capture itself and allows at most one sample. Four
+  reference stops between two valid bursts wrap the stop count and are not
+  flagged.
+- A burst candidate chosen from the old stream state in the same clock as a
+  start or stop pulse can still be accepted by the SDRAM bridge. It then runs
+  detached: its read words are dropped, or zeros are written inside the
+  stopped stream's range.
+- An underflow or overflow event of an SDRAM bridge that arrives in the same
+  clock as a statistics clear is lost.
+- The four-state run clears the sys_clk and tx_b_clk reset synchronizers at
+  time zero, as the global set and reset does in the device, because their
+  clocks stand still while their asynchronous inputs are low. It shortens the
+  SDRAM power-up wait to 1,024 clocks. The netlist smoke test is zero-delay
+  and covers register access only, and the top-level testbench runs in
+  Verilator only.
 - The fusion unit uses 12,318 LUT4 against the 9,000 of the estimate and 22
-  multipliers against 16; the SDRAM bridges use 10 block RAMs against 8. These
-  are estimates, and the design was neither padded nor cut.
-- The top-level testbench in CI runs three chained one-slot bursts (22
-  minutes of simulation), then the trace and host port phases (about a
-  minute more). The two chained four-slot bursts run at core level
-  in CI and at top level only by hand (`make top-test
-  TOPTB_CASE=tests/cases/core_chain2x4`). The 80-slot top-level run has not
-  been run.
-- Verilator spends most of the top-level run in its timing scheduler rather
-  than in the design, so the testbench models are the place to speed it up.
+  multipliers against 16; the SDRAM bridges use 10 block RAMs against 8, and
+  the modulator 82 LUT4 more than its share. These are estimates, and the
+  design was neither padded nor cut.
+- CI takes about 23 minutes against an aim of 20 (36 on a loaded machine),
+  because the top-level testbench alone simulates for about 18 minutes. Verilator spends most of it
+  in its timing scheduler rather than in the design, so the testbench models
+  are the place to speed it up. The two chained four-slot bursts run at top
+  level only by hand, and the 80-slot top-level run has not been run.
 - The second parameter set (window length and forgetting factor) is not built.
 - The transform unit tests generate their random inputs from fixed seeds at
   run time instead of reading them from `tests/cases/`.
@@ -169,7 +197,3 @@ sum of every test's summary line).
 - Every figure of the SDRAM interface budget is assumed, as the budget marks.
 - The receive FIFOs of the converter ports are in distributed RAM rather than
   block RAM.
-- The modulator uses 82 LUT4 more than its share of the estimate.
-- Icarus does not run the whole top level yet: it rejects the unpacked-array
-  parameters of the transform's twiddle package and the SDRAM model's
-  associative arrays, so the four-state reset run is open.
