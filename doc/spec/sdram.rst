@@ -134,12 +134,23 @@ The bridge registers ``port_start``, ``port_stop``, ``core_start`` and
 ``core_stop`` at its boundary, together with the address, length and flags
 that are sampled with them, so the stream state changes on the second clock
 edge after the pulse. Two things still act on the pulse itself. The port FIFO
-is flushed from it and reopens on the fourth clock after ``port_start``, the
-first clock in which a push is accepted. ``port_ready`` and ``core_ready`` are
-held low in the two clocks after a start and show the new stream from the
-third. The sequencer reads them no sooner than the fourth clock after its
-start. A host request is not taken in the clock of ``port_start`` or the clock
-after it.
+is flushed from it, and ``port_ready`` and ``core_ready`` are held low in the
+two clocks after a start and show the new stream from the third. The
+sequencer reads them no sooner than the fourth clock after its start. A host
+request is not taken in the clock of ``port_start`` or the clock after it.
+
+The flush resets the port FIFO in the first clock after ``port_start``. The
+port FIFO is the dual-clock FIFO of the crossings with both halves on
+``sys_clk``, and the flush passes through its reset handshake. The reset
+synchronizers release the pointers in the fourth clock, and each half opens
+two clocks later, once its two-flop synchronizer has seen the other half
+released. ``port_wr_full`` of a write stream therefore falls in the sixth
+clock after ``port_start``, the first clock in which a push is accepted. A
+push in an earlier clock finds ``port_wr_full`` high, sets the overflow event
+and is dropped. For a read stream ``port_wr_full`` stays high.
+``port_rd_valid`` falls in the second clock after ``port_start`` and rises
+again with the first word of the new stream, so a pop in the first clock
+still takes a word of the old stream.
 
 No burst of a stream is chosen in the clock of its start or stop pulse or in
 the three clocks after it, while the candidate stages still hold the old

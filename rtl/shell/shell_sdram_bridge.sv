@@ -129,7 +129,7 @@ module shell_sdram_bridge #(
   // Register the sequencer's start and stop inputs and their values at the boundary, so that the
   // stream state and the burst booking see them from flip-flops of this unit. The port FIFO flush and
   // the ready and request hold-offs still act on the raw pulse, to keep the FIFO reopening on the
-  // fourth clock after port_start and no ready flag from the stream before.
+  // sixth clock after port_start and no ready flag from the stream before.
   logic        port_start_q;
   logic        port_stop_q;
   logic        port_write_q;
@@ -873,7 +873,7 @@ module shell_sdram_bridge #(
   // Drive the port status from registers, a clock behind the stream state. The sequencer pushes
   // from a register as well, so full is raised two words early and a push seen as not full always
   // fits. The FIFO's own full flag is left out of the register, because it reopens after a flush
-  // exactly on the fourth clock after port_start, the first clock in which a push may come.
+  // exactly on the sixth clock after port_start, the first clock in which a push may come.
   always_ff @(posedge sys_clk)
     if (!sys_rst_n) begin
       port_ready      <= 1'b0;

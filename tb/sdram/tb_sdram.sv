@@ -401,10 +401,12 @@ module tb_sdram;
 
   logic        stray_pop  = 1'b0;
   logic        stray_push = 1'b0;
+  logic        push_every_clock = 1'b0;
 
   assign port_rd_pop  = (replay_on && replay_left != 0 && strobe_phase < 2 && port_rd_valid) || stray_pop;
   assign port_wr_push = (capture_on && capture_left != 0 && strobe_phase < 2) ||
-                        (header_on && capture_left != 0 && !port_wr_full) || stray_push;
+                        (header_on && capture_left != 0 && !port_wr_full) ||
+                        (push_every_clock && capture_left != 0) || stray_push;
   assign port_wr_data = pattern(capture_next, capture_seed);
 
   always @(posedge sys_clk) begin
@@ -447,6 +449,10 @@ module tb_sdram;
 
   task automatic replay(input logic [22:0] address, input int length);
     port_begin(1'b0, address, length);
+    replay_words(address, length);
+  endtask
+
+  task automatic replay_words(input logic [22:0] address, input int length);
     wait (port_ready);
     @(posedge sys_clk);
     while (strobe_phase != 2'd3) @(posedge sys_clk);
@@ -868,6 +874,118 @@ module tb_sdram;
                     delay, choice_text(offset), mismatches - errors));
   endtask
 
+  // Port FIFO reopening after a start. The flags are sampled in the clock of port_start (clock 0) and
+  // in the seven clocks after it, and a push can be placed in any of them.
+  localparam int PORT_REOPEN = 6;
+  localparam int TRACE_CLOCKS = PORT_REOPEN + 2;
+
+  string full_trace;
+  string ready_trace;
+  string valid_trace;
+
+  task automatic port_start_traced(input bit write, input logic [22:0] address, input int length,
+                                   input int push_clock, input int stream_clock);
+    full_trace  = "";
+    ready_trace = "";
+    valid_trace = "";
+    @(posedge sys_clk);
+    #1;
+    port_start   = 1'b1;
+    port_write   = write;
+    port_address = address;
+    port_length  = 24'(length);
+    for (int clock = 0; clock < TRACE_CLOCKS; clock++) begin
+      if (clock > 0) begin
+        @(posedge sys_clk);
+        #1;
+        port_start = 1'b0;
+      end
+      stray_push = clock == push_clock;
+      if (clock == stream_clock) push_every_clock = 1'b1;
+      full_trace  = {full_trace, port_wr_full ? "1" : "0"};
+      ready_trace = {ready_trace, port_ready ? "1" : "0"};
+      valid_trace = {valid_trace, port_rd_valid ? "1" : "0"};
+    end
+    stray_push = 1'b0;
+  endtask
+
+  // Build the expected trace: the old level in clock 0, then one level up to the clock of the change
+  // and another from it
+  function automatic string step_trace(input bit old_level, input bit early_level, input int change_clock,
+                                       input bit late_level);
+    string trace;
+    trace = old_level ? "1" : "0";
+    for (int clock = 1; clock < TRACE_CLOCKS; clock++)
+      trace = {trace, (clock < change_clock ? early_level : late_level) ? "1" : "0"};
+    return trace;
+  endfunction
+
+  task automatic port_reopen_trials();
+    logic [31:0] events;
+    int errors;
+    int overflows;
+
+    // A replay restarted while the first one is prefetched. Its words are dropped from the second
+    // clock, and ready falls in the first.
+    preload(23'h500000, 600, 70);
+    preload(23'h501000, 100, 71);
+    preload(23'h504000, 100, 72);
+    register_write(8'h04, 32'h1E);
+    errors = mismatches;
+    port_begin(1'b0, 23'h500000, 600);
+    wait (port_ready);
+    repeat (8) @(posedge sys_clk);
+    port_start_traced(1'b0, 23'h501000, 100, -1, -1);
+    replay_words(23'h501000, 100);
+    check(full_trace == step_trace(1, 1, 1, 1) && ready_trace == step_trace(1, 0, 1, 0) &&
+          valid_trace == step_trace(1, 1, 2, 0) && mismatches == errors,
+          $sformatf("replay restarted: full %s ready %s rd_valid %s in clocks 0-%0d, %0d wrong words",
+                    full_trace, ready_trace, valid_trace, TRACE_CLOCKS - 1, mismatches - errors));
+
+    // A capture after the replay, with a push in the clock before the reopening clock and the stream
+    // pushed on every clock from it. The early push must be dropped and set the overflow event.
+    for (int i = 0; i < 48; i++)
+      expected[32'h502000 + i] = pattern(23'h502000 + 23'(i), 73);
+    errors       = mismatches;
+    overflows    = capture_overflows;
+    capture_next = 23'h502000;
+    capture_left = 48;
+    capture_seed = 73;
+    port_start_traced(1'b1, 23'h502000, 48, PORT_REOPEN - 1, PORT_REOPEN);
+    wait (capture_left == 0);
+    @(posedge sys_clk);
+    #1;
+    push_every_clock = 1'b0;
+    wait (port_ready);
+    register_read(8'h04, events);
+    host_read(23'h502000, 48);
+    check(full_trace == step_trace(1, 1, PORT_REOPEN, 0) && ready_trace == step_trace(1, 0, 1, 0) &&
+          events[2:1] == 2'b10 && capture_overflows == overflows && mismatches == errors,
+          $sformatf({"capture after a replay: full %s ready %s, events %b after a push in clock %0d, ",
+                     "%0d of 48 pushes from clock %0d refused, %0d wrong words"},
+                    full_trace, ready_trace, events[4:0], PORT_REOPEN - 1, capture_overflows - overflows,
+                    PORT_REOPEN, mismatches - errors));
+    register_write(8'h04, 32'h1E);
+
+    // A replay started while a capture is open. Full rises in the first clock and stays, so a push in
+    // the clock that reopens a capture is refused.
+    errors = mismatches;
+    port_begin(1'b1, 23'h503000, 64);
+    while (port_wr_full) begin
+      @(posedge sys_clk);
+      #1;
+    end
+    port_start_traced(1'b0, 23'h504000, 100, PORT_REOPEN, -1);
+    replay_words(23'h504000, 100);
+    register_read(8'h04, events);
+    check(full_trace == step_trace(0, 1, 1, 1) && ready_trace == step_trace(0, 0, 1, 0) &&
+          valid_trace == step_trace(0, 0, 1, 0) && events[2:1] == 2'b10 && mismatches == errors,
+          $sformatf({"replay after an open capture: full %s ready %s rd_valid %s, events %b after a push in ",
+                     "clock %0d, %0d wrong words"},
+                    full_trace, ready_trace, valid_trace, events[4:0], PORT_REOPEN, mismatches - errors));
+    register_write(8'h04, 32'h1E);
+  endtask
+
   // Statistics clear with port and core events in the clock of the clear and in the clocks around it
   int port_coincidences;
   int core_coincidences;
@@ -1132,6 +1250,9 @@ module tb_sdram;
     check(value != 0, $sformatf("refresh count register %0d", value));
     register_read(8'h04, value);
     check(value[4:1] == 4'b0000, $sformatf("no underflow or overflow events (%b)", value[4:1]));
+
+    // the port FIFO reopening after a start, in both directions
+    port_reopen_trials();
 
 
     // a start or stop pulse in every clock around a burst choice
