@@ -168,7 +168,9 @@ module shell_sequencer
   logic                cancel_allowed;
   logic                core_step;
   logic                monitor_on;
-  logic [1:0]          phase;
+  logic [1:0]          step_phase;
+  logic [1:0]          header_phase;
+  logic                abort_released;
   logic [2:0]          settle;
   logic                settled;
   logic [3:0]          state_code;
@@ -344,7 +346,6 @@ module shell_sequencer
 
   // header words
   logic [3:0]  header_index;
-  logic [31:0] header_word;
   logic [31:0] header_data;
   logic        header_staged;
   logic        header_closing;
@@ -427,6 +428,15 @@ module shell_sequencer
   assign full_a  = level_a[4];
   assign full_b  = level_b[4];
 
+  // registered commands
+  logic take_modulate;
+  logic take_arm;
+  logic take_cancel;
+  logic take_pending;
+  logic arm_refused;
+  logic abort_command;
+  logic step_stop;
+
   // validity monitor
   logic [CAUSE_BITS-1:0] causes_now;
   logic [CAUSE_BITS-1:0] causes_seen;
@@ -445,25 +455,26 @@ module shell_sequencer
     causes_now[C_CLOCK_A]   = rx_clock_lost_a;
     causes_now[C_CLOCK_B]   = rx_clock_lost_b;
     causes_now[C_PLL]       = !pll_locked_sys;
-    causes_now[C_ABORT]     = cmd_abort;
+    causes_now[C_ABORT]     = abort_command;
     causes_now[C_STOPPED]   = stream_stopped;
   end
 
-  // Act on the causes a clock late to keep the state logic short. The overflow cause comes from the
-  // far bridge's FIFO flags, so it stays out of the OR of the others and joins it after the register.
+  // Act on the causes a clock late to keep the state logic short. The summary is registered whole, so
+  // that the state decode sees one flip-flop. The overflow cause comes from the far bridge's full flag
+  // and is kept as the last input of the OR, so the flag meets at most two LUTs before the register.
   logic any_cause;
-  logic other_cause;
+  logic other_now;
+
+  assign other_now = (causes_now & ~(CAUSE_BITS'(1) << C_OVERFLOW)) != '0;
 
   always_ff @(posedge sys_clk)
     if (!seq_rst_n) begin
       causes_seen <= '0;
-      other_cause <= 1'b0;
+      any_cause   <= 1'b0;
     end else begin
       causes_seen <= causes_now;
-      other_cause <= (causes_now & ~(CAUSE_BITS'(1) << C_OVERFLOW)) != '0;
+      any_cause   <= other_now || causes_now[C_OVERFLOW];
     end
-
-  assign any_cause = other_cause || causes_seen[C_OVERFLOW];
 
   // error counters
   logic [15:0] fifo_errors_a;
@@ -570,47 +581,80 @@ module shell_sequencer
     arm_ready <= pll_locked_sys && rx_aligned_a && rx_aligned_b;
   end
 
-  assign accept_modulate = cmd_modulate && idle_like && core_free;
-  assign accept_arm      = cmd_arm && arm_allowed;
-  assign accept_cancel   = cmd_cancel && cancel_allowed && core_free;
+  // Decide the step commands a clock ahead of the state logic, which acts on the registered decision.
+  // This is the same as a host write a clock later. The state cannot move in between, because only an
+  // accepted command takes it out of IDLE, READY, CAPTURED, INVALID or DONE, and a command that meets
+  // one still in flight is refused. Settings written after a command reach the sequencer at least six
+  // clocks after its strobe, so the burst shadows still load the settings of the command.
+  assign take_pending    = take_modulate || take_arm || take_cancel;
+  assign accept_modulate = cmd_modulate && idle_like && core_free && !take_pending;
+  assign accept_arm      = cmd_arm && arm_allowed && !take_pending;
+  assign accept_cancel   = cmd_cancel && cancel_allowed && core_free && !take_pending;
 
-  // Refuse every step command that no state takes, and an abort while the header is written, in a
-  // register of its own beside the state logic.
+  // Register the abort with the step commands, so that an abort bit in the write of an arm still
+  // meets the burst in ARMED. The stop of a core step joins the abort with the lock loss, which
+  // reaches the step a clock later than before and still ahead of the sys_clk reset that follows it. Refuse every step command that no state takes, an abort while the
+  // header is written, and an abort in the clock in which ARMED or REPLAY leaves for HEADER, because
+  // its cause would only arrive there a clock later.
   always_ff @(posedge sys_clk)
-    if (!seq_rst_n)
+    if (!seq_rst_n) begin
+      take_modulate   <= 1'b0;
+      take_arm        <= 1'b0;
+      take_cancel     <= 1'b0;
+      arm_refused     <= 1'b0;
+      abort_command   <= 1'b0;
+      step_stop       <= 1'b0;
       command_refused <= 1'b0;
-    else
+    end else begin
+      take_modulate   <= accept_modulate;
+      take_arm        <= accept_arm && !accept_modulate && arm_ready;
+      arm_refused     <= accept_arm && !accept_modulate && !arm_ready;
+      take_cancel     <= accept_cancel && !accept_modulate && !accept_arm;
+      abort_command   <= cmd_abort;
+      step_stop       <= cmd_abort || !pll_locked_sys;
       command_refused <= ((cmd_modulate || cmd_arm || cmd_cancel) && !accept_modulate && !accept_arm &&
-                          !accept_cancel) || (cmd_abort && state_hot[SEQ_HEADER]);
+                          !accept_cancel) ||
+                         (abort_command && (state_hot[SEQ_HEADER] || (monitor_on && any_cause) ||
+                                            (state_hot[SEQ_REPLAY] && capture_complete)));
+    end
+
+  // list the header words
+  logic [31:0] header_words [HEADER_WORDS];
 
   always_comb begin
-    case (header_index)
-      4'd0:    header_word = HEADER_ID;
-      4'd1:    header_word = {16'd0, burst_count};
-      4'd2:    header_word = {17'd0, slots_shadow, 5'd0, header_changed, cancel_finished, capture_valid};
-      4'd3:    header_word = 32'(invalid_cause);
-      4'd4:    header_word = {22'd0, offset_shadow};
-      4'd5:    header_word = {12'd0, reference_stops, 6'd0, phase_b, 6'd0, phase_a};
-      4'd6:    header_word = rx_figure_a;
-      4'd7:    header_word = rx_figure_b;
-      4'd8:    header_word = {frame_errors_a, fifo_errors_a};
-      4'd9:    header_word = {frame_errors_b, fifo_errors_b};
-      4'd10:   header_word = {overflows, underflows};
-      4'd11:   header_word = {11'd0, replay_count};
-      4'd12:   header_word = {11'd0, pairs_written};
-      4'd13:   header_word = stall_modulate;
-      4'd14:   header_word = stall_cancel;
-      4'd15:   header_word = {16'd0, header_change_b, header_change_a};
-      default: header_word = '0;
-    endcase
+    header_words[0]  = HEADER_ID;
+    header_words[1]  = {16'd0, burst_count};
+    header_words[2]  = {17'd0, slots_shadow, 5'd0, header_changed, cancel_finished, capture_valid};
+    header_words[3]  = 32'(invalid_cause);
+    header_words[4]  = {22'd0, offset_shadow};
+    header_words[5]  = {12'd0, reference_stops, 6'd0, phase_b, 6'd0, phase_a};
+    header_words[6]  = rx_figure_a;
+    header_words[7]  = rx_figure_b;
+    header_words[8]  = {frame_errors_a, fifo_errors_a};
+    header_words[9]  = {frame_errors_b, fifo_errors_b};
+    header_words[10] = {overflows, underflows};
+    header_words[11] = {11'd0, replay_count};
+    header_words[12] = {11'd0, pairs_written};
+    header_words[13] = stall_modulate;
+    header_words[14] = stall_cancel;
+    header_words[15] = {16'd0, header_change_b, header_change_a};
   end
 
-  // Stage the selected header word in a register, so that the word multiplexer ends at a flip-flop.
-  // A word is pushed every other clock, which leaves the register a clock to follow the index.
-  always_ff @(posedge sys_clk)
-    header_data <= header_word;
+  // Select the header word in two registered stages of four ways each, so that no multiplexer is
+  // deeper than two LUTs. The first stage selects by header_next, the low index bits of the word to
+  // follow, which moves on when a word is staged. The second stage then meets the new index a clock
+  // after the push, as a single stage did. A staged word is held until it is pushed.
+  logic [1:0]  header_next;
+  logic [31:0] header_quad [4];
 
-  // A word is staged only in phase 2 of HEADER, which ends with the push of the last word.
+  always_ff @(posedge sys_clk) begin
+    for (int group = 0; group < 4; group++)
+      header_quad[group] <= header_words[{2'(group), header_next}];
+    if (!header_staged)
+      header_data <= header_quad[header_index[3:2]];
+  end
+
+  // A word is staged only in header phase 2, which ends with the push of the last word.
   assign header_push = header_staged;
 
   // stream set-up
@@ -636,7 +680,7 @@ module shell_sequencer
 
   assign core_cmd_step  = state_hot[SEQ_CANCEL] ? STEP_CANCEL : STEP_MODULATE;
   assign core_cmd_slots = slots_shadow;
-  assign core_cmd_valid = core_step && phase == 2'd2;
+  assign core_cmd_valid = core_step && step_phase == 2'd2;
 
   // state after the header, one-hot
   logic after_captured;
@@ -646,10 +690,14 @@ module shell_sequencer
   logic clear_burst;
   logic samples_held;
 
-  // Track the open burst and the open core step in flops that a sys_clk reset leaves alone, so that
-  // the sequencer can close either once the reset has ended.
+  // Decode the open burst and the open core step from the state, which a sys_clk reset moves only to
+  // HEADER for an open burst and to ABORT for an open step, so that the sequencer can close either once
+  // the reset has ended. The header of a cancel step closes nothing.
   logic open_burst;
   logic open_step;
+
+  assign open_burst = state_hot[SEQ_ARMED] || state_hot[SEQ_REPLAY] || (state_hot[SEQ_HEADER] && !after_done);
+  assign open_step  = state_hot[SEQ_MODULATE] || state_hot[SEQ_CANCEL] || state_hot[SEQ_ABORT];
   logic lost_burst;
   logic fresh_header;
 
@@ -667,8 +715,6 @@ module shell_sequencer
   // move to a state
   task automatic enter(input seq_state_t next);
     set_state(next);
-    open_burst <= next == SEQ_ARMED || next == SEQ_REPLAY;
-    open_step  <= next == SEQ_MODULATE || next == SEQ_CANCEL || next == SEQ_ABORT;
   endtask
 
   // start the settle count
@@ -680,30 +726,32 @@ module shell_sequencer
   // write the header, then move on to the given state
   task automatic enter_header(input seq_state_t next);
     enter(SEQ_HEADER);
-    phase          <= '0;
     after_captured <= next == SEQ_CAPTURED;
     after_invalid  <= next == SEQ_INVALID;
     after_done     <= next == SEQ_DONE;
-    open_burst     <= next != SEQ_DONE;
     start_settle();
   endtask
 
-  // The burst figures and the open burst or step are held through a sys_clk reset and cleared by the
-  // board reset only. Their writes are gated by the local reset copy, which asserts asynchronously, so no
-  // edge after a lock loss changes them. The reset leaves the state in HEADER for an open burst and in
-  // ABORT for an open step, so that the sequencer closes either from its first clock on. The command
+  // The burst figures are held through a sys_clk reset and cleared by the board reset only. Their
+  // writes are gated by the local reset copy, which asserts asynchronously, so no edge after a lock loss
+  // changes them. The reset leaves the state in HEADER for an open burst and in ABORT for an open step,
+  // and holds it there, so that the sequencer closes either from its first clock on. The command
   // crossing is still closed then, so the abort state ends at once through its core-down branch. The
   // bridge has no stream after the reset to report ready, so the header of a cut burst starts after
   // the settle count alone, and its end waits for the write to reach the initialised memory.
   always_ff @(posedge sys_clk)
     if (!seq_rst_n) begin
-      if (open_burst)
+      if (!sys_keep_rst_n)
+        set_state(SEQ_IDLE);
+      else if (open_burst)
         set_state(SEQ_HEADER);
       else if (open_step)
         set_state(SEQ_ABORT);
       else
         set_state(SEQ_IDLE);
-      phase              <= '0;
+      step_phase         <= '0;
+      header_phase       <= '0;
+      abort_released     <= 1'b0;
       settle             <= 3'(SETTLE);
       settled            <= 1'b0;
       after_captured     <= 1'b0;
@@ -733,6 +781,7 @@ module shell_sequencer
       quiet_a            <= '0;
       quiet_b            <= '0;
       header_index       <= '0;
+      header_next        <= '0;
       header_staged      <= 1'b0;
       header_closing     <= 1'b0;
       header_written     <= 1'b0;
@@ -746,8 +795,6 @@ module shell_sequencer
         header_changed  <= 1'b0;
         header_change_a <= '0;
         header_change_b <= '0;
-        open_burst      <= 1'b0;
-        open_step       <= 1'b0;
         clear_step      <= 1'b0;
         clear_burst     <= 1'b0;
         slots_shadow    <= 7'd1;
@@ -770,6 +817,7 @@ module shell_sequencer
     end else begin
       events           <= '0;
       events[EV_COMMAND_REFUSED] <= command_refused;
+      events[EV_ARM_REFUSED]     <= arm_refused;
       mem_a_port_start <= 1'b0;
       mem_a_port_stop  <= 1'b0;
       mem_b_port_start <= 1'b0;
@@ -880,37 +928,38 @@ module shell_sequencer
       if (lost_burst)
         invalid_cause[C_PLL] <= 1'b1;
 
+      // Hold the phase of each state group at zero outside the group, so that every entry starts it
+      // at zero without a write from the state that is left.
+      if (!core_step)
+        step_phase <= '0;
+      if (!state_hot[SEQ_HEADER])
+        header_phase <= '0;
+      if (!state_hot[SEQ_ABORT])
+        abort_released <= 1'b0;
+
       unique case (1'b1)
-        idle_like: begin
-          if (accept_modulate) begin
+        take_pending: begin
+          if (take_modulate) begin
             slots_shadow    <= burst_slots == '0 ? 7'd1 : burst_slots > 7'd80 ? 7'd80 : burst_slots;
             offset_shadow   <= capture_offset;
             samples_held    <= 1'b0;
             clear_step      <= 1'b1;
             enter(SEQ_MODULATE);
-            phase           <= '0;
-          end else if (accept_arm) begin
-            if (!arm_ready) begin
-              events[EV_ARM_REFUSED] <= 1'b1;
-            end else begin
-              enter(SEQ_ARMED);
-              phase            <= '0;
-              start_settle();
-              clear_burst      <= 1'b1;
-              mem_a_port_start <= 1'b1;
-              mem_b_port_start <= 1'b1;
-            end
-          end else if (accept_cancel) begin
+          end else if (take_arm) begin
+            enter(SEQ_ARMED);
+            start_settle();
+            clear_burst      <= 1'b1;
+            mem_a_port_start <= 1'b1;
+            mem_b_port_start <= 1'b1;
+          end else begin
             enter(SEQ_CANCEL);
-            phase <= '0;
           end
         end
 
         // core steps: set up streams, wait for prefetch, command, wait for done
         core_step: begin
-          if (cmd_abort || !pll_locked_sys || (phase == 2'd3 && core_abort_seen)) begin
+          if (step_stop || (step_phase == 2'd3 && core_abort_seen)) begin
             enter(SEQ_ABORT);
-            phase              <= '0;
             core_abort_request <= 1'b1;
           end else if (!core_up) begin
             events[EV_CORE_RESET] <= 1'b1;
@@ -918,19 +967,19 @@ module shell_sequencer
             mem_a_core_stop       <= 1'b1;
             mem_b_core_stop       <= 1'b1;
           end else begin
-            case (phase)
+            case (step_phase)
               2'd0: begin
                 mem_a_core_start <= 1'b1;
                 mem_b_core_start <= state_hot[SEQ_CANCEL];
                 start_settle();
-                phase            <= 2'd1;
+                step_phase       <= 2'd1;
               end
               2'd1:
                 if (settled && core_ready_a && (state_hot[SEQ_MODULATE] || core_ready_b))
-                  phase <= 2'd2;
+                  step_phase <= 2'd2;
               2'd2:
                 if (core_cmd_ready)
-                  phase <= 2'd3;
+                  step_phase <= 2'd3;
               default:
                 if (core_done) begin
                   mem_a_core_stop <= 1'b1;
@@ -985,25 +1034,27 @@ module shell_sequencer
         // Write the burst header once the capture stream has drained. An abort is refused here, so
         // that the header of a valid capture is always complete.
         state_hot[SEQ_HEADER]:
-          case (phase)
+          case (header_phase)
             2'd0:
               if ((port_ready_b || fresh_header) && settled) begin
                 fresh_header     <= 1'b0;
                 mem_b_port_start <= 1'b1;
                 header_index     <= '0;
+                header_next      <= '0;
                 start_settle();
-                phase            <= 2'd1;
+                header_phase     <= 2'd1;
               end
             2'd1:
               if (settled)
-                phase <= 2'd2;
+                header_phase <= 2'd2;
             2'd2:
               if (header_written) begin
                 header_written <= 1'b0;
                 start_settle();
-                phase          <= 2'd3;
+                header_phase   <= 2'd3;
               end else if (!header_staged) begin
                 header_staged  <= 1'b1;
+                header_next    <= header_index[1:0] + 1'b1;
                 header_closing <= header_index == 4'(HEADER_WORDS - 1);
               end
             default:
@@ -1031,21 +1082,16 @@ module shell_sequencer
             mem_a_core_stop         <= 1'b1;
             mem_b_core_stop         <= 1'b1;
             enter(SEQ_IDLE);
-          end else begin
-            case (phase)
-              2'd0:
-                if (core_abort_seen && core_cmd_ready) begin
-                  core_abort_request <= 1'b0;
-                  mem_a_core_stop    <= 1'b1;
-                  mem_b_core_stop    <= 1'b1;
-                  phase              <= 2'd1;
-                end
-              default:
-                if (!core_abort_seen) begin
-                  events[EV_STEP_ABORTED] <= 1'b1;
-                  enter(SEQ_IDLE);
-                end
-            endcase
+          end else if (!abort_released) begin
+            if (core_abort_seen && core_cmd_ready) begin
+              core_abort_request <= 1'b0;
+              mem_a_core_stop    <= 1'b1;
+              mem_b_core_stop    <= 1'b1;
+              abort_released     <= 1'b1;
+            end
+          end else if (!core_abort_seen) begin
+            events[EV_STEP_ABORTED] <= 1'b1;
+            enter(SEQ_IDLE);
           end
 
         default: ;

@@ -550,6 +550,25 @@ module tb_host;
     end
   endtask
 
+  // Raise the abort strobe for one clock, lead clocks before the capture complete reaches REPLAY.
+  // The capture complete is predicted from its register input a clock ahead.
+  task automatic abort_at_capture_complete(input int lead);
+    do @(negedge sys_clk);
+    while (!(u_seq.state == SEQ_REPLAY && u_seq.capture_on && !u_seq.open_a && !u_seq.open_b &&
+             u_seq.empty_a && u_seq.empty_b && !u_seq.capture_complete));
+    if (lead == 0)
+      @(negedge sys_clk);
+    force seq_abort_cmd = 1'b1;
+    @(negedge sys_clk);
+
+    // Hold the strobe low for a clock before the release, because a released variable keeps the
+    // forced value until its driver next assigns it.
+    force seq_abort_cmd = 1'b0;
+    @(negedge sys_clk);
+    release seq_abort_cmd;
+    check(u_seq.state == SEQ_HEADER, "abort strobe placed next to the capture complete");
+  endtask
+
   task automatic command(input int unsigned bits);
     int unsigned status;
     write_register(32'h1004, bits, status);
@@ -608,6 +627,7 @@ module tb_host;
   int          first_offset;
   int          commands_before;
   int          aborts_before;
+  int unsigned cause;
 
   initial begin
     $display("[tb_host] reset");
@@ -912,6 +932,27 @@ module tb_host;
     read_header();
     check(reached && header.size() == 16 && header[0] == 32'h5342_4844 && header[2][0] && header[3] == 0,
           "header completed after the refused abort");
+
+    // An abort strobe that meets the end of capture must be carried out or refused. Place it in the
+    // clock before the one in which REPLAY sees the capture complete, and in that clock.
+    $display("[tb_host] abort against the capture complete");
+    for (int lead = 1; lead >= 0; lead--) begin
+      write_register(32'h100C, 32'h3FF, status);
+      command(32'h2);
+      abort_at_capture_complete(lead);
+      wait_state(SEQ_CAPTURED, 200, reached);
+      read_register(32'h100C, value, status);
+      read_register(32'h1018, cause, status);
+      $display("[tb_host] abort %0d clock(s) before the capture complete: state %s, events %h, cause %h",
+               lead, u_seq.state.name(), value, cause);
+      check((reached && value[EV_COMMAND_REFUSED] && value[EV_BURST_CAPTURED] && cause == 0) ||
+            (in_state(SEQ_INVALID) && !value[EV_COMMAND_REFUSED] && cause == 32'h800),
+            $sformatf("abort %0d clock(s) before the capture complete carried out or refused", lead));
+      if (!reached) begin
+        command(32'h2);
+        wait_state(SEQ_CAPTURED, 4000, reached);
+      end
+    end
     command(32'h4);
     wait_state(SEQ_DONE, 2000, reached);
     check(reached, "capture cancelled after the refused abort");
