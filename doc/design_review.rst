@@ -15,7 +15,7 @@ rule) were reviewed by working cases through their RTL and added C12 to C28.
 The sequencer's registered ready flags and command accept, its local reset
 copy and late overflow cause, the converter's per-bit state decode and
 counter clear, and the registered SDRAM write data were reviewed in the same
-way and added C29 to C34. C29 is a defect that is still open.
+way and added C29 to C34. C29 is a defect, fixed since in the RTL.
 Where a change held, its row gives the cases that were worked instead of a
 failing one. C20, C21 and C26 are defects that were found and fixed with those
 changes, and C11 is the defect of the kept read phase. Each row gives the
@@ -628,13 +628,18 @@ passed.
        in the same way, which the interface allows only up to the clock
        before.
      - minor
-     - None in the RTL yet. The smallest fix refuses the abort, so that
-       it reads like an abort in HEADER: the command-refused register also
-       takes ``cmd_abort && state_hot[SEQ_REPLAY] && capture_complete``,
-       which are all flip-flops, and the interface row on invalidating
-       events names clock T as the first that no longer counts.
-     - *open*. No testbench places an abort in the clock of the capture
-       complete.
+     - The abort is refused, as in HEADER. The sequencer now registers the
+       abort strobe with the step commands (``abort_command``), and the
+       command-refused register also takes ``abort_command`` in every clock
+       in which ARMED or REPLAY leaves for HEADER, on ``capture_complete``
+       or ``any_cause``. The abort cause that reaches ``causes_seen`` a
+       clock later meets HEADER, which loads no cause, and the next arm
+       clears ``INVALID_CAUSE``. The interface row on invalidating events
+       names clock T as the first that no longer counts.
+     - ``make host-test``, abort against the capture complete: the strobe
+       is placed in the clock before and in the clock of the capture
+       complete, and each burst must end INVALID with cause bit 11 or
+       CAPTURED with command-refused. The old RTL fails the second case.
    * - C30
      - Sequencer ready flags, settle count, accept status, queue levels and
        header push, worked without a fault. Every wait on a registered ready

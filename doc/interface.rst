@@ -244,9 +244,10 @@ outcome can occur and you must not depend on one.
    * - An event that invalidates the burst (``INVALID_CAUSE``) in the clock
        of the arm
      - It counts, so the burst ends INVALID.
-   * - An invalidating event up to the clock in which the sequencer sees the
-       capture complete
-     - The event wins and the burst ends INVALID.
+   * - An invalidating event up to the clock before the one in which the
+       sequencer sees the capture complete
+     - The event wins and the burst ends INVALID. An event in that clock or
+       later does not count against the burst.
    * - Abort in IDLE, READY, CAPTURED, INVALID or DONE
      - No effect and no event.
    * - Abort during ARMED or REPLAY
@@ -255,6 +256,11 @@ outcome can occur and you must not depend on one.
      - Ignored, and the command-refused event is set. The header is
        completed and the sequencer goes on to CAPTURED, INVALID or DONE as
        without the abort, so a valid capture can still be cancelled.
+   * - Abort in the clock in which ARMED or REPLAY ends, because the
+       sequencer sees the capture complete or an invalidating event
+     - Ignored, and the command-refused event is set, as in HEADER. The
+       burst ends CAPTURED or INVALID as without the abort, and cause bit 11
+       stays clear.
    * - Abort during MODULATE or CANCEL
      - The sequencer raises the core abort and enters IDLE with the
        step-aborted event once the core has stopped. A step command still in

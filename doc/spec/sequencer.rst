@@ -77,7 +77,11 @@ A command given in any other state, or while the core is still busy, is
 ignored and sets the command-refused event. An abort while the header is
 written is refused in the same way, and the header is completed, so that
 the header of a valid capture is always whole and the capture can still be
-cancelled. After a ``sys_clk`` reset, arm is refused in the same way until a
+cancelled. The state logic takes every command a clock after its strobe
+and every invalid cause a clock after it occurs. An abort that reaches it in
+the clock in which ARMED or REPLAY ends, on the capture complete or on a
+cause, is refused in the same way, because its own cause would only arrive in
+HEADER. The burst then ends as without the abort. After a ``sys_clk`` reset, arm is refused in the same way until a
 modulate step has completed, because the transmit samples went with the
 SDRAM contents. An arm given while the PLL is not
 locked or a receive port is not aligned is ignored and sets the arm-refused
@@ -195,7 +199,7 @@ Validity
 --------
 
 A burst is invalid if any of the following occurs from the arm until the
-capture has ended. The sequencer then stops replay and capture at once,
+clock before the one in which the sequencer sees the capture complete. The sequencer then stops replay and capture at once,
 writes the header and enters INVALID. The core is never started on an
 invalid capture, and the core state is untouched, so you can arm again.
 A PLL lock loss resets ``sys_clk`` at once and is handled after the reset,

@@ -138,25 +138,27 @@ full route.
 | Item | Best figure | Record |
 |---|---|---|
 | usb_clk on seed 2 of the full image | 98.7 MHz against 100 on the host port's transmit offer (`u_host.tx_valid` to `u_usb.offer_open`, 8 LUT levels) | `runs/full-image-eleventh-route`, 8bfabd1 |
-| Out of context, a third above the clock | sequencer 162.07-175.62 MHz (164, seed 2 short, 9314073); SDRAM bridge 155.3-169.0 (164, seed 4 short on a half-clock path of the plain pin view, ccdf918) | `runs/timing-seqbridge.md`, `runs/timing-sdram.md` |
+| Out of context, a third above the clock | sequencer 167.22-173.19 MHz (164, three seeds met, 9040c32); SDRAM bridge 155.3-169.0 (164, seed 4 short on a half-clock path of the plain pin view, ccdf918) | `runs/timing-seqbridge.md`, `runs/timing-sdram.md` |
 | 80-slot top-level run (`make top-test-full`) | every transmit, capture and result word and the fusion state equal the model; each SDRAM moves 2,457,600 words at 1.966 Gb/s, no underflow or overflow, both antennas in the same sample; `31 passed, 1 failed` on the cancel time (200.326 ms against 200 ms), now a listed miss | `runs/top-full80.md`, ab8a0fb |
 | RTL line coverage of the top-level testbench | 94.5% (4,012 of 4,245 lines) at ebda642, not run again on the present RTL | `runs/top-coverage.md` |
 | `make release` from a clean checkout | not run | |
 
 ## Known issues
 
-- sys_clk meets with little to spare: 125.4, 123.2 and 129.7 MHz on seeds 1,
-  3 and 4 of the eleventh route against 122.94, 0.2% over on seed 3. The
+- sys_clk meets with little to spare: 125.4, 123.2 and 129.7 MHz on seeds 1, 3
+  and 4 of the eleventh route against 122.94, 0.2% over on seed 3. The
   sequencer's state decode (`idle_like`, `other_cause`, `causes_seen` into
-  `phase` and `open_step`, 8-9 LUT levels) is the worst path on every seed,
+  `phase` and `open_step`, 8-9 LUT levels) was the worst path on every seed,
   and the later change's tenth more fusion logic will take some of this
-  margin. usb_clk misses on seed 2 (98.7 MHz) on the host port's transmit
-  offer into the USB port (`runs/full-image-eleventh-route`).
-- The sequencer alone misses the 164 MHz out-of-context target on one seed of
-  four (162.07 MHz on seed 2 at 9314073) on its header word multiplexer. The
-  SDRAM bridge alone misses it on one seed (155.3 MHz on seed 4 at ccdf918) on
-  a half-clock path from the tristate register to the falling-edge sample
-  that only the plain pin view of the out-of-context harness has.
+  margin. The command and cause decode now leaves registers ahead of the state
+  logic (9040c32), but its state enable is still five LUTs deep out of
+  context, and the image has not been routed again on it. usb_clk misses on
+  seed 2 (98.7 MHz) on the host port's transmit offer into the USB port
+  (`runs/full-image-eleventh-route`).
+- The SDRAM bridge alone misses the 164 MHz out-of-context target on one seed
+  (155.3 MHz on seed 4 at ccdf918) on a half-clock path from the tristate
+  register to the falling-edge sample that only the plain pin view of the
+  out-of-context harness has.
 - The port FIFO of an SDRAM bridge reopens on the sixth clock after
   `port_start`, where the SDRAM bridge section of the specification gives the
   fourth. The sequencer starts a capture later than that, and the bridge
@@ -200,15 +202,13 @@ full route.
   `abort0/s0_w0` and `abort0/s0_w0/s0_w1` are reached at top level. The phase
   is not part of `make top-coverage`.
 - The second parameter set (window length and forgetting factor) is not built.
-- Three rows of the design review are open. After a bridge clock stop, RD#,
+- Two rows of the design review are open. After a bridge clock stop, RD#,
   WR# and OE# hold their last values for the 7 to 8 bridge clocks (in the PLL
   models) before the first `usb_clk` edge, so the bridge can move several
   words after its restart, and a flush must follow the release of the
   `usb_clk` domain (C22). The offset change of the last burst is now kept
   through a `sys_clk` reset, but no testbench reads `CAPTURE_PHASE` after a
-  lock loss in CAPTURED (C27). An abort in the clock in which the sequencer sees
-  the capture complete is neither carried out nor refused, so the burst ends
-  CAPTURED without the command-refused event (C29).
+  lock loss in CAPTURED (C27).
 - The USB bridge's assumption that TXE# stays high for two clocks once it
   rises is taken from the bridge's documented behaviour and not checked.
 - Every figure of the SDRAM interface budget is assumed, as the budget marks.

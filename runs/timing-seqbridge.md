@@ -196,3 +196,74 @@ The reset gates the writes of the flops that a `sys_clk` reset keeps, and
 sets the state from `open_burst` and `open_step`, so it is an input of their
 enable and data decode, and the mapper places it deep in that decode. Seed 3
 had not finished. The full route has not been run again on this change.
+
+## State decode after the eleventh full route
+
+The eleventh full route (8bfabd1) met `sys_clk` on seeds 1, 3 and 4 by 2.0%,
+0.2% and 5.5%, and the worst path of every seed was the sequencer's state
+decode, eight or nine LUTs deep inside the image:
+
+```
+seed 3: 8.114 8 u_sequencer.idle_like_TRELLIS_FF_Q -> u_sequencer.open_step_TRELLIS_FF_Q.CE
+seed 1: 7.973 9 u_sequencer.other_cause_TRELLIS_FF_Q -> u_sequencer.phase_TRELLIS_FF_Q_1.DI
+```
+
+The command strobes ran through `accept_modulate`, `accept_arm` and
+`accept_cancel` and the cause summary through `any_cause` into one priority
+decode that fed the shared `phase` register, the settle count and the
+enables of `open_step`, `open_burst` and `monitor_on`. Out of context, the
+same decode and the header word multiplexer were five LUTs deep.
+
+The sequencer now decides each step command a clock ahead into
+`take_modulate`, `take_arm` and `take_cancel` and registers the abort with
+them (`abort_command`, `step_stop`). The whole cause summary is one
+register (`any_cause`). Each state group has its own phase (`step_phase`,
+`header_phase`, `abort_released`), held at zero outside the group.
+`open_burst` and `open_step` are decoded from the one-hot state, which a
+`sys_clk` reset now holds in HEADER or ABORT, so they have no enable. The
+header word is selected in two registered four-way stages, and the first
+stage runs a word ahead through `header_next`, so a word still goes out
+every other clock. The extra clock of a command is hidden from the host,
+because the strobes of `SEQ_CTRL` are at least six clocks apart and the
+state cannot change while a decision is in flight. A command that meets
+one in flight is refused.
+
+LUT levels were counted on the synthesized netlist of the out-of-context
+harness, from every flip-flop of the named group to any flip-flop input.
+The figures are the deepest chain.
+
+| From | d578fb3 | 9040c32 |
+|---|---|---|
+| `idle_like` | 5 (into `settle`, `open_step`) | 3 (into `command_refused`) |
+| `other_cause`, `causes_seen` | 5 (into `settle`, `phase`) | 2 |
+| `any_cause` (register now) | | 5 (into the `state_hot` enable) |
+| `take_*`, `abort_command`, `step_stop` | | 5 (into `settle`, `state_hot`) |
+| `header_index` | 5 (into `header_data`) | 2 |
+| any flip-flop of the sequencer | 5 | 5 |
+
+Out of context, `sys_clk` constrained at 164 MHz, with
+`make host-ooc HOST_OOC_UNITS=shell_sequencer HOST_CDC_UNITS= HOST_OOC_SEEDS="committed 1 2"`,
+three seeds side by side.
+
+| `sys_clk`, MHz | Committed | Seed 1 | Seed 2 | LUT4 | FF |
+|---|---|---|---|---|---|
+| d578fb3 | 171.47 | 166.61 | 166.67 | 984 | 1613 |
+| 9040c32 | 170.36 | 167.22 | 173.19 | 992 | 1736 |
+
+Before the change, the worst paths were the header word multiplexer (seed 1,
+`header_index` into `header_data`, 6.00 ns) and the state decode (seed 2,
+`idle_like` into the `open_step` enable, 6.00 ns). After it, the worst path
+of every seed is the synchronous clear of the error counters:
+
+```
+committed: Source u_unit.seq_rst_n_TRELLIS_FF_Q.Q ... Sink u_unit.fifo_errors_b_TRELLIS_FF_Q_3.LSR  5.87 ns
+```
+
+The paths named in the full route are cut at their sources, and the
+header multiplexer lost three levels. The decode of the state enable itself
+is still five LUTs deep from the new registers, because every exit condition
+of every state meets in it, so the target of two levels fewer is met for
+the command and header paths but not for the state enable. An earlier build
+of the same change with the abort and lock loss kept apart, and the arm
+refusal inside the state logic, missed seed 1 (163.64 MHz, the error counter
+clear). The full image has not been placed and routed on this change.
