@@ -267,3 +267,21 @@ the command and header paths but not for the state enable. An earlier build
 of the same change with the abort and lock loss kept apart, and the arm
 refusal inside the state logic, missed seed 1 (163.64 MHz, the error counter
 clear). The full image has not been placed and routed on this change.
+
+| Target, on 9040c32 | Result |
+|---|---|
+| `make lint` | clean |
+| `make host-test` | 99 passed, 0 failed, the late local bus answer caught |
+| `make top-test` | 231 passed, 0 failed |
+| `make top-test-offset` | 40 passed, 0 failed |
+| `make top-test-lockloss` | 133 passed, 0 failed |
+| `make reset4-test reset4-test-fault` | 22 passed, 0 failed, the undriven SIWU# caught |
+
+The new host testbench case, run on the sequencer of d578fb3, fails on the
+abort in the clock of the capture complete:
+
+```
+[tb_host] abort 0 clock(s) before the capture complete: state SEQ_CAPTURED, events 00000008, cause 00000000
+[tb_host] 4829205000 FAIL: abort 0 clock(s) before the capture complete carried out or refused
+[tb_host] 98 passed, 1 failed
+```
