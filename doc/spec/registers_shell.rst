@@ -102,8 +102,9 @@ Burst sequencer
    * - 0x1000
      - ``SHELL_ID``
      - RO
-     - 0x5348_0001
-     - identifier and revision
+     - 0x5348_0100
+     - 31:16 0x5348 ("SH"), 15:8 release major number, 7:0 release minor
+       number
    * - 0x1004
      - ``SEQ_CTRL``
      - W1

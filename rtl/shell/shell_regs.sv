@@ -41,7 +41,8 @@ module shell_regs
   input  logic [31:0] reg_rdata_clocks
 );
 
-  localparam logic [31:0] SHELL_ID = 32'h5348_0001;
+  // "SH", release 1.0
+  localparam logic [31:0] SHELL_ID = 32'h5348_0100;
 
   // crossing state
   logic sys_up_core;

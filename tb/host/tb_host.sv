@@ -11,6 +11,9 @@ module tb_host;
   localparam int PHASE_A    = 1;
   localparam int PHASE_B    = 2;
 
+  // shell identifier, release 1.0
+  localparam int unsigned SHELL_ID_VALUE = 32'h5348_0100;
+
   // clocks and resets
   logic usb_clk;
   logic core_clk = 1'b0;
@@ -624,7 +627,7 @@ module tb_host;
     read_register(32'h0000, value, status);
     check(status == ST_OK && value == 32'h5C1C_0001, "core identifier read");
     read_register(32'h1000, value, status);
-    check(status == ST_OK && value == 32'h5348_0001, "shell identifier read across sys_clk");
+    check(status == ST_OK && value == SHELL_ID_VALUE, "shell identifier read across sys_clk");
     data = {32'h11, 32'h22, 32'h33, 32'h44};
     tag++;
     u_host.reg_write(32'h0010, data, tag, status, items);
@@ -980,10 +983,10 @@ module tb_host;
     sys_arst_n = 1'b1;
     @(posedge sys_rst_n);
     read_register(32'h1000, value, status);
-    check((status == ST_OK && value == 32'h5348_0001) || status == ST_SLAVE_ERROR,
+    check((status == ST_OK && value == SHELL_ID_VALUE) || status == ST_SLAVE_ERROR,
           "access in the first clock after the sys_clk reset");
     for (int i = 0; i < 20 && status != ST_OK; i++) read_register(32'h1000, value, status);
-    check(status == ST_OK && value == 32'h5348_0001, "shell registers back after the sys_clk reset");
+    check(status == ST_OK && value == SHELL_ID_VALUE, "shell registers back after the sys_clk reset");
     read_register(32'h100C, value, status);
     check(value[EV_CONTENTS_LOST] && in_state(SEQ_IDLE), "sys_clk reset reports the SDRAM contents lost");
     fork
@@ -1032,7 +1035,7 @@ module tb_host;
     usb_arst_n = 1'b1;
     @(posedge usb_rst_n);
     read_register(32'h1000, value, status);
-    check(status == ST_OK && value == 32'h5348_0001, "access in the first clock after the usb_clk reset");
+    check(status == ST_OK && value == SHELL_ID_VALUE, "access in the first clock after the usb_clk reset");
     data = {32'h5A5A_0001, 32'h5A5A_0002};
     tag++;
     u_host.mem_write(1'b0, 32'h40, data, tag, status, items);

@@ -12,7 +12,7 @@ module tb_netlist;
   localparam int SEQ_STATUS     = 'h1008;
   localparam int BURST_SLOTS    = 'h1010;
   localparam int CORE_ID_VALUE  = 32'h5C1C_0001;
-  localparam int SHELL_ID_VALUE = 32'h5348_0001;
+  localparam int SHELL_ID_VALUE = 32'h5348_0100;
 
   // ---------------------------------------------------------------------------
   // Results

@@ -16,7 +16,7 @@ module tb_reset4;
   localparam int SHELL_ID       = 'h1000;
   localparam int SEQ_STATUS     = 'h1008;
   localparam int CORE_ID_VALUE  = 32'h5C1C_0001;
-  localparam int SHELL_ID_VALUE = 32'h5348_0001;
+  localparam int SHELL_ID_VALUE = 32'h5348_0100;
 
   // ---------------------------------------------------------------------------
   // Results

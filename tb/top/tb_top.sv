@@ -41,6 +41,9 @@ module tb_top;
   localparam int RESULT_BASE  = 'h300000;
   localparam int HEADER_BASE  = 'h7FFC00;
 
+  // shell identifier, release 1.0
+  localparam int unsigned SHELL_ID_VALUE = 32'h5348_0100;
+
   localparam int unsigned STATUS_OK      = 32'(ST_OK);
   localparam int unsigned STATUS_SLAVE   = 32'(ST_SLAVE_ERROR);
   localparam int unsigned STATUS_BUS     = 32'(ST_BUS_DOWN);
@@ -973,7 +976,7 @@ module tb_top;
     write_ok(SEQ_CTRL, CMD_CANCEL);
     wait_state(1 << STATE_CANCEL, 200.0, "cancel start", state);
     #(delay_us * 1000.0);
-    reset_in_traffic("sys", SHELL_ID, 32'h5348_0001, STATUS_SLAVE);
+    reset_in_traffic("sys", SHELL_ID, SHELL_ID_VALUE, STATUS_SLAVE);
     wait_core_idle(3000.0, "abort after the sys_clk reset");
     read_ok(ROOT_EVENTS, events);
     read_ok(SEQ_EVENTS, value);
@@ -1092,7 +1095,7 @@ module tb_top;
     board.u_host.receive(value, ok);
     board.u_host.finish_status(status, items);
     host_busy = 1'b0;
-    check(ok && value == 32'h5348_0001 && status == STATUS_OK,
+    check(ok && value == SHELL_ID_VALUE && status == STATUS_OK,
           $sformatf("register read from the first usb_clk cycle after the reset: %08h, status %0d", value, status));
   endtask
 
@@ -1235,14 +1238,14 @@ module tb_top;
     check(value == 32'h5C1C_0001, $sformatf("core identifier %08h", value));
     wait_aligned(3000.0);
     read_ok(SHELL_ID, value);
-    check(value == 32'h5348_0001, $sformatf("shell identifier %08h", value));
+    check(value == SHELL_ID_VALUE, $sformatf("shell identifier %08h", value));
     note("PLL locked and both converter ports aligned");
 
     // Resets of the register domains with host traffic running across them
     if (phases == "all" || phases == "resets") begin
       reset_in_traffic("core", CORE_ID, 32'h5C1C_0001, STATUS_BUS);
       wait_core_idle(3000.0, "clear after the core reset");
-      reset_in_traffic("sys", SHELL_ID, 32'h5348_0001, STATUS_SLAVE);
+      reset_in_traffic("sys", SHELL_ID, SHELL_ID_VALUE, STATUS_SLAVE);
       usb_reset_test();
       wait_aligned(3000.0);
     end

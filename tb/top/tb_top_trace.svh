@@ -594,7 +594,7 @@
     collect(1, read_echo, data, read_status, read_items);
     host_busy = 1'b0;
     check(echo == words[0] && status == STATUS_BAD_ARGUMENT && items == 0 && read_echo == next_header &&
-          read_status == STATUS_OK && data[0] == 32'h5348_0001,
+          read_status == STATUS_OK && data[0] == SHELL_ID_VALUE,
           $sformatf("%s: BAD_ARGUMENT without payload, status %0d, then the next packet answers", what, status));
   endtask
 
@@ -627,7 +627,7 @@
       collect(1, read_echo, data, read_status, read_items);
       host_busy = 1'b0;
       check(echo == header && status == STATUS_BAD_OPCODE && items == 0 && read_status == STATUS_OK &&
-            data[0] == 32'h5348_0001,
+            data[0] == SHELL_ID_VALUE,
             $sformatf("opcode %02h echoed with BAD_OPCODE (status %0d), the next word read as a header", opcode,
                       status));
     end
@@ -811,7 +811,7 @@
 
     // sequencer, and a command that IDLE does not take
     read_block(SHELL_ID, 6, data);
-    check(data[0] == 32'h5348_0001 && data[1] == 0 && data[2][3:0] == 4'(STATE_IDLE) && data[2][10:8] == 3'b111 &&
+    check(data[0] == SHELL_ID_VALUE && data[1] == 0 && data[2][3:0] == 4'(STATE_IDLE) && data[2][10:8] == 3'b111 &&
           data[3][EV_CONTENTS_LOST] && data[4] == 4 && data[5] == 0,
           $sformatf("sequencer after the reset: status %08h, events %03h, BURST_SLOTS %0d, CAPTURE_OFFSET %0d",
                     data[2], data[3], data[4], data[5]));
