@@ -324,6 +324,16 @@ module tb_top;
     check(0, $sformatf("PLL locked and both ports aligned within %0.0f us (status %08h)", timeout_us, value));
   endtask
 
+  task automatic relock(input string what);
+    int unsigned value;
+    #(1000.0);
+    wait_aligned(3000.0);
+    read_ok(CLOCK_STATUS, value);
+    check(value[0] && value[1] && value[11:8] != 0 && value[7:4] != 0,
+          $sformatf("%s: PLL locked again, dividers matched after %0d and %0d releases", what, value[11:8],
+                    value[7:4]));
+  endtask
+
   task automatic wait_core_idle(input real timeout_us, input string what);
     int unsigned value;
     int unsigned status;

@@ -78,16 +78,6 @@
     end
   endtask
 
-  task automatic relock(input string what);
-    int unsigned value;
-    #(1000.0);
-    wait_aligned(3000.0);
-    read_ok(CLOCK_STATUS, value);
-    check(value[0] && value[1] && value[11:8] != 0 && value[7:4] != 0,
-          $sformatf("%s: PLL locked again, dividers matched after %0d and %0d releases", what, value[11:8],
-                    value[7:4]));
-  endtask
-
   // Write the tones without reading them back. The transmit samples at the pins check them.
   task automatic reload_tones();
     int unsigned data [$];
@@ -275,6 +265,74 @@
     check_core_untouched(what);
   endtask
 
+  // INVALID_CAUSE to SAMPLES_CAPTURED, which a sys_clk reset keeps
+  localparam int KEPT_FIRST = INVALID_CAUSE;
+  localparam int KEPT_WORDS = 10;
+
+  function automatic string kept_name(input int index);
+    string names [KEPT_WORDS] = '{"INVALID_CAUSE", "BURST_COUNT", "STALL_MODULATE", "STALL_CANCEL", "RX_ERRORS_A",
+                                  "RX_ERRORS_B", "STREAM_ERRORS", "CAPTURE_PHASE", "SAMPLES_REPLAYED",
+                                  "SAMPLES_CAPTURED"};
+    return names[index];
+  endfunction
+
+  // Lose the lock with the burst in CAPTURED. The sequencer returns to IDLE, and the burst figures must
+  // read as before the loss, the offset change in CAPTURE_PHASE too, although the header that also holds it
+  // went with the SDRAM contents.
+  task automatic captured_loss(input string kind);
+    string       what;
+    int unsigned held [KEPT_WORDS];
+    int unsigned relocked [KEPT_WORDS];
+    int unsigned value;
+    int          differences;
+    what = {loss_name(kind), " in CAPTURED"};
+
+    // Read the figures of the captured burst
+    read_ok(SEQ_STATUS, value);
+    check(value[3:0] == 4'(STATE_CAPTURED), $sformatf("%s: burst in CAPTURED before the loss (state %0d)", what,
+                                                      value[3:0]));
+    for (int index = 0; index < KEPT_WORDS; index++)
+      read_ok(KEPT_FIRST + 4 * index, held[index]);
+    note($sformatf("%s: CAPTURE_PHASE %08h, BURST_COUNT %0d, samples %0d and %0d", what, held[7], held[1],
+                   held[8], held[9]));
+    check(held[7][31:16] == header_words[15][15:0] && held[7][31:16] != 0,
+          $sformatf("%s: offset change %04h by register equals header word 15 and is not zero", what,
+                    held[7][31:16]));
+    check(held[1][15:0] == header_words[1][15:0] && held[8] == header_words[11] && held[9] == header_words[12],
+          $sformatf("%s: burst count and sample counts by register equal the header", what));
+
+    write_ok(SEQ_EVENTS, 'h3FF);
+    note(what);
+    lock_loss(kind);
+    relock(what);
+
+    // Only the sequencer state, the events and the two burst settings change
+    read_ok(SEQ_STATUS, value);
+    check(value[3:0] == 4'(STATE_IDLE), $sformatf("%s: sequencer idle (state %0d)", what, value[3:0]));
+    read_ok(SEQ_EVENTS, value);
+    check(value == 32'h040, $sformatf("%s: only the SDRAM contents lost, events %03h", what, value));
+    read_ok(BURST_SLOTS, value);
+    check(value == 4, $sformatf("%s: BURST_SLOTS back to 4, reads %0d", what, value));
+    read_ok(CAPTURE_OFFSET, value);
+    check(value == 0, $sformatf("%s: CAPTURE_OFFSET back to 0, reads %0d", what, value));
+
+    // Compare the kept figures with those read before the loss
+    differences = 0;
+    for (int index = 0; index < KEPT_WORDS; index++) begin
+      read_ok(KEPT_FIRST + 4 * index, relocked[index]);
+      if (relocked[index] != held[index]) begin
+        note($sformatf("%s: %s reads %08h, %08h before the loss", what, kept_name(index), relocked[index],
+                       held[index]));
+        differences++;
+      end
+    end
+    check(relocked[7] == held[7], $sformatf("%s: CAPTURE_PHASE %08h as before the loss (%08h)", what, relocked[7],
+                                           held[7]));
+    check(differences == 0, $sformatf("%s: %0d burst figures from INVALID_CAUSE to SAMPLES_CAPTURED as before the loss (%0d differ)",
+                                      what, KEPT_WORDS, differences));
+    check_core_untouched(what);
+  endtask
+
   // A valid burst after a lock loss of the given kind. A whole-sample reference stop sets offset-changed
   // but must leave the capture in place.
   task automatic arm_after(input string kind, input string what);
@@ -347,4 +405,14 @@
     modulate(1'b0);
     arm_after("drop", "burst 1 after the lock drop in collect");
     check_core_untouched("burst 1 after the lock drop in collect");
+
+    // A stop of 37 periods moves the framing one word clock, so the next burst reports an offset change
+    // that the lock drop in CAPTURED must keep
+    reference_stop_periods = 37;
+    lock_loss("stop");
+    relock("reference stop of 37 periods");
+    reload_tones();
+    modulate(1'b0);
+    valid_arm("burst 1 after the reference stop of 37 periods", 1'b0, 1'b0, 1'b1);
+    captured_loss("drop");
   endtask

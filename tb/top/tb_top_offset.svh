@@ -133,14 +133,6 @@
     valid_header = header_words;
   endtask
 
-  // Read the clock status through the local bus after the relock
-  task automatic offset_relocked(input string what);
-    int unsigned value;
-    wait_aligned(3000.0);
-    read_ok(CLOCK_STATUS, value);
-    check(value[0] && value[1], $sformatf("%s: PLL locked again and dividers matched, clock status %08h", what, value));
-  endtask
-
   task automatic offset_phase();
     load_burst(0);
     load_tones();
@@ -152,7 +144,7 @@
     // forwarded clock moves seven word clocks later with it, so port A sees its arrivals six word clocks
     // later, which is two phases and more than a sample, and port B one earlier.
     offset_stop(37, 7.0 * CYCLE_NS);
-    offset_relocked("stop with the forwarded clock moved");
+    relock("stop with the forwarded clock moved");
     load_tones();
     modulate(1'b0);
     offset_burst("after the forwarded clock moved", 1'b0, 1'b0);
@@ -162,7 +154,7 @@
       offset_stop(36, 0.0);
       #(20000.0);
     end
-    offset_relocked("four reference stops");
+    relock("four reference stops");
     load_tones();
     modulate(1'b0);
     offset_burst("after four reference stops", 1'b0, 1'b1);
