@@ -596,8 +596,11 @@ passed.
      - minor
      - The two change bytes and the offset-changed flag are kept with the
        other burst figures under ``sys_keep_rst_n`` and cleared at the arm.
-     - *open*. The reset branch of ``shell_sequencer`` shows the fix, and no
-       testbench reads ``CAPTURE_PHASE`` after a lock loss in CAPTURED.
+     - Top-level lock-loss phase (``make top-test-lockloss``, 154 passed,
+       0 failed at 6e9f9b0). A reference stop of 37 periods gives a burst
+       with an offset change, and a lock drop in CAPTURED must leave
+       ``CAPTURE_PHASE`` and the other kept figures as they were read before
+       it.
    * - C28
      - Lock-loss burst rule, further cases worked without a fault. The
        bridges leave reset two clocks after the sequencer, and the header

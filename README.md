@@ -119,12 +119,12 @@ full route.
 | Fusion and interpolation bit-exact to the model, both wrapper views and Icarus | 19 checks; pass of 5,100 core clocks against 8,768 | ef7fc61 |
 | Core testbench on both wrapper views, two chained four-slot bursts, aborts, clear and the edge-value case | every modulate and cancel word and the fusion state equal the model; the logs of both views are identical (104 lines) | 2d892ce |
 | Top level bit-exact end to end through the pins, CI case | three chained one-slot bursts, faults, each domain reset in traffic, a sys_clk reset in mid-cancel, a reference stop and a PLL lock drop that end the burst INVALID with the lock-loss cause, the right side skewed, trace capture and host port errors, every core FIFO access and every local-bus answer checked (`231 passed, 0 failed`, no known miss) | 1cce8ca |
-| Capture offset across reference stops, top level (`make top-test-offset`) | a stop with port A's forwarded clock moved seven word clocks, then four stops: each port's capture equals the model's capture moved by exactly the samples that the reported offset change predicts, and the four stops set offset-changed (`40 passed, 0 failed`; `30 passed, 5 failed` on the RTL of 3b63731, `runs/capture-offset.md`) | 1cce8ca |
-| PLL lock drop and reference stop in each of modulate, replay and capture, cancel and the result read (`make top-test-lockloss`) | `133 passed, 0 failed`: a cut burst ends INVALID with the lock-loss cause and its header after the relock, a cut step ends aborted, the fusion state equals the model's, arm is refused until the next modulate, and the next burst is bit-exact (5 of its checks fail on the RTL of 3b63731) | 1cce8ca |
+| Capture offset across reference stops, top level (`make top-test-offset`) | a stop with port A's forwarded clock moved seven word clocks, then four stops: each port's capture equals the model's capture moved by exactly the samples that the reported offset change predicts, and the four stops set offset-changed (`40 passed, 0 failed`; `30 passed, 5 failed` on the RTL of 3b63731, `runs/capture-offset.md`) | 1cce8ca, 40 passed again at 6e9f9b0 |
+| PLL lock drop and reference stop in each of modulate, replay and capture, cancel and the result read, and a lock drop in CAPTURED (`make top-test-lockloss`) | `154 passed, 0 failed`: a cut burst ends INVALID with the lock-loss cause and its header after the relock, a cut step ends aborted, the fusion state equals the model's, arm is refused until the next modulate, the next burst is bit-exact, and a lock drop in CAPTURED leaves `CAPTURE_PHASE` with its offset change (0xFFFF) and the other burst figures as they were (5 of its checks fail on the RTL of 3b63731) | 6e9f9b0 |
 | Top level on two chained four-slot bursts | `85 passed, 0 failed`, both antennas in the same sample and an equal capture offset in every valid burst (`runs/top-chain2x4.md`) | dbf822b |
 | Top-level testbench speed | `make top-test` 16 minutes instead of 31 side by side, 706 s of simulation CPU instead of 1,687 (`runs/top-speed.md`) | 32ab159 |
 | Four-state reset run of the whole image in Icarus, on the shared board model | `22 passed, 0 failed`, a planted undriven output caught (`runs/four-state-and-netlist.md`) | 1cce8ca |
-| Netlist smoke test of the synthesized image in Icarus | `8 passed, 0 failed`, a stopped reference caught; in `make release` | 1f8ec79 |
+| Netlist smoke test of the synthesized image in Icarus | `8 passed, 0 failed`, a stopped reference caught; in `make release` | 1f8ec79, smoke test passed again at 1a88673 |
 | Pin plan against the device database, LPF against the pin and clock plans | 2,579 and 2,393 checks; planted faults caught | 893dc86 |
 | Planted faults | four drawn rows, each caught | 1cce8ca |
 | SDRAM bridge: a start or stop pulse against a burst decision, an event in the clock of a statistics clear | pulse swept from -3 to +3 clocks around a burst choice with the memory contents checked, events swept around a clear (`67 passed, 11 failed` on the RTL of 3b63731) | cff1dee |
@@ -200,13 +200,11 @@ full route.
   `abort0/s0_w0` and `abort0/s0_w0/s0_w1` are reached at top level. The phase
   is not part of `make top-coverage`.
 - The second parameter set (window length and forgetting factor) is not built.
-- Three rows of the design review are open. After a bridge clock stop, RD#,
+- Two rows of the design review are open. After a bridge clock stop, RD#,
   WR# and OE# hold their last values for the 7 to 8 bridge clocks (in the PLL
   models) before the first `usb_clk` edge, so the bridge can move several
   words after its restart, and a flush must follow the release of the
-  `usb_clk` domain (C22). The offset change of the last burst is now kept
-  through a `sys_clk` reset, but no testbench reads `CAPTURE_PHASE` after a
-  lock loss in CAPTURED (C27). An abort in the clock in which the sequencer sees
+  `usb_clk` domain (C22). An abort in the clock in which the sequencer sees
   the capture complete is neither carried out nor refused, so the burst ends
   CAPTURED without the command-refused event (C29).
 - The USB bridge's assumption that TXE# stays high for two clocks once it
