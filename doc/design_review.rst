@@ -600,7 +600,8 @@ passed.
        0 failed at 6e9f9b0). A reference stop of 37 periods gives a burst
        with an offset change, and a lock drop in CAPTURED must leave
        ``CAPTURE_PHASE`` and the other kept figures as they were read before
-       it.
+       it. A scratch run with the change bytes cleared by the ``sys_clk``
+       reset reads 0x0000_0300 for 0xFFFF_0300 and fails 2 checks.
    * - C28
      - Lock-loss burst rule, further cases worked without a fault. The
        bridges leave reset two clocks after the sequencer, and the header

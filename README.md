@@ -118,9 +118,9 @@ full route.
 | Transform, modulator, demodulator bit-exact to the model, inputs from `tests/cases/fft` | 32 + 28 checks in Verilator and Icarus, clipped full-scale input, restarts and stalls included | 2d892ce |
 | Fusion and interpolation bit-exact to the model, both wrapper views and Icarus | 19 checks; pass of 5,100 core clocks against 8,768 | ef7fc61 |
 | Core testbench on both wrapper views, two chained four-slot bursts, aborts, clear and the edge-value case | every modulate and cancel word and the fusion state equal the model; the logs of both views are identical (104 lines) | 2d892ce |
-| Top level bit-exact end to end through the pins, CI case | three chained one-slot bursts, faults, each domain reset in traffic, a sys_clk reset in mid-cancel, a reference stop and a PLL lock drop that end the burst INVALID with the lock-loss cause, the right side skewed, trace capture and host port errors, every core FIFO access and every local-bus answer checked (`231 passed, 0 failed`, no known miss) | 1cce8ca |
+| Top level bit-exact end to end through the pins, CI case | three chained one-slot bursts, faults, each domain reset in traffic, a sys_clk reset in mid-cancel, a reference stop and a PLL lock drop that end the burst INVALID with the lock-loss cause, the right side skewed, trace capture and host port errors, every core FIFO access and every local-bus answer checked (`231 passed, 0 failed`, no known miss) | 1cce8ca, 231 passed again at 6e9f9b0 |
 | Capture offset across reference stops, top level (`make top-test-offset`) | a stop with port A's forwarded clock moved seven word clocks, then four stops: each port's capture equals the model's capture moved by exactly the samples that the reported offset change predicts, and the four stops set offset-changed (`40 passed, 0 failed`; `30 passed, 5 failed` on the RTL of 3b63731, `runs/capture-offset.md`) | 1cce8ca, 40 passed again at 6e9f9b0 |
-| PLL lock drop and reference stop in each of modulate, replay and capture, cancel and the result read, and a lock drop in CAPTURED (`make top-test-lockloss`) | `154 passed, 0 failed`: a cut burst ends INVALID with the lock-loss cause and its header after the relock, a cut step ends aborted, the fusion state equals the model's, arm is refused until the next modulate, the next burst is bit-exact, and a lock drop in CAPTURED leaves `CAPTURE_PHASE` with its offset change (0xFFFF) and the other burst figures as they were (5 of its checks fail on the RTL of 3b63731) | 6e9f9b0 |
+| PLL lock drop and reference stop in each of modulate, replay and capture, cancel and the result read, and a lock drop in CAPTURED (`make top-test-lockloss`) | `154 passed, 0 failed`: a cut burst ends INVALID with the lock-loss cause and its header after the relock, a cut step ends aborted, the fusion state equals the model's, arm is refused until the next modulate, the next burst is bit-exact, and a lock drop in CAPTURED leaves `CAPTURE_PHASE` with its offset change (0xFFFF) and the other burst figures as they were (5 of its checks fail on the RTL of 3b63731, 2 with the change bytes cleared by the sys_clk reset) | 6e9f9b0 |
 | Top level on two chained four-slot bursts | `85 passed, 0 failed`, both antennas in the same sample and an equal capture offset in every valid burst (`runs/top-chain2x4.md`) | dbf822b |
 | Top-level testbench speed | `make top-test` 16 minutes instead of 31 side by side, 706 s of simulation CPU instead of 1,687 (`runs/top-speed.md`) | 32ab159 |
 | Four-state reset run of the whole image in Icarus, on the shared board model | `22 passed, 0 failed`, a planted undriven output caught (`runs/four-state-and-netlist.md`) | 1cce8ca |
