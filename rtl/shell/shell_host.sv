@@ -151,7 +151,6 @@ module shell_host
 
   host_state_t host_state;
   logic [31:0] header;
-  logic [7:0]  opcode;
   logic [31:0] argument1;
   logic [31:0] argument2;
   logic [23:0] items_left;
@@ -191,6 +190,7 @@ module shell_host
   logic        mem_lost_next;
   logic        count_zero;
   logic        drop_none;
+  logic [23:0] item_count;
   logic        receive_valid;
   logic [31:0] receive_data;
   logic        receive_ready;
@@ -202,12 +202,12 @@ module shell_host
   logic        mem_rd_valid;
   logic [31:0] mem_rd_data;
 
-  assign opcode       = header[31:24];
   assign is_write     = op_reg_write || op_mem_write;
 
   // Check the arguments in three registered steps: the sums of the last item with the reserved fields,
   // then each limit compare on its own, then the verdict. The full image maps a sum and its compare, or a
-  // compare and the verdict, into one long LUT chain.
+  // compare and the verdict, into one long LUT chain. The item count is registered here too, so that
+  // the counter load in HOST_CHECK needs no opcode decode.
   always_ff @(posedge usb_clk) begin
     reg_last   <= {2'b00, argument1[15:0]} + {header[15:0], 2'b00};
     mem_last   <= {2'b00, argument1[22:0]} + {1'b0, argument2[23:0]};
@@ -218,6 +218,7 @@ module shell_host
                   (op_trace && (!count_zero || argument1[31:14] != '0 || argument2[31:16] != '0 ||
                                 argument2[15:0] == '0));
     drop_none  <= op_mem_write ? argument2[23:0] == '0 : count_zero;
+    item_count <= op_register ? {8'd0, header[15:0]} : op_memory ? argument2[23:0] : {8'd0, argument2[15:0]};
 
     register_past_end <= reg_last > 18'h10000;
     memory_past_end   <= mem_last > 25'h0800000;
@@ -484,33 +485,23 @@ module shell_host
           mem_lost     <= 1'b0;
           trace_index  <= argument1[13:0];
           trace_lost   <= !trace_stopped;
-          case (opcode)
-            OP_REG_WRITE, OP_REG_READ: items_left <= {8'd0, header[15:0]};
-            OP_MEM_WRITE, OP_MEM_READ: items_left <= argument2[23:0];
-            default:                   items_left <= {8'd0, argument2[15:0]};
-          endcase
+          items_left   <= item_count;
           if (arguments_refused) begin
             status <= ST_BAD_ARGUMENT;
-            if (opcode == OP_REG_WRITE || opcode == OP_MEM_WRITE) begin
-              items_left <= op_mem_write ? argument2[23:0] : {8'd0, header[15:0]};
-              if (drop_none)
-                host_state <= HOST_STATUS;
-              else
-                host_state <= HOST_DROP;
-            end else begin
+            if (is_write && !drop_none)
+              host_state <= HOST_DROP;
+            else
               host_state <= HOST_STATUS;
-            end
+          end else if (op_reg_write) begin
+            host_state <= HOST_REG_DATA;
+          end else if (op_reg_read) begin
+            host_state <= HOST_REG_SEND;
+          end else if (op_memory) begin
+            host_state <= HOST_MEM_REQUEST;
           end else begin
-            case (opcode)
-              OP_REG_WRITE: host_state <= HOST_REG_DATA;
-              OP_REG_READ:  host_state <= HOST_REG_SEND;
-              OP_MEM_WRITE, OP_MEM_READ: host_state <= HOST_MEM_REQUEST;
-              default: begin
-                if (!trace_stopped)
-                  status <= ST_TRACE_BUSY;
-                host_state <= HOST_TRACE_ISSUE;
-              end
-            endcase
+            if (!trace_stopped)
+              status <= ST_TRACE_BUSY;
+            host_state <= HOST_TRACE_ISSUE;
           end
         end
 

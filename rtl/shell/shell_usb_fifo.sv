@@ -210,7 +210,6 @@ module shell_usb_fifo #(
   localparam logic [TX_BITS:0] TX_FULL = (TX_BITS + 1)'(2**TX_BITS);
 
   logic tx_ready_next;
-  logic tx_pending_next;
 
   always_comb
     if (tx_push && !tx_accepted) begin
@@ -225,22 +224,38 @@ module shell_usb_fifo #(
     end
 
   always_comb
-    if (tx_refused && tx_push) begin
-      tx_unsent_next  = tx_level + 1'b1;
-      tx_pending_next = tx_level != '1;
-    end else if (tx_refused) begin
-      tx_unsent_next  = tx_level;
-      tx_pending_next = tx_level != '0;
-    end else if (tx_push && !tx_offer) begin
-      tx_unsent_next  = tx_unsent + 1'b1;
-      tx_pending_next = tx_unsent != '1;
-    end else if (tx_offer && !tx_push) begin
-      tx_unsent_next  = tx_unsent - 1'b1;
-      tx_pending_next = tx_unsent != (TX_BITS + 1)'(1);
-    end else begin
-      tx_unsent_next  = tx_unsent;
-      tx_pending_next = tx_pending;
-    end
+    if (tx_refused && tx_push)
+      tx_unsent_next = tx_level + 1'b1;
+    else if (tx_refused)
+      tx_unsent_next = tx_level;
+    else if (tx_push && !tx_offer)
+      tx_unsent_next = tx_unsent + 1'b1;
+    else if (tx_offer && !tx_push)
+      tx_unsent_next = tx_unsent - 1'b1;
+    else
+      tx_unsent_next = tx_unsent;
+
+  // Work out the next pending flag for both values of tx_push and let the push pick one in the last LUT,
+  // because tx_valid comes from a register in the packet engine on the far side of the die. The two
+  // candidates are kept as nets, so synthesis cannot fold the select back into the decodes.
+  (* keep *) logic pending_if_push;
+  (* keep *) logic pending_if_held;
+
+  always_comb begin
+    if (tx_refused)
+      pending_if_push = tx_level != '1;
+    else if (tx_offer)
+      pending_if_push = tx_pending;
+    else
+      pending_if_push = tx_unsent != '1;
+
+    if (tx_refused)
+      pending_if_held = tx_level != '0;
+    else if (tx_offer)
+      pending_if_held = tx_unsent != (TX_BITS + 1)'(1);
+    else
+      pending_if_held = tx_pending;
+  end
 
   always_ff @(posedge usb_clk)
     if (!usb_rst_n) begin
@@ -263,7 +278,7 @@ module shell_usb_fifo #(
       tx_level   <= tx_level_next;
       tx_unsent  <= tx_unsent_next;
       tx_full    <= !tx_ready_next;
-      tx_pending <= tx_pending_next;
+      tx_pending <= tx_push ? pending_if_push : pending_if_held;
 
       // Rewind to the refused word and forget the word now on the pins. The bridge refuses that one
       // too, because txe_n stays high for at least two edges.
@@ -434,7 +449,7 @@ module shell_usb_fifo #(
       bus_state     <= bus_state_next;
       stretch_count <= stretch_count_next;
       stretch_full  <= flags_next.stretch_full;
-      offer_open    <= bus_state_next == BUS_WRITE && tx_pending_next;
+      offer_open    <= bus_state_next == BUS_WRITE && (tx_push ? pending_if_push : pending_if_held);
       room_and_full <= flags_next.room_and_full;
 
       case (bus_state)
