@@ -239,3 +239,57 @@ clean, and the crossing check of `make host-ooc` passes for every unit. `make
 top-test` ends `122 passed, 0 failed` on the committed state, with the one
 known miss that the README lists. The full image has
 not been routed with this change in this record.
+
+## Item count from the registered header
+
+The second worst `usb_clk` path of seed 2 in the eleventh full route (8bfabd1)
+ran from the header register into the item counter:
+
+```
+9.363 9 u_host.header_TRELLIS_FF_Q_1 -> u_host.items_left_TRELLIS_FF_Q_19.DI
+      u_host.drop_none_LUT4_C_D_LUT4_Z_D_LUT4_D_C_LUT4_Z_D_LUT4_Z.F
+      trace_rd_en_LUT4_B_Z_LUT4_Z_13_D_LUT4_Z_D_LUT4_C_Z_LUT4_C.F
+      trace_rd_en_..._CCU2C_COUT_S0_LUT4_Z.F
+```
+
+### Cause
+
+`HOST_CHECK` loaded `items_left` from a `case` on the opcode bits of `header`
+and overrode it for a refused write, so the opcode compares, the refusal and
+the state decode were mapped in front of the counter's decrement and load
+multiplexer.
+
+### Fix
+
+The item count (the header count for register packets, 24 bits of the second
+argument for memory packets and 16 for trace packets) is registered with the
+argument sums, three clocks before `HOST_CHECK`. `HOST_CHECK` loads it
+unchanged and picks the next state from the opcode flags that are registered
+when the header is taken. A refused write loaded the same count before, so
+the behaviour is unchanged on every clock.
+
+### Results
+
+| Path, synthesized image | Before (8bfabd1) | After (954e55d) |
+|---|---|---|
+| `u_host.header` to `u_host.items_left` data | 9 | no path |
+| deepest path into `u_host.items_left` data | 9 | 3 |
+| deepest path into `u_host.items_left` enable | 8 | 7 |
+
+The enable path runs from `host_state` through the send stage handshake and
+was not changed.
+
+`make host-ooc` with `shell_host` alone, 133 MHz target, committed seed and
+seeds 1, 2 and 3, MHz:
+
+| Clock | Before (d578fb3) | After (954e55d) |
+|---|---|---|
+| `usb_clk` | 166.36, 165.15, 166.50, 174.37 | 161.92, 152.49, 160.90, 166.39 |
+| `core_clk` | 169.43, 179.44, 170.15, 169.64 | 169.72, 161.89, 167.62, 163.69 |
+
+The worst `usb_clk` path after the change is still the memory stream
+handshake from `host_state` into the `items_done` enable (6.56 ns on seed 1,
+5.06 ns of it routing), which the change did not touch. The lower figures are
+within the spread of the placement. The crossing check of this reduced run
+fails in both trees (`483 passed, 4 failed`), because it looks for the
+parity toggle samples of the full image. `make host-test` passes 95 of 95.

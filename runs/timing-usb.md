@@ -240,3 +240,70 @@ seeds there. The full image has not been placed and routed with this change.
 miss when this record was written, and its summary line is not part of it. The
 top-level overrun check is therefore not yet shown to hold on the full image,
 and no full-image run has filled a host write FIFO.
+
+## Pending flag picked by the push
+
+The eleventh full route (8bfabd1) missed `usb_clk` (100 MHz) on seed 2 at
+98.7 MHz on a path from the packet engine's send stage into the port:
+
+```
+10.129 8 u_host.tx_valid_TRELLIS_FF_Q -> u_usb.offer_open_TRELLIS_FF_Q.DI
+      u_usb.tx_push_LUT4_Z.F
+      u_usb.tx_unsent_next_..._CCU2C_S0_COUT_CCU2C_CIN_S1_LUT4_Z.F
+      u_usb.tx_level_next_..._CCU2C_S1_COUT_CCU2C_CIN_S1_LUT4_Z.F
+      u_usb.tx_pending_next_LUT4_D.F
+```
+
+The same path was the worst one of the port on seed 3 (9.03 ns).
+
+### Cause
+
+`tx_valid` is a register in the engine, and the engine is placed far from the
+port. It formed `tx_push` in the first LUT, and `tx_push` chose among the
+cases of the next pending flag. Synthesis shared those cases with the level
+and unsent adders, so the push ran through two carry chains before
+`tx_pending_next` and the write-state decode of `offer_open`.
+
+### Fix
+
+The next pending flag is worked out twice from the port's own registers, once
+for a clock with a push and once for a clock without, and `tx_push` picks one
+in the last LUT in front of `tx_pending` and `offer_open`. The two candidates
+are `keep` nets. Each candidate is the case of the old decode with the push
+fixed, so the flags take the same value on every clock and the port behaves
+exactly as before. No clock was added, so the flow-control rules, the TXE#
+handling and the bus turnaround are unchanged. `make usb-proof` still proves
+`tx_pending` and `offer_open` against their definitions by induction.
+
+A version that set the flag high on every push was tried first. It is equal
+on every reachable state, but the induction also starts from unreachable
+levels on which the 5-bit counts wrap, and the proof did not finish in
+30 minutes. The committed form keeps the wrap of the old decode.
+
+### Results
+
+LUT levels counted with `tb/host/usb_depth.py` rules on the synthesized
+image, before on the netlist of the eleventh route, after on `make synth` of
+954e55d.
+
+| Path | Before | After |
+|---|---|---|
+| `u_host.tx_valid` to `u_usb.offer_open` | 8 | 3 |
+| `u_host.tx_valid` to `u_usb.tx_pending` | 6 | 2 |
+| deepest path into `u_usb.offer_open`, any start | 8 | 7 |
+
+The deepest path into `offer_open` now starts at the port's own registers
+(`offer_open`, `tx_pending`), which are placed together.
+
+`make host-ooc`, port bare at 133 MHz, committed seed and seeds 1, 2 and 3,
+three at a time, MHz:
+
+| Run | Committed | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|
+| Before (d578fb3) | 176.83 | 194.78 | 192.31 | 208.03 |
+| After (954e55d) | 192.49 | 189.50 | 184.03 | 199.16 |
+
+The pack harness (`make usb-pack-check`) reached 181.79 and 179.53 MHz on
+seeds 1 and 2 with 99 checks passed and none failed, and every planted pin
+fault was caught. `make usb-proof` passes 8 of 8. The full image has not been
+placed and routed with this change.
