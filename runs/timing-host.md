@@ -292,4 +292,6 @@ handshake from `host_state` into the `items_done` enable (6.56 ns on seed 1,
 5.06 ns of it routing), which the change did not touch. The lower figures are
 within the spread of the placement. The crossing check of this reduced run
 fails in both trees (`483 passed, 4 failed`), because it looks for the
-parity toggle samples of the full image. `make host-test` passes 95 of 95.
+parity toggle samples of the full image. `make host-test` passes 95 of 95,
+and a copy that loads the register packet count from the second argument
+fails it (`1 passed, 54 failed`).
