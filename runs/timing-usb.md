@@ -308,5 +308,7 @@ seeds 1 and 2 with 99 checks passed and none failed, and every planted pin
 fault was caught. `make usb-proof` passes 8 of 8. A copy of the port in
 which the push candidate holds only while more than one word is unsent fails
 the flags proof (`7 passed, 1 failed`). The full image has not been placed
-and routed with this change. `make usb-depth` was not run, because its
+and routed with this change. On 8ff8442, `make top-test` passes 231 checks,
+`make top-test-offset` 40 and `make top-test-lockloss` 133, none failed, and
+`make lint` is clean. `make usb-depth` was not run, because its
 harness now needs `shell_usb_clock`, which the target does not read.
