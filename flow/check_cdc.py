@@ -652,6 +652,9 @@ def main():
     parser.add_argument('--delays', required=True, help='routed sink delays written by flow/sync_delays.py')
     parser.add_argument('--list', help='write every crossing with its delay and bound to this CSV file')
     parser.add_argument('--cell-timing', default=CELL_TIMING, help='cell delays of the device (Trellis cells.json)')
+    parser.add_argument('--unit', action='store_true',
+                        help='the netlist is one unit without the clock unit, so the divider-match toggle and '
+                             'its samples are not required')
     args = parser.parse_args()
     checker = Checker()
 
@@ -666,14 +669,22 @@ def main():
     checker.check(len(synchronizers) > 0, 'no synchronizer flop (*_sync_meta) in the netlist')
     print(f'  {len(synchronizers)} synchronizer flops')
     found = [TOGGLE_SAMPLE.search(net).group(2) for _, net, _, _ in synchronizers if TOGGLE_SAMPLE.search(net)]
-    for name in TOGGLE_SAMPLES:
-        checker.check(found.count(name) == 1, f'parity toggle sample {name} found {found.count(name)} times, '
-                      f'not once')
+    window = parity_window_flops(netlist) if netlist is not None else []
+    toggles = sum(1 for label, _ in window if TOGGLE.search(label))
+
+    # A unit run has no clock unit. Its netlist must then hold no part of the toggle, and the toggle's
+    # checks are left to the full image.
+    if args.unit:
+        print('  unit netlist: the divider-match toggle and its samples are checked in the full image only')
+        checker.check(not found and toggles == 0,
+                      f'unit netlist holds {len(found)} toggle samples and {toggles} toggles, so it is not a unit')
+    else:
+        for name in TOGGLE_SAMPLES:
+            checker.check(found.count(name) == 1, f'parity toggle sample {name} found {found.count(name)} times, '
+                          f'not once')
+        checker.check(toggles == 1, 'parity toggle fast_parity not found once in the netlist')
 
     # the toggle and its samples must sit in the parity window, so that their routes stay short
-    window = parity_window_flops(netlist) if netlist is not None else []
-    checker.check(sum(1 for label, _ in window if TOGGLE.search(label)) == 1,
-                  'parity toggle fast_parity not found once in the netlist')
     block = parity_window(checker)
     if block is not None:
         x0, y0, x1, y1 = block

@@ -85,7 +85,7 @@ host-ooc:
 	    --json $$run/routed.json --no-pack --no-place --no-route --run flow/sync_delays.py \
 	    --log $$run/sync_delays.log -q || status=1; \
 	  $(PYTHON) flow/check_cdc.py --netlist $$run/routed.json --report $$run/report.json \
-	    --delays $$run/sync_delays.csv || status=1; \
+	    --delays $$run/sync_delays.csv --unit || status=1; \
 	done; \
 	$(PYTHON) tb/host/ooc_check.py $(foreach unit,$(HOST_OOC_UNITS) shell_usb_fifo,\
 	  $(foreach seed,$(HOST_OOC_SEEDS),$(HOST_OOC)/$(unit)/seed-$(seed))) || status=1; \

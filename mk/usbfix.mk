@@ -51,6 +51,7 @@ usb-depth:
 	rm -rf $(BUILD)/usbfix/depth
 	mkdir -p $(BUILD)/usbfix/depth
 	TMPDIR=/tmp yosys -q -l $(BUILD)/usbfix/depth/yosys.log -p "read_verilog -lib +/ecp5/cells_sim.v; \
-	  read_slang --top usb_pack_harness rtl/lib/lib_reset_sync.sv $(USB_RTL) tb/host/usb_pack_harness.sv; \
+	  read_slang --top usb_pack_harness -v $$(yosys-config --datdir)/ecp5/cells_bb.v rtl/lib/lib_reset_sync.sv \
+	    rtl/shell/shell_usb_clock.sv $(USB_RTL) tb/host/usb_pack_harness.sv; \
 	  synth_ecp5 -nowidelut -top usb_pack_harness -json $(BUILD)/usbfix/depth/harness.json"
 	tb/host/usb_depth.py $(BUILD)/usbfix/depth/harness.json --limit $(USB_DEPTH_LIMIT) --prefix u_usb.

@@ -158,7 +158,7 @@ class Suite:
         self.passed = 0
         self.failed = 0
 
-    def run(self, label, netlist, report, delays, expect_ok, pattern=None, timing=None):
+    def run(self, label, netlist, report, delays, expect_ok, pattern=None, timing=None, options=()):
         paths = {}
         timing = cell_timing() if timing is None else timing
         for name, content in (('netlist.json', netlist), ('report.json', report), ('cells.json', timing)):
@@ -172,7 +172,8 @@ class Suite:
             with open(delay_path, 'w', newline='') as handle:
                 csv.writer(handle).writerows(delays)
         result = subprocess.run([sys.executable, CHECK, '--netlist', paths['netlist.json'], '--report',
-                                 paths['report.json'], '--delays', delay_path, '--cell-timing', paths['cells.json']],
+                                 paths['report.json'], '--delays', delay_path, '--cell-timing', paths['cells.json'],
+                                 *options],
                                 capture_output=True, text=True)
         output = result.stdout + result.stderr
         patterns = [pattern] if isinstance(pattern, str) else pattern or []
@@ -386,6 +387,18 @@ def main():
             name.replace('_sync_meta', '_copy'): net for name, net in netlist['modules']['top']['netnames'].items()}
         suite.run('netlist without synchronizers fails', bad_netlist, report, delays, False,
                   'no synchronizer flop')
+
+        # a unit netlist without the clock unit passes only as a unit, and the full image never does
+        unit_netlist = copy.deepcopy(netlist)
+        unit_nets = unit_netlist['modules']['top']['netnames']
+        for name in [name for name in unit_nets if 'parity' in name]:
+            unit_nets[name.replace('parity', 'level')] = unit_nets.pop(name)
+        suite.run('unit netlist without the toggle fails as a full image', unit_netlist, report, delays, False,
+                  'parity toggle sample ref_parity_sync_meta found 0 times')
+        suite.run('unit netlist without the toggle passes as a unit', unit_netlist, report, delays, True,
+                  'checked in the full image only', options=['--unit'])
+        suite.run('full image with the toggle fails as a unit', netlist, report, delays, False,
+                  'so it is not a unit', options=['--unit'])
 
         # a file that is not JSON
         suite.run('unreadable report fails', netlist, '{"fmax": ', delays, False, 'cannot read the report')

@@ -203,6 +203,10 @@ full route.
   models) before the first `usb_clk` edge, so the bridge can move several
   words after its restart, and a flush must follow the release of the
   `usb_clk` domain (C22).
+- `make usb-depth` fails: five endpoints of the USB port (`offer_open`,
+  `tx_pending`, `room_and_full`, `rx_crowded`, `stretch_full`) are five LUT
+  levels deep against its limit of four. The port meets 133 MHz out of
+  context on every seed (`runs/timing-usb.md`).
 - The USB bridge's assumption that TXE# stays high for two clocks once it
   rises is taken from the bridge's documented behaviour and not checked.
 - Every figure of the SDRAM interface budget is assumed, as the budget marks.
