@@ -1183,95 +1183,53 @@ module tb_top;
   // Sequence
   // ---------------------------------------------------------------------------
 
-  initial begin
-    int          bursts;
-    int          handle;
-    int          seed;
-    int          timeout_ms;
-    int          state;
-    int unsigned value;
-    string       phases;
+  // Each phase runs in its own process, started by the sequence below and waited for. Tasks are inlined
+  // into the process that calls them, and one process for the whole sequence gave a single C++ function
+  // that took the compiler over ten minutes at -O2.
+  typedef enum {
+    PHASE_NONE, PHASE_RESETS, PHASE_BURSTS, PHASE_FULL, PHASE_TRACE, PHASE_HOST, PHASE_OFFSET, PHASE_LOCKLOSS
+  } phase_t;
 
-    if (!$value$plusargs("vectors=%s", vectors)) vectors = "build/toptb/vectors";
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    if (!$value$plusargs("timeout_ms=%d", timeout_ms)) timeout_ms = 400;
-    if (!$value$plusargs("phases=%s", phases)) phases = "all";
-    void'($urandom(seed));
+  phase_t phase_running = PHASE_NONE;
+  int     bursts;
 
-    // Converter phase offsets from the seed. They are whole bit periods and the lanes are not skewed, so
-    // that the converter changes its pins only at times when the FPGA clocks also change, which keeps the
-    // run several times faster. The converter testbench covers fractional phases and lane skews.
-    for (int port = 0; port < 2; port++) begin
-      board.u_conv.rx_phase_ns[port] = 2.0 * HALF_NS * (1 + $urandom % 8);
-      board.u_conv.loop_delay[port]  = LOOP_DELAY;
-      for (int lane = 0; lane < 3; lane++)
-        board.u_conv.lane_skew_ns[port][lane] = 0.0;
-    end
-    note($sformatf("seed %0d, receive phases %0.3f and %0.3f ns, phases %s", seed, board.u_conv.rx_phase_ns[0],
-                   board.u_conv.rx_phase_ns[1], phases));
+  task automatic run_phase(input phase_t phase);
+    phase_running = phase;
+    wait (phase_running == PHASE_NONE);
+  endtask
 
-    handle = $fopen({vectors, "/bursts.txt"}, "r");
-    if (handle == 0 || $fscanf(handle, "%d", bursts) != 1) begin
-      check(0, {"vector folder ", vectors, " readable"});
-      finish_run();
-    end
-    $fclose(handle);
-
-    fork
-      begin
-        #(timeout_ms * 1.0e6);
-        check(0, $sformatf("run finished within %0d ms of simulated time", timeout_ms));
-        finish_run();
-      end
-    join_none
-
-    // Bring-up
-    #(200.0);
-    rst_n = 1'b1;
-    board.u_host.checking = 1'b1;
-    wait (board.dut.usb_rst_n === 1'b1 && board.dut.core_rst_n === 1'b1);
-    #(1000.0);
-    read_ok(CORE_ID, value);
-    check(value == 32'h5C1C_0001, $sformatf("core identifier %08h", value));
+  // Resets of the register domains with host traffic running across them
+  initial begin : resets_phase
+    wait (phase_running == PHASE_RESETS);
+    reset_in_traffic("core", CORE_ID, 32'h5C1C_0001, STATUS_BUS);
+    wait_core_idle(3000.0, "clear after the core reset");
+    reset_in_traffic("sys", SHELL_ID, 32'h5348_0001, STATUS_SLAVE);
+    usb_reset_test();
     wait_aligned(3000.0);
-    read_ok(SHELL_ID, value);
-    check(value == 32'h5348_0001, $sformatf("shell identifier %08h", value));
-    note("PLL locked and both converter ports aligned");
+    phase_running = PHASE_NONE;
+  end
 
-    // Resets of the register domains with host traffic running across them
-    if (phases == "all" || phases == "resets") begin
-      reset_in_traffic("core", CORE_ID, 32'h5C1C_0001, STATUS_BUS);
-      wait_core_idle(3000.0, "clear after the core reset");
-      reset_in_traffic("sys", SHELL_ID, 32'h5348_0001, STATUS_SLAVE);
-      usb_reset_test();
-      wait_aligned(3000.0);
-    end
-    read_core_counts(core_slots, core_windows);
+  initial begin : bursts_phase
+    int state;
 
-    // Host memory path alone
-    if (phases == "memory") begin
-      load_burst(0);
-      load_tones();
-    end
+    wait (phase_running == PHASE_BURSTS);
 
     // First burst, with faults on its replay. The first fault's capture locates the receive files.
-    if (phases == "all" || phases == "bursts") begin
-      load_burst(0);
-      load_tones();
-      modulate(1'b1);
-      invalid_arm("frame", 1 << 3);
-      invalid_arm("dropout", (1 << 0) | (1 << 4) | (1 << 8));
-      invalid_arm("rx_b", (1 << 1) | (1 << 5));
-      invalid_arm("abort", 1 << 11);
-      if (lead_known) begin
-        valid_arm("burst 0");
-        cancel("burst 0");
-      end
+    load_burst(0);
+    load_tones();
+    modulate(1'b1);
+    invalid_arm("frame", 1 << 3);
+    invalid_arm("dropout", (1 << 0) | (1 << 4) | (1 << 8));
+    invalid_arm("rx_b", (1 << 1) | (1 << 5));
+    invalid_arm("abort", 1 << 11);
+    if (lead_known) begin
+      valid_arm("burst 0");
+      cancel("burst 0");
     end
 
     // Second burst: transmit B reset and reference drift on its replays, a sys_clk reset in the middle of
     // its cancel step, a PLL lock drop, then the whole burst again with the right side skewed
-    if ((phases == "all" || phases == "bursts") && bursts > 1 && lead_known) begin
+    if (bursts > 1 && lead_known) begin
       int counted_slots;
       int counted_windows;
       load_burst(1);
@@ -1305,7 +1263,7 @@ module tb_top;
 
     // Reference stop in mid-capture of the third burst, then the burst loaded and armed again by register.
     // Its cancel below shows that the fused state of the first two bursts came through.
-    if ((phases == "all" || phases == "bursts") && bursts > 2 && lead_known) begin
+    if (bursts > 2 && lead_known) begin
       load_burst(2);
       load_tones();
       modulate(1'b1);
@@ -1316,7 +1274,7 @@ module tb_top;
     end
 
     // Third burst: plain, to apply a coefficient set carried from an earlier burst
-    if ((phases == "all" || phases == "bursts") && bursts > 2 && lead_known) begin
+    if (bursts > 2 && lead_known) begin
       load_burst(2);
       load_tones();
       modulate(1'b1);
@@ -1326,20 +1284,123 @@ module tb_top;
 
     // PLL lock drop, then a replay with the right side skewed: both antennas must still leave in the same
     // sample. The SDRAM contents are lost, so the tones are loaded and modulated again.
-    if ((phases == "all" || phases == "bursts") && bursts > 1 && lead_known) begin
+    if (bursts > 1 && lead_known) begin
       pll_lock_drop(3.0);
       load_tones();
       modulate(1'b1);
       valid_arm("after the PLL relock, right side skewed", 1'b1);
     end
+    phase_running = PHASE_NONE;
+  end
 
-    // One full-size burst with its rates and durations, outside CI
-    if (phases == "full") full_burst();
+  // One full-size burst with its rates and durations, outside CI
+  initial begin : full_phase
+    wait (phase_running == PHASE_FULL);
+    full_burst();
+    phase_running = PHASE_NONE;
+  end
 
-    if (phases == "all" || phases == "trace") trace_phase();
-    if (phases == "all" || phases == "host") host_error_phase();
-    if (phases == "offset") offset_phase();
-    if (phases == "lockloss") lockloss_phase();
+  initial begin : trace_phase_process
+    wait (phase_running == PHASE_TRACE);
+    trace_phase();
+    phase_running = PHASE_NONE;
+  end
+
+  initial begin : host_phase_process
+    wait (phase_running == PHASE_HOST);
+    host_error_phase();
+    phase_running = PHASE_NONE;
+  end
+
+  initial begin : offset_phase_process
+    wait (phase_running == PHASE_OFFSET);
+    offset_phase();
+    phase_running = PHASE_NONE;
+  end
+
+  initial begin : lockloss_phase_process
+    wait (phase_running == PHASE_LOCKLOSS);
+    lockloss_phase();
+    phase_running = PHASE_NONE;
+  end
+
+  initial begin
+    int          handle;
+    int          seed;
+    int          timeout_ms;
+    int unsigned value;
+    string       phases;
+
+    if (!$value$plusargs("vectors=%s", vectors)) vectors = "build/toptb/vectors";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("timeout_ms=%d", timeout_ms)) timeout_ms = 400;
+    if (!$value$plusargs("phases=%s", phases)) phases = "all";
+    void'($urandom(seed));
+
+    // Converter phase offsets from the seed. They are whole bit periods and the lanes are not skewed, so
+    // that the converter changes its pins only at times when the FPGA clocks also change, which keeps the
+    // run several times faster. The converter testbench covers fractional phases and lane skews.
+    for (int port = 0; port < 2; port++) begin
+      board.u_conv.rx_phase_ns[port] = 2.0 * HALF_NS * (1 + $urandom % 8);
+      board.u_conv.loop_delay[port]  = LOOP_DELAY;
+      for (int lane = 0; lane < 3; lane++)
+        board.u_conv.lane_skew_ns[port][lane] = 0.0;
+    end
+    note($sformatf("seed %0d, receive phases %0.3f and %0.3f ns, phases %s", seed, board.u_conv.rx_phase_ns[0],
+                   board.u_conv.rx_phase_ns[1], phases));
+
+    // Refuse an unknown phase, which would otherwise pass on the bring-up checks alone
+    case (phases)
+      "all", "resets", "memory", "bursts", "full", "trace", "host", "offset", "lockloss": ;
+      default: begin
+        check(0, {"phase ", phases, " known"});
+        finish_run();
+      end
+    endcase
+
+    handle = $fopen({vectors, "/bursts.txt"}, "r");
+    if (handle == 0 || $fscanf(handle, "%d", bursts) != 1) begin
+      check(0, {"vector folder ", vectors, " readable"});
+      finish_run();
+    end
+    $fclose(handle);
+
+    fork
+      begin
+        #(timeout_ms * 1.0e6);
+        check(0, $sformatf("run finished within %0d ms of simulated time", timeout_ms));
+        finish_run();
+      end
+    join_none
+
+    // Bring-up
+    #(200.0);
+    rst_n = 1'b1;
+    board.u_host.checking = 1'b1;
+    wait (board.dut.usb_rst_n === 1'b1 && board.dut.core_rst_n === 1'b1);
+    #(1000.0);
+    read_ok(CORE_ID, value);
+    check(value == 32'h5C1C_0001, $sformatf("core identifier %08h", value));
+    wait_aligned(3000.0);
+    read_ok(SHELL_ID, value);
+    check(value == 32'h5348_0001, $sformatf("shell identifier %08h", value));
+    note("PLL locked and both converter ports aligned");
+
+    if (phases == "all" || phases == "resets") run_phase(PHASE_RESETS);
+    read_core_counts(core_slots, core_windows);
+
+    // Host memory path alone
+    if (phases == "memory") begin
+      load_burst(0);
+      load_tones();
+    end
+
+    if (phases == "all" || phases == "bursts") run_phase(PHASE_BURSTS);
+    if (phases == "full") run_phase(PHASE_FULL);
+    if (phases == "all" || phases == "trace") run_phase(PHASE_TRACE);
+    if (phases == "all" || phases == "host") run_phase(PHASE_HOST);
+    if (phases == "offset") run_phase(PHASE_OFFSET);
+    if (phases == "lockloss") run_phase(PHASE_LOCKLOSS);
 
     model_checks();
     finish_run();
