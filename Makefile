@@ -7,6 +7,10 @@ PYTHON ?= python3
 .PHONY: all test lint release help
 all: test
 
+# The top-level testbench is the longest chain of the test target, so make -j starts its build first
+# and its two longest phases as soon as the build is done
+test: top-build top-test-bursts top-test-lockloss
+
 include $(sort $(wildcard mk/*.mk))
 
 # Lint of every unit and of the whole image

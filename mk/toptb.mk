@@ -3,7 +3,7 @@
 TOPTB_BUILD := $(BUILD)/toptb
 TOPTB_CASE ?= tests/cases/top_chain3x1
 TOPTB_SEED ?= 1
-TOPTB_PHASES ?= all
+TOPTB_PHASES ?= resets bursts trace host
 TOPTB_PLL ?= tb/top/ehxplll_fast.v
 TOPTB_PACKAGES := $(sort $(shell find rtl -name '*_pkg.sv' -not -path 'rtl/core/wrappers/silicon/*'))
 TOPTB_DIRS := rtl/lib rtl/shell rtl/core/wrappers/fpga rtl/core rtl/top tb/models/ecp5
@@ -15,7 +15,7 @@ TOPTB_SOURCES := $(TOPTB_PACKAGES) $(addprefix -y ,$(TOPTB_DIRS)) +libext+.sv+.v
 TOPTB_VERILATOR := verilator --binary --timing -j 3 --timescale 1ns/1ps -O2 --top-module tb_top \
   -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_GLOBAL=-O2 tb/top/lint.vlt -Wall
 
-.PHONY: top-lint top-vectors top-build top-test top-test-offset top-test-lockloss top-test-full
+.PHONY: top-lint top-vectors top-build top-test $(TOPTB_RUNS) top-test-full
 
 top-lint:
 	verilator --lint-only --timing --timescale 1ns/1ps --top-module tb_top tb/top/lint.vlt -Wall $(TOPTB_SOURCES)
@@ -29,23 +29,22 @@ top-build:
 	$(TOPTB_VERILATOR) -Mdir $(TOPTB_BUILD)/obj $(TOPTB_SOURCES) > $(TOPTB_BUILD)/build.log 2>&1 \
 	  || (tail -40 $(TOPTB_BUILD)/build.log; false)
 
-# The summary line is the verdict, so a crash or a time-out without it fails too
-top-test: top-lint top-vectors top-build
-	$(TOPTB_BUILD)/obj/Vtb_top +vectors=$(TOPTB_BUILD)/vectors +seed=$(TOPTB_SEED) +phases=$(TOPTB_PHASES) \
-	  | tee $(TOPTB_BUILD)/top-test.log
-	grep -Eq '^[0-9]+ passed, 0 failed$$' $(TOPTB_BUILD)/top-test.log
+# Each phase starts from its own power-up, so the main run's phases and the capture-offset and
+# lock-loss phases run as separate processes of one binary, each with its own log and summary line.
+# The summary line is the verdict, so a crash or a time-out without it fails too.
+TOPTB_RUNS := $(addprefix top-test-,$(sort $(TOPTB_PHASES) offset lockloss))
 
-# Reference stops that move the capture, on the same binary with its own log
-top-test-offset: top-lint top-vectors top-build
-	$(TOPTB_BUILD)/obj/Vtb_top +vectors=$(TOPTB_BUILD)/vectors +seed=$(TOPTB_SEED) +phases=offset \
-	  | tee $(TOPTB_BUILD)/top-test-offset.log
-	grep -Eq '^[0-9]+ passed, 0 failed$$' $(TOPTB_BUILD)/top-test-offset.log
+$(TOPTB_RUNS): top-test-%: top-lint top-vectors top-build
+	$(TOPTB_BUILD)/obj/Vtb_top +vectors=$(TOPTB_BUILD)/vectors +seed=$(TOPTB_SEED) +phases=$* \
+	  | tee $(TOPTB_BUILD)/top-test-$*.log
+	grep -Eq '^[0-9]+ passed, 0 failed$$' $(TOPTB_BUILD)/top-test-$*.log
 
-# The lock-loss phase runs from the same binary with its own log, so that make -j runs it beside top-test
-top-test-lockloss: top-lint top-vectors top-build
-	$(TOPTB_BUILD)/obj/Vtb_top +vectors=$(TOPTB_BUILD)/vectors +seed=$(TOPTB_SEED) +phases=lockloss \
-	  | tee $(TOPTB_BUILD)/top-test-lockloss.log
-	grep -Eq '^[0-9]+ passed, 0 failed$$' $(TOPTB_BUILD)/top-test-lockloss.log
+# Sum the main run without a summary line of its own, so that CI counts every check once
+top-test: $(addprefix top-test-,$(TOPTB_PHASES))
+	@cat $(foreach phase,$(TOPTB_PHASES),$(TOPTB_BUILD)/top-test-$(phase).log) | awk \
+	  '/^[0-9]+ passed, 0 failed$$/ { runs++; sum += $$1 } \
+	   END { printf "top-test: %d checks passed in %d phase runs ($(TOPTB_PHASES))\n", sum, runs; \
+	         exit runs != $(words $(TOPTB_PHASES)) }'
 
 # One 80-slot burst through the four steps at top level, from the first burst of make model-cases-full,
 # with the memory rates, the stream errors and the step durations reported and checked
@@ -63,16 +62,31 @@ top-test-full:
 
 test: top-test top-test-offset top-test-lockloss
 
-# Line coverage of the RTL by the top-level testbench, for a release
+# Line coverage of the RTL by every phase of the top-level testbench, for a release. Each phase writes
+# its own coverage file from the coverage binary, and the merged file is judged.
 TOPTB_COVERAGE := $(TOPTB_BUILD)/coverage
+TOPTB_COVERAGE_PHASES := $(sort $(TOPTB_PHASES) offset lockloss)
+TOPTB_COVERAGE_RUNS := $(addprefix top-coverage-,$(TOPTB_COVERAGE_PHASES))
 
-.PHONY: top-coverage
-top-coverage: top-vectors
+.PHONY: top-coverage top-coverage-build $(TOPTB_COVERAGE_RUNS)
+
+top-coverage-build: top-vectors
 	mkdir -p $(TOPTB_COVERAGE)
 	$(TOPTB_VERILATOR) --coverage-line -Mdir $(TOPTB_COVERAGE)/obj $(TOPTB_SOURCES) > $(TOPTB_COVERAGE)/build.log 2>&1 \
 	  || (tail -40 $(TOPTB_COVERAGE)/build.log; false)
+
+$(TOPTB_COVERAGE_RUNS): top-coverage-%: top-coverage-build
+	rm -f $(TOPTB_COVERAGE)/coverage-$*.dat
+	$(TOPTB_COVERAGE)/obj/Vtb_top +vectors=$(TOPTB_BUILD)/vectors +seed=$(TOPTB_SEED) +phases=$* \
+	  +verilator+coverage+file+$(TOPTB_COVERAGE)/coverage-$*.dat | tee $(TOPTB_COVERAGE)/top-test-$*.log
+	grep -Eq '^[0-9]+ passed, 0 failed$$' $(TOPTB_COVERAGE)/top-test-$*.log
+
+# Check every phase's file before the merge, because verilator_coverage merges an empty file without a word
+top-coverage: $(TOPTB_COVERAGE_RUNS)
 	rm -f $(TOPTB_COVERAGE)/coverage.dat
-	$(TOPTB_COVERAGE)/obj/Vtb_top +vectors=$(TOPTB_BUILD)/vectors +seed=$(TOPTB_SEED) +phases=$(TOPTB_PHASES) \
-	  +verilator+coverage+file+$(TOPTB_COVERAGE)/coverage.dat | tee $(TOPTB_COVERAGE)/top-test.log
-	grep -Eq '^[0-9]+ passed, 0 failed$$' $(TOPTB_COVERAGE)/top-test.log
+	for phase in $(TOPTB_COVERAGE_PHASES); do \
+	  test -s $(TOPTB_COVERAGE)/coverage-$$phase.dat || { echo "FAIL no coverage file of phase $$phase"; exit 1; }; \
+	done
+	verilator_coverage --write $(TOPTB_COVERAGE)/coverage.dat \
+	  $(foreach phase,$(TOPTB_COVERAGE_PHASES),$(TOPTB_COVERAGE)/coverage-$(phase).dat)
 	$(PYTHON) flow/line_coverage.py $(TOPTB_COVERAGE)/coverage.dat --out $(TOPTB_COVERAGE)/annotated --rtl rtl
