@@ -9,7 +9,7 @@ all: test
 
 # The top-level testbench is the longest chain of the test target, so make -j starts its build first
 # and its two longest phases as soon as the build is done
-test: top-build top-test-bursts top-test-lockloss
+test: top-build top-test-resets+bursts top-test-lockloss
 
 include $(sort $(wildcard mk/*.mk))
 

@@ -3,7 +3,9 @@
 TOPTB_BUILD := $(BUILD)/toptb
 TOPTB_CASE ?= tests/cases/top_chain3x1
 TOPTB_SEED ?= 1
-TOPTB_PHASES ?= resets bursts trace host
+# Runs of the main case. The resets and trace phases read no unit register of the local bus, which the
+# model checks of every run require, so they run with the bursts and host phases.
+TOPTB_PHASES ?= resets+bursts trace+host
 TOPTB_PLL ?= tb/top/ehxplll_fast.v
 TOPTB_PACKAGES := $(sort $(shell find rtl -name '*_pkg.sv' -not -path 'rtl/core/wrappers/silicon/*'))
 TOPTB_DIRS := rtl/lib rtl/shell rtl/core/wrappers/fpga rtl/core rtl/top tb/models/ecp5
@@ -29,8 +31,8 @@ top-build:
 	$(TOPTB_VERILATOR) -Mdir $(TOPTB_BUILD)/obj $(TOPTB_SOURCES) > $(TOPTB_BUILD)/build.log 2>&1 \
 	  || (tail -40 $(TOPTB_BUILD)/build.log; false)
 
-# Each phase starts from its own power-up, so the main run's phases and the capture-offset and
-# lock-loss phases run as separate processes of one binary, each with its own log and summary line.
+# Each run starts from its own power-up, so the main case's runs and the capture-offset and lock-loss
+# phases run as separate processes of one binary, each with its own log and summary line.
 # The summary line is the verdict, so a crash or a time-out without it fails too.
 TOPTB_RUNS := $(addprefix top-test-,$(sort $(TOPTB_PHASES) offset lockloss))
 
@@ -43,7 +45,7 @@ $(TOPTB_RUNS): top-test-%: top-lint top-vectors top-build
 top-test: $(addprefix top-test-,$(TOPTB_PHASES))
 	@cat $(foreach phase,$(TOPTB_PHASES),$(TOPTB_BUILD)/top-test-$(phase).log) | awk \
 	  '/^[0-9]+ passed, 0 failed$$/ { runs++; sum += $$1 } \
-	   END { printf "top-test: %d checks passed in %d phase runs ($(TOPTB_PHASES))\n", sum, runs; \
+	   END { printf "top-test: %d checks passed in %d runs ($(TOPTB_PHASES))\n", sum, runs; \
 	         exit runs != $(words $(TOPTB_PHASES)) }'
 
 # One 80-slot burst through the four steps at top level, from the first burst of make model-cases-full,
@@ -65,7 +67,7 @@ test: top-test top-test-offset top-test-lockloss
 # Line coverage of the RTL by every phase of the top-level testbench, for a release. Each phase writes
 # its own coverage file from the coverage binary, and the merged file is judged.
 TOPTB_COVERAGE := $(TOPTB_BUILD)/coverage
-TOPTB_COVERAGE_PHASES := $(sort $(TOPTB_PHASES) offset lockloss)
+TOPTB_COVERAGE_PHASES := all offset lockloss
 TOPTB_COVERAGE_RUNS := $(addprefix top-coverage-,$(TOPTB_COVERAGE_PHASES))
 
 .PHONY: top-coverage top-coverage-build $(TOPTB_COVERAGE_RUNS)

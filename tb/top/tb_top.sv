@@ -1198,6 +1198,17 @@ module tb_top;
     wait (phase_running == PHASE_NONE);
   endtask
 
+  // Phases of the run, from +phases: one name, or several joined by "+" (resets+bursts)
+  string phase_list [$];
+
+  function automatic bit phase_on(input string name);
+    foreach (phase_list[index])
+      if (phase_list[index] == name ||
+          (phase_list[index] == "all" && (name == "resets" || name == "bursts" || name == "trace" || name == "host")))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // Resets of the register domains with host traffic running across them
   initial begin : resets_phase
     wait (phase_running == PHASE_RESETS);
@@ -1330,6 +1341,7 @@ module tb_top;
     int          timeout_ms;
     int unsigned value;
     string       phases;
+    int          first;
 
     if (!$value$plusargs("vectors=%s", vectors)) vectors = "build/toptb/vectors";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1349,14 +1361,21 @@ module tb_top;
     note($sformatf("seed %0d, receive phases %0.3f and %0.3f ns, phases %s", seed, board.u_conv.rx_phase_ns[0],
                    board.u_conv.rx_phase_ns[1], phases));
 
-    // Refuse an unknown phase, which would otherwise pass on the bring-up checks alone
-    case (phases)
-      "all", "resets", "memory", "bursts", "full", "trace", "host", "offset", "lockloss": ;
-      default: begin
-        check(0, {"phase ", phases, " known"});
-        finish_run();
+    // Split the phase list and refuse an unknown phase, which would otherwise pass on the bring-up checks
+    first = 0;
+    for (int index = 0; index <= phases.len(); index++)
+      if (index == phases.len() || phases[index] == "+") begin
+        phase_list.push_back(phases.substr(first, index - 1));
+        first = index + 1;
       end
-    endcase
+    foreach (phase_list[index])
+      case (phase_list[index])
+        "all", "resets", "memory", "bursts", "full", "trace", "host", "offset", "lockloss": ;
+        default: begin
+          check(0, {"phase ", phase_list[index], " known"});
+          finish_run();
+        end
+      endcase
 
     handle = $fopen({vectors, "/bursts.txt"}, "r");
     if (handle == 0 || $fscanf(handle, "%d", bursts) != 1) begin
@@ -1386,21 +1405,21 @@ module tb_top;
     check(value == 32'h5348_0001, $sformatf("shell identifier %08h", value));
     note("PLL locked and both converter ports aligned");
 
-    if (phases == "all" || phases == "resets") run_phase(PHASE_RESETS);
+    if (phase_on("resets")) run_phase(PHASE_RESETS);
     read_core_counts(core_slots, core_windows);
 
     // Host memory path alone
-    if (phases == "memory") begin
+    if (phase_on("memory")) begin
       load_burst(0);
       load_tones();
     end
 
-    if (phases == "all" || phases == "bursts") run_phase(PHASE_BURSTS);
-    if (phases == "full") run_phase(PHASE_FULL);
-    if (phases == "all" || phases == "trace") run_phase(PHASE_TRACE);
-    if (phases == "all" || phases == "host") run_phase(PHASE_HOST);
-    if (phases == "offset") run_phase(PHASE_OFFSET);
-    if (phases == "lockloss") run_phase(PHASE_LOCKLOSS);
+    if (phase_on("bursts")) run_phase(PHASE_BURSTS);
+    if (phase_on("full")) run_phase(PHASE_FULL);
+    if (phase_on("trace")) run_phase(PHASE_TRACE);
+    if (phase_on("host")) run_phase(PHASE_HOST);
+    if (phase_on("offset")) run_phase(PHASE_OFFSET);
+    if (phase_on("lockloss")) run_phase(PHASE_LOCKLOSS);
 
     model_checks();
     finish_run();
