@@ -1183,21 +1183,6 @@ module tb_top;
   // Sequence
   // ---------------------------------------------------------------------------
 
-  // Each phase runs in its own process, started by the sequence below and waited for. Tasks are inlined
-  // into the process that calls them, and one process for the whole sequence gave a single C++ function
-  // that took the compiler over ten minutes at -O2.
-  typedef enum {
-    PHASE_NONE, PHASE_RESETS, PHASE_BURSTS, PHASE_FULL, PHASE_TRACE, PHASE_HOST, PHASE_OFFSET, PHASE_LOCKLOSS
-  } phase_t;
-
-  phase_t phase_running = PHASE_NONE;
-  int     bursts;
-
-  task automatic run_phase(input phase_t phase);
-    phase_running = phase;
-    wait (phase_running == PHASE_NONE);
-  endtask
-
   // Phases of the run, from +phases: one name, or several joined by "+" (resets+bursts)
   string phase_list [$];
 
@@ -1209,136 +1194,12 @@ module tb_top;
     return 1'b0;
   endfunction
 
-  // Resets of the register domains with host traffic running across them
-  initial begin : resets_phase
-    wait (phase_running == PHASE_RESETS);
-    reset_in_traffic("core", CORE_ID, 32'h5C1C_0001, STATUS_BUS);
-    wait_core_idle(3000.0, "clear after the core reset");
-    reset_in_traffic("sys", SHELL_ID, 32'h5348_0001, STATUS_SLAVE);
-    usb_reset_test();
-    wait_aligned(3000.0);
-    phase_running = PHASE_NONE;
-  end
-
-  initial begin : bursts_phase
-    int state;
-
-    wait (phase_running == PHASE_BURSTS);
-
-    // First burst, with faults on its replay. The first fault's capture locates the receive files.
-    load_burst(0);
-    load_tones();
-    modulate(1'b1);
-    invalid_arm("frame", 1 << 3);
-    invalid_arm("dropout", (1 << 0) | (1 << 4) | (1 << 8));
-    invalid_arm("rx_b", (1 << 1) | (1 << 5));
-    invalid_arm("abort", 1 << 11);
-    if (lead_known) begin
-      valid_arm("burst 0");
-      cancel("burst 0");
-    end
-
-    // Second burst: transmit B reset and reference drift on its replays, a sys_clk reset in the middle of
-    // its cancel step, a PLL lock drop, then the whole burst again with the right side skewed
-    if (bursts > 1 && lead_known) begin
-      int counted_slots;
-      int counted_windows;
-      load_burst(1);
-      load_tones();
-      note("host bridge throttled from here on");
-      board.u_host.throttle_tx = 1'b1;
-      board.u_host.throttle_rx = 1'b1;
-      modulate(1'b1);
-      arm("tx_b", state);
-      note($sformatf("transmit B reset in mid-replay ended in state %0d, causes %04h", state, header_words[3]));
-      fork
-        phase_wander(200.0);
-        valid_arm("burst 1");
-      join
-      cancel_with_sys_reset(150.0);
-      read_core_counts(counted_slots, counted_windows);
-      check(counted_slots == core_slots && counted_windows == core_windows,
-            $sformatf("aborted cancel left the state of the valid bursts (%0d slots, %0d windows fused since)",
-                      counted_slots - core_slots, counted_windows - core_windows));
-      read_plan($sformatf("%s/abort/s%0d_w%0d/plan.txt", vectors, counted_slots - core_slots,
-                          counted_windows - core_windows));
-      $readmemh($sformatf("%s/abort/s%0d_w%0d/result.hex", vectors, counted_slots - core_slots,
-                          counted_windows - core_windows), result_words_expected, 0, result_words - 1);
-      core_slots   = counted_slots;
-      core_windows = counted_windows;
-      load_tones();
-      modulate(1'b1);
-      valid_arm("burst 1 again", 1'b0, 1'b1);
-      cancel("burst 1 again");
-    end
-
-    // Reference stop in mid-capture of the third burst, then the burst loaded and armed again by register.
-    // Its cancel below shows that the fused state of the first two bursts came through.
-    if (bursts > 2 && lead_known) begin
-      load_burst(2);
-      load_tones();
-      modulate(1'b1);
-      reference_stop_arm();
-      load_tones();
-      modulate(1'b1);
-      valid_arm("after the reference stop", 1'b0, 1'b0, 1'b1);
-    end
-
-    // Third burst: plain, to apply a coefficient set carried from an earlier burst
-    if (bursts > 2 && lead_known) begin
-      load_burst(2);
-      load_tones();
-      modulate(1'b1);
-      valid_arm("burst 2");
-      cancel("burst 2");
-    end
-
-    // PLL lock drop, then a replay with the right side skewed: both antennas must still leave in the same
-    // sample. The SDRAM contents are lost, so the tones are loaded and modulated again.
-    if (bursts > 1 && lead_known) begin
-      pll_lock_drop(3.0);
-      load_tones();
-      modulate(1'b1);
-      valid_arm("after the PLL relock, right side skewed", 1'b1);
-    end
-    phase_running = PHASE_NONE;
-  end
-
-  // One full-size burst with its rates and durations, outside CI
-  initial begin : full_phase
-    wait (phase_running == PHASE_FULL);
-    full_burst();
-    phase_running = PHASE_NONE;
-  end
-
-  initial begin : trace_phase_process
-    wait (phase_running == PHASE_TRACE);
-    trace_phase();
-    phase_running = PHASE_NONE;
-  end
-
-  initial begin : host_phase_process
-    wait (phase_running == PHASE_HOST);
-    host_error_phase();
-    phase_running = PHASE_NONE;
-  end
-
-  initial begin : offset_phase_process
-    wait (phase_running == PHASE_OFFSET);
-    offset_phase();
-    phase_running = PHASE_NONE;
-  end
-
-  initial begin : lockloss_phase_process
-    wait (phase_running == PHASE_LOCKLOSS);
-    lockloss_phase();
-    phase_running = PHASE_NONE;
-  end
-
   initial begin
+    int          bursts;
     int          handle;
     int          seed;
     int          timeout_ms;
+    int          state;
     int unsigned value;
     string       phases;
     int          first;
@@ -1405,7 +1266,14 @@ module tb_top;
     check(value == 32'h5348_0001, $sformatf("shell identifier %08h", value));
     note("PLL locked and both converter ports aligned");
 
-    if (phase_on("resets")) run_phase(PHASE_RESETS);
+    // Resets of the register domains with host traffic running across them
+    if (phase_on("resets")) begin
+      reset_in_traffic("core", CORE_ID, 32'h5C1C_0001, STATUS_BUS);
+      wait_core_idle(3000.0, "clear after the core reset");
+      reset_in_traffic("sys", SHELL_ID, 32'h5348_0001, STATUS_SLAVE);
+      usb_reset_test();
+      wait_aligned(3000.0);
+    end
     read_core_counts(core_slots, core_windows);
 
     // Host memory path alone
@@ -1414,12 +1282,92 @@ module tb_top;
       load_tones();
     end
 
-    if (phase_on("bursts")) run_phase(PHASE_BURSTS);
-    if (phase_on("full")) run_phase(PHASE_FULL);
-    if (phase_on("trace")) run_phase(PHASE_TRACE);
-    if (phase_on("host")) run_phase(PHASE_HOST);
-    if (phase_on("offset")) run_phase(PHASE_OFFSET);
-    if (phase_on("lockloss")) run_phase(PHASE_LOCKLOSS);
+    // First burst, with faults on its replay. The first fault's capture locates the receive files.
+    if (phase_on("bursts")) begin
+      load_burst(0);
+      load_tones();
+      modulate(1'b1);
+      invalid_arm("frame", 1 << 3);
+      invalid_arm("dropout", (1 << 0) | (1 << 4) | (1 << 8));
+      invalid_arm("rx_b", (1 << 1) | (1 << 5));
+      invalid_arm("abort", 1 << 11);
+      if (lead_known) begin
+        valid_arm("burst 0");
+        cancel("burst 0");
+      end
+    end
+
+    // Second burst: transmit B reset and reference drift on its replays, a sys_clk reset in the middle of
+    // its cancel step, a PLL lock drop, then the whole burst again with the right side skewed
+    if (phase_on("bursts") && bursts > 1 && lead_known) begin
+      int counted_slots;
+      int counted_windows;
+      load_burst(1);
+      load_tones();
+      note("host bridge throttled from here on");
+      board.u_host.throttle_tx = 1'b1;
+      board.u_host.throttle_rx = 1'b1;
+      modulate(1'b1);
+      arm("tx_b", state);
+      note($sformatf("transmit B reset in mid-replay ended in state %0d, causes %04h", state, header_words[3]));
+      fork
+        phase_wander(200.0);
+        valid_arm("burst 1");
+      join
+      cancel_with_sys_reset(150.0);
+      read_core_counts(counted_slots, counted_windows);
+      check(counted_slots == core_slots && counted_windows == core_windows,
+            $sformatf("aborted cancel left the state of the valid bursts (%0d slots, %0d windows fused since)",
+                      counted_slots - core_slots, counted_windows - core_windows));
+      read_plan($sformatf("%s/abort/s%0d_w%0d/plan.txt", vectors, counted_slots - core_slots,
+                          counted_windows - core_windows));
+      $readmemh($sformatf("%s/abort/s%0d_w%0d/result.hex", vectors, counted_slots - core_slots,
+                          counted_windows - core_windows), result_words_expected, 0, result_words - 1);
+      core_slots   = counted_slots;
+      core_windows = counted_windows;
+      load_tones();
+      modulate(1'b1);
+      valid_arm("burst 1 again", 1'b0, 1'b1);
+      cancel("burst 1 again");
+    end
+
+    // Reference stop in mid-capture of the third burst, then the burst loaded and armed again by register.
+    // Its cancel below shows that the fused state of the first two bursts came through.
+    if (phase_on("bursts") && bursts > 2 && lead_known) begin
+      load_burst(2);
+      load_tones();
+      modulate(1'b1);
+      reference_stop_arm();
+      load_tones();
+      modulate(1'b1);
+      valid_arm("after the reference stop", 1'b0, 1'b0, 1'b1);
+    end
+
+    // Third burst: plain, to apply a coefficient set carried from an earlier burst
+    if (phase_on("bursts") && bursts > 2 && lead_known) begin
+      load_burst(2);
+      load_tones();
+      modulate(1'b1);
+      valid_arm("burst 2");
+      cancel("burst 2");
+    end
+
+    // PLL lock drop, then a replay with the right side skewed: both antennas must still leave in the same
+    // sample. The SDRAM contents are lost, so the tones are loaded and modulated again.
+    if (phase_on("bursts") && bursts > 1 && lead_known) begin
+      pll_lock_drop(3.0);
+      load_tones();
+      modulate(1'b1);
+      valid_arm("after the PLL relock, right side skewed", 1'b1);
+    end
+
+    // One full-size burst with its rates and durations, outside CI
+    if (phase_on("full")) full_burst();
+
+    if (phase_on("trace")) trace_phase();
+    if (phase_on("host")) host_error_phase();
+    if (phase_on("offset")) offset_phase();
+    if (phase_on("lockloss")) lockloss_phase();
 
     model_checks();
     finish_run();
