@@ -37,9 +37,10 @@ It lints every unit and the whole image, runs the model's unit tests and the
 generated-vector checks, the unit testbenches (transform, wrappers, fusion,
 crossings, SDRAM bridge, converter ports, host port, clocks), the core
 testbench on both wrapper views with an output comparison, the top-level
-testbench on `sbfd_top` with pin-level models and, beside it from the same
-binary, its capture-offset and lock-loss phases (`make top-test-offset`,
-`make top-test-lockloss`), the four-state reset run of the whole image in
+testbench on `sbfd_top` with pin-level models as four runs of one binary
+side by side (`make top-test` runs resets with bursts and trace with host,
+`make top-test-offset` and `make top-test-lockloss` the capture-offset and
+lock-loss phases), the four-state reset run of the whole image in
 Icarus, the pin-plan, LPF and routed-crossing checker tests, the
 planted-fault runner, and synthesizes and packs the whole image.
 Each step prints its progress and ends with an `N passed, M failed` line.
@@ -50,7 +51,7 @@ Full-size runs are outside CI:
 |---|---|
 | `make pnr` | synthesizes and places and routes the image on seeds 1 to 4 side by side, then checks clocks, routed crossings and draws the placement |
 | `make release` | `pnr`, the core and top-level line coverage, the four-state reset run and the netlist smoke test, each with its planted fault, and the 80-slot top-level run |
-| `make top-coverage` | the top-level testbench with line coverage, failing below 90% of the RTL's lines (`runs/top-coverage.md`) |
+| `make top-coverage` | the top-level testbench with line coverage, its main case and its capture-offset and lock-loss phases side by side, merged and failing below 90% of the RTL's lines (`runs/top-coverage.md`) |
 | `make model-depth` | the cancellation-depth runs of `runs/model-depth.md` |
 | `make model-cases-full` | two chained 80-slot bursts of test vectors into `build/cases/` |
 | `make top-test-full` | the top-level testbench on the first 80-slot burst of `model-cases-full` through load, modulate, replay and capture, cancel and collect, with the SDRAM rates, stream errors, antenna skew, capture offset, stalls and step durations checked against their bounds (`runs/top-full80.md`) |
@@ -197,8 +198,7 @@ full route.
   and the last fusion pass. `make top-test-full` lists it as a known miss.
 - The lock-loss phase cuts the cancel step of burst 0 before its first window
   is fused and that of burst 1 after it, so of the abort variants only
-  `abort0/s0_w0` and `abort0/s0_w0/s0_w1` are reached at top level. The phase
-  is not part of `make top-coverage`.
+  `abort0/s0_w0` and `abort0/s0_w0/s0_w1` are reached at top level.
 - The second parameter set (window length and forgetting factor) is not built.
 - Three rows of the design review are open. After a bridge clock stop, RD#,
   WR# and OE# hold their last values for the 7 to 8 bridge clocks (in the PLL
@@ -231,7 +231,9 @@ full route.
   output without its input nor a bridge clock stop at top level is
   simulated.
 - The line coverage of the top-level testbench (94.5% at ebda642) was not
-  measured again after this round's changes, the netlist smoke test last ran
+  measured again after this round's changes, and `make top-coverage`, which
+  now merges the offset and lock-loss phases in, has not been run to its end
+  on the present RTL. The netlist smoke test last ran
   at 1f8ec79, and `make release` has not been run from a clean checkout.
 - The block RAM crossings are judged on an assumed write time of one write
   period, because the device timing database has none.

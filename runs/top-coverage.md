@@ -2,10 +2,15 @@
 
 The release asks that the top-level testbench covers 90% of the RTL's lines.
 `make top-coverage` builds `tb/top/tb_top.sv` on `sbfd_top` with
-`--coverage-line`, runs the CI case (`tests/cases/top_chain3x1`, seed 1, every
-phase) and counts the lines of every RTL file with `flow/line_coverage.py`.
-The annotated sources are written to `build/toptb/coverage/annotated`, where a
-line that starts with `%00` never ran.
+`--coverage-line` and runs the CI case (`tests/cases/top_chain3x1`, seed 1)
+as three processes side by side: the main case (`+phases=all`), the
+capture-offset phase and the lock-loss phase. Each run writes its own
+coverage file and must end with its summary line. The target then checks that
+every file is there and not empty, merges them with
+`verilator_coverage --write` and counts the lines of every RTL file with
+`flow/line_coverage.py`. The annotated sources are written to
+`build/toptb/coverage/annotated`, where a line that starts with `%00` never
+ran. The runs below before the last section counted the main case only.
 
 ## Run
 
@@ -87,3 +92,23 @@ clock-review fixes and the registered core control in, ended as follows.
 PASS RTL line coverage 94.5% (4012 of 4245 lines in 36 files) against 90%
 1 passed, 0 failed
 ```
+
+## Offset and lock-loss phases merged in
+
+At f0cdfdb the target runs the offset and lock-loss phases beside the main
+case and merges the three coverage files. It has not been run to its end on
+the present RTL, so the figure above is still that of the main case at
+ebda642. The merge step was checked with copies of the coverage file of an
+earlier run standing in for the three runs (`make -o` on the build and the
+runs). With the lock-loss file missing, and again with it empty, the target
+stopped before the merge:
+
+```
+FAIL no coverage file of phase lockloss
+make: *** [mk/toptb.mk:89: top-coverage] Error 1
+```
+
+With all three files present it merged them and judged the result. The
+check on an empty file is needed because `verilator_coverage --write` merges
+an empty file without an error, while a missing one makes it exit with an
+error.
