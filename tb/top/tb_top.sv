@@ -1196,6 +1196,17 @@ module tb_top;
   // Sequence
   // ---------------------------------------------------------------------------
 
+  // Phases of the run, from +phases: one name, or several joined by "+" (resets+bursts)
+  string phase_list [$];
+
+  function automatic bit phase_on(input string name);
+    foreach (phase_list[index])
+      if (phase_list[index] == name ||
+          (phase_list[index] == "all" && (name == "resets" || name == "bursts" || name == "trace" || name == "host")))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   initial begin
     int          bursts;
     int          handle;
@@ -1204,6 +1215,7 @@ module tb_top;
     int          state;
     int unsigned value;
     string       phases;
+    int          first;
 
     if (!$value$plusargs("vectors=%s", vectors)) vectors = "build/toptb/vectors";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1222,6 +1234,22 @@ module tb_top;
     end
     note($sformatf("seed %0d, receive phases %0.3f and %0.3f ns, phases %s", seed, board.u_conv.rx_phase_ns[0],
                    board.u_conv.rx_phase_ns[1], phases));
+
+    // Split the phase list and refuse an unknown phase, which would otherwise pass on the bring-up checks
+    first = 0;
+    for (int index = 0; index <= phases.len(); index++)
+      if (index == phases.len() || phases[index] == "+") begin
+        phase_list.push_back(phases.substr(first, index - 1));
+        first = index + 1;
+      end
+    foreach (phase_list[index])
+      case (phase_list[index])
+        "all", "resets", "memory", "bursts", "full", "trace", "host", "offset", "lockloss": ;
+        default: begin
+          check(0, {"phase ", phase_list[index], " known"});
+          finish_run();
+        end
+      endcase
 
     handle = $fopen({vectors, "/bursts.txt"}, "r");
     if (handle == 0 || $fscanf(handle, "%d", bursts) != 1) begin
@@ -1252,7 +1280,7 @@ module tb_top;
     note("PLL locked and both converter ports aligned");
 
     // Resets of the register domains with host traffic running across them
-    if (phases == "all" || phases == "resets") begin
+    if (phase_on("resets")) begin
       reset_in_traffic("core", CORE_ID, 32'h5C1C_0001, STATUS_BUS);
       wait_core_idle(3000.0, "clear after the core reset");
       reset_in_traffic("sys", SHELL_ID, SHELL_ID_VALUE, STATUS_SLAVE);
@@ -1262,13 +1290,13 @@ module tb_top;
     read_core_counts(core_slots, core_windows);
 
     // Host memory path alone
-    if (phases == "memory") begin
+    if (phase_on("memory")) begin
       load_burst(0);
       load_tones();
     end
 
     // First burst, with faults on its replay. The first fault's capture locates the receive files.
-    if (phases == "all" || phases == "bursts") begin
+    if (phase_on("bursts")) begin
       load_burst(0);
       load_tones();
       modulate(1'b1);
@@ -1284,7 +1312,7 @@ module tb_top;
 
     // Second burst: transmit B reset and reference drift on its replays, a sys_clk reset in the middle of
     // its cancel step, a PLL lock drop, then the whole burst again with the right side skewed
-    if ((phases == "all" || phases == "bursts") && bursts > 1 && lead_known) begin
+    if (phase_on("bursts") && bursts > 1 && lead_known) begin
       int counted_slots;
       int counted_windows;
       load_burst(1);
@@ -1318,7 +1346,7 @@ module tb_top;
 
     // Reference stop in mid-capture of the third burst, then the burst loaded and armed again by register.
     // Its cancel below shows that the fused state of the first two bursts came through.
-    if ((phases == "all" || phases == "bursts") && bursts > 2 && lead_known) begin
+    if (phase_on("bursts") && bursts > 2 && lead_known) begin
       load_burst(2);
       load_tones();
       modulate(1'b1);
@@ -1329,7 +1357,7 @@ module tb_top;
     end
 
     // Third burst: plain, to apply a coefficient set carried from an earlier burst
-    if ((phases == "all" || phases == "bursts") && bursts > 2 && lead_known) begin
+    if (phase_on("bursts") && bursts > 2 && lead_known) begin
       load_burst(2);
       load_tones();
       modulate(1'b1);
@@ -1339,7 +1367,7 @@ module tb_top;
 
     // PLL lock drop, then a replay with the right side skewed: both antennas must still leave in the same
     // sample. The SDRAM contents are lost, so the tones are loaded and modulated again.
-    if ((phases == "all" || phases == "bursts") && bursts > 1 && lead_known) begin
+    if (phase_on("bursts") && bursts > 1 && lead_known) begin
       pll_lock_drop(3.0);
       load_tones();
       modulate(1'b1);
@@ -1347,12 +1375,12 @@ module tb_top;
     end
 
     // One full-size burst with its rates and durations, outside CI
-    if (phases == "full") full_burst();
+    if (phase_on("full")) full_burst();
 
-    if (phases == "all" || phases == "trace") trace_phase();
-    if (phases == "all" || phases == "host") host_error_phase();
-    if (phases == "offset") offset_phase();
-    if (phases == "lockloss") lockloss_phase();
+    if (phase_on("trace")) trace_phase();
+    if (phase_on("host")) host_error_phase();
+    if (phase_on("offset")) offset_phase();
+    if (phase_on("lockloss")) lockloss_phase();
 
     model_checks();
     finish_run();
