@@ -10,7 +10,7 @@ HOST_CELLS := $(addprefix tb/models/ecp5/,BB.v OFS1P3IX.v OFS1P3JX.v IFS1P3IX.v 
 HOST_UNITS := shell_usb_fifo shell_host shell_regs shell_root_ce shell_trace shell_sequencer
 HOST_VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
 
-.PHONY: host-lint host-test host-test-bad-latency host-ooc
+.PHONY: host-lint host-test host-test-bad-latency host-seq-cases host-ooc
 
 host-lint:
 	for unit in $(HOST_UNITS); do \
@@ -35,6 +35,17 @@ host-test-bad-latency:
 	  grep -q 'FAIL: local bus' $(HOST_BUILD)/bad-latency.log && \
 	  grep -Eq '^\[tb_host\] [0-9]+ passed, [1-9][0-9]* failed$$' $(HOST_BUILD)/bad-latency.log || \
 	  (echo "FAIL  a late local bus answer was not caught"; false)
+
+# Sequencer commands, resets and header words placed clock by clock against each other, outside CI.
+# The known misses are the open design review rows C35 to C37.
+host-seq-cases:
+	rm -rf $(HOST_BUILD)/seq-cases
+	mkdir -p $(HOST_BUILD)
+	$(HOST_VERILATOR) --assert --top-module tb_seq_cases -Mdir $(HOST_BUILD)/seq-cases rtl/shell/shell_host_pkg.sv \
+	  rtl/lib/lib_reset_sync.sv rtl/lib/lib_sync_bit.sv rtl/shell/shell_sequencer.sv tb/host/tb_seq_cases.sv \
+	  > $(HOST_BUILD)/seq-cases.log 2>&1 || (tail -40 $(HOST_BUILD)/seq-cases.log; false)
+	$(HOST_BUILD)/seq-cases/Vtb_seq_cases | tee $(HOST_BUILD)/seq-cases-run.log
+	grep -Eq '^\[tb_seq_cases\] [0-9]+ passed, 0 failed, [0-9]+ known misses$$' $(HOST_BUILD)/seq-cases-run.log
 
 # Time each unit alone with every clock a third above its own rate: usb_clk 133 MHz, core_clk 65 MHz and
 # sys_clk 164 MHz. Each unit sits in a generated harness that registers every input and output, so no port
