@@ -15,7 +15,12 @@ rule) were reviewed by working cases through their RTL and added C12 to C28.
 The sequencer's registered ready flags and command accept, its local reset
 copy and late overflow cause, the converter's per-bit state decode and
 counter clear, and the registered SDRAM write data were reviewed in the same
-way and added C29 to C34. C29 is a defect, fixed since in the RTL.
+way and added C29 to C34. C29 is a defect, fixed since in the RTL. The
+sequencer's commands and cause summary decided a clock ahead, its per-state
+phases, open flags decoded from the state and two-stage header word select,
+and the host port's registered item count with the USB port's pending flag
+picked by the push, were reviewed in the same way and added C35 to C40. C35
+to C37 are open.
 Where a change held, its row gives the cases that were worked instead of a
 failing one. C20, C21 and C26 are defects that were found and fixed with those
 changes, and C11 is the defect of the kept read phase. Each row gives the
@@ -731,3 +736,136 @@ passed.
      - None needed.
      - ``make conv-test``, 343 passed, 0 failed at e5bb2a0, with the event
        placed from two clocks before to two clocks after a clear.
+   * - C35
+     - An invalidating event of one clock in the clock of the arm strobe no
+       longer counts. In READY, give the arm strobe in clock T with
+       ``rx_frame_error_a`` high in T only. The arm is decided in T into
+       ``take_arm``, the state enters ARMED at the end of T + 1, and the
+       first cause that ARMED reads through ``any_cause`` is that of T + 1.
+       The burst ends CAPTURED with cause 0, where the interface gives
+       INVALID for an invalidating event in the clock of the arm, and the
+       RTL of d578fb3 ended it INVALID with cause bit 2. A cause that lasts
+       (alignment, converter clock or PLL lock) still counts, because it is
+       still there in T + 1. The interface row on an abort in the clock in
+       which ARMED or REPLAY ends holds only if that clock is read as the
+       one in which the sequencer takes the strobe, and the table does not
+       say which clock is meant.
+     - minor
+     - *Open.* Give both rows in clocks of the strobe, as you drive it. An
+       invalidating event counts from the clock after the arm strobe. An
+       abort is refused when its strobe comes in or after the clock of the
+       event that ends ARMED or REPLAY, or in or after the clock before the
+       one in which the sequencer sees the capture complete. The RTL needs
+       no change.
+     - ``make host-seq-cases`` places the frame error from a clock before
+       to two clocks after the arm strobe. The case in the strobe clock is
+       a known miss, and the RTL of d578fb3 passes it.
+   * - C36
+     - The invalidating frame or FIFO error of the first clock that counts
+       sets its cause bit and is not counted. With the frame error of C35
+       in T + 1, the burst ends INVALID with cause bit 2, and the frame
+       errors of port A (``FRAME_ERRORS_A``, header word 8, bits 31:16)
+       read 0. The arm sets ``clear_burst``, which clears the counters at
+       the end of the first ARMED clock and overrides the count of
+       ``causes_seen`` in that clock, while ARMED loads ``INVALID_CAUSE``
+       from the same ``causes_seen``. The specification counts the errors
+       from the arm. The RTL of d578fb3 drops the error of the strobe clock
+       in the same way, so the fault predates the change. An error a clock
+       later counts one.
+     - minor
+     - *Open.* Count into the cleared value in the clock of the clear
+       (``bump(clear_burst ? '0 : count, cause)`` for each counter), so
+       that an error that invalidates the burst is always counted.
+     - ``make host-seq-cases``, known miss for the error in T + 1. The
+       error in T + 2 counts one.
+   * - C37
+     - A ``sys_clk`` reset that meets an arm has two outcomes that the
+       interface does not tell apart. In READY, give the arm strobe in T and
+       assert the reset in T + 1, the clock of ``take_arm``. The reset
+       clears ``take_arm``, and the sequencer returns to IDLE with no header
+       and the burst count unchanged. A reset from T + 2 on ends the burst
+       INVALID with cause bit 10 and its header, as the interface row on a
+       reset from the arm says, and before the change a reset in T + 1 did
+       the same. The register write of the arm is answered with SLAVE_ERROR
+       in every case from a reset in T to one in T + 3, because the shell
+       offers its response in the fourth clock after taking the access, two
+       clocks after the strobe, and the reset clears the response. The
+       interface gives the outcome of an access in flight for a
+       ``core_clk`` reset only.
+     - minor
+     - *Open.* Add the row: a ``SEQ_CTRL`` write that meets a ``sys_clk``
+       reset ends with SLAVE_ERROR, a step command whose strobe comes up to
+       the clock before the reset is dropped, and a later one is closed by
+       the reset rules, so you read ``SEQ_STATUS`` (IDLE or INVALID) after
+       the relock. The RTL needs no change.
+     - ``make host-seq-cases`` asserts the reset from T + 1 to T + 3. The
+       case in T + 1 is a known miss. A scratch copy of the host
+       testbench gave SLAVE_ERROR for a ``SEQ_CTRL`` write with the reset
+       in each of T to T + 3 (not committed).
+   * - C38
+     - Sequencer commands decided a clock ahead, worked without a fault.
+       ``take_modulate``, ``take_arm`` and ``take_cancel`` are set only from
+       IDLE, READY, CAPTURED, INVALID or DONE, which have no branch of their
+       own and leave only through ``take_pending``, so the state that
+       decided a command is the one that acts on it, and the unique case
+       never sees two groups. The register block strobes ``SEQ_CTRL`` at
+       most once in every six clocks, and a burst setting written after a
+       command is loaded at least four clocks after the shadows are, so
+       two commands never meet in the sequencer. An arm and an abort in one
+       write end INVALID with cause 0x800 alone. A modulate with an abort
+       runs to READY without an event. An abort strobe a clock before an
+       invalidating event in REPLAY gives cause 0x804, and one in the clock
+       of the event or a clock after it is refused with cause 0x004, where
+       the RTL of d578fb3 lost the later abort without an event. The lock
+       loss that stops a core step a clock later also resets ``sys_clk`` at
+       once in the image, so the reset branch closes the step first. The
+       whole registered ``any_cause`` equals the summary of d578fb3
+       (``other_cause || causes_seen[C_OVERFLOW]``) of the same causes in
+       every clock. A board reset in
+       REPLAY returns to IDLE with nothing open, because the reset
+       synchronizer holds ``sys_keep_rst_n`` low for at least two edges and
+       the second one sees IDLE.
+     - none
+     - None needed.
+     - ``make host-seq-cases``, 39 passed, 0 failed, 3 known misses
+       (C35 to C37), Verilator with assertions on. The RTL of d578fb3
+       fails the abort a clock after the event.
+   * - C39
+     - Two-stage header word select, worked without a fault.
+       ``header_next`` is set to the low index bits of the word after the
+       one staged, so after the push ``header_quad`` holds the four words
+       of the new index's low bits, and ``header_data`` takes one of them
+       only while no word is staged. With the index at 3, ``header_next``
+       wraps to 0 while the index moves to 4, which selects word 4. After
+       word 15, ``header_written`` ends phase 2 before anything is staged
+       again. Every header start, including one after a reset, sets
+       ``header_next`` to 0 at least six clocks before the first word is
+       staged.
+     - none
+     - None needed.
+     - ``make host-seq-cases``: the capture and cancel headers with the
+       full flag high in one clock of three, and the header of a cut burst
+       cut again at word 6 by a second reset, are pushed as exactly the 16
+       words in order. A scratch copy whose ``header_next`` lags by one
+       word fails all three.
+   * - C40
+     - USB port pending and offer flags and host port item count, worked
+       without a fault. ``pending_if_push`` and ``pending_if_held`` are the
+       old ``tx_pending_next`` with ``tx_push`` fixed, for refused, offered
+       and idle clocks. The op flags and ``header`` are written only
+       together in HOST_HEADER, so the flags equal the old opcode decode in
+       HOST_CHECK, and ``item_count`` is loaded from ``header``,
+       ``argument2`` and the flags, which hold from the last argument
+       through SUMS, LIMITS and VERDICT, so it equals the old count. A
+       refused write drops exactly its data words, and one of count zero
+       goes straight to its status. A memory read of 0x800000 words fits the
+       24-bit count. A ``usb_clk`` reset in a packet clears ``header`` and
+       the flags, and the count is loaded again before the next HOST_CHECK.
+     - none
+     - None needed.
+     - A yosys equivalence run of ``shell_usb_fifo`` against d578fb3
+       (``equiv_simple``, ``equiv_induct``) proves all 1,941 points, and a
+       planted copy that compares the unsent level with 2 leaves
+       ``tx_pending`` and ``offer_open`` unproven. ``make host-test``, 99
+       passed, 0 failed. The host port change was not proved, because
+       induction cannot reach HOST_HEADER across the argument waits.

@@ -57,6 +57,7 @@ Full-size runs are outside CI:
 | `make top-test TOPTB_CASE=tests/cases/core_chain2x4` | the top-level testbench on two chained four-slot bursts (56 minutes at dbf822b, before the testbench was made faster) |
 | `make ooc TOP=<module> FREQ=<MHz>` and the units' `*-ooc`, `*-timing` targets | out-of-context timing of one unit |
 | `make clocks-route` | the clock unit alone on seeds 1 to 4 with the parity window's fixed sites, each seed judged by the crossing check (under a minute) |
+| `make host-seq-cases` | the sequencer alone with commands, frame errors, aborts and `sys_clk` resets placed clock by clock and the header words checked under a random full flag, known misses C35 to C37 (under a minute) |
 
 `build/` holds every result and can be a link to a cache folder.
 
@@ -110,7 +111,7 @@ full route.
 
 | Item | Figure | Commit |
 |---|---|---|
-| Specification, interface, design review table (plan findings R1-R24, second reading C1-C4, clock-change review C5-C10, capture offset C11, review of the following changes C12-C28, of the later timing changes C29-C34) | `doc/` | ef7fc61, C11 at 2033f8a, C12-C28 at b5b6e1d to 69126d7, C29-C34 at e5bb2a0 |
+| Specification, interface, design review table (plan findings R1-R24, second reading C1-C4, clock-change review C5-C10, capture offset C11, review of the following changes C12-C28, of the later timing changes C29-C34, of the sequencer, host port and USB port changes C35-C40) | `doc/` | ef7fc61, C11 at 2033f8a, C12-C28 at b5b6e1d to 69126d7, C29-C34 at e5bb2a0, C35-C40 at 2d7aef2 (`make host-seq-cases` 39 passed, 0 failed, 3 known misses) |
 | Interface timing budgets: SDRAM, converter ports, USB FIFO port (assumed figures marked) | every check closes at its assumed figures; the USB port only with its PLL | `doc/spec/*_budget.rst`, 99c2868, USB PLL at 893dc86 |
 | Hand-off documents | pin and bank plan, clock and reset plan, floorplan | 99c2868 |
 | Bit-exact model at full size, 80-slot modulate and cancel in about 3 s | 99 unit tests written from the specification pass | 52141e3 |
@@ -198,11 +199,19 @@ full route.
   `abort0/s0_w0` and `abort0/s0_w0/s0_w1` are reached at top level. The phase
   is not part of `make top-coverage`.
 - The second parameter set (window length and forgetting factor) is not built.
-- One row of the design review is open. After a bridge clock stop, RD#,
+- Four rows of the design review are open. After a bridge clock stop, RD#,
   WR# and OE# hold their last values for the 7 to 8 bridge clocks (in the PLL
   models) before the first `usb_clk` edge, so the bridge can move several
   words after its restart, and a flush must follow the release of the
-  `usb_clk` domain (C22).
+  `usb_clk` domain (C22). Since the sequencer takes commands a clock after
+  their strobe, a frame or FIFO error of one clock in the clock of the arm
+  strobe no longer ends the burst INVALID, which the interface still says it
+  does (C35). The error that invalidates a burst in its first counted clock
+  sets its cause bit but is not counted in its error counter (C36). A
+  `sys_clk` reset in the clock after an arm strobe drops the arm without a
+  header, while a later one ends the burst INVALID, and the interface gives
+  neither outcome for a `SEQ_CTRL` write that meets the reset (C37).
+  `make host-seq-cases` lists the three as known misses.
 - The USB bridge's assumption that TXE# stays high for two clocks once it
   rises is taken from the bridge's documented behaviour and not checked.
 - Every figure of the SDRAM interface budget is assumed, as the budget marks.
