@@ -863,9 +863,10 @@ passed.
        the flags, and the count is loaded again before the next HOST_CHECK.
      - none
      - None needed.
-     - A yosys equivalence run of ``shell_usb_fifo`` against d578fb3
-       (``equiv_simple``, ``equiv_induct``) proves all 1,941 points, and a
-       planted copy that compares the unsent level with 2 leaves
-       ``tx_pending`` and ``offer_open`` unproven. ``make host-test``, 99
-       passed, 0 failed. The host port change was not proved, because
-       induction cannot reach HOST_HEADER across the argument waits.
+     - ``make host-equiv`` (6 passed, 0 failed) proves ``shell_usb_fifo``
+       equal to d578fb3. Induction alone cannot reach HOST_HEADER across
+       the argument waits, so each version of ``shell_host`` is first
+       proved equal to a copy that decodes the flags from ``header``, and
+       the two copies are then proved equal. A planted copy of each port
+       (the unsent level compared with 2, the memory count cut to 16 bits)
+       stays unproven. ``make host-test``, 99 passed, 0 failed.

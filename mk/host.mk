@@ -10,7 +10,7 @@ HOST_CELLS := $(addprefix tb/models/ecp5/,BB.v OFS1P3IX.v OFS1P3JX.v IFS1P3IX.v 
 HOST_UNITS := shell_usb_fifo shell_host shell_regs shell_root_ce shell_trace shell_sequencer
 HOST_VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
 
-.PHONY: host-lint host-test host-test-bad-latency host-seq-cases host-ooc
+.PHONY: host-lint host-test host-test-bad-latency host-seq-cases host-equiv host-ooc
 
 host-lint:
 	for unit in $(HOST_UNITS); do \
@@ -46,6 +46,13 @@ host-seq-cases:
 	  > $(HOST_BUILD)/seq-cases.log 2>&1 || (tail -40 $(HOST_BUILD)/seq-cases.log; false)
 	$(HOST_BUILD)/seq-cases/Vtb_seq_cases | tee $(HOST_BUILD)/seq-cases-run.log
 	grep -Eq '^\[tb_seq_cases\] [0-9]+ passed, 0 failed, [0-9]+ known misses$$' $(HOST_BUILD)/seq-cases-run.log
+
+# USB and host port equivalence with a baseline commit, each with a planted fault that must stay
+# unproven, outside CI
+HOST_EQUIV_BASE ?= d578fb3
+
+host-equiv:
+	TMPDIR=/tmp $(PYTHON) tb/host/equiv_baseline.py --base $(HOST_EQUIV_BASE) --work $(HOST_BUILD)/equiv
 
 # Time each unit alone with every clock a third above its own rate: usb_clk 133 MHz, core_clk 65 MHz and
 # sys_clk 164 MHz. Each unit sits in a generated harness that registers every input and output, so no port

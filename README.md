@@ -58,6 +58,7 @@ Full-size runs are outside CI:
 | `make ooc TOP=<module> FREQ=<MHz>` and the units' `*-ooc`, `*-timing` targets | out-of-context timing of one unit |
 | `make clocks-route` | the clock unit alone on seeds 1 to 4 with the parity window's fixed sites, each seed judged by the crossing check (under a minute) |
 | `make host-seq-cases` | the sequencer alone with commands, frame errors, aborts and `sys_clk` resets placed clock by clock and the header words checked under a random full flag, known misses C35 to C37 (under a minute) |
+| `make host-equiv` | the USB and host ports proved equal to those of `HOST_EQUIV_BASE` (d578fb3), with a planted fault in each that must stay unproven (under 2 minutes) |
 
 `build/` holds every result and can be a link to a cache folder.
 
@@ -111,7 +112,7 @@ full route.
 
 | Item | Figure | Commit |
 |---|---|---|
-| Specification, interface, design review table (plan findings R1-R24, second reading C1-C4, clock-change review C5-C10, capture offset C11, review of the following changes C12-C28, of the later timing changes C29-C34, of the sequencer, host port and USB port changes C35-C40) | `doc/` | ef7fc61, C11 at 2033f8a, C12-C28 at b5b6e1d to 69126d7, C29-C34 at e5bb2a0, C35-C40 at 2d7aef2 (`make host-seq-cases` 39 passed, 0 failed, 3 known misses) |
+| Specification, interface, design review table (plan findings R1-R24, second reading C1-C4, clock-change review C5-C10, capture offset C11, review of the following changes C12-C28, of the later timing changes C29-C34, of the sequencer, host port and USB port changes C35-C40) | `doc/` | ef7fc61, C11 at 2033f8a, C12-C28 at b5b6e1d to 69126d7, C29-C34 at e5bb2a0, C35-C40 on the RTL of f88a1eb (`make host-seq-cases` 39 passed, 0 failed, 3 known misses; `make host-equiv` 6 passed, 0 failed) |
 | Interface timing budgets: SDRAM, converter ports, USB FIFO port (assumed figures marked) | every check closes at its assumed figures; the USB port only with its PLL | `doc/spec/*_budget.rst`, 99c2868, USB PLL at 893dc86 |
 | Hand-off documents | pin and bank plan, clock and reset plan, floorplan | 99c2868 |
 | Bit-exact model at full size, 80-slot modulate and cancel in about 3 s | 99 unit tests written from the specification pass | 52141e3 |
