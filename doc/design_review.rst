@@ -788,16 +788,17 @@ passed.
        reset from the arm says, and before the change a reset in T + 1 did
        the same. The register write of the arm is answered with SLAVE_ERROR
        in every case from a reset in T to one in T + 3, because the shell
-       offers its response in the fourth clock after taking the access, two
-       clocks after the strobe, and the reset clears the response. The
+       offers its response only in T + 3, four clocks after taking the
+       access, and the reset clears it before it crosses. The
        interface gives the outcome of an access in flight for a
        ``core_clk`` reset only.
      - minor
      - *Open.* Add the row: a ``SEQ_CTRL`` write that meets a ``sys_clk``
-       reset ends with SLAVE_ERROR, a step command whose strobe comes up to
-       the clock before the reset is dropped, and a later one is closed by
-       the reset rules, so you read ``SEQ_STATUS`` (IDLE or INVALID) after
-       the relock. The RTL needs no change.
+       reset ends with SLAVE_ERROR. A step command whose strobe comes in
+       the clock of the reset or in the clock before it is dropped, and an
+       earlier one is closed by the reset rules, so you read
+       ``SEQ_STATUS`` (IDLE or INVALID) after the relock. The RTL needs no
+       change.
      - ``make host-seq-cases`` asserts the reset from T + 1 to T + 3. The
        case in T + 1 is a known miss. A scratch copy of the host
        testbench gave SLAVE_ERROR for a ``SEQ_CTRL`` write with the reset
