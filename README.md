@@ -105,7 +105,8 @@ checkout of 3080d96 passed in 25.1 minutes on an otherwise idle machine
 (`ci: 7307 passed, 0 failed`, the sum of every test's summary line), and in
 29.3 minutes at 9942668 beside two place-and-route runs. The RTL,
 constraints and flow of both are those of 8bfabd1, the commit of the eleventh
-full route.
+full route. Dry runs of CI on a machine shared with other builds took 34.7
+minutes at d578fb3 and 36.7 minutes at f0cdfdb (`runs/top-speed.md`).
 
 ### Met
 
@@ -186,12 +187,15 @@ full route.
   the modulator 82 LUT4 more than its share. These are estimates, and the
   design was neither padded nor cut.
 - CI takes 25.1 minutes on an idle machine (3080d96) against an aim of 20,
-  and 29.3 beside two place-and-route runs. The top-level testbench runs its
-  main case, its capture-offset phase and its lock-loss phase side by side
-  (9.5, 2 and 7.6 minutes of simulation on the idle machine), and the models
-  keep to the design's edge-clock grid (`runs/top-speed.md`). Verilator still spends most of the time in its timing scheduler,
-  because every time step evaluates every trigger of the image. The two
-  chained four-slot bursts run at top level only by hand.
+  and took 34.7 minutes (d578fb3) and 36.7 minutes (f0cdfdb) on a shared
+  machine. The long pole is the build of the top-level testbench (23 min 53 s
+  at f0cdfdb). Its sequence compiles to one C++ function of about 145,000
+  lines, which takes GCC about 16 minutes at `-O2` there, and make's job
+  server starts that file only after smaller ones. The resets and bursts run
+  that follows took 12 min 49 s. Verilator still spends most of the simulation
+  time in its timing scheduler, because every time step evaluates every
+  trigger of the image (`runs/top-speed.md`). The two chained four-slot
+  bursts run at top level only by hand.
 - The cancel step of an 80-slot burst takes 200.326 ms against the
   specification's 200 ms (`runs/top-full80.md`). The core keeps to eight
   clocks a sample, and the step adds about 0.3 ms once for the pipeline fill

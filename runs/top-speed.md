@@ -124,3 +124,89 @@ testbenches, which were run again at 32ab159.
 
 The top-level line coverage (`make top-coverage`) and the two chained
 four-slot bursts were not run again after the change.
+
+## CI wall time
+
+A CI dry run on a clean clone of d578fb3 (`.ci/run`, which runs
+`make -j4 --output-sync=target test`) passed with `ci: 7307 passed, 0 failed`
+in 34 min 44 s. The machine was shared with other builds, and its load
+average was between 9 and 18. The start and end of every recipe were taken
+from the process list every 10 s, and the summary lines from the log.
+
+| Target | Start | Wall |
+|---|---|---|
+| `top-build` | 0:37 | 20 min 45 s (Verilator 1,245 s) |
+| `top-test`, `+phases=all` | 21:20 | 13 min 28 s (`231 passed, 0 failed`) |
+| `top-test-lockloss` | 21:20 | 9 min 39 s (`133 passed, 0 failed`) |
+| `top-test-offset` | 21:20 | 3 min 31 s (`40 passed, 0 failed`) |
+| every other target | 0:01 | all done by 11:47 |
+
+The build, not the simulation, was the long pole. Every task is inlined into
+the process that calls it, and the whole sequence is one `initial` block, so
+the testbench sequence became one coroutine of about 145,000 lines of C++
+(counted in the coverage build). GCC took about 16 minutes on that one file
+at `-O2`. Inside `make -j4` the C++
+compile also takes its jobs from make's job server, so the file started
+about 280 s into the run, after the smaller files. The other targets of
+`make test` were done long before the build, so the remaining three job
+slots idled for the last nine minutes of it.
+
+### Changes
+
+`make top-test` now runs the main case as two processes of one binary,
+`+phases=resets+bursts` and `+phases=trace+host`, each with its own log
+(`build/toptb/top-test-<phases>.log`) and its own summary line. The target
+then prints the sum of the two without an `N passed` line of its own, so
+CI counts every check once. The `test` target lists `top-build`, the
+resets and bursts run and the lock-loss run first, so that make starts the
+build at once and those two runs as soon as it is done.
+
+The phases were checked for what they leave to each other. Bursts, trace and
+host each start from their own bring-up, and the trace phase loads burst 0
+itself when no burst is loaded. The resets and trace phases read no unit
+register on the local bus, though, and the model checks of every run
+require that the bus monitor saw such a read. Run alone they ended
+`11 passed, 1 failed` and `59 passed, 1 failed` on that check, so they run
+with the bursts and host phases. The bursts phase keeps its five steps in one
+run, because the cancel of burst 2 checks the fusion state carried from
+bursts 0 and 1 and the step after the PLL lock drop compares its capture
+with the last valid burst.
+
+A run with one process per phase was tried too. The largest function was
+then the lock-loss phase at about 113,000 lines, and the build took 1,009 s
+in a second dry run, but Verilator 5.046 with `--coverage-line` then emitted a
+call that passes a fork's sync variable outside the piece of the split
+coroutine that declares it, and the coverage build did not compile. The
+sequence stayed one process.
+
+### Result
+
+| Run | Commit | Wall | Build | Longest run |
+|---|---|---|---|---|
+| CI dry run | d578fb3 | 34 min 44 s | 20 min 45 s | `+phases=all`, 13 min 28 s |
+| CI dry run, one process per phase, resets and trace alone | 8e23059 | failed | 16 min 49 s | |
+| CI dry run | f0cdfdb | 36 min 44 s | 23 min 53 s | `+phases=resets+bursts`, 12 min 49 s |
+
+The third dry run, at f0cdfdb, passed with `ci: 7318 passed, 0 failed` in
+36 min 44 s. Its build took 23 min 53 s, longer than at d578fb3, because the
+large file started about 450 s into the run instead of 280 s. The runs then
+took 12 min 49 s for resets and bursts (`126 passed, 0 failed`), 31 s for trace and host
+(`116 passed, 0 failed`), 3 min 29 s for the offset phase (`40 passed, 0 failed`) and 10 min 22 s for
+the lock-loss phase (`133 passed, 0 failed`). The two runs count 242 passes against the 231 of the main run at d578fb3. The nine bring-up, model and host write checks run in both, and the trace phase loads burst 0 itself, with two more checks, because no burst is loaded before it. Some check texts differ in their figures (times, counts, trace entries), because the trace and host phases start from another state.
+Splitting the main case shortened its longest run by 39 s, which the later start of
+the large file more than used up, so CI was not faster on this machine.
+
+### Not done
+
+The lock-loss phase alone is a coroutine of over 100,000 lines, because its
+steps call the host tasks many times and each call is inlined. Verilator
+refuses a task that is not inlined when it reads variables of another
+module (`IMPURE`), as the USB host model's `receive` does, so the host
+tasks cannot simply be kept out of line. At `-O1` and `-Og` the lock-loss
+phase's file of the one-process-per-phase build was still compiling after
+220 s, so a lower optimisation level was not pursued. Inside `make -j4` the
+build's C++ compile also waits for job slots, so the large file started 280 s
+into the run at d578fb3 and 450 s at f0cdfdb. A build with compile jobs of
+its own, which would start that file right after Verilator, was not tried.
+CI is still above the aim of twenty minutes on this machine. The line
+coverage target was not run to its end (`runs/top-coverage.md`).
