@@ -868,8 +868,17 @@ module shell_sequencer
         pairs_written <= pairs_written + 1'b1;
 
       // Count the errors from arm to the end of capture from the registered causes, to keep the
-      // capture decode off the counters.
-      if (monitor_on) begin
+      // capture decode off the counters. Clear them with the registered arm, a clock ahead of the
+      // other burst figures, so that no count meets the clear and the error that ends ARMED in its
+      // first clock is counted. The arm is taken only where the monitor is off.
+      if (take_arm) begin
+        fifo_errors_a  <= '0;
+        fifo_errors_b  <= '0;
+        frame_errors_a <= '0;
+        frame_errors_b <= '0;
+        underflows     <= '0;
+        overflows      <= '0;
+      end else if (monitor_on) begin
         fifo_errors_a  <= bump(fifo_errors_a, causes_seen[C_FIFO_A]);
         fifo_errors_b  <= bump(fifo_errors_b, causes_seen[C_FIFO_B]);
         frame_errors_a <= bump(frame_errors_a, causes_seen[C_FRAME_A]);
@@ -904,12 +913,6 @@ module shell_sequencer
         cancel_finished <= 1'b0;
         stall_cancel    <= '0;
         invalid_cause   <= '0;
-        fifo_errors_a   <= '0;
-        fifo_errors_b   <= '0;
-        frame_errors_a  <= '0;
-        frame_errors_b  <= '0;
-        underflows      <= '0;
-        overflows       <= '0;
         replay_count    <= '0;
         captured_a      <= '0;
         captured_b      <= '0;

@@ -279,10 +279,13 @@ module tb_seq_cases;
     end
   endtask
 
-  // Assert the sys_clk reset offset clocks after the edge that takes the arm strobe
+  // Assert the sys_clk reset offset clocks after the edge that takes the arm strobe, or in the strobe
+  // clock for a negative offset
   task automatic arm_with_reset(input int offset);
     @(negedge sys_clk);
     cmd_arm = 1'b1;
+    if (offset < 0)
+      sys_arst_n = 1'b0;
     @(posedge sys_clk);
     #1ns;
     repeat (offset) begin
@@ -331,14 +334,14 @@ module tb_seq_cases;
       if (offset < 0)
         check(figures.state == SEQ_CAPTURED, "frame error before the arm strobe does not count");
       else if (offset == 0)
-        check_known(figures.state == SEQ_INVALID && figures.invalid_cause == 13'h4,
-                    "frame error in the clock of the arm strobe ends the burst INVALID (C35)");
+        check(figures.state == SEQ_CAPTURED && figures.invalid_cause == 0 && figures.frame_errors_a == 0,
+              "frame error in the clock of the arm strobe does not count");
       else
         check(figures.state == SEQ_INVALID && figures.invalid_cause == 13'h4,
               $sformatf("frame error %0d clock(s) after the arm strobe ends the burst INVALID", offset));
       if (figures.invalid_cause[2])
-        check_known(figures.frame_errors_a == 1,
-                    $sformatf("frame error %0d clock(s) after the arm strobe counted with its cause (C36)", offset));
+        check(figures.frame_errors_a == 1,
+              $sformatf("frame error %0d clock(s) after the arm strobe counted with its cause", offset));
     end
 
     // give several command bits in one write
@@ -376,22 +379,22 @@ module tb_seq_cases;
             $sformatf("abort %0d clock(s) after the frame error carried out or refused", offset));
     end
 
-    // assert a sys_clk reset in the clock after the arm is taken, and in the two clocks after it
+    // assert a sys_clk reset from the clock of the arm strobe to the third clock after it
     $display("[tb_seq_cases] sys_clk reset against the arm");
-    for (int offset = 0; offset <= 2; offset++) begin
+    for (int offset = -1; offset <= 2; offset++) begin
       strobe(1, 0, 0, 0);
       settle_in(SEQ_READY, "modulate before the reset");
       bursts_before = figures.burst_count;
       pushed.delete();
       arm_with_reset(offset);
-      $display("[tb_seq_cases] reset %0d clock(s) after the arm: %s, cause %h, %0d header words, %0d burst(s)",
-               offset, u_seq.state.name(), figures.invalid_cause, pushed.size(), figures.burst_count - bursts_before);
-      if (offset == 0)
-        check_known(figures.state == SEQ_INVALID && figures.invalid_cause[10] && pushed.size() == 16,
-                    "reset in the clock in which the arm is taken ends the burst INVALID with its header (C37)");
+      $display("[tb_seq_cases] reset %0d clock(s) after the arm strobe: %s, cause %h, %0d header words, %0d burst(s)",
+               offset + 1, u_seq.state.name(), figures.invalid_cause, pushed.size(), figures.burst_count - bursts_before);
+      if (offset <= 0)
+        check(figures.state == SEQ_IDLE && pushed.size() == 0 && figures.burst_count == bursts_before,
+              $sformatf("reset %0d clock(s) after the arm strobe drops the arm without a header", offset + 1));
       else
         check(figures.state == SEQ_INVALID && figures.invalid_cause[10] && pushed.size() == 16,
-              $sformatf("reset %0d clock(s) after the arm ends the burst INVALID with its header", offset));
+              $sformatf("reset %0d clock(s) after the arm strobe ends the burst INVALID with its header", offset + 1));
     end
 
     // cut a burst, then cut its header at word 6 with a second reset
