@@ -20,7 +20,8 @@ sequencer's commands and cause summary decided a clock ahead, its per-state
 phases, open flags decoded from the state and two-stage header word select,
 and the host port's registered item count with the USB port's pending flag
 picked by the push, were reviewed in the same way and added C35 to C40. C35
-to C37 are open.
+and C37 were closed by correcting the interface, and C36 by a change of the
+sequencer's error counters.
 Where a change held, its row gives the cases that were worked instead of a
 failing one. C20, C21 and C26 are defects that were found and fixed with those
 changes, and C11 is the defect of the kept read phase. Each row gives the
@@ -751,15 +752,19 @@ passed.
        one in which the sequencer takes the strobe, and the table does not
        say which clock is meant.
      - minor
-     - *Open.* Give both rows in clocks of the strobe, as you drive it. An
-       invalidating event counts from the clock after the arm strobe. An
-       abort is refused when its strobe comes in or after the clock of the
-       event that ends ARMED or REPLAY, or in or after the clock before the
-       one in which the sequencer sees the capture complete. The RTL needs
-       no change.
+     - Closed by correcting the interface, and the RTL is unchanged. Both
+       rows are given in clocks of the command strobe. An invalidating
+       event counts from the clock after the arm strobe. An abort is refused
+       when its strobe comes in or after the clock of the event that ends
+       ARMED or REPLAY, or in or after the clock before the one in which the
+       sequencer sees the capture complete. The specification gives the
+       rule once, in its section on the sequencer's states and commands.
      - ``make host-seq-cases`` places the frame error from a clock before
-       to two clocks after the arm strobe. The case in the strobe clock is
-       a known miss, and the RTL of d578fb3 passes it.
+       to two clocks after the arm strobe, and the error in the strobe clock
+       now must end the burst CAPTURED with cause 0 and no error counted.
+       Against the former wording this check failed as a known miss. The
+       abort is placed from a clock before to a clock after the event in
+       REPLAY. 44 passed, 0 failed, 0 known misses at 6cb86be.
    * - C36
      - The invalidating frame or FIFO error of the first clock that counts
        sets its cause bit and is not counted. With the frame error of C35
@@ -773,11 +778,20 @@ passed.
        in the same way, so the fault predates the change. An error a clock
        later counts one.
      - minor
-     - *Open.* Count into the cleared value in the clock of the clear
-       (``bump(clear_burst ? '0 : count, cause)`` for each counter), so
-       that an error that invalidates the burst is always counted.
-     - ``make host-seq-cases``, known miss for the error in T + 1. The
-       error in T + 2 counts one.
+     - The six error counters (FIFO and frame errors of both ports,
+       underflows and overflows) are cleared by ``take_arm`` in T + 1, a
+       clock ahead of the other burst figures. The monitor is off in that
+       clock, so no count meets the clear, and the error that ends ARMED in
+       its first clock counts one. A reset in T + 1 drops the arm and
+       leaves the counters as they were. A count into the cleared value
+       on ``clear_burst`` missed 164 MHz out of context on every seed in
+       both forms that were tried (Sequencer and SDRAM bridge interface
+       timing, Error counter clear).
+     - ``make host-seq-cases`` at 6cb86be, 44 passed, 0 failed, 0 known
+       misses. The errors in T + 1 and T + 2 each count one. The RTL of
+       7dd58f5 fails the check for T + 1. Out of context the sequencer
+       meets 164 MHz on the committed seed and seeds 1 and 2 (179.2, 174.2
+       and 189.1 MHz, against 170.4, 167.2 and 173.2 MHz before).
    * - C37
      - A ``sys_clk`` reset that meets an arm has two outcomes that the
        interface does not tell apart. In READY, give the arm strobe in T and
@@ -793,16 +807,20 @@ passed.
        interface gives the outcome of an access in flight for a
        ``core_clk`` reset only.
      - minor
-     - *Open.* Add the row: a ``SEQ_CTRL`` write that meets a ``sys_clk``
-       reset ends with SLAVE_ERROR. A step command whose strobe comes in
-       the clock of the reset or in the clock before it is dropped, and an
-       earlier one is closed by the reset rules, so you read
-       ``SEQ_STATUS`` (IDLE or INVALID) after the relock. The RTL needs no
-       change.
-     - ``make host-seq-cases`` asserts the reset from T + 1 to T + 3. The
-       case in T + 1 is a known miss. A scratch copy of the host
-       testbench gave SLAVE_ERROR for a ``SEQ_CTRL`` write with the reset
-       in each of T to T + 3 (not committed).
+     - Closed by correcting the interface, and the RTL is unchanged. The
+       row on requests during a reset now states that a ``SEQ_CTRL`` write
+       that meets a ``sys_clk`` reset ends with SLAVE_ERROR. A step command
+       whose strobe comes in the clock of the reset or in the clock before
+       it is dropped, and an earlier one is closed by the reset rules, so
+       you read ``SEQ_STATUS`` (IDLE or INVALID) after the relock.
+     - ``make host-seq-cases`` asserts the reset from T to T + 3. In T and
+       T + 1 the arm is dropped (IDLE, no header, burst count unchanged),
+       and from T + 2 on the burst ends INVALID with cause bit 10 and its
+       header. Against the former wording the check for T + 1 failed as a
+       known miss. 44 passed, 0 failed, 0 known misses at 6cb86be. The
+       SLAVE_ERROR outcome rests on a scratch copy of the host testbench,
+       which gave it for a ``SEQ_CTRL`` write with the reset in each of T
+       to T + 3 (not committed).
    * - C38
      - Sequencer commands decided a clock ahead, worked without a fault.
        ``take_modulate``, ``take_arm`` and ``take_cancel`` are set only from

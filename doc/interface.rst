@@ -225,6 +225,10 @@ outcome can occur and you must not depend on one.
    * - A window closing in the last slot of a burst
      - Its set takes effect two processed slots later, in the next burst.
 
+The table below counts clocks from the strobe of a command, the ``sys_clk``
+clock in which the register block passes the ``SEQ_CTRL`` write to the
+sequencer (Burst sequencer, States and commands).
+
 .. list-table:: Commands and the burst sequence
    :header-rows: 1
 
@@ -242,8 +246,10 @@ outcome can occur and you must not depend on one.
    * - Arm while the PLL is not locked or a receive port is not aligned
      - Ignored, and the arm-refused event is set. You can arm again later.
    * - An event that invalidates the burst (``INVALID_CAUSE``) in the clock
-       of the arm
-     - It counts, so the burst ends INVALID.
+       of the arm strobe or in the clock after it
+     - An event in the strobe clock does not count. One in the clock after
+       the strobe counts, so the burst ends INVALID, and a frame, FIFO,
+       underflow or overflow error is counted in its counter.
    * - An invalidating event up to the clock before the one in which the
        sequencer sees the capture complete
      - The event wins and the burst ends INVALID. An event in that clock or
@@ -256,11 +262,13 @@ outcome can occur and you must not depend on one.
      - Ignored, and the command-refused event is set. The header is
        completed and the sequencer goes on to CAPTURED, INVALID or DONE as
        without the abort, so a valid capture can still be cancelled.
-   * - Abort in the clock in which ARMED or REPLAY ends, because the
-       sequencer sees the capture complete or an invalidating event
+   * - Abort whose strobe comes in or after the clock of the invalidating
+       event that ends ARMED or REPLAY, or in or after the clock before the
+       one in which the sequencer sees the capture complete
      - Ignored, and the command-refused event is set, as in HEADER. The
        burst ends CAPTURED or INVALID as without the abort, and cause bit 11
-       stays clear.
+       stays clear. An abort whose strobe comes a clock before the event
+       ends the burst INVALID with both causes.
    * - Abort during MODULATE or CANCEL
      - The sequencer raises the core abort and enters IDLE with the
        step-aborted event once the core has stopped. A step command still in
@@ -287,7 +295,8 @@ outcome can occur and you must not depend on one.
      - The burst is invalid, the core state is untouched, and the port
        realigns before an arm is accepted again.
    * - A PLL lock loss, a reference stop or any other ``sys_clk`` reset
-       from the arm until the capture header is written
+       from the second clock after the arm strobe until the capture header
+       is written
      - After the relock the burst ends INVALID with the PLL lock-loss cause,
        and its header is written once SDRAM B is initialised again. The core
        state is untouched. Arm is refused until the tones are loaded again
@@ -387,6 +396,11 @@ outcome can occur and you must not depend on one.
      - Refused and counted as a drop until port B has locked again.
    * - A step command while ``core_clk`` is in reset
      - The sequencer returns to IDLE with the core-reset event.
+   * - A ``SEQ_CTRL`` write that meets a ``sys_clk`` reset
+     - The write ends with SLAVE_ERROR. A step command whose strobe comes in
+       the clock of the reset or in the clock before it is dropped. An
+       earlier one is closed by the reset rules of the burst sequence, so
+       you read ``SEQ_STATUS`` after the relock and find IDLE or INVALID.
    * - A packet in progress when ``usb_clk`` is reset, also by a bridge
        clock stop through the USB PLL lock
      - The packet and its response are lost. A register write already handed

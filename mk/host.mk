@@ -37,7 +37,7 @@ host-test-bad-latency:
 	  (echo "FAIL  a late local bus answer was not caught"; false)
 
 # Sequencer commands, resets and header words placed clock by clock against each other, outside CI.
-# The known misses are the open design review rows C35 to C37.
+# A known miss is counted apart from the failures and must be listed in the README's known issues.
 host-seq-cases:
 	rm -rf $(HOST_BUILD)/seq-cases
 	mkdir -p $(HOST_BUILD)

@@ -77,11 +77,22 @@ A command given in any other state, or while the core is still busy, is
 ignored and sets the command-refused event. An abort while the header is
 written is refused in the same way, and the header is completed, so that
 the header of a valid capture is always whole and the capture can still be
-cancelled. The state logic takes every command a clock after its strobe
-and every invalid cause a clock after it occurs. An abort that reaches it in
-the clock in which ARMED or REPLAY ends, on the capture complete or on a
-cause, is refused in the same way, because its own cause would only arrive in
-HEADER. The burst then ends as without the abort. After a ``sys_clk`` reset, arm is refused in the same way until a
+cancelled.
+
+Clocks of a command are counted from its strobe, the ``sys_clk`` clock in
+which the register block passes the ``SEQ_CTRL`` write to the sequencer. The
+state logic acts on a command a clock after its strobe and on an invalid
+cause a clock after it occurs, so an arm enters ARMED at the end of the clock
+after its strobe. An invalidating event counts against the burst from the
+clock after the arm strobe on, and one in the strobe clock does not count.
+An abort is refused in the same way as in HEADER when its strobe comes in or
+after the clock of the invalidating event that ends ARMED or REPLAY, or in or
+after the clock before the one in which the sequencer sees the capture
+complete, because its own cause would only arrive in HEADER. The burst then
+ends as without the abort. An abort whose strobe comes a clock before the
+event ends the burst INVALID with both causes.
+
+After a ``sys_clk`` reset, arm is refused in the same way until a
 modulate step has completed, because the transmit samples went with the
 SDRAM contents. An arm given while the PLL is not
 locked or a receive port is not aligned is ignored and sets the arm-refused
@@ -198,8 +209,9 @@ within the core's limit.
 Validity
 --------
 
-A burst is invalid if any of the following occurs from the arm until the
-clock before the one in which the sequencer sees the capture complete. The sequencer then stops replay and capture at once,
+A burst is invalid if any of the following occurs from the clock after the
+arm strobe until the clock before the one in which the sequencer sees the
+capture complete. The sequencer then stops replay and capture at once,
 writes the header and enters INVALID. The core is never started on an
 invalid capture, and the core state is untouched, so you can arm again.
 A PLL lock loss resets ``sys_clk`` at once and is handled after the reset,
@@ -244,8 +256,10 @@ A PLL lock loss, which a reference stop also causes, resets the ``sys_clk``
 domain in the same instant, so the sequencer cannot end the burst before
 the reset. It keeps the open burst, its causes and the burst figures in
 flops that only the board reset clears (``sys_keep_rst_n``), and closes the
-burst on the first clock after the reset. A burst is open from the arm
-until its capture header has been written. The sequencer adds the PLL
+burst on the first clock after the reset. A burst is open from the second
+clock after the arm strobe until its capture header has been written. An arm
+whose strobe comes in the clock of the reset or in the clock before it is
+dropped. The sequencer adds the PLL
 lock-loss cause (bit 10) and starts the header stream six clocks after the
 reset, once the bridge is out of its own reset. The bridge writes the words
 when SDRAM B has finished its initialisation, and when all of them are
@@ -320,8 +334,8 @@ word.
        15:8 the same for port B, in sys_clk cycles (two's complement), zero
        in the first valid burst after a board reset and in an invalid one
 
-The error counters count events from the arm to the end of the capture and
-saturate at 65,535.
+The error counters count events over the same clocks as the causes, so the
+event that invalidates a burst is always counted, and saturate at 65,535.
 
 Root enable and abort
 ---------------------

@@ -58,7 +58,7 @@ Full-size runs are outside CI:
 | `make top-test TOPTB_CASE=tests/cases/core_chain2x4` | the top-level testbench on two chained four-slot bursts (56 minutes at dbf822b, before the testbench was made faster) |
 | `make ooc TOP=<module> FREQ=<MHz>` and the units' `*-ooc`, `*-timing` targets | out-of-context timing of one unit |
 | `make clocks-route` | the clock unit alone on seeds 1 to 4 with the parity window's fixed sites, each seed judged by the crossing check (under a minute) |
-| `make host-seq-cases` | the sequencer alone with commands, frame errors, aborts and `sys_clk` resets placed clock by clock and the header words checked under a random full flag, known misses C35 to C37 (under a minute) |
+| `make host-seq-cases` | the sequencer alone with commands, frame errors, aborts and `sys_clk` resets placed clock by clock and the header words checked under a random full flag (under a minute) |
 | `make host-equiv` | the USB and host ports proved equal to those of `HOST_EQUIV_BASE` (d578fb3), with a planted fault in each that must stay unproven (under 2 minutes) |
 
 `build/` holds every result and can be a link to a cache folder.
@@ -113,7 +113,7 @@ full route.
 
 | Item | Figure | Commit |
 |---|---|---|
-| Specification, interface, design review table (plan findings R1-R24, second reading C1-C4, clock-change review C5-C10, capture offset C11, review of the following changes C12-C28, of the later timing changes C29-C34, of the sequencer, host port and USB port changes C35-C40) | `doc/` | ef7fc61, C11 at 2033f8a, C12-C28 at b5b6e1d to 69126d7, C29-C34 at e5bb2a0, C35-C40 on the RTL of f88a1eb (`make host-seq-cases` 39 passed, 0 failed, 3 known misses; `make host-equiv` 6 passed, 0 failed) |
+| Specification, interface, design review table (plan findings R1-R24, second reading C1-C4, clock-change review C5-C10, capture offset C11, review of the following changes C12-C28, of the later timing changes C29-C34, of the sequencer, host port and USB port changes C35-C40) | `doc/` | ef7fc61, C11 at 2033f8a, C12-C28 at b5b6e1d to 69126d7, C29-C34 at e5bb2a0, C35-C40 on the RTL of f88a1eb (`make host-seq-cases` 39 passed, 0 failed, 3 known misses; `make host-equiv` 6 passed, 0 failed), C35-C37 closed at 6cb86be (`make host-seq-cases` 44 passed, 0 failed, 0 known misses) |
 | Interface timing budgets: SDRAM, converter ports, USB FIFO port (assumed figures marked) | every check closes at its assumed figures; the USB port only with its PLL | `doc/spec/*_budget.rst`, 99c2868, USB PLL at 893dc86 |
 | Hand-off documents | pin and bank plan, clock and reset plan, floorplan | 99c2868 |
 | Bit-exact model at full size, 80-slot modulate and cancel in about 3 s | 99 unit tests written from the specification pass | 52141e3 |
@@ -200,19 +200,11 @@ full route.
   is fused and that of burst 1 after it, so of the abort variants only
   `abort0/s0_w0` and `abort0/s0_w0/s0_w1` are reached at top level.
 - The second parameter set (window length and forgetting factor) is not built.
-- Four rows of the design review are open. After a bridge clock stop, RD#,
+- One row of the design review stays open, C22. After a bridge clock stop, RD#,
   WR# and OE# hold their last values for the 7 to 8 bridge clocks (in the PLL
   models) before the first `usb_clk` edge, so the bridge can move several
   words after its restart, and a flush must follow the release of the
-  `usb_clk` domain (C22). Since the sequencer takes commands a clock after
-  their strobe, a frame or FIFO error of one clock in the clock of the arm
-  strobe no longer ends the burst INVALID, which the interface still says it
-  does (C35). The error that invalidates a burst in its first counted clock
-  sets its cause bit but is not counted in its error counter (C36). A
-  `sys_clk` reset in the clock after an arm strobe drops the arm without a
-  header, while a later one ends the burst INVALID, and the interface gives
-  neither outcome for a `SEQ_CTRL` write that meets the reset (C37).
-  `make host-seq-cases` lists the three as known misses.
+  `usb_clk` domain.
 - `make usb-depth` fails: five endpoints of the USB port (`offer_open`,
   `tx_pending`, `room_and_full`, `rx_crowded`, `stretch_full`) are five LUT
   levels deep against its limit of four. The port meets 133 MHz out of

@@ -285,3 +285,42 @@ abort in the clock of the capture complete:
 [tb_host] 4829205000 FAIL: abort 0 clock(s) before the capture complete carried out or refused
 [tb_host] 98 passed, 1 failed
 ```
+
+## Error counter clear
+
+The burst clear (`clear_burst`) fell in the first ARMED clock, so the frame
+or FIFO error that ended ARMED in that clock set its cause bit and was
+cleared from its counter. `make host-seq-cases` on the sequencer of 7dd58f5,
+with the check made a plain one:
+
+```
+[tb_seq_cases] frame error 1 clock(s) after the arm strobe: SEQ_INVALID, cause 0004, frame errors 0
+[tb_seq_cases] 1507592983 FAIL: frame error 1 clock(s) after the arm strobe counted with its cause
+[tb_seq_cases] 43 passed, 1 failed, 0 known misses
+```
+
+Two forms that count into the cleared value on `clear_burst` were routed
+first and missed 164 MHz on every seed. With the counter masked in front of
+the increment, the clear ran through the whole carry chain
+(`clear_burst ... frame_errors_a.DI`). With the clear as a last
+multiplexer, synthesis shared the saturation carry of `frame_errors_b` with
+the synchronous reset of the step figures (`frame_errors_b ... stall_modulate.LSR`,
+6.91 ns on the committed seed). The six counters are now cleared by the
+registered arm (`take_arm`) a clock earlier, in which the monitor is off, so
+no count meets the clear and the counters keep their plain synchronous
+reset.
+
+Out of context, `make host-ooc HOST_OOC_UNITS=shell_sequencer HOST_CDC_UNITS= HOST_OOC_SEEDS="committed 1 2"`,
+`sys_clk` constrained at 164 MHz, three seeds side by side.
+
+| `sys_clk`, MHz | Committed | Seed 1 | Seed 2 | LUT4 | FF |
+|---|---|---|---|---|---|
+| Before (7dd58f5) | 170.36 | 167.22 | 173.19 | 992 | 1736 |
+| Count into the cleared value, masked | 157.31 | 163.93 | 150.29 | 1176 | 1736 |
+| Count into the cleared value, multiplexed | 144.63 | 163.59 | 152.53 | 999 | 1736 |
+| Clear by `take_arm` (6cb86be) | 179.18 | 174.16 | 189.14 | 996 | 1736 |
+
+The worst paths after the change start at `any_cause` and `seq_rst_n` and
+end on the enables and resets of the event and figure registers, through
+four LUTs at most. Seed 3 was not run, and the full image has not been placed and
+routed on this change.
