@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import math
 import re
 import struct
 import sys
@@ -22,8 +23,8 @@ GROUPS = [
     ('SDRAM bridge B', re.compile(r'^u_sdram_b\.'), (110, 80, 220)),
     ('converter port A', re.compile(r'^u_port_a\.'), (230, 80, 200)),
     ('converter port B', re.compile(r'^u_port_b\.'), (170, 40, 150)),
-    ('trace', re.compile(r'^u_trace\.'), (60, 200, 220)),
-    ('host port, registers, sequencer', re.compile(r'^u_'), (140, 140, 140)),
+    ('trace capture', re.compile(r'^u_trace\.'), (60, 200, 220)),
+    ('host port, shell registers, sequencer', re.compile(r'^u_'), (140, 140, 140)),
 ]
 OTHER = (90, 90, 90)
 BACKGROUND = (24, 24, 24)
@@ -35,6 +36,43 @@ def group_of(name):
         if pattern.search(name):
             return index
     return None
+
+
+def owner(counts):
+    """Group with most cells in a tile; a tie goes to the earlier group, and unnamed cells lose it."""
+    return max(counts, key=lambda group: (counts[group], -(len(GROUPS) if group is None else group)))
+
+
+def percentile(values, share):
+    """Nearest-rank percentile of a sorted list."""
+    return values[max(math.ceil(share * len(values)), 1) - 1]
+
+
+def spans(tiles):
+    """Tile count and 10th-to-90th percentile columns and rows of every group."""
+    owned = {}
+    for (x, y), counts in tiles.items():
+        owned.setdefault(owner(counts), []).append((x, y))
+    result = {}
+    for group, places in owned.items():
+        columns = sorted(x for x, _ in places)
+        rows = sorted(y for _, y in places)
+        result[group] = (len(places), (percentile(columns, 0.1), percentile(columns, 0.9)),
+                         (percentile(rows, 0.1), percentile(rows, 0.9)))
+    return result
+
+
+def write_table(path, result):
+    lines = ['.. list-table::', '   :header-rows: 1', '', '   * - Unit', '     - Tiles', '     - Columns',
+             '     - Rows']
+    for index, (label, _, _) in enumerate(GROUPS):
+        count, columns, rows = result.get(index, (0, None, None))
+        lines.append(f'   * - {label}')
+        lines.append(f'     - {count:,}')
+        for low_high in (columns, rows):
+            lines.append('     - none' if low_high is None else f'     - {low_high[0]} to {low_high[1]}')
+    with open(path, 'w') as handle:
+        handle.write('\n'.join(lines) + '\n')
 
 
 def write_png(path, width, height, pixels):
@@ -58,6 +96,7 @@ def main():
     parser.add_argument('netlist', help='routed JSON written by nextpnr --write')
     parser.add_argument('png', help='picture to write')
     parser.add_argument('--scale', type=int, default=4, help='pixels per tile')
+    parser.add_argument('--table', help='RST list-table of tiles, columns and rows per unit to write')
     args = parser.parse_args()
 
     # read every placed cell
@@ -83,31 +122,39 @@ def main():
         group = group_of(name)
         counts[group] = counts.get(group, 0) + 1
     print(f'{len(cells)} cells, {len(tiles)} tiles used, {len(unplaced)} without a placement')
+    if not tiles:
+        print('FAIL no cell has a placement')
+        print('0 passed, 1 failed')
+        return 1
 
     # paint each used tile in the colour of its most common block
     width = (max(x for x, _ in tiles) + 1) * args.scale
     height = (max(y for _, y in tiles) + 1) * args.scale
     pixels = [[BACKGROUND] * width for _ in range(height)]
     for (x, y), counts in tiles.items():
-        group = max(counts, key=lambda key: counts[key])
+        group = owner(counts)
         colour = OTHER if group is None else GROUPS[group][2]
         for row in range(y * args.scale, (y + 1) * args.scale - 1):
             for column in range(x * args.scale, (x + 1) * args.scale - 1):
                 pixels[row][column] = colour
     write_png(args.png, width, height, pixels)
 
-    # list the colours and their tile counts
-    share = {}
-    for counts in tiles.values():
-        group = max(counts, key=lambda key: counts[key])
-        share[group] = share.get(group, 0) + 1
-    for index, (label, _, colour) in enumerate(GROUPS):
-        print(f'  rgb{colour}  {label}: {share.get(index, 0)} tiles')
-    print(f'  rgb{OTHER}  other: {share.get(None, 0)} tiles')
-    print(f'wrote {args.png}, {width} x {height}')
+    # list the colours, tile counts and middle 80% of columns and rows
+    result = spans(tiles)
+    for index, (label, _, colour) in enumerate(GROUPS + [('other', None, OTHER)]):
+        group = None if index == len(GROUPS) else index
+        count, columns, rows = result.get(group, (0, None, None))
+        where = '' if columns is None else f', columns {columns[0]} to {columns[1]}, rows {rows[0]} to {rows[1]}'
+        print(f'  rgb{colour}  {label}: {count} tiles{where}')
+    print(f'wrote {args.png}, {width // args.scale} x {height // args.scale} tiles, {width} x {height} pixels')
+
+    # write the table only from a complete placement
     failed = 1 if unplaced else 0
     if unplaced:
         print(f'FAIL {len(unplaced)} cells have no placement, first {unplaced[0]}')
+    elif args.table:
+        write_table(args.table, result)
+        print(f'wrote {args.table}')
     print(f'{1 - failed} passed, {failed} failed')
     return failed
 

@@ -54,7 +54,8 @@ pnr: synth
 	  $(foreach seed,$(SEEDS),$(PNR_DIR)/seed$(seed)) || status=1; \
 	$(PYTHON) flow/check_cdc.py --netlist $(PNR_DIR)/seed1/routed.json --report $(PNR_DIR)/seed1/report.json \
 	  --delays $(PNR_DIR)/seed1/sync_delays.csv --list $(PNR_DIR)/seed1/crossings.csv || status=1; \
-	$(PYTHON) flow/draw_placement.py $(PNR_DIR)/seed1/routed.json $(PNR_DIR)/seed1/placement.png || status=1; \
+	$(PYTHON) flow/draw_placement.py $(PNR_DIR)/seed1/routed.json $(PNR_DIR)/seed1/placement.png \
+	  --table $(PNR_DIR)/seed1/units.rst || status=1; \
 	exit $$status
 
 $(addprefix pnr-seed,$(SEEDS)): pnr-seed%:
@@ -133,5 +134,6 @@ clocks-route:
 pins-test:
 	$(PYTHON) tests/flow/test_pin_checks.py
 	$(PYTHON) tests/flow/test_cdc_check.py
+	$(PYTHON) tests/flow/test_draw_placement.py
 
 test: pins-test clocks-test usb-clock-test
