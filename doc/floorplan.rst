@@ -10,19 +10,22 @@ before placement, because their routes must stay inside the sample window
 that the clocks section derives. Both PLLs are placed by their
 reference pins, because each pin reaches only its own corner's PLL on a
 dedicated route. Every unit therefore lands where
-the placer puts it, and this document records where that was on the route of
-the committed seed. The tile ranges below were read from seed 1 of the sixth
-full route (commit 94158c8, ``runs/full-image-sixth-route``). The picture is
-seed 1 of the eleventh full route (commit 8bfabd1,
-``runs/full-image-eleventh-route``), the first to meet every clock. The
-units lie in broadly the same regions in both pictures.
+the placer puts it, and this document records where that was on seed 1 of
+the release route (commit e8cb2f6, ``runs/release-1.0``).
 
-.. image:: ../runs/full-image-eleventh-route/placement.png
-   :alt: placement of seed 1 of the eleventh full route
+.. image:: ../runs/release-1.0/placement.png
+   :alt: placement of seed 1 of the release route
 
 One block of the picture is one tile, coloured by the unit that has most
-cells in it, and the top of the picture is the top of the die. ``make pnr``
-draws it with ``flow/draw_placement.py`` from the routed netlist of seed 1.
+cells in it, and the top of the picture is the top of the die. A tie goes to
+the unit listed first in the unit table. Tiles where top-level cells or the
+carry cells that nextpnr adds are in the majority are dark grey. ``make pnr``
+draws the picture from the routed netlist of seed 1 and writes the unit table
+beside it (``build/integrator/pnr/seed1/units.rst``). The picture and the unit
+table of this document were made from the release route's netlist by::
+
+   python3 flow/draw_placement.py build/integrator/pnr/seed1/routed.json \
+       runs/release-1.0/placement.png --table units.rst
 
 Clock blocks and banks
 ----------------------
@@ -95,7 +98,9 @@ Units
 The die is 127 tiles wide and 96 high in the picture, counted from the left
 and from the top. The table gives, for each unit, the tiles in which it has
 most cells, and the columns and rows between which the middle 80% of them
-lie. The figures are read from the picture of seed 1.
+lie (the 10th and 90th percentiles by nearest rank). The tile counts and
+ranges are printed by ``flow/draw_placement.py`` for seed 1 of the release
+route, and only the place is written by hand. Another 82 tiles are dark grey.
 
 .. list-table::
    :header-rows: 1
@@ -106,71 +111,74 @@ lie. The figures are read from the picture of seed 1.
      - Rows
      - Place
    * - core fusion
-     - 2,295
-     - 40 to 110
-     - 48 to 89
-     - lower middle, the largest unit
+     - 2,250
+     - 45 to 111
+     - 52 to 86
+     - lower half, centre and right, the largest unit
    * - core modulators
-     - 1,779
-     - 8 to 73
-     - 19 to 77
-     - left half, middle
+     - 1,769
+     - 7 to 53
+     - 16 to 86
+     - left half, over most of its height, interleaved with the demodulators
    * - core demodulators
-     - 1,671
-     - 12 to 61
-     - 6 to 68
-     - upper left
+     - 1,702
+     - 8 to 55
+     - 9 to 73
+     - left half, upper three quarters, interleaved with the modulators
    * - core estimators
-     - 198
-     - 47 to 75
-     - 37 to 63
-     - centre, between the transforms and fusion
+     - 204
+     - 57 to 70
+     - 63 to 78
+     - lower half, centre, between the transforms and fusion
    * - core subtraction
-     - 206
-     - 45 to 63
-     - 26 to 42
-     - centre, upper half
+     - 210
+     - 44 to 63
+     - 36 to 61
+     - centre, just left of the middle of the die
    * - core control and registers
-     - 195
-     - 61 to 83
-     - 9 to 52
-     - centre, upper half
+     - 192
+     - 47 to 86
+     - 24 to 53
+     - centre, mostly in the upper half
    * - SDRAM bridge A
-     - 595
-     - 83 to 106
+     - 658
+     - 69 to 95
      - 3 to 24
-     - top right, under its pins in banks 0 and 1
+     - top, right of centre, under its pins in banks 0 and 1
    * - SDRAM bridge B
-     - 599
-     - 101 to 121
-     - 41 to 63
-     - right side, beside its pins in bank 3
+     - 621
+     - 96 to 123
+     - 39 to 64
+     - right side, just above its pins in bank 3
    * - converter port A
-     - 283
-     - 26 to 109
-     - 16 to 38
-     - spread across the upper half, most of it far from bank 7
+     - 266
+     - 38 to 94
+     - 19 to 33
+     - spread across the upper half, almost all of it far from bank 7
    * - converter port B
-     - 255
-     - 115 to 123
-     - 16 to 39
+     - 286
+     - 112 to 123
+     - 19 to 39
      - right edge, beside bank 2
    * - trace capture
-     - 337
-     - 70 to 104
-     - 39 to 71
-     - right of centre
+     - 310
+     - 42 to 82
+     - 33 to 48
+     - centre, just above the middle of the die
    * - host port, shell registers, sequencer
-     - 598
-     - 38 to 110
-     - 17 to 59
-     - right of centre, upper half
+     - 724
+     - 32 to 108
+     - 14 to 48
+     - upper half, mostly right of centre, with the USB pin logic at the
+       left edge beside bank 6
 
-The SDRAM bridges and port B sit next to their banks. Port A's ``sys_clk``
-logic and the host port are placed well away from their banks on the left:
-the USB pins are in bank 6, and their pin registers drive routes across the
-die to the packet engine right of centre. The worst ``sys_clk`` paths of the
-sixth route, the register read multiplexer of the shell's local bus into each
-bridge's read-data register, also run across the die. Region constraints that
-keep the host port near bank 6 and the shell registers near the bridges are
-the first thing to try if the release route needs them. None is set now.
+SDRAM bridge A and port B sit next to their pins, and SDRAM bridge B sits
+just above its pins, which take rows 71 to 89 of the right edge. Port A's
+``sys_clk`` logic and the host port are placed well away from their banks on
+the left. The USB pins are in bank 6, and their pin registers drive routes
+across the die to the packet engine right of centre. The worst ``sys_clk``
+paths of the sixth route, the register read multiplexer of the shell's local
+bus into each bridge's read-data register, also run across the die. Region
+constraints that keep the host port near bank 6 and the shell registers near
+the bridges are the first thing to try if a later route needs them. None is
+set now.
