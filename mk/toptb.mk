@@ -14,7 +14,9 @@ TOPTB_SOURCES := $(TOPTB_PACKAGES) $(addprefix -y ,$(TOPTB_DIRS)) +libext+.sv+.v
   tb/top/tb_top.sv
 # The C++ is built at -O2 rather than Verilator's default -Os. That costs about a minute more of
 # compilation at three jobs and saves about a quarter of the simulation time.
-TOPTB_VERILATOR := verilator --binary --timing -j 3 --timescale 1ns/1ps -O2 --top-module tb_top \
+# MAKEFLAGS is cleared so that the C++ compile runs its own three jobs at once. Verilator otherwise joins
+# the job server of an outer make -j and waits for slots behind the other targets of make test.
+TOPTB_VERILATOR := MAKEFLAGS= verilator --binary --timing -j 3 --timescale 1ns/1ps -O2 --top-module tb_top \
   -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_GLOBAL=-O2 tb/top/lint.vlt -Wall
 
 .PHONY: top-lint top-vectors top-build top-test $(TOPTB_RUNS) top-test-full

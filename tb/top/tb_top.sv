@@ -243,21 +243,63 @@ module tb_top;
     packet_tag++;
   endtask
 
+  // Host server. The host model's tasks are called from this process only, and the access tasks hand it
+  // their requests, because Verilator inlines every task call. Called from each access, the model made
+  // hundreds of copies in the test sequence, whose C++ then took GCC about 16 minutes to compile.
+  localparam int HOST_REG_READ  = 0;
+  localparam int HOST_REG_WRITE = 1;
+  localparam int HOST_MEM_READ  = 2;
+  localparam int HOST_MEM_WRITE = 3;
+
+  bit          host_request = 1'b0;
+  int          host_operation;
+  bit          host_memory_b;
+  int          host_address;
+  int          host_length;
+  int unsigned host_data [$];
+  int unsigned host_status;
+  int unsigned host_items;
+
+  initial
+    forever begin
+      wait (host_request);
+      case (host_operation)
+        HOST_REG_READ:
+          board.u_host.reg_read(host_address, host_length, packet_tag, host_data, host_status, host_items);
+        HOST_REG_WRITE:
+          board.u_host.reg_write(host_address, host_data, packet_tag, host_status, host_items);
+        HOST_MEM_READ:
+          board.u_host.mem_read(host_memory_b, host_address, host_length, packet_tag, host_data, host_status,
+                                host_items);
+        default:
+          board.u_host.mem_write(host_memory_b, host_address, host_data, packet_tag, host_status, host_items);
+      endcase
+      host_request = 1'b0;
+    end
+
+  // Run one request on the server, with the host taken
+  task automatic host_call(input int operation, input bit memory_b, input int address, input int length);
+    host_operation = operation;
+    host_memory_b  = memory_b;
+    host_address   = address;
+    host_length    = length;
+    host_request   = 1'b1;
+    wait (!host_request);
+  endtask
+
   task automatic reg_read(input int address, output int unsigned value, output int unsigned status);
-    int unsigned data [$];
-    int unsigned items;
     host_take();
-    board.u_host.reg_read(address, 1, packet_tag, data, status, items);
+    host_call(HOST_REG_READ, 1'b0, address, 1);
+    value     = host_data.size() != 0 ? host_data[0] : 32'hDEAD_BEEF;
+    status    = host_status;
     host_busy = 1'b0;
-    value = data.size() != 0 ? data[0] : 32'hDEAD_BEEF;
   endtask
 
   task automatic reg_write(input int address, input int unsigned value, output int unsigned status);
-    int unsigned data [$];
-    int unsigned items;
-    data.push_back(value);
     host_take();
-    board.u_host.reg_write(address, data, packet_tag, status, items);
+    host_data = '{value};
+    host_call(HOST_REG_WRITE, 1'b0, address, 1);
+    status    = host_status;
     host_busy = 1'b0;
   endtask
 
@@ -278,17 +320,19 @@ module tb_top;
 
   task automatic memory_read(input bit memory_b, input int address, input int length,
                              output int unsigned data [$], output int unsigned status);
-    int unsigned items;
     host_take();
-    board.u_host.mem_read(memory_b, address, length, packet_tag, data, status, items);
+    host_call(HOST_MEM_READ, memory_b, address, length);
+    data      = host_data;
+    status    = host_status;
     host_busy = 1'b0;
   endtask
 
   task automatic memory_write(input bit memory_b, input int address, input int unsigned data [$],
                               output int unsigned status);
-    int unsigned items;
     host_take();
-    board.u_host.mem_write(memory_b, address, data, packet_tag, status, items);
+    host_data = data;
+    host_call(HOST_MEM_WRITE, memory_b, address, data.size());
+    status    = host_status;
     host_busy = 1'b0;
   endtask
 
@@ -628,7 +672,7 @@ module tb_top;
                     board.u_sdram_a.violations));
   endtask
 
-  task automatic modulate(input bit compare);
+  task automatic run_modulate(input bit compare);
     int unsigned data [$];
     int unsigned status;
     int unsigned value;
@@ -678,7 +722,7 @@ module tb_top;
   // lockdrop.
   int arm_count = 0;
 
-  task automatic arm(input string fault, output int state);
+  task automatic run_arm(input string fault, output int state);
     int unsigned value;
     int lead [2];
     bit markers;
@@ -779,8 +823,8 @@ module tb_top;
     return capture_words[2 * sample + port];
   endfunction
 
-  task automatic valid_arm(input string what, input bit after_relock = 1'b0, input bit after_reset = 1'b0,
-                           input bit after_reference_stop = 1'b0);
+  task automatic run_valid_arm(input string what, input bit after_relock, input bit after_reset,
+                               input bit after_reference_stop);
     int unsigned data [$];
     int unsigned status;
     int state;
@@ -921,7 +965,7 @@ module tb_top;
     check(wrong == 0, $sformatf("%0d host reads of 1024 tone words during the step, %0d words wrong", reads, wrong));
   endtask
 
-  task automatic cancel(input string what, input bit host_traffic = 1'b1);
+  task automatic run_cancel(input string what, input bit host_traffic);
     int unsigned data [$];
     int unsigned status;
     int unsigned stall;
@@ -1185,6 +1229,80 @@ module tb_top;
     check(board.u_conv.tx_misframes[0] <= sys_resets && board.u_conv.tx_misframes[1] <= sys_resets + tx_b_resets,
           $sformatf("converter model saw %0d and %0d transmit frames out of step, at most %0d and %0d resets allow",
                     board.u_conv.tx_misframes[0], board.u_conv.tx_misframes[1], sys_resets, sys_resets + tx_b_resets));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Step servers
+  // ---------------------------------------------------------------------------
+
+  // The long steps run in processes of their own, and the tasks below hand them their arguments, so that
+  // each step's code appears once in the C++ and not at every call (see the host server).
+  bit    modulate_request = 1'b0;
+  bit    modulate_compare;
+  bit    arm_request = 1'b0;
+  string arm_fault;
+  int    arm_state;
+  bit    valid_arm_request = 1'b0;
+  string valid_arm_what;
+  bit    valid_arm_flags [3];
+  bit    cancel_request = 1'b0;
+  string cancel_what;
+  bit    cancel_traffic;
+
+  initial
+    forever begin
+      wait (modulate_request);
+      run_modulate(modulate_compare);
+      modulate_request = 1'b0;
+    end
+
+  initial
+    forever begin
+      wait (arm_request);
+      run_arm(arm_fault, arm_state);
+      arm_request = 1'b0;
+    end
+
+  initial
+    forever begin
+      wait (valid_arm_request);
+      run_valid_arm(valid_arm_what, valid_arm_flags[0], valid_arm_flags[1], valid_arm_flags[2]);
+      valid_arm_request = 1'b0;
+    end
+
+  initial
+    forever begin
+      wait (cancel_request);
+      run_cancel(cancel_what, cancel_traffic);
+      cancel_request = 1'b0;
+    end
+
+  task automatic modulate(input bit compare);
+    modulate_compare = compare;
+    modulate_request = 1'b1;
+    wait (!modulate_request);
+  endtask
+
+  task automatic arm(input string fault, output int state);
+    arm_fault   = fault;
+    arm_request = 1'b1;
+    wait (!arm_request);
+    state = arm_state;
+  endtask
+
+  task automatic valid_arm(input string what, input bit after_relock = 1'b0, input bit after_reset = 1'b0,
+                           input bit after_reference_stop = 1'b0);
+    valid_arm_what    = what;
+    valid_arm_flags   = '{after_relock, after_reset, after_reference_stop};
+    valid_arm_request = 1'b1;
+    wait (!valid_arm_request);
+  endtask
+
+  task automatic cancel(input string what, input bit host_traffic = 1'b1);
+    cancel_what    = what;
+    cancel_traffic = host_traffic;
+    cancel_request = 1'b1;
+    wait (!cancel_request);
   endtask
 
   `include "tb/top/tb_top_trace.svh"
