@@ -108,7 +108,10 @@ checkout of 3080d96 passed in 25.1 minutes on an otherwise idle machine
 29.3 minutes at 9942668 beside two place-and-route runs. The RTL,
 constraints and flow of both are those of 8bfabd1, the commit of the eleventh
 full route. Dry runs of CI on a machine shared with other builds took 34.7
-minutes at d578fb3 and 36.7 minutes at f0cdfdb (`runs/top-speed.md`).
+minutes at d578fb3, 36.7 minutes at f0cdfdb and 15.7 minutes at 02fb043
+(`ci: 7358 passed, 0 failed`, load average 9 to 31). The build of the
+top-level testbench took 113 s in that run, against 23 min 53 s at f0cdfdb
+(`runs/top-speed.md`).
 
 ### Met
 
@@ -186,13 +189,11 @@ minutes at d578fb3 and 36.7 minutes at f0cdfdb (`runs/top-speed.md`).
   multipliers against 16; the SDRAM bridges use 10 block RAMs against 8, and
   the modulator 82 LUT4 more than its share. These are estimates, and the
   design was neither padded nor cut.
-- CI takes 25.1 minutes on an idle machine (3080d96) against an aim of 20,
-  and took 34.7 minutes (d578fb3) and 36.7 minutes (f0cdfdb) on a shared
-  machine. The long pole is the build of the top-level testbench (23 min 53 s
-  at f0cdfdb). Its sequence compiles to one C++ function of about 145,000
-  lines, which takes GCC about 16 minutes at `-O2` there, and make's job
-  server starts that file only after smaller ones. The resets and bursts run
-  that follows took 12 min 49 s. Verilator still spends most of the simulation
+- CI took 25.1 minutes on an idle machine at 3080d96, against an aim of 20.
+  The last dry run, at 02fb043 on a shared machine, took 15.7 minutes, and
+  no run on an idle machine has been made since. Its long pole is now the
+  resets and bursts run of the top-level testbench (12 min 29 s), which
+  starts 3 min 23 s into the run. Verilator spends most of the simulation
   time in its timing scheduler, because every time step evaluates every
   trigger of the image (`runs/top-speed.md`). The two chained four-slot
   bursts run at top level only by hand.

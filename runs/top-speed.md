@@ -210,3 +210,97 @@ into the run at d578fb3 and 450 s at f0cdfdb. A build with compile jobs of
 its own, which would start that file right after Verilator, was not tried.
 CI is still above the aim of twenty minutes on this machine. The line
 coverage target was not run to its end (`runs/top-coverage.md`).
+
+## Build of the test sequence
+
+At f4d65f6 `make top-build` took 1,352 s on its own, with a load average
+of 10 to 23 from other work. Verilator inlines every task call into the
+process that makes it, so each register or memory access of the test
+sequence carried its own copy of the USB host model's tasks. The generated
+C++ had 446,440 lines, and the lock-loss phase alone was one coroutine of
+128,118 lines with 840 copies of the model's `receive` loop. GCC spent
+almost all of the build on that one function at `-O2`.
+
+### Fix
+
+The host model's tasks are now called from one process of `tb_top`, the
+host server. The access tasks (`reg_read`, `reg_write`, `memory_read`,
+`memory_write`) still take the host as before, then write their arguments
+to the server, raise a request flag and wait until the server lowers it. The
+modulate, arm, valid-arm and cancel steps run in servers of their own in the
+same way, because each was inlined up to a dozen times. The sequence, its
+checks and their order are unchanged, and each hand-off costs delta cycles
+only, not simulated time. The C++ has 201,719 lines and its largest
+coroutine, the trace phase, has 22,481.
+
+Verilator's `no_inline_task` was not used. It refuses (`IMPURE`) every task
+that reads a variable outside its own body, of its own module too, and
+nearly every task of the sequence reads the pass count. With `-Wno-IMPURE`
+a small case compiled, but a continuous assignment fed by a variable that
+the task wrote was not updated until an unrelated event, because the
+scheduler does not look into a task that is not inlined.
+
+The build recipe also clears `MAKEFLAGS` for Verilator. With the job
+server of an outer `make -j` in its environment, Verilator's C++ compile
+takes slots of the outer make instead of running its own three jobs. A
+small case next to
+three 25 s jobs under `make -j4` took 12 s that way and 6 s with `MAKEFLAGS`
+cleared.
+
+### Result
+
+| Run | Commit | Load average | Wall |
+|---|---|---|---|
+| `make top-build` alone | f4d65f6 | 10 to 23 | 1,352 s |
+| `make top-build` alone | 02fb043 | 12 | 111 s |
+| `make top-coverage-build` | 02fb043 | 10 | 139 s |
+| CI dry run | f0cdfdb | 9 to 18 | 36 min 44 s, build 23 min 53 s |
+| CI dry run | 02fb043 | 9 to 31 | 15 min 43 s, build done 1 min 56 s in |
+
+The CI dry run at 02fb043 (`.ci/run` on a clean clone) passed with
+`ci: 7358 passed, 0 failed`. Verilator reported for its build:
+
+```
+- Verilator: Walltime 113.484 s (elab=1.282, cvt=11.324, bld=100.147); cpu 13.686 s on 3 threads
+```
+
+The runs of the top-level testbench started 3 min 23 s into the dry run,
+because `top-lint` and `top-vectors` waited for slots behind other targets.
+The resets and bursts run then took 12 min 29 s and ended the dry run. To
+compare the simulation, the resets and bursts run and the lock-loss run of
+f4d65f6 were started from its own build during the dry run, 3 min 20 s
+before those of 02fb043, so the pairs overlap but are not exactly side by
+side. The offset and the trace and host runs of f4d65f6 followed the dry
+run.
+
+| Run | Result at both commits | CPU at f4d65f6 | CPU at 02fb043 |
+|---|---|---|---|
+| `+phases=resets+bursts` | `126 passed, 0 failed` | 679 s | 737 s |
+| `+phases=trace+host` | `116 passed, 0 failed` | 34 s | 30 s |
+| `+phases=offset` | `40 passed, 0 failed` | 212 s | 188 s |
+| `+phases=lockloss` | `154 passed, 0 failed` | 611 s | 639 s |
+
+The two long runs took 9% and 5% more CPU time and the two short ones 12%
+and 11% less. The load changed during these pairs, so the differences were
+not resolved further. The request flags add about ten triggers to the
+roughly 450 of the image.
+
+`make -j3 top-test top-test-offset top-test-lockloss` at 02fb043 also ended
+with these four counts, in 864 s at a load average of 11 to 14. The check
+lines of every run are those of f4d65f6 in the same order, and only their
+figures differ, for example `14 right, 1 refused` for `14 right, 2 refused`
+in the sys_clk reset in traffic, or 9946 words for 9948 written before the
+lock drop in the modulate step. A request
+reaches the host model a few delta cycles later than before, after the
+model's clocked block has taken that usb_clk edge, so a packet can start one
+usb_clk later. The planted expected-word fault (`+corrupt_word=5`) still
+fails the trace and host run, with `114 passed, 2 failed` from the tone
+read-back through the host server and the trace comparison.
+
+### Not done
+
+The trace and host phases still call the host model directly at about
+twenty places, and the trace phase is now the largest coroutine. The
+coverage binary was built, but the coverage runs and `make top-test-full`
+were not run. The figures come from one build and one dry run each on a
+shared machine, not from an idle one.
