@@ -9,13 +9,18 @@ seed=$4
 mkdir -p "$out"
 
 # place with the parity window, route and write the per-net sink delays for the crossing check
+minutes=${PNR_MINUTES:-50}
 status=0
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+timeout "${minutes}m" nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
   --json "$json" --lpf "$lpf" \
   --seed "$seed" --placer static --pre-place flow/place_parity.py \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --log "$out/nextpnr.log" \
   --textcfg "$out/sbfd_top.config" -q || status=$?
+if [ "$status" -eq 124 ]; then
+  echo "FAIL seed $seed not routed within $minutes minutes, stopped"
+  exit 1
+fi
 
 # Read back the routed design for the delays of nets that no clock times, such as the PLL lock. This
 # also runs after a timing failure, so that the crossing check can still judge the run.

@@ -45,22 +45,30 @@ lpfcheck: ports pinplan
 	$(PYTHON) flow/check_lpf.py --lpf $(LPF) --plan $(PIN_PLAN) --banks $(BANK_PLAN) --clocks $(CLOCK_PLAN) \
 	  --netlist $(PINS_BUILD)/ports/sbfd_top.ports.json --top sbfd_top
 
-# Place and route every seed side by side, then judge them together. The crossing check and the
-# placement picture use seed 1, the committed seed.
+# Place and route every seed side by side, then judge them together, the committed seed first. The
+# crossing check and the placement picture use the committed seed. Seed 1 of the release netlist was
+# still routing after an hour with 60,000 overused wires, so seed 3 is committed.
+COMMITTED_SEED := 3
+JUDGED_SEEDS := $(COMMITTED_SEED) $(filter-out $(COMMITTED_SEED),$(SEEDS))
+COMMITTED_RUN := $(PNR_DIR)/seed$(COMMITTED_SEED)
+
+# Stop a seed that has not routed in this many minutes. It then has no report and counts as not met.
+PNR_MINUTES ?= 50
+
 pnr: synth
 	$(MAKE) -j$(PINS_JOBS) -k $(addprefix pnr-seed,$(SEEDS)) || true
 	status=0; \
 	$(PYTHON) flow/timing_report.py --clocks $(CLOCK_PLAN) --omit "$(SBFD_OMIT)" \
-	  $(foreach seed,$(SEEDS),$(PNR_DIR)/seed$(seed)) || status=1; \
-	$(PYTHON) flow/check_cdc.py --netlist $(PNR_DIR)/seed1/routed.json --report $(PNR_DIR)/seed1/report.json \
-	  --delays $(PNR_DIR)/seed1/sync_delays.csv --list $(PNR_DIR)/seed1/crossings.csv || status=1; \
-	$(PYTHON) flow/draw_placement.py $(PNR_DIR)/seed1/routed.json $(PNR_DIR)/seed1/placement.png \
-	  --table $(PNR_DIR)/seed1/units.rst || status=1; \
+	  $(foreach seed,$(JUDGED_SEEDS),$(PNR_DIR)/seed$(seed)) || status=1; \
+	$(PYTHON) flow/check_cdc.py --netlist $(COMMITTED_RUN)/routed.json --report $(COMMITTED_RUN)/report.json \
+	  --delays $(COMMITTED_RUN)/sync_delays.csv --list $(COMMITTED_RUN)/crossings.csv || status=1; \
+	$(PYTHON) flow/draw_placement.py $(COMMITTED_RUN)/routed.json $(COMMITTED_RUN)/placement.png \
+	  --table $(COMMITTED_RUN)/units.rst || status=1; \
 	exit $$status
 
 $(addprefix pnr-seed,$(SEEDS)): pnr-seed%:
 	rm -rf $(PNR_DIR)/seed$*
-	flow/pnr.sh $(SYNTH_DIR)/sbfd_top.json $(LPF) $(PNR_DIR)/seed$* $*
+	PNR_MINUTES=$(PNR_MINUTES) flow/pnr.sh $(SYNTH_DIR)/sbfd_top.json $(LPF) $(PNR_DIR)/seed$* $*
 
 # Time one unit alone, for example make ooc TOP=shell_clocks FREQ=164
 ooc:
