@@ -101,8 +101,13 @@ def main():
 
     # read every placed cell
     print(f'reading {args.netlist}')
-    with open(args.netlist) as handle:
-        design = json.load(handle)
+    try:
+        with open(args.netlist) as handle:
+            design = json.load(handle)
+    except (OSError, ValueError) as error:
+        print(f'FAIL cannot read {args.netlist}: {error}')
+        print('0 passed, 1 failed')
+        return 1
     modules = design.get('modules', {})
     if len(modules) != 1:
         print(f'FAIL expected one module, found {len(modules)}')

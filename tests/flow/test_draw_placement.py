@@ -196,6 +196,11 @@ def main():
         status, output = suite.draw(json.dumps({'modules': {'a': {}, 'b': {}}}))
         suite.check('two modules fail', status == 1 and 'FAIL expected one module, found 2' in output, output)
 
+        # reject a netlist that is cut short, as a stopped route leaves none
+        status, output = suite.draw('{"modules": {"top": {"cells": {')
+        suite.check('unreadable netlist fails', status == 1 and 'FAIL cannot read' in output
+                    and 'Traceback' not in output and output.rstrip().endswith('0 passed, 1 failed'), output)
+
         print(f'{suite.passed} passed, {suite.failed} failed')
         return 1 if suite.failed else 0
 
