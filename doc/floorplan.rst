@@ -10,21 +10,23 @@ before placement, because their routes must stay inside the sample window
 that the clocks section derives. Both PLLs are placed by their
 reference pins, because each pin reaches only its own corner's PLL on a
 dedicated route. Every unit therefore lands where
-the placer puts it, and this document records where that was on seed 1 of
-the release route (commit e8cb2f6, ``runs/release-1.0``).
+the placer puts it, and this document records where that was on seed 3,
+the committed seed, of the release route (commit 6569bc2,
+``runs/release-1.0``).
 
 .. image:: ../runs/release-1.0/placement.png
-   :alt: placement of seed 1 of the release route
+   :alt: placement of seed 3 of the release route
 
 One block of the picture is one tile, coloured by the unit that has most
 cells in it, and the top of the picture is the top of the die. A tie goes to
 the unit listed first in the unit table. Tiles where top-level cells or the
 carry cells that nextpnr adds are in the majority are dark grey. ``make pnr``
-draws the picture from the routed netlist of seed 1 and writes the unit table
-beside it (``build/integrator/pnr/seed1/units.rst``). The picture and the unit
-table of this document were made from the release route's netlist by::
+draws the picture from the routed netlist of the committed seed and writes
+the unit table beside it (``build/integrator/pnr/seed3/units.rst``). The
+picture and the unit table of this document were made from the release
+route's netlist by::
 
-   python3 flow/draw_placement.py build/integrator/pnr/seed1/routed.json \
+   python3 flow/draw_placement.py build/integrator/pnr/seed3/routed.json \
        runs/release-1.0/placement.png --table units.rst
 
 Clock blocks and banks
@@ -99,8 +101,8 @@ The die is 127 tiles wide and 96 high in the picture, counted from the left
 and from the top. The table gives, for each unit, the tiles in which it has
 most cells, and the columns and rows between which the middle 80% of them
 lie (the 10th and 90th percentiles by nearest rank). The tile counts and
-ranges are printed by ``flow/draw_placement.py`` for seed 1 of the release
-route, and only the place is written by hand. Another 82 tiles are dark grey.
+ranges are printed by ``flow/draw_placement.py`` for seed 3 of the release
+route, and only the place is written by hand. Another 81 tiles are dark grey.
 
 .. list-table::
    :header-rows: 1
@@ -111,65 +113,65 @@ route, and only the place is written by hand. Another 82 tiles are dark grey.
      - Rows
      - Place
    * - core fusion
-     - 2,250
-     - 45 to 111
-     - 52 to 86
-     - lower half, centre and right, the largest unit
+     - 2,258
+     - 37 to 115
+     - 33 to 85
+     - centre and right, over the lower three quarters, the largest unit
    * - core modulators
-     - 1,769
-     - 7 to 53
-     - 16 to 86
-     - left half, over most of its height, interleaved with the demodulators
+     - 1,752
+     - 11 to 55
+     - 7 to 75
+     - upper left quarter and down the left half
    * - core demodulators
-     - 1,702
-     - 8 to 55
-     - 9 to 73
-     - left half, upper three quarters, interleaved with the modulators
+     - 1,728
+     - 6 to 63
+     - 37 to 86
+     - lower left quarter
    * - core estimators
-     - 204
-     - 57 to 70
-     - 63 to 78
-     - lower half, centre, between the transforms and fusion
+     - 198
+     - 48 to 68
+     - 63 to 80
+     - lower half, centre, between the demodulators and fusion
    * - core subtraction
-     - 210
-     - 44 to 63
-     - 36 to 61
-     - centre, just left of the middle of the die
+     - 206
+     - 44 to 64
+     - 28 to 45
+     - upper half, just left of centre
    * - core control and registers
-     - 192
-     - 47 to 86
-     - 24 to 53
-     - centre, mostly in the upper half
+     - 210
+     - 57 to 90
+     - 23 to 64
+     - centre
    * - SDRAM bridge A
-     - 658
-     - 69 to 95
-     - 3 to 24
+     - 636
+     - 64 to 89
+     - 3 to 22
      - top, right of centre, under its pins in banks 0 and 1
    * - SDRAM bridge B
-     - 621
-     - 96 to 123
-     - 39 to 64
+     - 615
+     - 96 to 122
+     - 48 to 73
      - right side, just above its pins in bank 3
    * - converter port A
-     - 266
-     - 38 to 94
-     - 19 to 33
+     - 276
+     - 41 to 93
+     - 20 to 32
      - spread across the upper half, almost all of it far from bank 7
    * - converter port B
-     - 286
-     - 112 to 123
-     - 19 to 39
+     - 280
+     - 108 to 123
+     - 14 to 29
      - right edge, beside bank 2
    * - trace capture
-     - 310
-     - 42 to 82
-     - 33 to 48
-     - centre, just above the middle of the die
+     - 288
+     - 68 to 94
+     - 37 to 71
+     - centre, right of the middle
    * - host port, shell registers, sequencer
-     - 724
-     - 32 to 108
-     - 14 to 48
-     - upper half, mostly right of centre, with the USB pin logic at the
+     - 761
+     - 35 to 105
+     - 13 to 55
+     - upper half, centre, with the USB pin logic at the
        left edge beside bank 6
 
 SDRAM bridge A and port B sit next to their pins, and SDRAM bridge B sits
