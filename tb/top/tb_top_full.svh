@@ -4,6 +4,8 @@
 
   localparam int  STALL_MODULATE    = 'h1020;
   localparam int  STREAM_ERRORS     = 'h1030;
+  localparam int  BRIDGE_A_READ     = 'h1310;
+  localparam int  BRIDGE_B_WRITTEN  = 'h1414;
   localparam int  PILOT_TONES       = 153;
   localparam real SAMPLE_RATE_HZ    = 30.72e6;
   localparam real STREAM_GBPS       = 1.966;
@@ -68,6 +70,8 @@
     int unsigned port_stream_errors;
     int unsigned stall_modulate;
     int unsigned stall_cancel;
+    int unsigned counted_before [2];
+    int unsigned counted_after [2];
     int          samples;
     realtime     load_ns;
     realtime     replay_ns;
@@ -87,6 +91,8 @@
     // Locate the receive files, then replay and capture the whole burst
     invalid_arm("frame", 1 << 3);
     if (!lead_known) return;
+    read_ok(BRIDGE_A_READ, counted_before[0]);
+    read_ok(BRIDGE_B_WRITTEN, counted_before[1]);
     read_before    = board.u_sdram_a.words_read;
     written_before = board.u_sdram_b.words_written;
     valid_arm("full-size burst");
@@ -94,6 +100,8 @@
     read_ok(STREAM_ERRORS, port_stream_errors);
     words_a   = board.u_sdram_a.words_read - read_before;
     words_b   = board.u_sdram_b.words_written - written_before;
+    read_ok(BRIDGE_A_READ, counted_after[0]);
+    read_ok(BRIDGE_B_WRITTEN, counted_after[1]);
     replay_ns = monitor_end[0] - monitor_start[0];
 
     // Cancel without host traffic, collect, and compare the fused state
@@ -107,6 +115,11 @@
     note($sformatf("modulate: %0.3f ms, %0d stalled core clocks", modulate_ns / 1.0e6, stall_modulate));
     stream_figures("A", "read", words_a, samples);
     stream_figures("B", "wrote", words_b, samples);
+    check(32'(counted_after[0] - counted_before[0]) == 32'(words_a) &&
+          32'(counted_after[1] - counted_before[1]) == 32'(words_b),
+          $sformatf("bridge counters WORDS_READ of A and WORDS_WRITTEN of B moved by %0d and %0d, the models by %0d and %0d",
+                    32'(counted_after[0] - counted_before[0]), 32'(counted_after[1] - counted_before[1]), words_a,
+                    words_b));
     check(arm_header[10] == 0 && port_stream_errors == 0,
           $sformatf("replay underflows %0d, capture overflows %0d, in the header and in STREAM_ERRORS (%08h)",
                     arm_header[10][15:0], arm_header[10][31:16], port_stream_errors));
