@@ -49,7 +49,7 @@ Full-size runs are outside CI:
 
 | Target | What it does |
 |---|---|
-| `make pnr` | synthesizes and places and routes the image on seeds 1 to 4 side by side, then checks clocks, routed crossings and draws the placement |
+| `make pnr` | synthesizes and places and routes the image on seeds 1 to 4 side by side, each stopped after 50 minutes (`PNR_MINUTES`), then judges every clock of each seed, the committed seed (3) first, checks the routed crossings of the committed seed and draws its placement |
 | `make release` | `pnr`, the core and top-level line coverage, the four-state reset run and the netlist smoke test, each with its planted fault, and the 80-slot top-level run |
 | `make top-coverage` | the top-level testbench with line coverage, its main case and its capture-offset and lock-loss phases side by side, merged and failing below 90% of the RTL's lines (`runs/top-coverage.md`) |
 | `make model-depth` | the cancellation-depth runs of `runs/model-depth.md` |
@@ -102,67 +102,70 @@ with their RTL, once more with a flipped write bit that must be caught.
 
 ## Status
 
-Figures below name the commit of the run that made them. CI on a clean
-checkout of 3080d96 passed in 25.1 minutes on an otherwise idle machine
-(`ci: 7307 passed, 0 failed`, the sum of every test's summary line), and in
-29.3 minutes at 9942668 beside two place-and-route runs. The RTL,
-constraints and flow of both are those of 8bfabd1, the commit of the eleventh
-full route. Dry runs of CI on a machine shared with other builds took 34.7
-minutes at d578fb3, 36.7 minutes at f0cdfdb and 15.7 minutes at 02fb043
-(`ci: 7358 passed, 0 failed`, load average 9 to 31). The build of the
-top-level testbench took 113 s in that run, against 23 min 53 s at f0cdfdb
-(`runs/top-speed.md`).
+Release 1.0, whose shell identifier reads 0x5348_0100, is recorded in
+`runs/release-1.0`: `make release` from a clean checkout of 057e5ae, and the
+place and route of record, `make pnr` from a clean checkout of 6569bc2, which
+differs from 057e5ae only in the flow (seed 3 committed, a 50-minute limit
+for each seed). CI on a clean checkout of f10d842 passed in 10.4 minutes
+(`ci: 7373 passed, 0 failed`, the sum of every test's summary line) on an
+otherwise idle machine, and in 12.6 minutes at e8f78dc. Figures below name
+the commit of the run that made them.
+
+### Release 1.0
+
+| Sign-off item | Result | Commit |
+|---|---|---|
+| Every clock, hold too, on the committed seed and at least one other, all four reported (`make pnr`) | seeds 3 (committed), 2 and 4 meet every clock: sys_clk 141.4, 133.7 and 143.5 MHz (122.94), core_clk 71.1, 62.4 and 69.9 (49.152), usb_clk 118.5, 112.6 and 117.0 (100), rx_a_clk, rx_b_clk, tx_b_clk, ref_clk and the parity clock with 12% or more to spare; no hold violation; no allow-fail or allow-unconstrained option. Seed 1 was not routed within 50 minutes and counts as not met | 6569bc2 |
+| Routed crossings of the committed seed | `5102 passed, 0 failed`: 1,192 paths between two clocks, each classified; 427 synchronizer inputs within their bounds, the divider-match samples at 0.526-0.666 ns between their 0.36 ns floor and 1.0 ns bound; 647 held-data paths | 6569bc2 |
+| Bitstream | ecppack packed seeds 2, 3 and 4 (not committed) | 6569bc2 |
+| Pins and I/O standards | every port has its ball and I/O standard; the pin plan is checked against the device database and the LPF against the pin and clock plans in CI, planted faults caught | in CI |
+| Line coverage of the RTL by the top-level testbench | 95.3% (4,319 of 4,531 lines), the main case, the capture-offset and the lock-loss phases merged; the core testbench covers 95.5% of the core (`runs/top-coverage.md`) | 057e5ae |
+| Netlist smoke test of the synthesized image in Icarus | `8 passed, 0 failed`, shell identifier 0x5348_0100 read from the netlist; a stopped reference caught | 057e5ae |
+| Four-state reset run of the whole image in Icarus | `22 passed, 0 failed`, no unknown control output after reset; a planted undriven output caught (`runs/four-state-and-netlist.md`) | 057e5ae |
+| 80-slot top-level run (`make top-test-full`) | every transmit, capture and result word and the fusion state equal the model; each SDRAM moves 2,457,600 words (the header adds 16 in B) at 1.966 Gb/s against 2.753 at 70% efficiency; no replay underflow or capture overflow; both antennas in the same sample (port B 8.14 ns after A); capture offset 64; 1 and 2 stalled core clocks. `33 passed, 1 failed`, 1 known miss: the failed check was the local-bus guard, because the phase read no unit register, and is fixed since (35 passed, 0 failed on the one-slot case at f10d842); the known miss is the cancel time below (`runs/release-1.0`) | 057e5ae |
+| Interface timing budgets: SDRAM, converter ports, USB FIFO port | every check closes at its assumed figures, which are marked; the USB port only through its PLL (`doc/spec/*_budget.rst`) | 99c2868, USB PLL at 893dc86 |
+| Hand-off documents | pin and bank plan, clock and reset plan, floorplan with the release route's committed seed, the interface with the outcome wherever requests meet | floorplan at e8f78dc, the rest at 99c2868 and later |
 
 ### Met
 
 | Item | Figure | Commit |
 |---|---|---|
 | Specification, interface, design review table (plan findings R1-R24, second reading C1-C4, clock-change review C5-C10, capture offset C11, review of the following changes C12-C28, of the later timing changes C29-C34, of the sequencer, host port and USB port changes C35-C40) | `doc/` | ef7fc61, C11 at 2033f8a, C12-C28 at b5b6e1d to 69126d7, C29-C34 at e5bb2a0, C35-C40 on the RTL of f88a1eb (`make host-seq-cases` 39 passed, 0 failed, 3 known misses; `make host-equiv` 6 passed, 0 failed), C35-C37 closed at 6cb86be (`make host-seq-cases` 44 passed, 0 failed, 0 known misses) |
-| Interface timing budgets: SDRAM, converter ports, USB FIFO port (assumed figures marked) | every check closes at its assumed figures; the USB port only with its PLL | `doc/spec/*_budget.rst`, 99c2868, USB PLL at 893dc86 |
-| Hand-off documents | pin and bank plan, clock and reset plan, floorplan | 99c2868 |
 | Bit-exact model at full size, 80-slot modulate and cancel in about 3 s | 99 unit tests written from the specification pass | 52141e3 |
 | Cancellation depth, residual delay 8 samples, converged | 41.1 dB over the band, 47.6 dB in the subband, 57.2 dB on guard symbols (`runs/model-depth.md`) | 52141e3 |
 | Transform, modulator, demodulator bit-exact to the model, inputs from `tests/cases/fft` | 32 + 28 checks in Verilator and Icarus, clipped full-scale input, restarts and stalls included | 2d892ce |
 | Fusion and interpolation bit-exact to the model, both wrapper views and Icarus | 19 checks; pass of 5,100 core clocks against 8,768 | ef7fc61 |
 | Core testbench on both wrapper views, two chained four-slot bursts, aborts, clear and the edge-value case | every modulate and cancel word and the fusion state equal the model; the logs of both views are identical (104 lines) | 2d892ce |
-| Top level bit-exact end to end through the pins, CI case | three chained one-slot bursts, faults, each domain reset in traffic, a sys_clk reset in mid-cancel, a reference stop and a PLL lock drop that end the burst INVALID with the lock-loss cause, the right side skewed, trace capture and host port errors, every core FIFO access and every local-bus answer checked (`231 passed, 0 failed`, no known miss) | 1cce8ca, 231 passed again at 6e9f9b0 |
-| Capture offset across reference stops, top level (`make top-test-offset`) | a stop with port A's forwarded clock moved seven word clocks, then four stops: each port's capture equals the model's capture moved by exactly the samples that the reported offset change predicts, and the four stops set offset-changed (`40 passed, 0 failed`; `30 passed, 5 failed` on the RTL of 3b63731, `runs/capture-offset.md`) | 1cce8ca, 40 passed again at 6e9f9b0 |
-| PLL lock drop and reference stop in each of modulate, replay and capture, cancel and the result read, and a lock drop in CAPTURED (`make top-test-lockloss`) | `154 passed, 0 failed`: a cut burst ends INVALID with the lock-loss cause and its header after the relock, a cut step ends aborted, the fusion state equals the model's, arm is refused until the next modulate, the next burst is bit-exact, and a lock drop in CAPTURED leaves `CAPTURE_PHASE` with its offset change (0xFFFF) and the other burst figures as they were (5 of its checks fail on the RTL of 3b63731, 2 with the change bytes cleared by the sys_clk reset) | 6e9f9b0 |
+| Top level bit-exact end to end through the pins, CI case | three chained one-slot bursts, faults, each domain reset in traffic, a sys_clk reset in mid-cancel, a reference stop and a PLL lock drop that end the burst INVALID with the lock-loss cause, the right side skewed, trace capture and host port errors, every core FIFO access and every local-bus answer checked (`231 passed, 0 failed` in one run, no known miss; in CI two runs of 126 and 116 since f0cdfdb) | 1cce8ca, 231 passed again at 057e5ae in the release run |
+| Capture offset across reference stops, top level (`make top-test-offset`) | a stop with port A's forwarded clock moved seven word clocks, then four stops: each port's capture equals the model's capture moved by exactly the samples that the reported offset change predicts, and the four stops set offset-changed (`40 passed, 0 failed`; `30 passed, 5 failed` on the RTL of 3b63731, `runs/capture-offset.md`) | 1cce8ca, 40 passed again at 057e5ae |
+| PLL lock drop and reference stop in each of modulate, replay and capture, cancel and the result read, and a lock drop in CAPTURED (`make top-test-lockloss`) | `154 passed, 0 failed`: a cut burst ends INVALID with the lock-loss cause and its header after the relock, a cut step ends aborted, the fusion state equals the model's, arm is refused until the next modulate, the next burst is bit-exact, and a lock drop in CAPTURED leaves `CAPTURE_PHASE` with its offset change (0xFFFF) and the other burst figures as they were (5 of its checks fail on the RTL of 3b63731, 2 with the change bytes cleared by the sys_clk reset) | 6e9f9b0, 154 passed again at 057e5ae |
 | Top level on two chained four-slot bursts | `85 passed, 0 failed`, both antennas in the same sample and an equal capture offset in every valid burst (`runs/top-chain2x4.md`) | dbf822b |
-| Top-level testbench speed | `make top-test` 16 minutes instead of 31 side by side, 706 s of simulation CPU instead of 1,687 (`runs/top-speed.md`) | 32ab159 |
-| Four-state reset run of the whole image in Icarus, on the shared board model | `22 passed, 0 failed`, a planted undriven output caught (`runs/four-state-and-netlist.md`) | 1cce8ca |
-| Netlist smoke test of the synthesized image in Icarus | `8 passed, 0 failed`, a stopped reference caught; in `make release` | 1f8ec79, smoke test passed again at 1a88673 |
-| Pin plan against the device database, LPF against the pin and clock plans | 2,579 and 2,393 checks; planted faults caught | 893dc86 |
+| Top-level testbench speed | `make top-test` 16 minutes instead of 31 side by side, 706 s of simulation CPU instead of 1,687 (32ab159); build 111 s instead of 1,352 s, because the host calls and the long steps are served by one process each (02fb043, `runs/top-speed.md`) | 32ab159, 02fb043 |
 | Planted faults | four drawn rows, each caught | 1cce8ca |
+| CI within twenty minutes | 10.4 minutes on a clean checkout, 25.1 at 3080d96 before the top-level testbench's host and step servers; its long pole is the resets and bursts run of the top-level testbench (`runs/top-speed.md`) | f10d842 |
 | SDRAM bridge: a start or stop pulse against a burst decision, an event in the clock of a statistics clear | pulse swept from -3 to +3 clocks around a burst choice with the memory contents checked, events swept around a clear (`67 passed, 11 failed` on the RTL of 3b63731) | cff1dee |
 | SDRAM bridge: port FIFO after `port_start`, both directions | `port_wr_full` of a capture falls in the sixth clock, a push in the fifth is dropped with the overflow event, a replay keeps it high and drops its words from the second clock (`84 passed, 0 failed` on each of the four runs of `make sdram-test`; the capture trial fails with the former figure of four) | d718cb4 |
-| Out of context, a third above the clock | core 66.85-73.55 MHz on seeds 1-3 between registered ports (65), fusion 84.7-94.2 (65), converter ports 170.2-194.3 on sys_clk (164, 3f54dd1), host port 165.2-174.4 on usb_clk (133, 73f03f7), USB port 193-197 (133), shell registers 230.4-241.8 (164, e5b4192) | `runs/timing-*.md` |
-| Every clock in the full image, on the committed seed and two others, all four seeds reported by `make pnr` | seeds 1, 3 and 4 meet every clock: sys_clk 125.4, 123.2 and 129.7 MHz (122.94), core_clk 67.0-74.3 (49.152), usb_clk 107.4-114.4 (100); nextpnr printed no hold violation; seed 2 misses usb_clk (98.7 MHz) | `runs/full-image-eleventh-route`, 8bfabd1 |
-| Bitstream | ecppack packed seeds 1, 3 and 4 (not committed) | 8bfabd1 |
-| Routed crossings bounded on the committed seed | `5102 passed, 0 failed`: 427 synchronizer inputs, the divider-match samples at 0.526-0.666 ns between their 0.36 ns floor and 1.0 ns bound, and 647 held-data paths, every path between two clocks classified | `runs/full-image-eleventh-route`, 8bfabd1 |
+| Out of context, a third above the clock | core 66.85-73.55 MHz on seeds 1-3 between registered ports (65), fusion 84.7-94.2 (65), converter ports 170.2-194.3 on sys_clk (164, 3f54dd1), host port 152.5-166.4 on usb_clk (133), USB port 184.0-199.2 (133, both 954e55d), shell registers 230.4-241.8 (164, e5b4192), sequencer 174.2-189.1 (164, 6cb86be) | `runs/timing-*.md` |
 
 ### Open
 
 | Item | Best figure | Record |
 |---|---|---|
-| usb_clk on seed 2 of the full image | 98.7 MHz against 100 on the host port's transmit offer (`u_host.tx_valid` to `u_usb.offer_open`, 8 LUT levels) | `runs/full-image-eleventh-route`, 8bfabd1 |
-| Out of context, a third above the clock | sequencer 167.22-173.19 MHz (164, three seeds met, 9040c32); SDRAM bridge 155.3-169.0 (164, seed 4 short on a half-clock path of the plain pin view, ccdf918) | `runs/timing-seqbridge.md`, `runs/timing-sdram.md` |
-| 80-slot top-level run (`make top-test-full`) | every transmit, capture and result word and the fusion state equal the model; each SDRAM moves 2,457,600 words at 1.966 Gb/s, no underflow or overflow, both antennas in the same sample; `31 passed, 1 failed` on the cancel time (200.326 ms against 200 ms), now a listed miss | `runs/top-full80.md`, ab8a0fb |
-| RTL line coverage of the top-level testbench | 94.5% (4,012 of 4,245 lines) at ebda642, not run again on the present RTL | `runs/top-coverage.md` |
-| `make release` from a clean checkout | not run | |
+| Out of context, a third above the clock | SDRAM bridge 155.3-169.0 MHz (164, seed 4 short on a half-clock path of the plain pin view, ccdf918) | `runs/timing-sdram.md` |
+| Cancel step of an 80-slot burst | 200.327 ms against the specification's 200 ms, a listed known miss; 200.326 ms at ab8a0fb | `runs/release-1.0`, 057e5ae |
 
 ## Known issues
 
-- sys_clk meets with little to spare: 125.4, 123.2 and 129.7 MHz on seeds 1, 3
-  and 4 of the eleventh route against 122.94, 0.2% over on seed 3. The
-  sequencer's state decode (`idle_like`, `other_cause`, `causes_seen` into
-  `phase` and `open_step`, 8-9 LUT levels) was the worst path on every seed,
-  and the later change's tenth more fusion logic will take some of this
-  margin. The command and cause decode now leaves registers ahead of the state
-  logic (9040c32), but its state enable is still five LUTs deep out of
-  context, and the image has not been routed again on it. usb_clk misses on
-  seed 2 (98.7 MHz) on the host port's transmit offer into the USB port
-  (`runs/full-image-eleventh-route`).
+- Seed 1 of the release netlist does not route. After its 50 minutes
+  58,246 of its 207,349 arcs were still to be routed, and nextpnr's pre-route
+  estimate of sys_clk was 95.6 MHz, so seed 3 is the committed seed since
+  6569bc2. Seed 1 had met
+  every clock on the netlist of e8cb2f6, one register change earlier, so
+  which seed closes is a property of one netlist, and a later change of the
+  RTL can move the congestion to another seed. The worst sys_clk path of the
+  committed seed is a stop strobe of the sequencer into SDRAM bridge B's
+  burst choice, 7.07 ns of which 5.78 ns are routing (`runs/release-1.0`).
+  The later change's tenth more fusion logic will take some of the margin.
 - The SDRAM bridge alone misses the 164 MHz out-of-context target on one seed
   (155.3 MHz on seed 4 at ccdf918) on a half-clock path from the tristate
   register to the falling-edge sample that only the plain pin view of the
@@ -189,18 +192,20 @@ top-level testbench took 113 s in that run, against 23 min 53 s at f0cdfdb
   multipliers against 16; the SDRAM bridges use 10 block RAMs against 8, and
   the modulator 82 LUT4 more than its share. These are estimates, and the
   design was neither padded nor cut.
-- CI took 25.1 minutes on an idle machine at 3080d96, against an aim of 20.
-  The last dry run, at 02fb043 on a shared machine, took 15.7 minutes, and
-  no run on an idle machine has been made since. Its long pole is now the
-  resets and bursts run of the top-level testbench (12 min 29 s), which
-  starts 3 min 23 s into the run. Verilator spends most of the simulation
-  time in its timing scheduler, because every time step evaluates every
-  trigger of the image (`runs/top-speed.md`). The two chained four-slot
-  bursts run at top level only by hand.
-- The cancel step of an 80-slot burst takes 200.326 ms against the
-  specification's 200 ms (`runs/top-full80.md`). The core keeps to eight
-  clocks a sample, and the step adds about 0.3 ms once for the pipeline fill
-  and the last fusion pass. `make top-test-full` lists it as a known miss.
+- Verilator spends most of the top-level simulation time in its timing
+  scheduler, because every time step evaluates every trigger of the image
+  (`runs/top-speed.md`), so the 80-slot run takes about two hours. The two
+  chained four-slot bursts run at top level only by hand.
+- The cancel step of an 80-slot burst takes 200.327 ms against the
+  specification's 200 ms (`runs/release-1.0`, 057e5ae). The core keeps to
+  eight clocks a sample, and the step adds about 0.33 ms once for the
+  pipeline fill and the last fusion pass. `make top-test-full` lists it as a
+  known miss.
+- The 80-slot run of the release failed one check, the local-bus check's
+  guard against an empty pass, because its phase read no unit register. The
+  phase now reads the bridges' word counters and compares them with the
+  SDRAM models (f10d842), which was run on the one-slot case only. The
+  80-slot run was not repeated with it.
 - The lock-loss phase cuts the cancel step of burst 0 before its first window
   is fused and that of burst 1 after it, so of the abort variants only
   `abort0/s0_w0` and `abort0/s0_w0/s0_w1` are reached at top level.
@@ -235,11 +240,6 @@ top-level testbench took 113 s in that run, against 23 min 53 s at f0cdfdb
   unit testbench covers the reset at a clock stop. Neither the device PLL's
   output without its input nor a bridge clock stop at top level is
   simulated.
-- The line coverage of the top-level testbench (94.5% at ebda642) was not
-  measured again after this round's changes, and `make top-coverage`, which
-  now merges the offset and lock-loss phases in, has not been run to its end
-  on the present RTL. The netlist smoke test last ran
-  at 1f8ec79, and `make release` has not been run from a clean checkout.
 - The block RAM crossings are judged on an assumed write time of one write
   period, because the device timing database has none.
 - The receive FIFOs of the converter ports are in distributed RAM rather than

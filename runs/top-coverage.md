@@ -112,3 +112,25 @@ With all three files present it merged them and judged the result. The
 check on an empty file is needed because `verilator_coverage --write` merges
 an empty file without an error, while a missing one makes it exit with an
 error.
+
+## Release run
+
+`make release` from a clean checkout of 057e5ae ran the three phases with
+line coverage side by side (main case 971 s, lock-loss phase 829 s and
+offset phase 244 s of simulation CPU) and judged the merged file.
+
+```
+231 passed, 0 failed        (main case)
+40 passed, 0 failed         (offset phase)
+154 passed, 0 failed        (lock-loss phase)
+  sic_fft_delay.sv                     6 of     8 lines   75.0%
+  sic_sram_1r1w.sv                    13 of    17 lines   76.5%
+  sic_fft.sv                         103 of   127 lines   81.1%
+  sic_clk_div.sv                       5 of     6 lines   83.3%
+  shell_conv_tx.sv                    83 of    92 lines   90.2%
+  shell_conv_rx.sv                   446 of   486 lines   91.8%
+PASS RTL line coverage 95.3% (4319 of 4531 lines in 36 files) against 90%
+```
+
+The core testbench covered 95.5% of the core (1,498 of 1,568 lines) in the
+same run.

@@ -61,3 +61,10 @@ case only.
 
 The run used the first of the two bursts of `core_full80`. The second burst,
 with the leakage drifting, was not run at top level.
+
+## Release run
+
+The release run repeated the 80-slot burst at 057e5ae (`runs/release-1.0`).
+Every word and rate check passed again, the cancel step took 200.327 ms, and
+the local-bus check failed because the phase read no unit register. The
+phase reads the bridges' word counters since f10d842.
