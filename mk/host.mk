@@ -36,8 +36,7 @@ host-test-bad-latency:
 	  grep -Eq '^\[tb_host\] [0-9]+ passed, [1-9][0-9]* failed$$' $(HOST_BUILD)/bad-latency.log || \
 	  (echo "FAIL  a late local bus answer was not caught"; false)
 
-# Sequencer commands, resets and header words placed clock by clock against each other, outside CI.
-# A known miss is counted apart from the failures and must be listed in the README's known issues.
+# Sequencer commands, resets and header words placed clock by clock against each other, outside CI
 host-seq-cases:
 	rm -rf $(HOST_BUILD)/seq-cases
 	mkdir -p $(HOST_BUILD)
@@ -45,7 +44,7 @@ host-seq-cases:
 	  rtl/lib/lib_reset_sync.sv rtl/lib/lib_sync_bit.sv rtl/shell/shell_sequencer.sv tb/host/tb_seq_cases.sv \
 	  > $(HOST_BUILD)/seq-cases.log 2>&1 || (tail -40 $(HOST_BUILD)/seq-cases.log; false)
 	$(HOST_BUILD)/seq-cases/Vtb_seq_cases | tee $(HOST_BUILD)/seq-cases-run.log
-	grep -Eq '^\[tb_seq_cases\] [0-9]+ passed, 0 failed, [0-9]+ known misses$$' $(HOST_BUILD)/seq-cases-run.log
+	grep -Eq '^\[tb_seq_cases\] [0-9]+ passed, 0 failed$$' $(HOST_BUILD)/seq-cases-run.log
 
 # USB and host port equivalence with a baseline commit, each with a planted fault that must stay
 # unproven, outside CI

@@ -187,7 +187,6 @@ module tb_seq_cases;
 
   int passed = 0;
   int failed = 0;
-  int missed = 0;
 
   task automatic check(input bit condition, input string what);
     if (condition) begin
@@ -196,17 +195,6 @@ module tb_seq_cases;
     end else begin
       failed++;
       $display("[tb_seq_cases] %0t FAIL: %s", $time, what);
-    end
-  endtask
-
-  // A check whose failure is a listed known issue: it is counted and printed, and it does not fail the run
-  task automatic check_known(input bit condition, input string what);
-    if (condition) begin
-      passed++;
-      $display("[tb_seq_cases] %0t pass: %s", $time, what);
-    end else begin
-      missed++;
-      $display("[tb_seq_cases] %0t KNOWN MISS: %s", $time, what);
     end
   endtask
 
@@ -437,14 +425,14 @@ module tb_seq_cases;
     check(figures.state == SEQ_IDLE && figures.invalid_cause == 0 && pushed.size() == 0 && figures.burst_count == 0,
           "board reset in REPLAY returns to IDLE with nothing open");
 
-    $display("[tb_seq_cases] %0d passed, %0d failed, %0d known misses", passed, failed, missed);
+    $display("[tb_seq_cases] %0d passed, %0d failed", passed, failed);
     $finish;
   end
 
   initial begin
     #400ms;
     $display("[tb_seq_cases] FAIL: time-out");
-    $display("[tb_seq_cases] %0d passed, %0d failed, %0d known misses", passed, failed + 1, missed);
+    $display("[tb_seq_cases] %0d passed, %0d failed", passed, failed + 1);
     $finish;
   end
 
