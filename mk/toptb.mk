@@ -19,6 +19,8 @@ TOPTB_SOURCES := $(TOPTB_PACKAGES) $(addprefix -y ,$(TOPTB_DIRS)) +libext+.sv+.v
 TOPTB_VERILATOR := MAKEFLAGS= verilator --binary --timing -j 3 --timescale 1ns/1ps -O2 --top-module tb_top \
   -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_GLOBAL=-O2 tb/top/lint.vlt -Wall
 
+TOPTB_RUNS := $(addprefix top-test-,$(sort $(TOPTB_PHASES) offset lockloss))
+
 .PHONY: top-lint top-vectors top-build top-test $(TOPTB_RUNS) top-test-full
 
 top-lint:
@@ -36,8 +38,6 @@ top-build:
 # Each run starts from its own power-up, so the main case's runs and the capture-offset and lock-loss
 # phases run as separate processes of one binary, each with its own log and summary line.
 # The summary line is the verdict, so a crash or a time-out without it fails too.
-TOPTB_RUNS := $(addprefix top-test-,$(sort $(TOPTB_PHASES) offset lockloss))
-
 $(TOPTB_RUNS): top-test-%: top-lint top-vectors top-build
 	$(TOPTB_BUILD)/obj/Vtb_top +vectors=$(TOPTB_BUILD)/vectors +seed=$(TOPTB_SEED) +phases=$* \
 	  | tee $(TOPTB_BUILD)/top-test-$*.log
