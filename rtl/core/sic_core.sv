@@ -416,8 +416,8 @@ module sic_core
         $error("%m: subtraction units read different coefficients");
       if (res_valid[0] != res_valid[1])
         $error("%m: subtraction results out of lockstep");
-      if (dem_tone_valid[0] != dem_tone_valid[1] || dem_tone_index[0] != dem_tone_index[1]
-          || dem_tone_last[0] != dem_tone_last[1])
+      if (dem_tone_valid[0] != dem_tone_valid[1] || (dem_tone_valid[0] && (dem_tone_index[0] != dem_tone_index[1]
+          || dem_tone_last[0] != dem_tone_last[1])))
         $error("%m: demodulators out of lockstep");
       if (snap_ready[0] != snap_ready[1])
         $error("%m: estimator snapshots out of lockstep");

@@ -624,10 +624,12 @@ module sic_ctrl
   // Clock gates
   //--------------------------------------------------------------------------
 
-  assign mod_gate    = active_step == STEP_MODULATE;
-  assign dem_gate    = active_step == STEP_CANCEL;
-  assign sub_gate    = active_step == STEP_CANCEL;
-  assign fusion_gate = active_step == STEP_CANCEL || clear_pending || clear_busy || !fusion_idle;
+  // Open every gate while rst_n is low, because the gated units reset synchronously and would otherwise
+  // keep their power-up state until their first step
+  assign mod_gate    = !rst_n || active_step == STEP_MODULATE;
+  assign dem_gate    = !rst_n || active_step == STEP_CANCEL;
+  assign sub_gate    = !rst_n || active_step == STEP_CANCEL;
+  assign fusion_gate = !rst_n || active_step == STEP_CANCEL || clear_pending || clear_busy || !fusion_idle;
 
   //--------------------------------------------------------------------------
   // Trace probe
