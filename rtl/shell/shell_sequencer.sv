@@ -254,8 +254,8 @@ module shell_sequencer
         staged_at_offset <= replay_count == 21'(offset_shadow);
       end
 
-      // hand both antennas over together in the strobe cycle
-      tx_strobe     <= strobe_phase[2];
+      // hand both antennas over together in the strobe cycle, and offer no sample outside replay
+      tx_strobe     <= strobe_phase[2] && staged;
       capture_start <= strobe_phase[2] && staged && staged_at_offset;
       if (strobe_phase[2]) begin
         tx_data_a <= staged ? stage_a : '0;
