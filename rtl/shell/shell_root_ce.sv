@@ -175,10 +175,13 @@ module shell_root_ce (
   logic stall_next;
   logic enable_q;
 
-  assign tone_wait   = root_ce ? busy && tones_owed && mem_a_core_rd_low : in_a_rd && mem_a_core_rd_empty;
-  assign sample_wait = root_ce ? busy && samples_owed && mem_b_core_rd_low : in_b_rd && mem_b_core_rd_empty;
+  logic running;
+
+  assign running     = step != 2'd0;
+  assign tone_wait   = root_ce ? running && tones_owed && mem_a_core_rd_low : in_a_rd && mem_a_core_rd_empty;
+  assign sample_wait = root_ce ? running && samples_owed && mem_b_core_rd_low : in_b_rd && mem_b_core_rd_empty;
   assign out_high    = step == STEP_MODULATE ? mem_a_core_wr_high : mem_b_core_wr_high;
-  assign stall_next  = tone_wait || sample_wait || (busy && out_high);
+  assign stall_next  = tone_wait || sample_wait || (running && out_high);
 
   always_ff @(posedge core_clk)
     if (!core_rst_n)
@@ -238,7 +241,7 @@ module shell_root_ce (
     end else begin
       if (event_command)
         stall_count <= '0;
-      else if (busy && !root_ce && stall_count != '1)
+      else if (running && !root_ce && stall_count != '1)
         stall_count <= stall_count + 1'b1;
 
       if (event_command)
@@ -294,10 +297,11 @@ module shell_root_ce (
   logic [3:0] events_set;
   logic       clear_events;
 
-  assign events_set[0] = abort_cause && busy;
-  assign events_set[1] = !sys_up_core && busy;
-  assign events_set[2] = !pll_locked_core && busy;
-  assign events_set[3] = abort_request && busy;
+  // Record only the abort of a running step, because no abort stops a clear
+  assign events_set[0] = abort_cause && running;
+  assign events_set[1] = !sys_up_core && running;
+  assign events_set[2] = !pll_locked_core && running;
+  assign events_set[3] = abort_request && running;
   assign clear_events  = apb_psel && apb_penable && apb_pwrite && apb_paddr == 8'h04;
 
   always_ff @(posedge core_clk)
