@@ -65,7 +65,6 @@ module tb_top;
 
   int passed = 0;
   int failed = 0;
-  int missed = 0;
 
   function automatic void note(input string text);
     $display("[tb_top] %0.3f us: %s", $realtime / 1000.0, text);
@@ -76,14 +75,6 @@ module tb_top;
     if (ok) passed++;
     else failed++;
     note({ok ? "PASS " : "FAIL ", text});
-  endfunction
-
-  // A check whose failure is a listed known issue of the design: it is counted and printed, and it does
-  // not fail the run
-  function automatic void check_known(input bit ok, input string text);
-    if (ok) passed++;
-    else missed++;
-    note({ok ? "PASS " : "KNOWN MISS ", text});
   endfunction
 
   // Count host writes into a full host write FIFO of either bridge. The host takes words on the
@@ -102,8 +93,6 @@ module tb_top;
     note($sformatf("sdram a: %0d violations, %0d refreshes; sdram b: %0d violations, %0d refreshes",
                    board.u_sdram_a.violations, board.u_sdram_a.refresh_count, board.u_sdram_b.violations, board.u_sdram_b.refresh_count));
     check(host_overruns == 0, $sformatf("no host write into a full host write FIFO (%0d)", host_overruns));
-    if (missed != 0)
-      $display("[tb_top] %0d known misses, listed in the README's known issues", missed);
     $display("%0d passed, %0d failed", passed, failed);
     $fflush;
     if (failed != 0 || passed == 0)

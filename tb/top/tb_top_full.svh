@@ -12,6 +12,32 @@
   localparam real EFFICIENT_GBPS    = 2.753;
   localparam real PEAK_GBPS         = 3.932;
   localparam real CANCEL_MS_PER_SLOT = 2.5;
+  localparam real CORE_CLOCK_MHZ     = 49.152;
+
+  // Enabled core clocks of a cancel step: 122,880 a slot and the fixed part of the worst legal settings
+  // (a window closing in symbol 13), the figure of the README's known issues
+  localparam int unsigned CANCEL_CLOCKS_PER_SLOT = 122880;
+  localparam int unsigned CANCEL_FIXED_CLOCKS    = 18407;
+
+  // Count the enabled core clocks of each cancel step, from the clock after the core takes the command
+  // up to and including the clock of its done
+  int unsigned cancel_clocks;
+  int unsigned cancel_clocks_counting;
+  bit          cancel_counting;
+
+  always @(posedge board.dut.core_clk)
+    if (board.dut.core_root_ce) begin
+      if (board.dut.core_cmd_valid && board.dut.core_cmd_ready && board.dut.core_cmd_step == 2'd2) begin
+        cancel_counting        <= 1'b1;
+        cancel_clocks_counting <= 0;
+      end else if (cancel_counting) begin
+        cancel_clocks_counting <= cancel_clocks_counting + 1;
+        if (board.dut.core_done) begin
+          cancel_counting <= 1'b0;
+          cancel_clocks   <= cancel_clocks_counting + 1;
+        end
+      end
+    end
 
   // Compare the fusion state in the core's state memories with the model's
   logic [31:0] state_expected [PILOT_TONES * 12];
@@ -76,6 +102,8 @@
     realtime     load_ns;
     realtime     replay_ns;
     real         cancel_limit_ms;
+    int unsigned cancel_fixed;
+    longint      cancel_bound;
 
     load_burst(0);
     samples = slots * SLOT_SAMPLES;
@@ -132,11 +160,14 @@
     check(header_words[13] == stall_modulate && header_words[14] == stall_cancel,
           $sformatf("stalled core clocks in the header: modulate %0d, cancel %0d, as in the registers",
                     header_words[13], header_words[14]));
-    // The core keeps to eight clocks a sample, but the step also holds the pipeline fill and the last
-    // fusion pass, about 0.3 ms, which the specification's figure leaves out
+    // Bound the cancel step by the listed figure, which is above the specification's 2.5 ms a slot
+    // because the step also holds the pipeline fill and the last fusion pass
+    if (!$value$plusargs("cancel_fixed_clocks=%d", cancel_fixed)) cancel_fixed = CANCEL_FIXED_CLOCKS;
+    cancel_bound    = longint'(slots) * CANCEL_CLOCKS_PER_SLOT + longint'(cancel_fixed);
     cancel_limit_ms = CANCEL_MS_PER_SLOT * slots;
-    check_known(cancel_ns / 1.0e6 <= cancel_limit_ms,
-          $sformatf("cancel: %0.3f ms against the specification's %0.1f ms, %0d stalled core clocks",
-                    cancel_ns / 1.0e6, cancel_limit_ms, stall_cancel));
+    check(cancel_clocks != 0 && longint'(cancel_clocks) <= cancel_bound,
+          $sformatf("cancel: %0d enabled core clocks (%0.3f ms) against the listed %0d (%0.3f ms), the specification's %0.1f ms; %0.3f ms with %0d stalled core clocks",
+                    cancel_clocks, cancel_clocks / CORE_CLOCK_MHZ / 1.0e3, cancel_bound,
+                    cancel_bound / CORE_CLOCK_MHZ / 1.0e3, cancel_limit_ms, cancel_ns / 1.0e6, stall_cancel));
     note($sformatf("collect: %0d result words in %0.3f ms", result_words, collect_ns / 1.0e6));
   endtask
