@@ -316,7 +316,11 @@ step as the root edge and no divided domain can see data that changed on that
 edge.
 
 ``sic_clk_gate`` gives ``ce_out = ce_in & en`` on the FPGA and a latch-based
-clock gate of ``en & ce_in`` in silicon.
+clock gate of ``en & ce_in`` in silicon. The control unit opens the gate of
+the modulators in a modulate step, those of the demodulators, estimators and
+subtraction units in a cancel step, and that of fusion in a cancel step, a
+clear and until its pass ends. It opens every gate while ``rst_n`` is low, so
+the synchronous resets of the gated units act in every core reset.
 
 .. list-table:: SRAM wrappers
    :header-rows: 1
