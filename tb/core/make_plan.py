@@ -14,8 +14,9 @@ REGISTERS = {
 
 
 class Plan:
-    def __init__(self, cases):
+    def __init__(self, cases, phase):
         self.cases = cases
+        self.phase = phase
         self.lines = []
 
     def add(self, text):
@@ -112,25 +113,60 @@ def overrun_scenario(plan):
     plan.add("cancel overrun")
 
 
-SCENARIOS = {"chain": chain_scenario, "edge": edge_scenario, "overrun": overrun_scenario}
+def length_bursts(plan):
+    """The one-slot and two-slot cancel steps of the length case, each bounded,
+    and the clocks that the second slot adds. A cancel command taken on a
+    divided edge gives the longest step."""
+    case = "core_length"
+    for index, burst in enumerate(plan.cases[case]["bursts"]):
+        plan.load(case, index)
+        plan.registers(burst)
+        if burst["clear"]:
+            plan.add("clear")
+        plan.add(f"modulate {burst['slots']}")
+        plan.add(f"phase {plan.phase}")
+        plan.add("cancel length")
+        plan.add("state")
+        plan.add(f"counts {burst['slots_done']} {burst['windows_done']}")
+    plan.add("slotclocks 1 2")
+
+
+def length_scenario(plan):
+    """Cancel steps with a window closing in the last symbol, after a reset
+    in mid-traffic as in the other scenarios."""
+    plan.add("# cancel-step length")
+    plan.add("reset")
+    plan.add("stalls 0")
+    length_bursts(plan)
+
+
+SCENARIOS = {"chain": chain_scenario, "edge": edge_scenario, "overrun": overrun_scenario,
+             "length": length_scenario}
+CASES = {"chain": ["core_chain2x4"], "edge": ["core_edge"], "overrun": ["core_edge"],
+         "length": ["core_length"]}
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cases", default="tests/cases", help="case folder")
+    parser.add_argument("--generated", default="build/coretop/cases",
+                        help="folder of the cases that tb/core/make_cases.py writes")
+    parser.add_argument("--phase", type=int, default=0, choices=range(8),
+                        help="clocks from a divided edge to the cancel command of the length case")
     parser.add_argument("--out", required=True, help="plan file to write")
     parser.add_argument("scenarios", nargs="+", choices=sorted(SCENARIOS))
     args = parser.parse_args()
 
-    root = pathlib.Path(args.cases).resolve()
+    roots = [pathlib.Path(args.cases).resolve(), pathlib.Path(args.generated).resolve()]
     cases = {}
-    for name in ("core_chain2x4", "core_edge"):
-        if not (root / name / "case.json").exists():
-            print(f"missing case {name} under {root}")
+    for name in sorted({case for scenario in args.scenarios for case in CASES[scenario]}):
+        found = [root for root in roots if (root / name / "case.json").exists()]
+        if not found:
+            print(f"missing case {name} under {' or '.join(str(root) for root in roots)}")
             return 1
-        cases[name] = read_case(root, name)
+        cases[name] = read_case(found[0], name)
 
-    plan = Plan(cases)
+    plan = Plan(cases, args.phase)
     for name in args.scenarios:
         SCENARIOS[name](plan)
     plan.add("end")

@@ -51,7 +51,7 @@ def build(view, out, coverage):
 def simulate(view, out, name, scenarios, extra=()):
     plan = out / f"plan_{name}.txt"
     code, text = run([sys.executable, ROOT / "tb" / "core" / "make_plan.py", "--cases", ROOT / "tests" / "cases",
-                      "--out", plan] + list(scenarios))
+                      "--generated", BUILD / "cases", "--out", plan] + list(scenarios))
     if code:
         report(False, f"{view} {name}: plan written\n{text}")
         return None
@@ -82,6 +82,15 @@ def run_view(view, coverage):
 
     if coverage:
         return
+
+    # cancel steps with a window closing in the last symbol, bounded in enabled core clocks
+    outcome = simulate(view, out, "length", ["length"])
+    if outcome:
+        code, text, summary = outcome
+        errors = [line for line in text.splitlines() if "%Error" in line]
+        report(code == 0 and summary and summary[-1][1] == "0" and not errors,
+               f"{view}: cancel-step length, {summary[-1][0] + ' checks passed' if summary else 'no summary'}"
+               + (f", {summary[-1][1]} failed" if summary else "") + "".join("\n  " + line for line in errors[:5]))
 
     # overrun scenario, where the overrun errors are expected and nothing else
     outcome = simulate(view, out, "overrun", ["overrun"], ["+verilator+error+limit+1000"])
@@ -122,15 +131,16 @@ def coverage_figure():
 
 
 def compare():
-    logs = [BUILD / view / "core.log" for view in ("fpga", "silicon")]
-    if not all(log.exists() for log in logs):
-        report(False, "both views have a log")
-        return
-    first, second = (log.read_text().splitlines() for log in logs)
-    differences = [index for index, (a, b) in enumerate(zip(first, second)) if a != b]
-    same = not differences and len(first) == len(second)
-    report(same, f"FPGA and silicon logs identical ({len(first)} lines)"
-           + ("" if same else f", first difference at line {differences[0] + 1 if differences else len(first)}"))
+    for name in ("core", "length"):
+        logs = [BUILD / view / f"{name}.log" for view in ("fpga", "silicon")]
+        if not all(log.exists() for log in logs):
+            report(False, f"both views have a {name} log")
+            continue
+        first, second = (log.read_text().splitlines() for log in logs)
+        differences = [index for index, (a, b) in enumerate(zip(first, second)) if a != b]
+        same = not differences and len(first) == len(second)
+        report(same, f"FPGA and silicon {name} logs identical ({len(first)} lines)"
+               + ("" if same else f", first difference at line {differences[0] + 1 if differences else len(first)}"))
 
 
 def main():

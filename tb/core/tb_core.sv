@@ -9,6 +9,11 @@ module tb_core;
   localparam int MAX_WORDS = 131072;
   localparam int STEP_TIMEOUT = 4_000_000;
 
+  // Enabled core clocks of a cancel step: exactly 122,880 a slot, and a fixed part no longer than that of
+  // the worst legal settings (a window closing in symbol 13, the command taken on a divided edge)
+  localparam int unsigned CANCEL_CLOCKS_PER_SLOT = 122880;
+  localparam int unsigned CANCEL_FIXED_CLOCKS    = 18409;
+
   //--------------------------------------------------------------------------
   // Clock, reset and the core
   //--------------------------------------------------------------------------
@@ -216,13 +221,24 @@ module tb_core;
   //--------------------------------------------------------------------------
 
   int command_count = 0;
+  int command_phase = -1;
 
   always @(posedge clk)
     if (cmd_valid && cmd_ready && root_ce)
       command_count <= command_count + 1;
 
+  // A step starts on a divided edge, so its length depends on the clock of the command within the
+  // eight-clock unit cycle. With a phase set, the next command is taken that many clocks after a
+  // divided edge.
   task automatic command(input logic [1:0] which, input int slots);
     int start_count;
+    if (command_phase >= 0) begin
+      do
+        @(negedge clk);
+      while (!dut.slow_strobe);
+      repeat (command_phase) @(posedge clk);
+      command_phase = -1;
+    end
     start_count = command_count;
     cmd_step  <= which;
     cmd_slots <= 7'(slots);
@@ -246,6 +262,28 @@ module tb_core;
   always @(posedge clk)
     if (rst_n && done && root_ce)
       done_count <= done_count + 1;
+
+  // Count the enabled core clocks of each cancel step, from the clock after the core takes the command
+  // up to and including the clock of its done
+  int unsigned cancel_clocks = 0;
+  int unsigned cancel_clocks_counting = 0;
+  bit          cancel_counting = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n) begin
+      cancel_counting <= 1'b0;
+    end else if (root_ce) begin
+      if (cmd_valid && cmd_ready && cmd_step == STEP_CANCEL) begin
+        cancel_counting        <= 1'b1;
+        cancel_clocks_counting <= 0;
+      end else if (cancel_counting) begin
+        cancel_clocks_counting <= cancel_clocks_counting + 1;
+        if (done) begin
+          cancel_counting <= 1'b0;
+          cancel_clocks   <= cancel_clocks_counting + 1;
+        end
+      end
+    end
 
   task automatic wait_done(input string what, output bit finished);
     longint unsigned start_cycle;
@@ -388,6 +426,40 @@ module tb_core;
       wait_done(what, finished);
       report_step(what, result_count);
     end
+    if (finished)
+      $display("%s: %0d enabled core clocks", what, cancel_clocks);
+    if (finished && options == "length")
+      check_length(what);
+  endtask
+
+  // Bound the cancel step by the fixed part and the clocks of its slots
+  int unsigned length_clocks [int];
+
+  task automatic check_length(input string what);
+    int unsigned fixed;
+    longint      bound;
+    if (!$value$plusargs("cancel_fixed_clocks=%d", fixed))
+      fixed = CANCEL_FIXED_CLOCKS;
+    bound = longint'(burst_slots) * CANCEL_CLOCKS_PER_SLOT + longint'(fixed);
+    length_clocks[burst_slots] = cancel_clocks;
+    check(longint'(cancel_clocks) <= bound,
+          $sformatf("%s: %0d enabled core clocks for %0d slot(s), fixed part %0d, bound %0d (%0d a slot and %0d)",
+                    what, cancel_clocks, burst_slots,
+                    longint'(cancel_clocks) - longint'(burst_slots) * CANCEL_CLOCKS_PER_SLOT, bound,
+                    CANCEL_CLOCKS_PER_SLOT, fixed));
+  endtask
+
+  // Check the clocks that one slot adds to a cancel step
+  task automatic check_slot_clocks(input int fewer, input int more);
+    longint difference;
+    if (!length_clocks.exists(fewer) || !length_clocks.exists(more)) begin
+      check(1'b0, $sformatf("cancel steps of %0d and %0d slots were timed", fewer, more));
+      return;
+    end
+    difference = longint'(length_clocks[more]) - longint'(length_clocks[fewer]);
+    check(difference == (longint'(more) - longint'(fewer)) * CANCEL_CLOCKS_PER_SLOT,
+          $sformatf("cancel step of %0d slots %0d enabled core clocks longer than of %0d, %0d a slot against %0d",
+                    more, difference, fewer, difference / (longint'(more) - longint'(fewer)), CANCEL_CLOCKS_PER_SLOT));
   endtask
 
   // Hold the fusion clock until the next window has closed, then stop
@@ -539,6 +611,14 @@ module tb_core;
 
       case (word)
         "reset": core_reset("power-up");
+        "phase": begin
+          void'($sscanf(line, "%s %d", word, number));
+          command_phase = number;
+        end
+        "slotclocks": begin
+          void'($sscanf(line, "%s %d %d", word, number, second));
+          check_slot_clocks(number, second);
+        end
         "stalls": begin
           void'($sscanf(line, "%s %d", word, number));
           stalls_on = number != 0;
