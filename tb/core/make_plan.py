@@ -140,10 +140,19 @@ def length_scenario(plan):
     length_bursts(plan)
 
 
+def cold_scenario(plan):
+    """A reset from the power-up state with root_ce high, a long idle time and
+    then the first steps, which are those of the length case."""
+    plan.add("# cold reset")
+    plan.add("stalls 0")
+    plan.add("coldreset 16 5000")
+    length_bursts(plan)
+
+
 SCENARIOS = {"chain": chain_scenario, "edge": edge_scenario, "overrun": overrun_scenario,
-             "length": length_scenario}
+             "length": length_scenario, "cold": cold_scenario}
 CASES = {"chain": ["core_chain2x4"], "edge": ["core_edge"], "overrun": ["core_edge"],
-         "length": ["core_length"]}
+         "length": ["core_length"], "cold": ["core_length"]}
 
 
 def main():

@@ -13,6 +13,8 @@ BUILD = pathlib.Path(os.environ.get("BUILD", ROOT / "build")).resolve() / "coret
 TESTBENCH = ROOT / "tb" / "core" / "tb_core.sv"
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$", re.M)
 OVERRUN_ERRORS = re.compile(r"overrun|still pending|still running", re.I)
+RELEASE = re.compile(r"^reset released after \d+ clocks", re.M)
+COLD_SEEDS = (1, 2, 3)
 
 results = []
 
@@ -57,8 +59,15 @@ def simulate(view, out, name, scenarios, extra=()):
         return None
     code, text = run([out / "obj" / "vsim", f"+plan={plan}", f"+log={out / (name + '.log')}"] + list(extra),
                      log=out / f"{name}.out")
+    errors_shown = 0
     for line in text.splitlines():
-        if line.startswith(("PASS", "FAIL", "#", "%", "loaded")) or "Error" in line:
+        if "Error" in line:
+            errors_shown += 1
+            if errors_shown == 21:
+                print(f"  ... further simulation errors in {out / (name + '.out')}", flush=True)
+            if errors_shown > 20:
+                continue
+        if line.startswith(("PASS", "FAIL", "#", "%", "loaded", "reset released")) or "Error" in line:
             print(f"  {line}", flush=True)
     summary = SUMMARY.findall(text)
     return code, text, summary
@@ -91,6 +100,24 @@ def run_view(view, coverage):
         report(code == 0 and summary and summary[-1][1] == "0" and not errors,
                f"{view}: cancel-step length, {summary[-1][0] + ' checks passed' if summary else 'no summary'}"
                + (f", {summary[-1][1]} failed" if summary else "") + "".join("\n  " + line for line in errors[:5]))
+
+    # reset from random start values, where the design's checks apply from the release on
+    for seed in COLD_SEEDS:
+        outcome = simulate(view, out, f"cold{seed}", ["cold"],
+                           ["+verilator+rand+reset+2", f"+verilator+seed+{seed}", "+verilator+error+limit+1000"])
+        if outcome:
+            code, text, summary = outcome
+            release = RELEASE.search(text)
+            during = text[:release.start()] if release else ""
+            after = text[release.start():] if release else text
+            errors = [line for line in after.splitlines() if "%Error" in line]
+            early = sum("%Error" in line for line in during.splitlines())
+            report(code == 0 and release and summary and summary[-1][1] == "0" and not errors,
+                   f"{view}: cold reset from random start values (seed {seed}), "
+                   f"{summary[-1][0] + ' checks passed' if summary else 'no summary'}"
+                   + (f", {summary[-1][1]} failed" if summary else "")
+                   + (f", {len(errors)} simulation errors after the release" if release else ", reset never released")
+                   + f" ({early} while rst_n was low)" + "".join("\n  " + line for line in errors[:5]))
 
     # overrun scenario, where the overrun errors are expected and nothing else
     outcome = simulate(view, out, "overrun", ["overrun"], ["+verilator+error+limit+1000"])
@@ -131,7 +158,7 @@ def coverage_figure():
 
 
 def compare():
-    for name in ("core", "length"):
+    for name in ["core", "length"] + [f"cold{seed}" for seed in COLD_SEEDS]:
         logs = [BUILD / view / f"{name}.log" for view in ("fpga", "silicon")]
         if not all(log.exists() for log in logs):
             report(False, f"both views have a {name} log")

@@ -503,6 +503,27 @@ module tb_core;
     apb_write(REG_PROBE_SEL, 32'h0);
   endtask
 
+  // Reset the core from its power-up state with root_ce high, then leave it alone. The design's checks
+  // compare state that only the reset defines, so they apply from the release on, and the runner
+  // counts simulation errors after the release line.
+  task automatic cold_reset(input int clocks, input int idle_clocks);
+    logic [31:0] value;
+    rst_n = 1'b0;
+    repeat (clocks) @(posedge clk);
+    rst_n <= 1'b1;
+    @(negedge clk);
+    $display("reset released after %0d clocks at %0t", clocks, $time);
+    $fdisplay(log_file, "reset released after %0d clocks", clocks);
+    repeat (idle_clocks) @(posedge clk);
+    check(!busy && step == STEP_IDLE && fusion_idle && done_count == 0,
+          $sformatf("cold reset: idle %0d clocks after the release, no done pulse", idle_clocks));
+    apb_read(REG_CORE_STATUS, value);
+    check(value == 32'h8, $sformatf("cold reset: CORE_STATUS %02x, idle with fusion idle and no overrun", value));
+    apb_read(REG_COEF_STATE, value);
+    check(value == 32'h0, $sformatf("cold reset: COEF_STATE %02x, no set pending or applied", value));
+    check_counts(0, 0);
+  endtask
+
   // Compare the fusion state with the model's, through the state memories
   logic [31:0] state_words [PILOTS * 12];
 
@@ -611,6 +632,10 @@ module tb_core;
 
       case (word)
         "reset": core_reset("power-up");
+        "coldreset": begin
+          void'($sscanf(line, "%s %d %d", word, number, second));
+          cold_reset(number, second);
+        end
         "phase": begin
           void'($sscanf(line, "%s %d", word, number));
           command_phase = number;
