@@ -15,9 +15,10 @@
   localparam real CORE_CLOCK_MHZ     = 49.152;
 
   // Enabled core clocks of a cancel step: 122,880 a slot and the fixed part of the worst legal settings
-  // (a window closing in symbol 13), the figure of the README's known issues
+  // (a window closing in symbol 13, the command taken on a divided edge), the figure of the README's
+  // known issues
   localparam int unsigned CANCEL_CLOCKS_PER_SLOT = 122880;
-  localparam int unsigned CANCEL_FIXED_CLOCKS    = 18407;
+  localparam int unsigned CANCEL_FIXED_CLOCKS    = 18409;
 
   // Count the enabled core clocks of each cancel step, from the clock after the core takes the command
   // up to and including the clock of its done
