@@ -2,7 +2,8 @@
 
 CORE_BUILD := $(BUILD)/coretop
 
-.PHONY: core-lint core-cases core-test-fpga core-test-silicon core-test-compare core-coverage core-ooc
+.PHONY: core-lint core-cases core-test-fpga core-test-silicon core-test-compare core-coverage core-cancel-sweep \
+  core-ooc
 
 core-lint:
 	$(PYTHON) tb/core/check_filelists.py .
@@ -25,6 +26,10 @@ core-test-compare: core-test-fpga core-test-silicon
 
 core-coverage:
 	BUILD=$(abspath $(BUILD)) $(PYTHON) tb/core/run_core.py coverage
+
+# Time the cancel step over window offsets, guard masks, subbands, fusion settings and command phases
+core-cancel-sweep:
+	BUILD=$(abspath $(BUILD)) $(PYTHON) tb/core/run_core.py sweep
 
 # Time the core between registered ports on three seeds side by side, each against a third above core_clk
 CORE_OOC := $(CORE_BUILD)/ooc

@@ -2,6 +2,8 @@
 """Build and run the core testbench on one view, or compare the two views."""
 
 import argparse
+import concurrent.futures
+import json
 import os
 import pathlib
 import re
@@ -24,8 +26,9 @@ def report(ok, text):
     print(f"{'PASS' if ok else 'FAIL'} {text}", flush=True)
 
 
-def run(command, log=None, timeout=7200):
-    print("$ " + " ".join(str(part) for part in command), flush=True)
+def run(command, log=None, timeout=7200, echo=True):
+    if echo:
+        print("$ " + " ".join(str(part) for part in command), flush=True)
     try:
         done = subprocess.run([str(part) for part in command], cwd=ROOT, capture_output=True, text=True,
                               timeout=timeout)
@@ -170,12 +173,80 @@ def compare():
                + ("" if same else f", first difference at line {differences[0] + 1 if differences else len(first)}"))
 
 
+SLOT_CLOCKS = 122880
+LENGTH_CLOCKS = re.compile(r"^cancel \S+: (\d+) enabled core clocks$", re.M)
+
+
+def sweep_settings():
+    """Settings of the cancel-length sweep: registers over the length case's own, and the phase."""
+    settings = [(f"command {phase} clocks after a divided edge", {}, phase) for phase in range(8)]
+    settings += [(f"WINDOW_OFFSET {offset}", {"WINDOW_OFFSET": offset}, 0) for offset in range(73)]
+    for mask, length in ((0x0001, 2), (0x1000, 1), (0x2000, 1), (0x3000, 2), (0x2001, 2), (0x3FFF, 1),
+                         (0x3FFF, 2), (0x3FFF, 14)):
+        settings.append((f"GUARD_MASK 0x{mask:04X}, WINDOW_LEN {length}", {"GUARD_MASK": mask, "WINDOW_LEN": length},
+                         0))
+    for start, length in ((0, 612), (0, 1), (510, 102), (611, 1)):
+        settings.append((f"SUBBAND_START {start}, SUBBAND_LEN {length}", {"SUBBAND_START": start,
+                                                                          "SUBBAND_LEN": length}, 0))
+    for name, value in (("LAMBDA_INV", 0), ("LAMBDA_INV", 0x3FFFF), ("NOISE_INV", 0), ("NOISE_INV", 0xFFFF)):
+        settings.append((f"{name} 0x{value:X}", {name: value}, 0))
+    settings.append(("P_MIN 0x7FFFFFFF, P_MAX 0", {"P_MIN": 0x7FFFFFFF, "P_MAX": 0}, 0))
+    return settings
+
+
+def sweep_one(out, index, label, registers, phase):
+    folder = out / f"setting{index:03d}"
+    folder.mkdir(parents=True, exist_ok=True)
+    code, text = run([sys.executable, ROOT / "tb" / "core" / "make_cases.py", "--out", folder / "cases" / "core_length",
+                      "--registers", json.dumps(registers)], echo=False)
+    if code == 0:
+        code, text = run([sys.executable, ROOT / "tb" / "core" / "make_plan.py", "--generated", folder / "cases",
+                          "--phase", str(phase), "--out", folder / "plan.txt", "length"], echo=False)
+    if code:
+        return label, [], False, text
+    code, text = run([out / "obj" / "vsim", f"+plan={folder / 'plan.txt'}", f"+log={folder / 'length.log'}"],
+                     log=folder / "length.out", echo=False)
+    summary = SUMMARY.findall(text)
+    clocks = [int(value) for value in LENGTH_CLOCKS.findall(text)]
+    ok = code == 0 and summary and summary[-1][1] == "0" and "%Error" not in text and len(clocks) == 2
+    return label, clocks, ok, text
+
+
+def sweep():
+    """Time the cancel steps of the length case over the settings that could move the end of the step."""
+    out = BUILD / "sweep"
+    out.mkdir(parents=True, exist_ok=True)
+    if not build("fpga", out, coverage=False):
+        return
+    settings = sweep_settings()
+    worst = None
+    with concurrent.futures.ThreadPoolExecutor(3) as pool:
+        jobs = [pool.submit(sweep_one, out, index, *setting) for index, setting in enumerate(settings)]
+        for job in jobs:
+            label, clocks, ok, text = job.result()
+            if len(clocks) != 2:
+                report(False, f"sweep {label}: steps not timed\n" + text[-2000:])
+                continue
+            fixed = clocks[0] - SLOT_CLOCKS
+            failures = [line for line in text.splitlines() if line.startswith("FAIL") or "%Error" in line]
+            report(ok and clocks[1] - clocks[0] == SLOT_CLOCKS,
+                   f"sweep {label}: {clocks[0]} and {clocks[1]} enabled core clocks for one and two slots, "
+                   f"fixed part {fixed}, slot part {clocks[1] - clocks[0]}"
+                   + "".join("\n  " + line for line in failures[:5]))
+            if worst is None or fixed > worst[0]:
+                worst = (fixed, label)
+    if worst:
+        print(f"worst fixed part {worst[0]} enabled core clocks, first seen at {worst[1]}", flush=True)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("action", choices=("fpga", "silicon", "compare", "coverage"))
+    parser.add_argument("action", choices=("fpga", "silicon", "compare", "coverage", "sweep"))
     args = parser.parse_args()
     if args.action == "compare":
         compare()
+    elif args.action == "sweep":
+        sweep()
     elif args.action == "coverage":
         run_view("fpga", coverage=True)
         coverage_figure()

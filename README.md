@@ -36,7 +36,9 @@ The test command, which CI runs, is
 It lints every unit and the whole image, runs the model's unit tests and the
 generated-vector checks, the unit testbenches (transform, wrappers, fusion,
 crossings, SDRAM bridge, converter ports, host port, clocks), the core
-testbench on both wrapper views with an output comparison, the top-level
+testbench on both wrapper views with an output comparison (chained and
+edge-value bursts, one- and two-slot cancel steps bounded in core clocks, and
+a reset from random start values with the design's checks on), the top-level
 testbench on `sbfd_top` with pin-level models as four runs of one binary
 side by side (`make top-test` runs resets with bursts and trace with host,
 `make top-test-offset` and `make top-test-lockloss` the capture-offset and
@@ -53,6 +55,7 @@ Full-size runs are outside CI:
 | `make release` | `pnr`, the core and top-level line coverage, the four-state reset run and the netlist smoke test, each with its planted fault, and the 80-slot top-level run |
 | `make top-coverage` | the top-level testbench with line coverage, its main case and its capture-offset and lock-loss phases side by side, merged and failing below 90% of the RTL's lines (`runs/top-coverage.md`) |
 | `make model-depth` | the cancellation-depth runs of `runs/model-depth.md` |
+| `make core-cancel-sweep` | the core testbench's one- and two-slot cancel steps over every window offset, several guard masks, subbands and fusion settings and the eight command phases, each bounded as in CI, and the worst fixed part (`runs/cancel-length.md`, about 2 minutes) |
 | `make model-cases-full` | two chained 80-slot bursts of test vectors into `build/cases/` |
 | `make top-test-full` | the top-level testbench on the first 80-slot burst of `model-cases-full` through load, modulate, replay and capture, cancel and collect, with the SDRAM rates, stream errors, antenna skew, capture offset, stalls and step durations checked against their bounds (`runs/top-full80.md`) |
 | `make top-test TOPTB_CASE=tests/cases/core_chain2x4` | the top-level testbench on two chained four-slot bursts (56 minutes at dbf822b, before the testbench was made faster) |
