@@ -2,6 +2,8 @@
 """Build and run the core testbench on one view, or compare the two views."""
 
 import argparse
+import concurrent.futures
+import json
 import os
 import pathlib
 import re
@@ -13,6 +15,8 @@ BUILD = pathlib.Path(os.environ.get("BUILD", ROOT / "build")).resolve() / "coret
 TESTBENCH = ROOT / "tb" / "core" / "tb_core.sv"
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$", re.M)
 OVERRUN_ERRORS = re.compile(r"overrun|still pending|still running", re.I)
+RELEASE = re.compile(r"^reset released after \d+ clocks", re.M)
+COLD_SEEDS = (1, 2, 3)
 
 results = []
 
@@ -22,8 +26,9 @@ def report(ok, text):
     print(f"{'PASS' if ok else 'FAIL'} {text}", flush=True)
 
 
-def run(command, log=None, timeout=7200):
-    print("$ " + " ".join(str(part) for part in command), flush=True)
+def run(command, log=None, timeout=7200, echo=True):
+    if echo:
+        print("$ " + " ".join(str(part) for part in command), flush=True)
     try:
         done = subprocess.run([str(part) for part in command], cwd=ROOT, capture_output=True, text=True,
                               timeout=timeout)
@@ -51,14 +56,21 @@ def build(view, out, coverage):
 def simulate(view, out, name, scenarios, extra=()):
     plan = out / f"plan_{name}.txt"
     code, text = run([sys.executable, ROOT / "tb" / "core" / "make_plan.py", "--cases", ROOT / "tests" / "cases",
-                      "--out", plan] + list(scenarios))
+                      "--generated", BUILD / "cases", "--out", plan] + list(scenarios))
     if code:
         report(False, f"{view} {name}: plan written\n{text}")
         return None
     code, text = run([out / "obj" / "vsim", f"+plan={plan}", f"+log={out / (name + '.log')}"] + list(extra),
                      log=out / f"{name}.out")
+    errors_shown = 0
     for line in text.splitlines():
-        if line.startswith(("PASS", "FAIL", "#", "%", "loaded")) or "Error" in line:
+        if "Error" in line:
+            errors_shown += 1
+            if errors_shown == 21:
+                print(f"  ... further simulation errors in {out / (name + '.out')}", flush=True)
+            if errors_shown > 20:
+                continue
+        if line.startswith(("PASS", "FAIL", "#", "%", "loaded", "reset released")) or "Error" in line:
             print(f"  {line}", flush=True)
     summary = SUMMARY.findall(text)
     return code, text, summary
@@ -82,6 +94,33 @@ def run_view(view, coverage):
 
     if coverage:
         return
+
+    # cancel steps with a window closing in the last symbol, bounded in enabled core clocks
+    outcome = simulate(view, out, "length", ["length"])
+    if outcome:
+        code, text, summary = outcome
+        errors = [line for line in text.splitlines() if "%Error" in line]
+        report(code == 0 and summary and summary[-1][1] == "0" and not errors,
+               f"{view}: cancel-step length, {summary[-1][0] + ' checks passed' if summary else 'no summary'}"
+               + (f", {summary[-1][1]} failed" if summary else "") + "".join("\n  " + line for line in errors[:5]))
+
+    # reset from random start values, where the design's checks apply from the release on
+    for seed in COLD_SEEDS:
+        outcome = simulate(view, out, f"cold{seed}", ["cold"],
+                           ["+verilator+rand+reset+2", f"+verilator+seed+{seed}", "+verilator+error+limit+1000"])
+        if outcome:
+            code, text, summary = outcome
+            release = RELEASE.search(text)
+            during = text[:release.start()] if release else ""
+            after = text[release.start():] if release else text
+            errors = [line for line in after.splitlines() if "%Error" in line]
+            early = sum("%Error" in line for line in during.splitlines())
+            report(code == 0 and release and summary and summary[-1][1] == "0" and not errors,
+                   f"{view}: cold reset from random start values (seed {seed}), "
+                   f"{summary[-1][0] + ' checks passed' if summary else 'no summary'}"
+                   + (f", {summary[-1][1]} failed" if summary else "")
+                   + (f", {len(errors)} simulation errors after the release" if release else ", reset never released")
+                   + f" ({early} while rst_n was low)" + "".join("\n  " + line for line in errors[:5]))
 
     # overrun scenario, where the overrun errors are expected and nothing else
     outcome = simulate(view, out, "overrun", ["overrun"], ["+verilator+error+limit+1000"])
@@ -122,23 +161,92 @@ def coverage_figure():
 
 
 def compare():
-    logs = [BUILD / view / "core.log" for view in ("fpga", "silicon")]
-    if not all(log.exists() for log in logs):
-        report(False, "both views have a log")
+    for name in ["core", "length"] + [f"cold{seed}" for seed in COLD_SEEDS]:
+        logs = [BUILD / view / f"{name}.log" for view in ("fpga", "silicon")]
+        if not all(log.exists() for log in logs):
+            report(False, f"both views have a {name} log")
+            continue
+        first, second = (log.read_text().splitlines() for log in logs)
+        differences = [index for index, (a, b) in enumerate(zip(first, second)) if a != b]
+        same = not differences and len(first) == len(second)
+        report(same, f"FPGA and silicon {name} logs identical ({len(first)} lines)"
+               + ("" if same else f", first difference at line {differences[0] + 1 if differences else len(first)}"))
+
+
+SLOT_CLOCKS = 122880
+LENGTH_CLOCKS = re.compile(r"^cancel \S+: (\d+) enabled core clocks$", re.M)
+
+
+def sweep_settings():
+    """Settings of the cancel-length sweep: registers over the length case's own, and the phase."""
+    settings = [(f"command {phase} clocks after a divided edge", {}, phase) for phase in range(8)]
+    settings += [(f"WINDOW_OFFSET {offset}", {"WINDOW_OFFSET": offset}, 0) for offset in range(73)]
+    for mask, length in ((0x0001, 2), (0x1000, 1), (0x2000, 1), (0x3000, 2), (0x2001, 2), (0x3FFF, 1),
+                         (0x3FFF, 2), (0x3FFF, 14)):
+        settings.append((f"GUARD_MASK 0x{mask:04X}, WINDOW_LEN {length}", {"GUARD_MASK": mask, "WINDOW_LEN": length},
+                         0))
+    for start, length in ((0, 612), (0, 1), (510, 102), (611, 1)):
+        settings.append((f"SUBBAND_START {start}, SUBBAND_LEN {length}", {"SUBBAND_START": start,
+                                                                          "SUBBAND_LEN": length}, 0))
+    for name, value in (("LAMBDA_INV", 0), ("LAMBDA_INV", 0x3FFFF), ("NOISE_INV", 0), ("NOISE_INV", 0xFFFF)):
+        settings.append((f"{name} 0x{value:X}", {name: value}, 0))
+    settings.append(("P_MIN 0x7FFFFFFF, P_MAX 0", {"P_MIN": 0x7FFFFFFF, "P_MAX": 0}, 0))
+    return settings
+
+
+def sweep_one(out, index, label, registers, phase):
+    folder = out / f"setting{index:03d}"
+    folder.mkdir(parents=True, exist_ok=True)
+    code, text = run([sys.executable, ROOT / "tb" / "core" / "make_cases.py", "--out", folder / "cases" / "core_length",
+                      "--registers", json.dumps(registers)], echo=False)
+    if code == 0:
+        code, text = run([sys.executable, ROOT / "tb" / "core" / "make_plan.py", "--generated", folder / "cases",
+                          "--phase", str(phase), "--out", folder / "plan.txt", "length"], echo=False)
+    if code:
+        return label, [], False, text
+    code, text = run([out / "obj" / "vsim", f"+plan={folder / 'plan.txt'}", f"+log={folder / 'length.log'}"],
+                     log=folder / "length.out", echo=False)
+    summary = SUMMARY.findall(text)
+    clocks = [int(value) for value in LENGTH_CLOCKS.findall(text)]
+    ok = code == 0 and summary and summary[-1][1] == "0" and "%Error" not in text and len(clocks) == 2
+    return label, clocks, ok, text
+
+
+def sweep():
+    """Time the cancel steps of the length case over the settings that could move the end of the step."""
+    out = BUILD / "sweep"
+    out.mkdir(parents=True, exist_ok=True)
+    if not build("fpga", out, coverage=False):
         return
-    first, second = (log.read_text().splitlines() for log in logs)
-    differences = [index for index, (a, b) in enumerate(zip(first, second)) if a != b]
-    same = not differences and len(first) == len(second)
-    report(same, f"FPGA and silicon logs identical ({len(first)} lines)"
-           + ("" if same else f", first difference at line {differences[0] + 1 if differences else len(first)}"))
+    settings = sweep_settings()
+    worst = None
+    with concurrent.futures.ThreadPoolExecutor(3) as pool:
+        jobs = [pool.submit(sweep_one, out, index, *setting) for index, setting in enumerate(settings)]
+        for job in jobs:
+            label, clocks, ok, text = job.result()
+            if len(clocks) != 2:
+                report(False, f"sweep {label}: steps not timed\n" + text[-2000:])
+                continue
+            fixed = clocks[0] - SLOT_CLOCKS
+            failures = [line for line in text.splitlines() if line.startswith("FAIL") or "%Error" in line]
+            report(ok and clocks[1] - clocks[0] == SLOT_CLOCKS,
+                   f"sweep {label}: {clocks[0]} and {clocks[1]} enabled core clocks for one and two slots, "
+                   f"fixed part {fixed}, slot part {clocks[1] - clocks[0]}"
+                   + "".join("\n  " + line for line in failures[:5]))
+            if worst is None or fixed > worst[0]:
+                worst = (fixed, label)
+    if worst:
+        print(f"worst fixed part {worst[0]} enabled core clocks, first seen at {worst[1]}", flush=True)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("action", choices=("fpga", "silicon", "compare", "coverage"))
+    parser.add_argument("action", choices=("fpga", "silicon", "compare", "coverage", "sweep"))
     args = parser.parse_args()
     if args.action == "compare":
         compare()
+    elif args.action == "sweep":
+        sweep()
     elif args.action == "coverage":
         run_view("fpga", coverage=True)
         coverage_figure()
