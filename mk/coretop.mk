@@ -2,7 +2,7 @@
 
 CORE_BUILD := $(BUILD)/coretop
 
-.PHONY: core-lint core-cases core-test-fpga core-test-silicon core-test-compare core-coverage core-cancel-sweep \
+.PHONY: core-lint core-test-fpga core-test-silicon core-test-compare core-coverage core-cancel-sweep \
   core-ooc
 
 core-lint:
@@ -11,14 +11,10 @@ core-lint:
 	verilator --lint-only -Wall rtl/core/core_lint.vlt -f rtl/core/core_silicon.f --top-module sic_core
 	@echo "core lint clean"
 
-# Write the cancel-length case from the model once for both views
-core-cases:
-	$(PYTHON) tb/core/make_cases.py --out $(CORE_BUILD)/cases/core_length
-
-core-test-fpga: core-cases
+core-test-fpga:
 	BUILD=$(abspath $(BUILD)) $(PYTHON) tb/core/run_core.py fpga
 
-core-test-silicon: core-cases
+core-test-silicon:
 	BUILD=$(abspath $(BUILD)) $(PYTHON) tb/core/run_core.py silicon
 
 core-test-compare: core-test-fpga core-test-silicon

@@ -3,7 +3,7 @@
 MODEL_BUILD := $(BUILD)/model
 MODEL_ROM_DIR := rtl/core/generated
 MODEL_ROM_FILES := sic_twiddle_pkg.sv sic_twiddle_rom.hex sic_pilot_pkg.sv
-MODEL_CASES := core_chain2x4 core_edge top_chain3x1
+MODEL_CASES := core_chain2x4 core_edge top_chain3x1 core_length
 
 .PHONY: model-rom model-rom-check model-cases model-cases-check model-cases-full model-depth
 

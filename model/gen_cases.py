@@ -229,6 +229,25 @@ def top_chain3x1(directory):
     return run_bursts(directory, top_chain3x1.__doc__, bursts, seed=1004)
 
 
+# Close a window in symbol 13 of every slot, which gives the longest cancel step
+LENGTH_REGISTERS = {"GUARD_MASK": 0x2001, "WINDOW_LEN": 1}
+
+
+@case
+def core_length(directory, registers=None):
+    """A one-slot and a two-slot burst from the reset clear with a window
+    closing in symbol 13 of every slot, so that the cancel steps give the
+    fixed part of the step and the cost of a slot."""
+    leak = channel.Channel(channel.ChannelConfig(seed=1005))
+    bursts = [
+        {"slots": 1, "registers": dict(LENGTH_REGISTERS, **(registers or {})),
+         "channel": {"object": leak, "residual_delay": 8, "drift": False}},
+        {"slots": 2, "registers": {},
+         "channel": {"object": leak, "residual_delay": 8, "drift": True}},
+    ]
+    return run_bursts(directory, core_length.__doc__, bursts, seed=1005)
+
+
 @full_case
 def core_full80(directory):
     """Two chained 80-slot bursts with guard symbols 0 and 7, W = 2 and

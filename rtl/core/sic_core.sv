@@ -411,7 +411,7 @@ module sic_core
 `ifndef SYNTHESIS
   // Check that the paired units run in lockstep
   always_ff @(posedge clk)
-    if (root_ce) begin
+    if (root_ce && rst_n) begin
       if (sub_coef_re[0] != sub_coef_re[1] || (sub_coef_re[0] && sub_coef_addr[0] != sub_coef_addr[1]))
         $error("%m: subtraction units read different coefficients");
       if (res_valid[0] != res_valid[1])

@@ -158,15 +158,16 @@ CASES = {"chain": ["core_chain2x4"], "edge": ["core_edge"], "overrun": ["core_ed
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cases", default="tests/cases", help="case folder")
-    parser.add_argument("--generated", default="build/coretop/cases",
-                        help="folder of the cases that tb/core/make_cases.py writes")
+    parser.add_argument("--generated", help="folder of case variants from tb/core/make_cases.py, searched first")
     parser.add_argument("--phase", type=int, default=0, choices=range(8),
                         help="clocks from a divided edge to the cancel command of the length case")
     parser.add_argument("--out", required=True, help="plan file to write")
     parser.add_argument("scenarios", nargs="+", choices=sorted(SCENARIOS))
     args = parser.parse_args()
 
-    roots = [pathlib.Path(args.cases).resolve(), pathlib.Path(args.generated).resolve()]
+    roots = [pathlib.Path(args.cases).resolve()]
+    if args.generated:
+        roots.insert(0, pathlib.Path(args.generated).resolve())
     cases = {}
     for name in sorted({case for scenario in args.scenarios for case in CASES[scenario]}):
         found = [root for root in roots if (root / name / "case.json").exists()]

@@ -56,7 +56,7 @@ def build(view, out, coverage):
 def simulate(view, out, name, scenarios, extra=()):
     plan = out / f"plan_{name}.txt"
     code, text = run([sys.executable, ROOT / "tb" / "core" / "make_plan.py", "--cases", ROOT / "tests" / "cases",
-                      "--generated", BUILD / "cases", "--out", plan] + list(scenarios))
+                      "--out", plan] + list(scenarios))
     if code:
         report(False, f"{view} {name}: plan written\n{text}")
         return None
@@ -111,16 +111,13 @@ def run_view(view, coverage):
         if outcome:
             code, text, summary = outcome
             release = RELEASE.search(text)
-            during = text[:release.start()] if release else ""
-            after = text[release.start():] if release else text
-            errors = [line for line in after.splitlines() if "%Error" in line]
-            early = sum("%Error" in line for line in during.splitlines())
+            errors = [line for line in text.splitlines() if "%Error" in line]
             report(code == 0 and release and summary and summary[-1][1] == "0" and not errors,
                    f"{view}: cold reset from random start values (seed {seed}), "
                    f"{summary[-1][0] + ' checks passed' if summary else 'no summary'}"
                    + (f", {summary[-1][1]} failed" if summary else "")
-                   + (f", {len(errors)} simulation errors after the release" if release else ", reset never released")
-                   + f" ({early} while rst_n was low)" + "".join("\n  " + line for line in errors[:5]))
+                   + (f", {len(errors)} simulation errors" if release else ", reset never released")
+                   + "".join("\n  " + line for line in errors[:5]))
 
     # overrun scenario, where the overrun errors are expected and nothing else
     outcome = simulate(view, out, "overrun", ["overrun"], ["+verilator+error+limit+1000"])

@@ -5,7 +5,7 @@ at a random value (`+verilator+rand+reset+2`, seeds 1 to 3), holds `rst_n` low
 for 16 core clocks with `root_ce` high, leaves the core alone for 5,000 clocks
 and then runs the first modulate and cancel steps after the reset, a one-slot
 and a two-slot burst of the cancel-length case, bit-exact to the model. The
-design's simulation checks count from the reset release. Verilator starts
+run fails on any simulation error. Verilator starts
 every variable at zero unless told otherwise, and the units then look reset
 before their reset has acted.
 
@@ -39,9 +39,12 @@ PASS fpga: cold reset from random start values (seed 1), 21 checks passed, 0 fai
 With zero start values the same scenario passes on f9b610c (21 passed, no
 simulation error), which is why the other runs never showed the fault.
 
-The lockstep check fires in the first two clocks of the reset on ddfa404 too,
-because it compares state that the reset has not yet reached. The scenario
-lists these errors and does not count them.
+On ddfa404 the lockstep check still fired in the first two clocks of the
+reset, because it compared state that the reset had not yet reached, and the
+scenario then left those out. The check is now made only while `rst_n` is
+high (a simulation-only change, the synthesized netlist is the same), and the
+scenario counts every simulation error from time zero: on the merged commit
+each view and seed gave `21 checks passed, 0 failed, 0 simulation errors`.
 
 ## Without an error limit
 

@@ -46,3 +46,4 @@ transmitter a), then P00, P11, P01 re and P01 im.
 | core_chain2x4 | Two chained four-slot bursts, guard symbols 0 and 1, W = 2, so a window closes in every slot and sets take effect inside a burst and across the boundary. |
 | core_edge | Edge values: full-scale clipped transmit and capture, r at its floor, the largest 1/lambda, W = 1 from a written 0 (singular G, three windows in one slot), a burst without guard symbols, subbands at both band edges, register limits at the copy, a partial window discarded at a burst end and windows with r infinite (NOISE_INV = 0, so det M = 1 and P grows by 1/lambda). |
 | top_chain3x1 | Three chained one-slot bursts for the top-level testbench in CI, guard symbols 0 and 7 with W = 1, so two windows close in each slot, the later set of each slot wins, and the set of burst 0 takes effect in burst 2. |
+| core_length | A one-slot and a two-slot burst from the reset clear with a window closing in symbol 13 of every slot, so that the cancel steps give the fixed part of the step and the cost of a slot. |
