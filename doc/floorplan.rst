@@ -11,11 +11,11 @@ that the clocks section derives. Both PLLs are placed by their
 reference pins, because each pin reaches only its own corner's PLL on a
 dedicated route. Every unit therefore lands where
 the placer puts it, and this document records where that was on seed 3,
-the committed seed, of the release route (commit 6569bc2,
-``runs/release-1.0``).
+the committed seed, of the twelfth route (commit ddfa404,
+``runs/full-image-twelfth-route``).
 
-.. image:: ../runs/release-1.0/placement.png
-   :alt: placement of seed 3 of the release route
+.. image:: ../runs/full-image-twelfth-route/placement.png
+   :alt: placement of seed 3 of the twelfth route
 
 One block of the picture is one tile, coloured by the unit that has most
 cells in it, and the top of the picture is the top of the die. A tie goes to
@@ -23,11 +23,11 @@ the unit listed first in the unit table. Tiles where top-level cells or the
 carry cells that nextpnr adds are in the majority are dark grey. ``make pnr``
 draws the picture from the routed netlist of the committed seed and writes
 the unit table beside it (``build/integrator/pnr/seed3/units.rst``). The
-picture and the unit table of this document were made from the release
-route's netlist by::
+picture and the unit table of this document were made from that route's
+netlist by::
 
    python3 flow/draw_placement.py build/integrator/pnr/seed3/routed.json \
-       runs/release-1.0/placement.png --table units.rst
+       runs/full-image-twelfth-route/placement.png --table units.rst
 
 Clock blocks and banks
 ----------------------
@@ -101,8 +101,8 @@ The die is 127 tiles wide and 96 high in the picture, counted from the left
 and from the top. The table gives, for each unit, the tiles in which it has
 most cells, and the columns and rows between which the middle 80% of them
 lie (the 10th and 90th percentiles by nearest rank). The tile counts and
-ranges are printed by ``flow/draw_placement.py`` for seed 3 of the release
-route, and only the place is written by hand. Another 81 tiles are dark grey.
+ranges are printed by ``flow/draw_placement.py`` for seed 3 of the twelfth
+route, and only the place is written by hand. Another 90 tiles are dark grey.
 
 .. list-table::
    :header-rows: 1
@@ -113,74 +113,75 @@ route, and only the place is written by hand. Another 81 tiles are dark grey.
      - Rows
      - Place
    * - core fusion
-     - 2,258
-     - 37 to 115
-     - 33 to 85
-     - centre and right, over the lower three quarters, the largest unit
+     - 2,260
+     - 41 to 110
+     - 40 to 84
+     - centre and right, over the lower half, the largest unit
    * - core modulators
-     - 1,752
-     - 11 to 55
-     - 7 to 75
-     - upper left quarter and down the left half
-   * - core demodulators
-     - 1,728
-     - 6 to 63
-     - 37 to 86
+     - 1,757
+     - 8 to 62
+     - 39 to 88
      - lower left quarter
+   * - core demodulators
+     - 1,715
+     - 15 to 55
+     - 6 to 83
+     - upper left corner, and down the middle of the left half between the modulators
    * - core estimators
-     - 198
-     - 48 to 68
-     - 63 to 80
-     - lower half, centre, between the demodulators and fusion
+     - 205
+     - 41 to 65
+     - 48 to 74
+     - lower half, left of centre, between the demodulators and fusion
    * - core subtraction
-     - 206
-     - 44 to 64
-     - 28 to 45
-     - upper half, just left of centre
+     - 194
+     - 37 to 60
+     - 29 to 39
+     - upper half, left of centre
    * - core control and registers
-     - 210
-     - 57 to 90
-     - 23 to 64
+     - 175
+     - 58 to 84
+     - 15 to 51
      - centre
    * - SDRAM bridge A
-     - 636
-     - 64 to 89
-     - 3 to 22
+     - 645
+     - 60 to 94
+     - 2 to 24
      - top, right of centre, under its pins in banks 0 and 1
    * - SDRAM bridge B
-     - 615
-     - 96 to 122
-     - 48 to 73
-     - right side, just above its pins in bank 3
+     - 639
+     - 95 to 122
+     - 36 to 57
+     - right side, above its pins in bank 3
    * - converter port A
-     - 276
-     - 41 to 93
-     - 20 to 32
+     - 278
+     - 26 to 100
+     - 14 to 33
      - spread across the upper half, almost all of it far from bank 7
    * - converter port B
-     - 280
-     - 108 to 123
-     - 14 to 29
+     - 278
+     - 107 to 123
+     - 13 to 32
      - right edge, beside bank 2
    * - trace capture
-     - 288
-     - 68 to 94
-     - 37 to 71
+     - 339
+     - 64 to 104
+     - 30 to 52
      - centre, right of the middle
    * - host port, shell registers, sequencer
-     - 761
-     - 35 to 105
-     - 13 to 55
+     - 678
+     - 17 to 108
+     - 16 to 51
      - upper half, centre, with the USB pin logic at the
        left edge beside bank 6
 
 SDRAM bridge A and port B sit next to their pins, and SDRAM bridge B sits
-just above its pins, which take rows 71 to 89 of the right edge. Port A's
+above its pins, which take rows 71 to 89 of the right edge. Port A's
 ``sys_clk`` logic and the host port are placed well away from their banks on
 the left. The USB pins are in bank 6, and their pin registers drive routes
 across the die to the packet engine right of centre. The worst ``sys_clk``
-paths of the sixth route, the register read multiplexer of the shell's local
-bus into each bridge's read-data register, also run across the die. Region
-constraints that keep the host port near bank 6 and the shell registers near
-the bridges are the first thing to try if a later route needs them. None is
-set now.
+path of seed 3 runs from port A's receive reset into the enable of its
+alignment record, 7.33 ns of which 6.25 ns are routing, most of it back
+across the upper half from tile 77,19 to 29,28. Region constraints that keep
+port A's ``sys_clk`` logic and the host port near the left edge and the shell
+registers near the bridges are the first thing to try if a later route needs
+them. None is set now.
