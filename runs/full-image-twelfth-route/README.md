@@ -54,8 +54,7 @@ of which 6.25 ns are routing, most of it from tile 77,19 back to 29,28. The
 worst `core_clk` path of seed 3 runs from the `sys_clk`-side-up flag of the
 root enable through the fusion gate and the unit enables of the subtraction,
 an estimator and fusion into a fusion counter's enable, 16.26 ns against
-20.34, of which 14.14 ns are routing. The reset term added to the gates is
-not on it.
+20.34, of which 14.14 ns are routing.
 
 ![placement of seed 3](placement.png)
 
