@@ -404,6 +404,57 @@ drains its pipelines on internal zero samples, which never reach a window or
 an output, and it reports done after the last symbol's result and, in the
 cancel step, after the last window's fusion pass.
 
+The sequencer drives the core through the ports below. The core samples them
+and changes its outputs only in clocks with ``root_ce`` high (enabled
+clocks), so a request or ``done`` in a stalled clock counts for nothing.
+
+.. list-table:: Step and stream ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``cmd_valid``, ``cmd_ready``
+     - in, out
+     - A command is taken in an enabled clock with both high. ``cmd_ready``
+       is high while the core is idle and no clear is pending or running.
+   * - ``cmd_step[1:0]``
+     - in
+     - 1 starts a modulate step and 2 a cancel step. Other codes start
+       nothing and must not be sent.
+   * - ``cmd_slots[6:0]``
+     - in
+     - burst length, copied with a modulate command and ignored with a
+       cancel command
+   * - ``abort``
+     - in
+     - stops the running step as described below, ignored while no step runs
+   * - ``busy``
+     - out
+     - a step is running or stopping, or a clear is pending or running
+   * - ``step[1:0]``
+     - out
+     - code of the running step, kept while it stops after an abort, and 0
+       when no step runs
+   * - ``done``
+     - out
+     - high in one enabled clock, the first with ``step`` at 0, when a step
+       ends. It is not raised for an aborted step.
+   * - ``fusion_idle``
+     - out
+     - no fusion or clear pass is running (``CORE_STATUS`` bit 3)
+   * - ``in_a_rd``, ``in_a_data``
+     - out, in
+     - tone stream. The word on ``in_a_data`` is taken in every enabled
+       clock with ``in_a_rd`` high.
+   * - ``in_b_rd``, ``in_b_data``
+     - out, in
+     - capture stream, taken in the same way
+   * - ``out_wr``, ``out_data``
+     - out, out
+     - transmit samples or results. The word on ``out_data`` is given in
+       every enabled clock with ``out_wr`` high.
+
 An abort stops the core at the next point where fusion is idle. Every window
 that closed before the abort is fused. The abort discards the open window, keeps the state and the coefficient banks as they are and
 does not count the unfinished slot. Inputs read after an abort may be zero
@@ -418,7 +469,8 @@ p_min, p_max, window offset, subband start and length, and the burst length
 that comes with the start command) are copied when a modulate step starts and
 held until the next modulate step starts. The cancel step uses the copy made
 at its modulate step. Until the first modulate step after a core reset the
-copy holds the reset values. P_INIT is read when a clear runs. Written values are
+copy holds the reset values, and one slot for the burst length, which has no
+register. P_INIT is read when a clear runs. Written values are
 limited when they are copied:
 
 .. list-table::
@@ -441,7 +493,8 @@ Register map
 ------------
 
 The core registers are 32 bits wide at the byte addresses below. Unused bits
-read as zero.
+read as zero, and an address that holds no register reads as zero and
+ignores writes.
 
 .. list-table::
    :header-rows: 1
