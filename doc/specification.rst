@@ -70,8 +70,14 @@ Rates and budgets
 
 Silicon runs the core at 245.76 MHz, eight clocks per sample per antenna. The
 FPGA core clock is 49.152 MHz, a fifth of that, so the cancel step of an
-80-slot burst takes 200 ms. The transforms, estimators and modulators run at
-an eighth of the core clock and the fusion and subtraction units at half.
+80-slot burst takes 200 ms. The modulate step takes 122,880 enabled core
+clocks a slot and a fixed part of 19,050 to 19,057, which depends on the
+phase of the core's clock dividers when the command is taken, so 80 slots
+take at most 9,849,457 clocks (200.39 ms). These figures were measured on
+the core alone with every register at its reset value, counted from the
+clock after the core takes the command up to and including the clock of its
+done. The transforms, estimators and modulators run at an eighth of the core
+clock and the fusion and subtraction units at half.
 
 During replay and capture each SDRAM moves two 32-bit words per sample
 period, 2 x 30.72 M x 32 bit = 1.966 Gb/s. A 32-bit SDR SDRAM at 122.88 MHz
