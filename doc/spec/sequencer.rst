@@ -164,11 +164,12 @@ The sample strobe comes every fourth ``sys_clk`` cycle and is decoded from the
 clock unit's framing (``sample_frame``), which counts ``ref_clk`` cycles from
 the board reset on. The strobe is not reset with ``sys_clk``, so the transmit
 framing keeps one phase against the reference through every ``sys_clk`` reset
-and relock. In every strobe cycle the replay engine hands
-sample n of both antennas to both transmit ports together (``tx_strobe``,
-``tx_data_a``, ``tx_data_b``). Outside replay the ports get zero samples. The
-two words of a sample are taken from the replay stream in the two clocks
-before the strobe.
+and relock. In every strobe cycle of a replay the engine hands sample n of
+both antennas to both transmit ports together (``tx_strobe``, ``tx_data_a``,
+``tx_data_b``). Port A sends transmitter 0 and port B transmitter 1. Outside
+replay ``tx_strobe`` stays low and no sample is offered, so the ports send
+zero samples. The two words of a sample are taken from the replay stream in
+the two clocks before the strobe.
 
 Capture starts with the strobe of replayed sample D, where D is the copy of
 ``CAPTURE_OFFSET``. Each receive port delivers one sample every fourth
@@ -248,6 +249,12 @@ as the next section describes.
      - abort command
    * - 12
      - both receive streams stopped for 64 clocks during capture
+
+``INVALID_CAUSE`` and header word 3 hold only the causes of the clock that
+ends the burst. A converter clock loss usually ends it within a sample period
+with a FIFO underflow or a frame error of that port (bits 0 to 3), before the
+clock monitor flags the loss (bits 8 and 9). The port's ``PORT_STATUS`` and
+``PORT_RX_LOSSES`` then show the clock loss.
 
 Lock loss during a burst
 ------------------------
@@ -466,15 +473,15 @@ all on ``sys_clk``.
      - Meaning
    * - ``sample_frame``
      - in
-     - framing of the clock unit (``sys_frame``). ``tx_strobe`` is high in
-       the cycles where it is zero
+     - framing of the clock unit (``sys_frame``). During replay
+       ``tx_strobe`` is high in the cycles where it is zero
    * - ``reference_stops``
      - in
      - reference stops since the board reset, held at 15 (``ref_stops`` of
        the clock unit), part of the burst figures
    * - ``tx_strobe``
      - out
-     - sample strobe, every fourth clock
+     - sample strobe, every fourth clock during replay and low outside it
    * - ``tx_data_x``
      - out
      - transmit sample, valid with the strobe
