@@ -243,7 +243,12 @@ Memory access
 A memory packet is handed to the host client of the SDRAM bridge it selects
 as one request with a word address and a length. The bridge takes the write
 data and returns the read data in address order through its own crossing
-FIFOs on ``usb_clk``. During replay and capture the port streams own both
+FIFOs on ``usb_clk``. The response of a memory write comes once its last
+word is in the bridge's host write FIFO (64 words), which can be before the
+words are in the memory. The bridge writes them before any other burst once
+it has taken the write, so a read that follows returns them, and an arm that
+follows a write to SDRAM A waits in ARMED until they are written (Interface,
+Requests that meet). During replay and capture the port streams own both
 memories, so a memory packet waits until capture has ended. If the bridge's
 ``sys_clk`` side is in reset when the request is due, the packet gets
 MEMORY_DOWN at once. If the reset comes during the transfer, the remaining

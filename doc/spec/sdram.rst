@@ -407,7 +407,8 @@ The blocks start at 0x1300 (bridge A) and 0x1400 (bridge B).
      - ``READ_CAPTURE``
      - RW
      - 9
-     - 3:0, first-word sampling point in half clocks, limited to 6 to 11
+     - 3:0, first-word sampling point in half clocks, limited to 6 to 11.
+       A value outside is stored and read back as the nearer limit
    * - 0x10
      - ``WORDS_READ``
      - RO
@@ -449,9 +450,10 @@ The blocks start at 0x1300 (bridge A) and 0x1400 (bridge B).
      - ``CONTROL``
      - W1
      - 0
-     - 0: clear the counters and levels at 0x10 to 0x28. The clear acts
-       on the third clock after the local-bus write strobe, and the words
-       and events of that clock count after it
+     - 0: clear the counters and levels at 0x10 to 0x28 to their reset
+       values, so the lowest level in ``PORT_LEVELS`` reads 0x3FF again. The
+       clear acts on the third clock after the local-bus write strobe, and
+       the words and events of that clock count after it
 
 Timing
 ------
