@@ -69,14 +69,18 @@ Rates and budgets
 -----------------
 
 Silicon runs the core at 245.76 MHz, eight clocks per sample per antenna. The
-FPGA core clock is 49.152 MHz, a fifth of that, so the cancel step of an
-80-slot burst takes 200 ms. The modulate step takes 122,880 enabled core
-clocks a slot and a fixed part of 19,050 to 19,057, which depends on the
-phase of the core's clock dividers when the command is taken, so 80 slots
-take at most 9,849,457 clocks (200.39 ms). These figures were measured on
-the core alone with every register at its reset value, counted from the
-clock after the core takes the command up to and including the clock of its
-done. The transforms, estimators and modulators run at an eighth of the core
+FPGA core clock is 49.152 MHz, a fifth of that, so a step spends 122,880
+enabled core clocks on each slot, and the 80 slots of a burst take 200 ms,
+the figure that the cancel step is held to. Each step adds a fixed part for
+the pipeline fill and the drain, which depends on the phase of the core's
+clock dividers when the command is taken. The cancel step's fixed part is at
+most 18,409 clocks, reached when a window closes in symbol 13 and its fusion
+pass follows the last symbol, so an 80-slot cancel step takes up to
+9,848,809 clocks (200.375 ms). The modulate step's fixed part is 19,050 to
+19,057 clocks, so 80 slots take at most 9,849,457 clocks (200.39 ms). These
+figures were measured on the core alone, counted from the clock after the
+core takes the command up to and including the clock of its done, the
+modulate step with every register at its reset value. The transforms, estimators and modulators run at an eighth of the core
 clock and the fusion and subtraction units at half.
 
 During replay and capture each SDRAM moves two 32-bit words per sample
