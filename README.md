@@ -155,7 +155,7 @@ the commit of the run that made them.
 | Item | Best figure | Record |
 |---|---|---|
 | Out of context, a third above the clock | SDRAM bridge 155.3-169.0 MHz (164, seed 4 short on a half-clock path of the plain pin view, ccdf918) | `runs/timing-sdram.md` |
-| Cancel step of an 80-slot burst | 200.327 ms against the specification's 200 ms, a listed known miss; 200.326 ms at ab8a0fb | `runs/release-1.0`, 057e5ae |
+| Cancel step of an 80-slot burst | not met: up to 9,848,809 enabled core clocks, 200.375 ms, against the specification's 200 ms, for a window closing in symbol 13 (`runs/cancel-length.md`) | 293f54b |
 
 ## Known issues
 
@@ -199,11 +199,17 @@ the commit of the run that made them.
   scheduler, because every time step evaluates every trigger of the image
   (`runs/top-speed.md`), so the 80-slot run takes about two hours. The two
   chained four-slot bursts run at top level only by hand.
-- The cancel step of an 80-slot burst takes 200.327 ms against the
-  specification's 200 ms (`runs/release-1.0`, 057e5ae). The core keeps to
-  eight clocks a sample, and the step adds about 0.33 ms once for the
-  pipeline fill and the last fusion pass. `make top-test-full` lists it as a
-  known miss.
+- The cancel step misses the specification's 200 ms for an 80-slot burst.
+  It spends exactly 122,880 enabled core clocks on each slot, eight clocks a
+  sample, and adds a fixed part for the pipeline fill, the drain and, when a
+  window closes in symbol 13, that window's fusion pass after the last
+  symbol. Over the legal settings the fixed part is at most 18,409 clocks,
+  with a window closing in symbol 13 and the command taken on a divided
+  edge, so an 80-slot cancel step takes up to 9,848,809 clocks, 200.375 ms
+  (`make core-cancel-sweep`, `runs/cancel-length.md`, 293f54b). The core
+  testbench bounds one- and two-slot steps at that figure in CI, and
+  `make top-test-full` bounds the 80-slot step at it, each check failing on
+  a bound one clock lower.
 - The 80-slot run of the release failed one check, the local-bus check's
   guard against an empty pass, because its phase read no unit register. The
   phase now reads the bridges' word counters and compares them with the
