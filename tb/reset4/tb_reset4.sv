@@ -77,7 +77,7 @@ module tb_reset4;
 
   // Output pins by group, and the output enables of the bidirectional pins. The data buses themselves
   // float while they are released, so their enables are watched instead.
-  localparam int GROUPS = 13;
+  localparam int GROUPS = 16;
 
   logic [255:0] group_value [GROUPS];
   string        group_name [GROUPS];
@@ -125,6 +125,31 @@ module tb_reset4;
                             board.dut.core_step, board.dut.u_core.u_ctrl.state});
     group_value[12] = 256'({board.dut.u_sdram_a.u_ctrl.state, board.dut.u_sdram_b.u_ctrl.state, board.dut.u_usb.bus_state,
                             board.dut.u_host.host_state, board.dut.u_host.apb_state});
+
+    // Gated core units, whose clock or enable runs only while their step runs
+    group_value[13] = 256'({board.dut.u_core.g_mod[0].u_modulator.busy, board.dut.u_core.g_mod[0].u_modulator.done,
+                            board.dut.u_core.g_mod[0].u_modulator.smp_valid, board.dut.u_core.g_mod[0].u_modulator.read_active,
+                            board.dut.u_core.g_mod[0].u_modulator.bank_full, board.dut.u_core.g_mod[0].u_modulator.u_fft.out_valid,
+                            board.dut.u_core.g_mod[0].u_modulator.u_fft.primed,
+                            board.dut.u_core.g_mod[1].u_modulator.busy, board.dut.u_core.g_mod[1].u_modulator.done,
+                            board.dut.u_core.g_mod[1].u_modulator.smp_valid, board.dut.u_core.g_mod[1].u_modulator.read_active,
+                            board.dut.u_core.g_mod[1].u_modulator.bank_full, board.dut.u_core.g_mod[1].u_modulator.u_fft.out_valid,
+                            board.dut.u_core.g_mod[1].u_modulator.u_fft.primed});
+    group_value[14] = 256'({board.dut.u_core.g_dem[0].u_demodulator.busy, board.dut.u_core.g_dem[0].u_demodulator.done,
+                            board.dut.u_core.g_dem[0].u_demodulator.tone_valid, board.dut.u_core.g_dem[0].u_demodulator.read_active,
+                            board.dut.u_core.g_dem[0].u_demodulator.bank_full, board.dut.u_core.g_dem[0].u_demodulator.u_fft.out_valid,
+                            board.dut.u_core.g_dem[0].u_demodulator.u_fft.primed,
+                            board.dut.u_core.g_dem[1].u_demodulator.busy, board.dut.u_core.g_dem[1].u_demodulator.done,
+                            board.dut.u_core.g_dem[1].u_demodulator.tone_valid, board.dut.u_core.g_dem[1].u_demodulator.read_active,
+                            board.dut.u_core.g_dem[1].u_demodulator.bank_full, board.dut.u_core.g_dem[1].u_demodulator.u_fft.out_valid,
+                            board.dut.u_core.g_dem[1].u_demodulator.u_fft.primed});
+    group_value[15] = 256'({board.dut.u_core.g_est[0].u_estimator.pilot_tone, board.dut.u_core.g_est[0].u_estimator.stage_valid,
+                            board.dut.u_core.g_est[0].u_estimator.add_valid, board.dut.u_core.g_est[0].u_estimator.snap_ready,
+                            board.dut.u_core.g_est[1].u_estimator.pilot_tone, board.dut.u_core.g_est[1].u_estimator.stage_valid,
+                            board.dut.u_core.g_est[1].u_estimator.add_valid, board.dut.u_core.g_est[1].u_estimator.snap_ready,
+                            board.dut.u_core.g_sub[0].u_subtract.valid, board.dut.u_core.g_sub[0].u_subtract.res_valid,
+                            board.dut.u_core.g_sub[1].u_subtract.valid, board.dut.u_core.g_sub[1].u_subtract.res_valid,
+                            board.dut.u_core.fusion_idle});
   end
 
   initial begin
@@ -141,6 +166,9 @@ module tb_reset4;
     group_name[10] = "sequencer state and its core command";
     group_name[11] = "core root enable, command, abort, busy, step and control state";
     group_name[12] = "SDRAM controller, USB bus, host and register bus states";
+    group_name[13] = "modulator and transform control of both antennas";
+    group_name[14] = "demodulator and transform control of both antennas";
+    group_name[15] = "estimator, subtraction and fusion control";
     for (int group = 0; group < GROUPS; group++)
       unknown_events[group] = 0;
   end
