@@ -32,8 +32,12 @@ module tb_top;
   localparam int CAPTURE_OFFSET   = 'h1014;
   localparam int INVALID_CAUSE    = 'h1018;
   localparam int STALL_CANCEL     = 'h1024;
+  localparam int PORT_TX_ERRORS_A = 'h1114;
+  localparam int PORT_TX_ERRORS_B = 'h1214;
   localparam int CLOCK_STATUS     = 'h1500;
   localparam int ROOT_EVENTS      = 'h2104;
+  localparam int STALL_COUNT      = 'h2108;
+  localparam int DROPPED_WRITES   = 'h210C;
 
   localparam int TONES_BASE   = 'h000000;
   localparam int TX_BASE      = 'h200000;
@@ -357,6 +361,31 @@ module tb_top;
     check(0, $sformatf("PLL locked and both ports aligned within %0.0f us (status %08h)", timeout_us, value));
   endtask
 
+  // Read the transmit errors of both ports, which must be zero while nothing has been replayed
+  task automatic check_no_transmit_errors(input string what);
+    int unsigned port_a;
+    int unsigned port_b;
+    read_ok(PORT_TX_ERRORS_A, port_a);
+    read_ok(PORT_TX_ERRORS_B, port_b);
+    check(port_a == 0 && port_b == 0,
+          $sformatf("%s: no transmit drop or retiming slip, PORT_TX_ERRORS %08h on port A and %08h on port B", what,
+                    port_a, port_b));
+  endtask
+
+  // Read the root enable's record, which must be empty while no step has been aborted
+  task automatic check_no_step_aborted(input string what);
+    int unsigned events;
+    int unsigned stalls;
+    int unsigned dropped;
+    read_ok(ROOT_EVENTS, events);
+    read_ok(STALL_COUNT, stalls);
+    read_ok(DROPPED_WRITES, dropped);
+    check(events == 0, $sformatf("%s: no core step aborted, root events %01h", what, events));
+    check(stalls == 0 && dropped == 0,
+          $sformatf("%s: no stalled core clock and no dropped core write, STALL_COUNT %0d, DROPPED_WRITES %0d", what,
+                    stalls, dropped));
+  endtask
+
   task automatic relock(input string what);
     int unsigned value;
     #(1000.0);
@@ -365,6 +394,7 @@ module tb_top;
     check(value[0] && value[1] && value[11:8] != 0 && value[7:4] != 0,
           $sformatf("%s: PLL locked again, dividers matched after %0d and %0d releases", what, value[11:8],
                     value[7:4]));
+    check_no_transmit_errors(what);
   endtask
 
   task automatic wait_core_idle(input real timeout_us, input string what);
@@ -1030,6 +1060,23 @@ module tb_top;
     write_ok(ROOT_EVENTS, 'hF);
   endtask
 
+  // Request a clear and reset sys_clk while it runs. A clear is no step, so the reset must abort nothing.
+  task automatic clear_with_sys_reset();
+    bit running_before;
+    bit running_after;
+    note("clear with a sys_clk reset in its middle");
+    write_ok(CORE_CTRL, 1);
+    #(5000.0);
+    running_before = board.dut.u_core.clear_busy;
+    domain_reset("sys", 500.0);
+    running_after = board.dut.u_core.clear_busy;
+    check(running_before && running_after,
+          $sformatf("clear running at the start and at the end of the sys_clk reset (%0b, %0b)", running_before,
+                    running_after));
+    wait_core_idle(3000.0, "clear after the sys_clk reset");
+    check_no_step_aborted("after a sys_clk reset in a requested clear");
+  endtask
+
   // Drop the PLL lock for 300 ns while the reference runs on. The converter takes its clock from the same
   // reference, so a stopped reference would move the converter too, which its model does not follow.
   task automatic pll_lock_drop(input real skew_ns);
@@ -1046,6 +1093,7 @@ module tb_top;
           $sformatf("PLL locked again, dividers matched after %0d and %0d releases", value[11:8], value[7:4]));
     read_ok(SEQ_EVENTS, value);
     check(value[EV_CONTENTS_LOST], $sformatf("SDRAM contents reported lost, events %03h", value));
+    check_no_transmit_errors("after the PLL relock");
   endtask
 
   // Stop the reference for 37 periods (301 ns) while the converter runs on, so the PLL loses lock. The
@@ -1385,14 +1433,18 @@ module tb_top;
     read_ok(SHELL_ID, value);
     check(value == SHELL_ID_VALUE, $sformatf("shell identifier %08h", value));
     note("PLL locked and both converter ports aligned");
+    check_no_transmit_errors("after the board reset");
+    check_no_step_aborted("after the board reset");
 
     // Resets of the register domains with host traffic running across them
     if (phase_on("resets")) begin
       reset_in_traffic("core", CORE_ID, 32'h5C1C_0001, STATUS_BUS);
       wait_core_idle(3000.0, "clear after the core reset");
       reset_in_traffic("sys", SHELL_ID, SHELL_ID_VALUE, STATUS_SLAVE);
+      clear_with_sys_reset();
       usb_reset_test();
       wait_aligned(3000.0);
+      check_no_transmit_errors("after the sys_clk resets");
     end
     read_core_counts(core_slots, core_windows);
 
@@ -1422,14 +1474,23 @@ module tb_top;
     if (phase_on("bursts") && bursts > 1 && lead_known) begin
       int counted_slots;
       int counted_windows;
+      int unsigned errors_before [2];
+      int unsigned errors_after [2];
       load_burst(1);
       load_tones();
       note("host bridge throttled from here on");
       board.u_host.throttle_tx = 1'b1;
       board.u_host.throttle_rx = 1'b1;
       modulate(1'b1);
+      read_ok(PORT_TX_ERRORS_A, errors_before[0]);
+      read_ok(PORT_TX_ERRORS_B, errors_before[1]);
       arm("tx_b", state);
       note($sformatf("transmit B reset in mid-replay ended in state %0d, causes %04h", state, header_words[3]));
+      read_ok(PORT_TX_ERRORS_A, errors_after[0]);
+      read_ok(PORT_TX_ERRORS_B, errors_after[1]);
+      check(errors_after[1][15:0] > errors_before[1][15:0] && errors_after[0] == errors_before[0],
+            $sformatf("transmit B reset in mid-replay: port B counted %0d drops, port A %0d",
+                      errors_after[1][15:0] - errors_before[1][15:0], errors_after[0][15:0] - errors_before[0][15:0]));
       fork
         phase_wander(200.0);
         valid_arm("burst 1");
