@@ -37,10 +37,12 @@ top-build:
 
 # Each run starts from its own power-up, so the main case's runs and the capture-offset and lock-loss
 # phases run as separate processes of one binary, each with its own log and summary line.
-# The summary line is the verdict, so a crash or a time-out without it fails too.
+# The summary line is the verdict, so a crash or a time-out without it fails too, and so does any
+# %Error of the design's own simulation checks.
 $(TOPTB_RUNS): top-test-%: top-lint top-vectors top-build
 	$(TOPTB_BUILD)/obj/Vtb_top +vectors=$(TOPTB_BUILD)/vectors +seed=$(TOPTB_SEED) +phases=$* \
 	  | tee $(TOPTB_BUILD)/top-test-$*.log
+	! grep -n '%Error' $(TOPTB_BUILD)/top-test-$*.log
 	grep -Eq '^[0-9]+ passed, 0 failed$$' $(TOPTB_BUILD)/top-test-$*.log
 
 # Sum the main run without a summary line of its own, so that CI counts every check once
@@ -62,6 +64,7 @@ top-test-full:
 	  || (tail -40 $(TOPTB_FULL)/build.log; false)
 	$(TOPTB_FULL)/obj/Vtb_top +vectors=$(TOPTB_FULL)/vectors +seed=$(TOPTB_SEED) +phases=full +timeout_ms=3000 \
 	  | tee $(TOPTB_FULL)/top-test.log
+	! grep -n '%Error' $(TOPTB_FULL)/top-test.log
 	grep -Eq '^[0-9]+ passed, 0 failed$$' $(TOPTB_FULL)/top-test.log
 
 test: top-test top-test-offset top-test-lockloss
@@ -83,6 +86,7 @@ $(TOPTB_COVERAGE_RUNS): top-coverage-%: top-coverage-build
 	rm -f $(TOPTB_COVERAGE)/coverage-$*.dat
 	$(TOPTB_COVERAGE)/obj/Vtb_top +vectors=$(TOPTB_BUILD)/vectors +seed=$(TOPTB_SEED) +phases=$* \
 	  +verilator+coverage+file+$(TOPTB_COVERAGE)/coverage-$*.dat | tee $(TOPTB_COVERAGE)/top-test-$*.log
+	! grep -n '%Error' $(TOPTB_COVERAGE)/top-test-$*.log
 	grep -Eq '^[0-9]+ passed, 0 failed$$' $(TOPTB_COVERAGE)/top-test-$*.log
 
 # Check every phase's file before the merge, because verilator_coverage merges an empty file without a word

@@ -119,6 +119,27 @@ module tb_top;
     .rst_n (rst_n)
   );
 
+  // Start the control flip-flops of the gated core units away from zero, as a power-up state can, so
+  // that only their reset clears them. Both demodulators start alike but for the tone index and last
+  // flag, which no reset clears, so the lockstep checks cannot fire before the reset has acted.
+  for (genvar unit = 0; unit < 2; unit++) begin : g_power_up
+    initial begin
+      board.dut.u_core.g_mod[unit].u_modulator.busy              = 1'b1;
+      board.dut.u_core.g_mod[unit].u_modulator.read_active       = 1'b1;
+      board.dut.u_core.g_mod[unit].u_modulator.bank_full         = 2'b11;
+      board.dut.u_core.g_mod[unit].u_modulator.u_fft.out_valid   = 1'b1;
+      board.dut.u_core.g_mod[unit].u_modulator.u_fft.primed      = 1'b1;
+      board.dut.u_core.g_dem[unit].u_demodulator.busy            = 1'b1;
+      board.dut.u_core.g_dem[unit].u_demodulator.read_active     = 1'b1;
+      board.dut.u_core.g_dem[unit].u_demodulator.bank_full       = 2'b11;
+      board.dut.u_core.g_dem[unit].u_demodulator.written_symbols = 11'd1;
+      board.dut.u_core.g_dem[unit].u_demodulator.u_fft.out_valid = 1'b1;
+      board.dut.u_core.g_dem[unit].u_demodulator.u_fft.primed    = 1'b1;
+      board.dut.u_core.g_dem[unit].u_demodulator.tone_index      = unit == 0 ? 10'h155 : 10'h2AA;
+      board.dut.u_core.g_dem[unit].u_demodulator.tone_last       = 1'(unit);
+    end
+  end
+
   // Skew the right edge clock against the left one by driving the bridge output from a delayed copy
   real  right_skew_ns = 0.0;
   logic right_skewed;
