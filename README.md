@@ -201,13 +201,15 @@ the commit of the run that made them.
   multipliers against 16; the SDRAM bridges use 10 block RAMs against 8, and
   the modulator 82 LUT4 more than its share. These are estimates, and the
   design was neither padded nor cut.
-- Only the control flip-flops of the modulators, demodulators and their
-  transforms start away from zero in the top-level runs. From Verilator's
-  random initial values (`+verilator+rand+reset+2`), the core's demodulator
-  lockstep check fires in the first core clocks of the board reset, before the
-  reset has acted, because the check is not qualified by the reset. A unique
-  case of the burst sequencer then fails 2.7 us after the start, which was not
-  looked into.
+- The top-level runs start from zero, with non-zero values only in the
+  control flip-flops of the modulators, demodulators and their transforms,
+  and not from Verilator's random initial values. In the device the
+  configuration sets every flip-flop, which random values do not model:
+  from them (`+verilator+rand+reset+2`, seed 5) the `sys_clk` reset
+  synchronizer can start released while its clock stands still, because a
+  reset that is low from time zero gives no falling edge, and a unique case
+  of the burst sequencer fails 2.7 us after the start. The core's reset from
+  random start values runs in the core testbench on both views.
 - Verilator spends most of the top-level simulation time in its timing
   scheduler, because every time step evaluates every trigger of the image
   (`runs/top-speed.md`), so the 80-slot run takes about two hours. The two
