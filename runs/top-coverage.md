@@ -134,3 +134,26 @@ PASS RTL line coverage 95.3% (4319 of 4531 lines in 36 files) against 90%
 
 The core testbench covered 95.5% of the core (1,498 of 1,568 lines) in the
 same run.
+
+## Run on the reset fixes
+
+`make top-coverage` and `make core-coverage` from a clean checkout of 694fc63,
+whose synthesized image is that of ddfa404, with the reset checks after every
+reset and relock and the non-zero power-up values of the gated units.
+
+```
+240 passed, 0 failed        (main case)
+45 passed, 0 failed         (offset phase)
+165 passed, 0 failed        (lock-loss phase)
+  sic_fft_delay.sv                     6 of     8 lines   75.0%
+  sic_sram_1r1w.sv                    13 of    17 lines   76.5%
+  sic_clk_div.sv                       5 of     6 lines   83.3%
+  sic_fft.sv                         108 of   127 lines   85.0%
+  shell_conv_tx.sv                    83 of    92 lines   90.2%
+  shell_conv_rx.sv                   446 of   486 lines   91.8%
+PASS RTL line coverage 95.7% (4335 of 4531 lines in 36 files) against 90%
+```
+
+The transform's reset lines now run in every core reset, which moved
+`sic_fft.sv` from 81.1% to 85.0%. The core testbench covered 96.5% of the
+core (1,513 of 1,568 lines) in the same run.
