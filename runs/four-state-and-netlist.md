@@ -106,3 +106,22 @@ the two-state runs. A formal equivalence check of the old and new modulator,
 on an earlier form of the change, was stopped after 11 minutes without a
 result, so the evidence of equal values is the bit-exact tests in both
 simulators and the core tests.
+
+## Run on the reset fixes
+
+`make reset4-test reset4-test-fault netlist-smoke netlist-smoke-fault` from a
+clean checkout of 694fc63, whose synthesized netlist is byte for byte that of
+ddfa404, the twelfth route's. The four-state run now also watches the control
+flip-flops of the gated core units. On the RTL of f9b610c, before the unit
+gates opened in reset, its modulator and demodulator groups stayed unknown
+(`23 passed, 2 failed`).
+
+```
+[tb_reset4] 50.138 us: PASS modulator and transform control of both antennas known for 40 us
+[tb_reset4] 50.138 us: PASS demodulator and transform control of both antennas known for 40 us
+[tb_reset4] 50.138 us: PASS estimator, subtraction and fusion control known for 40 us
+25 passed, 0 failed
+== planted fault: 24 passed, 1 failed
+[tb_netlist] 6.049 us: PASS shell identifier 53480100, status 0
+8 passed, 0 failed
+```
