@@ -111,29 +111,34 @@ with their RTL, once more with a flipped write bit that must be caught.
 
 ## Status
 
-Release 1.0, whose shell identifier reads 0x5348_0100, is recorded in
-`runs/release-1.0`: `make release` from a clean checkout of 057e5ae, and the
-place and route of record, `make pnr` from a clean checkout of 6569bc2, which
-differs from 057e5ae only in the flow (seed 3 committed, a 50-minute limit
-for each seed). CI on a clean checkout of f10d842 passed in 10.4 minutes
-(`ci: 7373 passed, 0 failed`, the sum of every test's summary line) on an
-otherwise idle machine, and in 12.6 minutes at e8f78dc. Figures below name
-the commit of the run that made them.
+The image of the present RTL is that of ddfa404: the commits after it change
+no synthesized logic (the synthesis netlist of 694fc63 is byte for byte that
+of ddfa404). Its place and route is recorded in
+`runs/full-image-twelfth-route`, `make pnr` from a clean checkout of ddfa404,
+and the other full-size runs of `make release` ran from clean checkouts of
+ddfa404 (the 80-slot run) and 694fc63 (coverage, four-state run, netlist
+smoke test). The shell identifier still reads 0x5348_0100. Release 1.0,
+recorded in `runs/release-1.0`, was the image before the three reset fixes of
+ddfa404 (unit clock gates open in reset, no transmit sample offered outside
+replay, root events only for a running step). CI on a clean checkout of
+694fc63 passed in 11.4 minutes (`ci: 7417 passed, 0 failed`, the sum of
+every test's summary line). Figures below name the commit of the run that
+made them.
 
-### Release 1.0
+### Sign-off of the present image
 
 | Sign-off item | Result | Commit |
 |---|---|---|
-| Every clock, hold too, on the committed seed and at least one other, all four reported (`make pnr`) | seeds 3 (committed), 2 and 4 meet every clock: sys_clk 141.4, 133.7 and 143.5 MHz (122.94), core_clk 71.1, 62.4 and 69.9 (49.152), usb_clk 118.5, 112.6 and 117.0 (100), rx_a_clk, rx_b_clk, tx_b_clk, ref_clk and the parity clock with 12% or more to spare; no hold violation; no allow-fail or allow-unconstrained option. Seed 1 was not routed within 50 minutes and counts as not met | 6569bc2 |
-| Routed crossings of the committed seed | `5102 passed, 0 failed`: 1,192 paths between two clocks, each classified; 427 synchronizer inputs within their bounds, the divider-match samples at 0.526-0.666 ns between their 0.36 ns floor and 1.0 ns bound; 647 held-data paths | 6569bc2 |
-| Bitstream | ecppack packed seeds 2, 3 and 4 (not committed) | 6569bc2 |
+| Every clock, hold too, on the committed seed and at least one other, all four reported (`make pnr`) | all four seeds meet every clock: sys_clk 136.4, 130.5, 140.1 and 137.7 MHz on seeds 3 (committed), 1, 2 and 4 (122.94), core_clk 61.5, 69.0, 62.9 and 67.3 (49.152), usb_clk 112.9, 123.0, 110.0 and 126.0 (100), rx_a_clk 130.0 or more, and rx_b_clk, tx_b_clk, ref_clk and the parity clock with 23% or more to spare; no hold violation; no allow-fail or allow-unconstrained option | ddfa404 |
+| Routed crossings of the committed seed | `5102 passed, 0 failed`: 1,192 paths between two clocks, each classified; 427 synchronizer inputs within their bounds, the divider-match samples at 0.526-0.666 ns between their 0.36 ns floor and 1.0 ns bound; 647 held-data paths | ddfa404 |
+| Bitstream | ecppack packed all four seeds (not committed) | ddfa404 |
 | Pins and I/O standards | every port has its ball and I/O standard; the pin plan is checked against the device database and the LPF against the pin and clock plans in CI, planted faults caught | in CI |
-| Line coverage of the RTL by the top-level testbench | 95.3% (4,319 of 4,531 lines), the main case, the capture-offset and the lock-loss phases merged; the core testbench covers 95.5% of the core (`runs/top-coverage.md`) | 057e5ae |
-| Netlist smoke test of the synthesized image in Icarus | `8 passed, 0 failed`, shell identifier 0x5348_0100 read from the netlist; a stopped reference caught | 057e5ae |
-| Four-state reset run of the whole image in Icarus | `22 passed, 0 failed`, no unknown control output after reset; a planted undriven output caught (`runs/four-state-and-netlist.md`) | 057e5ae |
-| 80-slot top-level run (`make top-test-full`) | every transmit, capture and result word and the fusion state equal the model; each SDRAM moves 2,457,600 words (the header adds 16 in B) at 1.966 Gb/s against 2.753 at 70% efficiency; no replay underflow or capture overflow; both antennas in the same sample (port B 8.14 ns after A); capture offset 64; 1 and 2 stalled core clocks. `33 passed, 1 failed`, 1 known miss: the failed check was the local-bus guard, because the phase read no unit register, and is fixed since (35 passed, 0 failed on the one-slot case at f10d842); the known miss is the cancel time below (`runs/release-1.0`) | 057e5ae |
+| Line coverage of the RTL by the top-level testbench | 95.7% (4,335 of 4,531 lines), the main case, the capture-offset and the lock-loss phases merged (240, 45 and 165 passed, 0 failed); the core testbench covers 96.5% of the core (1,513 of 1,568 lines, `runs/top-coverage.md`) | 694fc63 |
+| Netlist smoke test of the synthesized image in Icarus | `8 passed, 0 failed`, shell identifier 0x5348_0100 read from the netlist; a stopped reference caught; the block RAM and multiplier models equal their RTL on 109,338 outputs, a flipped write bit caught | 694fc63 |
+| Four-state reset run of the whole image in Icarus | `25 passed, 0 failed`, no unknown control output after reset, the control flip-flops of the gated core units included; a planted undriven output caught (`24 passed, 1 failed`, `runs/four-state-and-netlist.md`) | 694fc63 |
+| 80-slot top-level run (`make top-test-full`) | `36 passed, 0 failed`: every transmit, capture and result word and the fusion state equal the model; each SDRAM moves 2,457,600 words (the header adds 16 in B) at 1.966 Gb/s against 2.753 at 70% efficiency, the bridges' word counters agreeing; no replay underflow or capture overflow; both antennas in the same sample (port B 8.14 ns after A); capture offset 64; 1 and 2 stalled core clocks; the cancel step 9,843,706 enabled core clocks (200.271 ms) within the listed 9,848,807 of that commit, which is a miss of the specification's 200 ms (known issues) (`runs/top-full80.md`) | ddfa404 |
 | Interface timing budgets: SDRAM, converter ports, USB FIFO port | every check closes at its assumed figures, which are marked; the USB port only through its PLL (`doc/spec/*_budget.rst`) | 99c2868, USB PLL at 893dc86 |
-| Hand-off documents | pin and bank plan, clock and reset plan, floorplan with the release route's committed seed, the interface with the outcome wherever requests meet | floorplan at e8f78dc, the rest at 99c2868 and later |
+| Hand-off documents | pin and bank plan, clock and reset plan, floorplan with the committed seed of the twelfth route, the interface with the outcome wherever requests meet | floorplan at 6f09430, the rest at 99c2868 and later |
 
 ### Met
 
@@ -145,13 +150,13 @@ the commit of the run that made them.
 | Transform, modulator, demodulator bit-exact to the model, inputs from `tests/cases/fft` | 32 + 28 checks in Verilator and Icarus, clipped full-scale input, restarts and stalls included | 2d892ce |
 | Fusion and interpolation bit-exact to the model, both wrapper views and Icarus | 19 checks; pass of 5,100 core clocks against 8,768 | ef7fc61 |
 | Core testbench on both wrapper views, two chained four-slot bursts, aborts, clear and the edge-value case | every modulate and cancel word and the fusion state equal the model; the logs of both views are identical (104 lines) | 2d892ce |
-| Top level bit-exact end to end through the pins, CI case | three chained one-slot bursts, faults, each domain reset in traffic, a sys_clk reset in mid-cancel, a reference stop and a PLL lock drop that end the burst INVALID with the lock-loss cause, the right side skewed, trace capture and host port errors, every core FIFO access and every local-bus answer checked (`231 passed, 0 failed` in one run, no known miss; in CI two runs of 126 and 116 since f0cdfdb) | 1cce8ca, 231 passed again at 057e5ae in the release run |
-| Capture offset across reference stops, top level (`make top-test-offset`) | a stop with port A's forwarded clock moved seven word clocks, then four stops: each port's capture equals the model's capture moved by exactly the samples that the reported offset change predicts, and the four stops set offset-changed (`40 passed, 0 failed`; `30 passed, 5 failed` on the RTL of 3b63731, `runs/capture-offset.md`) | 1cce8ca, 40 passed again at 057e5ae |
-| PLL lock drop and reference stop in each of modulate, replay and capture, cancel and the result read, and a lock drop in CAPTURED (`make top-test-lockloss`) | `154 passed, 0 failed`: a cut burst ends INVALID with the lock-loss cause and its header after the relock, a cut step ends aborted, the fusion state equals the model's, arm is refused until the next modulate, the next burst is bit-exact, and a lock drop in CAPTURED leaves `CAPTURE_PHASE` with its offset change (0xFFFF) and the other burst figures as they were (5 of its checks fail on the RTL of 3b63731, 2 with the change bytes cleared by the sys_clk reset) | 6e9f9b0, 154 passed again at 057e5ae |
+| Top level bit-exact end to end through the pins, CI case | three chained one-slot bursts, faults, each domain reset in traffic, a sys_clk reset in mid-cancel, a reference stop and a PLL lock drop that end the burst INVALID with the lock-loss cause, the right side skewed, trace capture and host port errors, every core FIFO access and every local-bus answer checked (`231 passed, 0 failed` in one run, no known miss; in CI two runs, 135 and 119 passed at 694fc63 with the transmit-drop and root-event checks after every reset) | 1cce8ca, 240 passed in one run at 694fc63 in the coverage run |
+| Capture offset across reference stops, top level (`make top-test-offset`) | a stop with port A's forwarded clock moved seven word clocks, then four stops: each port's capture equals the model's capture moved by exactly the samples that the reported offset change predicts, and the four stops set offset-changed (`40 passed, 0 failed`; `30 passed, 5 failed` on the RTL of 3b63731, `runs/capture-offset.md`) | 1cce8ca, 45 passed at 694fc63 |
+| PLL lock drop and reference stop in each of modulate, replay and capture, cancel and the result read, and a lock drop in CAPTURED (`make top-test-lockloss`) | `154 passed, 0 failed`: a cut burst ends INVALID with the lock-loss cause and its header after the relock, a cut step ends aborted, the fusion state equals the model's, arm is refused until the next modulate, the next burst is bit-exact, and a lock drop in CAPTURED leaves `CAPTURE_PHASE` with its offset change (0xFFFF) and the other burst figures as they were (5 of its checks fail on the RTL of 3b63731, 2 with the change bytes cleared by the sys_clk reset) | 6e9f9b0, 165 passed at 694fc63 |
 | Top level on two chained four-slot bursts | `85 passed, 0 failed`, both antennas in the same sample and an equal capture offset in every valid burst (`runs/top-chain2x4.md`) | dbf822b |
 | Top-level testbench speed | `make top-test` 16 minutes instead of 31 side by side, 706 s of simulation CPU instead of 1,687 (32ab159); build 111 s instead of 1,352 s, because the host calls and the long steps are served by one process each (02fb043, `runs/top-speed.md`) | 32ab159, 02fb043 |
 | Planted faults | four drawn rows, each caught | 1cce8ca |
-| CI within twenty minutes | 10.4 minutes on a clean checkout, 25.1 at 3080d96 before the top-level testbench's host and step servers; its long pole is the resets and bursts run of the top-level testbench (`runs/top-speed.md`) | f10d842 |
+| CI within twenty minutes | 11.4 minutes on a clean checkout at 694fc63, 10.4 at f10d842, 25.1 at 3080d96 before the top-level testbench's host and step servers; its long pole is the resets and bursts run of the top-level testbench (`runs/top-speed.md`) | 694fc63 |
 | SDRAM bridge: a start or stop pulse against a burst decision, an event in the clock of a statistics clear | pulse swept from -3 to +3 clocks around a burst choice with the memory contents checked, events swept around a clear (`67 passed, 11 failed` on the RTL of 3b63731) | cff1dee |
 | SDRAM bridge: port FIFO after `port_start`, both directions | `port_wr_full` of a capture falls in the sixth clock, a push in the fifth is dropped with the overflow event, a replay keeps it high and drops its words from the second clock (`84 passed, 0 failed` on each of the four runs of `make sdram-test`; the capture trial fails with the former figure of four) | d718cb4 |
 | Out of context, a third above the clock | core 66.85-73.55 MHz on seeds 1-3 between registered ports (65), fusion 84.7-94.2 (65), converter ports 170.2-194.3 on sys_clk (164, 3f54dd1), host port 152.5-166.4 on usb_clk (133), USB port 184.0-199.2 (133, both 954e55d), shell registers 230.4-241.8 (164, e5b4192), sequencer 174.2-189.1 (164, 6cb86be) | `runs/timing-*.md` |
@@ -165,16 +170,17 @@ the commit of the run that made them.
 
 ## Known issues
 
-- Seed 1 of the release netlist does not route. After its 50 minutes
-  58,246 of its 207,349 arcs were still to be routed, and nextpnr's pre-route
-  estimate of sys_clk was 95.6 MHz, so seed 3 is the committed seed since
-  6569bc2. Seed 1 had met
-  every clock on the netlist of e8cb2f6, one register change earlier, so
-  which seed closes is a property of one netlist, and a later change of the
-  RTL can move the congestion to another seed. The worst sys_clk path of the
-  committed seed is a stop strobe of the sequencer into SDRAM bridge B's
-  burst choice, 7.07 ns of which 5.78 ns are routing (`runs/release-1.0`).
-  The later change's tenth more fusion logic will take some of the margin.
+- Which seed closes is a property of one netlist. Seed 1 met every clock on
+  the netlist of e8cb2f6, did not route in 50 minutes on the release
+  netlist one register change later, and met every clock again on the
+  netlist of ddfa404, so a later change of the RTL can move the congestion
+  to any seed, the committed seed 3 included. The smallest margins of the
+  twelfth route are rx_a_clk on seed 2 (130.0 MHz, 5.7%) and sys_clk on
+  seed 1 (130.5 MHz, 6.1%). The worst sys_clk path of seed 3 runs from port
+  A's receive reset into the enable of its alignment record, 7.33 ns of
+  which 6.25 ns are routing, because port A's `sys_clk` logic is placed far
+  from bank 7 (`runs/full-image-twelfth-route`). The later change's tenth
+  more fusion logic will take some of the margin.
 - The SDRAM bridge alone misses the 164 MHz out-of-context target on one seed
   (155.3 MHz on seed 4 at ccdf918) on a half-clock path from the tristate
   register to the falling-edge sample that only the plain pin view of the
@@ -225,11 +231,6 @@ the commit of the run that made them.
   testbench bounds one- and two-slot steps at that figure in CI, and
   `make top-test-full` bounds the 80-slot step at it, each check failing on
   a bound one clock lower.
-- The 80-slot run of the release failed one check, the local-bus check's
-  guard against an empty pass, because its phase read no unit register. The
-  phase now reads the bridges' word counters and compares them with the
-  SDRAM models (f10d842), which was run on the one-slot case only. The
-  80-slot run was not repeated with it.
 - The lock-loss phase cuts the cancel step of burst 0 before its first window
   is fused and that of burst 1 after it, so of the abort variants only
   `abort0/s0_w0` and `abort0/s0_w0/s0_w1` are reached at top level.

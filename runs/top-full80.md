@@ -68,3 +68,25 @@ The release run repeated the 80-slot burst at 057e5ae (`runs/release-1.0`).
 Every word and rate check passed again, the cancel step took 200.327 ms, and
 the local-bus check failed because the phase read no unit register. The
 phase reads the bridges' word counters since f10d842.
+
+## Run on the reset fixes
+
+`make top-test-full` from a clean checkout of ddfa404, beside the twelfth
+route, took 85 minutes of simulation (529 ms simulated at 103 us/s). The
+cancel step is now a failing check, counted in enabled core clocks from the
+clock after the core takes the command up to and including its done, and
+bounded at 122,880 clocks a slot and the worst fixed part of the legal
+settings (18,407 at ddfa404, 18,409 since 293f54b, `runs/cancel-length.md`).
+
+```
+[tb_top] 528629.392 us: PASS bridge counters WORDS_READ of A and WORDS_WRITTEN of B moved by 2457600 and 2457616, the models by 2457600 and 2457616
+[tb_top] 528629.392 us: PASS cancel: 9843706 enabled core clocks (200.271 ms) against the listed 9848807 (200.374 ms), the specification's 200.0 ms; 200.327 ms with 2 stalled core clocks
+[tb_top] 528629.392 us: PASS local bus: 4 unit reads answered in clock 2 after the strobe, 0 errors
+36 passed, 0 failed
+```
+
+With this burst's settings (guard symbols 0 and 7, W = 2) the fixed part is
+13,306 clocks. The 200.327 ms of wall time also holds the command and done
+crossings and the register polling of the testbench. Every word, rate and
+stream check passed as in the release run. The second burst of
+`core_full80` was again not run at top level.
