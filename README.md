@@ -111,9 +111,9 @@ with their RTL, once more with a flipped write bit that must be caught.
 
 ## Status
 
-The image of the present RTL is that of ddfa404: the commits after it change
-no synthesized logic (the synthesis netlist of 694fc63 is byte for byte that
-of ddfa404). Its place and route is recorded in
+The image of the present RTL is that of ddfa404. The only RTL change since
+is the reset qualification of a simulation check in `sic_core`, and the
+synthesis netlist of 694fc63 is byte for byte that of ddfa404. Its place and route is recorded in
 `runs/full-image-twelfth-route`, `make pnr` from a clean checkout of ddfa404,
 and the other full-size runs of `make release` ran from clean checkouts of
 ddfa404 (the 80-slot run) and 694fc63 (coverage, four-state run, netlist
@@ -218,7 +218,7 @@ made them.
   random start values runs in the core testbench on both views.
 - Verilator spends most of the top-level simulation time in its timing
   scheduler, because every time step evaluates every trigger of the image
-  (`runs/top-speed.md`), so the 80-slot run takes about two hours. The two
+  (`runs/top-speed.md`), so the 80-slot run takes 85 to 122 minutes. The two
   chained four-slot bursts run at top level only by hand.
 - The cancel step misses the specification's 200 ms for an 80-slot burst.
   It spends exactly 122,880 enabled core clocks on each slot, eight clocks a
