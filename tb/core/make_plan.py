@@ -84,21 +84,27 @@ def chain_scenario(plan):
     plan.add(f"modulate {first['slots']} reset 20000")
 
 
-def edge_scenario(plan):
-    """The edge-value bursts from reset, with stalls."""
-    case = "core_edge"
-    plan.add("# edge values")
-    plan.add("reset")
-    plan.add("stalls 1")
+def case_bursts(plan, case, cancel_lines):
+    """Every burst of a case in order: registers, clear, modulate, the cancel lines, state and counts."""
     for index, burst in enumerate(plan.cases[case]["bursts"]):
         plan.load(case, index)
         plan.registers(burst)
         if burst["clear"]:
             plan.add("clear")
         plan.add(f"modulate {burst['slots']}")
-        plan.add("cancel")
+        for line in cancel_lines:
+            plan.add(line)
         plan.add("state")
         plan.add(f"counts {burst['slots_done']} {burst['windows_done']}")
+
+
+def edge_scenario(plan):
+    """The edge-value bursts from reset, with stalls."""
+    case = "core_edge"
+    plan.add("# edge values")
+    plan.add("reset")
+    plan.add("stalls 1")
+    case_bursts(plan, case, ["cancel"])
 
 
 def overrun_scenario(plan):
@@ -117,17 +123,7 @@ def length_bursts(plan):
     """The one-slot and two-slot cancel steps of the length case, each bounded,
     and the clocks that the second slot adds. A cancel command taken on a
     divided edge gives the longest step."""
-    case = "core_length"
-    for index, burst in enumerate(plan.cases[case]["bursts"]):
-        plan.load(case, index)
-        plan.registers(burst)
-        if burst["clear"]:
-            plan.add("clear")
-        plan.add(f"modulate {burst['slots']}")
-        plan.add(f"phase {plan.phase}")
-        plan.add("cancel length")
-        plan.add("state")
-        plan.add(f"counts {burst['slots_done']} {burst['windows_done']}")
+    case_bursts(plan, "core_length", [f"phase {plan.phase}", "cancel length"])
     plan.add("slotclocks 1 2")
 
 

@@ -76,6 +76,20 @@ def simulate(view, out, name, scenarios, extra=()):
     return code, text, summary
 
 
+def judge(label, outcome, release_needed=False):
+    """Pass a run that ended with a summary of no failures and printed no simulation error."""
+    if not outcome:
+        return
+    code, text, summary = outcome
+    errors = [line for line in text.splitlines() if "%Error" in line]
+    released = not release_needed or RELEASE.search(text)
+    report(code == 0 and released and summary and summary[-1][1] == "0" and not errors,
+           f"{label}, {summary[-1][0] + ' checks passed' if summary else 'no summary'}"
+           + (f", {summary[-1][1]} failed" if summary else "")
+           + ((f", {len(errors)} simulation errors" if released else ", reset never released") if release_needed else "")
+           + "".join("\n  " + line for line in errors[:5]))
+
+
 def run_view(view, coverage):
     out = BUILD / (view + ("-coverage" if coverage else ""))
     out.mkdir(parents=True, exist_ok=True)
@@ -84,40 +98,19 @@ def run_view(view, coverage):
 
     # main scenarios, where any simulation error stops the run
     extra = [f"+verilator+coverage+file+{out / 'coverage.dat'}"] if coverage else []
-    outcome = simulate(view, out, "core", ["chain", "edge"], extra)
-    if outcome:
-        code, text, summary = outcome
-        errors = [line for line in text.splitlines() if "%Error" in line]
-        report(code == 0 and summary and summary[-1][1] == "0" and not errors,
-               f"{view}: chained and edge bursts, {summary[-1][0] + ' checks passed' if summary else 'no summary'}"
-               + (f", {summary[-1][1]} failed" if summary else "") + "".join("\n  " + line for line in errors[:5]))
+    judge(f"{view}: chained and edge bursts", simulate(view, out, "core", ["chain", "edge"], extra))
 
     if coverage:
         return
 
     # cancel steps with a window closing in the last symbol, bounded in enabled core clocks
-    outcome = simulate(view, out, "length", ["length"])
-    if outcome:
-        code, text, summary = outcome
-        errors = [line for line in text.splitlines() if "%Error" in line]
-        report(code == 0 and summary and summary[-1][1] == "0" and not errors,
-               f"{view}: cancel-step length, {summary[-1][0] + ' checks passed' if summary else 'no summary'}"
-               + (f", {summary[-1][1]} failed" if summary else "") + "".join("\n  " + line for line in errors[:5]))
+    judge(f"{view}: cancel-step length", simulate(view, out, "length", ["length"]))
 
-    # reset from random start values, where the design's checks apply from the release on
+    # reset from random start values, where any simulation error from time zero fails the run
     for seed in COLD_SEEDS:
         outcome = simulate(view, out, f"cold{seed}", ["cold"],
                            ["+verilator+rand+reset+2", f"+verilator+seed+{seed}", "+verilator+error+limit+1000"])
-        if outcome:
-            code, text, summary = outcome
-            release = RELEASE.search(text)
-            errors = [line for line in text.splitlines() if "%Error" in line]
-            report(code == 0 and release and summary and summary[-1][1] == "0" and not errors,
-                   f"{view}: cold reset from random start values (seed {seed}), "
-                   f"{summary[-1][0] + ' checks passed' if summary else 'no summary'}"
-                   + (f", {summary[-1][1]} failed" if summary else "")
-                   + (f", {len(errors)} simulation errors" if release else ", reset never released")
-                   + "".join("\n  " + line for line in errors[:5]))
+        judge(f"{view}: cold reset from random start values (seed {seed})", outcome, release_needed=True)
 
     # overrun scenario, where the overrun errors are expected and nothing else
     outcome = simulate(view, out, "overrun", ["overrun"], ["+verilator+error+limit+1000"])

@@ -503,9 +503,8 @@ module tb_core;
     apb_write(REG_PROBE_SEL, 32'h0);
   endtask
 
-  // Reset the core from its power-up state with root_ce high, then leave it alone. The design's checks
-  // compare state that only the reset defines, so they apply from the release on, and the runner
-  // counts simulation errors after the release line.
+  // Reset the core from its power-up state with root_ce high, then leave it alone. The runner fails
+  // on any simulation error and on a missing release line.
   task automatic cold_reset(input int clocks, input int idle_clocks);
     logic [31:0] value;
     rst_n = 1'b0;
