@@ -137,7 +137,8 @@ Burst sequencer
      - ``INVALID_CAUSE``
      - RO
      - 0
-     - causes of the last invalid burst, as in the burst header
+     - 12:0, causes of the last burst, as in its header word 3 (0 for a
+       valid burst), cleared when a burst is armed
    * - 0x101C
      - ``BURST_COUNT``
      - RO
